@@ -1,0 +1,94 @@
+Gongga-MCL design review
+========================
+
+The plan was reviewed twice against the requirements by reviewers who had no part in it.
+The first review worked ordinary operation, limits with errors and mode changes, and budgets through the whole plan (R1 to R10).
+The second worked concrete cases through the pipeline hold, the release path, the expiry scan, map updates and resets (S1 to S5).
+Each finding below has its failing case, severity, the fix now in the specification, and the test or run that covers it.
+A covering test named here is a run of the top-level testbench (see the verification document, Gongga-MCL verification) unless it says otherwise.
+Where the run has not yet passed on the design, the verification document lists it as a miss.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 32 25
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - Memory k is written at edge W while lookup B read level 5 at W-1. If every stage freezes at W, the written memory returns the old word at the install address and B takes it, and the other memories give X. A bubble at the pipeline input instead reaches a record bank 18 cycles later, past the 6-cycle install bound.
+     - high
+     - A write holds the pipeline for one edge. No pipeline register changes, every other memory reads its held address again, and each output word is kept through the hold (see S1).
+     - Run ``hold``: lookups every cycle on all pipes while each of the 12 lookup memories is written at every pipeline phase, against the reference model
+   * - R2
+     - With every entry live, a miss on network 5, 10.1.2.77 gets FULL and goes on a retry list as {handle, 77, next}. A later release for network 9, 192.168.7/24 repeats it as 192.168.7.77 on network 9.
+     - high
+     - No retry list. A FULL reply, a full pending queue or a full list memory gives the response status unparked, through a token that leaves the pipeline end.
+     - Run ``table_full``: cp_req_ready low, table filled, a 17th key missed on every pipe, one entry released
+   * - R3
+     - Release R frees entry e (key K) at cycle t while miss M on K, in the first compare cycle at t-1, sees e live and folds into it at t. M is parked after the slice has drained e, and a later use of e for K2 repeats M under K2.
+     - high
+     - The release enters the two-cycle compare as a fifth request, first in its cycle. No miss folds into its entry from then on, and the release follows earlier replies down every reply path. The slice parks a same-cycle reply before it drains.
+     - Compare pipeline model (Gongga-MCL protocol models), run ``release_sweep`` with the release moved from four cycles before to four after same-key misses from every pair
+   * - R4
+     - Before a core reset entry 0 holds key A and its request was read. After the reset the first miss (key B) takes entry 0 and parks P. The late release for entry 0 and key A frees B's entry and repeats P with key A.
+     - high
+     - A release is accepted only for a live entry whose key equals its own. Stale or repeated releases are dropped and counted in ``STALE_RELEASES``.
+     - Message model, run ``core_reset`` with 16 requests outstanding, new misses and late releases
+   * - R5
+     - The kit's models of the three SRAMs OR each write into the old word, so a positive record written over a negative one stays negative in simulation. With ``ce_in`` low at an edge they give X.
+     - high
+     - The project's own models with the macros' pins and the Liberty's function (plain write, old data on a read during a write), used in every simulation and named for sign-off. The RTL never uses an output after an edge with ``ce_in`` low.
+     - Run ``overwrite``: a record, a node and a list slot overwritten with fewer ones, on RTL and netlist
+   * - R6
+     - With cp_req_ready low, 16 misses allocate all entries and fill a 16-word queue. An expired record found by the scan then needs a 17th word. The notice also had no kind bit and took a place in slice 0's pending queue.
+     - high
+     - The queue holds ``MERGE_ENTRIES`` + 1 words. The scanner issues a slot only while no notice waits, and scan results carry their own kind and get no reply (see S3).
+     - Run ``queue_expiry``: all 17 words leave in order, and slice 0's handles stay matched
+   * - R7
+     - Network 3 holds 10.1.2.7/32 and 10.1.2.9/32. A miss on 10.1.2.9 sent only 10.1.2 up, so the control plane could only resolve 10.1.2.0 and the host missed again forever.
+     - medium
+     - The miss channel and the request word carry the full address of the allocating miss. Folding stays on the /24.
+     - Run ``hosts``: four hosts of one /24 answered within four resolutions
+   * - R8
+     - Bands of 42 um along the north and south edges plus 84 um record banks need 168 um against a 160 um slice, and eight node memories in one row need 134 um of macros plus channels in 170 um.
+     - medium
+     - Two rows of six macros, each with two record banks, pin edges facing in pairs across 10 um channels.
+     - Slice floorplan script with macro legality and ``check_placement``, then global routing of the channels
+   * - R9
+     - 300 ps of top tree and 250 ps in the slice leave 45 ps under 595 ps, which the 5% derate and the port's driving cell take. South port registers padded to match the slices at the slow corner arrive 49 ps apart from them at the fast one.
+     - medium
+     - At most 250 ps in the top and 200 ps in the slice, LVT clock cells, the slice trunk on M5 and M6, and spine registers on branches that leave the trunk at the midpoint.
+     - Clock tree synthesis at both levels, then the project's flat clock script at both corners
+   * - R10
+     - A bus column on M7 over a slice leaves its M6 supply pins there without vias, and the sideways drop along M6 is counted by neither level.
+     - medium
+     - Spine buses stay inside the spine on M3, M5 and M7, and M7 over the slices carries the supply via stacks.
+     - Top-level ``check_power_grid`` with every slice M6 pin joined to M8, then static drop at both levels
+   * - S1
+     - Lookups A and B run back to back and a level 3 write lands at edge h. A's level 3 word is in the output register and B's at the memory output. Level 4 reads A's address again at h, so A's word must stay, but the write replaces B's word at the memory output. Either A or B continues with a wrong node. A scan read has the same conflict and would also hand the scanned record to a lookup.
+     - high
+     - Each memory's output word is saved in a side register at the first held edge, for writes and scan reads alike, and loaded into the output register at the next advancing edge. The scanned record never enters the output register.
+     - Run ``hold``, with back-to-back lookups, back-to-back writes and scan slots at every phase
+   * - S2
+     - Slice 0 holds 200 packets on id 3 and one on id 5, and both are released. While slice 0 drains id 3, the table reuses id 5 for key K2 of slice 1 and the control plane answers. The second release of id 5 reaches slice 0 before it has drained the first, and K2 replaces K1 for the waiting packet.
+     - high
+     - Every slice reports each merge id it has drained (at once when it holds no list), and the table frees an entry only after all eight have reported it. Each slice queues up to ``MERGE_ENTRIES`` releases.
+     - Message model, run ``drain_reuse``
+   * - S3
+     - With 16 entries, a 17-word queue, cp_req_ready low and 15 requests queued, a 4-cycle scan interval lets two slots be in flight, and both find expired records. Their notices fill the queue, and the next allocation's request word has no room, so its packets stay parked forever.
+     - high
+     - Slice 0 answers every scan slot, expired or not, one slot is outstanding at a time, and the next is issued only after the answer has returned and no notice waits in the queue.
+     - Run ``queue_expiry``
+   * - S4
+     - A lookup in network A reads its level 1 node and selects record 40, then is held by the next writes. The control plane unlinks record 40 and reuses it for network B in the next word, in a correct order, and the lookup returns B's locators as a hit for A.
+     - high
+     - A FENCE opcode keeps later words back until 22 cycles without a hold have passed, and the writer's rules require it between unlinking a node or record and reusing it.
+     - Run ``fence``
+   * - S5
+     - Nothing clears the trie after power-up or a core reset, so random root words can give random hits. A child write accepted just before a reset is lost, and the parent write accepted after it points to an old node.
+     - medium
+     - After every core reset each slice writes zero into all 256 level 0 words before ``lkp_req_ready`` rises, and ``cp_ins_ready`` stays low for 272 cycles. The control plane must build the map again.
+     - Run ``core_reset``

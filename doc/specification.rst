@@ -1,0 +1,355 @@
+Gongga-MCL specification
+========================
+
+Gongga-MCL is the overlay map-cache lookup engine of the fabric border switch.
+It serves eight packet pipes with one lookup per pipe per cycle at 1.125 GHz in ASAP7.
+Each pipe owns a lookup slice, a hardened partition placed eight times in four mirrored pairs along a central spine.
+Every slice holds a full copy of the map cache in 13 SRAMs, so lookups never leave their slice.
+Only misses, installs and control travel on the spine.
+
+What the ports and registers do is given in the interface document (Gongga-MCL interface).
+This document describes how the design does it: the levels, the slice and its pipeline, the spine units, the clocks and the floorplan.
+
+Levels
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Module
+     - Instances
+     - Routing layers
+   * - Partition
+     - ``mcl_slice``
+     - ``u_slice0`` to ``u_slice7``
+     - M1 to M6, supply pins on M6
+   * - Top
+     - ``gongga_mcl``, spine logic flat and slices as blocks
+     - 1
+     - M1 to M7, M8 and M9 for power
+
+Slices 0, 2, 4 and 6 are the west instances (orientation R0) and 1, 3, 5 and 7 the east ones (MY).
+Pair p holds slices 2p and 2p+1, and pair 0 sits at the south end.
+Sizes shared by both levels are in the package ``mcl_pkg``, which the slice reads, so every placement of the slice is the same netlist.
+
+Slice
+-----
+
+Ports
+~~~~~
+
+The lookup and scan ports face the slice's pipe on the outer edge.
+Everything from the spine enters on the inner edge, with the clock pin at its middle.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Signal
+     - Dir
+     - Width
+     - Description
+   * - ``core_clk``, ``core_rst_n``
+     - in
+     - 1
+     - Clock and raw core reset, synchronized inside the slice
+   * - ``scan_en``, ``test_mode``, ``scan_in``, ``scan_out``
+     - in, out
+     - 1, 1, 16, 16
+     - Test
+   * - ``slice_id``
+     - in
+     - 3
+     - Strap, tied at the top. Slice 0 answers scan slots.
+   * - ``lkp_req_*``, ``lkp_rsp_*``
+     -
+     -
+     - Lookup port, as ``lkp{p}_*`` at the top
+   * - ``ins_valid``, ``ins_word``
+     - in
+     - 1, 144
+     - Install bus
+   * - ``ins_tick``
+     - in
+     - 1
+     - Time advance strobe
+   * - ``mreq_valid``, ``mreq_kind``, ``mreq_net``, ``mreq_addr``
+     - out
+     - 1, 2, 8, 32
+     - Miss channel
+   * - ``mreq_credit``
+     - in
+     - 1
+     - Returns one miss channel credit
+   * - ``mrsp_valid``, ``mrsp_status``, ``mrsp_id``
+     - in
+     - 1, 2, 5
+     - Merge reply
+   * - ``mrel_valid``, ``mrel_id``, ``mrel_net``, ``mrel_prefix``
+     - in
+     - 1, 5, 8, 24
+     - Release
+   * - ``mdone_valid``, ``mdone_id``
+     - out
+     - 1, 5
+     - Drained report
+
+Every output of the slice comes from a register, and every input is registered before it reaches any logic other than the input register's own enable.
+
+Install bus
+~~~~~~~~~~~
+
+The install bus carries the 144-bit word format of the install stream.
+The slice takes two opcodes from it:
+
+* WRITE (1) writes the selected memory, at the edge after the slice registers the word.
+* SCAN (9) reads the selected record bank at that edge. Slice 0 compares the record's stamp with its time stamp and answers on its miss channel. The other slices discard the word read.
+
+Both hold the pipeline at that edge.
+``ins_tick`` advances the slice's time stamp by one.
+Every slice sees the bus and the strobe at the same edge, because the spine gives every slice the same number of stations.
+
+Miss channel
+~~~~~~~~~~~~
+
+The slice sends one word per cycle at most, and only while it holds a credit.
+It starts with ``MISS_CREDITS`` (2) after reset, spends one per word and gets one back with each ``mreq_credit`` pulse.
+The pair station buffers two words per slice, so no word waits on a combinational grant across the partition edge.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``mreq_kind``
+     - Word
+     - ``mreq_net``
+     - ``mreq_addr``
+   * - 0 miss
+     - A lookup that missed
+     - Network
+     - Full address
+   * - 1 expired
+     - Scan result, record valid and expired
+     - Zero
+     - Bits 25:16 record index, bits 15:0 stamp
+   * - 2 live
+     - Scan result, record invalid or in force
+     - Zero
+     - As for kind 1
+
+A scan result has priority over waiting misses.
+
+Merge reply, release and drained report
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``mrsp_*`` answers the slice's misses in order, with status 0 NEW, 1 MERGED or 2 FULL.
+Scan results get no reply.
+``mrel_*`` is the same for both slices of a pair and for every pair.
+A reply and a release can arrive in the same cycle, and the reply is handled first.
+``mdone_*`` reports one drained merge id per cycle at most.
+The slice keeps accepted releases in a queue of ``MERGE_ENTRIES`` words and drains them in order.
+The queue cannot overflow, because the table reuses a merge id only after every slice has reported it.
+
+Pipeline
+~~~~~~~~
+
+The lookup pipeline has 21 register stages, from the input register (stage 0) to the response register (stage 20).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Work
+   * - 0
+     - Input register: a request from the pipe, a released packet, or an unparked token
+   * - 1 + 2k (k = 0 to 7)
+     - Node memory of level k reads the address formed from stage 2k
+   * - 2 + 2k
+     - The level k word is registered. The best match so far and the next address are formed from it.
+   * - 17
+     - Record index register
+   * - 18
+     - Record bank read
+   * - 19
+     - Record registered
+   * - 20
+     - Expiry check and response register, or the miss leaves for the miss path
+
+The level 0 address is the network index.
+A lookup whose walk has ended keeps flowing with its reads suppressed, and an unparked token reads no memory at all.
+Pipeline stages are clock-gated on their valid bits and on the hold.
+
+Hold
+~~~~
+
+A WRITE or SCAN registered by the slice at edge h-1 makes edge h a hold edge.
+``lkp_req_ready`` is driven low for the cycle that ends at h from the same register.
+At h:
+
+* no pipeline register changes, and the input register takes nothing;
+* the target memory is written (or read for a SCAN), and every other memory reads the same address as at the next edge;
+* each memory's output word, which belongs to the lookup read at h-1, is saved in a side register, and the output register keeps its word.
+
+At the next advancing edge each output register loads the saved word from its side register, and the memories read again with the addresses of the held lookups.
+The lookup whose read of the target memory fell on h therefore reads it one edge later and sees the new word.
+Two hold edges in a row work the same way, because the side register is loaded only at the first.
+A SCAN's record is taken by slice 0 from the target bank's output after h.
+It never enters the output register, so no lookup sees it.
+
+Miss path
+~~~~~~~~~
+
+A lookup that misses at stage 20 takes a place in the pending queue (handle and low address byte, ``PENDING_DEPTH`` 16 places) and in the send queue (network and address).
+With the pending queue full, the miss is answered unparked at once in its own stage 20 place.
+Replies pop the pending queue in order.
+
+Lists and drain
+~~~~~~~~~~~~~~~
+
+Parked packets live in the 256x32 list memory.
+A word holds the handle (bits 31:16), the low address byte (bits 15:8) and the next pointer (bits 7:0).
+Each merge id has a head pointer, a tail pointer and a flag for a list that exists.
+The tail points at an empty slot that is already allocated, so a park is one write: the packet goes into the tail slot, with a newly allocated slot as its next pointer and as the new tail.
+The first park of an id takes two slots, one for the packet and one for the tail.
+Free slots are tracked in a 256-bit map.
+
+A drain reads the list from its head, one word per read, and injects each packet at stage 0 with the key rebuilt from the release.
+Each slot read is freed.
+The drain ends when the head reaches the tail, whose slot is freed too, and the slice then reports the merge id as drained.
+Parks have priority over drain reads at the list memory.
+An unparked token has priority over a drained packet at stage 0.
+
+Level 0 clear
+~~~~~~~~~~~~~
+
+After its reset ends, each slice writes zero into level 0 words 0 to 255, one per cycle, with ``lkp_req_ready`` low.
+The spine holds ``cp_ins_ready`` low for 272 cycles after its own reset ends, which covers the clear and a cycle of difference between the synchronizers.
+
+Spine
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Module
+     - Place
+     - Job
+   * - Control-plane ingress
+     - ``mcl_ingress``
+     - South end
+     - ``cp_ins_*`` port register and skid buffer, ``cp_req_*`` output register
+   * - Register port
+     - ``mcl_reg_port``, ``mcl_reg_file``
+     - South end
+     - Four-phase front end on ``reg_clk``, toggle handshake into ``core_clk``, registers
+   * - Install engine
+     - ``mcl_install_engine``
+     - Midpoint
+     - Decodes install words, merges scan slots, applies fences, sends releases to the table, drives the broadcast
+   * - Merge table
+     - ``mcl_merge_table``
+     - Midpoint
+     - ``MERGE_ENTRIES`` entries, two-cycle compare, allocation, release, drained reports, request queue
+   * - Pair stations
+     - ``mcl_pair_station``
+     - Beside each pair
+     - Miss buffers and arbitration, reply and release registers, install tap, drained reports
+   * - TTL scanner
+     - ``mcl_ttl_scanner``
+     - Midpoint
+     - Time base, tick strobe, scan pointer and slots
+
+Install broadcast
+~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Register
+   * - E
+     - Ingress port register (the word is accepted)
+   * - E+1
+     - South station
+   * - E+2
+     - Install engine
+   * - E+3
+     - Pair tap, one for each pair
+   * - E+4
+     - Slice install register
+   * - E+5
+     - Memory write in every slice
+
+``ins_tick`` travels with the broadcast through the same stations.
+A RELEASE leaves the engine for the table one cycle later than a write would leave it for the taps, so that it reaches the slices no earlier than two cycles after every earlier write has been written.
+A FENCE stops the engine for ``FENCE_CYCLES`` (22) cycles, in which it issues neither words nor scan slots.
+
+Miss round trip
+~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Register
+   * - P
+     - The miss leaves stage 20 of the slice
+   * - P+1
+     - Slice miss channel register
+   * - P+2
+     - Pair station buffer
+   * - P+3
+     - Merge table compare, first cycle
+   * - P+4
+     - Merge table compare and allocation
+   * - P+5
+     - Pair station reply register
+   * - P+6
+     - Slice reply register
+
+The reply paths of all four pairs have the same stations, so a release reaches all eight slices at the same edge.
+
+Merge table
+~~~~~~~~~~~
+
+The table keeps for each entry its state (free, live or draining), its key (network and address bits 31:8) and a mask of the slices that have reported it drained.
+The first compare cycle registers the requests of the cycle and compares them with the table.
+The second resolves them in table order (release, then pairs 0 to 3), compares each miss with the allocations and the release made ahead of it in the same and the previous cycle, allocates, and issues replies, releases and request words.
+The result equals that of handling the requests one at a time in table order.
+
+Protocol models
+---------------
+
+The miss, fold, request, install, release and repeated-lookup protocol was model-checked before the merge table's RTL.
+The models and their findings are described in the model document (Gongga-MCL protocol models), and ``make model`` runs them.
+
+Clocks and resets
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Port
+     - Period
+     - Use
+   * - ``core_clk``
+     - ``core_clk``
+     - 889 ps (func), 10 ns (shift)
+     - Slices and spine
+   * - ``reg_clk``
+     - ``reg_clk``
+     - 4.0 ns (func), 10 ns (shift)
+     - Register port front end
+
+The two clocks are asynchronous.
+The register port crosses between them with a request toggle and an acknowledge toggle, each through a two-stage synchronizer, and with data held stable in a register while the toggle travels.
+Each slice and the spine synchronize ``core_rst_n`` themselves, so the raw reset is the only reset net that crosses the top.
+Every register other than the synchronizers' own is reset synchronously from the synchronized reset, because no scan flop of the kit has an asynchronous reset.
+``test_mode`` bypasses the reset synchronizers.
+
+Test
+----
+
+Full scan, with chains of at most 400 flops: 16 chains in each slice, on its outer edge, and 16 in the spine, at the south end.
+Clock gates take ``scan_en`` on their test enable.

@@ -1,0 +1,24 @@
+// Simulation model of the fakeram7_256x32 macro with its Liberty function.
+module fakeram7_256x32 (
+  output reg [32-1:0] rd_out,
+  input      [7:0]    addr_in,
+  input               we_in,
+  input      [32-1:0] wd_in,
+  input               clk,
+  input               ce_in
+);
+
+  reg [32-1:0] mem [0:255];
+
+  // A write replaces the word and the read port returns the old word.
+  always @(posedge clk) begin
+    if (ce_in) begin
+      rd_out <= mem[addr_in];
+      if (we_in)
+        mem[addr_in] <= wd_in;
+    end else begin
+      rd_out <= {32{1'bx}};
+    end
+  end
+
+endmodule
