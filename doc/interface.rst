@@ -419,7 +419,8 @@ An accepted release goes to every slice, behind every reply that the table issue
 Each slice then repeats the lookups of the packets on that merge id's list, in arrival order, with the key rebuilt from the release and the stored low address byte.
 The repeated lookups enter the slice's pipeline ahead of new requests, and none starts before two cycles after every install word accepted before the RELEASE has been written.
 When a slice has repeated the whole list (at once when it holds none), it reports the merge id as drained.
-The entry becomes free when all eight slices have reported it, so a merge id is never reused while any slice still holds packets from its previous use.
+The entry becomes free when all eight slices have reported it and its request word has left the queue, so a merge id is never reused while any slice still holds packets from its previous use, and the queue cannot overflow even when a release overtakes its request word.
+A FULL reply carries merge id 0.
 
 Expiry scan
 ~~~~~~~~~~~
@@ -512,7 +513,7 @@ A core reset alone:
 
 A write that a core reset cuts off may land in some slices and not in others, or not at all.
 Since the level 0 clear follows, no lookup can reach such a word before the control plane writes the map again.
-Releases that the control plane sends for requests issued before the reset are dropped as stale.
+Releases that the control plane sends for requests issued before the reset are dropped as stale, unless a new entry happens to hold the same merge id and key, in which case the release serves that entry as well as any.
 
 A register port reset alone returns the port to idle with ``rp_ack`` low, and leaves lookups, installs, the scan and the registers running as they were.
 An access cut off by it may or may not have taken effect.
