@@ -294,7 +294,7 @@ Install stream
 
 The control plane offers a word with ``cp_ins_valid`` and keeps it until ``cp_ins_ready`` accepts it.
 ``cp_ins_ready`` comes from a register.
-It is low during a core reset and for ``READY_DELAY`` (272) cycles after it ends, while a fence is in force, and when the engine's input buffer is full.
+It is low during a core reset and for ``READY_DELAY`` (272) cycles after it ends, from the cycle after a FENCE is accepted until the fence has ended, and when the engine's input buffer is full.
 
 .. list-table::
    :header-rows: 1
@@ -509,7 +509,7 @@ A core reset alone:
 * holds ``lkp{p}_req_ready``, ``cp_ins_ready`` and ``cp_req_valid`` low;
 * returns the registers to their reset values and ``TIME`` to zero;
 * leaves the node and record memories as they were, except that every slice then writes zero into all 256 level 0 words, so that every lookup misses until the map is built again. ``lkp{p}_req_ready`` stays low during this clear (about 260 cycles), and ``cp_ins_ready`` for 272 cycles after the reset ends;
-* leaves ``rp_ack`` low until the core is out of reset, so a register access in flight completes after it.
+* leaves ``rp_ack`` low until the core is out of reset. A register access in flight, or one whose ``rp_ack`` the host has not yet sampled, is carried out again after the reset ends, on the registers' reset values. In a narrow window it takes effect twice, which changes nothing for any register here.
 
 A write that a core reset cuts off may land in some slices and not in others, or not at all.
 Since the level 0 clear follows, no lookup can reach such a word before the control plane writes the map again.

@@ -1,0 +1,101 @@
+// Control and status registers in the core clock domain.
+module mcl_reg_file
+  import mcl_pkg::*;
+(
+  input  logic        clk,
+  input  logic        rst_n,
+
+  // access from the register port
+  input  logic        access_valid,
+  input  logic        access_write,
+  input  logic [7:0]  access_addr,
+  /* verilator lint_off UNUSEDSIGNAL */
+  input  logic [31:0] access_wdata,        // no register uses bits 31:24
+  /* verilator lint_on UNUSEDSIGNAL */
+  output logic [31:0] read_data,
+
+  // configuration
+  output logic        scan_enable,
+  output logic [23:0] tick_div,
+  output logic [7:0]  scan_interval,
+
+  // status
+  input  logic [15:0] time_stamp,
+  input  logic [9:0]  scan_pointer,
+  input  logic        stale_increment,
+  input  logic [5:0]  live_count,
+  input  logic [5:0]  queue_count
+);
+
+  // ADDRESS MAP
+  localparam logic [7:0] ADDR_ID             = 8'h00;
+  localparam logic [7:0] ADDR_CONTROL        = 8'h04;
+  localparam logic [7:0] ADDR_TICK_DIV       = 8'h08;
+  localparam logic [7:0] ADDR_SCAN_INTERVAL  = 8'h0C;
+  localparam logic [7:0] ADDR_TIME           = 8'h10;
+  localparam logic [7:0] ADDR_STALE_RELEASES = 8'h14;
+  localparam logic [7:0] ADDR_MERGE_STATUS   = 8'h18;
+  localparam logic [7:0] ADDR_SCAN_POINTER   = 8'h1C;
+  localparam logic [7:0] ADDR_PARAMS         = 8'h20;
+
+  localparam logic [31:0] BLOCK_ID = 32'h4D43_4C01;
+
+  // WRITES
+  logic        write_strobe;
+  logic        stale_pulse;
+  logic [15:0] stale_releases;
+
+  assign write_strobe = access_valid & access_write;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      scan_enable   <= 1'b0;
+      tick_div      <= 24'd1024;
+      scan_interval <= 8'd64;
+    end else if (write_strobe) begin
+      if (access_addr == ADDR_CONTROL) begin
+        scan_enable <= access_wdata[0];
+      end
+      if (access_addr == ADDR_TICK_DIV) begin
+        tick_div <= (access_wdata[23:4] == 20'd0) ? 24'(TICK_DIV_MIN) : access_wdata[23:0];
+      end
+      if (access_addr == ADDR_SCAN_INTERVAL) begin
+        scan_interval <= (access_wdata[7:4] == 4'd0) ? 8'(SCAN_INTERVAL_MIN) : access_wdata[7:0];
+      end
+    end
+  end
+
+  // STALE RELEASES
+  // A write clears the count, and a drop in the same cycle still counts.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      stale_pulse    <= 1'b0;
+      stale_releases <= 16'd0;
+    end else begin
+      stale_pulse <= stale_increment;
+      if (write_strobe && access_addr == ADDR_STALE_RELEASES) begin
+        stale_releases <= {15'd0, stale_pulse};
+      end else if (stale_pulse && stale_releases != 16'hFFFF) begin
+        stale_releases <= stale_releases + 16'd1;
+      end
+    end
+  end
+
+  // READS
+  always_comb begin
+    read_data = 32'd0;
+    case (access_addr)
+      ADDR_ID:             read_data = BLOCK_ID;
+      ADDR_CONTROL:        read_data[0] = scan_enable;
+      ADDR_TICK_DIV:       read_data[23:0] = tick_div;
+      ADDR_SCAN_INTERVAL:  read_data[7:0] = scan_interval;
+      ADDR_TIME:           read_data[15:0] = time_stamp;
+      ADDR_STALE_RELEASES: read_data[15:0] = stale_releases;
+      ADDR_MERGE_STATUS:   read_data = {18'd0, queue_count, 2'd0, live_count};
+      ADDR_SCAN_POINTER:   read_data[9:0] = scan_pointer;
+      ADDR_PARAMS:         read_data[5:0] = 6'(MERGE_ENTRIES);
+      default:             read_data = 32'd0;
+    endcase
+  end
+
+endmodule
