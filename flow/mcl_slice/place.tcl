@@ -1,0 +1,35 @@
+source flow/common/stage.tcl
+source flow/common/scan.tcl
+source flow/mcl_slice/setup.tcl
+
+open_stage 2_floorplan
+set_routing_layers -signal $min_routing_layer-$max_routing_layer
+set_dont_use {DFFHQx4_ASAP7_75t_* DFFLQx4_ASAP7_75t_*}
+
+# FIRST PLACEMENT
+# The chains follow the places that the flops take here.
+global_placement -timing_driven -density $place_density
+save_stage 3_1_global
+
+# SCAN CHAINS
+stitch_scan_chains $scan_in_port $scan_out_port $scan_chains $scan_chain_limit \
+  INVx2_ASAP7_75t_R BUFx2_ASAP7_75t_R $build/scan_chains.tsv
+add_global_connection -net VDD -inst_pattern .* -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -inst_pattern .* -pin_pattern {^VSS$} -ground
+global_connect
+save_stage 3_2_scan
+
+# PLACEMENT
+global_placement -incremental -timing_driven -density $place_density
+estimate_parasitics -placement
+buffer_ports -inputs -outputs
+repair_design
+repair_timing -setup
+detailed_placement
+check_placement
+check_design
+
+estimate_parasitics -placement
+report_stage 3_place
+save_stage 3_place 1
+write_verilog -remove_cells [list $tap_master] $build/3_place.v

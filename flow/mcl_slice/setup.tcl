@@ -1,0 +1,59 @@
+# DESIGN
+set design mcl_slice
+set build build/mcl_slice
+set netlist $build/1_synth.v
+set sdc_file constraints/mcl_slice.func.sdc
+
+# KIT
+set kit $::env(FLOW_HOME)/platforms/asap7
+set tech_lef $kit/lef/asap7_tech_1x_201209.lef
+set cell_lefs [lmap vt {L R SL} { string cat $kit/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef }]
+set sram_masters {fakeram_256x64 fakeram_256x128 fakeram7_256x32}
+set thresholds {LVT RVT SLVT}
+set site asap7sc7p5t
+set tap_master TAPCELL_ASAP7_75t_L
+
+# FLOORPLAN
+set core_utilization 0.53      ;# cells, taps and macros over the core
+set core_aspect 0.94           ;# height over width, 160 by 170 um
+set core_margin 0.54           ;# die edge to core, two rows
+set outer_strip 10.0           ;# rows between the outer edge and the SRAMs
+set channel_width 10.0         ;# between facing SRAM pin edges
+set macro_halo 1.0             ;# rows kept off every macro edge
+set tap_distance 25            ;# taps needed within 30 um
+set pin_layer M4
+set outer_ports {lkp_* scan_in* scan_out*}
+set clock_port core_clk
+
+# POWER GRID
+set rail_layer M1
+set strap_layers {M5 M6}
+set supply_pin_layer M6
+
+# ROUTING
+set min_routing_layer M2
+set max_routing_layer M6
+set fill_cells {}                ;# each threshold needs its own, for its implant
+foreach vt {L R SL} {
+  foreach cell {FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10} {
+    lappend fill_cells ${cell}_ASAP7_75t_$vt
+  }
+}
+
+# SCAN
+set scan_chains 16
+set scan_chain_limit 400
+set scan_in_port scan_in
+set scan_out_port scan_out
+set scan_enable_port scan_en
+set scan_skip {*sync*.stage1*} ;# first stages of synchronizers stay out of the chains
+
+# PLACEMENT
+set place_density 0.60
+
+# CLOCK TREE
+set clock_trunk_layers M5-M6
+set clock_root_buffer BUFx12f_ASAP7_75t_L
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set clock_max_skew 40          ;# ps, within the port registers' window of 5% of the period
+set hold_margin 5              ;# ps, for the few ps that flat timing loses inside a block

@@ -1,0 +1,67 @@
+include = "signoff/mcl_slice.limits.toml"
+design = "designs/mcl_slice.json"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/mcl_slice.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/mcl_slice.shift.sdc"]
+
+# Port budgets; the slice's own, derived in the physical design notes.
+[[timing.port]]
+name = "lkp*"
+input_ns = [0.0, 0.355]
+output_ns = [0.0, 0.400]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 4
+
+[[timing.port]]
+name = "scan_*"
+input_ns = [0.0, 0.355]
+output_ns = [0.0, 0.400]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 8
+
+[[timing.port]]
+name = "*"
+input_ns = [0.0, 0.300]
+output_ns = [0.0, 0.300]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 8
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["models/fakeram_256x64.v"]
+
+[[macro]]
+name = "fakeram_256x128"
+model = ["models/fakeram_256x128.v"]
+
+[[macro]]
+name = "fakeram7_256x32"
+model = ["models/fakeram7_256x32.v"]
+
+[files]
+synth = "build/mcl_slice/1_synth.v"
+def = "build/mcl_slice/6_final.def"
+gds = "build/mcl_slice/6_final.gds"
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the flow swaps the flops for scan flops and stitches the chains after the first global placement"
+
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n"]
+modes = ["func"]
+reason = "asserted without a clock and released through the slice's two-stage synchronizer"
+
+[[crossing]]
+scheme = "other"
+from = ["core_rst_n"]
+modes = ["shift"]
+reason = "test_mode bypasses the synchronizer in test, and the tester holds the reset still while it shifts"
