@@ -382,7 +382,7 @@ A lookup that misses leaves the pipeline at the edge at which a hit would have b
 Its slice keeps the handle and the low address byte, and sends the key (network and address) to the merge table.
 The table folds misses by resolution key, which is the network and address bits 31:8.
 
-The table has ``MERGE_ENTRIES`` entries (16).
+The table has ``MERGE_ENTRIES`` entries (15, readable in ``PARAMS``).
 An entry is free, live or draining.
 It takes up to four misses per cycle, one from each pair of slices, and one release.
 Their outcome is that of the following order: the requests of earlier cycles first, and within a cycle the release, then the misses of pairs 0 to 3 (in a pair, the slice whose turn it is).

@@ -2,7 +2,7 @@
 package mcl_pkg;
 
   // SIZES
-  localparam int MERGE_ENTRIES     = 16;   // outstanding resolutions, 8 to 32
+  localparam int MERGE_ENTRIES     = 15;   // outstanding resolutions, 8 to 32; 15 brings the spine nearest 16,000 cells
   localparam int MERGE_ID_BITS     = 5;
   localparam int SLICE_COUNT       = 8;
   localparam int PAIR_COUNT        = 4;
