@@ -1,0 +1,122 @@
+source flow/common/stage.tcl
+source flow/common/scan.tcl
+source flow/gongga_mcl/setup.tcl
+
+read_kit
+read_slice_views
+read_verilog $netlist
+link_design $design
+read_constraints
+
+set db [ord::get_db]
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+proc um {value} { expr {double($value) / $::dbu} }
+
+# OUTLINE
+# Two slices and the spine side by side, four pairs high. The pair pitch is kept on the M4 track pitch,
+# so that every slice's edge pins fall on the top's tracks, and the channel gives up what that costs.
+# The die ends on whole rows and sites.
+set slice [$db findMaster $slice_master]
+set slice_width [um [$slice getWidth]]
+set slice_height [um [$slice getHeight]]
+set row_site [[$db findMaster $tap_master] getSite]
+set site_width [um [$row_site getWidth]]
+set row_height [um [$row_site getHeight]]
+set track [um [[[ord::get_db_tech] findLayer M4] getPitch]]
+set pair_pitch [expr {floor(($slice_height + $channel_width) / $track) * $track}]
+set spine [expr {round($spine_width / $site_width) * $site_width}]
+set east_x [expr {$slice_width + $spine}]
+set die_width [expr {2 * $slice_width + $spine}]
+set die_height [expr {ceil((3 * $pair_pitch + $slice_height) / $row_height) * $row_height}]
+puts [format "floorplan: slice %.2f x %.2f um, spine %.2f um, channel %.2f um, die %.2f x %.2f um" \
+  $slice_width $slice_height $spine [expr {$pair_pitch - $slice_height}] $die_width $die_height]
+
+initialize_floorplan -site $site \
+  -die_area [list 0 0 $die_width $die_height] \
+  -core_area [list 0 0 $die_width $die_height]
+source $kit/openRoad/make_tracks.tcl
+
+# SLICES
+# Slice p of pair p/2 stands west (R0) for even p and east (MY) for odd p, pair 0 at the south end.
+# Each outer edge lies on the die edge, so its lookup and scan pins are the top's.
+set slices {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne $slice_master} continue
+  if {![regexp {^u_slice([0-7])$} [$inst getName] -> index]} {
+    error "floorplan: unexpected slice instance [$inst getName]"
+  }
+  dict set slices $index $inst
+}
+if {[dict size $slices] != 8} {
+  error "floorplan: [dict size $slices] slices found, 8 expected"
+}
+dict for {index inst} $slices {
+  set y [expr {($index / 2) * $pair_pitch}]
+  if {$index % 2 == 0} {
+    place_macro -macro_name [$inst getName] -location [list 0 $y] -orientation R0 -exact
+  } else {
+    place_macro -macro_name [$inst getName] -location [list $east_x $y] -orientation MY -exact
+  }
+  $inst setPlacementStatus FIRM
+}
+
+# TAPS
+# The channels between stacked pairs stay plain, so a halo of half a channel above and below every slice
+# cuts away the rows beside the slices and only the spine keeps rows. A cell in a channel would stand up to
+# 170 um from the spine that it serves.
+set channel_halo [expr {($pair_pitch - $slice_height) / 2 + $row_height}]
+tapcell -distance $tap_distance -tapcell_master $tap_master -endcap_master $tap_master \
+  -halo_width_x $slice_halo -halo_width_y $channel_halo
+
+# OUTER EDGE PINS
+# Each lookup and scan port of pipe p takes the shape and layer of the matching pin of slice p, so the wire
+# between them has no length.
+proc slice_pin_of_port {name} {
+  if {[regexp {^lkp([0-7])_(.*)$} $name -> index pin]} {
+    return [list $index lkp_$pin]
+  }
+  if {[regexp {^scan_(in|out)_s([0-7])(\[.*)$} $name -> way index bit]} {
+    return [list $index scan_$way$bit]
+  }
+  return {}
+}
+
+set outer 0
+foreach bterm [$block getBTerms] {
+  set target [slice_pin_of_port [$bterm getName]]
+  if {![llength $target]} continue
+  lassign $target index pin
+  set iterm [[dict get $slices $index] findITerm $pin]
+  if {$iterm eq "NULL"} {
+    error "floorplan: slice $index has no pin $pin for port [$bterm getName]"
+  }
+  set box [$iterm getBBox]
+  set layer [[lindex [[lindex [[$iterm getMTerm] getMPins] 0] getGeometry] 0] getTechLayer]
+  place_pin -pin_name [$bterm getName] -layer [$layer getName] \
+    -location [list [um [expr {([$box xMin] + [$box xMax]) / 2}]] [um [expr {([$box yMin] + [$box yMax]) / 2}]]] \
+    -pin_size [list [um [expr {[$box xMax] - [$box xMin]}]] [um [expr {[$box yMax] - [$box yMin]}]]]
+  incr outer
+}
+puts "floorplan: $outer outer edge pins placed on their slice pins"
+
+# SOUTH PINS
+# The clock enters at the middle of the spine's south end. Control-plane, register, reset, test and spine scan
+# ports share the rest of that end, and the pin placer orders them by their wires.
+set spine_x0 [expr {$slice_width + $slice_halo}]
+set spine_x1 [expr {$east_x - $slice_halo}]
+place_pin -pin_name $clock_port -layer M5 -location [list [expr {$die_width / 2}] 0] -force_to_die_boundary
+
+set south {}
+foreach bterm [$block getBTerms] {
+  set name [$bterm getName]
+  if {$name ne $clock_port && [matches_any $name $south_ports]} {
+    lappend south $name
+  }
+}
+set_io_pin_constraint -pin_names $south -region bottom:$spine_x0-$spine_x1
+place_pins -hor_layers M4 -ver_layers $south_pin_layers -corner_avoidance 0 \
+  -exclude left:* -exclude right:* -exclude top:* \
+  -exclude bottom:0-$spine_x0 -exclude bottom:$spine_x1-$die_width
+
+save_stage 2_1_floorplan

@@ -1,0 +1,80 @@
+source flow/common/stage.tcl
+source flow/gongga_mcl/setup.tcl
+
+open_top_stage 2_1_floorplan
+
+set block [ord::get_db_block]
+
+# SUPPLIES
+add_global_connection -net VDD -inst_pattern .* -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -inst_pattern .* -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# TOP MESH
+# M8 and M9 cover the die and carry the bumps. M7 straps at the same pitch drop from M8 to the slices' M6
+# supply pins, and in the spine to the M6 and M5 straps over the rows. The slices block M1 to M6, so the
+# rails stay in the spine's rows and the M5 and M6 straps in the spine and the channels.
+define_pdn_grid -name top -voltage_domains CORE -pins M9
+add_pdn_stripe -grid top -layer $rail_layer -width 0.018 -followpins
+add_pdn_stripe -grid top -layer M2 -width 0.018 -followpins
+add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
+add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.5
+add_pdn_stripe -grid top -layer M7 -width $via_strap_width -pitch $mesh_pitch -offset 2.0
+add_pdn_stripe -grid top -layer M8 -width $mesh_width -pitch $mesh_pitch -offset 2.0
+add_pdn_stripe -grid top -layer M9 -width $mesh_width -pitch $mesh_pitch -offset 2.0
+add_pdn_connect -grid top -layers [list $rail_layer M2]
+add_pdn_connect -grid top -layers {M2 M5}
+add_pdn_connect -grid top -layers {M5 M6}
+# The stock via arrays between M6 and M7 break the V6 cut spacing, and those between M8 and M9 the
+# M8 and M9 rules of the GDS check, so both get an explicit cut pitch.
+add_pdn_connect -grid top -layers {M6 M7} -cut_pitch 0.078
+add_pdn_connect -grid top -layers {M7 M8}
+add_pdn_connect -grid top -layers {M8 M9} -cut_pitch 0.114
+
+# SLICES
+# Every M7 strap that crosses a slice lands on each of its M6 supply pins.
+define_pdn_grid -name slice -voltage_domains CORE -macro -cells $slice_master \
+  -halo [list $slice_halo $slice_halo $slice_halo $slice_halo]
+add_pdn_connect -grid slice -layers {M6 M7} -cut_pitch 0.078
+
+pdngen
+check_power_grid -net VDD
+check_power_grid -net VSS
+
+# M7 OVER THE SLICES
+# Signal routes stay off M7 over the slices, where it carries only the via stacks. Every gap between two
+# straps is blocked, less twice the M7 spacing on each side, which leaves too little room for a wire.
+set m7 [[ord::get_db_tech] findLayer M7]
+set gap [expr {2 * [$m7 getSpacing]}]
+set blocked 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne $slice_master} continue
+  set box [$inst getBBox]
+  set straps {}
+  foreach net {VDD VSS} {
+    foreach swire [[$block findNet $net] getSWires] {
+      foreach wire [$swire getWires] {
+        if {[$wire isVia] || [$wire getTechLayer] ne $m7} continue
+        if {[$wire xMax] <= [$box xMin] || [$wire xMin] >= [$box xMax]} continue
+        lappend straps [list [$wire xMin] [$wire xMax]]
+      }
+    }
+  }
+  set x [$box xMin]
+  foreach strap [lsort -integer -index 0 $straps] {
+    lassign $strap left right
+    if {$left - $gap > $x} {
+      odb::dbObstruction_create $block $m7 $x [$box yMin] [expr {$left - $gap}] [$box yMax]
+      incr blocked
+    }
+    set x [expr {$right + $gap}]
+  }
+  if {$x < [$box xMax]} {
+    odb::dbObstruction_create $block $m7 $x [$box yMin] [$box xMax] [$box yMax]
+    incr blocked
+  }
+}
+puts "pdn: $blocked M7 blockages between the straps over the slices"
+
+save_stage 2_2_pdn
