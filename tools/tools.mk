@@ -8,6 +8,8 @@ PNR_VERSION = laypnr --version
 
 # SIMULATION
 SIM = poppy sim
+# $(call SIM_TOP,FILE_LIST,TOP): one four-state run of a testbench top; exits 1 on an error
+SIM_TOP = poppy sim -f $(1) --top $(2)
 SIM_VERSION = poppy --version
 
 # EQUIVALENCE
