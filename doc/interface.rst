@@ -414,6 +414,8 @@ A RELEASE is accepted by the table only when its merge id names a live entry who
 The entry then becomes draining, no miss folds into it from that point on, and a later miss on the same key allocates another entry.
 A release that names a free or draining entry, or an entry with another key, is dropped and counted in ``STALE_RELEASES``.
 This covers a release that repeats an earlier one and one that was sent before a core reset.
+A repeated or old RELEASE whose merge id has since been allocated again under the same key is accepted for that entry, even before its request word has left the queue, and ends that resolution early.
+The later RELEASE of that request is then dropped and counted.
 
 An accepted release goes to every slice, behind every reply that the table issued before it.
 Each slice then repeats the lookups of the packets on that merge id's list, in arrival order, with the key rebuilt from the release and the stored low address byte.
@@ -546,7 +548,11 @@ Meeting points
    * - A miss merged before its entry's release
      - Parked before the slice drains, and repeated by that drain
    * - A repeated or stale release
-     - Dropped and counted
+     - Dropped and counted, unless its merge id has since been allocated again under its key (see `Releases`_)
+   * - Two RELEASEs of one merge id and key in consecutive cycles
+     - The first is accepted, the second is dropped and counted
+   * - A RELEASE whose entry was allocated under its key in the previous cycle
+     - Accepted
    * - A merge reply and a release reach one slice in the same cycle
      - The reply is parked first, then the list is drained
    * - Two lookups of one pipe, the first parked

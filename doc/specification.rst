@@ -314,15 +314,20 @@ The reply paths of all four pairs have the same stations, so a release reaches a
 Merge table
 ~~~~~~~~~~~
 
-The table keeps for each entry its state (free, live or draining), its key (network and address bits 31:8) and a mask of the slices that have reported it drained.
+The table keeps for each entry its state (free, live or draining), its key (network and address bits 31:8), a flag set while its request word waits in the request queue, and a mask of the slices that have reported it drained.
 The first compare cycle registers the requests of the cycle and compares them with the table.
-The second resolves them in table order (release, then pairs 0 to 3), compares each miss with the allocations and the release made ahead of it in the same and the previous cycle, allocates, and issues replies, releases and request words.
+The second resolves them in table order (release, then pairs 0 to 3).
+It corrects each first-cycle compare, the release's included, with the changes made since, in table order: the release and allocations of the previous cycle, then the release of the same cycle and the allocations of the pairs ahead.
+So a release whose entry was released in the previous cycle is dropped, and one whose entry was allocated in the previous cycle under its key is accepted.
+A miss that matches no live entry takes the lowest entry that is free in the second cycle and not taken by a pair ahead.
+The second cycle then issues replies, releases and request words.
 The result equals that of handling the requests one at a time in table order.
 
 Protocol models
 ---------------
 
-The miss, fold, request, install, release and repeated-lookup protocol was model-checked before the merge table's RTL.
+The miss, fold, request, install, release and repeated-lookup protocol is model-checked in two small models, a message model and a cycle-by-cycle model of the merge table's compare.
+They were written alongside the merge table's RTL rather than before it.
 The models and their findings are described in the model document (Gongga-MCL protocol models), and ``make model`` runs them.
 
 Clocks and resets
