@@ -48,6 +48,11 @@ if {[info exists ::env(SYNTH_BLACKBOXES)]} {
     lappend boxes -blackbox $module
   }
 }
+# The modules that SYNTH_KEEP_MODULES names are built alone, with the ports of the text, so that none of
+# their gates merges into the logic around them.
+if {[info exists ::env(SYNTH_KEEP_MODULES)]} {
+  set_keep_hierarchy -ports {*}$::env(SYNTH_KEEP_MODULES)
+}
 read_rtl -top $top {*}$boxes {*}$sources
 read_sdc -read_dir /opt/signoff $sdc
 
