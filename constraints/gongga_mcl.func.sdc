@@ -43,14 +43,17 @@ set control_inputs [get_ports {cp_ins_valid cp_ins_data[*] cp_req_ready}]
 set control_outputs [get_ports {cp_ins_ready cp_req_valid cp_req_data[*]}]
 set register_inputs [get_ports {rp_req rp_write rp_addr[*] rp_wdata[*]}]
 set register_outputs [get_ports {rp_ack rp_rdata[*]}]
-set spine_scan_inputs [get_ports {scan_in_sp[*]}]
-set spine_scan_outputs [get_ports {scan_out_sp[*]}]
+set core_scan_chains {0 1 2 3 4 5 6 7 8 9 10 11 12 13 14}
+set spine_scan_inputs [get_ports [lmap k $core_scan_chains { string cat scan_in_sp {[} $k {]} }]]
+set spine_scan_outputs [get_ports [lmap k $core_scan_chains { string cat scan_out_sp {[} $k {]} }]]
+set register_scan_input [get_ports {scan_in_sp[15]}]
+set register_scan_output [get_ports {scan_out_sp[15]}]
 set test_inputs [get_ports {scan_en test_mode}]
 
 # DRIVERS AND LOADS
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
 set_load 4 $lookup_outputs
-set_load 8 [concat $control_outputs $register_outputs $slice_scan_outputs $spine_scan_outputs]
+set_load 8 [concat $control_outputs $register_outputs $slice_scan_outputs $spine_scan_outputs $register_scan_output]
 
 source /opt/signoff/sdc.tcl
 set core_outside [at_mean_arrival core_clk]
@@ -79,6 +82,12 @@ set_input_delay {*}$core_outside -max 480 $spine_scan_inputs
 set_input_delay {*}$core_outside -min 0 $spine_scan_inputs
 set_output_delay {*}$core_outside -max 480 $spine_scan_outputs
 set_output_delay {*}$core_outside -min 0 $spine_scan_outputs
+
+# Chain 15 holds the register port's flops, so its ports are timed on reg_clk with the same delays.
+set_input_delay {*}$reg_outside -max 480 $register_scan_input
+set_input_delay {*}$reg_outside -min 0 $register_scan_input
+set_output_delay {*}$reg_outside -max 480 $register_scan_output
+set_output_delay {*}$reg_outside -min 0 $register_scan_output
 
 # TEST PORTS, SOUTH END
 # scan_en and test_mode are static in both modes. They arrive early in the cycle, so that the enable's tree,
@@ -109,14 +118,9 @@ set_false_path -hold -from [get_clocks core_clk] -to [get_clocks reg_clk]
 set_max_delay $core_period -ignore_clock_latency -from [get_ports core_rst_n]
 # The synchronizers take care of release timing, so no hold check applies from the raw core reset.
 set_false_path -hold -from [get_ports core_rst_n]
-# A core reset also takes cp_ins_ready, cp_req_valid and every lkp{p}_req_ready low at once, through the
-# clear of the spine's or the slice's synchronizer and asynchronously to the ports' clock. Transfers in flight
-# are dropped by the reset anyway, so the outside only needs to see the low level within two core periods.
-set_max_delay [expr {2 * $core_period}] -ignore_clock_latency -from [get_ports core_rst_n] \
-  -to [get_ports {cp_ins_ready cp_req_valid lkp*_req_ready}]
-# A core reset also clears rp_ack at once, through the register port's own synchronizer of the core reset
-# and asynchronously to reg_clk, so that path gets one register port period as its bound.
-set_max_delay $reg_period -ignore_clock_latency -from [get_ports core_rst_n] -to [get_ports rp_ack]
+# With test_mode low the raw reset reaches cp_ins_ready, cp_req_valid, lkp{p}_req_ready and rp_ack only
+# through the clears of the synchronizers, which the timer does not follow, so the bounds that the shift mode
+# puts on those ports have nothing to match here.
 # reg_rst_n reaches only the register port's reset synchronizer and, through its clear, rp_ack, so it gets
 # a bound of one register port period.
 set_max_delay $reg_period -ignore_clock_latency -from [get_ports reg_rst_n]

@@ -41,14 +41,17 @@ set control_inputs [get_ports {cp_ins_valid cp_ins_data[*] cp_req_ready}]
 set control_outputs [get_ports {cp_ins_ready cp_req_valid cp_req_data[*]}]
 set register_inputs [get_ports {rp_req rp_write rp_addr[*] rp_wdata[*]}]
 set register_outputs [get_ports {rp_ack rp_rdata[*]}]
-set spine_scan_inputs [get_ports {scan_in_sp[*]}]
-set spine_scan_outputs [get_ports {scan_out_sp[*]}]
+set core_scan_chains {0 1 2 3 4 5 6 7 8 9 10 11 12 13 14}
+set spine_scan_inputs [get_ports [lmap k $core_scan_chains { string cat scan_in_sp {[} $k {]} }]]
+set spine_scan_outputs [get_ports [lmap k $core_scan_chains { string cat scan_out_sp {[} $k {]} }]]
+set register_scan_input [get_ports {scan_in_sp[15]}]
+set register_scan_output [get_ports {scan_out_sp[15]}]
 set test_inputs [get_ports {scan_en test_mode}]
 
 # DRIVERS AND LOADS
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
 set_load 4 $lookup_outputs
-set_load 8 [concat $control_outputs $register_outputs $slice_scan_outputs $spine_scan_outputs]
+set_load 8 [concat $control_outputs $register_outputs $slice_scan_outputs $spine_scan_outputs $register_scan_output]
 
 source /opt/signoff/sdc.tcl
 set core_outside [at_mean_arrival core_clk]
@@ -77,6 +80,12 @@ set_input_delay {*}$core_outside -max 480 $spine_scan_inputs
 set_input_delay {*}$core_outside -min 0 $spine_scan_inputs
 set_output_delay {*}$core_outside -max 480 $spine_scan_outputs
 set_output_delay {*}$core_outside -min 0 $spine_scan_outputs
+
+# Chain 15 holds the register port's flops, so its ports are timed on reg_clk with the same delays.
+set_input_delay {*}$reg_outside -max 480 $register_scan_input
+set_input_delay {*}$reg_outside -min 0 $register_scan_input
+set_output_delay {*}$reg_outside -max 480 $register_scan_output
+set_output_delay {*}$reg_outside -min 0 $register_scan_output
 
 # TEST PORTS, SOUTH END
 # scan_en and test_mode are static in both modes. They arrive early in the cycle, so that the enable's tree,

@@ -31,8 +31,11 @@ module mcl_ingress
   localparam logic [8:0] DELAY_LAST = 9'(READY_DELAY - 1);
 
   // INSTALL PORT REGISTERS
-  // Both entries load straight from the pins, so nothing but the enable
-  // sits in front of them.
+  // The entry under the write pointer takes the pins in every cycle that
+  // shows ready, whether or not a word is offered, and the valid bit only
+  // moves the pointer. Ready is shown only while that entry is free, and
+  // cp_ins_valid then reaches plain flip-flops only, never a clock gate,
+  // whose enable is due well before the registers' clock.
   logic                    ready_q;
   logic                    push;
   logic                    pop;
@@ -52,8 +55,8 @@ module mcl_ingress
   assign word_valid   = count != 2'd0;
   assign pop          = word_valid & word_ready;
   assign word_data    = read_ptr ? entry1 : entry0;
-  assign load0        = push & !write_ptr;
-  assign load1        = push & write_ptr;
+  assign load0        = cp_ins_ready & !write_ptr;
+  assign load1        = cp_ins_ready & write_ptr;
 
   mcl_clock_gate u_gate0 (
     .clk         (clk),
@@ -136,7 +139,10 @@ module mcl_ingress
   // REQUEST PORT REGISTERS
   // The output register drives the pins. The skid register takes the word
   // that the table sends in the cycle after the output stalls, so req_ready
-  // can come from a register.
+  // can come from a register. cp_req_ready selects the output register's
+  // data instead of its clock gate, for the same reason as cp_ins_valid, and
+  // the skid register loads every arriving word, which is read only when it
+  // was left behind by a stall.
   logic        out_valid;
   logic        skid_valid;
   logic        skid_valid_next;
@@ -151,8 +157,8 @@ module mcl_ingress
   assign cp_req_valid    = out_valid & rst_n;
   assign arrive          = req_valid & req_ready;
   assign out_free        = !out_valid | cp_req_ready;
-  assign out_load        = out_free & (skid_valid | arrive);
-  assign skid_load       = arrive & !out_free;
+  assign out_load        = skid_valid | arrive;
+  assign skid_load       = arrive;
   assign skid_valid_next = !out_free & (skid_valid | arrive);
 
   mcl_clock_gate u_out_gate (
@@ -170,7 +176,9 @@ module mcl_ingress
   );
 
   always_ff @(posedge out_gclk) begin
-    cp_req_data <= skid_valid ? skid_data : req_data;
+    if (out_free) begin
+      cp_req_data <= skid_valid ? skid_data : req_data;
+    end
   end
 
   always_ff @(posedge skid_gclk) begin

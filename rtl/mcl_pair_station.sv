@@ -51,37 +51,44 @@ module mcl_pair_station
   // MISS BUFFERS
   // Two words per slice, oldest in place 0, matching the slice's two credits.
   logic [1:0][1:0]                 buffer_valid;
-  logic [1:0][1:0][WORD_BITS-1:0]  buffer_word;
   logic [1:0][WORD_BITS-1:0]       incoming;
   logic [1:0]                      grant;
+  logic [1:0]                      front_valid;    // place 0 after the next edge
+  logic [1:0][WORD_BITS-1:0]       front_word;
 
   for (genvar s = 0; s < 2; s++) begin : g_buffer
     logic                 push;
     logic                 pop;
+    logic                 shift;
     logic [1:0]           load;
+    logic [1:0]           valid_next;
     logic [1:0]           place_clk;
+    logic [WORD_BITS-1:0] word0_next;
     logic [WORD_BITS-1:0] word0_q;
     logic [WORD_BITS-1:0] word1_q;
 
     assign incoming[s] = {slice_mreq_kind[s], slice_mreq_net[s], slice_mreq_addr[s]};
     assign push        = slice_mreq_valid[s];
     assign pop         = grant[s];
+    assign shift       = pop && buffer_valid[s][1];
 
     assign load[0] = push && (!buffer_valid[s][0] || (pop && !buffer_valid[s][1]));
     assign load[1] = push && (pop ? buffer_valid[s][1] : buffer_valid[s][0] && !buffer_valid[s][1]);
+
+    assign valid_next[0] = buffer_valid[s][1] || push || (buffer_valid[s][0] && !pop);
+    assign valid_next[1] = push ? buffer_valid[s][0] && (buffer_valid[s][1] || !pop) : buffer_valid[s][1] && !pop;
 
     always_ff @(posedge clk) begin
       if (!rst_n) begin
         buffer_valid[s] <= '0;
       end else begin
-        buffer_valid[s][0] <= buffer_valid[s][1] || push || (buffer_valid[s][0] && !pop);
-        buffer_valid[s][1] <= push ? buffer_valid[s][0] && (buffer_valid[s][1] || !pop) : buffer_valid[s][1] && !pop;
+        buffer_valid[s] <= valid_next;
       end
     end
 
     mcl_clock_gate u_gate0 (
       .clk         (clk),
-      .enable      (load[0] || (pop && buffer_valid[s][1])),
+      .enable      (load[0] || shift),
       .test_enable (test_enable),
       .gated_clk   (place_clk[0])
     );
@@ -93,20 +100,26 @@ module mcl_pair_station
       .gated_clk   (place_clk[1])
     );
 
-    always_ff @(posedge place_clk[0]) begin
-      if (pop && buffer_valid[s][1]) begin
-        word0_q <= word1_q;
+    always_comb begin
+      if (shift) begin
+        word0_next = word1_q;
+      end else if (load[0]) begin
+        word0_next = incoming[s];
       end else begin
-        word0_q <= incoming[s];
+        word0_next = word0_q;
       end
+    end
+
+    always_ff @(posedge place_clk[0]) begin
+      word0_q <= word0_next;
     end
 
     always_ff @(posedge place_clk[1]) begin
       word1_q <= incoming[s];
     end
 
-    assign buffer_word[s][0] = word0_q;
-    assign buffer_word[s][1] = word1_q;
+    assign front_valid[s] = valid_next[0];
+    assign front_word[s]  = word0_next;
 
     assert property (@(posedge clk) disable iff (!rst_n)
       !(push && buffer_valid[s][1] && !pop))
@@ -115,24 +128,47 @@ module mcl_pair_station
 
   // ARBITER
   // Round robin: the slice not granted last goes first when both wait.
-  logic turn;   // 1: east goes first
+  // The grant of the next cycle is formed from the next state of the
+  // buffers and registered with the word that it selects, so the miss
+  // leaves for the table from registers and has the whole cycle for the
+  // spine and the first compare. The reset clears only the valid bit, and
+  // the slice and word registers are read only while it is set.
+  logic       turn;        // 1: east goes first
+  logic       turn_next;
+  logic [1:0] grant_next;
 
   assign grant[0] = buffer_valid[0][0] && (!buffer_valid[1][0] || !turn);
   assign grant[1] = buffer_valid[1][0] && (!buffer_valid[0][0] || turn);
 
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      turn <= 1'b0;
-    end else if (grant[0]) begin
-      turn <= 1'b1;
+  always_comb begin
+    if (grant[0]) begin
+      turn_next = 1'b1;
     end else if (grant[1]) begin
-      turn <= 1'b0;
+      turn_next = 1'b0;
+    end else begin
+      turn_next = turn;
     end
   end
 
-  assign table_miss_valid = |grant;
-  assign table_miss_slice = grant[1];
-  assign {table_miss_kind, table_miss_net, table_miss_addr} = grant[1] ? buffer_word[1][0] : buffer_word[0][0];
+  assign grant_next[0] = front_valid[0] && (!front_valid[1] || !turn_next);
+  assign grant_next[1] = front_valid[1] && (!front_valid[0] || turn_next);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      turn             <= 1'b0;
+      table_miss_valid <= 1'b0;
+    end else begin
+      turn             <= turn_next;
+      table_miss_valid <= |grant_next;
+    end
+  end
+
+  // These load in every cycle. A clock gate would need its enable, which
+  // follows the slices' miss valid, well before the registers' clock edge.
+  always_ff @(posedge clk) begin
+    table_miss_slice                                   <= grant_next[1];
+    {table_miss_kind, table_miss_net, table_miss_addr} <= grant_next[1] ? front_word[1] : front_word[0];
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin

@@ -115,10 +115,17 @@ reason = "read data, loaded on core_clk in the cycle that flips the acknowledge 
 
 # RESETS
 [[crossing]]
+scheme = "other"
+from = ["core_rst_n"]
+to = ["u_slice*"]
+modes = ["func"]
+reason = "raw core reset, into each slice's own reset synchronizer, which the slice's sign-off checks; the top sees the slice only through its timing view"
+
+[[crossing]]
 scheme = "reset"
 from = ["core_rst_n"]
 modes = ["func"]
-reason = "raw core reset, into the reset synchronizer of the spine (u_core_reset_sync) and of every slice"
+reason = "raw core reset, into the reset synchronizer of the spine (u_core_reset_sync)"
 
 [[crossing]]
 scheme = "reset"

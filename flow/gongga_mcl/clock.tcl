@@ -99,7 +99,10 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
 # REPAIR
+# Setup with scan_en low, as at placement, and hold with it free, so that the shift paths are repaired too.
+set_case_analysis 0 [get_ports $scan_enable_port]
 repair_timing -setup
+unset_case_analysis [get_ports $scan_enable_port]
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 check_placement

@@ -13,6 +13,42 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 proc um {value} { expr {double($value) / $::dbu} }
 
+# RESET BYPASS
+# Synthesis keeps each reset synchronizer whole, but builds its bypass (test_mode ? rst_in_n : stage2) with a
+# third term that repeats the reset where both arms agree, for simulations with test_mode unknown. That term
+# also carries the raw reset past the synchronizer with test_mode at 0, which the crossing check and the timer
+# both follow, so each such gate becomes the two-term gate of the same function.
+set bypass {}
+foreach iterm [[[$block findBTerm test_mode] getNet] getITerms] {
+  set gate [$iterm getInst]
+  if {[regexp {^(AO|OA|AOI|OAI)222(x\w+_ASAP7_75t_\w+)$} [[$gate getMaster] getName] -> kind size]} {
+    lappend bypass $gate $kind $size
+  }
+}
+if {[llength $bypass] != 12} {
+  error "floorplan: [expr {[llength $bypass] / 3}] reset bypass gates on test_mode, 4 expected"
+}
+foreach {gate kind size} $bypass {
+  set name [$gate getName]
+  set nets {}
+  foreach pin {A1 A2 B1 B2 C1 C2 Y} {
+    dict set nets $pin [[$gate findITerm $pin] getNet]
+  }
+  if {[lsort [list [dict get $nets C1] [dict get $nets C2]]] ne [lsort [list [dict get $nets A2] [dict get $nets B2]]]} {
+    error "floorplan: the reset bypass gate $name has no consensus term"
+  }
+  set plain [$db findMaster ${kind}22$size]
+  if {$plain eq "NULL"} {
+    error "floorplan: no ${kind}22$size for the reset bypass gate $name"
+  }
+  odb::dbInst_destroy $gate
+  set gate [odb::dbInst_create $block $plain $name]
+  foreach pin {A1 A2 B1 B2 Y} {
+    [$gate findITerm $pin] connect [dict get $nets $pin]
+  }
+  puts "floorplan: reset bypass $name is now [$plain getName]"
+}
+
 # OUTLINE
 # Two slices and the spine side by side, four pairs high. The pair pitch is kept on the M4 track pitch,
 # so that every slice's edge pins fall on the top's tracks, and the channel gives up what that costs.

@@ -18,14 +18,125 @@ foreach bterm [$block getBTerms] {
 }
 set_dont_touch [get_nets $outer_nets]
 
+# SOUTH END
+# The control-plane ports register at the south end, where their pins are, and the core reset synchronizer
+# stands beside them because its output also gates cp_ins_ready and cp_req_valid. Left free, the placer drew the
+# ingress 200 um north towards the install engine, and the port paths then missed their budgets.
+set west [[[$block findInst u_slice0] getBBox] xMax]
+set east [[[$block findInst u_slice1] getBBox] xMin]
+set region [odb::dbRegion_create $block south_end]
+odb::dbBox_create $region $west 0 $east [expr {round($south_end_height * [$block getDbUnitsPerMicron])}]
+set group [odb::dbGroup_create $region south_end]
+set held 0
+foreach inst [$block getInsts] {
+  if {[matches_any [$inst getName] $south_end_units]} {
+    $group addInst $inst
+    incr held
+  }
+}
+puts "place: $held cells held in the south end"
+
 # FIRST PLACEMENT
 # The chains follow the places that the flops take here.
 global_placement -timing_driven -density $place_density
 save_stage 3_1_global
 
 # SCAN CHAINS
-stitch_scan_chains $scan_in_port $scan_out_port $scan_chains $scan_chain_limit \
-  INVx2_ASAP7_75t_R BUFx2_ASAP7_75t_R $build/scan_chains.tsv
+# The spine is 40 um wide and 670 um long, with its scan ports at the south end. The flops are cut into bands of
+# equal count across the spine, and each chain runs north along the west half of its band and back south along
+# the east half, so that both of its ends lie by the south ports. The flops of reg_clk form a chain of their own,
+# which needs no lockup latch. QN feeds the next SI, so every second flop holds the complement, and a chain of odd
+# length ends in an inverter, so that scan_out repeats scan_in.
+set db [ord::get_db]
+set on_reg_clock {}
+foreach cell [all_registers -clock reg_clk -edge_triggered] {
+  dict set on_reg_clock [[sta::sta_to_db_inst $cell] getName] 1
+}
+set core_flops {}
+set reg_flops {}
+foreach inst [$block getInsts] {
+  if {![string match SDFH* [[$inst getMaster] getName]]} continue
+  set box [$inst getBBox]
+  set entry [list $inst [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+  if {[dict exists $on_reg_clock [$inst getName]]} {
+    lappend reg_flops $entry
+  } else {
+    lappend core_flops $entry
+  }
+}
+if {[llength $reg_flops] > $scan_chain_limit} {
+  error "scan: [llength $reg_flops] reg_clk flops, over one chain of $scan_chain_limit"
+}
+set core_chains [expr {$scan_chains - 1}]
+set core_length [expr {([llength $core_flops] + $core_chains - 1) / $core_chains}]
+if {$core_length > $scan_chain_limit} {
+  error "scan: [llength $core_flops] core_clk flops need chains of $core_length, over $scan_chain_limit"
+}
+
+# The register port's chain takes its own port pair, which the constraints time on reg_clk, and the bands of
+# core_clk take the others in order of x.
+set ports {}
+for {set k 0} {$k < $scan_chains} {incr k} {
+  if {$k == $scan_reg_chain} continue
+  set pin [[$block findBTerm "$scan_in_port\[$k\]"] getBBox]
+  lappend ports [list $k [expr {([$pin xMin] + [$pin xMax]) / 2}]]
+}
+set ports [lsort -integer -index 1 $ports]
+set chains [dict create $scan_reg_chain $reg_flops]
+set core_flops [lsort -integer -index 1 $core_flops]
+for {set band 0} {$band < $core_chains} {incr band} {
+  dict set chains [lindex $ports $band 0] [lrange $core_flops [expr {$band * $core_length}] [expr {($band + 1) * $core_length - 1}]]
+}
+
+set out [open $build/scan_chains.tsv w]
+puts $out "chain\tposition\tinstance\tstored"
+dict for {k members} $chains {
+  set members [lsort -integer -index 1 $members]
+  set half [expr {[llength $members] / 2}]
+  set north [lsort -integer -index 2 [lrange $members 0 [expr {$half - 1}]]]
+  set south [lsort -integer -decreasing -index 2 [lrange $members $half end]]
+
+  set source [port_net $block "$scan_in_port\[$k\]"]
+  set position 0
+  foreach entry [concat $north $south] {
+    set inst [lindex $entry 0]
+    [$inst findITerm SI] connect $source
+    set source [[$inst findITerm QN] getNet]
+    if {$source eq "NULL"} {
+      set source [odb::dbNet_create $block "[$inst getName]_scan_q"]
+      [$inst findITerm QN] connect $source
+    }
+    puts $out "$k\t$position\t[$inst getName]\t[expr {$position % 2 ? "inverted" : "same"}]"
+    incr position
+  }
+
+  set port [$block findBTerm "$scan_out_port\[$k\]"]
+  set old [$port getNet]
+  if {$old ne "NULL"} {
+    foreach iterm [$old getITerms] {
+      if {[$iterm isOutputSignal]} {
+        odb::dbInst_destroy [$iterm getInst]
+      }
+    }
+    $port disconnect
+    if {[llength [$old getITerms]] == 0 && [llength [$old getBTerms]] == 0} {
+      odb::dbNet_destroy $old
+    }
+  }
+  set sink [odb::dbNet_create $block "$scan_out_port\[$k\]"]
+  $port connect $sink
+  set end [odb::dbInst_create $block [$db findMaster [expr {$position % 2 ? "INVx2_ASAP7_75t_R" : "BUFx2_ASAP7_75t_R"}]] scan_end_$k]
+  [$end findITerm A] connect $source
+  [$end findITerm Y] connect $sink
+  set last [[lindex $south end 0] getBBox]
+  $end setLocation [$last xMin] [$last yMin]
+  $end setPlacementStatus PLACED
+  puts "scan: chain $k of $position flops"
+}
+close $out
+remove_dangling_ties
+puts "scan: [llength $core_flops] core_clk flops in $core_chains chains, [llength $reg_flops] reg_clk flops in chain $scan_reg_chain"
+
 add_global_connection -net VDD -inst_pattern .* -pin_pattern {^VDD$} -power
 add_global_connection -net VSS -inst_pattern .* -pin_pattern {^VSS$} -ground
 global_connect
@@ -36,6 +147,13 @@ global_placement -incremental -timing_driven -density $place_density
 estimate_parasitics -placement
 buffer_ports -inputs -outputs
 repair_design
+
+# Setup is repaired with scan_en low, as sign-off times the functional mode. Left free, the enable's own paths
+# into the slices, which no mode times, would take the repair's effort.
+set_case_analysis 0 [get_ports $scan_enable_port]
+estimate_parasitics -placement
+repair_timing -setup
+unset_case_analysis [get_ports $scan_enable_port]
 detailed_placement
 check_placement
 

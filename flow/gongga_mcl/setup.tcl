@@ -43,11 +43,14 @@ set scan_chains 16
 set scan_chain_limit 400
 set scan_in_port scan_in_sp
 set scan_out_port scan_out_sp
+set scan_reg_chain 15          ;# the register port's flops, on reg_clk in the constraints
 set scan_enable_port scan_en
 set scan_skip {*stage1*}       ;# first stages of synchronizers stay out of the chains
 
 # PLACEMENT
 set place_density 0.60
+set south_end_height 30.0      ;# um of the spine held for the port units
+set south_end_units {u_ingress.* u_core_reset_sync/*}
 
 # CLOCK TREE
 set clock_trunk_layer M7

@@ -6,6 +6,11 @@ TOP_RTL := $(shell python3 scripts/design_files.py design.json)
 TOP_SDC := constraints/gongga_mcl.func.sdc constraints/gongga_mcl.shift.sdc
 TOP_FLOW := flow/common/stage.tcl flow/common/scan.tcl flow/gongga_mcl/setup.tcl $(TOP_SDC)
 
+# Every stage of the top runs on the same number of threads, whatever THREADS the caller gives, so that a
+# rebuild repeats its layout. Private keeps the count from the slice's stages when the top rebuilds them.
+TOP_THREADS := 4
+$(TOP)/%: override private THREADS := $(TOP_THREADS)
+
 # The slices are hardened blocks. The layout reads the abstract and timing views that the slice flow writes,
 # and synthesis keeps each slice an instance, timed by its slow view where one exists, so that CI can
 # synthesize the top without building the slice.
@@ -25,7 +30,7 @@ $(TOP)/.synth.sum: FORCE
 $(TOP)/1_synth.v: $(TOP)/.synth.sum
 	@mkdir -p $(TOP)/logs $(TOP)/reports
 	rm -rf $(TOP)/synth_stages
-	SYNTH_BLACKBOXES=mcl_slice SYNTH_EXTRA_LIBS="$(filter %_slow.lib,$(SLICE_LIBS))" \
+	SYNTH_BLACKBOXES=mcl_slice SYNTH_KEEP_MODULES=mcl_reset_sync SYNTH_EXTRA_LIBS="$(filter %_slow.lib,$(SLICE_LIBS))" \
 	$(SYNTH) gongga_mcl $@ constraints/gongga_mcl.func.sdc $(TOP)/synth_stages $(TOP)/reports $(TOP_RTL) \
 	  2>&1 | tee $(TOP)/logs/1_synth.log
 	python3 scripts/cell_mix.py $@ | tee $(TOP)/reports/synth_mix.txt
