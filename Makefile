@@ -1,8 +1,9 @@
 SHELL := bash
 .SHELLFLAGS := -o pipefail -c
 .DELETE_ON_ERROR:
-.PHONY: FORCE ci versions synth-slice place-slice cts-slice eco-slice check-floorplan check-floorplan-bad \
-        eqcheck-slice early-slice
+.PHONY: FORCE ci versions model xcheck xcheck-bad synth-slice place-slice cts-slice global-route-slice route-slice final-slice gds-slice \
+        views-slice image-slice slice eco-slice check-floorplan check-floorplan-bad eqcheck-slice early-slice \
+        signoff-slice
 
 export FLOW_HOME ?= /opt/orfs/flow
 export THREADS ?= 8
@@ -20,9 +21,9 @@ SLOW_LIBS := $(foreach vt,LVT RVT SLVT,$(addprefix $(KIT_LIB)/asap7sc7p5t_,AO_$(
 SRAM_LIBS := $(addprefix $(KIT_LIB)/,fakeram_256x64.lib fakeram_256x128.lib fakeram7_256x32.lib)
 
 # CI
+# Landing check, run by .ci/run
 ci:
-	signoff run signoff/mcl_slice.toml --only lock,design,bench
-	$(MAKE) place-slice eqcheck-slice check-floorplan check-floorplan-bad early-slice
+	scripts/ci.sh
 
 versions:
 	$(SYNTH_VERSION); $(PNR_VERSION); $(SIM_VERSION); $(EQCHECK_VERSION)
@@ -31,7 +32,8 @@ versions:
 SLICE := build/mcl_slice
 SLICE_RTL := $(shell python3 scripts/design_files.py designs/mcl_slice.json)
 SLICE_SDC := constraints/mcl_slice.func.sdc constraints/mcl_slice.shift.sdc
-SLICE_FLOW := flow/common/stage.tcl flow/common/scan.tcl flow/mcl_slice/setup.tcl $(SLICE_SDC)
+SLICE_FLOW := flow/common/stage.tcl flow/common/scan.tcl flow/mcl_slice/setup.tcl flow/mcl_slice/checks.tcl $(SLICE_SDC)
+SLICE_VIEWS := $(SLICE)/views
 
 $(SLICE)/logs:
 	mkdir -p $@ $(SLICE)/reports
@@ -39,6 +41,14 @@ $(SLICE)/logs:
 synth-slice: $(SLICE)/1_synth.v
 place-slice: $(SLICE)/3_place.def
 cts-slice: $(SLICE)/4_cts.def
+global-route-slice: $(SLICE)/5_1_global_route.odb
+route-slice: $(SLICE)/5_2_route.odb
+final-slice: $(SLICE)/6_final.def
+gds-slice: $(SLICE)/6_final.gds
+views-slice: $(SLICE_VIEWS)/mcl_slice.lef $(SLICE_VIEWS)/mcl_slice_slow.lib $(SLICE_VIEWS)/mcl_slice_fast.lib \
+  $(SLICE_VIEWS)/mcl_slice_typical.lib
+image-slice: doc/images/mcl_slice.png
+slice: gds-slice views-slice
 
 # Synthesis
 $(SLICE)/.synth.sum: FORCE
@@ -83,6 +93,46 @@ $(SLICE)/.cts.sum: $(SLICE)/3_place.def FORCE
 $(SLICE)/4_cts.def: $(SLICE)/.cts.sum | $(SLICE)/logs
 	$(PNR) flow/mcl_slice/clock.tcl 2>&1 | tee $(SLICE)/logs/4_cts.log
 
+# Global route and the repairs on its wires
+$(SLICE)/.global_route.sum: $(SLICE)/4_cts.def FORCE
+	@$(STAMP) $@ $< $(SLICE_FLOW) flow/mcl_slice/global_route.tcl
+
+$(SLICE)/5_1_global_route.odb: $(SLICE)/.global_route.sum | $(SLICE)/logs
+	$(PNR) flow/mcl_slice/global_route.tcl 2>&1 | tee $(SLICE)/logs/5_1_global_route.log
+
+# Fill and detailed route
+$(SLICE)/.route.sum: $(SLICE)/5_1_global_route.odb FORCE
+	@$(STAMP) $@ $< $(SLICE_FLOW) flow/mcl_slice/detail_route.tcl
+
+$(SLICE)/5_2_route.odb: $(SLICE)/.route.sum | $(SLICE)/logs
+	$(PNR) flow/mcl_slice/detail_route.tcl 2>&1 | tee $(SLICE)/logs/5_2_route.log
+
+# Final database, DEF for sign-off, netlist and parasitics
+$(SLICE)/.final.sum: $(SLICE)/5_2_route.odb FORCE
+	@$(STAMP) $@ $< $(SLICE_FLOW) flow/mcl_slice/final.tcl
+
+$(SLICE)/6_final.def: $(SLICE)/.final.sum | $(SLICE)/logs
+	$(PNR) flow/mcl_slice/final.tcl 2>&1 | tee $(SLICE)/logs/6_final.log
+
+# GDS: the DEF merged with the cells' layouts in KLayout
+$(SLICE)/6_final.gds: $(SLICE)/6_final.def flow/mcl_slice/stream_gds.py
+	python3 flow/mcl_slice/stream_gds.py --def $< --out $@ 2>&1 | tee $(SLICE)/logs/6_gds.log
+
+# Hand-off views. Each Liberty view is written in a session with its corner alone.
+$(SLICE_VIEWS)/mcl_slice_%.lib: $(SLICE)/6_final.def flow/mcl_slice/views.tcl | $(SLICE)/logs
+	mkdir -p $(SLICE_VIEWS)
+	VIEW_CORNER=$* $(PNR) flow/mcl_slice/views.tcl 2>&1 | tee $(SLICE)/logs/views_$*.log
+
+$(SLICE_VIEWS)/mcl_slice.lef: $(SLICE_VIEWS)/mcl_slice_slow.lib $(SLICE)/6_final.gds
+	cp $(SLICE)/6_final.gds $(SLICE)/6_final.v $(SLICE)/6_final.spef $(SLICE_VIEWS)/
+	cd $(SLICE_VIEWS) && mv 6_final.gds mcl_slice.gds && mv 6_final.v mcl_slice.v && mv 6_final.spef mcl_slice.spef
+	test -s $@
+
+# Picture of the routed slice, drawn by OpenROAD from the DEF
+doc/images/mcl_slice.png: $(SLICE)/6_final.def flow/mcl_slice/image.tcl
+	mkdir -p doc/images
+	DEF=$< IMAGE=$@ QT_QPA_PLATFORM=offscreen openroad -exit -no_splash flow/mcl_slice/image.tcl
+
 # An ECO round on a routed database: make eco-slice ECO_EDITS=eco/NAME.tcl ECO_NAME=NAME [ECO_FROM=STAGE]
 eco-slice: | $(SLICE)/logs
 	ECO_EDITS=$(ECO_EDITS) ECO_NAME=$(ECO_NAME) $(if $(ECO_FROM),ECO_FROM=$(ECO_FROM)) \
@@ -106,10 +156,44 @@ check-floorplan-bad:
 	grep -q "on M7, above M6" build/tests/bad_floorplan/check.log
 	grep -q "401 flops, over 400" build/tests/bad_floorplan/check.log
 
+# The list memory's tables have MERGE_ENTRIES (15) rows under 4-bit ids. A read past the last row is x in the
+# RTL and any value in the netlist, so the proof takes such an x as free to be any value.
 eqcheck-slice: $(SLICE)/3_place.def
-	REMOVE_PORTS="scan_out" CONSTANT_LOW="scan_en" LIBERTY="$(SLOW_LIBS) $(SRAM_LIBS)" \
+	REMOVE_PORTS="scan_out" CONSTANT_LOW="scan_en" GOLDEN_X=dont_care LIBERTY="$(SLOW_LIBS) $(SRAM_LIBS)" \
 	  $(EQCHECK) $(SLICE)/eqcheck mcl_slice $(SLICE)/3_place.v $(SLICE)/synth_stages core_clk -- $(SLICE_RTL) \
 	  2>&1 | tee $(SLICE)/logs/eqcheck.log
 
 early-slice: $(SLICE)/3_place.def
 	signoff run signoff/mcl_slice.toml --early $(SLICE)/3_place.def
+
+# The whole sign-off of the routed slice, which takes over 20 minutes
+signoff-slice: $(SLICE)/6_final.gds
+	signoff run signoff/mcl_slice.toml -j 8
+
+# PROTOCOL MODELS
+# Outside CI: needs the rumur package, and takes about three minutes.
+model:
+	sh model/run.sh
+
+# FOUR-STATE CHECK
+# No control output of the top may be unknown once reset has acted, from unknown registers and memories.
+# xcheck-bad runs the same check on a copy of the RTL whose request valid flag is never reset, and must fail.
+XCHECK_MODELS := models/fakeram_256x64.v models/fakeram_256x128.v models/fakeram7_256x32.v models/ICGx2_ASAP7_75t_L.v
+XCHECK_TB := tests/xcheck/gongga_mcl_xcheck_tb.sv
+
+xcheck:
+	@mkdir -p build/xcheck
+	printf '%s\n' $(TOP_RTL) $(XCHECK_MODELS) $(XCHECK_TB) > build/xcheck/files.f
+	$(call SIM_TOP,build/xcheck/files.f,gongga_mcl_xcheck_tb) 2>&1 | tee build/xcheck/xcheck.log
+	grep -q "XCHECK PASS" build/xcheck/xcheck.log
+
+xcheck-bad:
+	rm -rf build/xcheck_bad && mkdir -p build/xcheck_bad
+	cp -r rtl build/xcheck_bad/
+	patch -s -d build/xcheck_bad -p1 < tests/cases/xcheck_unreset_valid.patch
+	printf '%s\n' $(addprefix build/xcheck_bad/,$(TOP_RTL)) $(XCHECK_MODELS) $(XCHECK_TB) > build/xcheck_bad/files.f
+	! $(call SIM_TOP,build/xcheck_bad/files.f,gongga_mcl_xcheck_tb) > build/xcheck_bad/xcheck.log 2>&1
+	grep "control outputs unknown" build/xcheck_bad/xcheck.log
+
+# TOP LEVEL
+include flow/gongga_mcl/top.mk

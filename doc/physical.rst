@@ -4,7 +4,7 @@ Gongga-MCL slice physical design
 The lookup slice is hardened once and placed eight times, so its floorplan, pins and budgets are fixed here for all eight copies.
 The west instances use it as drawn (R0) and the east ones mirrored (MY).
 The outer edge faces the slice's packet pipe, and the inner edge faces the spine.
-``make place-slice`` builds the slice from RTL through detailed placement, and the tools behind each step are listed in ``tools/README.rst``.
+``make slice`` builds the slice from RTL to its GDS and hand-off views, and the tools behind each step are listed in ``tools/README.rst``.
 
 Flow
 ----
@@ -33,9 +33,28 @@ A stage runs again when the contents of its inputs change, not their dates.
    * - Placement, scan chains, repair
      - ``flow/mcl_slice/place.tcl``
      - ``3_place.def``, ``3_place.v``
-   * - Clock tree
+   * - Clock tree, timing repair
      - ``flow/mcl_slice/clock.tcl``
      - ``4_cts.def``
+   * - Global route, timing repair
+     - ``flow/mcl_slice/global_route.tcl``
+     - ``5_1_global_route.odb``
+   * - Fill, detailed route
+     - ``flow/mcl_slice/detail_route.tcl``
+     - ``5_2_route.odb``
+   * - Final database, netlist, extraction
+     - ``flow/mcl_slice/final.tcl``
+     - ``6_final.odb``, ``6_final.def``, ``6_final.v``, ``6_final.spef``
+   * - GDS
+     - ``flow/mcl_slice/stream_gds.py``
+     - ``6_final.gds``
+   * - Hand-off views
+     - ``flow/mcl_slice/views.tcl``
+     - ``views/``
+
+Each stage has its own make target (``cts-slice``, ``global-route-slice``, ``route-slice``, ``final-slice``, ``gds-slice``, ``views-slice``), so a change reruns the flow from the stage that it touches.
+Every stage from the clock tree on writes its setup, hold and clock reports to ``build/mcl_slice/reports/``.
+``make image-slice`` draws ``doc/images/mcl_slice.png`` from the final DEF, and ``make signoff-slice`` runs the whole sign-off.
 
 ``make check-floorplan`` holds the floorplan and the placed layout to the targets below (utilization, halos, orientations, pin edges, layers, SLVT share and scan chains), and ``make check-floorplan-bad`` shows it failing on a small layout that breaks them.
 ``make eqcheck-slice`` proves the placed netlist equal to the RTL, and ``make early-slice`` runs the sign-off command's early checks on the placed layout.
@@ -74,6 +93,7 @@ The aspect ratio (height over width) is 0.94, from the 160 by 170 um slice of th
      - 26,868
 
 That gives a core of 169.24 x 158.76 um and a die of 170.32 x 159.84 um, with two rows (0.54 um) between the core and the die edge.
+With ``MERGE_ENTRIES`` at 15, the cells take 2,462 um2 at the floorplan, and run slice-route-2 has a core of 168.86 x 158.76 um and a die of 169.94 x 159.84 um.
 The SRAMs are 43% of the core on their own, so the outline follows them closely and grows by about 1.9 um2 of core for each um2 of logic.
 
 SRAM rows
@@ -132,8 +152,10 @@ No net joins two ports, so the slice carries no feedthrough.
 Power grid
 ----------
 
-The grid has M1 rails under the rows, M5 straps (0.12 um wide) and M6 straps (0.288 um wide), both in pairs at a 4.32 um pitch.
+The grid has M1 and M2 rails under the rows, M5 straps (0.12 um wide) and M6 straps (0.288 um wide), both in pairs at a 4.32 um pitch.
 The supply pins are the M6 straps.
+The M2 rails give every via down to M1 its M2 end cap.
+Without them, the via stacks from M5 ended on bare V1 cuts, and the router put signal vias within 30 nm of their corners, which the KLayout deck flags as V1.S.3 and the router does not know (run slice-route-1).
 The SRAMs' M4 supply stripes run east to west under the M5 straps, which land on them with vias, so three to four strap pairs reach every 16.72 um macro and two reach the list memory.
 Signal routing uses M2 to M6.
 
@@ -148,6 +170,11 @@ SDFH has only an inverted output, which feeds the next flop's scan input, so eve
 A chain of odd length ends in an inverter and one of even length in a buffer, so ``scan_out[k]`` repeats ``scan_in[k]`` after the chain's length in shift cycles.
 ``build/mcl_slice/scan_chains.tsv`` lists each chain's flops in order with the polarity of the bit that each holds.
 The ``scan_en`` tree is left to the placement repair, which built it of 294 nets with at most 33 loads.
+The placement repair passes over ``test_mode``, which is under case analysis, so the placement script buffers it by hand.
+
+Synthesis builds the reset synchronizer's bypass (``test_mode ? core_rst_n : stage2``) as an OAI222 whose third term repeats the reset where both arms agree, so that a simulation with ``test_mode`` unknown keeps the reset.
+That term also joins the raw reset to the synchronized one with ``test_mode`` at 0, and the sign-off crossing check then traced ``core_rst_n`` to 474 registers and clock gates in the functional mode (run slice-route-1).
+The floorplan script therefore replaces the gate with the OAI22 of the same function, ``u_reset_sync_bypass``, and stops if it finds no such gate.
 
 .. list-table:: Scan chains, run slice-place-1
    :header-rows: 1
@@ -231,6 +258,100 @@ The top must hold its stations to these numbers, and flat timing across both lev
 ``core_rst_n`` is asserted without a clock and released through the slice's synchronizer.
 It is bounded by one period (889 ps, 10 ns in shift) from the pin and has no hold check.
 
+Clock tree
+----------
+
+The slice's share of the insertion delay is 200 ps at the slow corner, counting the 5% late derate and the BUFx4 that drives the clock pin, because the top keeps 250 ps for its own tree and both must stay under 595 ps.
+The tree is built of LVT buffers (BUFx8 to BUFx24) from a BUFx24 root, and its trunk, the nets above the last buffers, is routed on M5 and M6.
+The clock gates are LVT too: synthesis chose ICGx2, and the tree builder may size and copy them within LVT only.
+Repairs after the tree may not touch its cells, so none of them leaves LVT.
+
+The tree builder copies each clock gate into the clusters of its registers.
+Several gates drive registers across half the slice (the install word gate reaches 140 registers over 92 by 80 um), and without copies these needed two buffer levels behind the gate, on which the whole tree was then balanced.
+With copies, a gate drives its registers directly.
+A leaf drives at most 32 pins, because with the default of 64 the tree builder added a fifth level on some placements (run slice-route-2).
+The tree of run slice-route-2 has 503 cells.
+
+The SRAM clock pins leave the clock net before the tree is built, because the tree builder would otherwise balance them as a tree of their own.
+Afterwards each SRAM gets a BUFx12f at its clock pin, driven from the net of the ungated leaf buffer nearest that pin, so that it takes the clock at the depth of the registers.
+The SRAM clock pin has 25 fF, so the long wire runs before that buffer, and the registers of the leaf do not carry it.
+
+.. list-table:: Clock tree after extraction, run slice-route-2, late arrivals with derates
+   :header-rows: 1
+
+   * - Corner
+     - Earliest (ps)
+     - Median (ps)
+     - Latest (ps)
+     - SRAM clock pins (ps)
+   * - Slow (SS)
+     - 182
+     - 196
+     - 210
+     - 191 to 212
+   * - Fast (FF)
+     - 90
+     - 100
+     - 111
+     -
+
+The latest register is 10 ps and the latest SRAM 12 ps over the 200 ps share at the slow corner, and a fifth of the clock pins arrive after 200 ps.
+The tree is five cells deep from the pin (BUFx4 driver, root, two levels of buffers, then a leaf buffer or a gate), and each LVT stage costs 40 to 50 ps at the slow corner.
+On the placement's wire estimates, gate copies and larger buffers took the latest register from 227 to 216 ps, and neither a tree of our own above the gates, other slew limits and cluster sizes nor larger cells in the upper levels took it further (run slice-cts-1).
+The latency therefore leaves the top 383 ps, not 395 ps, under the 595 ps limit.
+
+Routing
+-------
+
+Global routing runs on M2 to M6 with the clock trunk on M5 and M6, repairs setup and hold on its wires, and routes the changed nets again.
+Fillers and decaps are placed before the detailed route, because decaps placed afterwards can break the spacing to wires.
+The detailed route then runs only on a global route without overflow.
+Both global routes of run slice-route-2 ended without overflow, at 10.9% of the tracks, with 1.3% of the die above what the detailed router can fill (the busiest spot is the central band at 119%).
+The detailed route ended with no violations and 201,658 um of wire.
+
+The repairs of every stage leave the clock inverters (CKINVDC) to the clock.
+A repair once put a CKINVDCx20 into a scan chain, which works but which the floorplan check, following chains through buffers and inverters only, could not trace (run slice-route-2).
+
+Hold is repaired at both corners with a margin of 15 ps.
+The first sign-off found an input path 0.6 ps short of hold at the fast corner with a margin of 10 ps, because its extraction reads the clock tree a few ps differently from the flow's (run slice-route-1).
+
+Hand-off views
+--------------
+
+``make views-slice`` writes the views that the top reads to ``build/mcl_slice/views/``.
+Each Liberty view comes from a session in which only its own corner is loaded, because with several corners loaded every view takes the slow clock-to-output.
+They are written from ``mcl_slice.sdc``, a copy of the functional constraints without ``set_driving_cell``, since a driving cell on the ports would be counted into every arc and the top drives the pins with its own cells.
+``scan_en`` is left free in the views, as in the flow.
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Contents
+   * - ``mcl_slice.lef``
+     - abstract, with every layer in use blocked over the die
+   * - ``mcl_slice_slow.lib``, ``mcl_slice_fast.lib``, ``mcl_slice_typical.lib``
+     - timing models at SS, FF and TT, with the extracted parasitics
+   * - ``mcl_slice.gds``
+     - layout, a copy of ``6_final.gds``
+   * - ``mcl_slice.v``
+     - netlist without taps and fillers
+   * - ``mcl_slice.spef``
+     - parasitics of the final layout (one set of rules serves every corner)
+   * - ``mcl_slice.sdc``
+     - functional constraints without the driving cells
+
+The GDS merges the final DEF with the cells' layouts in KLayout, with the platform's layer map.
+The pin shapes are also drawn on their metal (datatype 0 beside the pin datatype 251), so that the top's wires join them.
+The SRAMs have no layout in the kit and stay empty cells, which sign-off takes as their LEF pins.
+
+Checks
+------
+
+The slice does not read ``mrsp_id[4]``, because merge ids stay below ``MERGE_ENTRIES`` (15), which must not exceed 16, nor ``mrsp_status[0]``, because NEW and MERGED differ only in that bit and are handled alike.
+The timer lists the two inputs as unconstrained endpoints once the tree is built.
+The flow's check (``check_slice`` in ``flow/mcl_slice/checks.tcl``) lets these two stand and stops on any other, and the sign-off configuration allows them as unread inputs with the same reasons.
+
 Modes
 -----
 
@@ -241,44 +362,334 @@ The flow itself reads the functional constraints with ``scan_en`` left free, so 
 Results
 -------
 
-.. list-table:: Run slice-place-1, slow corner (SS, 0.63 V, 100 C), wires estimated from the placement
+.. list-table:: Run slice-route-2, slow corner (SS, 0.63 V, 100 C), hold at the fast corner (FF, 0.77 V, 0 C)
    :header-rows: 1
 
    * - Stage
+     - Wires
      - Cells
      - Utilization
-     - Worst setup slack (ps)
-     - TNS (ps)
+     - Setup slack (ps)
+     - Hold slack (ps)
    * - Synthesis
+     - estimate
      - 13,983 (4,903 registers) and 13 SRAMs
      -
-     - 4 (estimate)
+     - 4
      -
    * - Floorplan with scan flops
+     -
      - 13,983 and 5,473 taps
      - 53.0%
      -
      -
    * - Detailed placement
-     - 16,041 and 5,473 taps
-     - 53.6%
-     - 46
-     - 0
-   * - Clock tree, propagated clocks
-     - 16,825 and 5,473 taps
+     - placement
+     - 15,815 and 5,473 taps
+     - 54%
+     - 51
      -
-     - 30
+   * - Clock tree and repair
+     - placement
+     - 17,929 and 5,473 taps
+     - 55%
+     - 43
+     - 15
+   * - Global route and repair
+     - global routes
+     - 18,444 and 5,473 taps
+     - 55%
+     - 37
+     - 15
+   * - Detailed route
+     - extracted
+     - 18,444, 5,473 taps and 51,696 fillers
+     - 55%
+     - 46
+     - 13
+
+Setup TNS is 0 at every stage, and both global routes end without overflow.
+The detailed route ends with no violations, and the sign-off DRC deck finds no marker beyond the rules that stock blocks break.
+SLVT cells are 5.6% of the placed netlist and 9.4% of the final one, against the limit of 32%.
+The placed netlist is proved equal to the RTL with ``scan_en`` at 0, where an x of the RTL (a read past the 15th row of a list table) may stand for any value, and ``signoff run --early`` passes on the placed layout.
+
+The whole sign-off of this layout passes 25 checks and leaves two open, gate-level simulation and mutants, which belong to the testbench and the spine's RTL and stand in ``signoff/pending``.
+It finds +54 ps of setup slack at SS, +12 ps of hold slack at FF, no DRC marker beyond those of stock blocks, 0.52% static drop against 1.0%, and 47.6 mW at the workload.
+Its DRC deck ran on 55 of the die's 272 windows.
+All timing figures are estimates, because the SRAMs have a typical view only, which carries a 10% derate at both corners.
+
+Top floorplan and buses
+-----------------------
+
+The top places the eight slices as blocks in four mirrored pairs and keeps the spine's logic flat in the 40 um spine between them.
+``make place-top`` builds it through detailed placement and ``make cts-top`` adds the clock tree, both from the slice's abstract and timing views in ``build/mcl_slice/views`` (``SLICE_VIEWS`` names another folder).
+Every stage of the top runs on four threads, whatever ``THREADS`` the caller gives.
+A rebuild from an empty folder gave placed and clock-tree DEFs equal byte for byte to those before it (run top-cts-2).
+
+Outline
+~~~~~~~
+
+The floorplan script derives the die from the slice's abstract.
+The pair pitch is kept on the 48 nm M4 track pitch, so that the edge pins of every slice fall on the top's M4 tracks, and the channel gives up what that costs.
+
+.. list-table:: Outline, run top-place-4
+   :header-rows: 1
+
+   * - Item
+     - Rule
+     - Value (um)
+   * - Slice
+     - its abstract
+     - 169.94 x 159.84
+   * - Spine
+     - 40 um in whole sites
+     - 40.01
+   * - Channel between pairs
+     - at most 10 um, less the track rounding
+     - 9.98
+   * - Pair pitch
+     - slice height and channel, on the M4 pitch
+     - 169.82
+   * - Die
+     - two slices and the spine, by three pair pitches and a slice
+     - 379.89 x 669.33
+
+West slices stand at x = 0 and east slices at x = 209.95 um, so every outer edge lies on the die edge.
+The taps' halo of half a channel above and below every slice removes the channel rows, and only the spine keeps rows.
+
+Pins and power
+~~~~~~~~~~~~~~
+
+Each lookup and scan port of pipe p takes the layer and shape of the matching pin of slice p.
+These 1,896 nets have no length, so the placement gives them neither a port buffer nor a repair buffer.
+The other ports enter at the south end of the spine, between x = 170.9 and 209.0 um, on M3 and M5, with ``core_clk`` in the middle.
+
+An M8 and M9 mesh covers the die, and M7 straps at the same 10.8 um pitch drop from M8 to the slices' M6 supply pins.
+In the spine the grid also has M1 and M2 rails and M5 and M6 straps.
+Over the slices M7 carries only the straps, and the gaps between them are routing blockages.
+The drop from the bumps to the slice pins has not been analysed yet.
+
+Reset synchronizers
+~~~~~~~~~~~~~~~~~~~
+
+Synthesis of the top keeps ``mcl_reset_sync`` a module of its own, with the ports of its text, so that its bypass (``test_mode ? rst_in_n : stage2``) stays one gate ahead of the reset tree.
+Built flat, synthesis folded that mux into the reset logic of the registers behind it, and the crossing check traced ``core_rst_n`` to 392 registers and clock-gate enables and ``reg_rst_n`` to the front end of the register port as if they were first synchronizer stages.
+
+Synthesis still builds the bypass with a third term that repeats the reset where both arms agree, which carries the raw reset past the synchronizer with ``test_mode`` at 0.
+The floorplan script replaces each of the four such gates by the two-term gate of the same function and stops unless it finds exactly four.
+With that, the crossing check passes on the placed layout.
+
+The timer does not follow the synchronizers' clears, so with ``test_mode`` low no timed path leads from ``core_rst_n`` to ``cp_ins_ready``, ``cp_req_valid``, ``lkp{p}_req_ready`` or ``rp_ack``.
+Their bounds therefore stand in the shift constraints only, where ``test_mode`` is free.
+
+Spine units
+~~~~~~~~~~~
+
+The control-plane ingress and the core reset synchronizer are held in the lowest 30 um of the spine, where their pins are.
+The synchronizer stands there because its output also gates ``cp_ins_ready`` and ``cp_req_valid``.
+Left free, the placer drew the ingress about 200 um north towards the install engine, and ``cp_req_data`` then missed its output budget by 26 ps (run top-place-3).
+The other units are left to the timing-driven placer.
+A placement with every unit held where the plan draws it left the merge table's logic no room around its registers (run top-place-2).
+
+.. list-table:: Register centres along the spine, run top-place-4
+   :header-rows: 1
+
+   * - Unit
+     - Centre y (um)
+     - Row centre of its pair (um)
+   * - Control-plane ingress (held)
+     - 25
+     -
+   * - Register port, register file, TTL scanner
+     - 37 to 48
+     -
+   * - South station
+     - 76
+     -
+   * - Install engine
+     - 137
+     -
+   * - Request queue
+     - 215
+     -
+   * - Merge table
+     - 282
+     -
+   * - Station 0
+     - 144
+     - 80
+   * - Station 1
+     - 276
+     - 250
+   * - Station 2
+     - 430
+     - 419
+   * - Station 3
+     - 527
+     - 589
+
+Three places in the spine's RTL were changed, with every port and station keeping its cycles:
+
+* The ingress port registers took ``cp_ins_valid`` into the enables of their clock gates. A gate is clocked before the registers behind it, and the port's budget counts from the registers' mean arrival, so after the first clock tree the enables were 64 ps late (run top-cts-1). The entry under the write pointer now takes the pins in every cycle that shows ready, and the valid bit only moves the pointer. Ready is shown only while that entry is free.
+* ``cp_req_ready`` reached the clock gate of the output register in the same way. It now selects that register's data, and the skid register loads every word that arrives.
+* The pair station selected the table's miss from its two buffers through the round-robin grant, and the grant's select fanned out to 42 bits before the 250 um to the table. The station now forms the next cycle's grant from the next state of its buffers and registers the selected word, so the miss leaves for the table from registers.
+
+.. list-table:: Worst setup slack of each bus stage, run top-place-4, SS, ideal clocks (ps)
+   :header-rows: 1
+
+   * - Stage
+     - Pair 0
+     - Pair 1
+     - Pair 2
+     - Pair 3
+   * - Install engine to pair tap (E+2 to E+3)
+     - 483
+     - 323
+     - 191
+     - 191
+   * - Pair tap to slice install register (E+3 to E+4)
+     - 237
+     - 312
+     - 232
+     - 192
+   * - Slice miss register to station buffer (P+1 to P+2)
+     - 162
+     - 183
+     - 205
+     - 201
+   * - Station buffer to table compare (P+2 to P+3)
+     - 94
+     - 101
+     - 77
+     - 92
+   * - Table to station reply register (P+4 to P+5)
+     - 418
+     - 543
+     - 463
+     - 294
+   * - Station reply register to slice (P+5 to P+6)
+     - 97
+     - 214
+     - 204
+     - 145
+
+The station to table stage had 18 to 69 ps before the registered grant (run top-place-3).
+The install word crosses from the ingress to the south station with 128 ps to spare and on to the engine with 158 ps.
+The release leaves the engine for the table with 123 ps, and the request word leaves the queue for the ingress with 266 ps.
+
+Scan
+~~~~
+
+The spine's scan flops are stitched after the first global placement.
+The core_clk flops are cut into 15 bands of equal count across the spine, and each chain runs north along the west half of its band and back south along the east half, so that both of its ends lie by the south ports.
+The 73 flops of the register port's front end, on ``reg_clk``, form chain 15, which needs no lockup latch, and the constraints time ``scan_in_sp[15]`` and ``scan_out_sp[15]`` on ``reg_clk``.
+The first stages of the synchronizers stay plain flops outside the chains, so no chain starts or ends on one.
+
+.. list-table:: Spine chains, run top-place-4
+   :header-rows: 1
+
+   * - Chains
+     - Clock
+     - Flops each
+     - Ends, distance from the south edge (um)
+   * - 0 to 14
+     - ``core_clk``
+     - 280 to 286
+     - 4 to 31
+   * - 15
+     - ``reg_clk``
+     - 73
+     - 32 to 33
+
+The earlier chains took bands along the spine's length, so the chains of the northern bands returned 600 um to the south pins, and their scan outputs missed by up to 61 ps in the functional mode (run top-place-3).
+
+Clock trunk
+~~~~~~~~~~~
+
+The clock climbs the middle of the spine on M7, with twice the width and spacing, from the south pin to the midpoint.
+There it splits into a balanced tree for the slices, with 170 um to the middle of each half of the spine and 85 um on to each pair's row, where a tap drives the clock pins of the pair's two slices.
+The spine's registers hang on a branch that leaves the trunk at the midpoint, so that their mix of wire and cell delay follows the slices'.
+
+.. list-table:: Clock, run top-cts-2, SS, late derate
+   :header-rows: 1
+
+   * - Sinks
+     - Latest rising arrival (ps)
+   * - Slice clock pins
+     - 273 (all eight within 1 ps)
+   * - Spine registers
+     - 440 to 461
+
+The mean arrival at the spine's registers, midway between early and late as the port budgets count it, is 431 ps at SS and 268 ps at FF.
+
+Slice input hold
+~~~~~~~~~~~~~~~~
+
+The lookup and scan inputs of every slice are wired straight from the die edge to the slice pin, so the top cannot pad them, and the slice must close their hold on its own.
+At the top they are launched from the mean arrival with a ``-min`` input delay of 0 and reach the slice pin after the port's driver.
+The slice's own constraints launch them from the slice's mean arrival, counted from its clock port.
+The slice's check covers the top when its inputs reach the pin no later, after its clock pin, than they do at the top.
+
+.. list-table:: Lookup input at the slice pin, counted from the clock edge at the slice's clock pin (ps)
+   :header-rows: 1
+
+   * - Corner
+     - At the top (run top-cts-2)
+     - In the slice's own constraints, ``-min`` 0 (routed slice of run slice-route-2)
+     - Largest ``-min`` input delay that covers the top
+   * - FF
+     - 50
+     - 92
+     - -42
+   * - SS
+     - 105
+     - 147
+     - -43
+
+The slice's ``-min`` input delay on ``lkp_req_*`` and ``scan_in`` must therefore be at most -43 ps against its mean arrival.
+We ask for -50 ps, because hold inside a block reads a few picoseconds worse in flat timing than alone.
+With the slice as it is, the top finds these inputs short of hold by up to 39 ps at FF and 22 ps at SS, and nothing else in the top misses hold after the repair.
+
+Results
+~~~~~~~
+
+.. list-table:: Runs top-place-3 and top-cts-1 (before) and top-place-4 and top-cts-2 (after), SS, ``scan_en`` low
+   :header-rows: 1
+
+   * - Stage
+     - Spine cells before
+     - Worst setup slack before (ps)
+     - TNS before (ps)
+     - Spine cells after
+     - Worst setup slack after (ps)
+     - TNS after (ps)
+   * - Synthesis, ``MERGE_ENTRIES`` 15
+     - 16,197 (4,192 registers)
+     - -46 (estimate)
+     -
+     - 16,508 (4,368 registers)
+     -
+     -
+   * - Detailed placement, ideal clocks
+     - 20,347
+     - -61
+     - -280
+     - 20,422
+     - +48
+     - 0
+   * - Clock tree and repair
+     - 21,597
+     - -64
+     - -277
+     - 21,660
+     - +13
      - 0
 
-SLVT cells are 5.4% of the netlist after synthesis, 7.8% after placement and 6.5% after the clock tree, against the limit of 32%.
-The placed netlist is proved equal to the RTL with ``scan_en`` at 0.
-``signoff run --early`` passes on the placed layout (lock, placement taps, exceptions, constrained, sdc).
+Slack is given with ``scan_en`` held low, as sign-off times the functional mode, and the placement now repairs setup in that view.
+The flow's own reports lead with the view in which ``scan_en`` is free, where the enable's paths into the far slices miss by up to 194 ps, and no mode times those paths.
+The tightest paths after the clock tree run from ``cp_req_ready`` to the 64 data bits of the request output register (+13 ps) and from ``cp_ins_valid`` to the ingress count (+14 ps), both with a hold buffer on the input.
+SLVT cells are 3.4% of the synthesized netlist, 4.3% of the placed one and 3.3% after the clock tree.
+``signoff run --early`` passes on the synthesized netlist and on the placed layout, and the crossing check passes on the placed layout.
 
-A first clock tree (``make cts-slice``) gave a worst setup slack of 30 ps with propagated clocks, 6 hold buffers and an insertion delay of 97 to 219 ps, derates included.
-The latest sink is the clock pin of the level 7 SRAM, 19 ps over the slice's share of 200 ps, so the SRAM clocks still need their own branch.
-
-A trial route of the clock-tree database (global routing, then the detailed routing of ``flow/mcl_slice/eco.tcl`` with one resized buffer) ended with no violations and 199,566 um of wire on M2 to M6, so the channels and the central band route at this size.
-The round then stopped at the flow's own check, because ``mrsp_id[4]`` and ``mrsp_status[0]`` are inputs that nothing reads, which the timer lists as unconstrained endpoints once the tree is built.
-
-All timing figures are estimates, because the SRAMs have a typical view only, which carries a 10% derate at both corners.
-Routing is not yet a stage of the flow, and extraction, the fast corner at sign-off and a whole sign-off run have not run.
+The slice views behind these figures come from the routed slice, but the SRAMs inside it have a typical view only and the top is timed on estimated wires, so all timing figures here are estimates.
+Routing, extraction, the fast corner at sign-off and the drop analysis of the top have not run.

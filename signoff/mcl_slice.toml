@@ -48,6 +48,16 @@ synth = "build/mcl_slice/1_synth.v"
 def = "build/mcl_slice/6_final.def"
 gds = "build/mcl_slice/6_final.gds"
 
+[[allow]]
+what = "unread_input"
+names = ["mrsp_id[4]"]
+reason = "merge ids stay below MERGE_ENTRIES (15, and never over 16), so the top bit of a merge reply's id is always 0 and the slice does not read it"
+
+[[allow]]
+what = "unread_input"
+names = ["mrsp_status[0]"]
+reason = "the slice parks a packet alike on NEW and MERGED, which differ only in this bit of the merge reply's status"
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]

@@ -12,6 +12,35 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 proc um {value} { expr {double($value) / $::dbu} }
 
+# RESET BYPASS
+# Synthesis builds the synchronizer's bypass (test_mode ? core_rst_n : stage2) as an OAI222 whose third term
+# passes the reset where both arms agree, for simulations with test_mode unknown. That term also carries the raw
+# reset past the synchronizer with test_mode at 0, which the crossing check counts, so the gate becomes the plain
+# OAI22 of the same function.
+set bypass {}
+foreach iterm [[[$block findBTerm test_mode] getNet] getITerms] {
+  if {[string match OAI222* [[[$iterm getInst] getMaster] getName]]} {
+    lappend bypass [$iterm getInst]
+  }
+}
+if {[llength $bypass] != 1} {
+  error "floorplan: [llength $bypass] reset bypass gates on test_mode"
+}
+set gate [lindex $bypass 0]
+set nets {}
+foreach pin {A1 A2 B1 B2 C1 C2 Y} {
+  dict set nets $pin [[$gate findITerm $pin] getNet]
+}
+if {[lsort [list [dict get $nets C1] [dict get $nets C2]]] ne [lsort [list [dict get $nets A2] [dict get $nets B2]]]} {
+  error "floorplan: the reset bypass gate [$gate getName] has no consensus term"
+}
+regexp {_ASAP7_75t_\w+$} [[$gate getMaster] getName] suffix
+set plain [odb::dbInst_create $block [$db findMaster OAI22xp33$suffix] u_reset_sync_bypass]
+foreach pin {A1 A2 B1 B2 Y} {
+  [$plain findITerm $pin] connect [dict get $nets $pin]
+}
+odb::dbInst_destroy $gate
+
 # AREA
 # Flops count at the area of their scan twins, which replace them right after the floorplan.
 set macro_area 0.0

@@ -4,7 +4,7 @@ source flow/mcl_slice/setup.tcl
 
 open_stage 2_floorplan
 set_routing_layers -signal $min_routing_layer-$max_routing_layer
-set_dont_use {DFFHQx4_ASAP7_75t_* DFFLQx4_ASAP7_75t_*}
+set_dont_use $repair_dont_use
 
 # FIRST PLACEMENT
 # The chains follow the places that the flops take here.
@@ -23,6 +23,8 @@ save_stage 3_2_scan
 global_placement -incremental -timing_driven -density $place_density
 estimate_parasitics -placement
 buffer_ports -inputs -outputs
+# buffer_ports passes over an input under case analysis.
+insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -net test_mode -buffer_name input_test_mode -net_name test_mode_buffered
 repair_design
 repair_timing -setup
 detailed_placement

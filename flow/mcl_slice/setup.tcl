@@ -50,10 +50,16 @@ set scan_skip {*sync*.stage1*} ;# first stages of synchronizers stay out of the 
 
 # PLACEMENT
 set place_density 0.60
+set repair_dont_use {DFFHQx4_ASAP7_75t_* DFFLQx4_ASAP7_75t_* CKINVDC*} ;# clock inverters stay out of data paths
 
 # CLOCK TREE
 set clock_trunk_layers M5-M6
-set clock_root_buffer BUFx12f_ASAP7_75t_L
-set clock_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set clock_root_buffer BUFx24_ASAP7_75t_L
+set clock_buffers {BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
+set clock_sram_buffer BUFx12f_ASAP7_75t_L
+set clock_cluster_size 32      ;# pins a leaf drives at most
 set clock_max_skew 40          ;# ps, within the port registers' window of 5% of the period
-set hold_margin 5              ;# ps, for the few ps that flat timing loses inside a block
+set hold_margin 15             ;# ps, for the few ps that flat timing and sign-off extraction lose
+
+# CHECKS
+set unread_inputs {mrsp_id[4] mrsp_status[0]}

@@ -1,0 +1,61 @@
+Slice runs
+==========
+
+Every run of the slice flow that decided something, newest last.
+Setup figures are at the slow corner (SS) and hold at the fast corner (FF).
+WNS and TNS count only failing endpoints, so a met clock shows 0 with its worst slack beside it.
+Area is the utilization of the core (standard cells, taps and SRAMs) and the standard cell area without taps and fill.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold (ps)
+     - Overflow
+     - DRC
+     - Area
+   * - slice-place-0
+     - detailed placement
+     - -887
+     - not recorded
+     -
+     -
+     -
+     -
+   * - slice-place-1
+     - clock tree, trial route
+     - 0 (+30)
+     - 0
+     - not recorded
+     - 0
+     - 0 router violations
+     - 53.6%, 2,492 um2 at the floorplan
+   * - slice-cts-1
+     - clock tree trials, no repair
+     -
+     -
+     -
+     -
+     -
+     -
+   * - slice-route-1
+     - sign-off
+     - 0 (+64)
+     - 0
+     - -0.6
+     - 0
+     - 0 router violations, 72 V1.S.3 markers
+     - 54.6%, 2,925 um2
+   * - slice-route-2
+     - sign-off
+     - 0 (+54)
+     - 0
+     - +12.0
+     - 0
+     - 0 router violations, 0 markers
+     - 54.8%, 2,946 um2
+
+``signoff.csv`` holds the figures of the last whole sign-off of the slice (run slice-route-2), written by ``signoff run signoff/mcl_slice.toml --record``.
