@@ -197,3 +197,6 @@ xcheck-bad:
 
 # TOP LEVEL
 include flow/gongga_mcl/top.mk
+
+# OWN CHECKS
+include scripts/checks/checks.mk
