@@ -39,7 +39,9 @@ set outside [at_mean_arrival core_clk]
 
 # LOOKUP PORT, OUTER EDGE
 set_input_delay {*}$outside -max 355 $lookup_inputs
-set_input_delay {*}$outside -min 0 $lookup_inputs
+# The top launches these inputs from its own mean arrival, which reaches them up to 42 ps before the slice's.
+# A -min of -50 ps covers that with a few ps for flat timing, and hold repair pads the inputs here.
+set_input_delay {*}$outside -min -50 $lookup_inputs
 set_output_delay {*}$outside -max 400 $lookup_outputs
 set_output_delay {*}$outside -min 0 $lookup_outputs
 
@@ -51,7 +53,8 @@ set_output_delay {*}$outside -min 0 $spine_outputs
 
 # SCAN PORTS, OUTER EDGE
 set_input_delay {*}$outside -max 355 $scan_inputs
-set_input_delay {*}$outside -min 0 $scan_inputs
+# Same early launch at the top as on the lookup port.
+set_input_delay {*}$outside -min -50 $scan_inputs
 set_output_delay {*}$outside -max 400 $scan_outputs
 set_output_delay {*}$outside -min 0 $scan_outputs
 

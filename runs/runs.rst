@@ -57,5 +57,13 @@ Area is the utilization of the core (standard cells, taps and SRAMs) and the sta
      - 0
      - 0 router violations, 0 markers
      - 54.8%, 2,946 um2
+   * - slice-route-3
+     - sign-off
+     - 0 (+59)
+     - 0
+     - +1.2
+     - 0
+     - 0 router violations, 0 markers
+     - 54.8%, 2,950 um2
 
-``signoff.csv`` holds the figures of the last whole sign-off of the slice (run slice-route-2), written by ``signoff run signoff/mcl_slice.toml --record``.
+``signoff.csv`` holds the figures of the last whole sign-off of the slice (run slice-route-3), written by ``signoff run signoff/mcl_slice.toml --record``.

@@ -27,7 +27,7 @@ proc clock_tree_cells {} {
   return $cells
 }
 
-# Latency and skew at each corner, derates included, and the tree's cells that are not LVT.
+# Latency and skew at each corner, derates included, and the tree's cells off their threshold (SLVT buffers, LVT gates).
 proc report_clock_tree {name} {
   set report $::build/reports/${name}_clock.txt
   set out [open $report w]
@@ -44,16 +44,17 @@ proc report_clock_tree {name} {
   set cells [clock_tree_cells]
   set other {}
   foreach inst $cells {
-    if {![string match *_ASAP7_75t_L [[$inst getMaster] getName]]} {
-      lappend other "[$inst getName] [[$inst getMaster] getName]"
+    set master [[$inst getMaster] getName]
+    if {![string match BUF*_ASAP7_75t_SL $master] && ![string match ICG*_ASAP7_75t_L $master]} {
+      lappend other "[$inst getName] $master"
     }
   }
-  puts $out "[llength $cells] clock cells, [llength $other] of them not LVT"
+  puts $out "[llength $cells] clock cells, [llength $other] of them off their threshold"
   foreach line $other {
     puts $out "  $line"
   }
   close $out
-  puts "$name: [llength $cells] clock cells, [llength $other] of them not LVT"
+  puts "$name: [llength $cells] clock cells, [llength $other] of them off their threshold"
 }
 
 # The common design check, except that the inputs that the slice is known not to read may stand as

@@ -109,7 +109,7 @@ add_global_connection -net VSS -inst_pattern .* -pin_pattern {^VSS$} -ground
 global_connect
 detailed_placement
 
-# Repairs must not size the tree's cells off LVT.
+# Repairs must not size the tree's cells off their threshold.
 set_dont_touch [get_cells [lmap inst [clock_tree_cells] {$inst getName}]]
 
 # Port budgets count from the mean arrival once the tree stands, so the constraints are read again.

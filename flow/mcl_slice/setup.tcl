@@ -54,9 +54,11 @@ set repair_dont_use {DFFHQx4_ASAP7_75t_* DFFLQx4_ASAP7_75t_* CKINVDC*} ;# clock 
 
 # CLOCK TREE
 set clock_trunk_layers M5-M6
-set clock_root_buffer BUFx24_ASAP7_75t_L
-set clock_buffers {BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
-set clock_sram_buffer BUFx12f_ASAP7_75t_L
+# SLVT buffers bring the latest clock pin under the slice's share of 200 ps at the slow corner, where the LVT
+# tree came to 212 ps. BUFx8 stays off the list, since with it the builder added a fifth level.
+set clock_root_buffer BUFx24_ASAP7_75t_SL
+set clock_buffers {BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL}
+set clock_sram_buffer BUFx12f_ASAP7_75t_SL
 set clock_cluster_size 32      ;# pins a leaf drives at most
 set clock_max_skew 40          ;# ps, within the port registers' window of 5% of the period
 set hold_margin 15             ;# ps, for the few ps that flat timing and sign-off extraction lose
