@@ -21,6 +21,7 @@ module mcl_ingress
   output logic                    cp_req_valid,
   input  logic                    cp_req_ready,
   output logic [63:0]             cp_req_data,
+  output logic [1:0]              held_words,   // request words in the output and skid registers
 
   // merge table queue head
   input  logic                    req_valid,
@@ -155,6 +156,7 @@ module mcl_ingress
   logic [63:0] skid_data;
 
   assign cp_req_valid    = out_valid & rst_n;
+  assign held_words      = {1'b0, out_valid} + {1'b0, skid_valid};
   assign arrive          = req_valid & req_ready;
   assign out_free        = !out_valid | cp_req_ready;
   assign out_load        = skid_valid | arrive;
