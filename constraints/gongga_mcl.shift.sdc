@@ -116,6 +116,9 @@ set_false_path -hold -from [get_clocks core_clk] -to [get_clocks reg_clk]
 set_max_delay $core_period -ignore_clock_latency -from [get_ports core_rst_n]
 # The synchronizers take care of release timing, so no hold check applies from the raw core reset.
 set_false_path -hold -from [get_ports core_rst_n]
+# Each slice takes the raw reset into its own synchronizer, whose clear pins its timing view leaves without
+# a check, so the bound of one core period is also set to end at the slice pins.
+set_max_delay $core_period -ignore_clock_latency -from [get_ports core_rst_n] -to [get_pins {u_slice*/core_rst_n}]
 # A core reset also takes cp_ins_ready, cp_req_valid and every lkp{p}_req_ready low at once, through the
 # clear of the spine's or the slice's synchronizer and asynchronously to the ports' clock. Transfers in flight
 # are dropped by the reset anyway, so the outside only needs to see the low level within two core periods.

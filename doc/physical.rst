@@ -201,22 +201,26 @@ Every input is driven by a ``BUFx4_ASAP7_75t_L``, and every output carries 4 fF 
 
    * - Ports
      - Edge
-     - Input delay (ps)
+     - Input delay, max (ps)
+     - Input delay, min (ps)
      - Output delay (ps)
      - Load (fF)
    * - ``lkp_req_*``, ``lkp_rsp_*``
      - outer
      - 355
+     - -50
      - 400
      - 4
    * - ``scan_in``, ``scan_out``
      - outer
      - 355
+     - -50
      - 400
      - 8
    * - spine ports, ``slice_id``, ``scan_en``, ``test_mode``
      - inner
      - 300
+     - 0
      - 300
      - 8
    * - ``core_rst_n``
@@ -224,9 +228,13 @@ Every input is driven by a ``BUFx4_ASAP7_75t_L``, and every output carries 4 fF 
      - bound of one period
      -
      -
+     -
 
 The lookup port of pipe p lands on slice p's outer edge, which is the die edge, so the top adds no wire and the slice takes the top's lookup budgets as they are.
 The scan ports share that edge and its budgets.
+The top launches the lookup and scan inputs from its own mean arrival, which comes earlier at the slice's clock pin than the slice's mean arrival.
+Their minimum input delay is therefore -50 ps, and the slice's hold repair pads them (section Slice input hold gives the bound).
+Output minimum delays are 0.
 
 On the inner edge the spine drives and captures every port from a register one station away.
 A station stands in the 40 um spine beside its pair, halfway up the pair's row, so its farthest slice pin is 20 um across and 80 um along the edge, 100 um of wire.
@@ -262,21 +270,22 @@ Clock tree
 ----------
 
 The slice's share of the insertion delay is 200 ps at the slow corner, counting the 5% late derate and the BUFx4 that drives the clock pin, because the top keeps 250 ps for its own tree and both must stay under 595 ps.
-The tree is built of LVT buffers (BUFx8 to BUFx24) from a BUFx24 root, and its trunk, the nets above the last buffers, is routed on M5 and M6.
-The clock gates are LVT too: synthesis chose ICGx2, and the tree builder may size and copy them within LVT only.
-Repairs after the tree may not touch its cells, so none of them leaves LVT.
+The tree is built of SLVT buffers (BUFx12f to BUFx24) from a BUFx24 root, and its trunk, the nets above the last buffers, is routed on M5 and M6.
+BUFx8 is left out, because with it the tree builder made every branch five levels deep and the latest clock pin gained only 3 ps over the LVT tree (run slice-route-3).
+The clock gates are LVT: synthesis chose ICGx2, and the tree builder may size and copy them within LVT only.
+Repairs after the tree may not touch its cells, so none of them changes threshold.
 
 The tree builder copies each clock gate into the clusters of its registers.
 Several gates drive registers across half the slice (the install word gate reaches 140 registers over 92 by 80 um), and without copies these needed two buffer levels behind the gate, on which the whole tree was then balanced.
 With copies, a gate drives its registers directly.
 A leaf drives at most 32 pins, because with the default of 64 the tree builder added a fifth level on some placements (run slice-route-2).
-The tree of run slice-route-2 has 503 cells.
+The tree of run slice-route-3 has 506 cells, with four levels on most branches and five on a few.
 
 The SRAM clock pins leave the clock net before the tree is built, because the tree builder would otherwise balance them as a tree of their own.
-Afterwards each SRAM gets a BUFx12f at its clock pin, driven from the net of the ungated leaf buffer nearest that pin, so that it takes the clock at the depth of the registers.
+Afterwards each SRAM gets an SLVT BUFx12f at its clock pin, driven from the net of the ungated leaf buffer nearest that pin, so that it takes the clock at the depth of the registers.
 The SRAM clock pin has 25 fF, so the long wire runs before that buffer, and the registers of the leaf do not carry it.
 
-.. list-table:: Clock tree after extraction, run slice-route-2, late arrivals with derates
+.. list-table:: Clock arrivals after extraction, run slice-route-3, with the late derate at SS and the early derate at FF
    :header-rows: 1
 
    * - Corner
@@ -285,20 +294,21 @@ The SRAM clock pin has 25 fF, so the long wire runs before that buffer, and the 
      - Latest (ps)
      - SRAM clock pins (ps)
    * - Slow (SS)
-     - 182
-     - 196
-     - 210
-     - 191 to 212
+     - 161
+     - 175
+     - 193
+     - 170 to 187
    * - Fast (FF)
-     - 90
-     - 100
-     - 111
-     -
+     - 83
+     - 93
+     - 106
+     - 92 to 107
 
-The latest register is 10 ps and the latest SRAM 12 ps over the 200 ps share at the slow corner, and a fifth of the clock pins arrive after 200 ps.
-The tree is five cells deep from the pin (BUFx4 driver, root, two levels of buffers, then a leaf buffer or a gate), and each LVT stage costs 40 to 50 ps at the slow corner.
-On the placement's wire estimates, gate copies and larger buffers took the latest register from 227 to 216 ps, and neither a tree of our own above the gates, other slew limits and cluster sizes nor larger cells in the upper levels took it further (run slice-cts-1).
-The latency therefore leaves the top 383 ps, not 395 ps, under the 595 ps limit.
+Every clock pin arrives within the 200 ps share at the slow corner, so the latency leaves the top 402 ps under the 595 ps limit.
+The LVT tree of run slice-route-2 came to 210 ps at the latest register and 212 ps at the latest SRAM.
+It was five cells deep from the pin (BUFx4 driver, root, two levels of buffers, then a leaf buffer or a gate), and each LVT stage cost 40 to 50 ps at the slow corner.
+On the placement's wire estimates, gate copies and larger buffers had taken the latest register from 227 to 216 ps, and neither a tree of our own above the gates, other slew limits and cluster sizes nor larger cells in the upper levels took it further (run slice-cts-1).
+The SLVT buffers took 19 ps off the mean register arrival at SS and 7 ps at FF (sign-off figures), and the trunk already ran on M5 and M6.
 
 Routing
 -------
@@ -306,14 +316,15 @@ Routing
 Global routing runs on M2 to M6 with the clock trunk on M5 and M6, repairs setup and hold on its wires, and routes the changed nets again.
 Fillers and decaps are placed before the detailed route, because decaps placed afterwards can break the spacing to wires.
 The detailed route then runs only on a global route without overflow.
-Both global routes of run slice-route-2 ended without overflow, at 10.9% of the tracks, with 1.3% of the die above what the detailed router can fill (the busiest spot is the central band at 119%).
-The detailed route ended with no violations and 201,658 um of wire.
+Both global routes of run slice-route-3 ended without overflow, at 10.8% of the tracks, with 1.3% of the die above what the detailed router can fill (the busiest spot is the central band at 119%).
+The detailed route ended with no violations and 199,886 um of wire.
 
 The repairs of every stage leave the clock inverters (CKINVDC) to the clock.
 A repair once put a CKINVDCx20 into a scan chain, which works but which the floorplan check, following chains through buffers and inverters only, could not trace (run slice-route-2).
 
 Hold is repaired at both corners with a margin of 15 ps.
 The first sign-off found an input path 0.6 ps short of hold at the fast corner with a margin of 10 ps, because its extraction reads the clock tree a few ps differently from the flow's (run slice-route-1).
+Detailed routing takes more from the padded lookup inputs: the margin of 15 ps at global route left 4.9 ps in the flow's final extraction and 1.2 ps in sign-off's, on ``lkp_req_addr[23]`` (run slice-route-3).
 
 Hand-off views
 --------------
@@ -362,7 +373,7 @@ The flow itself reads the functional constraints with ``scan_en`` left free, so 
 Results
 -------
 
-.. list-table:: Run slice-route-2, slow corner (SS, 0.63 V, 100 C), hold at the fast corner (FF, 0.77 V, 0 C)
+.. list-table:: Run slice-route-3, slow corner (SS, 0.63 V, 100 C), hold at the fast corner (FF, 0.77 V, 0 C)
    :header-rows: 1
 
    * - Stage
@@ -373,48 +384,50 @@ Results
      - Hold slack (ps)
    * - Synthesis
      - estimate
-     - 13,983 (4,903 registers) and 13 SRAMs
+     - 13,762 (4,848 registers) and 13 SRAMs
      -
-     - 4
+     - 2
      -
    * - Floorplan with scan flops
      -
-     - 13,983 and 5,473 taps
+     - 13,762 and 5,473 taps
      - 53.0%
      -
      -
    * - Detailed placement
      - placement
-     - 15,815 and 5,473 taps
+     - 15,819 and 5,473 taps
      - 54%
      - 51
      -
    * - Clock tree and repair
      - placement
-     - 17,929 and 5,473 taps
+     - 17,956 and 5,473 taps
      - 55%
-     - 43
+     - 52
      - 15
    * - Global route and repair
      - global routes
-     - 18,444 and 5,473 taps
+     - 18,582 and 5,473 taps
      - 55%
-     - 37
+     - 39
      - 15
    * - Detailed route
      - extracted
-     - 18,444, 5,473 taps and 51,696 fillers
+     - 18,582, 5,473 taps and 51,690 fillers
      - 55%
-     - 46
-     - 13
+     - 51
+     - 5
 
+Synthesis and placement repair no hold, so the minimum input delays of -50 ps first act at the clock tree.
 Setup TNS is 0 at every stage, and both global routes end without overflow.
 The detailed route ends with no violations, and the sign-off DRC deck finds no marker beyond the rules that stock blocks break.
-SLVT cells are 5.6% of the placed netlist and 9.4% of the final one, against the limit of 32%.
+SLVT cells are 5.6% of the placed netlist and 5.2% of the final one, against the limit of 32%.
 The placed netlist is proved equal to the RTL with ``scan_en`` at 0, where an x of the RTL (a read past the 15th row of a list table) may stand for any value, and ``signoff run --early`` passes on the placed layout.
 
 The whole sign-off of this layout passes 25 checks and leaves two open, gate-level simulation and mutants, which belong to the testbench and the spine's RTL and stand in ``signoff/pending``.
-It finds +54 ps of setup slack at SS, +12 ps of hold slack at FF, no DRC marker beyond those of stock blocks, 0.52% static drop against 1.0%, and 47.6 mW at the workload.
+It finds +58.6 ps of setup slack at SS, +1.2 ps of hold slack at FF (on ``lkp_req_addr[23]``), no DRC marker beyond those of stock blocks, 0.62% static drop against 1.0%, and 47.8 mW at the workload.
+Its mean register clock arrival is 161 ps at SS and 103 ps at FF, without derates.
 Its DRC deck ran on 55 of the die's 272 windows.
 All timing figures are estimates, because the SRAMs have a typical view only, which carries a 10% derate at both corners.
 
@@ -423,8 +436,13 @@ Top floorplan and buses
 
 The top places the eight slices as blocks in four mirrored pairs and keeps the spine's logic flat in the 40 um spine between them.
 ``make place-top`` builds it through detailed placement and ``make cts-top`` adds the clock tree, both from the slice's abstract and timing views in ``build/mcl_slice/views`` (``SLICE_VIEWS`` names another folder).
+``make route-top``, ``final-top``, ``gds-top`` and ``image-top`` go on to the routed database, the final DEF, netlist and parasitics, the GDS and the picture.
 Every stage of the top runs on four threads, whatever ``THREADS`` the caller gives.
 A rebuild from an empty folder gave placed and clock-tree DEFs equal byte for byte to those before it (run top-cts-2).
+
+The routed top and its sign-off read a copy of the slice's views in ``build/gongga_mcl/slice_views``, which ``make slice-views-top`` takes together with the slice's own sign-off report, so that a rebuild of the slice does not change them under a top run.
+The copy is given to make as ``SLICE_VIEWS``, and its files are named with ``make -o``.
+Without ``-o`` the slice's rule for its views takes the copy for its own output and rebuilds the slice's views.
 
 Outline
 ~~~~~~~
@@ -466,6 +484,8 @@ The other ports enter at the south end of the spine, between x = 170.9 and 209.0
 
 An M8 and M9 mesh covers the die, and M7 straps at the same 10.8 um pitch drop from M8 to the slices' M6 supply pins.
 In the spine the grid also has M1 and M2 rails and M5 and M6 straps.
+The M5 straps, in pairs every 5.4 um, run down to the south edge with the via stacks from the rails under them, so the south pins keep 0.2 um off each pair.
+The first route of run top-route-1 left 12 violations where pins lay on a pair, each a short or a spacing fault to VSS.
 Over the slices M7 carries only the straps, and the gaps between them are routing blockages.
 The drop from the bumps to the slice pins has not been analysed yet.
 
@@ -648,7 +668,33 @@ The slice's check covers the top when its inputs reach the pin no later, after i
 
 The slice's ``-min`` input delay on ``lkp_req_*`` and ``scan_in`` must therefore be at most -43 ps against its mean arrival.
 We ask for -50 ps, because hold inside a block reads a few picoseconds worse in flat timing than alone.
-With the slice as it is, the top finds these inputs short of hold by up to 39 ps at FF and 22 ps at SS, and nothing else in the top misses hold after the repair.
+With the views of run slice-route-2 the top found these inputs short of hold by up to 39 ps at FF and 22 ps at SS, and nothing else in the top missed hold after the repair (run top-cts-2).
+The slice now takes -50 ps.
+With the views of run slice-route-3 the routed top of run top-route-1 gives these inputs at least 10.4 ps at FF on the global routes and 7.5 ps after the flow's extraction, but sign-off finds -0.003 ps on ``lkp3_req_addr[23]`` and under 2 ps on the same bit of three other slices.
+The slice therefore needs a few picoseconds more of hold on ``lkp_req_addr``.
+
+Routing
+~~~~~~~
+
+Signals route on M2 to M7, and M8 and M9 carry only the mesh.
+The slice's abstract blocks M1 to M6 over the whole slice, and the top blocks M7 between the straps over each slice, so no signal crosses a slice.
+Global routing first buffers ``test_mode``, which stays under case analysis in the functional mode, so that neither the port buffers nor the repairs touch it.
+It gets a buffer at the south end and a chain of one buffer a pair, each at its pair's row, since one wire from the pin to all eight slices gave up to 1.09 ns of slew at SS against a limit of 0.32 ns (run top-route-1).
+The repairs then aim at 10 ps of setup slack with ``scan_en`` low, for the few picoseconds that extraction takes off the global routes, and repair hold with ``scan_en`` free, as after the clock tree.
+Only the changed nets are routed again.
+Global routing does not run ``repair_design``, which on the top put 875 buffers on 839 nets, most of them for the sharper edges that it wants on nets into the slices and that no limit asks for, and the functional setup slack fell from -0.5 to -68.6 ps (run top-route-1).
+Fillers and decaps are placed before the detailed route, which runs only on a global route without overflow and with the functional setup slack no worse than -2% of the period.
+
+The final stage writes the database and DEF before extraction, then the netlist without taps and fillers and the parasitics of the top's own nets, which end at the slice pins.
+The GDS merges the final DEF with the cells' layouts and the slice's GDS in KLayout, with the platform's layer map.
+The slice's GDS is copied into its cell, whose eight instances the DEF places (R0 in the west, MY in the east), with its kit cells mapped onto those of the top and its SRAMs left as empty cells.
+A via of the slice that differed from the top's via of the same name would be renamed, and none did.
+The pin shapes of the top are drawn on their metal as well, as in the slice's GDS.
+
+.. figure:: images/gongga_mcl.png
+   :width: 40%
+
+   The routed top of run top-route-1, without the rails, M8, M9 and the vias.
 
 Results
 ~~~~~~~
@@ -692,4 +738,51 @@ SLVT cells are 3.4% of the synthesized netlist, 4.3% of the placed one and 3.3% 
 ``signoff run --early`` passes on the synthesized netlist and on the placed layout, and the crossing check passes on the placed layout.
 
 The slice views behind these figures come from the routed slice, but the SRAMs inside it have a typical view only and the top is timed on estimated wires, so all timing figures here are estimates.
-Routing, extraction, the fast corner at sign-off and the drop analysis of the top have not run.
+
+Run top-route-1 rebuilt the top from its floorplan with the views of run slice-route-3 and routed it.
+Its synthesized netlist is the one written with the views of run slice-route-2, whose abstract is the same.
+
+.. list-table:: Run top-route-1, SS with ``scan_en`` low, hold at FF
+   :header-rows: 1
+
+   * - Stage
+     - Wires
+     - Spine cells
+     - Worst setup slack (ps)
+     - Hold slack (ps)
+   * - Detailed placement
+     - placement
+     - 20,737 and 6,198 taps
+     - +41
+     -
+   * - Clock tree and repair
+     - placement
+     - 21,648
+     - +6
+     -
+   * - Global route and repair
+     - global routes, no overflow
+     -
+     - +14
+     - +10.4
+   * - Detailed route and final
+     - extracted
+     - 22,901 and 92,627 fillers
+     - +15
+     - +7.5
+
+Setup TNS is 0 from the placement on.
+The global route used 8.5% of the tracks, with 0.1% of the die above what the detailed router can fill (113% at the busiest spot, in the middle of the spine).
+The detailed route ended with no violations and 349,354 um of wire on M2 to M7 (M5 114,811 um, M3 94,766 um, M7 50,786 um).
+The worst hold slack at FF (+7.5 ps) is on a slice's edge input, and the worst elsewhere is +9.3 ps.
+SLVT cells are 6.4% of the final netlist.
+
+The whole sign-off of this layout finds +28.4 ps of setup slack at SS and passes placement, grid, routing, macros, LVS, equivalence, crossings, clocks, constraints and exceptions.
+It was stopped in the DRC deck, which had covered 39 of the 510 windows that it checks on this die in 14 minutes, so levels, goals and mutants have not run on the top.
+It leaves these open, each in ``signoff/pending``:
+
+* Hold into the slices' lookup inputs is -0.003 ps at FF on ``lkp3_req_addr[23]``, where only the slice can add delay. Every other end has at least +9.0 ps.
+* The clears of the register port's reset synchronizers miss removal from ``test_mode`` by 1.05 ps at FF in the shift mode, since the flow repairs hold with ``test_mode`` held low.
+* The 1,896 nets of the outer edges have no wire and so no parasitics, and their ports no buffer of the top's own. The slice buffers them inside.
+* The deck found 35 markers beyond the stock rules in the spine (V1.M2.EN.2, M4.W.5, M3.A.1, M2.A.1, ACTIVE.AUX.1), which the router's rules do not hold.
+* The bench did not build, so coverage, gate-level simulation, power and drop did not run.

@@ -67,3 +67,29 @@ Area is the utilization of the core (standard cells, taps and SRAMs) and the sta
      - 54.8%, 2,950 um2
 
 ``signoff.csv`` holds the figures of the last whole sign-off of the slice (run slice-route-3), written by ``signoff run signoff/mcl_slice.toml --record``.
+
+Top runs
+--------
+
+The top's runs, with setup slack in the functional mode (``scan_en`` low) and the same columns as above.
+Area is the utilization of the die (spine cells, taps and the eight slices) and the area of the spine's cells and taps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold (ps)
+     - Overflow
+     - DRC
+     - Area
+   * - top-route-1
+     - sign-off, stopped in the DRC deck
+     - 0 (+28)
+     - 0
+     - -0.003
+     - 0
+     - 0 router violations, 35 markers in 39 of 510 windows
+     - 87%, 3,329 um2

@@ -67,11 +67,13 @@ driver = "BUFx4_ASAP7_75t_L"
 load_ff = 8
 
 # HARDENED SLICE AND ITS MEMORIES
+# The top's copy of the slice's views, and the slice's own sign-off of that GDS (make slice-views-top).
 [[macro]]
 name = "mcl_slice"
-lef = "build/mcl_slice/views/mcl_slice.lef"
-gds = "build/mcl_slice/6_final.gds"
-lib = { slow = "build/mcl_slice/views/mcl_slice_slow.lib", typical = "build/mcl_slice/views/mcl_slice_typical.lib", fast = "build/mcl_slice/views/mcl_slice_fast.lib" }
+lef = "build/gongga_mcl/slice_views/mcl_slice.lef"
+gds = "build/gongga_mcl/slice_views/mcl_slice.gds"
+lib = { slow = "build/gongga_mcl/slice_views/mcl_slice_slow.lib", typical = "build/gongga_mcl/slice_views/mcl_slice_typical.lib", fast = "build/gongga_mcl/slice_views/mcl_slice_fast.lib" }
+report = "build/gongga_mcl/slice_views/signoff/report.json"
 
 [[macro]]
 name = "fakeram_256x64"
@@ -84,6 +86,12 @@ model = ["models/fakeram_256x128.v"]
 [[macro]]
 name = "fakeram7_256x32"
 model = ["models/fakeram7_256x32.v"]
+
+# UNREAD INPUTS
+[[allow]]
+what = "unread_input"
+names = ["rp_wdata[24]", "rp_wdata[25]", "rp_wdata[26]", "rp_wdata[27]", "rp_wdata[28]", "rp_wdata[29]", "rp_wdata[30]", "rp_wdata[31]"]
+reason = "no register of the register file is wider than 24 bits (the tick divider), so write data bits 31 to 24 are not stored"
 
 # SCAN
 [[inserted]]

@@ -150,9 +150,18 @@ foreach bterm [$block getBTerms] {
     lappend south $name
   }
 }
+
+# The M5 supply straps of the spine run down to the south edge, with the via stacks from the rails under them,
+# so the pins keep 0.2 um off each pair. Pins over a pair could not be routed without a short to VSS.
+set strap_gaps {}
+for {set x $m5_strap_offset} {$x < $spine_x1} {set x [expr {$x + $spine_strap_pitch}]} {
+  if {$x > $spine_x0 - 0.5} {
+    lappend strap_gaps -exclude [format "bottom:%.3f-%.3f" [expr {$x - 0.26}] [expr {$x + 0.45}]]
+  }
+}
 set_io_pin_constraint -pin_names $south -region bottom:$spine_x0-$spine_x1
 place_pins -hor_layers M4 -ver_layers $south_pin_layers -corner_avoidance 0 \
   -exclude left:* -exclude right:* -exclude top:* \
-  -exclude bottom:0-$spine_x0 -exclude bottom:$spine_x1-$die_width
+  -exclude bottom:0-$spine_x0 -exclude bottom:$spine_x1-$die_width {*}$strap_gaps
 
 save_stage 2_1_floorplan

@@ -18,8 +18,8 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 define_pdn_grid -name top -voltage_domains CORE -pins M9
 add_pdn_stripe -grid top -layer $rail_layer -width 0.018 -followpins
 add_pdn_stripe -grid top -layer M2 -width 0.018 -followpins
-add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
-add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.5
+add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch $spine_strap_pitch -offset $m5_strap_offset
+add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch $spine_strap_pitch -offset 0.5
 add_pdn_stripe -grid top -layer M7 -width $via_strap_width -pitch $mesh_pitch -offset 2.0
 add_pdn_stripe -grid top -layer M8 -width $mesh_width -pitch $mesh_pitch -offset 2.0
 add_pdn_stripe -grid top -layer M9 -width $mesh_width -pitch $mesh_pitch -offset 2.0

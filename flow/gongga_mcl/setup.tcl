@@ -33,10 +33,20 @@ set rail_layer M1
 set mesh_pitch 10.8            ;# M7, M8 and M9 straps, one pair each
 set mesh_width 1.6             ;# M8 and M9
 set via_strap_width 0.544      ;# M7
+set spine_strap_pitch 5.4      ;# M5 and M6, in the spine and the channels
+set m5_strap_offset 0.3
 
 # ROUTING
 set min_routing_layer M2
 set max_routing_layer M7
+set test_mode_buffer BUFx4_ASAP7_75t_R
+set repair_dont_use {DFFHQx4_ASAP7_75t_* DFFLQx4_ASAP7_75t_* ICG*_ASAP7_75t_* CKINVDC*}
+set fill_cells {}              ;# each threshold needs its own, for its implant
+foreach vt {L R SL} {
+  foreach cell {FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10} {
+    lappend fill_cells ${cell}_ASAP7_75t_$vt
+  }
+}
 
 # SCAN
 set scan_chains 16
@@ -61,6 +71,9 @@ set clock_trunk_step 112.0     ;# um between trunk buffers below the midpoint
 set clock_max_skew 40          ;# ps, within the port registers' window of 5% of the period
 set hold_margin 10             ;# ps
 
+# ROUTE REPAIR
+set route_setup_margin 10      ;# ps, for the few that extraction takes off the global routes
+
 # Reads the slice's abstract, and its timing views where the slice flow has written them.
 proc read_slice_views {} {
   read_lef $::slice_lef
@@ -84,8 +97,9 @@ proc open_top_stage {name} {
 # this second report shows a stage as sign-off will time it.
 proc report_functional_view {name} {
   set_case_analysis 0 [get_ports $::scan_enable_port]
-  set summary [format "%s with scan_en low: setup WNS %.1f ps, TNS %.1f ps at the slow corner" $name \
-    [expr {min(0.0, [worst_slack -max -corner slow])}] [total_negative_slack -max -corner slow]]
+  set worst [worst_slack -max -corner slow]
+  set summary [format "%s with scan_en low: worst setup slack %.1f ps, WNS %.1f ps, TNS %.1f ps at the slow corner" \
+    $name $worst [expr {min(0.0, $worst)}] [total_negative_slack -max -corner slow]]
   puts $summary
   set report $::build/reports/${name}_func.txt
   set out [open $report w]
@@ -93,4 +107,27 @@ proc report_functional_view {name} {
   close $out
   report_checks -path_delay max -corner slow -group_path_count 5 -fields {slew cap fanout} -digits 1 >> $report
   unset_case_analysis [get_ports $::scan_enable_port]
+}
+
+# The lookup and scan inputs of the slices run straight from the die edge to the slice pins and have no cell
+# that the top could pad, so their hold is the slice's to close. The report gives the worst hold with and
+# without them.
+proc report_top_hold {name} {
+  set report $::build/reports/${name}_hold.txt
+  set out [open $report w]
+  foreach corner {fast slow} {
+    set line [format "%s: worst hold slack %.1f ps at the %s corner" $name [worst_slack -min -corner $corner] $corner]
+    foreach path [find_timing_paths -path_delay min -corner $corner -group_path_count 2000 -sort_by_slack] {
+      set start [get_full_name [get_property $path startpoint]]
+      if {![regexp {^(lkp[0-7]_req_|scan_in_s[0-7]\[)} $start]} {
+        append line [format ", %.1f ps from %s, the worst path that does not start at a slice's edge inputs" \
+          [get_property $path slack] $start]
+        break
+      }
+    }
+    puts $line
+    puts $out $line
+  }
+  close $out
+  report_checks -path_delay min -corner fast -group_path_count 5 -digits 1 >> $report
 }

@@ -1,4 +1,5 @@
-.PHONY: synth-top floorplan-top place-top cts-top early-top early-top-placed
+.PHONY: synth-top floorplan-top place-top cts-top global-route-top route-top final-top gds-top image-top slice-views-top \
+        early-top early-top-placed signoff-top
 
 # TOP
 TOP := build/gongga_mcl
@@ -15,6 +16,11 @@ $(TOP)/%: override private THREADS := $(TOP_THREADS)
 # and synthesis keeps each slice an instance, timed by its slow view where one exists, so that CI can
 # synthesize the top without building the slice.
 export SLICE_VIEWS ?= build/mcl_slice/views
+
+# The routed top and its sign-off read a copy of the slice's views and of the slice's own sign-off report,
+# which stays put while the slice is rebuilt. Give SLICE_VIEWS=$(TOP_SLICE_VIEWS), and name the copy's files
+# with make -o, or make rebuilds the slice's views into the copy.
+TOP_SLICE_VIEWS := $(TOP)/slice_views
 SLICE_LEF := $(SLICE_VIEWS)/mcl_slice.lef
 SLICE_LIBS := $(wildcard $(SLICE_VIEWS)/mcl_slice_slow.lib $(SLICE_VIEWS)/mcl_slice_fast.lib)
 
@@ -22,6 +28,11 @@ synth-top: $(TOP)/1_synth.v
 floorplan-top: $(TOP)/2_floorplan.def
 place-top: $(TOP)/3_place.def
 cts-top: $(TOP)/4_cts.def
+global-route-top: $(TOP)/5_1_global_route.odb
+route-top: $(TOP)/5_2_route.odb
+final-top: $(TOP)/6_final.def
+gds-top: $(TOP)/6_final.gds
+image-top: doc/images/gongga_mcl.png
 
 # Synthesis of the spine, slices kept as blocks
 $(TOP)/.synth.sum: FORCE
@@ -68,6 +79,44 @@ $(TOP)/.cts.sum: $(TOP)/3_place.def FORCE
 $(TOP)/4_cts.def: $(TOP)/.cts.sum
 	$(PNR) flow/gongga_mcl/clock.tcl 2>&1 | tee $(TOP)/logs/4_cts.log
 
+# Global route and the repairs on its wires
+$(TOP)/.global_route.sum: $(TOP)/4_cts.def FORCE
+	@$(STAMP) $@ $< $(TOP_FLOW) flow/gongga_mcl/global_route.tcl
+
+$(TOP)/5_1_global_route.odb: $(TOP)/.global_route.sum
+	$(PNR) flow/gongga_mcl/global_route.tcl 2>&1 | tee $(TOP)/logs/5_1_global_route.log
+
+# Fill and detailed route
+$(TOP)/.route.sum: $(TOP)/5_1_global_route.odb FORCE
+	@$(STAMP) $@ $< $(TOP_FLOW) flow/gongga_mcl/detail_route.tcl
+
+$(TOP)/5_2_route.odb: $(TOP)/.route.sum
+	$(PNR) flow/gongga_mcl/detail_route.tcl 2>&1 | tee $(TOP)/logs/5_2_route.log
+
+# Final database, DEF for sign-off, netlist and parasitics
+$(TOP)/.final.sum: $(TOP)/5_2_route.odb FORCE
+	@$(STAMP) $@ $< $(TOP_FLOW) flow/gongga_mcl/final.tcl
+
+$(TOP)/6_final.def: $(TOP)/.final.sum
+	$(PNR) flow/gongga_mcl/final.tcl 2>&1 | tee $(TOP)/logs/6_final.log
+
+# GDS: the DEF merged in KLayout with the cells' layouts and the slice's, placed eight times
+$(TOP)/6_final.gds: $(TOP)/6_final.def $(SLICE_VIEWS)/mcl_slice.gds flow/gongga_mcl/stream_gds.py
+	python3 flow/gongga_mcl/stream_gds.py --def $< --slice-lef $(SLICE_LEF) --slice-gds $(SLICE_VIEWS)/mcl_slice.gds \
+	  --out $@ 2>&1 | tee $(TOP)/logs/6_gds.log
+
+# Picture of the routed top, drawn by OpenROAD from the DEF
+doc/images/gongga_mcl.png: $(TOP)/6_final.def flow/gongga_mcl/image.tcl
+	mkdir -p doc/images
+	DEF=$< SLICE_LEF=$(SLICE_LEF) IMAGE=$@ QT_QPA_PLATFORM=offscreen openroad -exit -no_splash flow/gongga_mcl/image.tcl
+
+# Copy of the slice's views for the routed top
+slice-views-top:
+	rm -rf $(TOP_SLICE_VIEWS) && mkdir -p $(TOP_SLICE_VIEWS)/signoff
+	cp -p build/mcl_slice/views/* $(TOP_SLICE_VIEWS)/
+	cp -p build/signoff/mcl_slice/report.json $(TOP_SLICE_VIEWS)/signoff/
+	cmp build/mcl_slice/6_final.gds $(TOP_SLICE_VIEWS)/mcl_slice.gds
+
 # Early sign-off: CI does not place the top, so it judges the synthesized netlist; after place-top the
 # placed layout serves.
 early-top: $(TOP)/1_synth.v
@@ -75,3 +124,8 @@ early-top: $(TOP)/1_synth.v
 
 early-top-placed: $(TOP)/3_place.def
 	signoff run signoff/gongga_mcl.toml --early $(TOP)/3_place.def
+
+# The whole sign-off of the routed top. The slice's own whole run must come first, since the top's checks of
+# levels and layout rest on it.
+signoff-top: $(TOP)/6_final.gds
+	signoff run signoff/gongga_mcl.toml -j 6

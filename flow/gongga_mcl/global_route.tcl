@@ -1,0 +1,57 @@
+source flow/common/stage.tcl
+source flow/gongga_mcl/setup.tcl
+
+set ::clock_tree_built 1
+open_top_stage 4_cts
+set_propagated_clock [all_clocks]
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $clock_branch_layers
+set_dont_use $repair_dont_use
+
+# TEST MODE
+# test_mode stays under case analysis, so no repair buffers it, and its one wire from the south pin to all eight
+# slices reached them with up to 1.09 ns of slew at SS, against a limit of 0.32 ns. It gets a buffer at the south
+# end and a chain of one buffer a pair, each at its pair's row beside the clock trunk.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set die [$block getDieArea]
+set x [expr {([$die xMin] + [$die xMax]) / 2.0 / $dbu + 4.0}]
+set next {}
+for {set pair 3} {$pair >= 0} {incr pair -1} {
+  set box [[$block findInst u_slice[expr {2 * $pair}]] getBBox]
+  set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+  set loads [concat [get_pins [list u_slice[expr {2 * $pair}]/test_mode u_slice[expr {2 * $pair + 1}]/test_mode]] $next]
+  set buffer [insert_buffer -buffer_cell $test_mode_buffer -load_pins $loads -location [list $x $y] \
+    -buffer_name test_mode_pair$pair -net_name test_mode_pair$pair]
+  if {[catch {$buffer getName} name]} {
+    set name [get_full_name $buffer]
+  }
+  set next [get_pins $name/A]
+}
+insert_buffer -buffer_cell $test_mode_buffer -net test_mode -location [list $x 1.0] \
+  -buffer_name test_mode_input -net_name test_mode_buffered
+detailed_placement
+
+# GLOBAL ROUTE
+global_route -verbose -congestion_report_file $build/reports/5_1_congestion.rpt
+estimate_parasitics -global_routing
+report_stage 5_1_before_repair
+report_functional_view 5_1_before_repair
+
+# REPAIR
+# Setup is repaired with scan_en low and hold with it free, as after the clock tree. Only the nets of the
+# cells that the repairs change are routed again. repair_design is left out, because on the top it buffers the
+# nets into the slices for sharper edges than any limit asks, which cost 68 ps of setup.
+global_route -start_incremental
+set_case_analysis 0 [get_ports $scan_enable_port]
+repair_timing -setup -setup_margin $route_setup_margin
+unset_case_analysis [get_ports $scan_enable_port]
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+check_placement
+global_route -end_incremental -congestion_report_file $build/reports/5_1_congestion.rpt
+
+estimate_parasitics -global_routing
+report_stage 5_1_global_route
+report_functional_view 5_1_global_route
+report_top_hold 5_1_global_route
+save_stage 5_1_global_route
