@@ -35,24 +35,75 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "core_clk", "period_ns": 0.889, "target_ns": 0.889},
-    {"port": "reg_clk", "period_ns": 4.0, "target_ns": 4.0}
+    {
+      "port": "core_clk",
+      "period_ns": 0.889,
+      "target_ns": 0.889
+    },
+    {
+      "port": "reg_clk",
+      "period_ns": 4.0,
+      "target_ns": 4.0
+    }
   ],
-  "reset": {"port": "core_rst_n", "active": "low", "sync": false},
-  "more_resets": [{"port": "reg_rst_n", "active": "low", "sync": false}],
+  "reset": {
+    "port": "core_rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "reg_rst_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
   "bench": {
     "top": "gongga_mcl_tb",
-    "files": ["tb/mcl_ref_model.sv", "tb/gongga_mcl_tb.sv"],
+    "files": [
+      "tb/mcl_ref_model.sv",
+      "tb/gongga_mcl_tb.sv"
+    ],
     "inc": [],
     "data": [],
     "seconds": 40,
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload",
+      "+test=latency",
+      "+test=hold",
+      "+test=table_full",
+      "+test=release_sweep",
+      "+test=core_reset",
+      "+test=overwrite",
+      "+test=queue_expiry",
+      "+test=hosts",
+      "+test=reg_reset",
+      "+test=drain_reuse",
+      "+test=fence"
+    ],
+    "timescale": "1ns/1ps"
   },
   "spec": "doc/specification.rst",
   "model": "tb/mcl_ref_model.sv",
-  "macros": ["mcl_slice", "fakeram_256x64", "fakeram_256x128", "fakeram7_256x32"],
+  "macros": [
+    "mcl_slice",
+    "fakeram_256x64",
+    "fakeram_256x128",
+    "fakeram7_256x32"
+  ],
   "platform": "asap7",
-  "flow": {"config": "flow/gongga_mcl/setup.tcl", "sdc": ["constraints/gongga_mcl.func.sdc"]},
-  "goal": {"figure": "area", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/gongga_mcl/setup.tcl",
+    "sdc": [
+      "constraints/gongga_mcl.func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "area",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

@@ -23,8 +23,18 @@
     "rtl/mcl_slice.sv"
   ],
   "inc": [],
-  "clocks": [{"port": "core_clk", "period_ns": 0.889, "target_ns": 0.889}],
-  "reset": {"port": "core_rst_n", "active": "low", "sync": false},
+  "clocks": [
+    {
+      "port": "core_clk",
+      "period_ns": 0.889,
+      "target_ns": 0.889
+    }
+  ],
+  "reset": {
+    "port": "core_rst_n",
+    "active": "low",
+    "sync": false
+  },
   "bench": {
     "top": "gongga_mcl_tb",
     "instance": "dut.u_slice0",
@@ -46,13 +56,42 @@
     "inc": [],
     "data": [],
     "seconds": 40,
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload",
+      "+test=latency",
+      "+test=hold",
+      "+test=table_full",
+      "+test=release_sweep",
+      "+test=core_reset",
+      "+test=overwrite",
+      "+test=queue_expiry",
+      "+test=hosts",
+      "+test=reg_reset",
+      "+test=drain_reuse",
+      "+test=fence"
+    ],
+    "timescale": "1ns/1ps"
   },
   "spec": "doc/specification.rst",
   "model": "tb/mcl_ref_model.sv",
-  "macros": ["fakeram_256x64", "fakeram_256x128", "fakeram7_256x32"],
+  "macros": [
+    "fakeram_256x64",
+    "fakeram_256x128",
+    "fakeram7_256x32"
+  ],
   "platform": "asap7",
-  "flow": {"config": "flow/mcl_slice/setup.tcl", "sdc": ["constraints/mcl_slice.func.sdc"]},
-  "goal": {"figure": "area", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/mcl_slice/setup.tcl",
+    "sdc": [
+      "constraints/mcl_slice.func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "area",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

@@ -511,7 +511,7 @@ A core reset alone:
 * holds ``lkp{p}_req_ready``, ``cp_ins_ready`` and ``cp_req_valid`` low;
 * returns the registers to their reset values and ``TIME`` to zero;
 * leaves the node and record memories as they were, except that every slice then writes zero into all 256 level 0 words, so that every lookup misses until the map is built again. ``lkp{p}_req_ready`` stays low during this clear (about 260 cycles), and ``cp_ins_ready`` for 272 cycles after the reset ends;
-* leaves ``rp_ack`` low until the core is out of reset. A register access whose ``rp_ack`` has not risen when the core reset begins is carried out after the reset ends, on the registers' reset values, and in a narrow window it takes effect twice, which changes nothing for any register here. An access whose ``rp_ack`` rose before the reset began is complete, and the reset returns its register to the reset value even when the host samples ``rp_ack`` only after that.
+* leaves ``rp_ack`` low until the core is out of reset. A register access whose ``rp_ack`` has not risen when the core reset begins is carried out after the reset ends, on the registers' reset values, and in a narrow window it takes effect twice, which changes nothing for any register here. An access whose ``rp_ack`` the host sampled before the reset began is complete, and the reset returns its register to the reset value. One whose ``rp_ack`` rose before the reset but was sampled only after it may end either way.
 
 A write that a core reset cuts off may land in some slices and not in others, or not at all.
 Since the level 0 clear follows, no lookup can reach such a word before the control plane writes the map again.
