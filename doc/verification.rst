@@ -1,0 +1,392 @@
+Gongga-MCL verification
+=======================
+
+The top-level testbench ``gongga_mcl_tb`` drives every port of ``gongga_mcl`` and checks every output at every edge at which the interface document (Gongga-MCL interface) defines it.
+Its expectations come from a reference model, the package ``mcl_ref_model``, which we wrote from the interface and specification documents alone.
+The bench sees the design only at its ports, writes no files and overrides no parameter, so the same runs can serve the RTL and the netlists.
+
+Testbench
+---------
+
+The bench drives its inputs between rising edges of ``core_clk`` and reads the outputs there, so the values it reads were loaded at the last edge.
+``core_clk`` takes its period from ``+period_ns`` (0.889 ns by default) and ``reg_clk`` runs at 4.0 ns from an odd offset, so the two drift.
+Both resets are asserted at time zero and released one at a time, active low.
+
+The model follows each slice edge by edge:
+
+* Every accepted WRITE is expected at its slice edge, five edges after acceptance, as a hold edge in every slice.
+  Behind a FENCE the edge is not known in advance. It is taken from the first hold seen in a slice that has nothing to inject, and must come at least 22 edges after the last write ahead of the FENCE.
+* A scan slot is a hold that no write explains while the scan may be on.
+* At an edge that is not a hold, ``lkp{p}_req_ready`` low means that the slice injects a released or unparked packet, and the bench requires that the slice has such a packet.
+* Every flight through the pipeline reads level k at its (1+2k)-th advancing edge and its record at its 18th, and is launched at its 20th.
+  The map image keeps every version of every word with its write edge, so the walk is evaluated at launch against the words that those reads returned.
+* A hit must carry the handle, status and record of the model's walk, at its launch edge exactly.
+  A miss must give no response then, unless the slice may hold 16 misses awaiting a reply, and an unparked response must carry a zero record.
+* A repeated lookup must answer its own packet with its own key's record, may not start before two edges after the writes ahead of its release, and needs an accepted release of its key that reached the table after its miss did.
+* Expiry is judged over the range of time stamps that the lookup may see (the TIME register and up to eight cycles behind it). Near a tick both answers pass.
+
+The merge table is seen only through request words and the releases sent to it, and its edges are known within windows: a miss reaches the first compare 3 edges after it leaves the pipeline, later when its pair or its credits hold it back, and a release 4 edges after acceptance.
+The bench flags what no order inside those windows allows:
+
+* a request word for a key that a live entry held, for an entry still busy, or past a lower entry that was never used or had certainly been freed;
+* an entry given to a new key before a slice had repeated the packets of its last use;
+* an unparked response when the table could not have been full and the slice's list memory could not have been short;
+* a release that changes anything for a key other than its own, and a ``STALE_RELEASES`` count other than the releases that name no live entry of their key.
+
+A control-plane model answers resolution requests. It rewrites the record of the longest route, or adds a /24 (or, in the ``hosts`` run, a /32) and lays the network out again in fresh blocks, writing records and deeper levels before the root. It then sends the RELEASE, and a FENCE before any retired block is reused.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - Output
+     - Checked at every edge
+   * - ``lkp{p}_req_ready``
+     - Low during a core reset, for at least 256 edges of level 0 clear and high within 12 more, low at every hold edge in every slice, high whenever the slice has nothing to inject
+   * - ``lkp{p}_rsp_*``
+     - Valid exactly at the model's launch edges, once per accepted request, with handle, status and record
+   * - ``cp_ins_ready``
+     - Low during a core reset and for 272 edges after it, high within 8 more, low for 20 edges after a FENCE is accepted, high otherwise except behind a FENCE
+   * - ``cp_req_valid``, ``cp_req_data``
+     - Held until taken, unused fields zero, each resolution request matched to a miss, each expiry notice to a scan slot that read an expired record, in order
+   * - ``rp_ack``, ``rp_rdata``
+     - Four-phase order, low in a register port reset and while the core is in reset, read data stable and equal to the register's value
+
+Runs
+----
+
+Every run ends with ``BENCH PASS`` as its last line, or prints ``BENCH FAIL`` with the reason.
+A watchdog ends a run after 200,000 edges.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 56 30
+
+   * - Run
+     - Stimulus and checks
+     - Covers
+   * - ``workload``
+     - Six networks with routes of every length from 0 to 32. Seven pipes look up random routes, pipe 7 routes that never change, and the control plane answers with positive and negative records while records are invalidated or aged. A window of 600 edges with every port busy and no install word or scan slot gives the throughput and hit latency. Unused fields of install words carry noise.
+     - Walk, expiry, lookup port timing, miss handling, lookups per cycle, hit latency and spread
+   * - ``latency``
+     - Lookups every cycle through a path whose word in each of the 12 lookup memories is then rewritten. The first lookup that sees the new word gives the write edge in each slice. With the table full, a miss in each slice alone and then in both slices of each pair gives the merge latency from its unparked response.
+     - Install latency and skew, merge latency
+   * - ``hold``
+     - Lookups every cycle on all pipes while each lookup memory is written at gaps of 1 to 23 edges, back to back and with a second memory on the next edge, with scan slots every 16 edges. Then words the engine drops, and WRITEs with select 12 to 15.
+     - R1, S1, meeting point of a WRITE and a lookup, two WRITEs to one word
+   * - ``table_full``
+     - ``cp_req_ready`` low, 15 entries filled, a further key missed on every pipe, one slice missing on a live key until its list memory runs out, then one entry answered and its id given to the waiting key.
+     - R2, FULL and list-memory tokens, pending queue full, ``MERGE_STATUS``
+   * - ``release_sweep``
+     - A release without an install, moved from four edges before to four after misses of its key from every pair, with another key taking the freed entry 12 edges later.
+     - R3, meeting points of a release and a miss
+   * - ``core_reset``
+     - Traffic and 15 outstanding requests, install words in flight and a register read across a core reset. Lookups and install words offered from the first edge after it, the map built again, the late releases and one repeated release counted as stale.
+     - R4, S5, level 0 clear, reset values, ``STALE_RELEASES``
+   * - ``overwrite``
+     - Records with stamps at both ends of the expiry window. A record, a node and a list slot overwritten with fewer ones than before, with a write to select 12 between.
+     - R5, expiry rule
+   * - ``queue_expiry``
+     - ``cp_req_ready`` low and 15 allocations, then the scan finds an expired record. Slice 0 keeps missing while it answers scan slots. All 16 words leave in order when ready rises, and the scan goes on one slot at a time.
+     - R6, S3, ``MERGE_STATUS``, ``SCAN_POINTER``
+   * - ``hosts``
+     - A control plane that answers with /32 records. Four hosts of one /24 must be answered within four resolutions, and seven within seven.
+     - R7
+   * - ``reg_reset``
+     - Reset value, write, read and clamp of every register. A register port reset during a write while lookups, installs and the scan run, then an access in the first cycle after it. A record that expires under traffic at ``TICK_DIV`` 32. Core resets at eight offsets, from the request to the acknowledge, across register reads and writes.
+     - Register port, resets, TIME, clamps, ``STALE_RELEASES``
+   * - ``drain_reuse``
+     - Slice 0 holds 40 (then 80) packets on one id and one on another, both released, and a third key asks for an entry while slice 0 still drains. Then every slice parks packets on every merge id, on keys spread over the address space, and parks more after half the ids were answered. Last, misses of all four pairs in one cycle must take the lowest free entries in pair order, with the free entries scattered.
+     - S2, lists of every merge id in every slice, allocation order
+   * - ``fence``
+     - Network 11 moves to new blocks, a FENCE follows, and its old record and nodes go to network 12 while every pipe looks up both networks. A word long after each FENCE must be written on time.
+     - S4, FENCE timing
+
+Figures
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Value
+     - Limit
+     - Run
+   * - ``lookups_per_cycle``
+     - 8.00
+     - 8.0
+     - ``workload``
+   * - ``hit_latency_cycles``
+     - 20
+     - 22
+     - ``workload``
+   * - ``hit_latency_spread_cycles``
+     - 0
+     - 0
+     - ``workload``
+   * - ``install_latency_cycles``
+     - 5
+     - 6
+     - ``latency``
+   * - ``install_skew_cycles``
+     - 0
+     - 0
+     - ``latency``
+   * - ``merge_latency_cycles``
+     - 6
+     - 7
+     - ``latency``
+
+The merge latency is 6 in every slice alone and 7 for the second slice of a pair whose slices miss in the same cycle.
+The hit latency is taken in the window without holds, and every other hit is checked against its launch edge with the holds counted.
+
+Results
+-------
+
+Results on the RTL, with the wall time of each run under Verilator 5.046 (``--binary --timing``) on the project's machine.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Result
+     - Seconds
+   * - ``workload``
+     - pass
+     - 1.3
+   * - ``latency``
+     - pass
+     - 0.8
+   * - ``hold``
+     - pass
+     - 1.4
+   * - ``table_full``
+     - pass
+     - 0.7
+   * - ``release_sweep``
+     - pass
+     - 0.6
+   * - ``core_reset``
+     - pass
+     - 1.2
+   * - ``overwrite``
+     - pass
+     - 0.4
+   * - ``queue_expiry``
+     - pass
+     - 0.8
+   * - ``hosts``
+     - pass
+     - 0.4
+   * - ``reg_reset``
+     - pass
+     - 1.9
+   * - ``drain_reuse``
+     - pass
+     - 0.3
+   * - ``fence``
+     - pass
+     - 0.3
+
+All twelve runs take about 10 seconds together.
+The times are from the bench's own runs before the last three fixes. The four-state simulator gives the same results.
+
+Readings of the interface
+-------------------------
+
+Where the interface document leaves a point open, the bench takes the reading below.
+
+* A WRITE with select 12 to 15 makes no hold edge. The section Holds says that each WRITE holds the pipeline, while the section Install stream says that such a select writes nothing. Because the hold exists to give a single-ported memory its write, and no memory is written, we expect none.
+* A response is shown for exactly one cycle, also when a hold edge follows its launch. The section Holds says that no pipeline register changes at a hold edge, which taken literally keeps ``lkp{p}_rsp_valid`` high for a second cycle, while the section Lookup port says that every request gets exactly one response.
+* ``MERGE_STATUS`` bits 13:8 count every word issued and not yet taken by the control plane, including any in output registers, because the section Request stream sizes the queue to hold all ``MERGE_ENTRIES`` + 1 of them.
+* Addresses that name no register, unaligned ones included (0x05), read as zero and ignore writes.
+* A RELEASE whose merge id is not below ``MERGE_ENTRIES`` names no entry and is counted as stale.
+* A register access cut by a core reset is carried out again on reset values, so a read returns the reset value and a write takes effect.
+  The host samples ``rp_ack`` at a rising edge of ``reg_clk``, so an access whose acknowledge rose but was not yet sampled when the core reset came counts as cut.
+
+Known misses
+------------
+
+* ``table_full`` and ``queue_expiry`` first failed on the RTL, because ``MERGE_STATUS`` left out the two request words held at the south end (13 instead of 15). The RTL now counts them, and both runs pass.
+* ``reg_reset`` first failed on a write acknowledged just before a core reset and sampled by the host after it. The interface now lets such a write end either way, and the run passes. The bench requires the write to be carried out again only when the reset began before the acknowledge rose.
+* The protocol models' first counterexample (a repeated RELEASE that frees an entry while its request word still waits, with the request queue held) has no directed run yet. The second and third (a RELEASE repeated in the next cycle, and one that meets the allocation of its entry in the previous cycle) are reached only by the sweeps of ``release_sweep`` and ``core_reset``, not by a run aimed at them.
+* The saturation of ``STALE_RELEASES`` at 65535 is not reached, which would take 65,535 releases.
+* The scan outputs are not checked, because the flow stitches the chains and their values then differ between RTL and netlist.
+* The drain rate and the delay from a release to the first repeated lookup are not checked beyond the two-edge rule, since the interface gives no figure for them.
+* Within a pair, and around a release, the table order of misses is known only within windows, so a wrong merge id or a wrong NEW or MERGED decision inside such a window shows only through the packets' answers.
+* A release that overtakes its own request word is not sent, because the control-plane model releases only what it has read.
+
+Own checks
+----------
+
+Sign-off leaves a few targets to the project, and we cover them with short scripts in ``scripts/checks``.
+Each check prints its figures and exits non-zero on a miss.
+It also fails when an input file, a report section or a figure is missing.
+The checks read the flow's outputs as they stand in ``build/`` and never rebuild a layout.
+Their own outputs go to ``build/checks``.
+``make checks`` runs them all.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - What is checked
+     - Limit
+   * - ``check-flat-timing``
+     - Worst setup and hold slack of both levels timed flat, in the func and shift modes, at the slow and fast corners
+     - 0 ps
+   * - ``check-clock-tree``
+     - Insertion delay and skew at every flop and SRAM clock pin on ``core_clk`` in the spine and all eight slices, at both corners
+     - 595 ps, 100 ps
+   * - ``check-utilization``
+     - Slice standard cells, taps and macros over the core area at the floorplan
+     - 53% (within 0.5 points)
+   * - ``check-slvt``
+     - SLVT share of the standard cells at each level, taps and fill not counted
+     - 32%
+   * - ``check-channels``
+     - Gap between vertically adjacent slices in the top layout
+     - 10 um
+   * - ``check-scan``
+     - Shift through every chain of the slice and of the spine
+     - 400 flops per chain, no mismatch
+   * - ``check-bus-plan``
+     - Slack at every station of the spine buses, written to the bus plan
+     - 0 ps
+
+Flat timing
+~~~~~~~~~~~
+
+The flat run reads the slice's and the top's netlists, links ``gongga_mcl`` with the slices as hierarchy, and reads the top SPEF and then the slice SPEF once for each instance (``-path u_slice0`` to ``u_slice7``).
+ASAP7 has one RC set, so the same extraction serves both corners.
+The constraints are the top's own, read a second time once the clocks propagate, so that the port budgets count from the mean clock arrival.
+A driver without parasitics fails the run unless its net has no load, which is the case for the SRAMs' unused read bits.
+
+Until the top is routed, the run takes the clock-tree netlist written from ``4_cts.def`` with parasitics estimated from its placement, and prints that it did.
+
+Clock tree
+~~~~~~~~~~
+
+Each corner runs in a session with that corner alone, so the arrival read at each pin belongs to it.
+The insertion delay is the latest arrival at any sink, with the 5% late derate and the driving cell of the clock port.
+The skew is the spread of those arrivals over every sink of the design, which is stricter than the skew between registers that share a path.
+The register port's front end runs on ``reg_clk`` and is not counted.
+The check fails if any SRAM clock pin is not reached by ``core_clk``.
+
+Scan shift
+~~~~~~~~~~
+
+A testbench is generated from the flow's chain listing (``scan_chains.tsv``) for each level and run in the simulator without timing.
+Both clocks run at 100 MHz from one tester clock, with ``scan_en`` and ``test_mode`` high and both resets released.
+Random bits go into every chain for twice the length of the longest one.
+Every ``scan_out`` must repeat its ``scan_in`` from as many cycles before as the chain has flops.
+For 16 cycles, every flop's ``QN`` must also match the bit that its position in the chain puts there.
+The ASAP7 scan flop gives only ``QN``, so every second flop of a chain holds the complement, as the listing's ``stored`` column says.
+
+The kit ships RVT cell models only, so the LVT and SLVT cells run on renamed copies in ``build/checks``.
+These copies also delay every flop output by one time unit, because the clock tree in the netlist has no delay of its own and a flop would otherwise see its neighbour's new value.
+The slices stand as empty blocks in the top's run, so only the spine's chains are checked there.
+
+Bus plan
+~~~~~~~~
+
+``check-bus-plan`` times the stages listed in ``scripts/checks/bus_stages.tsv`` in the flat design and writes ``doc/bus_plan.rst``.
+For each stage the plan gives the distance between the sending and receiving registers, the layers that carry the wire into the receiving registers, and the worst setup slack (slow corner) and hold slack (fast corner) into the station.
+Stages between ``reg_clk`` and ``core_clk`` have no hold check.
+
+Results
+~~~~~~~
+
+The figures below come from ``make checks`` on the routed slice of run slice-route-3 and the routed top of run top-route-1.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Figure
+     - Limit
+     - Result
+   * - Flat timing, func
+     - Setup 17.4 ps (SS), 170.5 ps (FF); hold 30.5 ps (SS), 9.3 ps (FF)
+     - 0 ps
+     - pass
+   * - Flat timing, shift
+     - Setup 7141.2 ps (SS), 7569.9 ps (FF); hold 24.9 ps (SS), 9.3 ps (FF)
+     - 0 ps
+     - pass
+   * - Insertion delay
+     - 480.5 ps (SS), 320.3 ps (FF), over 43,177 sinks with all 104 SRAMs
+     - 595 ps
+     - pass
+   * - Skew
+     - 48.1 ps (SS), 57.4 ps (FF)
+     - 100 ps
+     - pass
+   * - Slice utilization
+     - 53.00% at the floorplan, 54.82% routed (fill and decap not counted)
+     - 53%
+     - pass
+   * - SLVT share
+     - 5.2% (slice), 6.4% (top)
+     - 32%
+     - pass
+   * - Channels
+     - 9.984 um between every stacked pair, spine 40.014 um
+     - 10 um
+     - pass
+   * - Scan shift
+     - Slice 16 chains of 301 to 303 flops, spine 15 chains of 280 to 286 and one of 73, no mismatch
+     - 400 flops
+     - pass
+   * - Bus stations
+     - Least setup slack 78.9 ps (``miss_pair0`` into the merge table compare), least hold slack 12.9 ps (``reply_pair1`` into station 1)
+     - 0 ps
+     - pass
+
+The worst flat setup path runs from ``cp_ins_valid`` to the ingress's entry count.
+
+Failing inputs
+~~~~~~~~~~~~~~
+
+Every check has a ``-bad`` target that runs it on a small wrong input from ``tests/cases/checks`` and passes only when the check fails with the expected message.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Input
+     - Failure seen
+   * - ``check-flat-timing-bad``
+     - The func constraints with 600 ps of setup uncertainty (``flat_timing_uncertainty.sdc``)
+     - Setup -563.9 ps (SS)
+   * - ``check-clock-tree-bad``
+     - The func constraints with 400 ps of source latency on ``core_clk`` (``clock_source_latency.sdc``)
+     - Insertion delay 716.6 ps (FF)
+   * - ``check-utilization-bad``
+     - A slice outline with two SRAMs and no cells (``make_sparse_floorplan.py``)
+     - Utilization 7.86%
+   * - ``check-slvt-bad``
+     - A five-cell netlist with three SLVT cells (``slvt_heavy.v``)
+     - SLVT share 60.0%
+   * - ``check-channels-bad``
+     - Eight slice placements with pairs 2 and 3 moved 5 um north (``wide_channel.def``)
+     - Channels of 14.984 um
+   * - ``check-scan-bad``
+     - The slice's chain listing with positions 100 and 101 of chain 3 swapped (``swap_chain_flops.py``)
+     - 24 mismatches
+   * - ``check-bus-plan-bad``
+     - A slack table with -12.0 ps at the south station (``bus_slack_negative.tsv``)
+     - Miss at the south station
+
+Not checked
+~~~~~~~~~~~
+
+* The bus lengths are distances between register centres, not routed wire lengths.
+* The scan run of the top leaves out the slices' own chains, which the slice run covers.
+* The SRAMs have a typical view only, so every figure on paths through them is an estimate.
+
+Running
+-------
+
+The bench needs the design's files, the project's SRAM and clock gate models in ``models/``, and then ``tb/mcl_ref_model.sv`` and ``tb/gongga_mcl_tb.sv``.
+``+test=NAME`` selects a run (``workload`` by default), ``+seed=N`` changes the random stimulus and ``+trace`` prints holds, words, misses and releases as they happen.
