@@ -26,7 +26,7 @@ step() {
 }
 
 # FUNCTION
-step top_function signoff run signoff/gongga_mcl.toml --only lock,design,bench,mutants --out build/signoff/ci_top
+step top_function signoff run signoff/gongga_mcl.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci_top
 step slice_function signoff run signoff/mcl_slice.toml --only lock,design --out build/signoff/ci_slice
 
 # FOUR-STATE CHECK
