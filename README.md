@@ -14,7 +14,7 @@ Runs that decided something are recorded in `runs/`.
 
 The figures below come from the runs named in the table.
 The testbench figures come from commit d6a8645.
-The layouts of runs slice-route-3 and top-route-1 were built from the RTL before commit ef9a54c, which added the request words held at the south end to `MERGE_STATUS`, and have not been rebuilt since.
+The layouts of runs slice-route-3 and top-route-1 were built from the RTL before commit ef9f912, which added the request words held at the south end to `MERGE_STATUS`, and have not been rebuilt since.
 Neither level is signed off: no sign-off run has ended in SIGNOFF PASS.
 
 * The slice's last whole sign-off (run slice-route-3) ends SIGNOFF OPEN: 25 checks pass, and gate simulation and mutants stay open in `signoff/pending`.
