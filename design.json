@@ -66,7 +66,7 @@
     ],
     "inc": [],
     "data": [],
-    "seconds": 40,
+    "seconds": 15,
     "plusargs": [
       "+test=workload",
       "+test=latency",

@@ -15,7 +15,8 @@ Both resets are asserted at time zero and released one at a time, active low.
 The model follows each slice edge by edge:
 
 * Every accepted WRITE is expected at its slice edge, five edges after acceptance, as a hold edge in every slice.
-  Behind a FENCE the edge is not known in advance. It is taken from the first hold seen in a slice that has nothing to inject, and must come at least 22 edges after the last write ahead of the FENCE.
+  Behind a FENCE the edge is not known in advance. It is taken from the first hold seen in a slice that has nothing to inject, and must come at least 23 edges after the last write ahead of the FENCE.
+  Because the engine takes the FENCE two edges after acceptance and then issues nothing for 22 cycles, no write or scan slot may hold the slices from 5 to 26 edges after the FENCE was accepted.
 * A scan slot is a hold that no write explains while the scan may be on.
 * At an edge that is not a hold, ``lkp{p}_req_ready`` low means that the slice injects a released or unparked packet, and the bench requires that the slice has such a packet.
 * Every flight through the pipeline reads level k at its (1+2k)-th advancing edge and its record at its 18th, and is launched at its 20th.
@@ -96,10 +97,10 @@ A watchdog ends a run after 200,000 edges.
      - Reset value, write, read and clamp of every register. A register port reset during a write while lookups, installs and the scan run, then an access in the first cycle after it. A record that expires under traffic at ``TICK_DIV`` 32. Core resets at eight offsets, from the request to the acknowledge, across register reads and writes.
      - Register port, resets, TIME, clamps, ``STALE_RELEASES``
    * - ``drain_reuse``
-     - Slice 0 holds 40 (then 80) packets on one id and one on another, both released, and a third key asks for an entry while slice 0 still drains. Then every slice parks packets on every merge id, on keys spread over the address space, and parks more after half the ids were answered. Last, misses of all four pairs in one cycle must take the lowest free entries in pair order, with the free entries scattered.
-     - S2, lists of every merge id in every slice, allocation order
+     - Slice 0 holds 40 (then 80) packets on one id and one on another, both released, and a third key asks for an entry while slice 0 still drains. Then every slice parks packets on every merge id, on keys spread over the address space, and parks more after half the ids were answered. Last, twenty times, misses of all four pairs in one cycle must take the lowest free entries in pair order, with the free entries scattered at random and, in some rounds, hundreds of packets parked around them.
+     - S2, lists of every merge id in every slice, allocation order, list memory reuse
    * - ``fence``
-     - Network 11 moves to new blocks, a FENCE follows, and its old record and nodes go to network 12 while every pipe looks up both networks. A word long after each FENCE must be written on time.
+     - Network 11 moves to new blocks, a FENCE follows, and its old record and nodes go to network 12 while every pipe looks up both networks. A word long after each FENCE must be written on time. Then FENCEs while the scan runs with nothing behind them.
      - S4, FENCE timing
 
 Figures
@@ -143,7 +144,7 @@ The hit latency is taken in the window without holds, and every other hit is che
 Results
 -------
 
-Results on the RTL, with the wall time of each run under Verilator 5.046 (``--binary --timing``) on the project's machine.
+Results on the RTL, with the wall time of each run under Verilator 5.046 as the sign-off's bench check builds it (``--binary --timing``) on the project's machine.
 
 .. list-table::
    :header-rows: 1
@@ -153,43 +154,48 @@ Results on the RTL, with the wall time of each run under Verilator 5.046 (``--bi
      - Seconds
    * - ``workload``
      - pass
-     - 1.3
+     - 1.6
    * - ``latency``
      - pass
-     - 0.8
+     - 1.0
    * - ``hold``
      - pass
-     - 1.4
+     - 1.1
    * - ``table_full``
      - pass
-     - 0.7
+     - 0.4
    * - ``release_sweep``
      - pass
-     - 0.6
+     - 0.9
    * - ``core_reset``
      - pass
-     - 1.2
+     - 1.0
    * - ``overwrite``
      - pass
-     - 0.4
+     - 0.3
    * - ``queue_expiry``
      - pass
-     - 0.8
+     - 0.5
    * - ``hosts``
      - pass
-     - 0.4
+     - 0.3
    * - ``reg_reset``
      - pass
-     - 1.9
+     - 1.5
    * - ``drain_reuse``
      - pass
-     - 0.3
+     - 2.8
    * - ``fence``
      - pass
-     - 0.3
+     - 0.5
 
-All twelve runs take about 10 seconds together.
-The times are from the bench's own runs before the last three fixes. The four-state simulator gives the same results.
+All twelve runs take about 12 seconds together.
+The four-state simulator gives the same results, and so does Verilator with seeds 1 to 5 (``+seed=N``).
+
+The sign-off's coverage check over the twelve runs reaches 99.6% of the RTL's lines and 99.2% of its branches.
+The lines left are the ``test_mode`` arm of the reset synchronizer, the default arm of the list manager's state machine, and one arm of a leaf bitmap test in the slice package.
+Its mutation check catches 26 of 30 mutants over all modules and 19 of 20 in control logic.
+The survivors are bit 13 of the ``STALE_RELEASES`` counter, a reserved bit of the level 0 write data, the TTL scanner's wait for a slot's answer (the answer always returns within the 16-cycle least interval, so no run can see it), and one product term of the merge table's count of free entries, which twenty random patterns of free entries did not reach.
 
 Readings of the interface
 -------------------------
@@ -198,11 +204,9 @@ Where the interface document leaves a point open, the bench takes the reading be
 
 * A WRITE with select 12 to 15 makes no hold edge. The section Holds says that each WRITE holds the pipeline, while the section Install stream says that such a select writes nothing. Because the hold exists to give a single-ported memory its write, and no memory is written, we expect none.
 * A response is shown for exactly one cycle, also when a hold edge follows its launch. The section Holds says that no pipeline register changes at a hold edge, which taken literally keeps ``lkp{p}_rsp_valid`` high for a second cycle, while the section Lookup port says that every request gets exactly one response.
-* ``MERGE_STATUS`` bits 13:8 count every word issued and not yet taken by the control plane, including any in output registers, because the section Request stream sizes the queue to hold all ``MERGE_ENTRIES`` + 1 of them.
 * Addresses that name no register, unaligned ones included (0x05), read as zero and ignore writes.
 * A RELEASE whose merge id is not below ``MERGE_ENTRIES`` names no entry and is counted as stale.
-* A register access cut by a core reset is carried out again on reset values, so a read returns the reset value and a write takes effect.
-  The host samples ``rp_ack`` at a rising edge of ``reg_clk``, so an access whose acknowledge rose but was not yet sampled when the core reset came counts as cut.
+* The host samples ``rp_ack`` at the first rising edge of ``reg_clk`` after it rose, so a write near a core reset may end either way only within that one cycle, and the bench judges the rest of the window as the section Resets says.
 
 Known misses
 ------------

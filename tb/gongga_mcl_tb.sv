@@ -1012,6 +1012,8 @@ module gongga_mcl_tb;
       entry.earliest = at + WRITE_LATENCY;
       if (chain_fence_write + FENCE_CLEAR + 1 > entry.earliest)
         entry.earliest = chain_fence_write + FENCE_CLEAR + 1;
+      if (fence_low_from - 1 + 2 + FENCE_CLEAR + 3 > entry.earliest)
+        entry.earliest = fence_low_from - 1 + 2 + FENCE_CLEAR + 3;
       if (chain_earliest + 1 > entry.earliest)
         entry.earliest = chain_earliest + 1;
       entry.latest = (at + WRITE_LATENCY > chain_latest + FENCE_CLEAR + 6) ?
@@ -1200,6 +1202,10 @@ module gongga_mcl_tb;
       if (notices[i].definite)
         fail($sformatf("scan slot at edge %0d while the notice for record %0d waits", at,
                        notices[i].index));
+    // The engine takes the FENCE two edges after acceptance and then issues nothing
+    // for FENCE_CYCLES, and a slot holds the slices three edges after its issue.
+    if (at > fence_low_from + 3 && at < fence_low_from - 1 + 2 + FENCE_CLEAR + 3)
+      fail($sformatf("scan slot %0d edges after a FENCE was accepted", at - fence_low_from + 1));
     scan_last_slot = at;
     scan_slots++;
 
@@ -1968,7 +1974,6 @@ module gongga_mcl_tb;
   longint  reg_request_edge;
   longint  reg_ack_edge;
   realtime reg_ack_seen;
-  realtime reg_request_dropped;
 
   task automatic reg_access(input bit write, input logic [7:0] address, input logic [31:0] data,
                             output logic [31:0] read_data, output bit completed);
@@ -1999,7 +2004,6 @@ module gongga_mcl_tb;
     reg_ack_seen = $realtime;
     @(negedge reg_clk);
     rp_req = 1'b0;
-    reg_request_dropped = $realtime;
     rp_wdata = random.next();
     while (rp_ack !== 1'b0) begin
       @(negedge reg_clk);
@@ -3133,23 +3137,24 @@ module gongga_mcl_tb;
         end
       join
       // A write whose acknowledge had not risen when the reset began is carried out
-      // again, and one the host had finished is undone by the reset. Between the rise
+      // again, and one the host had sampled is undone by the reset. Between the rise
       // of the acknowledge and the host's sample either outcome is allowed. The
-      // acknowledge rose at the rising edge half a cycle before the bench saw it.
+      // acknowledge rose at the rising edge half a cycle before the bench saw it, and
+      // the host samples it at the next one.
       if (step % 3 != 0) begin
         logic [31:0] reset_value = (address == 8'h0C) ? 32'd64 : 32'd1024;
         realtime ack_seen = reg_ack_seen - 2ns;
-        realtime dropped = reg_request_dropped;
+        realtime sampled = reg_ack_seen + 2ns;
         longint requested = reg_request_edge;
         wait_ready();
         reg_read(address, value);
         if (trace)
-          note($sformatf("write %h across a core reset: reset at %0.1f ns, acknowledge at %0.1f ns, request dropped at %0.1f ns, reads %h",
-                         address, core_reset_time, ack_seen, dropped, value));
+          note($sformatf("write %h across a core reset: reset at %0.1f ns, acknowledge rose at %0.1f ns, sampled at %0.1f ns, reads %h",
+                         address, core_reset_time, ack_seen, sampled, value));
         if (core_reset_time < ack_seen && value !== data)
           fail($sformatf("register %h written across a core reset reads %h, expected %h (request at edge %0d, core reset at %0.1f ns, acknowledge rose at %0.1f ns)",
                          address, value, data, requested, core_reset_time, ack_seen));
-        else if (core_reset_time > dropped && value !== reset_value)
+        else if (core_reset_time > sampled && value !== reset_value)
           fail($sformatf("register %h written before a core reset reads %h, expected %h",
                          address, value, reset_value));
         else if (value !== data && value !== reset_value)
@@ -3180,6 +3185,19 @@ module gongga_mcl_tb;
         cycles(4);
       end
     cycles(60);
+  endtask
+
+  // Every pipe misses on the live entries of network 20 for a while.
+  task automatic park_many(input int length);
+    for (int s = 0; s < 8; s++) begin
+      list_net[s].delete();
+      list_address[s].delete();
+      for (int k = 0; k < MERGE_ENTRIES; k++)
+        set_list(s, 8'd20, ip(10, 20, k, 200 + s));
+    end
+    all_traffic(TRAFFIC_LIST, 40);
+    cycles(length);
+    all_traffic(TRAFFIC_OFF);
   endtask
 
   task automatic test_drain_reuse();
@@ -3244,13 +3262,14 @@ module gongga_mcl_tb;
     end
 
     // Misses of four pairs in one cycle take the lowest free entries in pair order,
-    // with the free entries scattered differently each time. Every slice parks on
-    // the live entries before and after, so its list slots scatter too.
+    // with the free entries scattered differently each time. In some rounds every
+    // slice parks on the live entries before and after, twice by the hundred, so
+    // its list slots scatter too.
     for (int k = 0; k < MERGE_ENTRIES + 4; k++)
       add_route(8'd20, ip(10, 20, k, 0), 24, 0);
     void'(publish(8'd20));
     wait_installs();
-    for (int pattern = 0; pattern < 6; pattern++) begin
+    for (int pattern = 0; pattern < 20; pattern++) begin
       int freed [$];
       bit released [MERGE_ENTRIES];
       int words = request_words;
@@ -3273,17 +3292,20 @@ module gongga_mcl_tb;
         cycles(3);
       end
       wait_words(words + MERGE_ENTRIES);
-      for (int k = 0; k < MERGE_ENTRIES; k++) begin
-        for (int s = 0; s < 8; s++)
-          void'(lookup(s, 8'd20, ip(10, 20, k, 16 + 8 * (pattern % 4) + s)));
-        cycles(3);
-      end
+      if (pattern % 4 == 0)
+        for (int k = 0; k < MERGE_ENTRIES; k++) begin
+          for (int s = 0; s < 8; s++)
+            void'(lookup(s, 8'd20, ip(10, 20, k, 16 + 8 * (pattern % 8) + s)));
+          cycles(3);
+        end
+      if (pattern % 10 == 0)
+        park_many(250);
       cycles(60);
 
       begin
         int count = 0;
         for (int k = 0; k < MERGE_ENTRIES; k++) begin
-          released[k] = random.chance(40);
+          released[k] = random.chance(25 + 15 * (pattern % 4));
           count += int'(released[k]);
         end
         for (int k = pattern; count < 4; k = (k + 3) % MERGE_ENTRIES)
@@ -3301,16 +3323,30 @@ module gongga_mcl_tb;
       freed.sort();
       resolve(due, CP_ROUTE);
       wait_installs();
-      cycles(150);
+      cycles(100);
+      if (pattern % 10 == 0) begin
+        for (int s = 0; s < 8; s++) begin
+          list_net[s].delete();
+          list_address[s].delete();
+          for (int k = 0; k < MERGE_ENTRIES; k++)
+            if (!released[k])
+              set_list(s, 8'd20, ip(10, 20, k, 200 + s));
+        end
+        all_traffic(TRAFFIC_LIST, 40);
+        cycles(120);
+        all_traffic(TRAFFIC_OFF);
+        cycles(60);
+      end
 
       words = request_words;
       start = core_edge + 4;
       for (int pair = 0; pair < 4; pair++)
         void'(lookup(2 * pair + pattern % 2, 8'd20, ip(10, 20, MERGE_ENTRIES + pair, 9), -1, start));
-      for (int k = 0; k < MERGE_ENTRIES; k++)
-        if (!released[k])
-          for (int s = 0; s < 8; s++)
-            void'(lookup(s, 8'd20, ip(10, 20, k, 100 + 8 * (pattern % 4) + s), -1, start + 8));
+      if (pattern % 4 == 0)
+        for (int k = 0; k < MERGE_ENTRIES; k++)
+          if (!released[k])
+            for (int s = 0; s < 8; s++)
+              void'(lookup(s, 8'd20, ip(10, 20, k, 100 + 8 * (pattern % 8) + s), -1, start + 8));
       wait_words(words + 4);
       for (int i = 0; i < 4; i++)
         if (word_log[words + i][52:48] != 5'(freed[i]))
@@ -3376,6 +3412,17 @@ module gongga_mcl_tb;
     end
     all_traffic(TRAFFIC_OFF);
     wait_quiet();
+
+    // a FENCE with the scan running and no word behind it
+    fill_records();
+    wait_installs();
+    set_scan(1, 16);
+    for (int i = 0; i < 4; i++) begin
+      cycles(7 + 5 * i);
+      send(fence_word());
+      cycles(60);
+    end
+    set_scan(0);
     $display("writes after a FENCE came %0d to %0d edges after the last write before it",
              fence_gap_min, fence_gap_max);
     if (fence_gap_min == 0)

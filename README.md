@@ -19,7 +19,7 @@ Neither level is signed off: no sign-off run has ended in SIGNOFF PASS.
 
 * The slice's last whole sign-off (run slice-route-3) ends SIGNOFF OPEN: 25 checks pass, and gate simulation and mutants stay open in `signoff/pending`.
 * The top is routed and streamed with the slice placed eight times (run top-route-1). Its whole sign-off was stopped in the DRC deck, which needs about 3.5 hours on this die. Until then it had passed placement, grid, routing, macros, LVS, equivalence, RTL, structure, crossings, clocks, constraints and exceptions. Hold at the fast corner misses by 0.003 ps on one lookup input, removal in the shift mode by 1.05 ps, and 35 DRC markers stand in the spine. Each open item has a row in `signoff/pending`.
-* The testbench passes all twelve runs and coverage on the RTL. It catches 23 of 30 mutants drawn over all modules (76.7%, against 85%) and passes the control-logic draw, so mutants stay open for the top and the slice.
+* The testbench passes all twelve runs and coverage on the RTL. It catches 25 of 30 mutants drawn over all modules (83.3%, against 85%) and passes the control-logic draw, so mutants stay open for the top and the slice.
 * `make ci` took about 17 minutes in a clean clone on this machine (11 passed, 0 failed), most of it in the mutant runs.
 * The RTL is not frozen yet.
 * All timing figures rest on the typical-only SRAM Liberty views and are estimates.
