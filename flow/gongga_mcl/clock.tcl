@@ -100,10 +100,14 @@ estimate_parasitics -placement
 
 # REPAIR
 # Setup with scan_en low, as at placement, and hold with it free, so that the shift paths are repaired too.
+# test_mode is freed for the hold repair as well, because in the shift mode it reaches the clears of the reset
+# synchronizers through their bypass, a removal check that the functional constraints hide.
 set_case_analysis 0 [get_ports $scan_enable_port]
 repair_timing -setup
 unset_case_analysis [get_ports $scan_enable_port]
+unset_case_analysis [get_ports $test_mode_port]
 repair_timing -hold -hold_margin $hold_margin
+set_case_analysis 0 [get_ports $test_mode_port]
 detailed_placement
 check_placement
 

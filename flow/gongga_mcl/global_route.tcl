@@ -1,4 +1,5 @@
 source flow/common/stage.tcl
+source flow/common/scan.tcl
 source flow/gongga_mcl/setup.tcl
 
 set ::clock_tree_built 1
@@ -38,14 +39,42 @@ report_stage 5_1_before_repair
 report_functional_view 5_1_before_repair
 
 # REPAIR
-# Setup is repaired with scan_en low and hold with it free, as after the clock tree. Only the nets of the
-# cells that the repairs change are routed again. repair_design is left out, because on the top it buffers the
-# nets into the slices for sharper edges than any limit asks, which cost 68 ps of setup.
+# Setup is repaired with scan_en low and hold with scan_en and test_mode free, as after the clock tree. The hold
+# buffers load some nets past their slew and capacitance limits, so repair_design follows. It also resizes and
+# buffers far more than those few nets, which costs setup slack, and a second setup repair gives that back
+# without giving up hold (run top-route-2). test_mode stays free for repair_design too, since the repairs pass
+# over nets under case analysis and its chain to the slices went over the slew limit. Only the nets of the
+# cells that the repairs change are routed again.
 global_route -start_incremental
 set_case_analysis 0 [get_ports $scan_enable_port]
 repair_timing -setup -setup_margin $route_setup_margin
 unset_case_analysis [get_ports $scan_enable_port]
+unset_case_analysis [get_ports $test_mode_port]
 repair_timing -hold -hold_margin $hold_margin
+repair_design
+set_case_analysis 0 [get_ports $test_mode_port]
+set_case_analysis 0 [get_ports $scan_enable_port]
+repair_timing -setup -setup_margin $route_setup_margin
+unset_case_analysis [get_ports $scan_enable_port]
+
+# PORT BUFFERS
+# The placement's setup repair can take a port's input buffer into its own rebuffering, and left reg_rst_n
+# driving its synchronizer's first stage straight from the pin (run top-route-2). Every south input whose net
+# reaches more than one cell, or a cell that is not a buffer, gets a buffer of its own at the pin again.
+set restored 0
+foreach bterm [$block getBTerms] {
+  set name [$bterm getName]
+  if {[$bterm getIoType] ne "INPUT" || $name in [list $clock_port reg_clk] || ![matches_any $name $south_ports]} continue
+  set loads [[$bterm getNet] getITerms]
+  if {[llength $loads] == 1 && [regexp {^(BUF|HB)} [[[[lindex $loads 0] getInst] getMaster] getName]]} continue
+  set pin [$bterm getBBox]
+  insert_buffer -buffer_cell $port_buffer -net [[$bterm getNet] getName] \
+    -location [list [expr {([$pin xMin] + [$pin xMax]) / 2.0 / $dbu}] 1.0] \
+    -buffer_name port_buffer_$restored -net_name port_buffer_net_$restored
+  incr restored
+}
+puts "route: $restored south inputs given their port buffer again"
+
 detailed_placement
 check_placement
 global_route -end_incremental -congestion_report_file $build/reports/5_1_congestion.rpt

@@ -39,7 +39,9 @@ set m5_strap_offset 0.3
 # ROUTING
 set min_routing_layer M2
 set max_routing_layer M7
+set test_mode_port test_mode
 set test_mode_buffer BUFx4_ASAP7_75t_R
+set port_buffer BUFx4_ASAP7_75t_R
 set repair_dont_use {DFFHQx4_ASAP7_75t_* DFFLQx4_ASAP7_75t_* ICG*_ASAP7_75t_* CKINVDC*}
 set fill_cells {}              ;# each threshold needs its own, for its implant
 foreach vt {L R SL} {
