@@ -1,7 +1,7 @@
 SHELL := bash
 .SHELLFLAGS := -o pipefail -c
 .DELETE_ON_ERROR:
-.PHONY: FORCE ci versions model xcheck xcheck-bad synth-slice place-slice cts-slice global-route-slice route-slice final-slice gds-slice \
+.PHONY: FORCE ci signoff versions model xcheck xcheck-bad synth-slice place-slice cts-slice global-route-slice route-slice final-slice gds-slice \
         views-slice image-slice slice eco-slice check-floorplan check-floorplan-bad eqcheck-slice early-slice \
         signoff-slice
 
@@ -24,6 +24,11 @@ SRAM_LIBS := $(addprefix $(KIT_LIB)/,fakeram_256x64.lib fakeram_256x128.lib fake
 # Landing check, run by .ci/run
 ci:
 	scripts/ci.sh
+
+# SIGN-OFF
+# Both levels from the checkout to GDS, the sign-off command on each, and the own checks. It takes hours.
+signoff:
+	scripts/signoff.sh
 
 versions:
 	$(SYNTH_VERSION); $(PNR_VERSION); $(SIM_VERSION); $(EQCHECK_VERSION)
@@ -127,6 +132,8 @@ $(SLICE_VIEWS)/mcl_slice.lef: $(SLICE_VIEWS)/mcl_slice_slow.lib $(SLICE)/6_final
 	cp $(SLICE)/6_final.gds $(SLICE)/6_final.v $(SLICE)/6_final.spef $(SLICE_VIEWS)/
 	cd $(SLICE_VIEWS) && mv 6_final.gds mcl_slice.gds && mv 6_final.v mcl_slice.v && mv 6_final.spef mcl_slice.spef
 	test -s $@
+
+$(SLICE_VIEWS)/mcl_slice.gds $(SLICE_VIEWS)/mcl_slice.v $(SLICE_VIEWS)/mcl_slice.spef: $(SLICE_VIEWS)/mcl_slice.lef
 
 # Picture of the routed slice, drawn by OpenROAD from the DEF
 doc/images/mcl_slice.png: $(SLICE)/6_final.def flow/mcl_slice/image.tcl

@@ -440,9 +440,8 @@ The top places the eight slices as blocks in four mirrored pairs and keeps the s
 Every stage of the top runs on four threads, whatever ``THREADS`` the caller gives.
 A rebuild from an empty folder gave placed and clock-tree DEFs equal byte for byte to those before it (run top-cts-2).
 
-The routed top and its sign-off read a copy of the slice's views in ``build/gongga_mcl/slice_views``, which ``make slice-views-top`` takes together with the slice's own sign-off report, so that a rebuild of the slice does not change them under a top run.
-The copy is given to make as ``SLICE_VIEWS``, and its files are named with ``make -o``.
-Without ``-o`` the slice's rule for its views takes the copy for its own output and rebuilds the slice's views.
+The top and its sign-off read the slice's views where the slice flow writes them, and the top's sign-off also reads the slice's own whole sign-off report of the same GDS.
+A change to the slice therefore rebuilds the top, and ``make signoff`` signs the slice off before the top.
 
 Outline
 ~~~~~~~

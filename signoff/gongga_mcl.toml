@@ -1,5 +1,7 @@
-include = "signoff/gongga_mcl.limits.toml"
+include = ["signoff/gongga_mcl.limits.toml", "signoff/gongga_mcl.bumps.toml"]
 design = "design.json"
+# The DRC deck alone runs for hours on this die, so every time-out is tripled.
+patience = 3
 
 [files]
 synth = "build/gongga_mcl/1_synth.v"
@@ -67,13 +69,13 @@ driver = "BUFx4_ASAP7_75t_L"
 load_ff = 8
 
 # HARDENED SLICE AND ITS MEMORIES
-# The top's copy of the slice's views, and the slice's own sign-off of that GDS (make slice-views-top).
+# The slice's views and its own whole sign-off of the same GDS, which must run first.
 [[macro]]
 name = "mcl_slice"
-lef = "build/gongga_mcl/slice_views/mcl_slice.lef"
-gds = "build/gongga_mcl/slice_views/mcl_slice.gds"
-lib = { slow = "build/gongga_mcl/slice_views/mcl_slice_slow.lib", typical = "build/gongga_mcl/slice_views/mcl_slice_typical.lib", fast = "build/gongga_mcl/slice_views/mcl_slice_fast.lib" }
-report = "build/gongga_mcl/slice_views/signoff/report.json"
+lef = "build/mcl_slice/views/mcl_slice.lef"
+gds = "build/mcl_slice/views/mcl_slice.gds"
+lib = { slow = "build/mcl_slice/views/mcl_slice_slow.lib", typical = "build/mcl_slice/views/mcl_slice_typical.lib", fast = "build/mcl_slice/views/mcl_slice_fast.lib" }
+report = "build/signoff/mcl_slice/report.json"
 
 [[macro]]
 name = "fakeram_256x64"

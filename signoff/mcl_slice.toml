@@ -43,6 +43,13 @@ model = ["models/fakeram_256x128.v"]
 name = "fakeram7_256x32"
 model = ["models/fakeram7_256x32.v"]
 
+# SRAM POWER
+# The memories' typical view charges 3.15 to 3.20 mW a macro at 1.125 GHz (run slice-route-3). The
+# specification counts at least 2.0 mW per 256x64 or 256x32 and 3.5 mW per 256x128, so the drop analysis
+# keeps the view's figure for the first two and adds the 0.35 mW that the 256x128 banks lack.
+[power]
+macro_mw.fakeram_256x128 = 0.35
+
 [files]
 synth = "build/mcl_slice/1_synth.v"
 def = "build/mcl_slice/6_final.def"

@@ -1,4 +1,4 @@
-.PHONY: synth-top floorplan-top place-top cts-top global-route-top route-top final-top gds-top image-top slice-views-top \
+.PHONY: synth-top floorplan-top place-top cts-top global-route-top route-top final-top gds-top image-top \
         early-top early-top-placed signoff-top
 
 # TOP
@@ -17,10 +17,7 @@ $(TOP)/%: override private THREADS := $(TOP_THREADS)
 # synthesize the top without building the slice.
 export SLICE_VIEWS ?= build/mcl_slice/views
 
-# The routed top and its sign-off read a copy of the slice's views and of the slice's own sign-off report,
-# which stays put while the slice is rebuilt. Give SLICE_VIEWS=$(TOP_SLICE_VIEWS), and name the copy's files
-# with make -o, or make rebuilds the slice's views into the copy.
-TOP_SLICE_VIEWS := $(TOP)/slice_views
+# The top reads the slice's views where the slice flow writes them, so a change to the slice rebuilds the top.
 SLICE_LEF := $(SLICE_VIEWS)/mcl_slice.lef
 SLICE_LIBS := $(wildcard $(SLICE_VIEWS)/mcl_slice_slow.lib $(SLICE_VIEWS)/mcl_slice_fast.lib)
 
@@ -109,13 +106,6 @@ $(TOP)/6_final.gds: $(TOP)/6_final.def $(SLICE_VIEWS)/mcl_slice.gds flow/gongga_
 doc/images/gongga_mcl.png: $(TOP)/6_final.def flow/gongga_mcl/image.tcl
 	mkdir -p doc/images
 	DEF=$< SLICE_LEF=$(SLICE_LEF) IMAGE=$@ QT_QPA_PLATFORM=offscreen openroad -exit -no_splash flow/gongga_mcl/image.tcl
-
-# Copy of the slice's views for the routed top
-slice-views-top:
-	rm -rf $(TOP_SLICE_VIEWS) && mkdir -p $(TOP_SLICE_VIEWS)/signoff
-	cp -p build/mcl_slice/views/* $(TOP_SLICE_VIEWS)/
-	cp -p build/signoff/mcl_slice/report.json $(TOP_SLICE_VIEWS)/signoff/
-	cmp build/mcl_slice/6_final.gds $(TOP_SLICE_VIEWS)/mcl_slice.gds
 
 # Early sign-off: CI does not place the top, so it judges the synthesized netlist; after place-top the
 # placed layout serves.

@@ -1,6 +1,6 @@
 .PHONY: checks check-flat-timing check-flat-timing-bad check-clock-tree check-clock-tree-bad check-utilization \
         check-utilization-bad check-slvt check-slvt-bad check-channels check-channels-bad check-scan check-scan-bad \
-        check-bus-plan check-bus-plan-bad check-estimates
+        check-bus-plan check-bus-plan-bad check-estimates bumps check-bumps check-bumps-bad
 
 CHECKS := build/checks
 CHECK_THREADS := 3
@@ -148,3 +148,21 @@ check-bus-plan-bad:
 	  --out $(CHECKS)/bad/bus_plan.rst > $(CHECKS)/bad/bus_plan.log
 	cat $(CHECKS)/bad/bus_plan.log
 	grep -q "^FAIL install_trunk at south station: -12.0 ps" $(CHECKS)/bad/bus_plan.log
+
+# BUMPS
+# The top's drop analysis feeds each rail at its bumps, whose points on the M9 straps are generated from the
+# routed top and committed with its sign-off configuration. check-bumps fails when they no longer match the
+# layout, and its bad twin compares against a copy with one point moved.
+bumps:
+	python3 scripts/bump_sources.py --def build/gongga_mcl/6_final.def --out signoff/gongga_mcl.bumps.toml
+
+check-bumps:
+	@mkdir -p $(CHECKS)
+	python3 scripts/bump_sources.py --def build/gongga_mcl/6_final.def --out $(CHECKS)/bumps.toml
+	diff signoff/gongga_mcl.bumps.toml $(CHECKS)/bumps.toml
+
+check-bumps-bad:
+	@mkdir -p $(CHECKS)/bad
+	python3 scripts/bump_sources.py --def build/gongga_mcl/6_final.def --out $(CHECKS)/bad/bumps.toml
+	sed -i '0,/"M9", [0-9.]*, /s//"M9", 1.000, /' $(CHECKS)/bad/bumps.toml
+	! diff signoff/gongga_mcl.bumps.toml $(CHECKS)/bad/bumps.toml
