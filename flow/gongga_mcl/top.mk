@@ -1,4 +1,4 @@
-.PHONY: synth-top floorplan-top place-top cts-top global-route-top route-top final-top gds-top image-top \
+.PHONY: synth-top floorplan-top place-top cts-top global-route-top route-top final-top gds-top image-top views-top handoff \
         early-top early-top-placed signoff-top
 
 # TOP
@@ -101,6 +101,19 @@ $(TOP)/6_final.def: $(TOP)/.final.sum
 $(TOP)/6_final.gds: $(TOP)/6_final.def $(SLICE_VIEWS)/mcl_slice.gds flow/gongga_mcl/stream_gds.py
 	python3 flow/gongga_mcl/stream_gds.py --def $< --slice-lef $(SLICE_LEF) --slice-gds $(SLICE_VIEWS)/mcl_slice.gds \
 	  --out $@ 2>&1 | tee $(TOP)/logs/6_gds.log
+
+# Hand-off views of the top: the netlist, parasitics and assembled GDS of the routed top, and its constraints
+# of both modes. handoff gathers those of both levels.
+TOP_VIEWS := $(TOP)/views
+views-top: $(TOP_VIEWS)/gongga_mcl.gds
+handoff: views-slice views-top
+
+$(TOP_VIEWS)/gongga_mcl.gds: $(TOP)/6_final.gds $(TOP_SDC)
+	mkdir -p $(TOP_VIEWS)
+	cp $(TOP)/6_final.v $(TOP_VIEWS)/gongga_mcl.v
+	cp $(TOP)/6_final.spef $(TOP_VIEWS)/gongga_mcl.spef
+	cp $(TOP_SDC) $(TOP_VIEWS)/
+	cp $(TOP)/6_final.gds $@
 
 # Picture of the routed top, drawn by OpenROAD from the DEF
 doc/images/gongga_mcl.png: $(TOP)/6_final.def flow/gongga_mcl/image.tcl
