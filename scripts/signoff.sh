@@ -5,6 +5,8 @@ set -uo pipefail
 cd "$(dirname "$0")/.."
 
 jobs=${SIGNOFF_JOBS:-6}
+# SIGNOFF_ARGS=--record renews runs/signoff.csv after a change that moves the recorded figures.
+read -r -a extra <<< "${SIGNOFF_ARGS:-}"
 mkdir -p build/make_signoff
 passed=0
 failed=0
@@ -33,8 +35,8 @@ signoff_level() {
   local name=$1
   local log=build/make_signoff/signoff_$name.log
   local start=$SECONDS
-  echo "== signoff_$name: signoff run signoff/$name.toml -j $jobs"
-  signoff run "signoff/$name.toml" -j "$jobs" >"$log" 2>&1
+  echo "== signoff_$name: signoff run signoff/$name.toml -j $jobs ${extra[*]}"
+  signoff run "signoff/$name.toml" -j "$jobs" "${extra[@]}" >"$log" 2>&1
   local verdict
   verdict=$(grep -E "^SIGNOFF (PASS|OPEN|PARTIAL|FAIL|ERROR)" "$log" | tail -n 1)
   verdicts+=("$name: ${verdict:-no verdict}")
