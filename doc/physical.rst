@@ -208,7 +208,7 @@ Every input is driven by a ``BUFx4_ASAP7_75t_L``, and every output carries 4 fF 
    * - ``lkp_req_*``, ``lkp_rsp_*``
      - outer
      - 355
-     - -50
+     - -65
      - 400
      - 4
    * - ``scan_in``, ``scan_out``
@@ -233,7 +233,7 @@ Every input is driven by a ``BUFx4_ASAP7_75t_L``, and every output carries 4 fF 
 The lookup port of pipe p lands on slice p's outer edge, which is the die edge, so the top adds no wire and the slice takes the top's lookup budgets as they are.
 The scan ports share that edge and its budgets.
 The top launches the lookup and scan inputs from its own mean arrival, which comes earlier at the slice's clock pin than the slice's mean arrival.
-Their minimum input delay is therefore -50 ps, and the slice's hold repair pads them (section Slice input hold gives the bound).
+Their minimum input delay is therefore -65 ps on the lookup port and -50 ps on ``scan_in``, and the slice's hold repair pads them (section Slice input hold gives the bound).
 Output minimum delays are 0.
 
 On the inner edge the spine drives and captures every port from a register one station away.
@@ -373,7 +373,7 @@ The flow itself reads the functional constraints with ``scan_en`` left free, so 
 Results
 -------
 
-.. list-table:: Run slice-route-3, slow corner (SS, 0.63 V, 100 C), hold at the fast corner (FF, 0.77 V, 0 C)
+.. list-table:: Run slice-route-4, slow corner (SS, 0.63 V, 100 C), hold at the fast corner (FF, 0.77 V, 0 C)
    :header-rows: 1
 
    * - Stage
@@ -386,7 +386,7 @@ Results
      - estimate
      - 13,762 (4,848 registers) and 13 SRAMs
      -
-     - 2
+     -
      -
    * - Floorplan with scan flops
      -
@@ -396,40 +396,70 @@ Results
      -
    * - Detailed placement
      - placement
-     - 15,819 and 5,473 taps
+     -
      - 54%
-     - 51
+     - 66
      -
    * - Clock tree and repair
      - placement
-     - 17,956 and 5,473 taps
+     -
      - 55%
-     - 52
+     - 15
      - 15
    * - Global route and repair
      - global routes
-     - 18,582 and 5,473 taps
+     -
      - 55%
-     - 39
+     - 18
      - 15
    * - Detailed route
      - extracted
-     - 18,582, 5,473 taps and 51,690 fillers
+     - 18,792, 5,473 taps and 52,024 fillers
      - 55%
-     - 51
-     - 5
+     - 23
+     - 11
 
-Synthesis and placement repair no hold, so the minimum input delays of -50 ps first act at the clock tree.
+Synthesis and placement repair no hold, so the minimum input delays of -65 and -50 ps first act at the clock tree.
 Setup TNS is 0 at every stage, and both global routes end without overflow.
 The detailed route ends with no violations, and the sign-off DRC deck finds no marker beyond the rules that stock blocks break.
-SLVT cells are 5.6% of the placed netlist and 5.2% of the final one, against the limit of 32%.
 The placed netlist is proved equal to the RTL with ``scan_en`` at 0, where an x of the RTL (a read past the 15th row of a list table) may stand for any value, and ``signoff run --early`` passes on the placed layout.
 
-The whole sign-off of this layout passes 25 checks and leaves two open, gate-level simulation and mutants, which belong to the testbench and the spine's RTL and stand in ``signoff/pending``.
-It finds +58.6 ps of setup slack at SS, +1.2 ps of hold slack at FF (on ``lkp_req_addr[23]``), no DRC marker beyond those of stock blocks, 0.62% static drop against 1.0%, and 47.8 mW at the workload.
-Its mean register clock arrival is 161 ps at SS and 103 ps at FF, without derates.
-Its DRC deck ran on 55 of the die's 272 windows.
-All timing figures are estimates, because the SRAMs have a typical view only, which carries a 10% derate at both corners.
+The whole sign-off of this layout ends SIGNOFF PASS (run slice-route-4).
+It finds +29.6 ps of setup slack at SS, +10.0 ps of hold slack at FF, no DRC marker beyond those of stock blocks in 55 of the die's 272 windows, 0.48% static drop against 1.0%, and 49.2 mW at the workload, 42.6 mW of it in the SRAMs.
+Its mean register clock arrival is 168 ps at SS and 108 ps at FF, without derates.
+All timing and power figures are estimates, because the SRAMs have a typical view only, which carries a 10% derate at both corners.
+
+SRAM power
+~~~~~~~~~~
+
+The specification counts at least 2.0 mW for each 256x64 or 256x32 and 3.5 mW for each 256x128 in the drop analysis.
+The SRAMs' typical view charges each macro about 3 mW for its clock pin at 1.125 GHz, whatever the traffic.
+
+.. list-table:: SRAM power at the workload, sign-off of run slice-route-4 (TT)
+   :header-rows: 1
+
+   * - Macro
+     - Count
+     - Typical view (mW)
+     - Specification (mW)
+     - Counted in the drop analysis (mW)
+   * - ``fakeram_256x64``, node levels
+     - 8
+     - 3.157 to 3.170
+     - 2.0
+     - the view's figure
+   * - ``fakeram7_256x32``, lists
+     - 1
+     - 3.156
+     - 2.0
+     - the view's figure
+   * - ``fakeram_256x128``, record banks
+     - 4
+     - 3.155 to 3.197
+     - 3.5
+     - the view's figure and 0.35
+
+The sign-off configuration adds 0.35 mW to each record bank (``power.macro_mw``), so every bank counts at least 3.5 mW and the slice's SRAMs 42.6 mW in all.
 
 Top floorplan and buses
 -----------------------
@@ -670,7 +700,10 @@ We ask for -50 ps, because hold inside a block reads a few picoseconds worse in 
 With the views of run slice-route-2 the top found these inputs short of hold by up to 39 ps at FF and 22 ps at SS, and nothing else in the top missed hold after the repair (run top-cts-2).
 The slice now takes -50 ps.
 With the views of run slice-route-3 the routed top of run top-route-1 gives these inputs at least 10.4 ps at FF on the global routes and 7.5 ps after the flow's extraction, but sign-off finds -0.003 ps on ``lkp3_req_addr[23]`` and under 2 ps on the same bit of three other slices.
-The slice therefore needs a few picoseconds more of hold on ``lkp_req_addr``.
+
+The lookup inputs therefore take -65 ps since run slice-route-4, 23 ps beyond the bound, while ``scan_in`` keeps -50 ps.
+The slice's timing view is written with ``scan_en`` free, so hold buffers on ``scan_in`` appear there as setup time at the pin, which the top times in the functional mode as well.
+With -65 ps on ``scan_in`` too, the top's functional setup from ``scan_in_s4[6]`` missed by 41.9 ps on the global routes.
 
 Routing
 ~~~~~~~

@@ -35,6 +35,30 @@ Sizes shared by both levels are in the package ``mcl_pkg``, which the slice read
 The number of merge entries, ``MERGE_ENTRIES``, sets the spine's size and the number of outstanding resolutions.
 A first synthesis of the spine gave 15,582 cells at 14 entries, 16,209 at 15 and 16,628 at 16, so the design uses 15, the count nearest the estimate of 16,000.
 
+RTL freeze
+----------
+
+The RTL is frozen as of commit ef9f912, the last change to ``rtl/``.
+The floorplan at 53% slice utilization fixes the die outline with it.
+
+.. list-table:: Die outline
+   :header-rows: 1
+
+   * - Item
+     - Value
+   * - Width
+     - 379.89 um
+   * - Height
+     - 669.33 um
+   * - Area
+     - 254,272 um2 (0.254 mm2)
+   * - Aspect ratio
+     - 1.76 : 1
+   * - Slice
+     - 169.94 x 159.84 um, 53.00% utilization at the floorplan
+
+Any later change to the RTL needs a reason from a report, a review or a failing test, and is recorded with that reason in the change's commit and in this document.
+
 Slice
 -----
 
@@ -354,6 +378,13 @@ The register port crosses between them with a request toggle and an acknowledge 
 Each slice and the spine synchronize ``core_rst_n`` themselves, so the raw reset is the only reset net that crosses the top.
 Every register other than the synchronizers' own is reset synchronously from the synchronized reset, because no scan flop of the kit has an asynchronous reset.
 ``test_mode`` bypasses the reset synchronizers.
+
+Power
+-----
+
+The static drop analysis counts each SRAM at the larger of its typical view's power and the figures of the requirements, 2.0 mW for each 256x64 or 256x32 and 3.5 mW for each 256x128.
+The typical view charges about 3.16 mW a macro at 1.125 GHz, mostly for its clock pin, so the 256x64 and 256x32 memories keep the view's figure and each 256x128 record bank gets 0.35 mW on top of it (Gongga-MCL slice physical design, section SRAM power).
+The drop limit of 3% per rail is shared out as 1.0% inside a slice and 2.0% from the bumps to the slice pins, and the top is fed at bumps on a 50 um pitch on each rail.
 
 Test
 ----

@@ -66,7 +66,16 @@ Area is the utilization of the core (standard cells, taps and SRAMs) and the sta
      - 0 router violations, 0 markers
      - 54.8%, 2,950 um2
 
-``signoff.csv`` holds the figures of the last whole sign-off of the slice (run slice-route-3), written by ``signoff run signoff/mcl_slice.toml --record``.
+   * - slice-route-4
+     - sign-off, SIGNOFF PASS
+     - 0 (+30)
+     - 0
+     - +10.0
+     - 0
+     - 0 router violations, 0 markers
+     - 54.7%, 2,926 um2
+
+``signoff.csv`` holds the figures of the last whole sign-off of the slice (run slice-route-4), written by ``signoff run signoff/mcl_slice.toml --record``.
 
 Top runs
 --------
