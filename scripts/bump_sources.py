@@ -53,27 +53,30 @@ width = (die[2] - die[0]) / units
 height = (die[3] - die[1]) / units
 
 # BUMPS
-# Each rail's bumps stand on a square grid of the pitch, the two grids offset by half a pitch both ways. A bump
-# feeds every strap of its rail under its pad, at three points along the strap.
-offsets = {"VDD": PITCH / 2, "VSS": PITCH}
+# Each rail's bumps stand on a square grid of the pitch, centred on the die, and the VSS grid sits half a pitch
+# off the VDD grid both ways. A bump feeds every strap of its rail under its pad, at three points along it.
+def grid(length, offset):
+    centre = length / 2
+    first = -int((centre - PAD / 2 - offset) // PITCH) - 1
+    places = [centre + offset + k * PITCH for k in range(first, first + int(length // PITCH) + 3)]
+    return [place for place in places if place - PAD / 2 >= 0 and place + PAD / 2 <= length]
+
+
+offsets = {"VDD": PITCH / 2, "VSS": 0.0}
 sources = {}
 bumps = {}
-for name, start in offsets.items():
+for name, offset in offsets.items():
     points = []
     count = 0
-    x = start
-    while x + PAD / 2 <= width:
-        y = start
-        while y + PAD / 2 <= height:
+    for x in grid(width, offset):
+        for y in grid(height, offset):
             under = [strap for strap in straps[name] if abs(strap[0] - x) <= PAD / 2]
             if not under:
-                sys.exit(f"bump_sources: the {name} bump at ({x}, {y}) lands on no strap")
+                sys.exit(f"bump_sources: the {name} bump at ({x:.3f}, {y:.3f}) lands on no strap")
             for strap_x, bottom, top in under:
                 for step in (-PAD * 3 / 8, 0.0, PAD * 3 / 8):
                     points.append((strap_x, min(max(y + step, bottom), top)))
             count += 1
-            y += PITCH
-        x += PITCH
     sources[name] = points
     bumps[name] = count
 
