@@ -60,6 +60,7 @@ step top make gds-top image-top
 step handoff make handoff
 step bump_sources make check-bumps
 signoff_level gongga_mcl
+step drc_away_from_cuts make check-drc-recentred
 
 # OWN CHECKS
 step xcheck make xcheck
