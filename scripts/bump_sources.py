@@ -54,7 +54,8 @@ height = (die[3] - die[1]) / units
 
 # BUMPS
 # Each rail's bumps stand on a square grid of the pitch, centred on the die, and the VSS grid sits half a pitch
-# off the VDD grid both ways. A bump feeds every strap of its rail under its pad, at three points along it.
+# off the VDD grid both ways. The pad lands on every strap of its rail that it covers, over the whole width
+# of the pad, which the points model at every micron along each such strap.
 def grid(length, offset):
     centre = length / 2
     first = -int((centre - PAD / 2 - offset) // PITCH) - 1
@@ -74,7 +75,7 @@ for name, offset in offsets.items():
             if not under:
                 sys.exit(f"bump_sources: the {name} bump at ({x:.3f}, {y:.3f}) lands on no strap")
             for strap_x, bottom, top in under:
-                for step in (-PAD * 3 / 8, 0.0, PAD * 3 / 8):
+                for step in range(-int(PAD / 2), int(PAD / 2) + 1):
                     points.append((strap_x, min(max(y + step, bottom), top)))
             count += 1
     sources[name] = points
