@@ -18,6 +18,7 @@ The model follows each slice edge by edge:
   Behind a FENCE the edge is not known in advance. It is taken from the first hold seen in a slice that has nothing to inject, and must come at least 23 edges after the last write ahead of the FENCE.
   Because the engine takes the FENCE two edges after acceptance and then issues nothing for 22 cycles, no write or scan slot may hold the slices from 5 to 26 edges after the FENCE was accepted.
 * A scan slot is a hold that no write explains while the scan may be on.
+  Once a slot has come, the next must follow within ``SCAN_INTERVAL`` plus 60 edges of the latest of that slot, the last install word and the last notice taken, unless a notice is still due. A slot whose answer never returns therefore fails the run.
 * At an edge that is not a hold, ``lkp{p}_req_ready`` low means that the slice injects a released or unparked packet, and the bench requires that the slice has such a packet.
 * Every flight through the pipeline reads level k at its (1+2k)-th advancing edge and its record at its 18th, and is launched at its 20th.
   The map image keeps every version of every word with its write edge, so the walk is evaluated at launch against the words that those reads returned.
@@ -85,20 +86,20 @@ A watchdog ends a run after 200,000 edges.
      - Traffic and 15 outstanding requests, install words in flight and a register read across a core reset. Lookups and install words offered from the first edge after it, the map built again, the late releases and one repeated release counted as stale.
      - R4, S5, level 0 clear, reset values, ``STALE_RELEASES``
    * - ``overwrite``
-     - Records with stamps at both ends of the expiry window. A record, a node and a list slot overwritten with fewer ones than before, with a write to select 12 between.
+     - Records with stamps at both ends of the expiry window, each looked up on every pipe. A record, a node and a list slot overwritten with fewer ones than before, with a write to select 12 between.
      - R5, expiry rule
    * - ``queue_expiry``
-     - ``cp_req_ready`` low and 15 allocations, then the scan finds an expired record. Slice 0 keeps missing while it answers scan slots. All 16 words leave in order when ready rises, and the scan goes on one slot at a time.
-     - R6, S3, ``MERGE_STATUS``, ``SCAN_POINTER``
+     - ``cp_req_ready`` low and 15 allocations, then the scan finds an expired record. Slice 0 keeps missing while it answers scan slots. All 16 words leave in order when ready rises, and the scan goes on one slot at a time. After a core reset, the first counterexample of the protocol models: key A misses on a record that has expired, and its entry is released and taken again by A's next miss while ``cp_req_ready`` is low. The same RELEASE is sent three more times, 100 cycles apart, while pipe 0 keeps missing A, fourteen other keys hold the other entries and the scan queues a notice. The bench is told of A's second allocation before its request word is read.
+     - R6, S3, ``MERGE_STATUS``, ``SCAN_POINTER``, a repeated RELEASE ahead of its entry's request word
    * - ``hosts``
      - A control plane that answers with /32 records. Four hosts of one /24 must be answered within four resolutions, and seven within seven.
      - R7
    * - ``reg_reset``
-     - Reset value, write, read and clamp of every register. A register port reset during a write while lookups, installs and the scan run, then an access in the first cycle after it. A record that expires under traffic at ``TICK_DIV`` 32. Core resets at eight offsets, from the request to the acknowledge, across register reads and writes.
-     - Register port, resets, TIME, clamps, ``STALE_RELEASES``
+     - Reset value, write, read and clamp of every register. A register port reset during a write while lookups, installs and the scan run, then an access in the first cycle after it. A record that expires under traffic at ``TICK_DIV`` 32. Core resets at eight offsets, from the request to the acknowledge, across register reads and writes. Last, 8,200 RELEASEs that name no live entry, one per cycle, then a clear and three more.
+     - Register port, resets, TIME, clamps, ``STALE_RELEASES`` past 8,192
    * - ``drain_reuse``
-     - Slice 0 holds 40 (then 80) packets on one id and one on another, both released, and a third key asks for an entry while slice 0 still drains. Then every slice parks packets on every merge id, on keys spread over the address space, and parks more after half the ids were answered. Last, twenty times, misses of all four pairs in one cycle must take the lowest free entries in pair order, with the free entries scattered at random and, in some rounds, hundreds of packets parked around them.
-     - S2, lists of every merge id in every slice, allocation order, list memory reuse
+     - Slice 0 holds 40 (then 80) packets on one id and one on another, both released, and a third key asks for an entry while slice 0 still drains. Then every slice parks packets on every merge id, on keys spread over the address space, and parks more after half the ids were answered. Then, twenty times, misses of all four pairs in one cycle must take the lowest free entries in pair order, with the free entries scattered at random and, in some rounds, hundreds of packets parked around them. Last, twelve such bursts over chosen sets of free entries. The sets were picked with a model of the table's prefix count of free entries, so that in each some of its product terms decide which entries the misses take. The first has one free entry among 3 to 6, two among 7 to 10 and entry 11 free.
+     - S2, lists of every merge id in every slice, allocation order, count of free entries, list memory reuse
    * - ``fence``
      - Network 11 moves to new blocks, a FENCE follows, and its old record and nodes go to network 12 while every pipe looks up both networks. A word long after each FENCE must be written on time. Then FENCEs while the scan runs with nothing behind them.
      - S4, FENCE timing
@@ -144,7 +145,7 @@ The hit latency is taken in the window without holds, and every other hit is che
 Results
 -------
 
-Results on the RTL, with the wall time of each run under Verilator 5.046 as the sign-off's bench check builds it (``--binary --timing``) on the project's machine.
+Results on the RTL, with the wall time of each run under Verilator 5.046 as the sign-off's bench check builds it (``--binary --timing``) on the project's machine, from the sign-off run ``mut_top``.
 
 .. list-table::
    :header-rows: 1
@@ -154,48 +155,74 @@ Results on the RTL, with the wall time of each run under Verilator 5.046 as the 
      - Seconds
    * - ``workload``
      - pass
-     - 1.6
+     - 0.8
    * - ``latency``
      - pass
-     - 1.0
+     - 0.4
    * - ``hold``
      - pass
-     - 1.1
+     - 1.2
    * - ``table_full``
      - pass
      - 0.4
    * - ``release_sweep``
      - pass
-     - 0.9
+     - 0.4
    * - ``core_reset``
      - pass
-     - 1.0
+     - 0.7
    * - ``overwrite``
      - pass
      - 0.3
    * - ``queue_expiry``
      - pass
-     - 0.5
+     - 0.7
    * - ``hosts``
      - pass
-     - 0.3
+     - 0.2
    * - ``reg_reset``
      - pass
-     - 1.5
+     - 1.4
    * - ``drain_reuse``
      - pass
-     - 2.8
+     - 3.2
    * - ``fence``
      - pass
-     - 0.5
+     - 0.3
 
-All twelve runs take about 12 seconds together.
-The four-state simulator gives the same results, and so does Verilator with seeds 1 to 5 (``+seed=N``).
+All twelve runs take about 10 seconds together.
+Before the scan check and the additions to ``overwrite``, ``reg_reset``, ``queue_expiry`` and ``drain_reuse``, the four-state simulator gave the same results, and so did Verilator with seeds 1 to 5 (``+seed=N``). Neither has been repeated since.
 
-The sign-off's coverage check over the twelve runs reaches 99.6% of the RTL's lines and 99.2% of its branches.
+The sign-off's coverage check over the twelve runs reaches 99.6% of the RTL's lines and 99.2% of its branches (run ``mut_top``).
 The lines left are the ``test_mode`` arm of the reset synchronizer, the default arm of the list manager's state machine, and one arm of a leaf bitmap test in the slice package.
-Its mutation check catches 26 of 30 mutants over all modules and 19 of 20 in control logic.
-The survivors are bit 13 of the ``STALE_RELEASES`` counter, a reserved bit of the level 0 write data, the TTL scanner's wait for a slot's answer (the answer always returns within the 16-cycle least interval, so no run can see it), and one product term of the merge table's count of free entries, which twenty random patterns of free entries did not reach.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Run
+     - All modules
+     - Control logic
+   * - Top
+     - ``mut_top``
+     - 27 of 30 (90.0%)
+     - 19 of 20 (95.0%)
+   * - Slice
+     - ``mut_slice``
+     - 28 of 30 (93.3%)
+     - 20 of 20 (100%)
+
+Before the last additions to the bench the top stood at 26 of 30.
+Bit 13 of ``STALE_RELEASES`` is now caught by ``reg_reset``, and the product term of the merge table's count of free entries by the chosen patterns of ``drain_reuse``.
+
+The mutants left cannot be seen at the ports:
+
+* Bit 57 of the level 0 write data, stuck at 0. Bits 63:49 of a node word are reserved, and the slice reads only bits 48:0 of the words it fetches.
+* Bit 1 of the south station's count, stuck at 0. The station never holds two words, because the engine stops only for a FENCE, and the ingress takes no word from the cycle after a FENCE until the fence has ended. The sign-off proved this mutant equivalent in an earlier run (``tb_trial``) and left it as a survivor in ``mut_top``.
+* The TTL scanner's wait for a slot's answer (``answer_seen`` held high, or ``outstanding`` held low). Counting the stations on its path, slice 0's answer reaches the scanner 8 edges after the slot is taken, and a miss channel without credit delays it by at most 3 more. The next slot waits at least 16 edges, because ``SCAN_INTERVAL`` is clamped at 16, so the wait never decides when a slot goes.
+* In the slice, bit 4 of the level 0 clear address, inverted. The clear still writes all 256 words, only in another order, and no lookup or install word reaches level 0 before it ends. With this fault put in by hand, all twelve runs passed.
+
+One slice mutant is left that a run could reach: bit 0 of the constant of one step of the search for the highest free list slot in a group (``group_highest``), inverted. It gives a wrong second spare only when that step finds the highest free slot, so slice 0 would have to take its second spare from every slot position in turn. A run that parks and drains slice 0 long enough to walk the highest free slot down through all 256 positions should reach it.
 
 Readings of the interface
 -------------------------
@@ -213,13 +240,13 @@ Known misses
 
 * ``table_full`` and ``queue_expiry`` first failed on the RTL, because ``MERGE_STATUS`` left out the two request words held at the south end (13 instead of 15). The RTL now counts them, and both runs pass.
 * ``reg_reset`` first failed on a write acknowledged just before a core reset and sampled by the host after it. The interface now lets such a write end either way, and the run passes. The bench requires the write to be carried out again only when the reset began before the acknowledge rose.
-* The protocol models' first counterexample (a repeated RELEASE that frees an entry while its request word still waits, with the request queue held) has no directed run yet. The second and third (a RELEASE repeated in the next cycle, and one that meets the allocation of its entry in the previous cycle) are reached only by the sweeps of ``release_sweep`` and ``core_reset``, not by a run aimed at them.
+* The protocol models' first counterexample (a repeated RELEASE that frees an entry while its request word still waits, with the request queue held) is reached by ``queue_expiry``. The second and third (a RELEASE repeated in the next cycle, and one that meets the allocation of its entry in the previous cycle) are reached only by the sweeps of ``release_sweep`` and ``core_reset``, not by a run aimed at them.
 * The equivalence proof of the placed slice (``make eqcheck-slice``) lets an unknown of the RTL stand for any value. The slice's per-id tables have 15 rows under 4-bit merge ids, so a read past the last row is unknown in the RTL. No merge id above 14 reaches the slice, but the proof does not show that.
-* The saturation of ``STALE_RELEASES`` at 65535 is not reached, which would take 65,535 releases.
+* The saturation of ``STALE_RELEASES`` at 65535 is not reached. ``reg_reset`` stops at 8,200, because each release takes an edge and the run would grow by about 57,000 edges.
 * The scan outputs are not checked, because the flow stitches the chains and their values then differ between RTL and netlist.
 * The drain rate and the delay from a release to the first repeated lookup are not checked beyond the two-edge rule, since the interface gives no figure for them.
 * Within a pair, and around a release, the table order of misses is known only within windows, so a wrong merge id or a wrong NEW or MERGED decision inside such a window shows only through the packets' answers.
-* A release that overtakes its own request word is not sent, because the control-plane model releases only what it has read.
+* Outside ``queue_expiry``, a release that overtakes its own request word is not sent, because the control-plane model releases only what it has read. In that run the test tells the bench of the allocation, since the bench cannot place it before the word is read.
 
 Own checks
 ----------

@@ -1232,6 +1232,22 @@ module gongga_mcl_tb;
     scan_pointer = (scan_pointer + 1) % RECORD_COUNT;
   endfunction
 
+  // Once a slot has come with the scan on, the next must follow within its interval
+  // unless an install word, a FENCE or a waiting notice holds it back. A slot whose
+  // answer never returns stops the scan for good.
+  function automatic void check_scan_running(longint now);
+    longint since = scan_last_slot;
+    if (!scan_possible || !scan_steady || scan_last_slot < 0 || notices.size() > 0)
+      return;
+    if (last_install_accepted > since)
+      since = last_install_accepted;
+    if (last_notice_taken > since)
+      since = last_notice_taken;
+    if (now - since == longint'(shadow_scan_interval) + 60)
+      fail($sformatf("scan stopped: no slot since edge %0d, interval %0d", scan_last_slot,
+                     shadow_scan_interval));
+  endfunction
+
   // REQUEST WORDS
   function automatic void take_request(logic [63:0] word, longint at);
     if (trace)
@@ -1264,22 +1280,11 @@ module gongga_mcl_tb;
     fail($sformatf("expiry notice for record %0d stamp %h that no scan slot found", index, stamp));
   endfunction
 
-  function automatic void take_resolution(logic [63:0] word, longint at);
-    int id = int'(word[52:48]);
-    logic [7:0] net = word[47:40];
-    logic [31:0] address = word[31:0];
-    resolution_key_t key = key_of(net, address);
+  function automatic void place_allocation(int id, resolution_key_t key, logic [7:0] net,
+                                           logic [31:0] address, longint at);
     int allocator = -1;
     int holder = -1;
     longint released_from = -1;
-    request_t request;
-
-    if (word[61:53] != '0 || word[39:32] != '0)
-      fail($sformatf("resolution request with nonzero unused fields: %h", word));
-    if (id >= MERGE_ENTRIES) begin
-      fail($sformatf("resolution request with merge id %0d", id));
-      return;
-    end
 
     // The earliest miss of that address that did not fold into a live entry. A miss
     // whose packet was since repeated by a release cannot have allocated, because
@@ -1345,6 +1350,37 @@ module gongga_mcl_tb;
       check_reuse(id, high);
       tracker.allocate(id, key, address, low, high, miss.slice, miss.miss_edge);
     end
+  endfunction
+
+  // The word of an allocation that the test announced stands for the first miss
+  // of its address still on record.
+  function automatic void forget_first_miss(logic [7:0] net, logic [31:0] address);
+    foreach (unmatched_misses[i])
+      if (packets[unmatched_misses[i].packet].net == net &&
+          packets[unmatched_misses[i].packet].address == address) begin
+        unmatched_misses.delete(i);
+        return;
+      end
+  endfunction
+
+  function automatic void take_resolution(logic [63:0] word, longint at);
+    int id = int'(word[52:48]);
+    logic [7:0] net = word[47:40];
+    logic [31:0] address = word[31:0];
+    resolution_key_t key = key_of(net, address);
+    request_t request;
+
+    if (word[61:53] != '0 || word[39:32] != '0)
+      fail($sformatf("resolution request with nonzero unused fields: %h", word));
+    if (id >= MERGE_ENTRIES) begin
+      fail($sformatf("resolution request with merge id %0d", id));
+      return;
+    end
+
+    if (tracker.word_of_announced(id, key))
+      forget_first_miss(net, address);
+    else
+      place_allocation(id, key, net, address, at);
 
     request.id = id;
     request.key = key;
@@ -1477,6 +1513,7 @@ module gongga_mcl_tb;
 
     check_openings(now);
     check_request_stream(now);
+    check_scan_running(now);
 
     // inputs for this edge
     traffic_step(now);
@@ -2082,7 +2119,8 @@ module gongga_mcl_tb;
   endtask
 
   task automatic check_stale_count();
-    expect_register(8'h14, 32'(tracker.stale_expected - stale_cleared), "(STALE_RELEASES)");
+    int count = tracker.stale_expected - stale_cleared;
+    expect_register(8'h14, 32'((count > 65535) ? 65535 : count), "(STALE_RELEASES)");
   endtask
 
   task automatic check_merge_status(input int live, input int words);
@@ -2814,17 +2852,18 @@ module gongga_mcl_tb;
       logic [15:0] stamps [6] = '{16'h0000, 16'hffff, 16'h8001, 16'h8000, 16'h7fff, 16'h0001};
       for (int i = 0; i < 6; i++) begin
         add_route(8'd13, ip(10, 13, 1, i), 32, 1, i % 2, int'(stamps[i]));
-        set_list(i, 8'd13, ip(10, 13, 1, i));
+        for (int s = 0; s < 8; s++)
+          set_list(s, 8'd13, ip(10, 13, 1, i));
       end
       void'(publish(8'd13));
       wait_installs();
       cp_mode = CP_MANUAL;
-      cycles(60);
+      cycles(80);
       all_traffic(TRAFFIC_OFF);
-      for (int i = 0; i < 6; i++)
-        list_net[i].delete();
-      for (int i = 0; i < 6; i++)
-        list_address[i].delete();
+      for (int s = 0; s < 8; s++) begin
+        list_net[s].delete();
+        list_address[s].delete();
+      end
       cycles(40);
       if (time_now_high() != 16'd0)
         fail("bench: expiry boundaries were looked up after the first tick");
@@ -2942,6 +2981,11 @@ module gongga_mcl_tb;
     if (notices_seen < 2)
       fail($sformatf("%0d expiry notices seen, 2 expected", notices_seen));
     set_scan(0);
+
+    // the reset brings the scan pointer back to record 0
+    core_reset_pulse(8);
+    wait_ready();
+    repeat_release_held_queue();
   endtask
 
   // HOSTS
@@ -3172,6 +3216,15 @@ module gongga_mcl_tb;
     cycles(300);
     all_traffic(TRAFFIC_OFF);
     wait_quiet();
+
+    // stale releases counted past bit 13
+    reg_write(8'h14, 32'h0);
+    send_stale_releases(8200);
+    check_stale_count();
+    reg_write(8'h14, 32'h0);
+    expect_register(8'h14, 32'h0, "(STALE_RELEASES after clear)");
+    send_stale_releases(3);
+    check_stale_count();
   endtask
 
   // DRAIN AND REUSE
@@ -3358,6 +3411,7 @@ module gongga_mcl_tb;
       wait_quiet();
       cp_mode = CP_MANUAL;
     end
+    free_rank_patterns();
   endtask
 
   // FENCE
@@ -3427,6 +3481,166 @@ module gongga_mcl_tb;
              fence_gap_min, fence_gap_max);
     if (fence_gap_min == 0)
       fail("no write after a FENCE was measured");
+  endtask
+
+  // Releases that name no live entry
+  task automatic send_stale_releases(input int count);
+    for (int done = 0; done < count; done += 1024) begin
+      for (int i = done; i < done + 1024 && i < count; i++)
+        send(release_word(i % 32, key_of(8'd99, ip(10, 99, i % 256, 0))));
+      wait_installs(4000);
+    end
+    cycles(20);
+  endtask
+
+  // FREE ENTRY RANKS
+  // The table gives the four lowest free entries from a prefix count of free entries.
+  // Each pattern frees a set of entries in which some terms of that count decide
+  // which entries the next four misses take. The first has one free entry among
+  // 3 to 6, two among 7 to 10 and entry 11 free. The keys of network 20 must be laid
+  // out with invalid records.
+  task automatic allocation_burst(input int round, input logic [14:0] free);
+    int words = request_words;
+    int freed [$];
+    request_t due [$];
+    longint start;
+
+    if (round > 0) begin
+      for (int k = 0; k < MERGE_ENTRIES + 4; k++) begin
+        int r = map.find(8'd20, ip(10, 20, k, 0), 24);
+        logic [127:0] record = map.routes[20].items[r].record;
+        map_write_t write;
+        record[127] = 1'b0;
+        write = map.record_write(8'd20, r, record);
+        send(install_word(OP_WRITE, 4'(write.memory), 8'(write.address), write.data));
+      end
+      wait_installs();
+    end
+    for (int k = 0; k < MERGE_ENTRIES; k++) begin
+      void'(lookup(k % 8, 8'd20, ip(10, 20, k, 1)));
+      cycles(3);
+    end
+    wait_words(words + MERGE_ENTRIES);
+
+    for (int i = requests.size() - 1; i >= 0; i--)
+      if (requests[i].key[31:24] == 8'd20 && free[requests[i].id]) begin
+        due.push_front(requests[i]);
+        freed.push_back(requests[i].id);
+        requests.delete(i);
+      end
+    freed.sort();
+    if (freed.size() != $countones(free))
+      fail($sformatf("bench: %0d of the entries of pattern %h were live", freed.size(), free));
+    resolve(due, CP_ROUTE);
+    wait_installs();
+    cycles(100);
+
+    words = request_words;
+    start = core_edge + 4;
+    for (int pair = 0; pair < 4; pair++)
+      void'(lookup(2 * pair + round % 2, 8'd20, ip(10, 20, MERGE_ENTRIES + pair, 9), -1, start));
+    wait_words(words + 4);
+    for (int i = 0; i < 4; i++)
+      if (word_log[words + i][52:48] != 5'(freed[i]))
+        fail($sformatf("free entries %h: miss of pair %0d took merge id %0d, the lowest free was %0d",
+                       free, i, word_log[words + i][52:48], freed[i]));
+    cycles(20);
+    resolve_waiting(CP_ROUTE);
+    cp_mode = CP_ROUTE;
+    wait_quiet();
+    cp_mode = CP_MANUAL;
+  endtask
+
+  task automatic free_rank_patterns();
+    logic [14:0] patterns [12] = '{15'h7d40, 15'h7010, 15'h7a00, 15'h5282, 15'h6005, 15'h1fa0,
+                                   15'h4498, 15'h410c, 15'h27f0, 15'h7401, 15'h2186, 15'h2838};
+    cp_mode = CP_MANUAL;
+    cp_delay_low = 2;
+    cp_delay_high = 6;
+    // A wrong allocation leaves the table in a state the next patterns cannot rely on.
+    foreach (patterns[i]) begin
+      allocation_burst(i + 1, patterns[i]);
+      if (errors > 0)
+        break;
+    end
+  endtask
+
+  // REPEATED RELEASE WITH THE QUEUE HELD
+  // Key A keeps missing on a record that has expired. Its entry is released, taken
+  // again by A's next miss, and released three more times while that request word
+  // waits behind fourteen others and a notice with cp_req_ready low. Needs every
+  // entry free, the scan pointer at 0 and records 0 to 63 written, with record 2
+  // expired.
+  task automatic repeat_release_held_queue();
+    logic [31:0] address = ip(10, 21, 1, 1);
+    resolution_key_t key = key_of(8'd21, address);
+    logic [15:0] passed;
+    request_t first;
+    int words;
+    int order [$];
+
+    map.space.records.claim(0, 64);
+    passed = time_now_low() - 16'd200;
+    add_route(8'd21, address, 24, 1, 0, int'(passed));
+    void'(publish(8'd21));
+    wait_installs();
+
+    cp_mode = CP_MANUAL;
+    req_ready_mode = 1;
+    words = request_words;
+    void'(lookup(0, 8'd21, address));
+    wait_words(words + 1);
+    first = take_request_for(key);
+    req_ready_mode = 0;
+
+    // fourteen other keys take the other entries
+    for (int k = 1; k < MERGE_ENTRIES; k++) begin
+      void'(lookup(k % 7 + 1, 8'd21, ip(10, 21, 10 + k, 1)));
+      cycles(3);
+    end
+    cycles(60);
+    set_scan(1, 16);
+    traffic[0] = TRAFFIC_FIXED;
+    fixed_net[0] = 8'd21;
+    fixed_address[0] = address;
+    traffic_percent[0] = 30;
+
+    // A's next miss finds entry 0 the only free one
+    send(release_word(first.id, first.key));
+    wait_installs();
+    cycles(100);
+    check_merge_status(MERGE_ENTRIES, MERGE_ENTRIES + 1);
+    tracker.announce(first.id, key, address, releases[releases.size() - 1].table_low, core_edge);
+
+    for (int i = 0; i < 3; i++) begin
+      send(release_word(first.id, first.key));
+      wait_installs();
+      cycles(100);
+      check_merge_status(MERGE_ENTRIES, MERGE_ENTRIES + 1);
+    end
+    all_traffic(TRAFFIC_OFF);
+    cycles(60);
+
+    words = request_words;
+    req_ready_mode = 1;
+    wait_words(words + MERGE_ENTRIES + 1);
+    for (int i = words; i < request_words; i++)
+      if (word_log[i][63:62] == REQ_RESOLVE)
+        order.push_back(int'(word_log[i][52:48]));
+    foreach (order[i])
+      if (order[i] != (i + 1) % MERGE_ENTRIES)
+        fail($sformatf("request word %0d after the queue opened carries merge id %0d", i, order[i]));
+    if (order.size() != MERGE_ENTRIES)
+      fail($sformatf("%0d resolution words left the queue, %0d expected", order.size(), MERGE_ENTRIES));
+    set_scan(0);
+
+    cp_mode = CP_ROUTE;
+    cp_delay_low = 10;
+    cp_delay_high = 30;
+    wait_quiet();
+    cycles(60);
+    check_stale_count();
+    check_merge_status(0, 0);
   endtask
 
   task automatic run_test(input string name);

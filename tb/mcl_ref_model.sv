@@ -626,6 +626,7 @@ package mcl_ref_model;
     bit              reset_cut;   // cut off by a core reset
     int              slice;       // of the allocating miss
     longint          miss_edge;
+    bit              announced;   // known to the test before its request word
   } allocation_t;
 
   class allocation_list;
@@ -728,8 +729,27 @@ package mcl_ref_model;
       entry.reset_cut = 0;
       entry.slice = slice;
       entry.miss_edge = miss_edge;
+      entry.announced = 0;
       list = history[id];
       list.items.push_back(entry);
+    endfunction
+
+    // An allocation that the test can place before its request word is read.
+    function void announce(int id, resolution_key_t key, logic [31:0] address, longint low,
+                           longint high);
+      allocation_list list = history[id];
+      allocate(id, key, address, low, high);
+      list.items[list.items.size() - 1].announced = 1;
+    endfunction
+
+    // The request word of an announced allocation, which needs no miss of its own.
+    function bit word_of_announced(int id, resolution_key_t key);
+      int a = current(id);
+      allocation_list list = history[id];
+      if (a < 0 || !list.items[a].announced || list.items[a].key != key)
+        return 0;
+      list.items[a].announced = 0;
+      return 1;
     endfunction
 
     // Returns 1 when the table is expected to accept the release.
