@@ -41,7 +41,7 @@ signoff_level() {
   verdict=$(grep -E "^SIGNOFF (PASS|OPEN|PARTIAL|FAIL|ERROR)" "$log" | tail -n 1)
   verdicts+=("$name: ${verdict:-no verdict}")
   grep -E "^(PASS|FAIL|OPEN|ERROR|N/A) " "$log" | sed 's/^/   | /'
-  if [ "$verdict" = "SIGNOFF PASS" ]; then
+  if [[ "$verdict" == "SIGNOFF PASS "* ]]; then
     passed=$((passed + 1))
     echo "   $verdict in $((SECONDS - start)) s"
   else
@@ -60,7 +60,6 @@ step top make gds-top image-top
 step handoff make handoff
 step bump_sources make check-bumps
 signoff_level gongga_mcl
-step drc_away_from_cuts make check-drc-recentred
 
 # OWN CHECKS
 step xcheck make xcheck

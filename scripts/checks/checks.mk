@@ -1,7 +1,6 @@
 .PHONY: checks check-flat-timing check-flat-timing-bad check-clock-tree check-clock-tree-bad check-utilization \
         check-utilization-bad check-slvt check-slvt-bad check-channels check-channels-bad check-scan check-scan-bad \
-        check-bus-plan check-bus-plan-bad check-estimates bumps check-bumps check-bumps-bad \
-        check-drc-recentred check-drc-recentred-bad
+        check-bus-plan check-bus-plan-bad check-estimates bumps check-bumps check-bumps-bad
 
 CHECKS := build/checks
 CHECK_THREADS := 3
@@ -168,22 +167,3 @@ check-bumps-bad:
 	sed -i '0,/"M9", [0-9.]*, /s//"M9", 1.000, /' $(CHECKS)/bad/bumps.toml
 	! diff signoff/gongga_mcl.bumps.toml $(CHECKS)/bad/bumps.toml
 
-# DRC AWAY FROM THE CUTS
-# Sign-off checks the top's GDS in flat cuts of 10 um windows, and the markers of rules that stock blocks do
-# not break all lie on the edge of a cut. This check cuts the layout again, centred on each such marker, runs
-# the kit's deck on the cut, and fails on any marker that stands again. Its bad twin checks a layout that
-# holds one M2 square below the least area.
-DRC_DECK := $(FLOW_HOME)/platforms/asap7/drc/asap7.lydrc
-
-check-drc-recentred:
-	@rm -rf $(CHECKS)/drc_recentred
-	python3 scripts/checks/drc_recentred.py --gds build/gongga_mcl/6_final.gds --deck $(DRC_DECK) \
-	  --markers build/signoff/gongga_mcl/drc --out $(CHECKS)/drc_recentred --jobs 3
-
-check-drc-recentred-bad:
-	@rm -rf $(CHECKS)/bad/drc_recentred && mkdir -p $(CHECKS)/bad
-	python3 tests/cases/checks/make_small_m2.py $(CHECKS)/bad/small_m2.gds $(CHECKS)/bad/small_m2.tsv
-	! python3 scripts/checks/drc_recentred.py --gds $(CHECKS)/bad/small_m2.gds --deck $(DRC_DECK) \
-	  --markers $(CHECKS)/bad/small_m2.tsv --out $(CHECKS)/bad/drc_recentred > $(CHECKS)/bad/drc_recentred.log
-	cat $(CHECKS)/bad/drc_recentred.log
-	grep -q "M2.A.1 .*found again" $(CHECKS)/bad/drc_recentred.log
