@@ -12,17 +12,23 @@ global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
 # TOP MESH
-# M8 and M9 cover the die and carry the bumps. M7 straps at the same pitch drop from M8 to the slices' M6
-# supply pins, and in the spine to the M6 and M5 straps over the rows. The slices block M1 to M6, so the
-# rails stay in the spine's rows and the M5 and M6 straps in the spine and the channels.
+# M8 and M9 cover the die and carry the bumps. M7 straps drop from M8 to the slices' M6 supply pins, and in
+# the spine to the M6 and M5 straps over the rows. The slices block M1 to M6, so the rails stay in the spine's
+# rows and the M5 and M6 straps in the spine and the channels.
+# The bumps stand 50 um apart on each rail, centred on the die, with the two rails half a pitch apart. The M9
+# pitch is a fifth of that, and a VDD strap runs up the middle of the die, so every bump of either rail lies
+# midway between two straps of its own rail and its pad lands on both.
+set block [ord::get_db_block]
+set die_width [expr {[[$block getDieArea] dx] / double([$block getDbUnitsPerMicron])}]
+set m9_offset [expr {fmod($die_width / 2 + $mesh_pitch / 2, $mesh_pitch)}]
 define_pdn_grid -name top -voltage_domains CORE -pins M9
 add_pdn_stripe -grid top -layer $rail_layer -width 0.018 -followpins
 add_pdn_stripe -grid top -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch $spine_strap_pitch -offset $m5_strap_offset
 add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch $spine_strap_pitch -offset 0.5
-add_pdn_stripe -grid top -layer M7 -width $via_strap_width -pitch $mesh_pitch -offset 2.0
+add_pdn_stripe -grid top -layer M7 -width $via_strap_width -pitch $via_strap_pitch -offset 2.0
 add_pdn_stripe -grid top -layer M8 -width $mesh_width -pitch $mesh_pitch -offset 2.0
-add_pdn_stripe -grid top -layer M9 -width $mesh_width -pitch $mesh_pitch -offset 2.0
+add_pdn_stripe -grid top -layer M9 -width $mesh_width -pitch $mesh_pitch -offset $m9_offset
 add_pdn_connect -grid top -layers [list $rail_layer M2]
 add_pdn_connect -grid top -layers {M2 M5}
 add_pdn_connect -grid top -layers {M5 M6}

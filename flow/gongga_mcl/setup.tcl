@@ -30,9 +30,10 @@ set clock_port core_clk
 
 # POWER GRID
 set rail_layer M1
-set mesh_pitch 10.8            ;# M7, M8 and M9 straps, one pair each
-set mesh_width 1.6             ;# M8 and M9
+set via_strap_pitch 10.8       ;# M7, one pair each
 set via_strap_width 0.544      ;# M7
+set mesh_pitch 10.0            ;# M8 and M9, one pair each, a fifth of the bump pitch
+set mesh_width 2.0             ;# M8 and M9, the widest that the rules allow
 set spine_strap_pitch 5.4      ;# M5 and M6, in the spine and the channels
 set m5_strap_offset 0.3
 
