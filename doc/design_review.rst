@@ -65,8 +65,8 @@ Where the run has not yet passed on the design, the verification document lists 
    * - R10
      - A bus column on M7 over a slice leaves its M6 supply pins there without vias, and the sideways drop along M6 is counted by neither level.
      - medium
-     - Spine buses stay inside the spine on M3, M5 and M7, and M7 over the slices carries the supply via stacks.
-     - Top-level ``check_power_grid`` with every slice M6 pin joined to M8, then static drop at both levels
+     - Spine buses stay inside the spine on M3, M5 and M7, and M7 over the slices carries the supply via stacks. The drop analysis counts each SRAM at the larger of its typical view's power and the specification's figure (Gongga-MCL specification, section Power).
+     - Top-level ``check_power_grid`` with every slice M6 pin joined to M8, then static drop at both levels, the top fed at its bumps (runs slice-route-4, top-route-2 and top-route-3)
    * - S1
      - Lookups A and B run back to back and a level 3 write lands at edge h. A's level 3 word is in the output register and B's at the memory output. Level 4 reads A's address again at h, so A's word must stay, but the write replaces B's word at the memory output. Either A or B continues with a wrong node. A scan read has the same conflict and would also hand the scanned record to a lookup.
      - high

@@ -511,12 +511,18 @@ Each lookup and scan port of pipe p takes the layer and shape of the matching pi
 These 1,896 nets have no length, so the placement gives them neither a port buffer nor a repair buffer.
 The other ports enter at the south end of the spine, between x = 170.9 and 209.0 um, on M3 and M5, with ``core_clk`` in the middle.
 
-An M8 and M9 mesh covers the die, and M7 straps at the same 10.8 um pitch drop from M8 to the slices' M6 supply pins.
+An M8 and M9 mesh of 2.0 um straps in pairs on a 10 um pitch covers the die, and M7 straps (0.544 um, in pairs every 10.8 um) drop from M8 to the slices' M6 supply pins.
 In the spine the grid also has M1 and M2 rails and M5 and M6 straps.
 The M5 straps, in pairs every 5.4 um, run down to the south edge with the via stacks from the rails under them, so the south pins keep 0.2 um off each pair.
 The first route of run top-route-1 left 12 violations where pins lay on a pair, each a short or a spacing fault to VSS.
 Over the slices M7 carries only the straps, and the gaps between them are routing blockages.
-The drop from the bumps to the slice pins has not been analysed yet.
+
+The drop analysis feeds each rail at its bumps, 50 um apart on each rail, centred on the die, with the VSS grid offset from the VDD grid by half a pitch both ways: 112 VDD and 91 VSS bumps on this die.
+Each bump is a 16 um pad on M9, and it feeds every strap of its rail under the pad along the pad's whole width, which the analysis takes as a point every micron.
+The M9 pitch is a fifth of the bump pitch and a VDD strap runs up the middle of the die, so every bump lies midway between two straps of its own rail and lands on both.
+With the earlier 10.8 um pitch a pad covered one or two straps by its place, the pads of the east half landed on fewer, and the worst drop sat in the east slices (run top-route-2).
+``scripts/bump_sources.py`` writes the feed points from the routed top's M9 straps into ``signoff/gongga_mcl.bumps.toml``, which the sign-off configuration includes, and ``make check-bumps`` fails when the committed points no longer match the layout.
+The slices count with the power of their own sign-off run.
 
 Reset synchronizers
 ~~~~~~~~~~~~~~~~~~~
@@ -712,9 +718,12 @@ Signals route on M2 to M7, and M8 and M9 carry only the mesh.
 The slice's abstract blocks M1 to M6 over the whole slice, and the top blocks M7 between the straps over each slice, so no signal crosses a slice.
 Global routing first buffers ``test_mode``, which stays under case analysis in the functional mode, so that neither the port buffers nor the repairs touch it.
 It gets a buffer at the south end and a chain of one buffer a pair, each at its pair's row, since one wire from the pin to all eight slices gave up to 1.09 ns of slew at SS against a limit of 0.32 ns (run top-route-1).
-The repairs then aim at 10 ps of setup slack with ``scan_en`` low, for the few picoseconds that extraction takes off the global routes, and repair hold with ``scan_en`` free, as after the clock tree.
+The repairs then aim at 10 ps of setup slack with ``scan_en`` low, for the few picoseconds that extraction takes off the global routes, and repair hold with ``scan_en`` and ``test_mode`` free, as after the clock tree.
+``test_mode`` reaches the clears of the reset synchronizers through their bypass in the shift mode, a removal check that the functional case analysis hides, and it missed by 1.05 ps while the hold repair held it low (run top-route-1).
+The hold buffers leave a few nets over their slew or capacitance limit, so ``repair_design`` follows, still with ``test_mode`` free, and a second setup repair gives back what it costs.
+``repair_design`` resizes and buffers far more than the failing nets (777 cells resized and 638 buffers added in run top-route-2), and took the functional setup slack to -103 ps on the global routes, which the second setup repair took to +12.6 ps without giving up hold.
+Last, every south input whose net meets more than one cell, or a cell other than a buffer, gets a buffer at its pin again, because the placement's setup repair can take an input buffer into its own rebuffering (``reg_rst_n`` in run top-route-2).
 Only the changed nets are routed again.
-Global routing does not run ``repair_design``, which on the top put 875 buffers on 839 nets, most of them for the sharper edges that it wants on nets into the slices and that no limit asks for, and the functional setup slack fell from -0.5 to -68.6 ps (run top-route-1).
 Fillers and decaps are placed before the detailed route, which runs only on a global route without overflow and with the functional setup slack no worse than -2% of the period.
 
 The final stage writes the database and DEF before extraction, then the netlist without taps and fillers and the parasitics of the top's own nets, which end at the slice pins.

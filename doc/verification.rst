@@ -285,6 +285,9 @@ Their own outputs go to ``build/checks``.
    * - ``check-bus-plan``
      - Slack at every station of the spine buses, written to the bus plan
      - 0 ps
+   * - ``check-bumps``
+     - The top's bump feed points in the sign-off configuration against those written from the routed top's M9 straps
+     - equal
 
 Flat timing
 ~~~~~~~~~~~
@@ -329,7 +332,8 @@ Stages between ``reg_clk`` and ``core_clk`` have no hold check.
 Results
 ~~~~~~~
 
-The figures below come from ``make checks`` on the routed slice of run slice-route-3 and the routed top of run top-route-1.
+The figures below come from ``make checks`` on the routed slice of run slice-route-4 and the routed top of run top-route-3.
+On the top of run top-route-2, the layout that ``make signoff`` rebuilt at commit 62793c0, the same checks passed with flat setup 9.5 ps (SS) and hold 7.3 ps (FF), insertion delay 473.7 ps (SS) and 317.7 ps (FF), and skew 47.8 ps (SS) and 56.2 ps (FF).
 
 .. list-table::
    :header-rows: 1
@@ -339,27 +343,27 @@ The figures below come from ``make checks`` on the routed slice of run slice-rou
      - Limit
      - Result
    * - Flat timing, func
-     - Setup 17.4 ps (SS), 170.5 ps (FF); hold 30.5 ps (SS), 9.3 ps (FF)
+     - Setup 17.3 ps (SS), 178.8 ps (FF); hold 30.3 ps (SS), 7.8 ps (FF)
      - 0 ps
      - pass
    * - Flat timing, shift
-     - Setup 7141.2 ps (SS), 7569.9 ps (FF); hold 24.9 ps (SS), 9.3 ps (FF)
+     - Setup 7137.8 ps (SS), 7564.7 ps (FF); hold 30.3 ps (SS), 7.8 ps (FF)
      - 0 ps
      - pass
    * - Insertion delay
-     - 480.5 ps (SS), 320.3 ps (FF), over 43,177 sinks with all 104 SRAMs
+     - 477.7 ps (SS), 320.9 ps (FF), over 43,177 sinks with all 104 SRAMs
      - 595 ps
      - pass
    * - Skew
-     - 48.1 ps (SS), 57.4 ps (FF)
+     - 50.4 ps (SS), 59.3 ps (FF)
      - 100 ps
      - pass
    * - Slice utilization
-     - 53.00% at the floorplan, 54.82% routed (fill and decap not counted)
+     - 53.00% at the floorplan, 54.73% routed (fill and decap not counted)
      - 53%
      - pass
    * - SLVT share
-     - 5.2% (slice), 6.4% (top)
+     - 7.1% (slice), 7.3% (top)
      - 32%
      - pass
    * - Channels
@@ -371,11 +375,13 @@ The figures below come from ``make checks`` on the routed slice of run slice-rou
      - 400 flops
      - pass
    * - Bus stations
-     - Least setup slack 78.9 ps (``miss_pair0`` into the merge table compare), least hold slack 12.9 ps (``reply_pair1`` into station 1)
+     - Least setup slack 92.0 ps (``install_pair2`` into pair tap 2), least hold slack 12.9 ps (``install_trunk`` into the install engine)
      - 0 ps
      - pass
-
-The worst flat setup path runs from ``cp_ins_valid`` to the ingress's entry count.
+   * - Bump feed points
+     - The committed points of ``signoff/gongga_mcl.bumps.toml`` equal those written from the routed top
+     - equal
+     - pass
 
 Failing inputs
 ~~~~~~~~~~~~~~
@@ -409,6 +415,9 @@ Every check has a ``-bad`` target that runs it on a small wrong input from ``tes
    * - ``check-bus-plan-bad``
      - A slack table with -12.0 ps at the south station (``bus_slack_negative.tsv``)
      - Miss at the south station
+   * - ``check-bumps-bad``
+     - The bump points written from the routed top with the first point moved to x = 1 um
+     - The committed points differ
 
 Not checked
 ~~~~~~~~~~~
