@@ -827,3 +827,31 @@ It leaves these open, each in ``signoff/pending``:
 * The 1,896 nets of the outer edges have no wire and so no parasitics, and their ports no buffer of the top's own. The slice buffers them inside.
 * The deck found 35 markers beyond the stock rules in the spine (V1.M2.EN.2, M4.W.5, M3.A.1, M2.A.1, ACTIVE.AUX.1), which the router's rules do not hold.
 * The bench did not build, so coverage, gate-level simulation, power and drop did not run.
+
+Runs top-route-2 and top-route-3 rebuilt the top from synthesis on the slice of run slice-route-4.
+The hold repairs now run with ``test_mode`` free, ``repair_design`` and a second setup repair follow the hold repair at global route, and the south inputs get their port buffers back, which closed hold, removal, slew and capacitance (run top-route-2).
+Run top-route-3 then widened M8 and M9 to 2.0 um on a 10 um pitch aligned to the bumps.
+
+.. list-table:: Whole sign-off of the top, SS with 5% OCV, hold at FF
+   :header-rows: 1
+
+   * - Figure
+     - top-route-2 (``make signoff``)
+     - top-route-3
+   * - Setup slack
+     - +15.3 ps
+     - +25.2 ps
+   * - Hold slack
+     - +4.7 ps
+     - +8.5 ps
+   * - Static drop, VDD and VSS (limit 2.0%)
+     - 2.37%, 2.30%
+     - 1.78%, 1.44%
+   * - DRC markers beyond the stock rules, 510 windows
+     - 0
+     - 0
+   * - Verdict
+     - SIGNOFF FAIL (drop, a stale DRC row)
+     - SIGNOFF OPEN (two ``tool:`` rows)
+
+The top of run top-route-3 passes every check but parasitics and port buffers, which stay open because the 1,896 outer-edge nets have no wire of the top's own (section Pins and power).

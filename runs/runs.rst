@@ -75,7 +75,7 @@ Area is the utilization of the core (standard cells, taps and SRAMs) and the sta
      - 0 router violations, 0 markers
      - 54.7%, 2,926 um2
 
-``signoff.csv`` holds the figures of the last whole sign-off of the slice (run slice-route-4), written by ``signoff run signoff/mcl_slice.toml --record``.
+``signoff.csv`` holds the figures of the last whole sign-off of the slice (run slice-route-4), written by ``signoff run signoff/mcl_slice.toml --record``, which ``make signoff`` repeated.
 
 Top runs
 --------
@@ -102,3 +102,21 @@ Area is the utilization of the die (spine cells, taps and the eight slices) and 
      - 0
      - 0 router violations, 35 markers in 39 of 510 windows
      - 87%, 3,329 um2
+   * - top-route-2
+     - sign-off by ``make signoff`` (FAIL on drop and a stale DRC row)
+     - 0 (+15)
+     - 0
+     - +4.7
+     - 0
+     - 0 router violations, 0 markers beyond the stock rules in 510 of 2,546 windows
+     - 87%, 3,324 um2
+   * - top-route-3
+     - sign-off, SIGNOFF OPEN (two ``tool:`` rows)
+     - 0 (+25)
+     - 0
+     - +8.5
+     - 0
+     - 0 router violations, 0 markers beyond the stock rules in 510 of 2,546 windows
+     - 87%, 3,183 um2
+
+``signoff.csv`` also holds the figures of the top's last whole sign-off (run top-route-3), written with ``--record``.
