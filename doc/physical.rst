@@ -735,7 +735,7 @@ The pin shapes of the top are drawn on their metal as well, as in the slice's GD
 .. figure:: images/gongga_mcl.png
    :width: 40%
 
-   The routed top of run top-route-1, without the rails, M8, M9 and the vias.
+   The routed top of run top-route-3, without the rails, M8, M9 and the vias.
 
 Results
 ~~~~~~~
