@@ -2,7 +2,7 @@ SHELL := bash
 .SHELLFLAGS := -o pipefail -c
 .DELETE_ON_ERROR:
 .PHONY: FORCE ci signoff versions model xcheck xcheck-bad synth-slice place-slice cts-slice global-route-slice route-slice final-slice gds-slice \
-        views-slice image-slice slice eco-slice check-floorplan check-floorplan-bad eqcheck-slice early-slice \
+        views-slice image-slice slice eco-slice check-floorplan check-floorplan-bad equivalence-slice early-slice \
         signoff-slice
 
 export FLOW_HOME ?= /opt/orfs/flow
@@ -165,10 +165,10 @@ check-floorplan-bad:
 
 # The list memory's tables have MERGE_ENTRIES (15) rows under 4-bit ids. A read past the last row is x in the
 # RTL and any value in the netlist, so the proof takes such an x as free to be any value.
-eqcheck-slice: $(SLICE)/3_place.def
+equivalence-slice: $(SLICE)/3_place.def
 	REMOVE_PORTS="scan_out" CONSTANT_LOW="scan_en" GOLDEN_X=dont_care LIBERTY="$(SLOW_LIBS) $(SRAM_LIBS)" \
-	  $(EQCHECK) $(SLICE)/eqcheck mcl_slice $(SLICE)/3_place.v $(SLICE)/synth_stages core_clk -- $(SLICE_RTL) \
-	  2>&1 | tee $(SLICE)/logs/eqcheck.log
+	  $(EQCHECK) $(SLICE)/equivalence mcl_slice $(SLICE)/3_place.v $(SLICE)/synth_stages core_clk -- $(SLICE_RTL) \
+	  2>&1 | tee $(SLICE)/logs/equivalence.log
 
 early-slice: $(SLICE)/3_place.def
 	signoff run signoff/mcl_slice.toml --early $(SLICE)/3_place.def

@@ -57,7 +57,7 @@ Every stage from the clock tree on writes its setup, hold and clock reports to `
 ``make image-slice`` draws ``doc/images/mcl_slice.png`` from the final DEF, and ``make signoff-slice`` runs the whole sign-off.
 
 ``make check-floorplan`` holds the floorplan and the placed layout to the targets below (utilization, halos, orientations, pin edges, layers, SLVT share and scan chains), and ``make check-floorplan-bad`` shows it failing on a small layout that breaks them.
-``make eqcheck-slice`` proves the placed netlist equal to the RTL, and ``make early-slice`` runs the sign-off command's early checks on the placed layout.
+``make equivalence-slice`` proves the placed netlist equal to the RTL, and ``make early-slice`` runs the sign-off command's early checks on the placed layout.
 
 Outline
 -------

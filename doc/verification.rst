@@ -241,7 +241,7 @@ Known misses
 * ``table_full`` and ``queue_expiry`` first failed on the RTL, because ``MERGE_STATUS`` left out the two request words held at the south end (13 instead of 15). The RTL now counts them, and both runs pass.
 * ``reg_reset`` first failed on a write acknowledged just before a core reset and sampled by the host after it. The interface now lets such a write end either way, and the run passes. The bench requires the write to be carried out again only when the reset began before the acknowledge rose.
 * The protocol models' first counterexample (a repeated RELEASE that frees an entry while its request word still waits, with the request queue held) is reached by ``queue_expiry``. The second and third (a RELEASE repeated in the next cycle, and one that meets the allocation of its entry in the previous cycle) are reached only by the sweeps of ``release_sweep`` and ``core_reset``, not by a run aimed at them.
-* The equivalence proof of the placed slice (``make eqcheck-slice``) lets an unknown of the RTL stand for any value. The slice's per-id tables have 15 rows under 4-bit merge ids, so a read past the last row is unknown in the RTL. No merge id above 14 reaches the slice, but the proof does not show that.
+* The equivalence proof of the placed slice (``make equivalence-slice``) lets an unknown of the RTL stand for any value. The slice's per-id tables have 15 rows under 4-bit merge ids, so a read past the last row is unknown in the RTL. No merge id above 14 reaches the slice, but the proof does not show that.
 * The saturation of ``STALE_RELEASES`` at 65535 is not reached. ``reg_reset`` stops at 8,200, because each release takes an edge and the run would grow by about 57,000 edges.
 * The scan outputs are not checked, because the flow stitches the chains and their values then differ between RTL and netlist.
 * The drain rate and the delay from a release to the first repeated lookup are not checked beyond the two-edge rule, since the interface gives no figure for them.

@@ -37,7 +37,7 @@ step xcheck_fails_on_bad_input make xcheck-bad
 step slice_place make place-slice
 step slice_floorplan_targets make check-floorplan
 step floorplan_check_fails_on_bad_input make check-floorplan-bad
-step slice_equivalence make eqcheck-slice
+step slice_equivalence make equivalence-slice
 step slice_early signoff run signoff/mcl_slice.toml --early build/mcl_slice/3_place.def --out build/signoff/ci_slice_early
 
 # TOP CONSTRAINTS
