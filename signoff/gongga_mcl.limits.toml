@@ -68,3 +68,8 @@ max = 0
 [[goal]]
 figure = "bench_merge_latency_cycles"
 max = 7
+
+[[goal]]
+figure = "die_area_um2"
+min = 254200
+max = 254300
