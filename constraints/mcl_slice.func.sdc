@@ -40,12 +40,17 @@ source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival core_clk]
 
 # LOOKUP PORT, OUTER EDGE
-set_input_delay {*}$outside -max 355 $lookup_inputs
-# The top launches these inputs from its own mean arrival, which reaches them up to 42 ps before the slice's.
-# A -min of -65 ps covers that, with 23 ps for what sign-off's extraction and flat timing take off hold
-# inside the slice. Hold repair pads the inputs here.
-set_input_delay {*}$outside -min -65 $lookup_inputs
-set_output_delay {*}$outside -max 400 $lookup_outputs
+# The top's port buffer in the strip beside the slice takes its share of the pipe's 355 and 400 ps: 31 ps on
+# an input and 37 ps on an output at the slow corner, derated, so the slice sees its ports that much later.
+set lookup_in_budget [expr {355 + 31}]
+set lookup_out_budget [expr {400 + 37}]
+set_input_delay {*}$outside -max $lookup_in_budget $lookup_inputs
+# The top launches these inputs from its own mean arrival, which reaches them up to 42 ps before the slice's,
+# and its port buffer gives back at least 13 ps at the fast corner. A -min of -52 ps covers the rest, with
+# 23 ps for what sign-off's extraction and flat timing take off hold inside the slice. Hold repair pads the
+# inputs here.
+set_input_delay {*}$outside -min -52 $lookup_inputs
+set_output_delay {*}$outside -max $lookup_out_budget $lookup_outputs
 set_output_delay {*}$outside -min 0 $lookup_outputs
 
 # SPINE PORTS, INNER EDGE
@@ -55,12 +60,13 @@ set_output_delay {*}$outside -max 300 $spine_outputs
 set_output_delay {*}$outside -min 0 $spine_outputs
 
 # SCAN PORTS, OUTER EDGE
-set_input_delay {*}$outside -max 355 $scan_inputs
-# Same early launch at the top as on the lookup port, which -50 ps covered at the top (run top-route-1).
-# More would pad these inputs further, and the timing view then shows the padding as setup time at the pin
-# in both modes, since it is written with scan_en free.
-set_input_delay {*}$outside -min -50 $scan_inputs
-set_output_delay {*}$outside -max 400 $scan_outputs
+# The scan outputs drive 8 fF at the top, so their port buffer takes 43 ps.
+set_input_delay {*}$outside -max $lookup_in_budget $scan_inputs
+# Same early launch at the top as on the lookup port, which -50 ps covered at the top before the strip
+# (run top-route-1), less the 13 ps of the port buffer. More would pad these inputs further, and the timing
+# view then shows the padding as setup time at the pin in both modes, since it is written with scan_en free.
+set_input_delay {*}$outside -min -37 $scan_inputs
+set_output_delay {*}$outside -max [expr {400 + 43}] $scan_outputs
 set_output_delay {*}$outside -min 0 $scan_outputs
 
 # RESET

@@ -38,12 +38,12 @@ source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival core_clk]
 
 # LOOKUP PORT, OUTER EDGE
-set_input_delay {*}$outside -max 355 $lookup_inputs
-# The top launches these inputs from its own mean arrival, which reaches them up to 42 ps before the slice's.
-# A -min of -65 ps covers that, with 23 ps for what sign-off's extraction and flat timing take off hold
-# inside the slice. Hold repair pads the inputs here.
-set_input_delay {*}$outside -min -65 $lookup_inputs
-set_output_delay {*}$outside -max 400 $lookup_outputs
+# The same budgets as in the functional mode, with the top's port buffer in the strip counted.
+set lookup_in_budget [expr {355 + 31}]
+set lookup_out_budget [expr {400 + 37}]
+set_input_delay {*}$outside -max $lookup_in_budget $lookup_inputs
+set_input_delay {*}$outside -min -52 $lookup_inputs
+set_output_delay {*}$outside -max $lookup_out_budget $lookup_outputs
 set_output_delay {*}$outside -min 0 $lookup_outputs
 
 # SPINE PORTS, INNER EDGE
@@ -53,12 +53,9 @@ set_output_delay {*}$outside -max 300 $spine_outputs
 set_output_delay {*}$outside -min 0 $spine_outputs
 
 # SCAN PORTS, OUTER EDGE
-set_input_delay {*}$outside -max 355 $scan_inputs
-# Same early launch at the top as on the lookup port, which -50 ps covered at the top (run top-route-1).
-# More would pad these inputs further, and the timing view then shows the padding as setup time at the pin
-# in both modes, since it is written with scan_en free.
-set_input_delay {*}$outside -min -50 $scan_inputs
-set_output_delay {*}$outside -max 400 $scan_outputs
+set_input_delay {*}$outside -max $lookup_in_budget $scan_inputs
+set_input_delay {*}$outside -min -37 $scan_inputs
+set_output_delay {*}$outside -max [expr {400 + 43}] $scan_outputs
 set_output_delay {*}$outside -min 0 $scan_outputs
 
 # RESET

@@ -9,18 +9,19 @@ sdc = ["constraints/mcl_slice.func.sdc"]
 name = "shift"
 sdc = ["constraints/mcl_slice.shift.sdc"]
 
-# Port budgets; the slice's own, derived in the physical design notes.
+# Port budgets; the slice's own, derived in the physical design notes. The outer edge takes the pipe's
+# budgets plus the delay of the top's port buffer in the strip beside the slice.
 [[timing.port]]
 name = "lkp*"
-input_ns = [0.0, 0.355]
-output_ns = [0.0, 0.400]
+input_ns = [0.0, 0.386]
+output_ns = [0.0, 0.437]
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 4
 
 [[timing.port]]
 name = "scan_*"
-input_ns = [0.0, 0.355]
-output_ns = [0.0, 0.400]
+input_ns = [0.0, 0.386]
+output_ns = [0.0, 0.443]
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 8
 
