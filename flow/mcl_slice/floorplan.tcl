@@ -121,20 +121,16 @@ proc place_sram_row {wrappers edge} {
 }
 
 # CORE
-# Lays out the core for a given area: rows, tracks, SRAMs and taps.
-proc lay_out_core {core_area} {
+# The outline is the one frozen at RTL freeze, which the cells, taps and SRAMs of the first synthesis filled
+# to 53%. Later netlists must fill it to within half a point of that.
+proc lay_out_core {} {
   global x0 y0 x1 y1
-  set rows [expr {2 * round(sqrt($core_area * $::core_aspect) / $::row_height / 2)}]
-  set core_height [expr {$rows * $::row_height}]
-  set sites [expr {round($core_area / $core_height / $::site_width)}]
-  set core_width [expr {$sites * $::site_width}]
+  lassign $::slice_outline width height
   set x0 $::core_margin
   set y0 $::core_margin
-  set x1 [expr {$x0 + $core_width}]
-  set y1 [expr {$y0 + $core_height}]
-  initialize_floorplan -site $::site \
-    -die_area [list 0 0 [expr {$x1 + $::core_margin}] [expr {$y1 + $::core_margin}]] \
-    -core_area [list $x0 $y0 $x1 $y1]
+  set x1 [expr {$width - $::core_margin}]
+  set y1 [expr {$height - $::core_margin}]
+  initialize_floorplan -site $::site -die_area [list 0 0 $width $height] -core_area [list $x0 $y0 $x1 $y1]
   source $::kit/openRoad/make_tracks.tcl
 
   # The lookup walks east along the north row and back west along the south row. The list memory stands back
@@ -155,17 +151,18 @@ proc lay_out_core {core_area} {
     -halo_width_x $::macro_halo -halo_width_y $::macro_halo
 }
 
-# The taps take a share of the core that depends on how the SRAMs cut the rows, so the core is laid out once
-# without them and again with the tap area that the first try needed.
-lay_out_core [expr {($macro_area + $cell_area) / $core_utilization}]
+lay_out_core
 set tap_area 0.0
 foreach inst [$block getInsts] {
   if {[$inst getMaster] eq $tap} {
     set tap_area [expr {$tap_area + [um [$tap getWidth]] * [um [$tap getHeight]]}]
-    odb::dbInst_destroy $inst
   }
 }
-lay_out_core [expr {($macro_area + $cell_area + $tap_area) / $core_utilization}]
+set utilization [expr {($macro_area + $cell_area + $tap_area) / (($x1 - $x0) * ($y1 - $y0))}]
+if {abs($utilization - $core_utilization) > 0.005} {
+  error [format "floorplan: the netlist fills the frozen core to %.2f%%, not %.0f%%" \
+    [expr {100 * $utilization}] [expr {100 * $core_utilization}]]
+}
 
 # The central band is the least gap between a north and a south SRAM that share a column.
 set north {}
@@ -195,8 +192,8 @@ foreach upper $north {
 if {$band < 2 * $channel_width || $x1 - $east_end < $channel_width} {
   error [format "floorplan: the SRAM rows leave a band of %.2f um and an inner strip of %.2f um" $band [expr {$x1 - $east_end}]]
 }
-puts [format "floorplan: SRAMs %.0f um2, cells %.0f um2, taps %.0f um2, core %.2f x %.2f um, band %.2f um, inner strip %.2f um" \
-  $macro_area $cell_area $tap_area [expr {$x1 - $x0}] [expr {$y1 - $y0}] $band [expr {$x1 - $east_end}]]
+puts [format "floorplan: SRAMs %.0f um2, cells %.0f um2, taps %.0f um2, core %.2f x %.2f um, utilization %.2f%%, band %.2f um, inner strip %.2f um" \
+  $macro_area $cell_area $tap_area [expr {$x1 - $x0}] [expr {$y1 - $y0}] [expr {100 * $utilization}] $band [expr {$x1 - $east_end}]]
 
 # PINS
 # Lookup and scan ports face the pipe on the outer (west) edge, all others the spine on the inner (east) edge.

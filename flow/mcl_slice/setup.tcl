@@ -15,7 +15,7 @@ set tap_master TAPCELL_ASAP7_75t_L
 
 # FLOORPLAN
 set core_utilization 0.53      ;# cells, taps and macros over the core
-set core_aspect 0.94           ;# height over width, 160 by 170 um
+set slice_outline {169.938 159.84} ;# um, frozen at RTL freeze for 53% utilization
 set core_margin 0.54           ;# die edge to core, two rows
 set outer_strip 10.0           ;# rows between the outer edge and the SRAMs
 set channel_width 10.0         ;# between facing SRAM pin edges
@@ -61,7 +61,7 @@ set clock_buffers {BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL
 set clock_sram_buffer BUFx12f_ASAP7_75t_SL
 set clock_cluster_size 32      ;# pins a leaf drives at most
 set clock_max_skew 40          ;# ps, within the port registers' window of 5% of the period
-set hold_margin 15             ;# ps, for the few ps that flat timing and sign-off extraction lose
+set hold_margin 25             ;# ps, for the 12 ps that detailed routing took off at most (run slice-strip-1), and flat timing
 
 # CHECKS
 set unread_inputs {mrsp_id[4] mrsp_status[0]}
