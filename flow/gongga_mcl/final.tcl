@@ -1,4 +1,5 @@
 source flow/common/stage.tcl
+source flow/common/scan.tcl
 source flow/gongga_mcl/setup.tcl
 
 set ::clock_tree_built 1
@@ -19,6 +20,7 @@ read_spef $build/6_final.spef
 report_stage 6_final
 report_functional_view 6_final
 report_top_hold 6_final
+report_outer_ports 6_final
 with_output_to_variable gaps { check_setup -verbose -unconstrained_endpoints -no_clock -loops }
 set out [open $build/reports/6_final_gaps.txt w]
 puts $out $gaps

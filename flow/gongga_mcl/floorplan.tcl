@@ -50,9 +50,9 @@ foreach {gate kind size} $bypass {
 }
 
 # OUTLINE
-# Two slices and the spine side by side, four pairs high. The pair pitch is kept on the M4 track pitch,
-# so that every slice's edge pins fall on the top's tracks, and the channel gives up what that costs.
-# The die ends on whole rows and sites.
+# Two slices and the spine side by side, four pairs high, with a port strip between each slice and the die
+# edge. The pair pitch is kept on the M4 track pitch, so that every slice's edge pins fall on the top's tracks,
+# and the channel gives up what that costs. The die ends on whole rows and sites.
 set slice [$db findMaster $slice_master]
 set slice_width [um [$slice getWidth]]
 set slice_height [um [$slice getHeight]]
@@ -62,11 +62,13 @@ set row_height [um [$row_site getHeight]]
 set track [um [[[ord::get_db_tech] findLayer M4] getPitch]]
 set pair_pitch [expr {floor(($slice_height + $channel_width) / $track) * $track}]
 set spine [expr {round($spine_width / $site_width) * $site_width}]
-set east_x [expr {$slice_width + $spine}]
-set die_width [expr {2 * $slice_width + $spine}]
+set strip [expr {round($port_strip / $site_width) * $site_width}]
+set west_x $strip
+set east_x [expr {$strip + $slice_width + $spine}]
+set die_width [expr {2 * ($strip + $slice_width) + $spine}]
 set die_height [expr {ceil((3 * $pair_pitch + $slice_height) / $row_height) * $row_height}]
-puts [format "floorplan: slice %.2f x %.2f um, spine %.2f um, channel %.2f um, die %.2f x %.2f um" \
-  $slice_width $slice_height $spine [expr {$pair_pitch - $slice_height}] $die_width $die_height]
+puts [format "floorplan: slice %.2f x %.2f um, spine %.2f um, port strips %.3f um, channel %.2f um, die %.2f x %.2f um" \
+  $slice_width $slice_height $spine $strip [expr {$pair_pitch - $slice_height}] $die_width $die_height]
 
 initialize_floorplan -site $site \
   -die_area [list 0 0 $die_width $die_height] \
@@ -74,8 +76,8 @@ initialize_floorplan -site $site \
 source $kit/openRoad/make_tracks.tcl
 
 # SLICES
-# Slice p of pair p/2 stands west (R0) for even p and east (MY) for odd p, pair 0 at the south end.
-# Each outer edge lies on the die edge, so its lookup and scan pins are the top's.
+# Slice p of pair p/2 stands west (R0) for even p and east (MY) for odd p, pair 0 at the south end, each
+# with its outer edge one port strip from the die edge.
 set slices {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] ne $slice_master} continue
@@ -90,7 +92,7 @@ if {[dict size $slices] != 8} {
 dict for {index inst} $slices {
   set y [expr {($index / 2) * $pair_pitch}]
   if {$index % 2 == 0} {
-    place_macro -macro_name [$inst getName] -location [list 0 $y] -orientation R0 -exact
+    place_macro -macro_name [$inst getName] -location [list $west_x $y] -orientation R0 -exact
   } else {
     place_macro -macro_name [$inst getName] -location [list $east_x $y] -orientation MY -exact
   }
@@ -105,9 +107,33 @@ set channel_halo [expr {($pair_pitch - $slice_height) / 2 + $row_height}]
 tapcell -distance $tap_distance -tapcell_master $tap_master -endcap_master $tap_master \
   -halo_width_x $slice_halo -halo_width_y $channel_halo
 
-# OUTER EDGE PINS
-# Each lookup and scan port of pipe p takes the shape and layer of the matching pin of slice p, so the wire
-# between them has no length.
+# PORT STRIPS
+# The taps above leave at most a sliver of row beside each slice's outer edge. Those go, and each strip gets
+# whole rows of its own from a little below the slice's lowest outer pin to a little above its highest, with
+# a tap against the die edge. The rows take the orientation of the spine's rows at the same height, and end
+# one site short of the slice, since the rails run past a row's end and would touch the slice's blockages.
+proc row_index {y} { expr {int(floor($y / $::row_height + 1e-6))} }
+
+set orients {}
+foreach row [$block getRows] {
+  dict set orients [row_index [um [lindex [$row getOrigin] 1]]] [$row getOrient]
+}
+set strip_dbu [expr {round($strip * $dbu)}]
+set die_dbu [expr {round($die_width * $dbu)}]
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  if {[$box xMax] <= $strip_dbu || [$box xMin] >= $die_dbu - $strip_dbu} {
+    odb::dbRow_destroy $row
+  }
+}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne $tap_master} continue
+  set box [$inst getBBox]
+  if {[$box xMax] <= $strip_dbu || [$box xMin] >= $die_dbu - $strip_dbu} {
+    odb::dbInst_destroy $inst
+  }
+}
+
 proc slice_pin_of_port {name} {
   if {[regexp {^lkp([0-7])_(.*)$} $name -> index pin]} {
     return [list $index lkp_$pin]
@@ -118,7 +144,8 @@ proc slice_pin_of_port {name} {
   return {}
 }
 
-set outer 0
+# Outer ports of each slice, with the slice pin that each one serves.
+set outer {}
 foreach bterm [$block getBTerms] {
   set target [slice_pin_of_port [$bterm getName]]
   if {![llength $target]} continue
@@ -127,19 +154,97 @@ foreach bterm [$block getBTerms] {
   if {$iterm eq "NULL"} {
     error "floorplan: slice $index has no pin $pin for port [$bterm getName]"
   }
-  set box [$iterm getBBox]
-  set layer [[lindex [[lindex [[$iterm getMTerm] getMPins] 0] getGeometry] 0] getTechLayer]
-  place_pin -pin_name [$bterm getName] -layer [$layer getName] \
-    -location [list [um [expr {([$box xMin] + [$box xMax]) / 2}]] [um [expr {([$box yMin] + [$box yMax]) / 2}]]] \
-    -pin_size [list [um [expr {[$box xMax] - [$box xMin]}]] [um [expr {[$box yMax] - [$box yMin]}]]]
-  incr outer
+  dict lappend outer $index [list $bterm $iterm]
 }
-puts "floorplan: $outer outer edge pins placed on their slice pins"
+
+set tap [$db findMaster $tap_master]
+set tap_width [um [$tap getWidth]]
+set strip_row [expr {$strip - $site_width}]
+set strip_rows 0
+dict for {index ports} $outer {
+  set inst [dict get $slices $index]
+  set west [expr {$index % 2 == 0}]
+  set ys [lmap entry $ports { set box [[lindex $entry 1] getBBox]; um [expr {([$box yMin] + [$box yMax]) / 2}] }]
+  set first [row_index [expr {[tcl::mathfunc::min {*}$ys] - $strip_margin}]]
+  set last [row_index [expr {[tcl::mathfunc::max {*}$ys] + $strip_margin}]]
+  set x0 [expr {$west ? 0 : $die_width - $strip_row}]
+  for {set r $first} {$r <= $last} {incr r} {
+    set row [odb::dbRow_create $block strip_${index}_$r $row_site [expr {round($x0 * $dbu)}] \
+      [expr {round($r * $row_height * $dbu)}] [dict get $orients $r] HORIZONTAL \
+      [expr {round($strip_row / $site_width)}] [expr {round($site_width * $dbu)}]]
+    set cell [odb::dbInst_create $block $tap strip_tap_${index}_$r]
+    $cell setOrient [dict get $orients $r]
+    $cell setLocation [expr {round(($west ? 0 : $die_width - $tap_width) * $dbu)}] [expr {round($r * $row_height * $dbu)}]
+    $cell setPlacementStatus FIRM
+    incr strip_rows
+  }
+}
+puts "floorplan: $strip_rows strip rows, each with a tap"
+
+# OUTER EDGE PINS AND PORT BUFFERS
+# Each lookup and scan port of pipe p lies on the die edge at the height of its slice pin, on the pin's
+# layer, and one buffer of the strip joins the two. The buffers fill the slots of the pin's row from the
+# slice side, three a row beside the tap, and move to the nearest row with a free slot where a row is full.
+set buffer [$db findMaster $strip_buffer]
+set buffer_width [um [$buffer getWidth]]
+set slots [expr {int(floor(($strip_row - $tap_width + 1e-6) / $buffer_width))}]
+set placed 0
+dict for {index ports} $outer {
+  set west [expr {$index % 2 == 0}]
+  set taken {}
+  foreach entry [lsort -real -index 2 [lmap entry $ports {
+    set box [[lindex $entry 1] getBBox]
+    list {*}$entry [um [expr {([$box yMin] + [$box yMax]) / 2}]]
+  }]] {
+    lassign $entry bterm iterm y
+    set name [$bterm getName]
+    set box [$iterm getBBox]
+    set layer [[lindex [[lindex [[$iterm getMTerm] getMPins] 0] getGeometry] 0] getTechLayer]
+    set width [um [expr {[$box xMax] - [$box xMin]}]]
+    set x [expr {$west ? $width / 2 : $die_width - $width / 2}]
+    place_pin -pin_name $name -layer [$layer getName] -location [list $x $y] \
+      -pin_size [list $width [um [expr {[$box yMax] - [$box yMin]}]]]
+
+    set home [row_index $y]
+    set row ""
+    foreach step {0 1 -1 2 -2 3 -3 4 -4 5 -5 6 -6} {
+      set r [expr {$home + $step}]
+      if {[dict exists $taken $r] && [dict get $taken $r] >= $slots} continue
+      set row $r
+      break
+    }
+    if {$row eq ""} {
+      error "floorplan: no free strip slot within six rows of port $name"
+    }
+    dict incr taken $row
+    set slot [expr {$slots - [dict get $taken $row]}]
+    set bx [expr {$west ? $tap_width + $slot * $buffer_width : $die_width - $tap_width - ($slot + 1) * $buffer_width}]
+
+    # The port keeps the net that it had, and the slice pin gets a new one from the buffer.
+    set outside [$bterm getNet]
+    set cell [odb::dbInst_create $block $buffer [string map {[ _ ] {}} port_$name]]
+    set inside [odb::dbNet_create $block [string map {[ _ ] {}} port_${name}_slice]]
+    $iterm disconnect
+    $iterm connect $inside
+    if {[$bterm getIoType] eq "INPUT"} {
+      [$cell findITerm A] connect $outside
+      [$cell findITerm Y] connect $inside
+    } else {
+      [$cell findITerm A] connect $inside
+      [$cell findITerm Y] connect $outside
+    }
+    $cell setOrient [dict get $orients $row]
+    $cell setLocation [expr {round($bx * $dbu)}] [expr {round($row * $row_height * $dbu)}]
+    $cell setPlacementStatus FIRM
+    incr placed
+  }
+}
+puts "floorplan: $placed outer edge pins on the die edge, each with its port buffer in the strip"
 
 # SOUTH PINS
 # The clock enters at the middle of the spine's south end. Control-plane, register, reset, test and spine scan
 # ports share the rest of that end, and the pin placer orders them by their wires.
-set spine_x0 [expr {$slice_width + $slice_halo}]
+set spine_x0 [expr {$west_x + $slice_width + $slice_halo}]
 set spine_x1 [expr {$east_x - $slice_halo}]
 place_pin -pin_name $clock_port -layer M5 -location [list [expr {$die_width / 2}] 0] -force_to_die_boundary
 

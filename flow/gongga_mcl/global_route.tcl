@@ -83,4 +83,5 @@ estimate_parasitics -global_routing
 report_stage 5_1_global_route
 report_functional_view 5_1_global_route
 report_top_hold 5_1_global_route
+report_outer_ports 5_1_global_route
 save_stage 5_1_global_route

@@ -25,6 +25,12 @@ define_pdn_grid -name top -voltage_domains CORE -pins M9
 add_pdn_stripe -grid top -layer $rail_layer -width 0.018 -followpins
 add_pdn_stripe -grid top -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch $spine_strap_pitch -offset $m5_strap_offset
+# The port strips' rows lie between a slice and the die edge, out of reach of the spine's straps, so each strip
+# has an M5 and an M7 pair of its own over its rows, joined like the spine's from the rails up to M8.
+foreach x [list $strip_supply_offset [expr {$die_width - $strip_supply_offset - $strip_supply_pitch}]] {
+  add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing [expr {$strip_supply_pitch - 0.12}] -pitch 10 -offset $x -number_of_straps 2
+  add_pdn_stripe -grid top -layer M7 -width 0.288 -spacing [expr {$strip_supply_pitch - 0.288}] -pitch 10 -offset $x -number_of_straps 2
+}
 add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch $spine_strap_pitch -offset 0.5
 add_pdn_stripe -grid top -layer M7 -width $via_strap_width -pitch $via_strap_pitch -offset 2.0
 add_pdn_stripe -grid top -layer M8 -width $mesh_width -pitch $mesh_pitch -offset 2.0
@@ -39,10 +45,16 @@ add_pdn_connect -grid top -layers {M7 M8}
 add_pdn_connect -grid top -layers {M8 M9} -cut_pitch 0.114
 
 # SLICES
-# Every M7 strap that crosses a slice lands on each of its M6 supply pins.
-define_pdn_grid -name slice -voltage_domains CORE -macro -cells $slice_master \
-  -halo [list $slice_halo $slice_halo $slice_halo $slice_halo]
-add_pdn_connect -grid slice -layers {M6 M7} -cut_pitch 0.078
+# Every M7 strap that crosses a slice lands on each of its M6 supply pins. The spine's straps keep a halo off
+# the slices, except on the outer edge, where the strip's rails run up to the slice.
+# The grid generator checks a mirrored slice's halo against the rows in die coordinates but keeps its straps
+# out of it in the slice's own, so an east slice gets no halo on either side, or its strip loses its straps.
+# The spine's straps stay clear of it all the same: the rows end a halo short, and the M5 pattern ends 1.26 um
+# short.
+foreach {orient halo} [list R0 [list 0 $slice_halo $slice_halo $slice_halo] MY [list 0 $slice_halo 0 $slice_halo]] {
+  define_pdn_grid -name slice_$orient -voltage_domains CORE -macro -cells $slice_master -orient $orient -halo $halo
+  add_pdn_connect -grid slice_$orient -layers {M6 M7} -cut_pitch 0.078
+}
 
 pdngen
 check_power_grid -net VDD

@@ -7,16 +7,24 @@ set_routing_layers -signal $min_routing_layer-$max_routing_layer
 set_dont_use {DFFHQx4_ASAP7_75t_* DFFLQx4_ASAP7_75t_* ICG*_ASAP7_75t_*}
 
 # OUTER EDGE NETS
-# A lookup or slice scan port lies on its slice pin, so its net has no length and gets neither a port
-# buffer nor a repair buffer, which would have to stand in the spine.
+# A lookup or slice scan port has one buffer in its strip, placed with the floorplan, and two short nets.
+# Neither gets a repair buffer, which would have to stand in the spine, and the buffer keeps its size.
 set block [ord::get_db_block]
 set outer_nets {}
+set outer_buffers {}
 foreach bterm [$block getBTerms] {
-  if {[regexp {^(lkp[0-7]_|scan_(in|out)_s[0-7]\[)} [$bterm getName]] && [$bterm getNet] ne "NULL"} {
-    lappend outer_nets [[$bterm getNet] getName]
+  if {![regexp {^(lkp[0-7]_|scan_(in|out)_s[0-7]\[)} [$bterm getName]] || [$bterm getNet] eq "NULL"} continue
+  foreach iterm [[$bterm getNet] getITerms] {
+    set cell [$iterm getInst]
+    lappend outer_buffers [$cell getName]
+    foreach pin {A Y} {
+      lappend outer_nets [[[$cell findITerm $pin] getNet] getName]
+    }
   }
 }
 set_dont_touch [get_nets $outer_nets]
+set_dont_touch [get_cells $outer_buffers]
+puts "place: [llength $outer_buffers] port buffers and [llength $outer_nets] nets of the outer edges kept"
 
 # SOUTH END
 # The control-plane ports register at the south end, where their pins are, and the core reset synchronizer
@@ -40,6 +48,24 @@ puts "place: $held cells held in the south end"
 # The chains follow the places that the flops take here.
 global_placement -timing_driven -density $place_density
 save_stage 3_1_global
+
+# MERGE TABLE
+# The merge table is the densest unit of the spine, and its cluster holds the busiest spot of the spine's
+# global route, where the spine is narrowest (run top-strip-1). A cap on the density over the cluster, as the
+# first placement left it, spreads it along the spine in the placement that follows.
+set cluster {}
+foreach inst [$block getInsts] {
+  if {![string match u_merge_table.* [$inst getName]]} continue
+  set box [$inst getBBox]
+  lappend cluster [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+set cluster [lsort -integer $cluster]
+set count [llength $cluster]
+set low [expr {[lindex $cluster [expr {$count / 20}]] / double([$block getDbUnitsPerMicron])}]
+set high [expr {[lindex $cluster [expr {$count - 1 - $count / 20}]] / double([$block getDbUnitsPerMicron])}]
+set merge_cap [create_blockage -region [list [expr {$west / double([$block getDbUnitsPerMicron])}] $low \
+  [expr {$east / double([$block getDbUnitsPerMicron])}] $high] -max_density $merge_table_density]
+puts [format "place: the merge table's cluster from %.1f to %.1f um capped at %d%% density" $low $high $merge_table_density]
 
 # SCAN CHAINS
 # The spine is 40 um wide and 670 um long, with its scan ports at the south end. The flops are cut into bands of
@@ -144,6 +170,8 @@ save_stage 3_2_scan
 
 # PLACEMENT
 global_placement -incremental -timing_driven -density $place_density
+# The cap has done its work. Left in, it would stand over the fixed taps, which the placement check rejects.
+odb::dbBlockage_destroy $merge_cap
 estimate_parasitics -placement
 buffer_ports -inputs -outputs
 repair_design

@@ -20,9 +20,14 @@ set slice_lef $slice_views/mcl_slice.lef
 set slice_libs [dict create slow $slice_views/mcl_slice_slow.lib fast $slice_views/mcl_slice_fast.lib]
 
 # FLOORPLAN
-set spine_width 40.0           ;# between the inner edges of a pair
+set spine_width 37.422         ;# between the inner edges of a pair
 set channel_width 10.0         ;# between stacked pairs, the most allowed
-set slice_halo 1.0             ;# rows kept off every slice edge
+set slice_halo 1.0             ;# rows kept off the slice edges that face the spine and the channels
+set port_strip 1.296           ;# um from the die edge to each slice, a tap and three port buffers a row
+set strip_buffer BUFx4_ASAP7_75t_L
+set strip_margin 2.0           ;# um of strip rows beyond the first and last outer pin of a slice
+set strip_supply_offset 0.3    ;# um from the die edge to the middle of the strip's first M5 and M7 straps
+set strip_supply_pitch 0.65    ;# um between the middles of a strip's two straps on one layer
 set tap_distance 25            ;# taps needed within 30 um
 set south_ports {core_clk reg_clk core_rst_n reg_rst_n scan_en test_mode cp_* rp_* scan_in_sp* scan_out_sp*}
 set south_pin_layers {M3 M5}
@@ -35,7 +40,7 @@ set via_strap_width 0.544      ;# M7
 set mesh_pitch 10.0            ;# M8 and M9, one pair each, a fifth of the bump pitch
 set mesh_width 2.0             ;# M8 and M9, the widest that the rules allow
 set spine_strap_pitch 5.4      ;# M5 and M6, in the spine and the channels
-set m5_strap_offset 0.3
+set m5_strap_offset 2.2        ;# keeps the spine's M5 pattern out of both port strips
 
 # ROUTING
 set min_routing_layer M2
@@ -62,6 +67,7 @@ set scan_skip {*stage1*}       ;# first stages of synchronizers stay out of the 
 
 # PLACEMENT
 set place_density 0.60
+set merge_table_density 40     ;# percent, over the merge table's cluster after the first placement
 set south_end_height 30.0      ;# um of the spine held for the port units
 set south_end_units {u_ingress.* u_core_reset_sync/*}
 
@@ -112,9 +118,9 @@ proc report_functional_view {name} {
   unset_case_analysis [get_ports $::scan_enable_port]
 }
 
-# The lookup and scan inputs of the slices run straight from the die edge to the slice pins and have no cell
-# that the top could pad, so their hold is the slice's to close. The report gives the worst hold with and
-# without them.
+# The lookup and scan inputs of the slices pass only their port buffer in the strip, which keeps its size and
+# gets no hold buffer, so their hold is the slice's to close. The report gives the worst hold with and without
+# them.
 proc report_top_hold {name} {
   set report $::build/reports/${name}_hold.txt
   set out [open $report w]
@@ -133,4 +139,90 @@ proc report_top_hold {name} {
   }
   close $out
   report_checks -path_delay min -corner fast -group_path_count 5 -digits 1 >> $report
+}
+
+# OUTER EDGE PORTS
+# For each group of outer-edge ports: the worst setup slack at the slow corner and hold slack at the fast one
+# in the functional mode, the delay between the port and its slice pin (the top's share of the pipe's budget,
+# late at SS and early at FF), and the worst slew on the two nets. The strips must hold only their taps, port
+# buffers and fill.
+proc report_outer_ports {name} {
+  set block [ord::get_db_block]
+  set report $::build/reports/${name}_outer_ports.txt
+  set out [open $report w]
+  set_case_analysis 0 [get_ports $::scan_enable_port]
+  set line [format "%-14s %10s %10s %12s %12s %10s" group "setup SS" "hold FF" "share SS" "share FF" "slew SS"]
+  puts $line
+  puts $out $line
+  foreach {group way pattern} {
+    lookup in {^lkp[0-7]_req_}
+    lookup out {^lkp[0-7]_(req_ready|rsp_)}
+    scan in {^scan_in_s[0-7]\[}
+    scan out {^scan_out_s[0-7]\[}
+  } {
+    set ports {}
+    foreach port [concat [all_inputs] [all_outputs]] {
+      if {[regexp $pattern [get_full_name $port]] && [get_property $port direction] eq "${way}put"} {
+        lappend ports $port
+      }
+    }
+    set worst {}
+    foreach {kind corner} {max slow min fast} {
+      if {$way eq "in"} {
+        set paths [find_timing_paths -from $ports -path_delay $kind -corner $corner -group_path_count 5000 -endpoint_path_count 1]
+      } else {
+        set paths [find_timing_paths -to $ports -path_delay $kind -corner $corner -group_path_count 5000 -endpoint_path_count 1]
+      }
+      if {![llength $paths]} {
+        error "report_outer_ports: no $kind path for the $group ${way}puts"
+      }
+      set slack [get_property [lindex $paths 0] slack]
+      set share [expr {$kind eq "max" ? 0 : 1e9}]
+      foreach path $paths {
+        set at_port {}
+        set at_slice {}
+        foreach point [get_property $path points] {
+          set pin [get_property $point pin]
+          set pin_name [get_full_name $pin]
+          if {[regexp {^u_slice[0-7]/} $pin_name]} {
+            set at_slice [get_property $point arrival]
+          } elseif {[get_property $pin is_port]} {
+            set at_port [get_property $point arrival]
+          }
+        }
+        if {$at_port eq "" || $at_slice eq ""} continue
+        set delay [expr {abs($at_slice - $at_port)}]
+        set share [expr {$kind eq "max" ? max($share, $delay) : min($share, $delay)}]
+      }
+      lappend worst $slack $share
+    }
+    set slew 0
+    foreach port $ports {
+      foreach pin [get_pins -of_objects [get_nets -of_objects $port]] {
+        set slew [expr {max($slew, [get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
+      }
+    }
+    lassign $worst setup share_slow hold share_fast
+    set line [format "%-14s %7.1f ps %7.1f ps %9.1f ps %9.1f ps %7.1f ps" "$group $way" $setup $hold $share_slow $share_fast $slew]
+    puts $line
+    puts $out $line
+  }
+  unset_case_analysis [get_ports $::scan_enable_port]
+
+  set die [$block getDieArea]
+  set strip [expr {round($::port_strip * [$block getDbUnitsPerMicron])}]
+  set stray {}
+  foreach inst [$block getInsts] {
+    set box [$inst getBBox]
+    if {[$box xMin] >= [$die xMin] + $strip && [$box xMax] <= [$die xMax] - $strip} continue
+    if {[regexp {^(port_|strip_tap_)} [$inst getName]] || [matches_any [[$inst getMaster] getName] $::fill_cells]} continue
+    lappend stray [$inst getName]
+  }
+  set line "$name: [llength $stray] cells in the port strips other than taps, port buffers and fill"
+  puts $line
+  puts $out $line
+  close $out
+  if {[llength $stray]} {
+    error "report_outer_ports: [lrange $stray 0 9] stand in a port strip"
+  }
 }
