@@ -3,7 +3,7 @@ SHELL := bash
 .DELETE_ON_ERROR:
 .PHONY: FORCE ci signoff versions model xcheck xcheck-bad synth-slice place-slice cts-slice global-route-slice route-slice final-slice gds-slice \
         views-slice image-slice slice eco-slice check-floorplan check-floorplan-bad equivalence-slice early-slice \
-        signoff-slice
+        signoff-slice port-budget port-paths-slice
 
 export FLOW_HOME ?= /opt/orfs/flow
 export THREADS ?= 8
@@ -51,7 +51,7 @@ route-slice: $(SLICE)/5_2_route.odb
 final-slice: $(SLICE)/6_final.def
 gds-slice: $(SLICE)/6_final.gds
 views-slice: $(SLICE_VIEWS)/mcl_slice.lef $(SLICE_VIEWS)/mcl_slice_slow.lib $(SLICE_VIEWS)/mcl_slice_fast.lib \
-  $(SLICE_VIEWS)/mcl_slice_typical.lib
+  $(SLICE_VIEWS)/mcl_slice_typical.lib $(SLICE_VIEWS)/mcl_slice.func.sdc $(SLICE_VIEWS)/mcl_slice.shift.sdc
 image-slice: doc/images/mcl_slice.png
 slice: gds-slice views-slice
 
@@ -135,10 +135,30 @@ $(SLICE_VIEWS)/mcl_slice.lef: $(SLICE_VIEWS)/mcl_slice_slow.lib $(SLICE)/6_final
 
 $(SLICE_VIEWS)/mcl_slice.gds $(SLICE_VIEWS)/mcl_slice.v $(SLICE_VIEWS)/mcl_slice.spef: $(SLICE_VIEWS)/mcl_slice.lef
 
+# Hand-off constraints of both modes, with every mean-arrival budget written out as the register pin that it
+# resolves to on the routed layout. Each corner is resolved alone first, for the note in the file.
+$(SLICE_VIEWS)/mcl_slice.func.sdc: $(SLICE_VIEWS)/mcl_slice_slow.lib $(SLICE_VIEWS)/mcl_slice_fast.lib \
+  $(SLICE_VIEWS)/mcl_slice_typical.lib $(SLICE_SDC) flow/common/handoff_sdc.tcl | $(SLICE)/logs
+	for mode in func shift; do for corners in slow fast "slow fast"; do \
+	  HANDOFF_DESIGN=mcl_slice HANDOFF_MODE=$$mode HANDOFF_CORNERS="$$corners" HANDOFF_WORK=$(SLICE)/handoff \
+	    HANDOFF_OUT=$(SLICE_VIEWS) $(PNR) flow/common/handoff_sdc.tcl || exit 1; \
+	done; done 2>&1 | tee $(SLICE)/logs/handoff_sdc.log
+
+$(SLICE_VIEWS)/mcl_slice.shift.sdc: $(SLICE_VIEWS)/mcl_slice.func.sdc
+
 # Picture of the routed slice, drawn by OpenROAD from the DEF
 doc/images/mcl_slice.png: $(SLICE)/6_final.def flow/mcl_slice/image.tcl
 	mkdir -p doc/images
 	DEF=$< IMAGE=$@ QT_QPA_PLATFORM=offscreen openroad -exit -no_splash flow/mcl_slice/image.tcl
+
+# Delay of the top's outer-edge port buffer at both corners, which the slice's outer budgets add
+port-budget:
+	mkdir -p build/port_strip
+	sta -exit scripts/port_strip_budget.tcl | tee build/port_strip/budget.txt
+
+# Worst slack of the slice's outer-edge port groups on its routed layout
+port-paths-slice: $(SLICE)/6_final.def | $(SLICE)/logs
+	$(PNR) flow/mcl_slice/port_paths.tcl 2>&1 | tee $(SLICE)/logs/port_paths.log
 
 # An ECO round on a routed database: make eco-slice ECO_EDITS=eco/NAME.tcl ECO_NAME=NAME [ECO_FROM=STAGE]
 eco-slice: | $(SLICE)/logs
@@ -201,6 +221,16 @@ xcheck-bad:
 	printf '%s\n' $(addprefix build/xcheck_bad/,$(TOP_RTL)) $(XCHECK_MODELS) $(XCHECK_TB) > build/xcheck_bad/files.f
 	! $(call SIM_TOP,build/xcheck_bad/files.f,gongga_mcl_xcheck_tb) > build/xcheck_bad/xcheck.log 2>&1
 	grep "control outputs unknown" build/xcheck_bad/xcheck.log
+
+# INTEGRATION NOTES
+# The pin tables of the integration notes, from the top's DEF and the slice's abstract as they stand. Neither is a
+# prerequisite, so the layouts are never rebuilt for them. PIN_RUN names the run whose floorplan the DEF holds.
+.PHONY: pin-tables
+PIN_DEF ?= build/gongga_mcl/2_floorplan.def
+
+pin-tables:
+	python3 scripts/pin_tables.py --def $(PIN_DEF) --lef build/mcl_slice/views/mcl_slice.lef --doc doc/integration.rst \
+	  $(if $(PIN_RUN),--run $(PIN_RUN))
 
 # TOP LEVEL
 include flow/gongga_mcl/top.mk

@@ -58,6 +58,7 @@ signoff_level mcl_slice
 # TOP
 step top make gds-top image-top
 step handoff make handoff
+step handoff_views make check-handoff
 step bump_sources make check-bumps
 signoff_level gongga_mcl
 

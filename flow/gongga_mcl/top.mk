@@ -1,5 +1,5 @@
 .PHONY: synth-top floorplan-top place-top cts-top global-route-top route-top final-top gds-top image-top views-top handoff \
-        early-top early-top-placed signoff-top
+        early-top early-top-placed signoff-top congestion-map-top
 
 # TOP
 TOP := build/gongga_mcl
@@ -119,10 +119,28 @@ $(TOP_VIEWS)/gongga_mcl.gds: $(TOP)/6_final.gds $(TOP_SDC) flow/common/handoff_s
 	done; done 2>&1 | tee $(TOP)/logs/handoff_sdc.log
 	cp $(TOP)/6_final.gds $@
 
-# Picture of the routed top, drawn by OpenROAD from the DEF
-doc/images/gongga_mcl.png: $(TOP)/6_final.def flow/gongga_mcl/image.tcl
-	mkdir -p doc/images
-	DEF=$< SLICE_LEF=$(SLICE_LEF) IMAGE=$@ QT_QPA_PLATFORM=offscreen openroad -exit -no_splash flow/gongga_mcl/image.tcl
+# Picture of the routed top: the slices with their SRAMs, and the spine's cells coloured by unit
+PICTURE_LEF := $(foreach vt,L R SL,$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+  $(foreach sram,fakeram_256x64 fakeram_256x128 fakeram7_256x32,$(FLOW_HOME)/platforms/asap7/lef/$(sram).lef)
+
+doc/images/gongga_mcl.png: $(TOP)/6_final.def $(SLICE)/6_final.def $(SLICE_LEF) scripts/layout_picture.py
+	mkdir -p $(@D)
+	python3 scripts/layout_picture.py --def $< --slice-def $(SLICE)/6_final.def --slice-lef $(SLICE_LEF) \
+	  --lef $(PICTURE_LEF) --out $@
+
+# Usage of each gcell of the top's global route, from the stage's route guides and free tracks. The stage is
+# read as it stands and never rebuilt for the picture. MAP_RUN names the run that made it.
+MAP_STAGE ?= 5_1_global_route
+MAP_OUT := build/congestion_map
+
+congestion-map-top: override private THREADS := 2
+congestion-map-top:
+	@mkdir -p $(MAP_OUT) doc/images
+	CONGESTION_STAGE=$(MAP_STAGE) CONGESTION_OUT=$(MAP_OUT) $(PNR) scripts/congestion_map.tcl 2>&1 \
+	  | tee $(MAP_OUT)/$(MAP_STAGE).log
+	python3 scripts/congestion_map.py --map $(MAP_OUT)/$(MAP_STAGE)_congestion.csv \
+	  --outlines $(MAP_OUT)/$(MAP_STAGE)_congestion_outlines.csv --stage $(MAP_STAGE) \
+	  $(if $(MAP_RUN),--run $(MAP_RUN)) --out doc/images/gongga_mcl_congestion.png
 
 # Early sign-off: CI does not place the top, so it judges the synthesized netlist; after place-top the
 # placed layout serves.

@@ -24,7 +24,7 @@ read_db $build/6_final.odb
 
 # CONSTRAINTS
 # The functional constraints without the input driving cells. write_timing_model would count the driver into
-# every arc, and the top drives the pins with its own cells. The copy is also the SDC of the hand-off.
+# every arc, and the top drives the pins with its own cells. The hand-off constraints are written apart.
 set constraints [open $sdc_file]
 set text [read $constraints]
 close $constraints
@@ -34,7 +34,7 @@ foreach line [split $text \n] {
     lappend kept $line
   }
 }
-set sdc $views/mcl_slice.sdc
+set sdc $build/views_$corner.sdc
 set out [open $sdc w]
 puts $out "# Written by flow/mcl_slice/views.tcl from $sdc_file, without set_driving_cell."
 puts $out [join $kept \n]

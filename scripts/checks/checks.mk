@@ -167,3 +167,41 @@ check-bumps-bad:
 	sed -i '0,/"M9", [0-9.]*, /s//"M9", 1.000, /' $(CHECKS)/bad/bumps.toml
 	! diff signoff/gongga_mcl.bumps.toml $(CHECKS)/bad/bumps.toml
 
+# HAND-OFF VIEWS
+# Outside CI. The views of both levels are read together in clean sessions, from the kit and the two views folders
+# alone: the top with the slice's abstract and its timing view of each corner, the top with the slice's netlist and
+# its parasitics read into every instance, and the slice by itself, each with the hand-off SDC of both modes. It
+# times nothing, and fails on a missing view, an SDC that sources a file and any name that matches nothing.
+.PHONY: check-handoff check-handoff-bad
+HANDOFF_CHECK = openroad -exit -no_splash -threads 2 scripts/checks/handoff.tcl
+HANDOFF_SESSIONS := slice:slow top:slow top:fast top:typical flat:slow
+
+check-handoff:
+	@mkdir -p $(CHECKS)/handoff
+	status=0; for session in $(HANDOFF_SESSIONS); do for mode in func shift; do \
+	  log=$(CHECKS)/handoff/$${session/:/_}_$$mode.log; \
+	  CHECK_SLICE_VIEWS=$(SLICE_VIEWS) CHECK_TOP_VIEWS=$(TOP_VIEWS) CHECK_SESSION=$${session%:*} \
+	    CHECK_CORNER=$${session#*:} CHECK_MODE=$$mode $(HANDOFF_CHECK) > $$log 2>&1 || status=1; \
+	  grep -E "^handoff|^Error" $$log; \
+	done; done; exit $$status
+
+# Two copies of the top's views, each with one SDC replaced: in one, the functional SDC names rp_request for
+# rp_req, and in the other it is the committed one, which sources the sign-off helper. Both must fail.
+HANDOFF_BAD := $(CHECKS)/handoff_bad
+
+check-handoff-bad:
+	rm -rf $(HANDOFF_BAD)
+	for copy in renamed committed; do \
+	  mkdir -p $(HANDOFF_BAD)/$$copy && cp -s $(abspath $(TOP_VIEWS))/* $(HANDOFF_BAD)/$$copy/ \
+	    && rm $(HANDOFF_BAD)/$$copy/gongga_mcl.func.sdc || exit 1; \
+	done
+	sed 's/\<rp_req\>/rp_request/' $(TOP_VIEWS)/gongga_mcl.func.sdc > $(HANDOFF_BAD)/renamed/gongga_mcl.func.sdc
+	grep -q rp_request $(HANDOFF_BAD)/renamed/gongga_mcl.func.sdc
+	cp constraints/gongga_mcl.func.sdc $(HANDOFF_BAD)/committed/
+	for copy in renamed committed; do \
+	  ! CHECK_SLICE_VIEWS=$(SLICE_VIEWS) CHECK_TOP_VIEWS=$(HANDOFF_BAD)/$$copy CHECK_SESSION=top CHECK_CORNER=slow \
+	    CHECK_MODE=func $(HANDOFF_CHECK) > $(HANDOFF_BAD)/$$copy.log 2>&1 || exit 1; \
+	  grep -E "^handoff|^Error" $(HANDOFF_BAD)/$$copy.log; \
+	done
+	grep -q "port 'rp_request' not found" $(HANDOFF_BAD)/renamed.log
+	grep -q "committed/gongga_mcl.func.sdc sources a file" $(HANDOFF_BAD)/committed.log
