@@ -4,6 +4,7 @@ Gongga-MCL design review
 The plan was reviewed twice against the requirements by reviewers who had no part in it.
 The first review worked ordinary operation, limits with errors and mode changes, and budgets through the whole plan (R1 to R10).
 The second worked concrete cases through the pipeline hold, the release path, the expiry scan, map updates and resets (S1 to S5).
+The port strips, a change of the floorplan after RTL freeze, were reviewed on their own against the budgets and mode changes (P1 and P2); strip capacity, the spine's buses and south-end pin tracks, spine area, drop, clock insertion, hold credit, outline and cell limits were also worked and did not fail.
 Each finding below has its failing case, severity, the fix now in the specification, and the test or run that covers it.
 A covering test named here is a run of the top-level testbench (see the verification document, Gongga-MCL verification) unless it says otherwise.
 Where the run has not yet passed on the design, the verification document lists it as a miss.
@@ -92,3 +93,13 @@ Where the run has not yet passed on the design, the verification document lists 
      - medium
      - After every core reset each slice writes zero into all 256 level 0 words before ``lkp_req_ready`` rises, and ``cp_ins_ready`` stays low for 272 cycles. The control plane must build the map again.
      - Run ``core_reset``
+   * - P1
+     - The top's share of the outer-edge budgets was put at 15 ps, the buffer's delay at FF. A ``BUFx4`` at SS with the 5% late derate takes about 31 ps into a slice pin and 36 ps into the 4 fF port load, so a slice signed off at 370 and 415 ps would leave a lookup port path with under 16 ps of slack failing at the top.
+     - high
+     - The share is taken from the SS Liberty with the late derate and the real loads: 31 ps on an input, 37 ps on a lookup output and 43 ps on a scan output. The slice takes 386, 437 and 443 ps, and -52 and -37 ps as minimum input delays with the 13 ps that the buffer gives back at FF (Gongga-MCL physical design, section Slice port budgets).
+     - ``make port-budget``; the slice's port paths listed at the old budgets (run slice-strip-1); the slice's whole sign-off on the new budgets and the top's and flat runs' setup and hold on every outer port at SS and FF (runs slice-strip-3, top-strip-6, make-signoff-2)
+   * - P2
+     - The plan fell back on M7 over the slices for routing relief, which the R10 fix blocks. At 36 um the spine has 2,312 vertical tracks on M3, M5 and M7 against 2,569 at 40 um, and its busiest spot (113%) would rise to about 126% with the same placement.
+     - medium
+     - No M7 over the slices. The strip is the narrowest that holds the buffers and taps (1.296 um, a spine of 37.42 um), and the placement caps the density over the merge table's cluster, where the busiest spot lies.
+     - The top's global route on the narrower spine: 110% at the busiest spot and 0.1% of the die above 100%, against 113% and 0.1%, with the congestion map in the run record (runs top-strip-1, top-strip-6)

@@ -94,6 +94,9 @@ The aspect ratio (height over width) is 0.94, from the 160 by 170 um slice of th
 
 That gives a core of 169.24 x 158.76 um and a die of 170.32 x 159.84 um, with two rows (0.54 um) between the core and the die edge.
 With ``MERGE_ENTRIES`` at 15, the cells take 2,462 um2 at the floorplan, and run slice-route-2 has a core of 168.86 x 158.76 um and a die of 169.94 x 159.84 um.
+That die is the outline frozen at RTL freeze, and the floorplan now lays it out as it stands (169.938 x 159.84 um) rather than from the synthesized area.
+The netlist must fill the core to within half a point of 53%, or the floorplan stops: the outer-edge budgets of run slice-strip-1 changed synthesis enough to move a derived die to 169.99 um, which the die-area goals of both levels would have failed.
+The slice of run slice-strip-3 fills it to 53.01%.
 The SRAMs are 43% of the core on their own, so the outline follows them closely and grows by about 1.9 um2 of core for each um2 of logic.
 
 SRAM rows
@@ -207,15 +210,15 @@ Every input is driven by a ``BUFx4_ASAP7_75t_L``, and every output carries 4 fF 
      - Load (fF)
    * - ``lkp_req_*``, ``lkp_rsp_*``
      - outer
-     - 355
-     - -65
-     - 400
+     - 386
+     - -52
+     - 437
      - 4
    * - ``scan_in``, ``scan_out``
      - outer
-     - 355
-     - -50
-     - 400
+     - 386
+     - -37
+     - 443
      - 8
    * - spine ports, ``slice_id``, ``scan_en``, ``test_mode``
      - inner
@@ -230,14 +233,74 @@ Every input is driven by a ``BUFx4_ASAP7_75t_L``, and every output carries 4 fF 
      -
      -
 
-The lookup port of pipe p lands on slice p's outer edge, which is the die edge, so the top adds no wire and the slice takes the top's lookup budgets as they are.
-The scan ports share that edge and its budgets.
-The top launches the lookup and scan inputs from its own mean arrival, which comes earlier at the slice's clock pin than the slice's mean arrival.
-Their minimum input delay is therefore -65 ps on the lookup port and -50 ps on ``scan_in``, and the slice's hold repair pads them (section Slice input hold gives the bound).
+The lookup port of pipe p lands on slice p's outer edge, and the top passes each of its bits through one buffer of its own in the port strip between the slice and the die edge (section Port strips).
+The slice's outer-edge budgets are the pipe's 355 and 400 ps plus the top's share, which is the delay of that buffer and its two short wires.
+We take the share from the SS Liberty with the 5% late derate and the real loads, and the hold credit from the FF Liberty with the 5% early derate (``make port-budget``, ``scripts/port_strip_budget.tcl``).
+The input buffer is driven like any top input (``BUFx4_ASAP7_75t_L``) and drives the largest lookup pin of the slice's view (0.68 fF) and 2 um of wire.
+The output buffer is driven by the slice's weakest output cell (``HB1xp67``) and drives the 4 fF lookup load or the 8 fF scan load.
+
+.. list-table:: The top's port buffer (``BUFx4_ASAP7_75t_L``), ``make port-budget``
+   :header-rows: 1
+
+   * - Arc
+     - SS, late (ps)
+     - FF, early (ps)
+   * - Input buffer into the slice pin
+     - 31.0
+     - 13.6
+   * - Output buffer into 4 fF
+     - 37.1
+     - 16.5
+   * - Output buffer into 8 fF (scan)
+     - 42.7
+     - 19.2
+   * - Slice output cell into the buffer
+     - 30.9
+     - 11.8
+
+The slice therefore takes 386 ps on its outer inputs and 437 ps on its lookup outputs, 443 ps on ``scan_out``.
+The slice's output cell gains a little from its lighter load at the top (it drives the buffer, not 4 fF), which we leave as margin: the slice keeps its 4 fF and 8 fF loads.
+An input whose slice pin carries more than the 0.68 fF (``lkp_req_addr[20]`` had 16.7 fF behind a folded port buffer in run slice-strip-2) takes longer in the top's buffer, but the slice's own driving cell is the same ``BUFx4`` into the same load, so its constraints already count that part.
+
+The top launches the lookup and scan inputs from its own mean arrival, which comes up to 42 ps earlier at the slice's clock pin than the slice's mean arrival (section Slice input hold), and the port buffer now gives back at least 13 ps of that at FF.
+Their minimum input delay is therefore -52 ps on the lookup port, which keeps the 23 ps beyond the bound that the lookup inputs had before the strip, and -37 ps on ``scan_in``, likewise 13 ps less than its -50 ps.
+The slice's hold repair pads them.
+
+Before the slice was rebuilt on these budgets, its outer-edge port groups were listed at the old ones, and each had more slack than the share that it was to give up (run slice-strip-1).
+``make port-paths-slice`` lists them on the routed slice.
+
+.. list-table:: Worst slack of the outer-edge port groups, functional mode, routed slice
+   :header-rows: 1
+
+   * - Group
+     - slice-route-4, 355/400 ps, setup SS (ps)
+     - slice-route-4, hold FF (ps)
+     - slice-strip-2, 386/437 ps, setup SS (ps)
+     - slice-strip-2, hold FF (ps)
+   * - lookup inputs
+     - +87.7
+     - +20.2
+     - +67.4
+     - +15.1
+   * - lookup outputs
+     - +121.4
+     - +55.8
+     - +86.2
+     - +61.2
+   * - ``scan_in``
+     - +110.3
+     - +24.3
+     - +103.5
+     - +23.3
+   * - ``scan_out``
+     - +133.2
+     - +67.3
+     - +99.6
+     - +64.7
 Output minimum delays are 0.
 
 On the inner edge the spine drives and captures every port from a register one station away.
-A station stands in the 40 um spine beside its pair, halfway up the pair's row, so its farthest slice pin is 20 um across and 80 um along the edge, 100 um of wire.
+A station stands in the spine beside its pair, halfway up the pair's row, so its farthest slice pin is about 19 um across and 80 um along the edge, 100 um of wire at most.
 At the slow corner, with the 5% derate and the platform's wire values (32 ohm and 0.17 fF per um), the spine's share of a slice input is:
 
 .. list-table::
@@ -464,7 +527,7 @@ The sign-off configuration adds 0.35 mW to each record bank (``power.macro_mw``)
 Top floorplan and buses
 -----------------------
 
-The top places the eight slices as blocks in four mirrored pairs and keeps the spine's logic flat in the 40 um spine between them.
+The top places the eight slices as blocks in four mirrored pairs and keeps the spine's logic flat in the 37.42 um spine between them.
 ``make place-top`` builds it through detailed placement and ``make cts-top`` adds the clock tree, both from the slice's abstract and timing views in ``build/mcl_slice/views`` (``SLICE_VIEWS`` names another folder).
 ``make route-top``, ``final-top``, ``gds-top`` and ``image-top`` go on to the routed database, the final DEF, netlist and parasitics, the GDS and the picture.
 Every stage of the top runs on four threads, whatever ``THREADS`` the caller gives.
@@ -479,7 +542,7 @@ Outline
 The floorplan script derives the die from the slice's abstract.
 The pair pitch is kept on the 48 nm M4 track pitch, so that the edge pins of every slice fall on the top's M4 tracks, and the channel gives up what that costs.
 
-.. list-table:: Outline, run top-place-4
+.. list-table:: Outline, run top-strip-6
    :header-rows: 1
 
    * - Item
@@ -488,9 +551,12 @@ The pair pitch is kept on the 48 nm M4 track pitch, so that the edge pins of eve
    * - Slice
      - its abstract
      - 169.94 x 159.84
+   * - Port strip, die edge to each slice
+     - a tap and three port buffers a row, and one site (section Port strips)
+     - 1.296
    * - Spine
-     - 40 um in whole sites
-     - 40.01
+     - the 40.01 um of the frozen die less both strips
+     - 37.42
    * - Channel between pairs
      - at most 10 um, less the track rounding
      - 9.98
@@ -498,22 +564,42 @@ The pair pitch is kept on the 48 nm M4 track pitch, so that the edge pins of eve
      - slice height and channel, on the M4 pitch
      - 169.82
    * - Die
-     - two slices and the spine, by three pair pitches and a slice
+     - two slices, two strips and the spine, by three pair pitches and a slice
      - 379.89 x 669.33
 
-West slices stand at x = 0 and east slices at x = 209.95 um, so every outer edge lies on the die edge.
-The taps' halo of half a channel above and below every slice removes the channel rows, and only the spine keeps rows.
+West slices stand at x = 1.296 um and east slices at x = 208.656 um, one port strip in from the die edge, and the die is the one frozen at RTL freeze.
+The taps' halo of half a channel above and below every slice removes the channel rows, and only the spine and the strips keep rows.
+
+Port strips
+~~~~~~~~~~~
+
+Each slice's 237 lookup and scan pins lie on its outer edge on M4 between 48.8 and 117.6 um up the slice, at the 0.096 um M4 pitch in busy groups, and up to three of them fall in one 0.27 um row.
+A strip row therefore holds a tap against the die edge (0.108 um) and three slots of a ``BUFx4_ASAP7_75t_L`` (0.378 um each), 23 sites in all.
+The rows end one site short of the slice, because the followpin rails run slightly past a row's end and touched the slice's M1 and M2 blockages in run top-strip-3, so the strip is 24 sites, 1.296 um.
+The strip rows run from 2 um below a slice's lowest outer pin to 2 um above its highest, 267 rows a slice, each with the orientation of the spine's row at its height.
+
+The floorplan script finds each outer-edge port of pipe p and its slice pin by their names (``lkp{p}_*`` to ``lkp_*`` and ``scan_{in,out}_s{p}`` to ``scan_{in,out}``), places the port on the die edge at the pin's height and on its layer, and puts one buffer between the two.
+The buffers fill the slots of the pin's row from the slice side, and a buffer whose row is full takes the nearest row with a free slot.
+The port keeps its net, the slice pin gets a new one from the buffer, and both nets and the buffer are kept from the repairs, which would otherwise have to place their cells in the spine.
+``test_mode`` and ``scan_en`` keep their own buffering.
+
+The strips lie beyond the spine's straps, so each has an M5 and an M7 pair of its own over its rows (0.12 um and 0.288 um wide, 0.65 um apart), joined from the rails up to the M8 mesh like the spine's.
+The spine's M5 pattern starts at 2.2 um instead of 0.3 um so that none of its straps falls in a strip.
+The slices keep their halo against the spine's straps, except on the outer edge.
+The grid generator checks a mirrored slice's halo against the rows in die coordinates, but keeps its straps out of the halo in the slice's own coordinates, so the east slices take no halo on either side, and their strips lost their straps until they did.
+The spine's straps stay clear of the east slices all the same, since the spine's rows end a halo short and its M5 pattern ends 1.26 um short.
+
+The flow reports the outer-edge ports at the global route and at the end (``reports/*_outer_ports.txt``): the worst setup at SS and hold at FF of each group, the delay from port to slice pin at both corners, the worst slew on the two nets, and any cell in a strip other than its taps, port buffers and fill, which stops the flow.
 
 Pins and power
 ~~~~~~~~~~~~~~
 
-Each lookup and scan port of pipe p takes the layer and shape of the matching pin of slice p.
-These 1,896 nets have no length, so the placement gives them neither a port buffer nor a repair buffer.
-The other ports enter at the south end of the spine, between x = 170.9 and 209.0 um, on M3 and M5, with ``core_clk`` in the middle.
+Each lookup and scan port of pipe p lies on the die edge with the layer and shape of the matching pin of slice p, and reaches it through its port buffer in the strip.
+The other ports enter at the south end of the spine, between x = 172.3 and 207.1 um, on M3 and M5, with ``core_clk`` in the middle.
 
 An M8 and M9 mesh of 2.0 um straps in pairs on a 10 um pitch covers the die, and M7 straps (0.544 um, in pairs every 10.8 um) drop from M8 to the slices' M6 supply pins.
 In the spine the grid also has M1 and M2 rails and M5 and M6 straps.
-The M5 straps, in pairs every 5.4 um, run down to the south edge with the via stacks from the rails under them, so the south pins keep 0.2 um off each pair.
+The M5 straps, in pairs every 5.4 um from 2.2 um, run down to the south edge with the via stacks from the rails under them, so the south pins keep 0.2 um off each pair.
 The first route of run top-route-1 left 12 violations where pins lay on a pair, each a short or a spacing fault to VSS.
 Over the slices M7 carries only the straps, and the gaps between them are routing blockages.
 
@@ -677,6 +763,16 @@ The spine's registers hang on a branch that leaves the trunk at the midpoint, so
 
 The mean arrival at the spine's registers, midway between early and late as the port budgets count it, is 431 ps at SS and 268 ps at FF.
 
+The south port registers hang on that branch as well, so their clock is at the spine's mean already: the ingress's 434 registers arrive between 449 and 464 ps at SS (late derate), against 445 to 473 ps for all 4,289 of the spine and a mean of 459 ps (run top-strip-6).
+Two things still set its input paths apart, and neither is a branch that starts too early.
+
+* The budgets count from the register pin nearest the mean, launched late at SS and early at FF, and each register captures early at SS and late at FF, so 5% of the insertion delay at each end comes off the input's setup at SS and its hold at FF. On ``cp_ins_data[134]`` into ``u_ingress.entry1[134]`` that is 59 ps at SS between the launch (455 ps) and the capture (396 ps).
+* The ingress's clock returns 330 um south from the midpoint on the branch's wires, which scale less between corners than cells. Against the reference pin, a station register near the north end, it arrives 20 ps earlier at SS and 20 ps later at FF.
+
+The hold at FF of such an input therefore needs about 55 ps more than its own path, and the repair padded ``cp_ins_data[134]`` with four hold buffers (111 ps at FF, 275 ps at SS), which leaves +56 ps of hold and sets the worst flat setup path (+20.9 ps at SS, run top-strip-6).
+A branch of their own from the trunk's south end would remove the return wire but make their clock cell-heavy, with the drift between corners turned the other way, and the derate part stays whatever the branch.
+We have not built it: the padding holds, and it is the next step for the south end, together with a hold repair that stops nearer its margin.
+
 Slice input hold
 ~~~~~~~~~~~~~~~~
 
@@ -707,7 +803,8 @@ With the views of run slice-route-2 the top found these inputs short of hold by 
 The slice now takes -50 ps.
 With the views of run slice-route-3 the routed top of run top-route-1 gives these inputs at least 10.4 ps at FF on the global routes and 7.5 ps after the flow's extraction, but sign-off finds -0.003 ps on ``lkp3_req_addr[23]`` and under 2 ps on the same bit of three other slices.
 
-The lookup inputs therefore take -65 ps since run slice-route-4, 23 ps beyond the bound, while ``scan_in`` keeps -50 ps.
+The lookup inputs therefore took -65 ps from run slice-route-4, 23 ps beyond the bound, while ``scan_in`` kept -50 ps.
+Since the port strips, each input passes a buffer of the top before the slice pin, which adds at least 13 ps at FF (section Slice port budgets), and the slice takes -52 ps on the lookup inputs and -37 ps on ``scan_in``.
 The slice's timing view is written with ``scan_en`` free, so hold buffers on ``scan_in`` appear there as setup time at the pin, which the top times in the functional mode as well.
 With -65 ps on ``scan_in`` too, the top's functional setup from ``scan_in_s4[6]`` missed by 41.9 ps on the global routes.
 
@@ -726,6 +823,12 @@ Last, every south input whose net meets more than one cell, or a cell other than
 Only the changed nets are routed again.
 Fillers and decaps are placed before the detailed route, which runs only on a global route without overflow and with the functional setup slack no worse than -2% of the period.
 
+The narrower spine (37.42 um against 40.01 um) loses about 7% of its vertical tracks, and M7 over the slices stays blocked between the supply stacks, so any relief has to come from inside the spine.
+The global routes put the busiest spot in the merge table's cluster between the pairs of slices 2 and 3 (runs top-strip-1 to top-strip-5), and the congestion map of the guides (``make congestion-map-top``) shows the load there and almost nowhere else.
+A lower target density for the whole spine moved the spot without lowering it and cost the lookup inputs 12 ps of setup through a later mean clock arrival (run top-strip-2).
+The placement therefore caps the density over the merge table's cluster alone at 40%, over the span that its cells take in the first placement, and removes the cap before legalization.
+The busiest spot is then 110% of what the detailed router can fill, with 0.1% of the die above 100%, against 113% and 0.1% on the wider spine (run top-strip-6).
+
 The final stage writes the database and DEF before extraction, then the netlist without taps and fillers and the parasitics of the top's own nets, which end at the slice pins.
 The GDS merges the final DEF with the cells' layouts and the slice's GDS in KLayout, with the platform's layer map.
 The slice's GDS is copied into its cell, whose eight instances the DEF places (R0 in the west, MY in the east), with its kit cells mapped onto those of the top and its SRAMs left as empty cells.
@@ -735,7 +838,7 @@ The pin shapes of the top are drawn on their metal as well, as in the slice's GD
 .. figure:: images/gongga_mcl.png
    :width: 40%
 
-   The routed top of run top-route-3, without the rails, M8, M9 and the vias.
+   The routed top of run top-strip-6: the slices with their SRAMs (the dark band marks each SRAM's pin edge), and the spine's cells coloured by unit, drawn by ``scripts/layout_picture.py``.
 
 Results
 ~~~~~~~

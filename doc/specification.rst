@@ -34,6 +34,9 @@ Pair p holds slices 2p and 2p+1, and pair 0 sits at the south end.
 Sizes shared by both levels are in the package ``mcl_pkg``, which the slice reads, so every placement of the slice is the same netlist.
 The number of merge entries, ``MERGE_ENTRIES``, sets the spine's size and the number of outstanding resolutions.
 A first synthesis of the spine gave 15,582 cells at 14 entries, 16,209 at 15 and 16,628 at 16, so the design uses 15, the count nearest the estimate of 16,000.
+``MERGE_ENTRIES`` does not size the slice.
+Its first synthesis gave 13,983 cells with every unit and memory at full size, so the slice's planned size is 14,000 cells, which replaces the requirements' estimate of 22,000; the slice's cell limit of 28,000 is twice that.
+Neither level is padded or cut to meet an estimate.
 
 RTL freeze
 ----------
@@ -58,6 +61,8 @@ The floorplan at 53% slice utilization fixes the die outline with it.
      - 169.94 x 159.84 um, 53.00% utilization at the floorplan
 
 Any later change to the RTL needs a reason from a report, a review or a failing test, and is recorded with that reason in the change's commit and in this document.
+Both outlines stand as goals of the sign-off (``die_area_um2``: 27,100 to 27,200 um2 for the slice, 254,200 to 254,300 um2 for the die).
+The port strips, a later change of the floorplan, move each slice 1.296 um in from the die edge and narrow the spine by the same amount on each side, inside this outline.
 
 Slice
 -----

@@ -288,6 +288,9 @@ Their own outputs go to ``build/checks``.
    * - ``check-bumps``
      - The top's bump feed points in the sign-off configuration against those written from the routed top's M9 straps
      - equal
+   * - ``check-handoff`` (not in ``make checks``, run by ``make signoff``)
+     - The hand-off views of both levels read together in clean sessions from the kit and the two ``views`` folders: the top with the slice's LEF and each corner's Liberty, the top with the slice's netlist and its parasitics in every instance, and the slice alone, each with the hand-off SDC of both modes. It times nothing.
+     - no missing view, no sourced file, every name matched
 
 Flat timing
 ~~~~~~~~~~~
@@ -418,6 +421,9 @@ Every check has a ``-bad`` target that runs it on a small wrong input from ``tes
    * - ``check-bumps-bad``
      - The bump points written from the routed top with the first point moved to x = 1 um
      - The committed points differ
+   * - ``check-handoff-bad``
+     - Two copies of the top's views, one with ``rp_req`` renamed ``rp_request`` in the functional SDC and one with the committed SDC, which sources the sign-off's helper
+     - ``port 'rp_request' not found``, and the SDC sources a file
 
 Not checked
 ~~~~~~~~~~~

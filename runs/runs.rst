@@ -74,6 +74,30 @@ Area is the utilization of the core (standard cells, taps and SRAMs) and the sta
      - 0
      - 0 router violations, 0 markers
      - 54.7%, 2,926 um2
+   * - slice-strip-1
+     - final, flow's figures, die derived (169.99 um wide)
+     - 0 (+63)
+     - 0
+     - +3.3
+     - 0
+     - 0 router violations
+     - derived die, not kept
+   * - slice-strip-2
+     - sign-off ``--only`` slack, electrical and others (FAIL on a port buffer)
+     - 0 (+49)
+     - 0
+     - +16.0
+     - 0
+     - 0 router violations
+     - 53.01% at the floorplan
+   * - slice-strip-3
+     - sign-off ``--only`` slack, electrical and others, all pass
+     - 0 (+46)
+     - 0
+     - +12.6
+     - 0
+     - 0 router violations
+     - 53.01% at the floorplan, 3,103 um2
 
 ``signoff.csv`` holds the figures of the last whole sign-off of the slice (run slice-route-4), written by ``signoff run signoff/mcl_slice.toml --record``, which ``make signoff`` repeated.
 
@@ -118,5 +142,53 @@ Area is the utilization of the die (spine cells, taps and the eight slices) and 
      - 0
      - 0 router violations, 0 markers beyond the stock rules in 510 of 2,546 windows
      - 87%, 3,183 um2
+   * - top-strip-1
+     - global route, judged (116% at the busiest spot)
+     - 0 (+0.9)
+     - 0
+     - +10.4
+     - 0
+     -
+     -
+   * - top-strip-2
+     - global route, density 0.45, rejected
+     - -11.6
+     - -176.2
+     - +1.4
+     - 0
+     -
+     -
+   * - top-strip-3
+     - detailed route, did not close
+     - 0 (+4.0)
+     - 0
+     - +9.2
+     - 0
+     - 4,288 router violations (rail shorts)
+     -
+   * - top-strip-4
+     - sign-off ``--only`` parasitics, electrical and slack, all pass
+     - 0 (+10.1)
+     - 0
+     - +7.5
+     - 0
+     - 0 router violations
+     - 87%
+   * - top-strip-5
+     - final, flow's figures
+     - 0 (+15.3)
+     - 0
+     - +8.2
+     - 0
+     - 0 router violations
+     - 87%
+   * - top-strip-6
+     - sign-off ``--only`` parasitics, electrical and slack, all pass
+     - 0 (+36.5)
+     - 0
+     - +6.1
+     - 0 (110% at the busiest spot)
+     - 0 router violations
+     - 87%, 3,566 um2
 
 ``signoff.csv`` also holds the figures of the top's last whole sign-off (run top-route-3), written with ``--record``.
