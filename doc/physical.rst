@@ -394,7 +394,7 @@ Hand-off views
 
 ``make views-slice`` writes the views that the top reads to ``build/mcl_slice/views/``.
 Each Liberty view comes from a session in which only its own corner is loaded, because with several corners loaded every view takes the slow clock-to-output.
-They are written from ``mcl_slice.sdc``, a copy of the functional constraints without ``set_driving_cell``, since a driving cell on the ports would be counted into every arc and the top drives the pins with its own cells.
+They are written from a copy of the functional constraints without ``set_driving_cell``, kept in ``build/mcl_slice``, since a driving cell on the ports would be counted into every arc and the top drives the pins with its own cells.
 ``scan_en`` is left free in the views, as in the flow.
 
 .. list-table::
@@ -412,8 +412,8 @@ They are written from ``mcl_slice.sdc``, a copy of the functional constraints wi
      - netlist without taps and fillers
    * - ``mcl_slice.spef``
      - parasitics of the final layout (one set of rules serves every corner)
-   * - ``mcl_slice.sdc``
-     - functional constraints without the driving cells
+   * - ``mcl_slice.func.sdc``, ``mcl_slice.shift.sdc``
+     - hand-off constraints of both modes, without the driving cells, with every budget that counts from the mean clock arrival written out as the register clock pin that it resolves to on the routed slice (``flow/common/handoff_sdc.tcl``), so that they read without the sign-off command's helper
 
 The GDS merges the final DEF with the cells' layouts in KLayout, with the platform's layer map.
 The pin shapes are also drawn on their metal (datatype 0 beside the pin datatype 251), so that the top's wires join them.
@@ -763,7 +763,7 @@ The spine's registers hang on a branch that leaves the trunk at the midpoint, so
 
 The mean arrival at the spine's registers, midway between early and late as the port budgets count it, is 431 ps at SS and 268 ps at FF.
 
-The south port registers hang on that branch as well, so their clock is at the spine's mean already: the ingress's 434 registers arrive between 449 and 464 ps at SS (late derate), against 445 to 473 ps for all 4,289 of the spine and a mean of 459 ps (run top-strip-6).
+The south port registers hang on that branch as well, so their clock is at the spine's mean already: as the flow's timer gives the latest rising arrival with the late derate, the ingress's 434 registers arrive between 449 and 464 ps at SS, against 445 to 473 ps for all 4,289 of the spine and a mean of 459 ps (run top-strip-6).
 Two things still set its input paths apart, and neither is a branch that starts too early.
 
 * The budgets count from the register pin nearest the mean, launched late at SS and early at FF, and each register captures early at SS and late at FF, so 5% of the insertion delay at each end comes off the input's setup at SS and its hold at FF. On ``cp_ins_data[134]`` into ``u_ingress.entry1[134]`` that is 59 ps at SS between the launch (455 ps) and the capture (396 ps).

@@ -242,6 +242,10 @@ Known misses
 * ``reg_reset`` first failed on a write acknowledged just before a core reset and sampled by the host after it. The interface now lets such a write end either way, and the run passes. The bench requires the write to be carried out again only when the reset began before the acknowledge rose.
 * The protocol models' first counterexample (a repeated RELEASE that frees an entry while its request word still waits, with the request queue held) is reached by ``queue_expiry``. The second and third (a RELEASE repeated in the next cycle, and one that meets the allocation of its entry in the previous cycle) are reached only by the sweeps of ``release_sweep`` and ``core_reset``, not by a run aimed at them.
 * The equivalence proof of the placed slice (``make equivalence-slice``) lets an unknown of the RTL stand for any value. The slice's per-id tables have 15 rows under 4-bit merge ids, so a read past the last row is unknown in the RTL. No merge id above 14 reaches the slice, but the proof does not show that.
+* The hand-off SDCs name one register clock pin for each mean-arrival budget, the pin chosen with both corners loaded, while sign-off resolves the budget at each corner alone and there picks other pins; the file notes each corner's own pin and mean arrival. ``make check-handoff`` shows only that the views read together, and times nothing. Its session with both netlists links the hierarchy with a command that OpenROAD still marks as in development.
+* The congestion map (``make congestion-map-top``) estimates each gcell's free tracks from the guides and the blockages, and rates the router's busiest spot of run top-strip-6 at 89% where the router gives 110% of what detailed routing can fill. It shows where the load lies, not the router's own figure.
+* The east slices take no supply halo on either side, since the grid generator reads a mirrored slice's halo in two frames (Gongga-MCL physical design, section Port strips). The spine's straps keep clear of them by their own pattern, which no check holds to a distance.
+* The south port registers' inputs carry up to four hold buffers (275 ps at SS on ``cp_ins_data[134]``), which set the worst flat setup path, and the top's own worst hold at FF is on such an input (``cp_ins_data[140]``, +6.1 ps, run top-strip-6). The physical design notes, section Clock trunk, give the cause.
 * The saturation of ``STALE_RELEASES`` at 65535 is not reached. ``reg_reset`` stops at 8,200, because each release takes an edge and the run would grow by about 57,000 edges.
 * The scan outputs are not checked, because the flow stitches the chains and their values then differ between RTL and netlist.
 * The drain rate and the delay from a release to the first repeated lookup are not checked beyond the two-edge rule, since the interface gives no figure for them.

@@ -7,7 +7,7 @@ Misses are folded by resolution prefix in the merge table, sent to the control p
 
 ![Routed top: eight slices in four mirrored pairs along the spine](doc/images/gongga_mcl.png)
 
-The design is described in `doc/`: the specification (`specification.rst`), the interface seen at the ports and registers (`interface.rst`), the review table (`design_review.rst`), the protocol models (`models.rst`), the verification plan and results (`verification.rst`), the physical plan (`physical.rst`) and the bus plan (`bus_plan.rst`, generated).
+The design is described in `doc/`: the specification (`specification.rst`), the interface seen at the ports and registers (`interface.rst`), the review table (`design_review.rst`), the protocol models (`models.rst`), the verification plan and results (`verification.rst`), the physical plan (`physical.rst`), the bus plan (`bus_plan.rst`, generated) and the notes for placing the block in the chip (`integration.rst`).
 Runs that decided something are recorded in `runs/`.
 
 ## Status
