@@ -9,8 +9,8 @@ What the ports and registers do is given in the interface document (Gongga-MCL i
 
 Each slice stands 1.296 um in from the die edge, and the port strip between the slice and the edge holds one buffer of the top for every lookup and slice scan port.
 The layout figures below come from run top-strip-6 of the top and run slice-strip-3 of the slice that it is built on, and every table names its run.
-Of the sign-off only the slack, electrical and parasitics checks and a few others have run on them (section Known limitations).
-Static drop, power, the mean clock arrivals and the scan chain lengths have not been measured on these layouts yet, so their tables still give runs top-route-3 and slice-route-4, from before the strips.
+Run make-signoff-2 (``make signoff`` at commit 8f3fe2d) rebuilt both levels into layouts identical byte for byte to those two and took them through the whole sign-off, which both levels passed (section Sign-off).
+Its figures therefore hold for the layouts of runs top-strip-6 and slice-strip-3.
 The die and the slice outline are frozen and did not change with the strips.
 
 Outline
@@ -392,75 +392,66 @@ The spine's registers hang on a branch that leaves the trunk at the midpoint.
 
 The arrivals below include the ``BUFx4_ASAP7_75t_L`` that the constraints put in front of the clock pin and the 5% late derate (``make check-clock-tree``, over every flop and SRAM clock pin on ``core_clk``).
 
-.. list-table:: Clock arrival from the ``core_clk`` pin, runs top-strip-6 and slice-strip-3
+.. list-table:: Clock arrival from the ``core_clk`` pin, run make-signoff-2
    :header-rows: 1
 
    * - Sinks
      - Count
      - SS, earliest to latest (ps)
      - FF, earliest to latest (ps)
-     - Run
    * - Spine registers
      - 4,289
      - 431.8 to 454.6
      - 263.8 to 284.1
-     - top-strip-6
    * - Slices 0 and 1 (pair 0)
      - 9,722
      - 445.3 to 491.0
      - 290.4 to 329.9
-     - top-strip-6, slice-strip-3
    * - Slices 2 and 3 (pair 1)
      - 9,722
      - 449.1 to 494.8
      - 293.7 to 333.2
-     - top-strip-6, slice-strip-3
    * - Slices 4 and 5 (pair 2)
      - 9,722
      - 441.4 to 487.1
      - 287.6 to 327.2
-     - top-strip-6, slice-strip-3
    * - Slices 6 and 7 (pair 3)
      - 9,722
      - 442.0 to 487.6
      - 288.0 to 327.5
-     - top-strip-6, slice-strip-3
    * - Insertion delay, all 43,177 sinks (limit 595 ps)
      -
      - 494.8
      - 333.2
-     - top-strip-6, slice-strip-3
    * - Skew, all sinks (limit 100 ps)
      -
      - 63.1
      - 69.4
-     - top-strip-6, slice-strip-3
+
+The figures are those of run top-strip-6 on the same layout.
 
 The port budgets count from the mean clock arrival at the block's registers, which the sign-off measures on the registers of the spine.
 The hand-off constraints count them from the register clock pin nearest that mean instead (section Views and corners).
 
-.. list-table:: Mean clock arrival at the registers, whole sign-off of run top-route-3
+.. list-table:: Mean clock arrival at the registers, clocks check of the sign-off, run make-signoff-2
    :header-rows: 1
 
    * - Clock
      - SS (ps)
      - TT (ps)
      - FF (ps)
-     - Run
    * - ``core_clk``
-     - 428.3
-     - 325.8
-     - 268.3
-     - top-route-3
+     - 433.6
+     - 329.2
+     - 270.4
    * - ``reg_clk``
-     - 65.9
-     - 48.9
-     - 39.2
-     - top-route-3
+     - 63.1
+     - 47.2
+     - 38.0
 
 The chip's clock root also drives the eight packet pipes that face the lookup ports, so the pipes' registers must be clocked at the block's mean arrival above for the budgets to hold as signed off.
 A pipe whose registers are clocked earlier than that by some delay loses that delay in setup on the block's outputs and in hold on the block's inputs, and a pipe clocked later loses it in setup on the inputs and in hold on the outputs.
-In run top-route-3 the slices' own registers were clocked up to 50 ps later than the spine's mean at SS, and each slice closes the hold of its lookup and scan inputs inside itself against that offset (Gongga-MCL slice physical design, section Slice input hold).
+In run make-signoff-2 the slices' own registers are clocked up to 61 ps later than the mean at SS (494.8 ps against 433.6 ps), about 40 ps past the spine's latest register, and each slice closes the hold of its lookup and scan inputs inside itself against that offset (Gongga-MCL slice physical design, section Slice input hold).
 The top adds nothing there beyond its port buffer, which the slice's minimum input delays already count, because the strip buffers are held as placed and no repair pads them.
 A pipe clocked earlier than the mean arrival therefore takes the difference straight off that hold margin.
 
@@ -572,8 +563,8 @@ The clocks carry 27 ps of setup and 8 ps of hold uncertainty, cells and wires a 
 Paths between ``reg_clk`` and ``core_clk`` inside the block are bounded by one core period and have no hold check.
 ``rp_wdata[31:24]`` is not read, since no register is wider than 24 bits.
 
-The sign-off's slack check ran on run top-strip-6 together with its parasitics and electrical checks (``signoff run signoff/gongga_mcl.toml --only parasitics,electrical,slack``), and all three pass.
-The flat figure is that of ``make check-flat-timing`` on both routed levels.
+The worst setup and hold are those of the sign-off's slack check in run make-signoff-2, and equal those of its earlier run on top-strip-6 together with the parasitics and electrical checks (``signoff run signoff/gongga_mcl.toml --only parasitics,electrical,slack``).
+The output paths are taken from that earlier run, and the flat figure is that of ``make check-flat-timing`` on both routed levels.
 
 .. list-table:: Worst slack against these budgets, both modes
    :header-rows: 1
@@ -585,7 +576,7 @@ The flat figure is that of ``make check-flat-timing`` on both routed levels.
    * - Setup, SS
      - +36.5
      - ``cp_req_ready`` into the ingress's request output register
-     - top-strip-6
+     - make-signoff-2
    * - Output setup, SS
      - +116.4
      - ``cp_req_data[17]``
@@ -593,7 +584,7 @@ The flat figure is that of ``make check-flat-timing`` on both routed levels.
    * - Hold, FF
      - +6.1
      - ``cp_ins_data[140]`` into the ingress (``fence_hold``)
-     - top-strip-6
+     - make-signoff-2
    * - Output hold, FF
      - +59.6
      - ``rp_ack``
@@ -635,7 +626,7 @@ Before the strips the slice's pins lay on the die edge, and the slice of run sli
      - 300
      -
 
-The slice of run slice-strip-3 meets these budgets in the sign-off's slack, electrical, parasitics, goals, size and placement checks (``--only``), with +46.5 ps of setup at SS and +12.6 ps of hold at FF.
+The slice meets these budgets in its whole sign-off of run make-signoff-2, with +46.5 ps of setup at SS and +12.6 ps of hold at FF, as in the earlier partial sign-off of run slice-strip-3 (``--only``).
 
 Supply
 ------
@@ -703,20 +694,21 @@ Both are static analyses at the workload of the testbench, at the typical corner
      - Run
    * - Slice, from its M6 pins
      - 1.0%
-     - 0.48% (3.33 mV)
-     - 0.44% (3.07 mV)
-     - slice-route-4
+     - at most 0.59% (4.16 mV)
+     - at most 0.59% (4.16 mV)
+     - make-signoff-2
    * - Top, from the bumps to the slice pins
      - 2.0%
-     - 1.78% (12.4 mV, at ``u_slice1``)
-     - 1.44% (10.1 mV, at ``u_slice0``)
-     - top-route-3
+     - 1.84% (12.9 mV, at ``u_slice1``)
+     - 1.25% (8.74 mV, at ``u_slice0``)
+     - make-signoff-2
    * - Both levels
      - 3.0%
-     - 2.26%
-     - 1.88%
-     - top-route-3, slice-route-4
+     - at most 2.44%
+     - at most 1.84%
+     - make-signoff-2
 
+The slice's figure is that of its worse rail, and the sum over both levels adds it to each rail of the top.
 The drop analysis counts each SRAM at the larger of its typical view's power and the figure of the requirements, 2.0 mW for each 256x64 or 256x32 and 3.5 mW for each 256x128 (Gongga-MCL slice physical design, section SRAM power).
 The top counts each slice with the power of the slice's own sign-off.
 
@@ -729,28 +721,28 @@ The top counts each slice with the power of the slice's own sign-off.
      - Run
    * - ``fakeram_256x64``, node levels, at the view's figure
      - 8 a slice
-     - 3.157 to 3.170 each
-     - slice-route-4
+     - 3.157 to 3.171 each
+     - make-signoff-2
    * - ``fakeram7_256x32``, lists, at the view's figure
      - 1 a slice
      - 3.156
-     - slice-route-4
+     - make-signoff-2
    * - ``fakeram_256x128``, record banks, at the view's figure and 0.35 mW
      - 4 a slice
-     - 3.155 to 3.197 each, and 0.35
-     - slice-route-4
+     - 3.155 to 3.212 each, and 0.35
+     - make-signoff-2
    * - SRAMs of one slice
      - 13
-     - 42.6
-     - slice-route-4
+     - 42.57
+     - make-signoff-2
    * - One slice
      -
-     - 49.15
-     - slice-route-4
+     - 49.29
+     - make-signoff-2
    * - Block, eight slices and the spine
      -
-     - 397.0, 393.2 of it in the slices
-     - top-route-3
+     - 398.5, 394.3 of it in the slices
+     - make-signoff-2
 
 Scan
 ----
@@ -771,20 +763,21 @@ The block has 144 scan chains, none longer than 400 flops.
      - 16 a slice, 128 in all
      - ``core_clk``
      - 301 to 303 (4,846 a slice)
-     - slice-route-4
+     - make-signoff-2
    * - ``scan_in_sp[14:0]``, ``scan_out_sp[14:0]``
      - south
      - 15
      - ``core_clk``
      - 280 to 286
-     - top-route-3
+     - make-signoff-2
    * - ``scan_in_sp[15]``, ``scan_out_sp[15]``
      - south
      - 1
      - ``reg_clk``
      - 73
-     - top-route-3
+     - make-signoff-2
 
+In that run ``make check-scan`` shifted through every chain of the slice and of the spine without a mismatch.
 A chain holds flops of one clock only, so no chain needs a lockup latch.
 Chain 15 of the spine holds the register port's front end, and the constraints time its ports on ``reg_clk``.
 The first stages of the synchronizers, and the two reset synchronizer flops of each slice, whose asynchronous reset has no scan flop in the kit, stay out of the chains.
@@ -859,17 +852,51 @@ One set of RC rules serves every corner.
 The SRAMs have a typical Liberty view only, which the constraints use at every corner with a derate of 10% each way, so every timing, power and drop figure of the block is an estimate.
 The SRAMs have no layout in the kit either, and stay empty cells in the GDS.
 
+Sign-off
+--------
+
+Both levels went through the whole sign-off in run make-signoff-2 and passed, the slice on 28 checks and the top on 29.
+DRC, LVS, drop, power and the other checks that had last run before the strips (runs top-route-3 and slice-route-4) now pass on the strip layouts.
+The project's own checks passed in the same run.
+``signoff/pending`` is empty, because the parasitics and port buffer items that run top-route-3 left open pass since run top-strip-6, where every outer-edge port has a buffer and wires of the top's own.
+
+.. list-table:: Figures of run make-signoff-2
+   :header-rows: 1
+
+   * - Check
+     - Top
+     - Slice
+   * - Verdict
+     - SIGNOFF PASS, 29 checks
+     - SIGNOFF PASS, 28 checks
+   * - DRC markers beyond the stock rules
+     - 0 in 510 of the die's 2,546 windows
+     - pass
+   * - LVS
+     - pass
+     - pass
+   * - Mutants caught
+     - 90.0%
+     - 93.3%
+   * - Line and branch coverage
+     - 99.6% and 99.2%
+     - 99.1% and 98.4%
+   * - Spine bus plan, least setup slack at SS
+     - +82.3 ps, ``request_queue`` into the ``cp_req`` port
+     -
+   * - Spine bus plan, least hold slack at FF
+     - +10.3 ps, ``install_pair0`` into pair tap 0
+     -
+
+The same run regenerated the spine's bus plan from the flat timing of both levels (Gongga-MCL spine bus plan).
+
 Known limitations
 -----------------
-
-Neither level of the strip layout has been through the whole sign-off yet.
-Run top-strip-6 has passed the sign-off's parasitics, electrical and slack checks, and run slice-strip-3 those and its goals, size and placement checks.
-DRC, LVS, drop, power and the other checks of the sign-off last ran on runs top-route-3 and slice-route-4.
-``signoff/pending`` is empty, because the parasitics and port buffer items that run top-route-3 left open pass on run top-strip-6, where every outer-edge port has a buffer and wires of the top's own.
 
 The layout of the top leaves these points:
 
 * The inputs of the south port registers need about 55 ps more hold at FF than their own paths give, because of the derate and the ingress's clock wire back south from the trunk's midpoint. The repair pads them, with four hold buffers on ``cp_ins_data[134]``, which then sets the worst flat setup path (+20.9 ps at SS, run top-strip-6). A clock branch of their own is not built (Gongga-MCL slice physical design, section Clock trunk).
+* The DRC deck checks a sample of the die's windows (510 of 2,546), and the rest is held only to the router's rules.
 * The top's own hold at FF fell to +6.1 ps on ``cp_ins_data[140]`` into the ingress (run top-strip-6), from +8.5 ps before the strips (run top-route-3).
 
 The verification leaves these points (Gongga-MCL verification, sections Results, Known misses and Not checked):

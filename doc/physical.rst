@@ -957,4 +957,35 @@ Run top-route-3 then widened M8 and M9 to 2.0 um on a 10 um pitch aligned to the
      - SIGNOFF FAIL (drop, a stale DRC row)
      - SIGNOFF OPEN (two ``tool:`` rows)
 
-The top of run top-route-3 passes every check but parasitics and port buffers, which stay open because the 1,896 outer-edge nets have no wire of the top's own (section Pins and power).
+The top of run top-route-3 passed every check but parasitics and port buffers, which stayed open because the 1,896 outer-edge nets had no wire of the top's own before the port strips (section Port strips).
+
+With the port strips, ``make signoff`` at commit 8f3fe2d (run make-signoff-2) signed both levels off.
+
+.. list-table:: Whole sign-off, run make-signoff-2, against run top-route-3 before the strips
+   :header-rows: 1
+
+   * - Figure
+     - top-route-3
+     - make-signoff-2
+   * - Top verdict
+     - SIGNOFF OPEN (parasitics, port buffers)
+     - SIGNOFF PASS, 29 checks
+   * - Top setup at SS, hold at FF
+     - +25.2 ps, +8.5 ps
+     - +36.5 ps, +6.1 ps
+   * - Top drop, VDD and VSS
+     - 1.78%, 1.44%
+     - 1.84%, 1.25%
+   * - Block power
+     - 397.0 mW
+     - 398.5 mW
+   * - Slice setup at SS, hold at FF (slice-route-4 before)
+     - +29.6 ps, +10.0 ps
+     - +46.5 ps, +12.6 ps
+   * - Slice drop, power (slice-route-4 before)
+     - 0.48%, 49.15 mW
+     - 0.59%, 49.29 mW
+
+The drop of both levels together is at most 2.43% on VDD, against 3%.
+The spine's cells take 3,324 um2 against 3,183 um2 before the strips, 1,896 port buffers among them.
+Every figure rests on the SRAMs' typical-only views and is an estimate.

@@ -339,8 +339,8 @@ Stages between ``reg_clk`` and ``core_clk`` have no hold check.
 Results
 ~~~~~~~
 
-The figures below come from ``make checks`` on the routed slice of run slice-route-4 and the routed top of run top-route-3.
-On the top of run top-route-2, the layout that ``make signoff`` rebuilt at commit 62793c0, the same checks passed with flat setup 9.5 ps (SS) and hold 7.3 ps (FF), insertion delay 473.7 ps (SS) and 317.7 ps (FF), and skew 47.8 ps (SS) and 56.2 ps (FF).
+The figures below come from the own checks of ``make signoff`` at commit 8f3fe2d (run make-signoff-2), on the routed slice and top with the port strips, equal byte for byte to runs slice-strip-3 and top-strip-6.
+Before the strips, on runs slice-route-4 and top-route-3, the same checks passed with flat setup 17.3 ps (SS) and hold 7.8 ps (FF), insertion delay 477.7 ps (SS) and 320.9 ps (FF), and skew 50.4 ps (SS) and 59.3 ps (FF).
 
 .. list-table::
    :header-rows: 1
@@ -350,31 +350,31 @@ On the top of run top-route-2, the layout that ``make signoff`` rebuilt at commi
      - Limit
      - Result
    * - Flat timing, func
-     - Setup 17.3 ps (SS), 178.8 ps (FF); hold 30.3 ps (SS), 7.8 ps (FF)
+     - Setup 20.9 ps (SS), 166.4 ps (FF); hold 21.9 ps (SS), 7.9 ps (FF)
      - 0 ps
      - pass
    * - Flat timing, shift
-     - Setup 7137.8 ps (SS), 7564.7 ps (FF); hold 30.3 ps (SS), 7.8 ps (FF)
+     - Setup 7226.7 ps (SS), 7603.1 ps (FF); hold 21.9 ps (SS), 7.9 ps (FF)
      - 0 ps
      - pass
    * - Insertion delay
-     - 477.7 ps (SS), 320.9 ps (FF), over 43,177 sinks with all 104 SRAMs
+     - 494.8 ps (SS), 333.2 ps (FF), over 43,177 sinks with all 104 SRAMs
      - 595 ps
      - pass
    * - Skew
-     - 50.4 ps (SS), 59.3 ps (FF)
+     - 63.1 ps (SS), 69.4 ps (FF)
      - 100 ps
      - pass
    * - Slice utilization
-     - 53.00% at the floorplan, 54.73% routed (fill and decap not counted)
+     - 53.01% at the floorplan, 55.39% routed (fill and decap not counted)
      - 53%
      - pass
    * - SLVT share
-     - 7.1% (slice), 7.3% (top)
+     - 4.6% (slice), 9.9% (top)
      - 32%
      - pass
    * - Channels
-     - 9.984 um between every stacked pair, spine 40.014 um
+     - 9.984 um between every stacked pair, spine 37.422 um
      - 10 um
      - pass
    * - Scan shift
@@ -382,13 +382,19 @@ On the top of run top-route-2, the layout that ``make signoff`` rebuilt at commi
      - 400 flops
      - pass
    * - Bus stations
-     - Least setup slack 92.0 ps (``install_pair2`` into pair tap 2), least hold slack 12.9 ps (``install_trunk`` into the install engine)
+     - Least setup slack 82.3 ps (``request_queue`` into the ``cp_req`` port), least hold slack 10.3 ps (``install_pair0`` into pair tap 0)
      - 0 ps
      - pass
    * - Bump feed points
      - The committed points of ``signoff/gongga_mcl.bumps.toml`` equal those written from the routed top
      - equal
      - pass
+   * - Hand-off views
+     - Ten clean sessions read the views of both levels with every name matched
+     - no miss
+     - pass
+
+Every ``-bad`` twin failed as it should on the same layouts.
 
 Failing inputs
 ~~~~~~~~~~~~~~

@@ -98,8 +98,17 @@ Area is the utilization of the core (standard cells, taps and SRAMs) and the sta
      - 0
      - 0 router violations
      - 53.01% at the floorplan, 3,103 um2
+   * - make-signoff-2 (slice)
+     - sign-off by ``make signoff`` at commit 8f3fe2d, SIGNOFF PASS
+     - 0 (+46)
+     - 0
+     - +12.6
+     - 0
+     - 0 router violations, 0 markers
+     - 53.01% at the floorplan, 3,103 um2
 
-``signoff.csv`` holds the figures of the last whole sign-off of the slice (run slice-route-4), written by ``signoff run signoff/mcl_slice.toml --record``, which ``make signoff`` repeated.
+``signoff.csv`` holds the figures of the last whole sign-off of the slice, written by ``make signoff`` with ``SIGNOFF_ARGS=--record`` at commit 8f3fe2d (run make-signoff-2).
+Run make-signoff-1 rebuilt the slice of run slice-route-4 from a clean checkout of commit 6cb157f and repeated its figures.
 
 Top runs
 --------
@@ -190,5 +199,14 @@ Area is the utilization of the die (spine cells, taps and the eight slices) and 
      - 0 (110% at the busiest spot)
      - 0 router violations
      - 87%, 3,566 um2
+   * - make-signoff-2 (top)
+     - sign-off by ``make signoff`` at commit 8f3fe2d, SIGNOFF PASS
+     - 0 (+36.5)
+     - 0
+     - +6.1
+     - 0 (110% at the busiest spot)
+     - 0 router violations, 0 markers beyond the stock rules in 510 of 2,546 windows
+     - 87%, 3,324 um2 of cells
 
-``signoff.csv`` also holds the figures of the top's last whole sign-off (run top-route-3), written with ``--record``.
+``signoff.csv`` also holds the figures of the top's last whole sign-off (run make-signoff-2), written with ``--record``.
+Run make-signoff-1 rebuilt the top of run top-route-3 from a clean checkout of commit 6cb157f and repeated its figures (SIGNOFF OPEN on its two ``tool:`` rows).

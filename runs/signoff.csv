@@ -6,19 +6,19 @@ gongga_mcl,bench_install_latency_cycles,5
 gongga_mcl,bench_install_skew_cycles,0
 gongga_mcl,bench_lookups_per_cycle,8
 gongga_mcl,bench_merge_latency_cycles,6
-gongga_mcl,cell_area_um2,3182.89
-gongga_mcl,core_area_um2,25409.1
+gongga_mcl,cell_area_um2,3324.21
+gongga_mcl,core_area_um2,254272
 gongga_mcl,die_area_um2,254272
 gongga_mcl,excepted_endpoints,1191
 gongga_mcl,exceptions,23
-gongga_mcl,hold_slack_ns,0.008514
+gongga_mcl,hold_slack_ns,0.006133
 gongga_mcl,max_delays_ns,34.889
 gongga_mcl,period_ns,0.889
-gongga_mcl,power_mw,397.04
-gongga_mcl,setup_slack_ns,0.02519
+gongga_mcl,power_mw,398.459
+gongga_mcl,setup_slack_ns,0.036472
 gongga_mcl,synth_cells,16565
 gongga_mcl,timed_endpoints,24630
-gongga_mcl,wire_length_um,339891
+gongga_mcl,wire_length_um,362864
 mcl_slice,bench_cycles,3995
 mcl_slice,bench_hit_latency_cycles,20
 mcl_slice,bench_hit_latency_spread_cycles,0
@@ -26,16 +26,16 @@ mcl_slice,bench_install_latency_cycles,5
 mcl_slice,bench_install_skew_cycles,0
 mcl_slice,bench_lookups_per_cycle,8
 mcl_slice,bench_merge_latency_cycles,6
-mcl_slice,cell_area_um2,2925.58
+mcl_slice,cell_area_um2,3103.19
 mcl_slice,core_area_um2,26807.9
 mcl_slice,die_area_um2,27162.9
-mcl_slice,excepted_endpoints,970
+mcl_slice,excepted_endpoints,968
 mcl_slice,exceptions,7
-mcl_slice,hold_slack_ns,0.009984
+mcl_slice,hold_slack_ns,0.012562
 mcl_slice,max_delays_ns,10.889
 mcl_slice,period_ns,0.889
-mcl_slice,power_mw,49.1531
-mcl_slice,setup_slack_ns,0.029628
-mcl_slice,synth_cells,13762
-mcl_slice,timed_endpoints,23021
-mcl_slice,wire_length_um,200400
+mcl_slice,power_mw,49.2916
+mcl_slice,setup_slack_ns,0.046492
+mcl_slice,synth_cells,13833
+mcl_slice,timed_endpoints,22891
+mcl_slice,wire_length_um,207091
