@@ -297,6 +297,7 @@ Before the slice was rebuilt on these budgets, its outer-edge port groups were l
      - +67.3
      - +99.6
      - +64.7
+
 Output minimum delays are 0.
 
 On the inner edge the spine drives and captures every port from a register one station away.

@@ -1,5 +1,5 @@
 slice-route-4: more hold on the lookup inputs, SRAM power at the specification's figures
-======================================================================================
+========================================================================================
 
 The top's sign-off of run top-route-1 found ``lkp3_req_addr[23]`` 0.003 ps short of hold at FF, and the same bit of slices 2, 4 and 5 within 1.6 ps.
 These inputs come straight from the die edge, so only the slice can pad them.

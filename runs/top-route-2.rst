@@ -1,5 +1,5 @@
 top-route-2: top rebuilt on the slice of run slice-route-4, hold and removal closed
-=================================================================================
+===================================================================================
 
 We rebuilt the top from synthesis with the views of run slice-route-4 and the RTL of commit ef9f912, which the layouts of run top-route-1 predated.
 The sign-off of run top-route-1 had left hold on ``lkp3_req_addr[23]`` (-0.003 ps, closed inside the slice by run slice-route-4) and removal from ``test_mode`` into the register port's reset synchronizers (-1.05 ps in the shift mode).

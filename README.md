@@ -21,7 +21,7 @@ All timing, power and drop figures rest on the SRAMs' typical-only Liberty views
 * With its own wires and buffers on every outer-edge port, the top's parasitics and port-buffer items pass, and `signoff/pending` is empty.
 * `make signoff` at commit 8f3fe2d rebuilt both levels from a clean clone with an empty build folder, equal byte for byte to runs slice-strip-3 and top-strip-6, and ended SIGNOFF PASS at both levels, with all 16 steps passed (run make-signoff-2). The figures below are that run's.
 * The project's own checks pass on both layouts and each fails on its bad input (`make check-NAME-bad`), and the hand-off views read together in clean sessions (`make check-handoff`).
-* `make ci` CI_PLACEHOLDER.
+* `make ci` passed 11 of 11 in a clean clone of commit 4da4847 with an empty HOME, in about 20 minutes beside a sign-off run (about 16 minutes on an idle machine at commit dda87d1).
 * The protocol models were written alongside the merge table's RTL, not before it.
 
 Listed weaknesses and what is not checked are in the verification document (Gongga-MCL verification, sections Known misses and Not checked), and the integration notes give a line on each for the chip team.
