@@ -90,4 +90,23 @@ The release bars ran on this run's build afterwards (section Release bars).
 Release bars
 ------------
 
-RELEASE_PLACEHOLDER
+After the run, ``signoff run signoff/NAME.toml --release`` ran on its build in the same clone, first for the slice and then for the top, each with 14 jobs.
+A release runs every check and compares the run's figures with ``runs/signoff.csv``, which this run had just written.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Verdict
+     - Record
+     - Time
+   * - Slice
+     - SIGNOFF PASS, 29 passed
+     - 22 of 22 figures within the record
+     - 1,107 s to the mutants, about 19 minutes in all
+   * - Top
+     - SIGNOFF PASS, 30 passed
+     - 22 of 22 figures within the record
+     - 2,713 s to the end of the DRC deck
+
+The release added no item to either level beyond the record check, and left nothing open.
