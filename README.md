@@ -66,7 +66,7 @@ Its design, constraints and flow are those of commit 8f3fe2d, which run make-sig
 * Signed off: both levels, with the flat timing across them, the clock insertion and skew, the scan shift, the bus plan and every other own check passing (runs/make-signoff-2.rst).
 * `signoff/pending` is empty: nothing is waived.
 * Carried with the release and listed in the verification document and the integration notes: figures that rest on the SRAMs' typical-only views, the south port registers' hold buffers (the worst flat setup path and the top's worst hold, +6.1 ps), the mutants that no port shows and the one that no run reaches yet, and the hand-off SDCs' single reference pin per budget.
-* A clean clone ran `make ci` and then `make signoff`, which builds and reads back the hand-off views, following this README alone; nothing in it had to change but the list of hand-off views, which names no LEF or Liberty for the top.
+* Clean clones ran `make ci` (commit 4da4847) and `make signoff` (commit 8f3fe2d), which builds and reads back the hand-off views, following this README alone; nothing in it had to change but the list of hand-off views, which names no LEF or Liberty for the top.
 
 ## Building and testing
 
