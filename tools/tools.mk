@@ -14,5 +14,5 @@ SIM_VERSION = poppy --version
 
 # EQUIVALENCE
 # tools/eqcheck.sh FOLDER TOP NETLIST STAGES CLOCK -- RTL..., with LIBERTY and REMOVE_PORTS in the environment.
-EQCHECK = tools/eqcheck.sh
-EQCHECK_VERSION = eqcheck --version
+EQUIV = tools/eqcheck.sh
+EQUIV_VERSION = eqcheck --version
