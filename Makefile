@@ -8,6 +8,14 @@ SHELL := bash
 export FLOW_HOME ?= /opt/orfs/flow
 export THREADS ?= 8
 
+# SPEED GRADE OF THE LAYOUT
+# One layout serves both grades. It is built at the 1.2 GHz grade's period and signed off at 889 and 833 ps,
+# each grade's sign-off configuration setting CORE_PERIOD for its modes. The period is written to a file that
+# every stage's stamp reads, so that a change of period rebuilds the layout.
+export CORE_PERIOD := 833
+PERIOD_FILE := build/core_period.txt
+$(shell mkdir -p build && { [ "$$(cat $(PERIOD_FILE) 2>/dev/null)" = "$(CORE_PERIOD)" ] || echo $(CORE_PERIOD) > $(PERIOD_FILE); })
+
 include tools/tools.mk
 
 # A stage reruns when the contents of its inputs change: each stage depends on a stamp that stamp.sh rewrites
@@ -31,12 +39,12 @@ signoff:
 	scripts/signoff.sh
 
 versions:
-	$(SYNTH_VERSION); $(PNR_VERSION); $(SIM_VERSION); $(EQCHECK_VERSION)
+	$(SYNTH_VERSION); $(PNR_VERSION); $(SIM_VERSION); $(EQUIV_VERSION)
 
 # SLICE
 SLICE := build/mcl_slice
 SLICE_RTL := $(shell python3 scripts/design_files.py designs/mcl_slice.json)
-SLICE_SDC := constraints/mcl_slice.func.sdc constraints/mcl_slice.shift.sdc
+SLICE_SDC := constraints/mcl_slice.func.sdc constraints/mcl_slice.shift.sdc $(PERIOD_FILE)
 SLICE_FLOW := flow/common/stage.tcl flow/common/scan.tcl flow/mcl_slice/setup.tcl flow/mcl_slice/checks.tcl $(SLICE_SDC)
 SLICE_VIEWS := $(SLICE)/views
 
@@ -187,7 +195,7 @@ check-floorplan-bad:
 # RTL and any value in the netlist, so the proof takes such an x as free to be any value.
 equivalence-slice: $(SLICE)/3_place.def
 	REMOVE_PORTS="scan_out" CONSTANT_LOW="scan_en" GOLDEN_X=dont_care LIBERTY="$(SLOW_LIBS) $(SRAM_LIBS)" \
-	  $(EQCHECK) $(SLICE)/equivalence mcl_slice $(SLICE)/3_place.v $(SLICE)/synth_stages core_clk -- $(SLICE_RTL) \
+	  $(EQUIV) $(SLICE)/equivalence mcl_slice $(SLICE)/3_place.v $(SLICE)/synth_stages core_clk -- $(SLICE_RTL) \
 	  2>&1 | tee $(SLICE)/logs/equivalence.log
 
 early-slice: $(SLICE)/3_place.def

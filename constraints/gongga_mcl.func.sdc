@@ -1,7 +1,9 @@
 # Times in ps, capacitance in fF.
 
 # CORE CLOCK
-set core_period 889
+# Each speed grade sets its period in CORE_PERIOD: 889 ps at 1.125 GHz, 833 ps at 1.2 GHz. The layout is
+# built at 833 ps and signed off at both.
+set core_period $::env(CORE_PERIOD)
 create_clock -name core_clk -period $core_period [get_ports core_clk]
 set_clock_uncertainty -setup 27 [get_clocks core_clk]
 set_clock_uncertainty -hold 8 [get_clocks core_clk]

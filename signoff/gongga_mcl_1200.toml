@@ -1,0 +1,25 @@
+# The 1.2 GHz grade of the top: the same layout as the 1.125 GHz grade, at an 833 ps core period.
+include = ["signoff/gongga_mcl_1200.limits.toml", "signoff/gongga_mcl.base.toml", "signoff/gongga_mcl.bumps.toml"]
+design = "designs/gongga_mcl_1200.json"
+# The DRC deck alone runs for hours on this die, so every time-out is tripled.
+patience = 3
+
+# MODES
+[[mode]]
+name = "func"
+sdc = ["constraints/gongga_mcl.func.sdc"]
+vars = { CORE_PERIOD = "833" }
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/gongga_mcl.shift.sdc"]
+vars = { CORE_PERIOD = "833" }
+
+# HARDENED SLICE
+# The slice's views and its own whole sign-off of the same GDS in this grade, which must run first.
+[[macro]]
+name = "mcl_slice"
+lef = "build/mcl_slice/views/mcl_slice.lef"
+gds = "build/mcl_slice/views/mcl_slice.gds"
+lib = { slow = "build/mcl_slice/views/mcl_slice_slow.lib", typical = "build/mcl_slice/views/mcl_slice_typical.lib", fast = "build/mcl_slice/views/mcl_slice_fast.lib" }
+report = "build/signoff/mcl_slice_1200/report.json"
