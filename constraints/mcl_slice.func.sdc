@@ -41,17 +41,27 @@ set_load 8 $scan_outputs
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival core_clk]
 
+# OUTER-EDGE WINDOW
+# The pipe's 355 and 400 ps, plus the share of the top's port buffer in the strip (31 ps in, 37 ps out, 43 ps
+# into the 8 fF of a scan output), plus the offset that the routed top at 833 ps showed against the slice alone
+# on each group, plus 5 ps for the difference between rebuilt layouts (physical design notes, section Slice
+# outer-edge window). The top needs 28 ps more on the lookup outputs and 47 ps more on the scan outputs, and
+# finds more setup slack than the slice on the inputs.
+set window_margin 5
+set lookup_in_budget [expr {355 + 31 + $window_margin}]
+set lookup_out_budget [expr {400 + 37 + 28 + $window_margin}]
+set scan_out_budget [expr {400 + 43 + 47 + $window_margin}]
+# At FF the routed top gives the lookup inputs up to 6 ps more hold than a -min of -52 ps does in the slice, so
+# they take -47 ps, which pads them less. The scan inputs keep -37 ps: the top finds 9 ps less hold on them
+# than the slice alone, well inside the 25 ps that the slice's hold repair keeps, and more padding on them
+# would show in the timing view as setup time at the pin in both modes, since the view is written with
+# scan_en free. Hold repair pads the inputs here.
+set lookup_in_early -47
+set scan_in_early -37
+
 # LOOKUP PORT, OUTER EDGE
-# The top's port buffer in the strip beside the slice takes its share of the pipe's 355 and 400 ps: 31 ps on
-# an input and 37 ps on an output at the slow corner, derated, so the slice sees its ports that much later.
-set lookup_in_budget [expr {355 + 31}]
-set lookup_out_budget [expr {400 + 37}]
 set_input_delay {*}$outside -max $lookup_in_budget $lookup_inputs
-# The top launches these inputs from its own mean arrival, which reaches them up to 42 ps before the slice's,
-# and its port buffer gives back at least 13 ps at the fast corner. A -min of -52 ps covers the rest, with
-# 23 ps for what sign-off's extraction and flat timing take off hold inside the slice. Hold repair pads the
-# inputs here.
-set_input_delay {*}$outside -min -52 $lookup_inputs
+set_input_delay {*}$outside -min $lookup_in_early $lookup_inputs
 set_output_delay {*}$outside -max $lookup_out_budget $lookup_outputs
 set_output_delay {*}$outside -min 0 $lookup_outputs
 
@@ -62,13 +72,9 @@ set_output_delay {*}$outside -max 300 $spine_outputs
 set_output_delay {*}$outside -min 0 $spine_outputs
 
 # SCAN PORTS, OUTER EDGE
-# The scan outputs drive 8 fF at the top, so their port buffer takes 43 ps.
 set_input_delay {*}$outside -max $lookup_in_budget $scan_inputs
-# Same early launch at the top as on the lookup port, which -50 ps covered at the top before the strip
-# (run top-route-1), less the 13 ps of the port buffer. More would pad these inputs further, and the timing
-# view then shows the padding as setup time at the pin in both modes, since it is written with scan_en free.
-set_input_delay {*}$outside -min -37 $scan_inputs
-set_output_delay {*}$outside -max [expr {400 + 43}] $scan_outputs
+set_input_delay {*}$outside -min $scan_in_early $scan_inputs
+set_output_delay {*}$outside -max $scan_out_budget $scan_outputs
 set_output_delay {*}$outside -min 0 $scan_outputs
 
 # RESET

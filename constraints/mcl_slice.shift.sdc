@@ -37,12 +37,18 @@ set_load 8 $scan_outputs
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival core_clk]
 
+# OUTER-EDGE WINDOW
+# The same windows as in the functional mode.
+set window_margin 5
+set lookup_in_budget [expr {355 + 31 + $window_margin}]
+set lookup_out_budget [expr {400 + 37 + 28 + $window_margin}]
+set scan_out_budget [expr {400 + 43 + 47 + $window_margin}]
+set lookup_in_early -47
+set scan_in_early -37
+
 # LOOKUP PORT, OUTER EDGE
-# The same budgets as in the functional mode, with the top's port buffer in the strip counted.
-set lookup_in_budget [expr {355 + 31}]
-set lookup_out_budget [expr {400 + 37}]
 set_input_delay {*}$outside -max $lookup_in_budget $lookup_inputs
-set_input_delay {*}$outside -min -52 $lookup_inputs
+set_input_delay {*}$outside -min $lookup_in_early $lookup_inputs
 set_output_delay {*}$outside -max $lookup_out_budget $lookup_outputs
 set_output_delay {*}$outside -min 0 $lookup_outputs
 
@@ -54,8 +60,8 @@ set_output_delay {*}$outside -min 0 $spine_outputs
 
 # SCAN PORTS, OUTER EDGE
 set_input_delay {*}$outside -max $lookup_in_budget $scan_inputs
-set_input_delay {*}$outside -min -37 $scan_inputs
-set_output_delay {*}$outside -max [expr {400 + 43}] $scan_outputs
+set_input_delay {*}$outside -min $scan_in_early $scan_inputs
+set_output_delay {*}$outside -max $scan_out_budget $scan_outputs
 set_output_delay {*}$outside -min 0 $scan_outputs
 
 # RESET

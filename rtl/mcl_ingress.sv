@@ -40,8 +40,8 @@ module mcl_ingress
   logic                    ready_q;
   logic                    push;
   logic                    pop;
-  logic [1:0]              count;
-  logic [1:0]              count_next;
+  logic                    full0;        // entry0 holds a word
+  logic                    full1;        // entry1 holds a word
   logic                    write_ptr;
   logic                    read_ptr;
   logic                    load0;
@@ -53,7 +53,7 @@ module mcl_ingress
 
   assign cp_ins_ready = ready_q & rst_n;
   assign push         = cp_ins_valid & cp_ins_ready;
-  assign word_valid   = count != 2'd0;
+  assign word_valid   = full0 | full1;
   assign pop          = word_valid & word_ready;
   assign word_data    = read_ptr ? entry1 : entry0;
   assign load0        = cp_ins_ready & !write_ptr;
@@ -81,23 +81,17 @@ module mcl_ingress
     entry1 <= cp_ins_data;
   end
 
-  always_comb begin
-    count_next = count;
-    if (push && !pop) begin
-      count_next = count + 2'd1;
-    end
-    if (pop && !push) begin
-      count_next = count - 2'd1;
-    end
-  end
-
+  // Each entry has its own full flag, so that cp_ins_valid reaches a flag
+  // through one set term and no counter.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      count     <= 2'd0;
+      full0     <= 1'b0;
+      full1     <= 1'b0;
       write_ptr <= 1'b0;
       read_ptr  <= 1'b0;
     end else begin
-      count <= count_next;
+      full0 <= (push & !write_ptr) | (full0 & !(pop & !read_ptr));
+      full1 <= (push & write_ptr) | (full1 & !(pop & read_ptr));
       if (push) begin
         write_ptr <= !write_ptr;
       end
@@ -120,8 +114,8 @@ module mcl_ingress
 
   assign fence_word   = cp_ins_data[143:140] == OP_FENCE;
   assign fence_push   = push & fence_word;
-  assign ready_base   = (delay_count == 9'd0) & !(fence_hold & !fence_done) & !((count == 2'd2) & !pop);
-  assign full_if_push = (count == 2'd1) & !pop;
+  assign ready_base   = (delay_count == 9'd0) & !(fence_hold & !fence_done) & !(full0 & full1 & !pop);
+  assign full_if_push = (full0 ^ full1) & !pop;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -138,71 +132,81 @@ module mcl_ingress
   end
 
   // REQUEST PORT REGISTERS
-  // The output register drives the pins. The skid register takes the word
-  // that the table sends in the cycle after the output stalls, so req_ready
-  // can come from a register. cp_req_ready selects the output register's
-  // data instead of its clock gate, for the same reason as cp_ins_valid, and
-  // the skid register loads every arriving word, which is read only when it
-  // was left behind by a stall.
-  logic        out_valid;
-  logic        skid_valid;
+  // Two slots in arrival order, and the port shows the older one through a
+  // multiplexer. A word is written into the slot under the write pointer in
+  // the cycle that it arrives, and req_ready comes from a register, because
+  // the table sends only while a slot is sure to be free. cp_req_ready
+  // reaches the valid flags and the read pointer only, never the 64 data
+  // registers.
+  logic        out_valid;     // a word is at the port
+  logic        skid_valid;    // a second word waits behind it
   logic        skid_valid_next;
   logic        arrive;
   logic        out_free;
-  logic        out_load;
-  logic        skid_load;
-  logic        out_gclk;
-  logic        skid_gclk;
-  logic [63:0] skid_data;
+  logic        slot_write_ptr;
+  logic        slot_read_ptr;
+  logic        slot_load0;
+  logic        slot_load1;
+  logic        slot_gclk0;
+  logic        slot_gclk1;
+  logic [63:0] slot0;
+  logic [63:0] slot1;
 
   assign cp_req_valid    = out_valid & rst_n;
+  assign cp_req_data     = slot_read_ptr ? slot1 : slot0;
   assign held_words      = {1'b0, out_valid} + {1'b0, skid_valid};
   assign arrive          = req_valid & req_ready;
   assign out_free        = !out_valid | cp_req_ready;
-  assign out_load        = skid_valid | arrive;
-  assign skid_load       = arrive;
   assign skid_valid_next = !out_free & (skid_valid | arrive);
+  assign slot_load0      = arrive & !slot_write_ptr;
+  assign slot_load1      = arrive & slot_write_ptr;
 
-  mcl_clock_gate u_out_gate (
+  mcl_clock_gate u_slot_gate0 (
     .clk         (clk),
-    .enable      (out_load),
+    .enable      (slot_load0),
     .test_enable (test_enable),
-    .gated_clk   (out_gclk)
+    .gated_clk   (slot_gclk0)
   );
 
-  mcl_clock_gate u_skid_gate (
+  mcl_clock_gate u_slot_gate1 (
     .clk         (clk),
-    .enable      (skid_load),
+    .enable      (slot_load1),
     .test_enable (test_enable),
-    .gated_clk   (skid_gclk)
+    .gated_clk   (slot_gclk1)
   );
 
-  always_ff @(posedge out_gclk) begin
-    if (out_free) begin
-      cp_req_data <= skid_valid ? skid_data : req_data;
-    end
+  always_ff @(posedge slot_gclk0) begin
+    slot0 <= req_data;
   end
 
-  always_ff @(posedge skid_gclk) begin
-    skid_data <= req_data;
+  always_ff @(posedge slot_gclk1) begin
+    slot1 <= req_data;
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      out_valid  <= 1'b0;
-      skid_valid <= 1'b0;
-      req_ready  <= 1'b0;
+      out_valid      <= 1'b0;
+      skid_valid     <= 1'b0;
+      req_ready      <= 1'b0;
+      slot_write_ptr <= 1'b0;
+      slot_read_ptr  <= 1'b0;
     end else begin
       if (out_free) begin
         out_valid <= skid_valid | arrive;
       end
       skid_valid <= skid_valid_next;
       req_ready  <= !skid_valid_next;
+      if (arrive) begin
+        slot_write_ptr <= !slot_write_ptr;
+      end
+      if (out_valid && cp_req_ready) begin
+        slot_read_ptr <= !slot_read_ptr;
+      end
     end
   end
 
   // ASSERTIONS
-  assert property (@(posedge clk) disable iff (!rst_n) push |-> count != 2'd2);
+  assert property (@(posedge clk) disable iff (!rst_n) push |-> !(full0 & full1));
   assert property (@(posedge clk) disable iff (!rst_n) arrive |-> !skid_valid);
   assert property (@(posedge clk) disable iff (!rst_n) fence_push |-> !fence_hold);
 

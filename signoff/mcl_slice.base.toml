@@ -1,16 +1,17 @@
 # Port budgets; the slice's own, derived in the physical design notes. The outer edge takes the pipe's
-# budgets plus the delay of the top's port buffer in the strip beside the slice.
+# budgets plus the delay of the top's port buffer in the strip beside the slice and the offset that the routed
+# top shows against the slice alone.
 [[timing.port]]
 name = "lkp*"
-input_ns = [0.0, 0.386]
-output_ns = [0.0, 0.437]
+input_ns = [0.0, 0.391]
+output_ns = [0.0, 0.470]
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 4
 
 [[timing.port]]
 name = "scan_*"
-input_ns = [0.0, 0.386]
-output_ns = [0.0, 0.443]
+input_ns = [0.0, 0.391]
+output_ns = [0.0, 0.495]
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 8
 

@@ -1,4 +1,5 @@
 source flow/common/stage.tcl
+source flow/common/scan.tcl
 source flow/gongga_mcl/setup.tcl
 
 open_top_stage 3_place
@@ -10,8 +11,11 @@ set dbu [$block getDbUnitsPerMicron]
 proc um {value} { expr {double($value) / $::dbu} }
 
 # Makes one buffer of the trunk at a place in the spine and returns the net that it drives.
-proc trunk_buffer {name x y input} {
-  place_inst -name $name -cell $::clock_trunk_buffer -location [list $x $y] -status PLACED
+proc trunk_buffer {name x y input {master ""}} {
+  if {$master eq ""} {
+    set master $::clock_trunk_buffer
+  }
+  place_inst -name $name -cell $master -location [list $x $y] -status PLACED
   set inst [$::block findInst $name]
   [$inst findITerm A] connect $input
   set output [odb::dbNet_create $::block ${name}_clk]
@@ -57,17 +61,37 @@ for {set pair 0} {$pair < 4} {incr pair} {
 # The spine's own registers, the south port registers among them, hang on a branch that leaves the trunk at
 # the midpoint, so that their mix of wire and cell delay follows the slices' and drifts alike between corners.
 set spine_net [trunk_buffer clock_spine $x $middle $middle_net]
+
+# SOUTH CAPTURE BRANCH
+# The install port's entries and fence_hold capture the control-plane pins with no logic in between. On the
+# spine branch they land late against the mean at FF and need hold padding on every pin, so they take a
+# branch of their own from the trunk below the midpoint, which brings them in earlier by the amount derived
+# in the physical design notes.
+set tap [$block findInst $south_capture_tap]
+set tap_y [um [lindex [$tap getLocation] 1]]
+set net [[$tap findITerm Y] getNet]
+for {set index 1} {$index <= $south_capture_delay} {incr index} {
+  set net [trunk_buffer clock_south_delay_$index $x $tap_y $net $south_capture_delay_cell]
+}
+set capture_net [trunk_buffer clock_south_capture $x $tap_y $net]
+set capture_pins 0
 foreach iterm $sinks {
   set inst [$iterm getInst]
   $iterm disconnect
   if {[[$inst getMaster] getName] eq $slice_master} {
     regexp {u_slice([0-7])} [$inst getName] -> index
     $iterm connect [lindex $tap_nets [expr {$index / 2}]]
+  } elseif {[matches_any [$inst getName] $south_capture_sinks]} {
+    $iterm connect $capture_net
+    incr capture_pins
   } else {
     $iterm connect $spine_net
   }
 }
-puts "clock: trunk of [expr {[llength $trunk_nets] + [llength $tap_nets]}] nets, [llength [$spine_net getITerms]] pins on the spine branch"
+if {$capture_pins != [llength $south_capture_sinks]} {
+  error "clock: $capture_pins pins for the south capture branch, against [llength $south_capture_sinks] names"
+}
+puts "clock: trunk of [expr {[llength $trunk_nets] + [llength $tap_nets]}] nets, [llength [$spine_net getITerms]] pins on the spine branch, $capture_pins on the south capture branch"
 
 # The trunk keeps to M7 at twice the width and spacing. The taps reach the slice pins on M4.
 create_ndr -name clock_trunk -width [list $clock_trunk_layer *2] -spacing [list $clock_trunk_layer *2]
@@ -86,11 +110,13 @@ detailed_placement
 # trunk is held as built, or the builder would grow its own tree from the pin over it. The register port's
 # clock is built in the same call. M5's resistance is well under the platform's clock estimate.
 create_clock -name spine_branch -period [get_property [get_clocks core_clk] period] [get_pins clock_spine/Y]
+create_clock -name south_capture -period [get_property [get_clocks core_clk] period] [get_pins clock_south_capture/Y]
 set_wire_rc -clock -layer M5
 set_dont_touch [get_cells clock_*]
 set_dont_touch [get_nets [lmap net [concat [list $clock_net] $trunk_nets $tap_nets] { $net getName }]]
 clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_trunk_buffer -max_skew $clock_max_skew
 delete_clock [get_clocks spine_branch]
+delete_clock [get_clocks south_capture]
 
 # Port budgets count from the mean arrival once the tree stands, so the constraints are read again.
 set ::clock_tree_built 1
@@ -130,5 +156,11 @@ foreach pin [all_registers -clock core_clk -clock_pins] {
 }
 puts $out [format "Latest rising arrival at the spine's registers: %.1f to %.1f ps" \
   [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals]]
+set arrivals {}
+foreach pin [get_pins -of_objects [get_cells {u_ingress.entry* u_ingress.fence_hold*}] -filter "name == CLK"] {
+  lappend arrivals [get_property $pin arrival_max_rise]
+}
+puts $out [format "Latest rising arrival at the south capture branch's %d registers: %.1f to %.1f ps" \
+  [llength $arrivals] [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals]]
 close $out
 save_stage 4_cts 1

@@ -42,7 +42,22 @@ foreach inst [$block getInsts] {
     incr held
   }
 }
-puts "place: $held cells held in the south end"
+
+# The gates that drive the held cells' data pins go with them. Left out, they stood at the region's edge, and
+# the request register's multiplexers ran 15 um wires south to their registers (run top-833-1).
+set drivers 0
+foreach inst [$group getInsts] {
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isInputSignal] || [[$iterm getMTerm] getSigType] eq "CLOCK" || [$iterm getNet] eq "NULL"} continue
+    set driver [[$iterm getNet] getFirstOutput]
+    if {$driver eq "NULL"} continue
+    set cell [$driver getInst]
+    if {[$cell getGroup] ne "NULL" || [[$cell getMaster] isSequential] || [[$cell getMaster] isBlock]} continue
+    $group addInst $cell
+    incr drivers
+  }
+}
+puts "place: $held cells held in the south end, with $drivers gates that drive them"
 
 # FIRST PLACEMENT
 # The chains follow the places that the flops take here.
@@ -174,6 +189,19 @@ global_placement -incremental -timing_driven -density $place_density
 odb::dbBlockage_destroy $merge_cap
 estimate_parasitics -placement
 buffer_ports -inputs -outputs
+# The buffers of the south ports join the cells that they drive.
+set buffered 0
+foreach bterm [$block getBTerms] {
+  if {![matches_any [$bterm getName] $south_ports] || [$bterm getNet] eq "NULL"} continue
+  foreach iterm [[$bterm getNet] getITerms] {
+    set cell [$iterm getInst]
+    if {[$cell getGroup] eq "NULL" && [string match BUF* [[$cell getMaster] getName]]} {
+      [$block findGroup south_end] addInst $cell
+      incr buffered
+    }
+  }
+}
+puts "place: $buffered buffers of the south ports held in the south end"
 repair_design
 
 # Setup is repaired with scan_en low, as sign-off times the functional mode. Left free, the enable's own paths

@@ -79,6 +79,12 @@ set clock_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12
 set clock_trunk_step 112.0     ;# um between trunk buffers below the midpoint
 set clock_max_skew 40          ;# ps, within the port registers' window of 5% of the period
 set hold_margin 10             ;# ps
+# Registers that take the control-plane pins straight in, on a branch of their own whose arrival is set against
+# the spine's mean (physical design notes, section South capture branch)
+set south_capture_sinks {u_ingress.u_gate0.u_icg u_ingress.u_gate1.u_icg u_ingress.fence_hold*}
+set south_capture_tap clock_trunk_2 ;# trunk buffer whose output feeds that branch, 224 um up the spine
+set south_capture_delay 3      ;# cells between the tap and the branch, for the arrival derived in the notes
+set south_capture_delay_cell BUFx4_ASAP7_75t_L
 
 # ROUTE REPAIR
 set route_setup_margin 10      ;# ps, for the few that extraction takes off the global routes
