@@ -1,9 +1,9 @@
 SHELL := bash
 .SHELLFLAGS := -o pipefail -c
 .DELETE_ON_ERROR:
-.PHONY: FORCE ci signoff versions model xcheck xcheck-bad synth-slice place-slice cts-slice global-route-slice route-slice final-slice gds-slice \
+.PHONY: FORCE ci signoff versions design-grades model xcheck xcheck-bad synth-slice place-slice cts-slice global-route-slice route-slice final-slice gds-slice \
         views-slice image-slice slice eco-slice check-floorplan check-floorplan-bad equivalence-slice early-slice \
-        signoff-slice port-budget port-paths-slice
+        signoff-slice port-budget port-paths-slice path-groups slice-window
 
 export FLOW_HOME ?= /opt/orfs/flow
 export THREADS ?= 8
@@ -12,7 +12,7 @@ export THREADS ?= 8
 # One layout serves both grades. It is built at the 1.2 GHz grade's period and signed off at 889 and 833 ps,
 # each grade's sign-off configuration setting CORE_PERIOD for its modes. The period is written to a file that
 # every stage's stamp reads, so that a change of period rebuilds the layout.
-export CORE_PERIOD := 833
+override export CORE_PERIOD := 833
 PERIOD_FILE := build/core_period.txt
 $(shell mkdir -p build && { [ "$$(cat $(PERIOD_FILE) 2>/dev/null)" = "$(CORE_PERIOD)" ] || echo $(CORE_PERIOD) > $(PERIOD_FILE); })
 
@@ -38,6 +38,10 @@ ci:
 signoff:
 	scripts/signoff.sh
 
+# The 1.2 GHz grade's design descriptions, written from the 1.125 GHz ones with the core clock at 833 ps
+design-grades:
+	python3 scripts/design_grades.py
+
 versions:
 	$(SYNTH_VERSION); $(PNR_VERSION); $(SIM_VERSION); $(EQUIV_VERSION)
 
@@ -59,7 +63,8 @@ route-slice: $(SLICE)/5_2_route.odb
 final-slice: $(SLICE)/6_final.def
 gds-slice: $(SLICE)/6_final.gds
 views-slice: $(SLICE_VIEWS)/mcl_slice.lef $(SLICE_VIEWS)/mcl_slice_slow.lib $(SLICE_VIEWS)/mcl_slice_fast.lib \
-  $(SLICE_VIEWS)/mcl_slice_typical.lib $(SLICE_VIEWS)/mcl_slice.func.sdc $(SLICE_VIEWS)/mcl_slice.shift.sdc
+  $(SLICE_VIEWS)/mcl_slice_typical.lib $(SLICE_VIEWS)/mcl_slice.func.sdc $(SLICE_VIEWS)/mcl_slice.shift.sdc \
+  $(SLICE_VIEWS)/mcl_slice_1200.func.sdc $(SLICE_VIEWS)/mcl_slice_1200.shift.sdc
 image-slice: doc/images/mcl_slice.png
 slice: gds-slice views-slice
 
@@ -143,16 +148,20 @@ $(SLICE_VIEWS)/mcl_slice.lef: $(SLICE_VIEWS)/mcl_slice_slow.lib $(SLICE)/6_final
 
 $(SLICE_VIEWS)/mcl_slice.gds $(SLICE_VIEWS)/mcl_slice.v $(SLICE_VIEWS)/mcl_slice.spef: $(SLICE_VIEWS)/mcl_slice.lef
 
-# Hand-off constraints of both modes, with every mean-arrival budget written out as the register pin that it
-# resolves to on the routed layout. Each corner is resolved alone first, for the note in the file.
-$(SLICE_VIEWS)/mcl_slice.func.sdc: $(SLICE_VIEWS)/mcl_slice_slow.lib $(SLICE_VIEWS)/mcl_slice_fast.lib \
-  $(SLICE_VIEWS)/mcl_slice_typical.lib $(SLICE_SDC) flow/common/handoff_sdc.tcl | $(SLICE)/logs
-	for mode in func shift; do for corners in slow fast "slow fast"; do \
-	  HANDOFF_DESIGN=mcl_slice HANDOFF_MODE=$$mode HANDOFF_CORNERS="$$corners" HANDOFF_WORK=$(SLICE)/handoff \
-	    HANDOFF_OUT=$(SLICE_VIEWS) $(PNR) flow/common/handoff_sdc.tcl || exit 1; \
-	done; done 2>&1 | tee $(SLICE)/logs/handoff_sdc.log
+# Hand-off constraints of both modes in each speed grade, with every mean-arrival budget written out as the
+# register pin that it resolves to on the routed layout and the grade's core period as a number. Each corner is
+# resolved alone first, for the note in the file. A grade is given as its core period in ps and the suffix of
+# its files' names, as in its sign-off configuration.
+HANDOFF_GRADES := 889: 833:_1200
 
-$(SLICE_VIEWS)/mcl_slice.shift.sdc: $(SLICE_VIEWS)/mcl_slice.func.sdc
+$(SLICE_VIEWS)/mcl_slice.func.sdc $(SLICE_VIEWS)/mcl_slice.shift.sdc $(SLICE_VIEWS)/mcl_slice_1200.func.sdc \
+  $(SLICE_VIEWS)/mcl_slice_1200.shift.sdc &: $(SLICE_VIEWS)/mcl_slice_slow.lib $(SLICE_VIEWS)/mcl_slice_fast.lib \
+  $(SLICE_VIEWS)/mcl_slice_typical.lib $(SLICE_SDC) flow/common/handoff_sdc.tcl | $(SLICE)/logs
+	for grade in $(HANDOFF_GRADES); do for mode in func shift; do for corners in slow fast "slow fast"; do \
+	  CORE_PERIOD=$${grade%:*} HANDOFF_NAME=mcl_slice$${grade#*:} HANDOFF_DESIGN=mcl_slice HANDOFF_MODE=$$mode \
+	    HANDOFF_CORNERS="$$corners" HANDOFF_WORK=$(SLICE)/handoff HANDOFF_OUT=$(SLICE_VIEWS) \
+	    $(PNR) flow/common/handoff_sdc.tcl || exit 1; \
+	done; done; done 2>&1 | tee $(SLICE)/logs/handoff_sdc.log
 
 # Picture of the routed slice, drawn by OpenROAD from the DEF
 doc/images/mcl_slice.png: $(SLICE)/6_final.def flow/mcl_slice/image.tcl
@@ -167,6 +176,35 @@ port-budget:
 # Worst slack of the slice's outer-edge port groups on its routed layout
 port-paths-slice: $(SLICE)/6_final.def | $(SLICE)/logs
 	$(PNR) flow/mcl_slice/port_paths.tcl 2>&1 | tee $(SLICE)/logs/port_paths.log
+
+# Worst endpoints of a level's saved stage, grouped by launching and capturing unit, setup at SS and hold at FF:
+# make path-groups GROUPS_DESIGN=gongga_mcl GROUPS_STAGE=5_1_global_route [GRADE_PERIOD=889]
+GROUPS_DESIGN ?= gongga_mcl
+GROUPS_STAGE ?= 6_final
+GRADE_PERIOD ?= 833
+
+path-groups:
+	@mkdir -p build/path_groups
+	for corner in slow fast; do \
+	  CORE_PERIOD=$(GRADE_PERIOD) GROUPS_DESIGN=$(GROUPS_DESIGN) GROUPS_STAGE=$(GROUPS_STAGE) GROUPS_CORNER=$$corner \
+	    GROUPS_OUT=build/path_groups $(PNR) scripts/path_groups.tcl > build/path_groups/$(GROUPS_DESIGN)_$$corner.log 2>&1 \
+	    || { tail -5 build/path_groups/$(GROUPS_DESIGN)_$$corner.log; exit 1; }; \
+	  head -20 build/path_groups/$(GROUPS_DESIGN)_$(GROUPS_STAGE)_$${corner}_$(GRADE_PERIOD).txt; \
+	done
+
+# The slice's port windows against the top's WINDOW_STAGE, from the layouts as they stand
+WINDOW_STAGE ?= 6_final
+
+slice-window:
+	@mkdir -p build/slice_window
+	for corner in slow fast; do \
+	  for session in slice top; do \
+	    CORE_PERIOD=$(GRADE_PERIOD) WINDOW_SESSION=$$session WINDOW_STAGE=$(WINDOW_STAGE) WINDOW_CORNER=$$corner \
+	      WINDOW_OUT=build/slice_window $(PNR) scripts/slice_window.tcl > build/slice_window/$${session}_$$corner.log 2>&1 \
+	      || { tail -5 build/slice_window/$${session}_$$corner.log; exit 1; }; \
+	  done; \
+	  cat build/slice_window/offsets_$$corner.txt; \
+	done
 
 # An ECO round on a routed database: make eco-slice ECO_EDITS=eco/NAME.tcl ECO_NAME=NAME [ECO_FROM=STAGE]
 eco-slice: | $(SLICE)/logs

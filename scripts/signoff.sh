@@ -1,6 +1,7 @@
 #!/usr/bin/env bash
-# Rebuilds the slice and the top from the checkout to GDS, runs the sign-off command on each level and the
-# project's own checks, and ends with every verdict. Exits 0 only on SIGNOFF PASS at both levels and no failed check.
+# Rebuilds the slice and the top from the checkout to GDS, runs the sign-off command on each level in both speed
+# grades and the project's own checks, and ends with every verdict. Exits 0 only on SIGNOFF PASS in all four runs
+# and no failed check.
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
@@ -52,8 +53,10 @@ signoff_level() {
 }
 
 # SLICE
+# The top's sign-off in each grade rests on the slice's run in the same grade, so the slice comes first.
 step slice make slice
 signoff_level mcl_slice
+signoff_level mcl_slice_1200
 
 # TOP
 step top make gds-top image-top
@@ -61,8 +64,10 @@ step handoff make handoff
 step handoff_views make check-handoff
 step bump_sources make check-bumps
 signoff_level gongga_mcl
+signoff_level gongga_mcl_1200
 
 # OWN CHECKS
+# The timing checks run in both grades themselves.
 step xcheck make xcheck
 step flat_timing make check-flat-timing
 step clock_tree make check-clock-tree

@@ -1,12 +1,20 @@
 source flow/common/stage.tcl
 source flow/$::env(HANDOFF_DESIGN)/setup.tcl
 
+set view_name $::env(HANDOFF_NAME)
 set mode $::env(HANDOFF_MODE)
 set corners $::env(HANDOFF_CORNERS)
 set work $::env(HANDOFF_WORK)
 set views $::env(HANDOFF_OUT)
 set sdc_file constraints/$design.$mode.sdc
 file mkdir $work $views
+
+# SPEED GRADE
+# The hand-off is read without the flow's environment, so the grade's period is written in as a number.
+set period $::env(CORE_PERIOD)
+if {![string is digit -strict $period] || $period == 0} {
+  error "handoff: CORE_PERIOD '$period' is no period in ps"
+}
 
 # ROUTED LAYOUT
 read_lef $tech_lef
@@ -70,7 +78,7 @@ foreach clock $clocks {
 
 # One corner alone only records its pins, for the note in the hand-off file.
 if {[llength $corners] == 1} {
-  set out [open $work/$design.$mode.$corners.pins w]
+  set out [open $work/$view_name.$mode.$corners.pins w]
   dict for {clock name} $pins {
     puts $out [list $clock $name]
   }
@@ -80,7 +88,7 @@ if {[llength $corners] == 1} {
 
 set alone {}
 foreach corner $corners {
-  set record $work/$design.$mode.$corner.pins
+  set record $work/$view_name.$mode.$corner.pins
   if {![file exists $record] || [file mtime $record] < [file mtime $build/6_final.odb]} {
     error "handoff: no pins of the $corner corner alone from this layout in $record"
   }
@@ -139,7 +147,9 @@ proc note_of {variable clock} {
 set dropped [expr {$design eq "mcl_slice" ? "set_driving_cell" : ""}]
 set variables {}
 set kept {}
+set period_reads 0
 foreach line $lines {
+  incr period_reads [regsub -all {\$::env\(CORE_PERIOD\)} $line $period line]
   set command [string trim $line]
   if {[regexp {^source\s+(\S+)$} $command -> helper]} {
     set file [open $helper]
@@ -174,17 +184,24 @@ set code [join [lmap line $kept { if {[string match #* [string trim $line]]} con
 if {[regexp {at_mean_arrival|mean_clock_arrival|(^|[\n;\[])\s*source\s} $code]} {
   error "handoff: the hand-off text of $sdc_file still calls the helper or sources a file"
 }
+if {[regexp {env\(} $code]} {
+  error "handoff: the hand-off text of $sdc_file still reads the environment"
+}
 foreach variable [dict keys $variables] {
   if {[regexp [format {\$\{?%s\M} $variable] $code]} {
     error "handoff: \$$variable is used in $sdc_file in a way that is not written out"
   }
 }
 
-set sdc $views/$design.$mode.sdc
+set sdc $views/$view_name.$mode.sdc
 set out [open $sdc w]
 set header "Written by flow/common/handoff_sdc.tcl from $sdc_file and $build/6_final.odb with its SPEF"
 if {$dropped ne ""} {
   append header ", without $dropped"
+}
+append header ", for the speed grade with a core period of $period ps"
+if {$period_reads} {
+  append header ", written in as a number where the constraints read CORE_PERIOD"
 }
 puts $out [join [comment_lines "$header."] \n]
 puts $out [join $kept \n]

@@ -103,21 +103,25 @@ $(TOP)/6_final.gds: $(TOP)/6_final.def $(SLICE_VIEWS)/mcl_slice.gds flow/gongga_
 	  --out $@ 2>&1 | tee $(TOP)/logs/6_gds.log
 
 # Hand-off views of the top: the netlist, parasitics and assembled GDS of the routed top, and its constraints
-# of both modes with every mean-arrival budget written out as the register pin that it resolves to on the
-# routed layout, each corner resolved alone first for the note in the file. handoff gathers those of both levels.
+# of both modes in each speed grade with every mean-arrival budget written out as the register pin that it
+# resolves to on the routed layout and the grade's core period as a number, each corner resolved alone first
+# for the note in the file. handoff gathers those of both levels.
 TOP_VIEWS := $(TOP)/views
-views-top: $(TOP_VIEWS)/gongga_mcl.gds
+TOP_SDC_VIEWS := $(TOP_VIEWS)/gongga_mcl.func.sdc $(TOP_VIEWS)/gongga_mcl.shift.sdc \
+  $(TOP_VIEWS)/gongga_mcl_1200.func.sdc $(TOP_VIEWS)/gongga_mcl_1200.shift.sdc
+views-top: $(TOP_VIEWS)/gongga_mcl.gds $(TOP_SDC_VIEWS)
 handoff: views-slice views-top
 
-$(TOP_VIEWS)/gongga_mcl.gds: $(TOP)/6_final.gds $(TOP_SDC) flow/common/handoff_sdc.tcl
+$(TOP_VIEWS)/gongga_mcl.gds $(TOP_SDC_VIEWS) &: $(TOP)/6_final.gds $(TOP_SDC) flow/common/handoff_sdc.tcl
 	mkdir -p $(TOP_VIEWS) $(TOP)/logs
 	cp $(TOP)/6_final.v $(TOP_VIEWS)/gongga_mcl.v
 	cp $(TOP)/6_final.spef $(TOP_VIEWS)/gongga_mcl.spef
-	for mode in func shift; do for corners in slow fast "slow fast"; do \
-	  HANDOFF_DESIGN=gongga_mcl HANDOFF_MODE=$$mode HANDOFF_CORNERS="$$corners" HANDOFF_WORK=$(TOP)/handoff \
-	    HANDOFF_OUT=$(TOP_VIEWS) $(PNR) flow/common/handoff_sdc.tcl || exit 1; \
-	done; done 2>&1 | tee $(TOP)/logs/handoff_sdc.log
-	cp $(TOP)/6_final.gds $@
+	for grade in $(HANDOFF_GRADES); do for mode in func shift; do for corners in slow fast "slow fast"; do \
+	  CORE_PERIOD=$${grade%:*} HANDOFF_NAME=gongga_mcl$${grade#*:} HANDOFF_DESIGN=gongga_mcl HANDOFF_MODE=$$mode \
+	    HANDOFF_CORNERS="$$corners" HANDOFF_WORK=$(TOP)/handoff HANDOFF_OUT=$(TOP_VIEWS) \
+	    $(PNR) flow/common/handoff_sdc.tcl || exit 1; \
+	done; done; done 2>&1 | tee $(TOP)/logs/handoff_sdc.log
+	cp $(TOP)/6_final.gds $(TOP_VIEWS)/gongga_mcl.gds
 
 # Picture of the routed top: the slices with their SRAMs, and the spine's cells coloured by unit
 PICTURE_LEF := $(foreach vt,L R SL,$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \

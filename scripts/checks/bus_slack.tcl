@@ -38,6 +38,7 @@ gets $stages
 set table [open $out/bus_slack.tsv w]
 puts $table "bus\tstation\tsetup_slow_ps\thold_fast_ps"
 puts $table "#source\t$::flat_source"
+puts $table [format "#period\t%.0f" $::core_period]
 while {[gets $stages line] >= 0} {
   lassign [split $line \t] bus station from to hold_checked
   set pairs [expr {[string match *{p}* $bus] ? {0 1 2 3} : {0}}]

@@ -13,8 +13,13 @@ CHECK_TOP_NETLIST := $(if $(wildcard build/gongga_mcl/6_final.v),build/gongga_mc
 CHECK_TOP_DEF := $(if $(wildcard build/gongga_mcl/6_final.def),build/gongga_mcl/6_final.def,build/gongga_mcl/4_cts.def)
 CHECK_FLAT := CHECK_ESTIMATES=$(CHECK_ESTIMATES)
 
-check-estimates check-flat-timing check-clock-tree check-bus-plan check-flat-timing-bad check-clock-tree-bad: \
-  override private THREADS := $(CHECK_THREADS)
+# SPEED GRADES
+# The functional SDC takes the core period from CORE_PERIOD. Every check that reads it runs once at each
+# grade's period, set on its own command line rather than taken from the flow's export, and fails when either
+# grade fails. Each grade's output goes to a folder named after its period.
+CHECK_PERIODS := 889 833
+
+check-estimates check-flat-timing check-clock-tree check-bus-plan: override private THREADS := $(CHECK_THREADS)
 
 checks: check-flat-timing check-clock-tree check-utilization check-slvt check-channels check-scan check-bus-plan
 
@@ -32,39 +37,55 @@ ifeq ($(wildcard build/gongga_mcl/6_final.v),)
 endif
 
 # FLAT TIMING
-check-flat-timing: check-estimates
-	@mkdir -p $(CHECKS)/flat_timing
-	status=0; for mode in func shift; do \
-	  $(CHECK_FLAT) CHECK_MODE=$$mode CHECK_OUT=$(CHECKS)/flat_timing $(PNR) scripts/checks/flat_timing.tcl \
-	    > $(CHECKS)/flat_timing/$$mode.log 2>&1 || status=1; \
-	  grep -E "^flat:|worst slack|^flat_timing:|^Error" $(CHECKS)/flat_timing/$$mode.log; \
-	done; exit $$status
+# The shift mode runs at 10 ns in both grades, so it is timed once. CORE_PERIOD is removed from that run's
+# environment, so that a shift SDC which came to read it would stop the run.
+FLAT_TIMING_OUT := $(CHECKS)/flat_timing
+FLAT_TIMING_SDC :=
+FLAT_TIMING_LINES := "^flat:|worst slack|^flat_timing:|^Error"
 
-# A setup uncertainty of 600 ps leaves no path with positive slack.
-check-flat-timing-bad: check-estimates
+check-flat-timing: check-estimates
+	status=0; for period in $(CHECK_PERIODS); do \
+	  out=$(FLAT_TIMING_OUT)/$$period; mkdir -p $$out; \
+	  CORE_PERIOD=$$period $(CHECK_FLAT) CHECK_MODE=func $(if $(FLAT_TIMING_SDC),CHECK_SDC=$(FLAT_TIMING_SDC)) \
+	    CHECK_OUT=$$out $(PNR) scripts/checks/flat_timing.tcl > $$out/func.log 2>&1 || status=1; \
+	  grep -E $(FLAT_TIMING_LINES) $$out/func.log | sed "s/^/$$period ps: /"; \
+	done; \
+	out=$(FLAT_TIMING_OUT)/shift; mkdir -p $$out; \
+	env -u CORE_PERIOD $(CHECK_FLAT) CHECK_MODE=shift CHECK_OUT=$$out $(PNR) scripts/checks/flat_timing.tcl \
+	  > $$out/shift.log 2>&1 || status=1; \
+	grep -E $(FLAT_TIMING_LINES) $$out/shift.log | sed "s/^/both grades: /"; \
+	exit $$status
+
+# The check itself, with a setup uncertainty of 600 ps at the 1.2 GHz grade alone, which takes hundreds of ps
+# off its setup slack at the slow corner. The check must fail on that grade even when the other passes.
+check-flat-timing-bad:
 	@mkdir -p $(CHECKS)/bad
-	! $(CHECK_FLAT) CHECK_MODE=func CHECK_SDC=tests/cases/checks/flat_timing_uncertainty.sdc CHECK_OUT=$(CHECKS)/bad \
-	  $(PNR) scripts/checks/flat_timing.tcl > $(CHECKS)/bad/flat_timing.log 2>&1
-	grep -E "worst slack|^flat_timing:" $(CHECKS)/bad/flat_timing.log
-	grep -q "func slow setup worst slack -[0-9.]* ps (miss)" $(CHECKS)/bad/flat_timing.log
+	! $(MAKE) --no-print-directory check-flat-timing FLAT_TIMING_OUT=$(CHECKS)/bad/flat_timing \
+	  FLAT_TIMING_SDC=tests/cases/checks/flat_timing_uncertainty.sdc > $(CHECKS)/bad/flat_timing.log 2>&1
+	grep -E "worst slack|flat_timing:" $(CHECKS)/bad/flat_timing.log
+	grep -Eq "^833 ps: func slow setup worst slack -[1-9][0-9]{2,}\.[0-9] ps \(miss\)" $(CHECKS)/bad/flat_timing.log
 
 # CLOCK TREE
-check-clock-tree: check-estimates
-	@mkdir -p $(CHECKS)/clock_tree
-	status=0; for corner in slow fast; do \
-	  $(CHECK_FLAT) CHECK_CORNER=$$corner CHECK_OUT=$(CHECKS)/clock_tree $(PNR) scripts/checks/clock_tree.tcl \
-	    > $(CHECKS)/clock_tree/$$corner.log 2>&1 || status=1; \
-	  sed -n '/^group/,$$p' $(CHECKS)/clock_tree/$$corner.log | grep -v "^\[\|^read \|^wrote "; \
-	  grep "^Error" $(CHECKS)/clock_tree/$$corner.log; \
-	done; exit $$status
+CLOCK_TREE_OUT := $(CHECKS)/clock_tree
+CLOCK_TREE_SDC :=
 
-# A source latency of 400 ps on core_clk pushes every sink past the insertion limit.
-check-clock-tree-bad: check-estimates
+check-clock-tree: check-estimates
+	status=0; for period in $(CHECK_PERIODS); do for corner in slow fast; do \
+	  out=$(CLOCK_TREE_OUT)/$$period; mkdir -p $$out; \
+	  CORE_PERIOD=$$period $(CHECK_FLAT) CHECK_CORNER=$$corner $(if $(CLOCK_TREE_SDC),CHECK_SDC=$(CLOCK_TREE_SDC)) \
+	    CHECK_OUT=$$out $(PNR) scripts/checks/clock_tree.tcl > $$out/$$corner.log 2>&1 || status=1; \
+	  { grep "^flat: core_clk" $$out/$$corner.log; sed -n '/^group/,$$p' $$out/$$corner.log | grep -v "^\[\|^read \|^wrote "; \
+	    grep "^Error" $$out/$$corner.log; } | sed "s/^/$$period ps: /"; \
+	done; done; exit $$status
+
+# The check itself, with a source latency of 400 ps on core_clk at the 1.125 GHz grade alone, which pushes
+# every sink there past the insertion limit. The check must fail on that grade even when the other passes.
+check-clock-tree-bad:
 	@mkdir -p $(CHECKS)/bad
-	! $(CHECK_FLAT) CHECK_CORNER=fast CHECK_SDC=tests/cases/checks/clock_source_latency.sdc CHECK_OUT=$(CHECKS)/bad \
-	  $(PNR) scripts/checks/clock_tree.tcl > $(CHECKS)/bad/clock_tree.log 2>&1
-	grep -E "corner:|^FAIL" $(CHECKS)/bad/clock_tree.log
-	grep -q "^FAIL insertion delay" $(CHECKS)/bad/clock_tree.log
+	! $(MAKE) --no-print-directory check-clock-tree CLOCK_TREE_OUT=$(CHECKS)/bad/clock_tree \
+	  CLOCK_TREE_SDC=tests/cases/checks/clock_source_latency.sdc > $(CHECKS)/bad/clock_tree.log 2>&1
+	grep -E "corner:|FAIL" $(CHECKS)/bad/clock_tree.log
+	grep -q "^889 ps: FAIL insertion delay" $(CHECKS)/bad/clock_tree.log
 
 # UTILIZATION
 check-utilization:
@@ -133,21 +154,27 @@ check-scan-bad:
 	grep -q "SCAN FAIL" $(CHECKS)/bad/scan_slice/sim.log
 
 # BUS PLAN
-check-bus-plan: check-estimates
-	@mkdir -p $(CHECKS)/bus_plan
-	$(CHECK_FLAT) CHECK_OUT=$(CHECKS)/bus_plan $(PNR) scripts/checks/bus_slack.tcl > $(CHECKS)/bus_plan/bus_slack.log 2>&1 \
-	  || { grep "^Error" $(CHECKS)/bus_plan/bus_slack.log; exit 1; }
-	python3 scripts/checks/bus_plan.py --stages scripts/checks/bus_stages.tsv --slack $(CHECKS)/bus_plan/bus_slack.tsv \
-	  --def $(CHECK_TOP_DEF) --lef $(CHECK_SLICE_LEF) --out doc/bus_plan.rst
+BUS_PLAN_DOC := doc/bus_plan.rst
 
-# One station with a negative slack in a hand-written slack table.
+check-bus-plan: check-estimates
+	for period in $(CHECK_PERIODS); do \
+	  out=$(CHECKS)/bus_plan/$$period; mkdir -p $$out; \
+	  CORE_PERIOD=$$period $(CHECK_FLAT) CHECK_OUT=$$out $(PNR) scripts/checks/bus_slack.tcl > $$out/bus_slack.log 2>&1 \
+	    || { grep "^Error" $$out/bus_slack.log | sed "s/^/$$period ps: /"; exit 1; }; \
+	done
+	python3 scripts/checks/bus_plan.py --stages scripts/checks/bus_stages.tsv \
+	  $(foreach period,$(CHECK_PERIODS),--slack $(period)=$(CHECKS)/bus_plan/$(period)/bus_slack.tsv) \
+	  --def $(CHECK_TOP_DEF) --lef $(CHECK_SLICE_LEF) --out $(BUS_PLAN_DOC)
+
+# Hand-written slack tables of the two grades, with one station below zero at 833 ps alone.
 check-bus-plan-bad:
 	@mkdir -p $(CHECKS)/bad
 	! python3 scripts/checks/bus_plan.py --stages tests/cases/checks/bus_stages.tsv \
-	  --slack tests/cases/checks/bus_slack_negative.tsv --def $(CHECK_TOP_DEF) --lef $(CHECK_SLICE_LEF) \
-	  --out $(CHECKS)/bad/bus_plan.rst > $(CHECKS)/bad/bus_plan.log
+	  --slack 889=tests/cases/checks/bus_slack_positive.tsv --slack 833=tests/cases/checks/bus_slack_negative.tsv \
+	  --def $(CHECK_TOP_DEF) --lef $(CHECK_SLICE_LEF) --out $(CHECKS)/bad/bus_plan.rst > $(CHECKS)/bad/bus_plan.log
 	cat $(CHECKS)/bad/bus_plan.log
-	grep -q "^FAIL install_trunk at south station: -12.0 ps" $(CHECKS)/bad/bus_plan.log
+	grep -q "^FAIL 833 ps install_trunk at south station: setup -12.0 ps" $(CHECKS)/bad/bus_plan.log
+	! grep -q "^FAIL 889 ps" $(CHECKS)/bad/bus_plan.log
 
 # BUMPS
 # The top's drop analysis feeds each rail at its bumps, whose points on the M9 straps are generated from the
@@ -170,38 +197,52 @@ check-bumps-bad:
 # HAND-OFF VIEWS
 # Outside CI. The views of both levels are read together in clean sessions, from the kit and the two views folders
 # alone: the top with the slice's abstract and its timing view of each corner, the top with the slice's netlist and
-# its parasitics read into every instance, and the slice by itself, each with the hand-off SDC of both modes. It
-# times nothing, and fails on a missing view, an SDC that sources a file and any name that matches nothing.
+# its parasitics read into every instance, and the slice by itself, each with the hand-off SDC of both modes in
+# both grades. It times nothing, and fails on a missing view, an SDC that sources a file or reads the environment,
+# a core_clk at another period than the grade's, and any name that matches nothing.
 .PHONY: check-handoff check-handoff-bad
 HANDOFF_CHECK = openroad -exit -no_splash -threads 2 scripts/checks/handoff.tcl
 HANDOFF_SESSIONS := slice:slow top:slow top:fast top:typical flat:slow
 
 check-handoff:
-	@mkdir -p $(CHECKS)/handoff
-	status=0; for session in $(HANDOFF_SESSIONS); do for mode in func shift; do \
-	  log=$(CHECKS)/handoff/$${session/:/_}_$$mode.log; \
-	  CHECK_SLICE_VIEWS=$(SLICE_VIEWS) CHECK_TOP_VIEWS=$(TOP_VIEWS) CHECK_SESSION=$${session%:*} \
-	    CHECK_CORNER=$${session#*:} CHECK_MODE=$$mode $(HANDOFF_CHECK) > $$log 2>&1 || status=1; \
-	  grep -E "^handoff|^Error" $$log; \
-	done; done; exit $$status
+	status=0; for grade in $(HANDOFF_GRADES); do for session in $(HANDOFF_SESSIONS); do for mode in func shift; do \
+	  period=$${grade%:*}; mkdir -p $(CHECKS)/handoff/$$period; \
+	  log=$(CHECKS)/handoff/$$period/$${session/:/_}_$$mode.log; \
+	  CHECK_SLICE_VIEWS=$(SLICE_VIEWS) CHECK_TOP_VIEWS=$(TOP_VIEWS) CHECK_PERIOD=$$period CHECK_SUFFIX=$${grade#*:} \
+	    CHECK_SESSION=$${session%:*} CHECK_CORNER=$${session#*:} CHECK_MODE=$$mode $(HANDOFF_CHECK) > $$log 2>&1 || status=1; \
+	  grep -E "^handoff|^Error" $$log | sed "s/^/$$period ps: /"; \
+	done; done; done; exit $$status
 
-# Two copies of the top's views, each with one SDC replaced: in one, the functional SDC names rp_request for
-# rp_req, and in the other it is the committed one, which sources the sign-off helper. Both must fail.
+# Four copies of the top's views, each with one functional SDC replaced. At 889 ps, one names rp_request for
+# rp_req and another is the committed SDC, which sources the sign-off helper. At 833 ps, the third is the
+# 889 ps hand-off, and the fourth reads its period from CORE_PERIOD, which the Makefile exports as 833 and a
+# consumer of the hand-off would not set. All four must fail.
 HANDOFF_BAD := $(CHECKS)/handoff_bad
+HANDOFF_BAD_RUNS := renamed/889: committed/889: regraded/833:_1200 environment/833:_1200
 
 check-handoff-bad:
 	rm -rf $(HANDOFF_BAD)
-	for copy in renamed committed; do \
-	  mkdir -p $(HANDOFF_BAD)/$$copy && cp -s $(abspath $(TOP_VIEWS))/* $(HANDOFF_BAD)/$$copy/ \
-	    && rm $(HANDOFF_BAD)/$$copy/gongga_mcl.func.sdc || exit 1; \
+	for copy in renamed committed regraded environment; do \
+	  mkdir -p $(HANDOFF_BAD)/$$copy && cp -s $(abspath $(TOP_VIEWS))/* $(HANDOFF_BAD)/$$copy/ || exit 1; \
 	done
+	rm $(HANDOFF_BAD)/renamed/gongga_mcl.func.sdc $(HANDOFF_BAD)/committed/gongga_mcl.func.sdc \
+	  $(HANDOFF_BAD)/regraded/gongga_mcl_1200.func.sdc $(HANDOFF_BAD)/environment/gongga_mcl_1200.func.sdc
 	sed 's/\<rp_req\>/rp_request/' $(TOP_VIEWS)/gongga_mcl.func.sdc > $(HANDOFF_BAD)/renamed/gongga_mcl.func.sdc
 	grep -q rp_request $(HANDOFF_BAD)/renamed/gongga_mcl.func.sdc
 	cp constraints/gongga_mcl.func.sdc $(HANDOFF_BAD)/committed/
-	for copy in renamed committed; do \
-	  ! CHECK_SLICE_VIEWS=$(SLICE_VIEWS) CHECK_TOP_VIEWS=$(HANDOFF_BAD)/$$copy CHECK_SESSION=top CHECK_CORNER=slow \
-	    CHECK_MODE=func $(HANDOFF_CHECK) > $(HANDOFF_BAD)/$$copy.log 2>&1 || exit 1; \
+	cp $(TOP_VIEWS)/gongga_mcl.func.sdc $(HANDOFF_BAD)/regraded/gongga_mcl_1200.func.sdc
+	sed 's/^set core_period 833$$/set core_period $$::env(CORE_PERIOD)/' $(TOP_VIEWS)/gongga_mcl_1200.func.sdc \
+	  > $(HANDOFF_BAD)/environment/gongga_mcl_1200.func.sdc
+	grep -q 'env(CORE_PERIOD)' $(HANDOFF_BAD)/environment/gongga_mcl_1200.func.sdc
+	for run in $(HANDOFF_BAD_RUNS); do \
+	  copy=$${run%%/*}; grade=$${run#*/}; \
+	  ! CHECK_SLICE_VIEWS=$(SLICE_VIEWS) CHECK_TOP_VIEWS=$(HANDOFF_BAD)/$$copy CHECK_PERIOD=$${grade%:*} \
+	    CHECK_SUFFIX=$${grade#*:} CHECK_SESSION=top CHECK_CORNER=slow CHECK_MODE=func $(HANDOFF_CHECK) \
+	    > $(HANDOFF_BAD)/$$copy.log 2>&1 || exit 1; \
 	  grep -E "^handoff|^Error" $(HANDOFF_BAD)/$$copy.log; \
 	done
 	grep -q "port 'rp_request' not found" $(HANDOFF_BAD)/renamed.log
 	grep -q "committed/gongga_mcl.func.sdc sources a file" $(HANDOFF_BAD)/committed.log
+	grep -q "regraded/gongga_mcl_1200.func.sdc sets core_clk to 889 ps, not to the grade's 833 ps" \
+	  $(HANDOFF_BAD)/regraded.log
+	grep -q "environment/gongga_mcl_1200.func.sdc reads the environment" $(HANDOFF_BAD)/environment.log

@@ -71,4 +71,6 @@ proc open_flat_design {mode {corners {slow fast}}} {
   read_constraints
   set_propagated_clock [all_clocks]
   set_case_analysis [expr {$mode eq "shift" ? 1 : 0}] [get_ports $::scan_enable_port]
+  set ::core_period [get_property [get_clocks core_clk] period]
+  puts [format "flat: core_clk period %.0f ps in %s mode" $::core_period $mode]
 }

@@ -38,6 +38,7 @@ if {$endpoints == 0} {
 }
 set figures [open $out/$mode.txt w]
 puts $figures "source\t$::flat_source"
+puts $figures [format "core_period_ps\t%.0f" $::core_period]
 puts $figures "endpoints\t$endpoints"
 set missed 0
 foreach corner {slow fast} {

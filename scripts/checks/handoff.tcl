@@ -6,13 +6,16 @@ set corner $::env(CHECK_CORNER)
 set mode $::env(CHECK_MODE)
 set slice_folder $::env(CHECK_SLICE_VIEWS)
 set top_folder $::env(CHECK_TOP_VIEWS)
+set period $::env(CHECK_PERIOD)
+set suffix $::env(CHECK_SUFFIX)
 
 # VIEWS
+# The grades share every view but the SDCs, whose names carry the grade's suffix.
 set slice_views [dict create lef mcl_slice.lef gds mcl_slice.gds netlist mcl_slice.v parasitics mcl_slice.spef \
   slow mcl_slice_slow.lib fast mcl_slice_fast.lib typical mcl_slice_typical.lib \
-  func mcl_slice.func.sdc shift mcl_slice.shift.sdc]
+  func mcl_slice$suffix.func.sdc shift mcl_slice$suffix.shift.sdc]
 set top_views [dict create gds gongga_mcl.gds netlist gongga_mcl.v parasitics gongga_mcl.spef \
-  func gongga_mcl.func.sdc shift gongga_mcl.shift.sdc]
+  func gongga_mcl$suffix.func.sdc shift gongga_mcl$suffix.shift.sdc]
 dict for {key file} $slice_views {
   dict set slice_views $key $slice_folder/$file
 }
@@ -34,6 +37,9 @@ foreach views [list $slice_views $top_views] {
     close $file
     if {[regexp -line {^\s*source\s.*$|\[\s*source\s.*$} $text line]} {
       error "handoff: $path sources a file: [string trim $line]"
+    }
+    if {[regexp -line {^[^#]*env\(.*$} $text line]} {
+      error "handoff: $path reads the environment: [string trim $line]"
     }
   }
 }
@@ -94,6 +100,13 @@ switch $session {
 }
 read_view read_sdc $sdc
 
+# GRADE
+# Only the functional mode runs core_clk at the grade's period.
+set clock_period [format %.0f [get_property [get_clocks core_clk] period]]
+if {$mode eq "func" && $clock_period != $period} {
+  error "handoff: $sdc sets core_clk to $clock_period ps, not to the grade's $period ps"
+}
+
 # VERDICT
 set unmatched_words {STA-036\d|not found|not connected|no such|unknown|black ?box|matches nothing}
 set unmatched [regexp -all -inline -line "^.*(?:$unmatched_words).*\$" $messages]
@@ -101,4 +114,4 @@ if {[llength $unmatched]} {
   puts [join [lsort -unique $unmatched] \n]
   error "handoff: names that match nothing in the $session session at $corner with $sdc, listed above"
 }
-puts "handoff: $session session at $corner with $sdc reads with every name matched"
+puts "handoff: $session session at $corner with $sdc (core_clk $clock_period ps) reads with every name matched"
