@@ -15,14 +15,16 @@ global_connect
 check_placement
 
 # DETAILED ROUTE
-# The global route stops on overflow. A layout that misses functional setup by more than 2% of the period
-# goes back to the repairs before it costs a detailed route.
+# The global route stops on overflow. A layout that misses functional setup by more than 5% of the period
+# goes back to the repairs before it costs a detailed route. The global routes read the lookup ports up to
+# 36 ps worse than the extraction after the detailed route (run top-833-4), so a tighter gate turns back layouts
+# that close.
 global_route -verbose -congestion_report_file $build/reports/5_2_congestion.rpt
 estimate_parasitics -global_routing
 set_case_analysis 0 [get_ports $scan_enable_port]
 set worst [worst_slack -max -corner slow]
 unset_case_analysis [get_ports $scan_enable_port]
-if {$worst < -0.02 * [get_property [get_clocks $clock_port] period]} {
+if {$worst < -0.05 * [get_property [get_clocks $clock_port] period]} {
   error [format "route: functional setup misses by %.1f ps on the global routes" $worst]
 }
 detailed_route -output_drc $build/reports/5_2_route_drc.rpt

@@ -139,7 +139,15 @@ dict for {k members} $chains {
 
   set source [port_net $block "$scan_in_port\[$k\]"]
   set position 0
-  foreach entry [concat $north $south] {
+  # A register of the south capture branch is clocked early, so it neither starts nor ends a chain: at the start
+  # its scan input would lose that advance in setup, and at the end its scan output would lose it in hold
+  # (run top-833-3). Such registers follow the chain's first flop, all of them being at the south end.
+  set order [concat $north $south]
+  set early [lmap entry $order { if {![matches_any [[lindex $entry 0] getName] $south_capture_registers]} continue; set entry }]
+  set order [lmap entry $order { if {[matches_any [[lindex $entry 0] getName] $south_capture_registers]} continue; set entry }]
+  set order [concat [lrange $order 0 0] $early [lrange $order 1 end]]
+  set last [lindex $order end]
+  foreach entry $order {
     set inst [lindex $entry 0]
     [$inst findITerm SI] connect $source
     set source [[$inst findITerm QN] getNet]
@@ -169,7 +177,7 @@ dict for {k members} $chains {
   set end [odb::dbInst_create $block [$db findMaster [expr {$position % 2 ? "INVx2_ASAP7_75t_R" : "BUFx2_ASAP7_75t_R"}]] scan_end_$k]
   [$end findITerm A] connect $source
   [$end findITerm Y] connect $sink
-  set last [[lindex $south end 0] getBBox]
+  set last [[lindex $last 0] getBBox]
   $end setLocation [$last xMin] [$last yMin]
   $end setPlacementStatus PLACED
   puts "scan: chain $k of $position flops"
@@ -189,6 +197,27 @@ global_placement -incremental -timing_driven -density $place_density
 odb::dbBlockage_destroy $merge_cap
 estimate_parasitics -placement
 buffer_ports -inputs -outputs
+
+# RESET CHAIN
+# The raw core reset must reach the synchronizers of all eight slices within one core period. Left to the
+# repairs, it climbed the spine through 16 small buffers and hold cells, 673 ps at SS to the north pair, and
+# flat timing missed the bound at 833 ps (run top-833-3). It gets one buffer a pair beside the clock trunk, from
+# north to south, and the repairs keep off it.
+set x [expr {([[$block getDieArea] xMin] + [[$block getDieArea] xMax]) / 2.0 / [$block getDbUnitsPerMicron] - 4.0}]
+set next {}
+set reset_nets {}
+for {set pair 3} {$pair >= 0} {incr pair -1} {
+  set box [[$block findInst u_slice[expr {2 * $pair}]] getBBox]
+  set y [expr {([$box yMin] + [$box yMax]) / 2.0 / [$block getDbUnitsPerMicron]}]
+  set loads [concat [get_pins [list u_slice[expr {2 * $pair}]/core_rst_n u_slice[expr {2 * $pair + 1}]/core_rst_n]] $next]
+  insert_buffer -buffer_cell $reset_buffer -load_pins $loads -location [list $x $y] \
+    -buffer_name core_rst_pair$pair -net_name core_rst_pair$pair
+  lappend reset_nets [get_nets -of_objects [get_pins core_rst_pair$pair/Y]]
+  set next [get_pins core_rst_pair$pair/A]
+}
+set_dont_touch $reset_nets
+set_dont_touch [get_cells core_rst_pair*]
+puts "place: core reset chain of [llength $reset_nets] buffers, one a pair"
 # The buffers of the south ports join the cells that they drive.
 set buffered 0
 foreach bterm [$block getBTerms] {

@@ -82,9 +82,11 @@ set hold_margin 10             ;# ps
 # Registers that take the control-plane pins straight in, on a branch of their own whose arrival is set against
 # the spine's mean (physical design notes, section South capture branch)
 set south_capture_sinks {u_ingress.u_gate0.u_icg u_ingress.u_gate1.u_icg u_ingress.fence_hold*}
+set south_capture_registers {u_ingress.entry0* u_ingress.entry1* u_ingress.fence_hold*}
 set south_capture_tap clock_trunk_2 ;# trunk buffer whose output feeds that branch, 224 um up the spine
 set south_capture_delay 3      ;# cells between the tap and the branch, for the arrival derived in the notes
 set south_capture_delay_cell BUFx4_ASAP7_75t_L
+set reset_buffer BUFx4_ASAP7_75t_R ;# one a pair on the raw core reset's way to the slices
 
 # ROUTE REPAIR
 set route_setup_margin 10      ;# ps, for the few that extraction takes off the global routes
