@@ -17,7 +17,7 @@ check_placement
 # DETAILED ROUTE
 # The global route stops on overflow. A layout that misses functional setup by more than 5% of the period
 # goes back to the repairs before it costs a detailed route. The global routes read the lookup ports up to
-# 36 ps worse than the extraction after the detailed route (run top-833-4), so a tighter gate turns back layouts
+# 36 ps worse than the extraction after the detailed route (run top-833-5), so a tighter gate turns back layouts
 # that close.
 global_route -verbose -congestion_report_file $build/reports/5_2_congestion.rpt
 estimate_parasitics -global_routing

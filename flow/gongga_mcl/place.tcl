@@ -26,6 +26,34 @@ set_dont_touch [get_nets $outer_nets]
 set_dont_touch [get_cells $outer_buffers]
 puts "place: [llength $outer_buffers] port buffers and [llength $outer_nets] nets of the outer edges kept"
 
+# RESET CHAIN
+# The raw core reset must reach the synchronizers of all eight slices within one core period. Left to the
+# placement's buffering, it climbed the spine through 16 small buffers and hold cells, 673 ps at SS to the north
+# pair, and flat timing missed the bound at 833 ps (run top-833-3). Before the first placement it gets one buffer
+# a pair beside the clock trunk, which the repairs keep off, and the port's own net keeps the spine's loads.
+set source [[$block findBTerm core_rst_n] getNet]
+set x [expr {([[$block getDieArea] xMin] + [[$block getDieArea] xMax]) / 2 - 4 * [$block getDbUnitsPerMicron]}]
+set reset_master [[ord::get_db] findMaster $reset_buffer]
+set reset_nets {}
+for {set pair 0} {$pair < 4} {incr pair} {
+  set box [[$block findInst u_slice[expr {2 * $pair}]] getBBox]
+  set buffer [odb::dbInst_create $block $reset_master core_rst_pair$pair]
+  $buffer setLocation $x [expr {([$box yMin] + [$box yMax]) / 2}]
+  $buffer setPlacementStatus PLACED
+  [$buffer findITerm A] connect $source
+  set source [odb::dbNet_create $block core_rst_pair$pair]
+  [$buffer findITerm Y] connect $source
+  foreach index [list [expr {2 * $pair}] [expr {2 * $pair + 1}]] {
+    set pin [[$block findInst u_slice$index] findITerm core_rst_n]
+    $pin disconnect
+    $pin connect $source
+  }
+  lappend reset_nets core_rst_pair$pair
+}
+set_dont_touch [get_nets $reset_nets]
+set_dont_touch [get_cells core_rst_pair*]
+puts "place: core reset chain of [llength $reset_nets] buffers, one a pair"
+
 # SOUTH END
 # The control-plane ports register at the south end, where their pins are, and the core reset synchronizer
 # stands beside them because its output also gates cp_ins_ready and cp_req_valid. Left free, the placer drew the
@@ -198,26 +226,6 @@ odb::dbBlockage_destroy $merge_cap
 estimate_parasitics -placement
 buffer_ports -inputs -outputs
 
-# RESET CHAIN
-# The raw core reset must reach the synchronizers of all eight slices within one core period. Left to the
-# repairs, it climbed the spine through 16 small buffers and hold cells, 673 ps at SS to the north pair, and
-# flat timing missed the bound at 833 ps (run top-833-3). It gets one buffer a pair beside the clock trunk, from
-# north to south, and the repairs keep off it.
-set x [expr {([[$block getDieArea] xMin] + [[$block getDieArea] xMax]) / 2.0 / [$block getDbUnitsPerMicron] - 4.0}]
-set next {}
-set reset_nets {}
-for {set pair 3} {$pair >= 0} {incr pair -1} {
-  set box [[$block findInst u_slice[expr {2 * $pair}]] getBBox]
-  set y [expr {([$box yMin] + [$box yMax]) / 2.0 / [$block getDbUnitsPerMicron]}]
-  set loads [concat [get_pins [list u_slice[expr {2 * $pair}]/core_rst_n u_slice[expr {2 * $pair + 1}]/core_rst_n]] $next]
-  insert_buffer -buffer_cell $reset_buffer -load_pins $loads -location [list $x $y] \
-    -buffer_name core_rst_pair$pair -net_name core_rst_pair$pair
-  lappend reset_nets [get_nets -of_objects [get_pins core_rst_pair$pair/Y]]
-  set next [get_pins core_rst_pair$pair/A]
-}
-set_dont_touch $reset_nets
-set_dont_touch [get_cells core_rst_pair*]
-puts "place: core reset chain of [llength $reset_nets] buffers, one a pair"
 # The buffers of the south ports join the cells that they drive.
 set buffered 0
 foreach bterm [$block getBTerms] {

@@ -89,7 +89,7 @@ set south_capture_delay_cell BUFx4_ASAP7_75t_L
 set reset_buffer BUFx4_ASAP7_75t_R ;# one a pair on the raw core reset's way to the slices
 
 # ROUTE REPAIR
-set route_setup_margin 10      ;# ps, for the few that extraction takes off the global routes
+set route_setup_margin 25      ;# ps; internal paths lost up to 17 ps from the global routes to extraction (run top-833-5)
 
 # Reads the slice's abstract, and its timing views where the slice flow has written them.
 proc read_slice_views {} {
