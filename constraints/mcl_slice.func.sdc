@@ -43,21 +43,18 @@ set outside [at_mean_arrival core_clk]
 
 # OUTER-EDGE WINDOW
 # The pipe's 355 and 400 ps, plus the share of the top's port buffer in the strip (31 ps in, 37 ps out, 43 ps
-# into the 8 fF of a scan output), plus the offset that the routed top at 833 ps showed against the slice alone
+# into the 8 fF of a scan output), plus the offset that the routed top at 833 ps shows against the slice alone
 # on each group, plus 5 ps for the difference between rebuilt layouts (physical design notes, section Slice
-# outer-edge window). The top needs 28 ps more on the lookup outputs and 47 ps more on the scan outputs, and
-# finds more setup slack than the slice on the inputs.
+# outer-edge window). With the spine's branch brought onto the slices' arrival, the top needs 30 ps more on the
+# inputs than the pipe's budget and the buffer, 6 ps more on the lookup outputs and 13 ps more on scan_out.
 set window_margin 5
-set lookup_in_budget [expr {355 + 31 + $window_margin}]
-set lookup_out_budget [expr {400 + 37 + 28 + $window_margin}]
-set scan_out_budget [expr {400 + 43 + 47 + $window_margin}]
-# At FF the routed top gives the lookup inputs up to 6 ps more hold than a -min of -52 ps does in the slice, so
-# they take -47 ps, which pads them less. The scan inputs keep -37 ps: the top finds 9 ps less hold on them
-# than the slice alone, well inside the 25 ps that the slice's hold repair keeps, and more padding on them
-# would show in the timing view as setup time at the pin in both modes, since the view is written with
-# scan_en free. Hold repair pads the inputs here.
-set lookup_in_early -47
-set scan_in_early -37
+set lookup_in_budget [expr {355 + 31 + 30 + $window_margin}]
+set lookup_out_budget [expr {400 + 37 + 6 + $window_margin}]
+set scan_out_budget [expr {400 + 43 + 13 + $window_margin}]
+# At FF the routed top gives the lookup inputs 23 ps and the scan inputs 12 ps more hold than the slice's
+# -47 and -37 ps give it, so both take -30 ps, which pads them less. The slice's hold repair keeps 25 ps on top.
+set lookup_in_early -30
+set scan_in_early -30
 
 # LOOKUP PORT, OUTER EDGE
 set_input_delay {*}$outside -max $lookup_in_budget $lookup_inputs

@@ -60,7 +60,15 @@ for {set pair 0} {$pair < 4} {incr pair} {
 # SPINE BRANCH
 # The spine's own registers, the south port registers among them, hang on a branch that leaves the trunk at
 # the midpoint, so that their mix of wire and cell delay follows the slices' and drifts alike between corners.
-set spine_net [trunk_buffer clock_spine $x $middle $middle_net]
+# The slices' registers land about 20 ps after the spine's at both corners, and flat timing counts the port
+# budgets from the mean of all of them, so the spine's port registers lost that much there and missed at 833 ps
+# while the top alone passed (run top-833-5). A cell ahead of the branch brings the spine's registers onto the
+# slices'.
+set net $middle_net
+for {set index 1} {$index <= $spine_branch_delay} {incr index} {
+  set net [trunk_buffer clock_spine_delay_$index $x $middle $net $spine_branch_delay_cell]
+}
+set spine_net [trunk_buffer clock_spine $x $middle $net]
 
 # SOUTH CAPTURE BRANCH
 # The install port's entries and fence_hold capture the control-plane pins with no logic in between. On the
