@@ -6,6 +6,17 @@ The west instances use it as drawn (R0) and the east ones mirrored (MY).
 The outer edge faces the slice's packet pipe, and the inner edge faces the spine.
 ``make slice`` builds the slice from RTL to its GDS and hand-off views, and the tools behind each step are listed in ``tools/README.rst``.
 
+Speed grades
+------------
+
+One layout serves two speed grades: 1.125 GHz (889 ps) and 1.2 GHz (833 ps) at SS, with every other target alike.
+The flow builds both levels at 833 ps, the functional constraints take the core period from ``CORE_PERIOD``, which the Makefile sets to 833 and every stage's stamp reads, and the same GDS is signed off at each level by ``mcl_slice`` and ``gongga_mcl`` at 889 ps and by ``mcl_slice_1200`` and ``gongga_mcl_1200`` at 833 ps.
+The 1.2 GHz grade splits the 3% drop as 0.8% in a slice and 2.2% at the top, against 1.0% and 2.0% at 1.125 GHz.
+The own checks that time the design (flat timing, the clock tree and the bus plan) run at both periods, and the hand-off writes constraints for each grade.
+
+The released layout of 1.0 missed 833 ps by 9.5 ps in the slice, 19.5 ps at the top and 35.1 ps in flat timing (run grade-baseline).
+The margin came from the south end (section South capture branch), the slice's outer-edge window (section Slice outer-edge window), and a spine branch brought onto the slices' arrival, without a pipeline stage.
+
 Flow
 ----
 
@@ -210,15 +221,15 @@ Every input is driven by a ``BUFx4_ASAP7_75t_L``, and every output carries 4 fF 
      - Load (fF)
    * - ``lkp_req_*``, ``lkp_rsp_*``
      - outer
-     - 386
-     - -52
-     - 437
+     - 421
+     - -30
+     - 448
      - 4
    * - ``scan_in``, ``scan_out``
      - outer
-     - 386
-     - -37
-     - 443
+     - 421
+     - -30
+     - 461
      - 8
    * - spine ports, ``slice_id``, ``scan_en``, ``test_mode``
      - inner
@@ -258,7 +269,7 @@ The output buffer is driven by the slice's weakest output cell (``HB1xp67``) and
      - 30.9
      - 11.8
 
-The slice therefore takes 386 ps on its outer inputs and 437 ps on its lookup outputs, 443 ps on ``scan_out``.
+The share alone gives 386 ps on the outer inputs, 437 ps on the lookup outputs and 443 ps on ``scan_out``, which release 1.0 took, and the section Slice outer-edge window adds the offset that the top shows at 833 ps.
 The slice's output cell gains a little from its lighter load at the top (it drives the buffer, not 4 fF), which we leave as margin: the slice keeps its 4 fF and 8 fF loads.
 An input whose slice pin carries more than the 0.68 fF (``lkp_req_addr[20]`` had 16.7 fF behind a folded port buffer in run slice-strip-2) takes longer in the top's buffer, but the slice's own driving cell is the same ``BUFx4`` into the same load, so its constraints already count that part.
 
@@ -329,6 +340,64 @@ The top must hold its stations to these numbers, and flat timing across both lev
 
 ``core_rst_n`` is asserted without a clock and released through the slice's synchronizer.
 It is bounded by one period (889 ps, 10 ns in shift) from the pin and has no hold check.
+
+Slice outer-edge window
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The budgets above count the pipe's time and the port buffer, but not where the top's mean arrival falls against the slice's clock pin, and the strip's buffers and nets are kept from repair, so the top cannot close what the slice leaves.
+At 889 ps the top found +37.0 ps on the lookup inputs (run top-strip-6) where the slice's own check of the same inputs found +67.4 ps (run slice-strip-2), which at 833 ps leaves the top short.
+For every lookup, scan and spine pin of every slice, ``make slice-window`` (``scripts/slice_window.tcl``) compares the slack that the routed top finds through the pin, with the slice's timing view, with the slack that the routed slice finds alone, setup at SS and hold at FF, one corner a session.
+Their difference is the offset by which the slice's window must move so that its own check covers the top.
+Beside it the script gives the arrival offset, the part of that difference that comes from when the data arrives or is required, counted from the clock edge at the slice's clock pin.
+The rest is the timing view's own difference from the slice's check, which came to about 20 ps on the lookup inputs.
+
+.. list-table:: Offsets on the routed top at 833 ps in ps (positive: the top finds less slack than the slice alone)
+   :header-rows: 1
+
+   * - Group
+     - top-833-1, setup
+     - top-833-1, hold
+     - top-833-5, setup
+     - top-833-5, hold
+     - top-833-6, setup
+     - top-833-6, hold
+   * - lookup inputs
+     - -0.7
+     - -5.6
+     - +24.6
+     - -22.6
+     - -0.5
+     - -3.4
+   * - ``scan_in``
+     - -2.5
+     - +9.4
+     - +22.4
+     - -12.3
+     - -0.5
+     - -3.5
+   * - lookup outputs
+     - +27.7
+     - -27.4
+     - -27.0
+     - -11.9
+     - -11.1
+     - -10.9
+   * - ``scan_out``
+     - +46.7
+     - -18.6
+     - -39.1
+     - -3.9
+     - -14.6
+     - -2.8
+
+Run top-833-1 is the top at 833 ps with the south end settled, on the slice of release 1.0 (386, -52, 437 and 443 ps).
+From it the slice took 391 ps on its inputs, 470 ps on the lookup outputs and 495 ps on ``scan_out``, each with 5 ps for the difference between rebuilt layouts, and -47 ps on the lookup inputs (run slice-833-2).
+``scan_in`` kept -37 ps, which the slice's 25 ps hold margin covers; a first try at -52 ps put 60 ps of padding into the view's setup time at ``scan_in``, and the top then missed it by 57 ps at global route (run top-833-2).
+
+Run top-833-5 is the top once the spine's branch was brought onto the slices' arrival (section South capture branch), which launches the lookup inputs about 25 ps later against the slices' clock pins.
+From it the slice took the final window: 416 ps of inputs plus 5 ps, 421 ps in all; 448 ps on the lookup outputs and 461 ps on ``scan_out``; and -30 ps as the minimum on both inputs, where the top gave 12 to 23 ps more hold than the slice (run slice-833-3).
+Run top-833-6, the final pair, shows no offset above zero: the slice's own check covers the top on every outer group, setup and hold.
+The spine pins are timed at the top by the spine's own registers, so their offsets say nothing about the inner budgets, which stay at 300 ps.
 
 Clock tree
 ----------
@@ -771,8 +840,57 @@ Two things still set its input paths apart, and neither is a branch that starts 
 * The ingress's clock returns 330 um south from the midpoint on the branch's wires, which scale less between corners than cells. Against the reference pin, a station register near the north end, it arrives 20 ps earlier at SS and 20 ps later at FF.
 
 The hold at FF of such an input therefore needs about 55 ps more than its own path, and the repair padded ``cp_ins_data[134]`` with four hold buffers (111 ps at FF, 275 ps at SS), which leaves +56 ps of hold and sets the worst flat setup path (+20.9 ps at SS, run top-strip-6).
-A branch of their own from the trunk's south end would remove the return wire but make their clock cell-heavy, with the drift between corners turned the other way, and the derate part stays whatever the branch.
-We have not built it: the padding holds, and it is the next step for the south end, together with a hold repair that stops nearer its margin.
+South capture branch
+^^^^^^^^^^^^^^^^^^^^
+
+At 833 ps the four hold buffers on those inputs set the worst flat setup path, so the registers that take the control-plane pins straight in, the install port's two entries (288 registers behind two clock gates) and ``fence_hold``, hang on a branch of their own.
+Its arrival is set on purpose against the spine's mean, early enough at FF that their input hold closes without a hold buffer.
+At FF an input reaches such a register at least at the reference pin's early arrival plus the port's driver, input buffer and wire (about 28 ps), and must come 8 ps of uncertainty, the flop's hold time (about 1 ps) and the flow's hold margin of 10 ps after the register's late arrival.
+The register must therefore take its clock at FF no later than about 9 ps after the reference pin's early arrival, which was 236 ps at FF (run grade-baseline), so about 245 ps late at FF, against 263 to 278 ps on the spine branch.
+At SS the same branch lands about 75 ps before the mean, and the input setup, whose only logic is the input buffer, keeps over 100 ps at 833 ps.
+
+The branch leaves the trunk at ``clock_trunk_2``, 224 um up the spine, through three ``BUFx4`` cells, and the tree builder builds it as a clock of its own.
+From the midpoint instead, the entries landed at 262 to 266 ps at FF, and still needed padding; straight from ``clock_trunk_2`` at 188 to 192 ps, early enough that the entries' own outputs into the south station needed 818 hold buffers (run top-833-1).
+With the three cells they land at 227 to 232 ps at FF and 366 to 371 ps at SS (late), and their inputs close hold at FF with no hold buffer.
+The outputs of these registers into the south station and along the scan chains launch earlier and are repaired for hold where they moved.
+A register on this branch neither starts nor ends a scan chain, because its early clock would take the advance off the chain's input setup or its output hold at the port.
+
+The registers that capture behind logic, ``cp_req_ready`` into the request port and ``cp_ins_valid`` into the install port's state, stay on the spine's branch, because an earlier clock takes its advance straight off their setup.
+They are closed by their logic.
+The request port was an output register with a skid register behind it, and ``cp_req_ready`` reached all 64 data registers through an enable and a weak complex gate per bit.
+It is now two slots written in arrival order and read through a multiplexer, so that ``cp_req_ready`` reaches only the valid flags and the read pointer.
+The install port's two-bit count became a full flag per entry, which ``cp_ins_valid`` reaches through one set term.
+Neither change adds a cycle, and the testbench passes unchanged.
+The gates that drive the south end's registers are placed with them in the south end's region, because the placer left them at the region's edge and the request port's multiplexers then drove 15 um wires.
+
+Spine branch against the slices
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+The top alone counts its port budgets from the mean arrival of the spine's 4,291 registers, and flat timing from the mean of all registers, which the slices' 38,784 set.
+At 833 ps the slices' registers landed about 20 ps after the spine's at both corners, so the input paths into the south end's registers, which keep a window of only about 13 ps between setup and hold, passed the top alone and missed flat timing by up to 17 ps (run top-833-5).
+A ``BUFx12f`` ahead of the spine branch's root brings the spine's registers onto the slices'.
+It moves the lookup inputs about 25 ps later against the slices' clock pins, which the slice's window took (section Slice outer-edge window).
+The south capture branch does not pass that cell, so it lands about 20 ps further before the spine's mean than derived above, which its input setup affords.
+
+.. list-table:: Latest rising arrival with the late derate, final layout (run top-833-6, flow's extraction, one corner a session)
+   :header-rows: 1
+
+   * - Sinks
+     - SS (ps)
+     - FF (ps)
+   * - Slice clock pins
+     - 290.5 to 296.9
+     - 191.1 to 195.5
+   * - Spine registers, mean
+     - 451.4
+     - 275.6
+   * - Spine registers, range
+     - 357.5 to 469.7
+     - 220.7 to 289.5
+   * - South capture branch (289 registers)
+     - 357.5 to 363.9
+     - 220.7 to 227.2
+
 
 Slice input hold
 ~~~~~~~~~~~~~~~~

@@ -1,5 +1,5 @@
 grade-baseline: the released layout at 833 ps
-============================================
+=============================================
 
 The layouts of run make-signoff-2 (commit 8f3fe2d, release 1.0) were timed at the 1.2 GHz grade's period of 833 ps without any change: the sign-off command's timing group on ``mcl_slice_1200`` and ``gongga_mcl_1200`` (``signoff run ... --only timing``), flat timing in both modes (``scripts/checks/flat_timing.tcl`` with ``CORE_PERIOD=833``), and the worst endpoints of each level grouped by launching and capturing unit (``scripts/path_groups.tcl``, single corner, the flow's SPEF).
 All figures rest on the typical-only SRAM views and are estimates.

@@ -106,6 +106,38 @@ Area is the utilization of the core (standard cells, taps and SRAMs) and the sta
      - 0
      - 0 router violations, 0 markers
      - 53.01% at the floorplan, 3,103 um2
+   * - grade-baseline (slice)
+     - release 1.0 at 833 ps, sign-off ``--only timing``, FAIL on slack
+     - -9.5
+     - -69.1
+     - +12.6
+     - 0
+     - not run
+     - 53.01% at the floorplan
+   * - slice-833-1
+     - 833 ps, sign-off ``--only timing``, all pass
+     - 0 (+11.2)
+     - 0
+     - +13.8
+     - 0
+     - 0 router violations
+     - 53% at the floorplan
+   * - slice-833-2
+     - 833 ps, sign-off ``--only timing``, all pass
+     - 0 (+33.1)
+     - 0
+     - +13.0
+     - 0
+     - 0 router violations
+     - 53% at the floorplan
+   * - slice-833-3
+     - 833 ps, final, flow's figures
+     - 0 (+48.5)
+     - 0
+     - +12.1
+     - 0
+     - 0 router violations
+     - 53% at the floorplan
 
 ``signoff.csv`` holds the figures of the last whole sign-off of the slice, written by ``make signoff`` with ``SIGNOFF_ARGS=--record`` at commit 8f3fe2d (run make-signoff-2).
 Run make-signoff-1 rebuilt the slice of run slice-route-4 from a clean checkout of commit 6cb157f and repeated its figures.
@@ -207,6 +239,62 @@ Area is the utilization of the die (spine cells, taps and the eight slices) and 
      - 0 (110% at the busiest spot)
      - 0 router violations, 0 markers beyond the stock rules in 510 of 2,546 windows
      - 87%, 3,324 um2 of cells
+   * - grade-baseline (top)
+     - release 1.0 at 833 ps, sign-off ``--only timing``, FAIL on slack
+     - -19.5
+     - -181.4
+     - +6.1
+     - 0
+     - not run
+     - 87%
+   * - top-833-1
+     - 833 ps, final with the route gate bypassed, sign-off's corners one at a time
+     - -53.2
+     - not recorded
+     - +5.6
+     - 0
+     - 0 router violations
+     - 87%
+   * - top-833-2
+     - 833 ps, final, sign-off's corners one at a time
+     - -24.9
+     - not recorded
+     - +5.6
+     - 0
+     - 0 router violations
+     - 87%
+   * - top-833-3
+     - 833 ps, sign-off ``--only timing``, all pass; flat timing FAIL
+     - 0 (+11.7)
+     - 0
+     - +7.5
+     - 0
+     - 0 router violations
+     - 87%
+   * - top-833-4
+     - 833 ps, global route, flow's figures (spine branch cell, old window)
+     - -35.9
+     - -3,367.7
+     - not recorded
+     - 0
+     - not run
+     - 87%
+   * - top-833-5
+     - 833 ps, sign-off ``--only timing``, all pass in both grades; flat FAIL, then pass with the spine branch cell
+     - 0 (+21.5)
+     - 0
+     - +4.6
+     - 0
+     - 0 router violations
+     - 87%
+   * - top-833-6
+     - 833 ps, final, flow's figures; flat timing passes
+     - 0 (+27.4)
+     - 0
+     - +9.9
+     - 0
+     - 0 router violations
+     - 87%
 
 ``signoff.csv`` also holds the figures of the top's last whole sign-off (run make-signoff-2), written with ``--record``.
 Run make-signoff-1 rebuilt the top of run top-route-3 from a clean checkout of commit 6cb157f and repeated its figures (SIGNOFF OPEN on its two ``tool:`` rows).
