@@ -5,6 +5,7 @@ The plan was reviewed twice against the requirements by reviewers who had no par
 The first review worked ordinary operation, limits with errors and mode changes, and budgets through the whole plan (R1 to R10).
 The second worked concrete cases through the pipeline hold, the release path, the expiry scan, map updates and resets (S1 to S5).
 The port strips, a change of the floorplan after RTL freeze, were reviewed on their own against the budgets and mode changes (P1 and P2); strip capacity, the spine's buses and south-end pin tracks, spine area, drop, clock insertion, hold credit, outline and cell limits were also worked and did not fail.
+The 1.2 GHz speed grade on the same layout was reviewed against the requirements, the plan, the locked limits of both grades and the released run records (G1 to G3); the period arithmetic, the inner-edge budgets, the drop split, the insertion cap, the SLVT share and the period-scaled constraints were also worked and did not fail.
 Each finding below has its failing case, severity, the fix now in the specification, and the test or run that covers it.
 A covering test named here is a run of the top-level testbench (see the verification document, Gongga-MCL verification) unless it says otherwise.
 Where the run has not yet passed on the design, the verification document lists it as a miss.
@@ -103,3 +104,18 @@ Where the run has not yet passed on the design, the verification document lists 
      - medium
      - No M7 over the slices. The strip is the narrowest that holds the buffers and taps (1.296 um, a spine of 37.42 um), and the placement caps the density over the merge table's cluster, where the busiest spot lies.
      - The top's global route on the narrower spine: 110% at the busiest spot and 0.1% of the die above 100%, against 113% and 0.1%, with the congestion map in the run record (runs top-strip-1, top-strip-6)
+   * - G1
+     - The top's lookup inputs had +37.0 ps of setup at SS (run top-strip-6) where the slice's own check of the same inputs had +67.4 ps (run slice-strip-2), so at 833 ps the slice could pass while the top missed. The 386 ps budget counted the pipe and the port buffer but not where the top's mean arrival falls against the slice's clock pin, and the strip's buffers are kept from repair. The -52 ps minimum input delay assumed a top clock 42 ps early, so the slice carried hold buffers it did not need.
+     - high
+     - With the south end settled, ``make slice-window`` compares the slack that the routed top finds through every slice pin with the slack that the slice finds alone, and both edges of the outer-edge window move by that offset (physical design notes, section Slice outer-edge window). The final window is 421 ps on the inputs, 448 and 461 ps on the outputs and -30 ps minimum on the inputs, which took off about 40 ps of hold padding.
+     - The final pair shows no offset above zero on any outer group (run top-833-6); the top's outer-port report at 833 ps has +55.5 ps setup and +24.8 ps hold on the lookup inputs and +60.9 and +24.3 ps on ``scan_in``; the slack check of ``gongga_mcl_1200`` (run make-signoff-3)
+   * - G2
+     - The top's worst setup was ``cp_req_ready`` into the request output register (+36.5 ps at 889 ps, about -19.5 ps at 833 ps), with ``cp_ins_valid`` into the ingress count nearly as tight. An earlier capture clock at the south end would take its advance straight off their setup and cut the hold of the ``cp_*`` outputs.
+     - high
+     - Only the plain data captures (the install port's entries and ``fence_hold``) take an early clock, from ``clock_trunk_2`` through three ``BUFx4``, derived in the physical design notes (section South capture branch). The logic captures stay on the spine's branch and were closed by their logic: the request port became two slots read through a multiplexer, so ``cp_req_ready`` reaches only the valid flags and the read pointer, and the install port's count became a full flag per entry.
+     - The entries' inputs close hold at FF with no hold buffer (run top-833-1); ``cp_req_ready`` and ``cp_ins_valid`` pass setup at 833 ps and hold at FF (runs top-833-6, make-signoff-3); ``make check-clock-tree`` at both corners in both grades (run make-signoff-3)
+   * - G3
+     - The testbench and its reference model fix the hit response at stage 20, install at 5 cycles, merge at 6 and the fence count at the pipeline depth. Both grades share the RTL, so an added stage would fail the bench in both and the 1.125 GHz grade would lose its sign-off.
+     - high
+     - RTL changes for the grade keep every stage count: the request port's slots and the install port's full flags change no cycle at the ports.
+     - ``signoff run --only lock,design,bench`` on the 1.125 GHz and 1.2 GHz tops after each RTL change, figures at 20, 5 and 6 cycles with spread 0 (runs top-833-2 and top-833-3), and the bench in CI in both grades
