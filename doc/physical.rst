@@ -366,29 +366,29 @@ The rest is the timing view's own difference from the slice's check, which came 
      - -5.6
      - +24.6
      - -22.6
-     - -0.5
-     - -3.4
+     - +2.9
+     - -7.9
    * - ``scan_in``
      - -2.5
      - +9.4
      - +22.4
      - -12.3
-     - -0.5
-     - -3.5
+     - +2.9
+     - -8.0
    * - lookup outputs
      - +27.7
      - -27.4
      - -27.0
      - -11.9
-     - -11.1
-     - -10.9
+     - -17.9
+     - -8.4
    * - ``scan_out``
      - +46.7
      - -18.6
      - -39.1
      - -3.9
-     - -14.6
-     - -2.8
+     - -21.3
+     - -0.3
 
 Run top-833-1 is the top at 833 ps with the south end settled, on the slice of release 1.0 (386, -52, 437 and 443 ps).
 From it the slice took 391 ps on its inputs, 470 ps on the lookup outputs and 495 ps on ``scan_out``, each with 5 ps for the difference between rebuilt layouts, and -47 ps on the lookup inputs (run slice-833-2).
@@ -396,7 +396,7 @@ From it the slice took 391 ps on its inputs, 470 ps on the lookup outputs and 49
 
 Run top-833-5 is the top once the spine's branch was brought onto the slices' arrival (section South capture branch), which launches the lookup inputs about 25 ps later against the slices' clock pins.
 From it the slice took the final window: 416 ps of inputs plus 5 ps, 421 ps in all; 448 ps on the lookup outputs and 461 ps on ``scan_out``; and -30 ps as the minimum on both inputs, where the top gave 12 to 23 ps more hold than the slice (run slice-833-3).
-Run top-833-6, the final pair, shows no offset above zero: the slice's own check covers the top on every outer group, setup and hold.
+On run top-833-6, the final pair, the top finds up to 2.9 ps less setup slack than the slice alone on the outer inputs, so the slice's own check leaves them that much short of the top's, while the top's own check gives them +45.3 ps (lookup) and +50.7 ps (``scan_in``). The outputs and every hold have slack to spare.
 The spine pins are timed at the top by the spine's own registers, so their offsets say nothing about the inner budgets, which stay at 300 ps.
 
 Clock tree
@@ -849,9 +849,11 @@ At FF an input reaches such a register at least at the reference pin's early arr
 The register must therefore take its clock at FF no later than about 9 ps after the reference pin's early arrival, which was 236 ps at FF (run grade-baseline), so about 245 ps late at FF, against 263 to 278 ps on the spine branch.
 At SS the same branch lands about 75 ps before the mean, and the input setup, whose only logic is the input buffer, keeps over 100 ps at 833 ps.
 
-The branch leaves the trunk at ``clock_trunk_2``, 224 um up the spine, through three ``BUFx4`` cells, and the tree builder builds it as a clock of its own.
+The branch leaves the trunk at ``clock_trunk_2``, 224 um up the spine, through a chain of ``BUFx4`` cells, and the tree builder builds it as a clock of its own.
 From the midpoint instead, the entries landed at 262 to 266 ps at FF, and still needed padding; straight from ``clock_trunk_2`` at 188 to 192 ps, early enough that the entries' own outputs into the south station needed 818 hold buffers (run top-833-1).
-With the three cells they land at 227 to 232 ps at FF and 366 to 371 ps at SS (late), and their inputs close hold at FF with no hold buffer.
+With three cells they landed at 235 to 239 ps at FF and 375 to 378 ps at SS (late), and their inputs closed hold at FF with no hold buffer (run top-833-1).
+Once the spine branch took its own cell (section Spine branch against the slices), the spine's mean moved about 20 ps later and the branch's registers stood 125 ps before the slices' latest at SS, over the 100 ps skew limit (run top-833-6).
+With five cells they land at 251 to 255 ps at FF and 408 to 413 ps at SS, 24 ps and 42 ps before the spine's mean, their inputs still close hold with no hold buffer (+33 ps on ``cp_ins_data[65]`` at FF), and the skew is 71.6 ps at SS and 69.0 ps at FF.
 The outputs of these registers into the south station and along the scan chains launch earlier and are repaired for hold where they moved.
 A register on this branch neither starts nor ends a scan chain, because its early clock would take the advance off the chain's input setup or its output hold at the port.
 
@@ -870,7 +872,7 @@ The top alone counts its port budgets from the mean arrival of the spine's 4,291
 At 833 ps the slices' registers landed about 20 ps after the spine's at both corners, so the input paths into the south end's registers, which keep a window of only about 13 ps between setup and hold, passed the top alone and missed flat timing by up to 17 ps (run top-833-5).
 A ``BUFx12f`` ahead of the spine branch's root brings the spine's registers onto the slices'.
 It moves the lookup inputs about 25 ps later against the slices' clock pins, which the slice's window took (section Slice outer-edge window).
-The south capture branch does not pass that cell, so it lands about 20 ps further before the spine's mean than derived above, which its input setup affords.
+The south capture branch does not pass that cell, which is why it takes two more ``BUFx4`` than the three first derived.
 
 .. list-table:: Latest rising arrival with the late derate, final layout (run top-833-6, flow's extraction, one corner a session)
    :header-rows: 1
@@ -879,17 +881,17 @@ The south capture branch does not pass that cell, so it lands about 20 ps furthe
      - SS (ps)
      - FF (ps)
    * - Slice clock pins
-     - 290.5 to 296.9
-     - 191.1 to 195.5
+     - 291.2 to 293.3
+     - 191.9 to 193.8
    * - Spine registers, mean
-     - 451.4
-     - 275.6
+     - 455.4
+     - 278.8
    * - Spine registers, range
-     - 357.5 to 469.7
-     - 220.7 to 289.5
+     - 407.9 to 469.1
+     - 249.7 to 289.9
    * - South capture branch (289 registers)
-     - 357.5 to 363.9
-     - 220.7 to 227.2
+     - 407.9 to 413.0
+     - 249.7 to 255.3
 
 
 Slice input hold

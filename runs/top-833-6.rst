@@ -1,49 +1,46 @@
 top-833-6: the final pair at 833 ps
 ===================================
 
-The slice of run slice-833-3 (421 ps on its outer inputs, 448 and 461 ps on its outputs, -30 ps minimum on its inputs) and the top with the ``BUFx12f`` ahead of the spine's branch, the reset chain and the chain ends of run top-833-5 were built from commit 1687ba1.
+The slice of run slice-833-3 (421 ps on its outer inputs, 448 and 461 ps on its outputs, -30 ps minimum on its inputs) and the top with the ``BUFx12f`` ahead of the spine's branch, the reset chain and the chain ends of run top-833-5 were built first with three ``BUFx4`` cells on the south capture branch (commit 1687ba1).
+That pair closed 833 ps everywhere (the top's worst group +27.4 ps at SS, flat timing +24.7 ps, hold +9.9 ps), but ``make check-clock-tree`` found 125.4 ps of skew at SS: with the spine's registers about 20 ps later, the branch's registers stood 125 ps before the slices' latest.
+Two more cells on the branch (commit 20e35c0) bring that to 71.6 ps at SS and 69.0 ps at FF.
+Both layouts build from their commits, and the second is the one signed off in run make-signoff-3.
 
-.. list-table:: Final pair at 833 ps (SS setup, FF hold)
+.. list-table:: Final pair (commit 20e35c0), SS setup and FF hold
    :header-rows: 1
 
    * - Check
-     - Setup (ps)
-     - Hold (ps)
+     - 889 ps
+     - 833 ps
    * - Slice, flow's final report
-     - +48.5
-     - +12.1
-   * - Top, flow's final report, functional mode
-     - +27.4
-     - +9.9
+     -
+     - +48.5 ps, +12.1 ps
    * - Top, worst group at sign-off's corners one at a time (``make path-groups``)
-     - +27.4, the merge table's entry gates
-     - +9.9
+     -
+     - -15.0 ps (``cp_req_ready`` to ``out_valid``), +9.2 ps
    * - Flat timing, functional mode
-     - +24.7
-     - +9.9
-   * - Top's outer-port report, lookup inputs
-     - +55.5
-     - +24.8
-   * - Top's outer-port report, ``scan_in``
-     - +60.9
-     - +24.3
+     - +55.9 ps, +9.2 ps
+     - -0.1 ps (``cp_req_ready`` to ``out_valid``), +9.2 ps
+   * - Flat timing, shift mode
+     - +7,048.6 ps, +9.2 ps
+     - the same
+   * - Clock tree, insertion and skew
+     - 479.5 ps and 71.6 ps at SS, 318.6 ps and 69.0 ps at FF
+     - the same
+   * - Top's outer-port report, lookup inputs and ``scan_in``
+     -
+     - +45.3 and +50.7 ps setup, +23.8 and +23.4 ps hold
 
-``make slice-window`` on this pair shows no offset above zero on any outer group (lookup inputs -0.5 ps at SS and -3.4 ps at FF, the others lower), so the slice's own check covers the top.
-The worst groups of the top at SS are the merge table's entry clock gates (+27.4 ps), ``cp_ins_valid`` to the install port's write pointer (+29.2 ps) and ``cp_ins_data`` to ``ready_q`` (+38.4 ps).
-The sign-off of this pair in both grades is run make-signoff-3.
+``cp_req_ready`` reaches ``u_ingress.out_valid`` through one ``OAI322`` and three hold buffers (``HB4``, ``HB1``, ``HB1``), 184 ps at SS.
+At FF alone that path keeps +32.9 ps of hold, 23 ps more than the flow's margin, so the flow's hold repair, which reads both corners in one session and takes one reference pin for both, pads it more than sign-off needs.
+Taking one ``HB1`` off it (14 ps at FF, 37 ps at SS) would leave +19 ps of hold and give the setup back; that is an ECO on the routed top, not yet written.
 
-The global route's busiest spot is 111% at (192.7, 356.9) um in the merge table's cluster, with 0.0% of the die above 100%, against 110% in run top-strip-6 (``make congestion-map-top MAP_RUN=top-833-6``).
+The global route's busiest spot is 112% at (192.7, 356.9) um in the merge table's cluster, with 0.0% of the die above 100%, against 110% in run top-strip-6.
+The congestion map below is of the final layout (``make congestion-map-top MAP_RUN=top-833-6``).
 
 .. figure:: ../doc/images/gongga_mcl_congestion.png
    :width: 60%
 
    Usage of each gcell of the global route of run top-833-6, estimated from the guides.
 
-Worst groups at SS, 833 ps (``make path-groups``, sign-off's slow corner alone, the flow's extraction)::
-
-  from                      to                    worst ps  endpoints within 60 ps
-  u_merge_table             u_merge_table             27.4   18
-  port cp_ins_valid         u_ingress                 29.2    2
-  port cp_ins_data          u_ingress                 38.4    2
-  u_ingress                 port cp_req_data          41.1   16
-  port scan_in_sp           u_reg_port                42.0    3
+The window measured on the final pair is in the physical design notes (section Slice outer-edge window).
