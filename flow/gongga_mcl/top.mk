@@ -1,5 +1,5 @@
 .PHONY: synth-top floorplan-top place-top cts-top global-route-top route-top final-top gds-top image-top views-top handoff \
-        early-top early-top-placed signoff-top congestion-map-top
+        early-top early-top-placed signoff-top congestion-map-top eco-top
 
 # TOP
 TOP := build/gongga_mcl
@@ -145,6 +145,14 @@ congestion-map-top:
 	python3 scripts/congestion_map.py --map $(MAP_OUT)/$(MAP_STAGE)_congestion.csv \
 	  --outlines $(MAP_OUT)/$(MAP_STAGE)_congestion_outlines.csv --stage $(MAP_STAGE) \
 	  $(if $(MAP_RUN),--run $(MAP_RUN)) --out doc/images/gongga_mcl_congestion.png
+
+# An ECO round on the routed top: make eco-top ECO_EDITS=eco/NAME.tcl ECO_NAME=NAME [ECO_FROM=STAGE]. It writes its
+# own stage and leaves 6_final as it is.
+eco-top: override private THREADS := $(TOP_THREADS)
+eco-top:
+	@mkdir -p $(TOP)/logs
+	ECO_EDITS=$(ECO_EDITS) ECO_NAME=$(ECO_NAME) $(if $(ECO_FROM),ECO_FROM=$(ECO_FROM)) \
+	  $(PNR) flow/gongga_mcl/eco.tcl 2>&1 | tee $(TOP)/logs/$(ECO_NAME).log
 
 # Early sign-off: CI does not place the top, so it judges the synthesized netlist; after place-top the
 # placed layout serves.
