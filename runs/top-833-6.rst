@@ -33,7 +33,9 @@ Both layouts build from their commits, and the second is the one signed off in r
 
 ``cp_req_ready`` reaches ``u_ingress.out_valid`` through one ``OAI322`` and three hold buffers (``HB4``, ``HB1``, ``HB1``), 184 ps at SS.
 At FF alone that path keeps +32.9 ps of hold, 23 ps more than the flow's margin, so the flow's hold repair, which reads both corners in one session and takes one reference pin for both, pads it more than sign-off needs.
-Taking one ``HB1`` off it (14 ps at FF, 37 ps at SS) would leave +19 ps of hold and give the setup back; that is an ECO on the routed top, not yet written.
+An ECO round on the routed top (``make eco-top ECO_EDITS=eco/request_valid_hold.tcl ECO_NAME=6_1_eco``, ``flow/gongga_mcl/eco.tcl``) takes the ``HB1`` at the flag's data pin off and routes its one net again.
+On its own stage the request port's worst path is then +0.9 ps (``slot_read_ptr``), the top's worst hold stays +9.2 ps and the router reports no violation.
+The round writes a stage of its own and is not yet part of ``make signoff``, so the signed-off layout is the one without it.
 
 The global route's busiest spot is 112% at (192.7, 356.9) um in the merge table's cluster, with 0.0% of the die above 100%, against 110% in run top-strip-6.
 The congestion map below is of the final layout (``make congestion-map-top MAP_RUN=top-833-6``).
