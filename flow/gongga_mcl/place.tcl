@@ -41,14 +41,15 @@ for {set pair 0} {$pair < 4} {incr pair} {
   $buffer setLocation $x [expr {([$box yMin] + [$box yMax]) / 2}]
   $buffer setPlacementStatus PLACED
   [$buffer findITerm A] connect $source
-  set source [odb::dbNet_create $block core_rst_pair$pair]
+  # A net may not share its cell's name: netlist readers and SPEF's node names would take one for the other.
+  set source [odb::dbNet_create $block core_rst_n_pair$pair]
   [$buffer findITerm Y] connect $source
   foreach index [list [expr {2 * $pair}] [expr {2 * $pair + 1}]] {
     set pin [[$block findInst u_slice$index] findITerm core_rst_n]
     $pin disconnect
     $pin connect $source
   }
-  lappend reset_nets core_rst_pair$pair
+  lappend reset_nets core_rst_n_pair$pair
 }
 set_dont_touch [get_nets $reset_nets]
 set_dont_touch [get_cells core_rst_pair*]
