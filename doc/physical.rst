@@ -852,8 +852,10 @@ At SS the same branch lands about 75 ps before the mean, and the input setup, wh
 The branch leaves the trunk at ``clock_trunk_2``, 224 um up the spine, through a chain of ``BUFx4`` cells, and the tree builder builds it as a clock of its own.
 From the midpoint instead, the entries landed at 262 to 266 ps at FF, and still needed padding; straight from ``clock_trunk_2`` at 188 to 192 ps, early enough that the entries' own outputs into the south station needed 818 hold buffers (run top-833-1).
 With three cells they landed at 235 to 239 ps at FF and 375 to 378 ps at SS (late), and their inputs closed hold at FF with no hold buffer (run top-833-1).
-Once the spine branch took its own cell (section Spine branch against the slices), the spine's mean moved about 20 ps later and the branch's registers stood 125 ps before the slices' latest at SS, over the 100 ps skew limit (run top-833-6).
-With five cells they land at 251 to 255 ps at FF and 408 to 413 ps at SS, 24 ps and 42 ps before the spine's mean, their inputs still close hold with no hold buffer (+33 ps on ``cp_ins_data[65]`` at FF), and the skew is 71.6 ps at SS and 69.0 ps at FF.
+Once the spine branch took its own cell (section Spine branch against the slices), the spine's mean moved about 20 ps later, and the branch's registers stood 125 ps before the slices' latest at SS, over the 100 ps skew limit.
+With five cells the skew was 71.6 ps, but sign-off's port-register check found them 53.3 ps before the mean at SS, over its window of 5% of the period (41.65 ps at 833 ps, 44.45 ps at 889 ps).
+With six cells they land at 269 to 274 ps at FF and 437 to 443 ps at SS, about 10 and 20 ps before the spine's mean, their inputs still close hold at FF with no hold buffer (+25 ps on ``cp_ins_data[65]``), and the skew is 44.5 ps at SS and 51.3 ps at FF (run top-833-6).
+The derivation above is therefore a bound: the registers must take their clock no later than about 245 ps at FF against the release's reference, and no earlier than the port-register window allows, and the six cells put them between the two.
 The outputs of these registers into the south station and along the scan chains launch earlier and are repaired for hold where they moved.
 A register on this branch neither starts nor ends a scan chain, because its early clock would take the advance off the chain's input setup or its output hold at the port.
 
@@ -872,7 +874,7 @@ The top alone counts its port budgets from the mean arrival of the spine's 4,291
 At 833 ps the slices' registers landed about 20 ps after the spine's at both corners, so the input paths into the south end's registers, which keep a window of only about 13 ps between setup and hold, passed the top alone and missed flat timing by up to 17 ps (run top-833-5).
 A ``BUFx12f`` ahead of the spine branch's root brings the spine's registers onto the slices'.
 It moves the lookup inputs about 25 ps later against the slices' clock pins, which the slice's window took (section Slice outer-edge window).
-The south capture branch does not pass that cell, which is why it takes two more ``BUFx4`` than the three first derived.
+The south capture branch does not pass that cell, which is one reason it takes more ``BUFx4`` than the three first derived.
 
 .. list-table:: Latest rising arrival with the late derate, final layout (run top-833-6, flow's extraction, one corner a session)
    :header-rows: 1
@@ -881,17 +883,17 @@ The south capture branch does not pass that cell, which is why it takes two more
      - SS (ps)
      - FF (ps)
    * - Slice clock pins
-     - 291.2 to 293.3
-     - 191.9 to 193.8
+     - 290.3 to 294.1
+     - 190.8 to 193.5
    * - Spine registers, mean
-     - 455.4
-     - 278.8
+     - 459.5
+     - 280.8
    * - Spine registers, range
-     - 407.9 to 469.1
-     - 249.7 to 289.9
+     - 437.1 to 472.4
+     - 267.1 to 289.6
    * - South capture branch (289 registers)
-     - 407.9 to 413.0
-     - 249.7 to 255.3
+     - 437.1 to 443.0
+     - 267.1 to 273.5
 
 
 Slice input hold
