@@ -855,7 +855,7 @@ With three cells they landed at 235 to 239 ps at FF and 375 to 378 ps at SS (lat
 Once the spine branch took its own cell (section Spine branch against the slices), the spine's mean moved about 20 ps later, and the branch's registers stood 125 ps before the slices' latest at SS, over the 100 ps skew limit.
 With five cells the skew was 71.6 ps, but sign-off's port-register check found them 53.3 ps before the mean at SS, over its window of 5% of the period (41.65 ps at 833 ps, 44.45 ps at 889 ps).
 With six cells they land at 269 to 274 ps at FF and 437 to 443 ps at SS, about 10 and 20 ps before the spine's mean, their inputs still close hold at FF with no hold buffer (+25 ps on ``cp_ins_data[65]``), and the skew is 44.5 ps at SS and 51.3 ps at FF (run top-833-6).
-The derivation above is therefore a bound: the registers must take their clock no later than about 245 ps at FF against the release's reference, and no earlier than the port-register window allows, and the six cells put them between the two.
+The derivation above gives the late bound, which moves with the reference: against the final layout's reference pin (about 254 ps early at FF) it is about 263 ps, and the entries' actual input paths, longer than the 28 ps assumed, leave them +25 ps of hold at 269 to 274 ps. The early bound is sign-off's port-register window, and six cells put the branch between the two.
 The outputs of these registers into the south station and along the scan chains launch earlier and are repaired for hold where they moved.
 A register on this branch neither starts nor ends a scan chain, because its early clock would take the advance off the chain's input setup or its output hold at the port.
 
