@@ -7,11 +7,16 @@ The clocks, resets, test ports, control-plane streams and register port enter at
 These notes give what the chip team needs to place the block, wire it and close timing, supply and test around it.
 What the ports and registers do is given in the interface document (Gongga-MCL interface), and how the block is built in the specification and the slice physical design.
 
+One layout serves two speed grades, 1.125 GHz with a core period of 889 ps and 1.2 GHz with 833 ps.
+Both are signed off at SS (0.63 V, 100 C) with 5% OCV and for hold at FF, and every other target is the same in both: the port budgets in ps, the clock insertion delay and skew, the SLVT share and the channels.
+The flow builds both levels at 833 ps, and the same GDS of each level is signed off once per grade.
+Where a figure depends on the period, its table gives a column for each grade.
+
 Each slice stands 1.296 um in from the die edge, and the port strip between the slice and the edge holds one buffer of the top for every lookup and slice scan port.
-The layout figures below come from run top-strip-6 of the top and run slice-strip-3 of the slice that it is built on, and every table names its run.
-Run make-signoff-2 (``make signoff`` at commit 8f3fe2d) rebuilt both levels into layouts identical byte for byte to those two and took them through the whole sign-off, which both levels passed (section Sign-off).
-Its figures therefore hold for the layouts of runs top-strip-6 and slice-strip-3.
-The die and the slice outline are frozen and did not change with the strips.
+The layouts are those of runs slice-833-3 and top-833-6, the top in its final form of commit 789990e, with six buffers on its south capture branch (section Clock).
+Run make-signoff-3 rebuilt both levels in a clean clone and took them through the sign-off of both grades, the slice before the top (section Sign-off).
+The figures of release 1.0 (run make-signoff-2, commit 8f3fe2d, 889 ps only) are history and appear only where a table compares with them.
+The die and the slice outline are frozen and did not change with the speed grades.
 
 Outline
 -------
@@ -19,7 +24,7 @@ Outline
 The slice outline was frozen at the RTL freeze for 53% utilization of its cells, taps and SRAMs at the floorplan, and every size of the top follows from it (Gongga-MCL specification, section RTL freeze).
 The floorplan script derives the die from the slice's abstract.
 
-.. list-table:: Outline of the top, run top-strip-6
+.. list-table:: Outline of the top, run top-833-6
    :header-rows: 1
 
    * - Item
@@ -76,7 +81,7 @@ The block uses every metal layer over its whole area, so no chip-level wire can 
 
 Over each slice the gaps between the M7 straps are routing blockages, less twice the M7 spacing on each side of a strap, which leaves too little room for a wire.
 No signal of the top therefore crosses a slice, and every wire between the spine and a slice ends on the slice's inner edge.
-M8 and M9 carry only the mesh, and the sign-off configuration of the top takes M7 as its top routing layer and M9 as its top supply layer.
+M8 and M9 carry only the mesh, and the sign-off configurations of the top take M7 as their top routing layer and M9 as their top supply layer.
 The clock trunk runs on M7 at twice the width and spacing.
 
 .. list-table:: M7 blockages over the slices
@@ -87,7 +92,7 @@ The clock trunk runs on M7 at twice the width and spacing.
      - Run
    * - M7 blockages between the straps over the eight slices
      - 268
-     - top-strip-6
+     - make-signoff-3
 
 Pins
 ----
@@ -97,14 +102,14 @@ A port buffer (``BUFx4_ASAP7_75t_L``) in the strip joins each port to its slice 
 The buffers are fixed in the floorplan, so neither placement nor repair moves or resizes them.
 All other ports, ``core_clk`` among them, enter at the south end of the spine on M3 and M5, with the clock on M5 at the middle of the die.
 The slice's pin placer orders the pins of each edge by their wires, so the bits of a bus are not in sequence along the edge, and the pin placer of the top does the same at the south end.
-Each scan chain's input and output pins stand side by side.
+The input and output pins of each slice scan chain stand side by side, while those of the spine's chains are spread along the south end.
 The slice's own signal pins are on M4 as well, the lookup and scan pins on its outer edge and those towards the spine on its inner edge, with ``core_clk`` at the middle.
 Its supply pins are M6 straps across the whole slice.
 Exact places are in the top's DEF and the slice's abstract.
 
 .. BEGIN PIN TABLES, written by scripts/pin_tables.py (make pin-tables). Edit the script, not the tables.
 
-The tables below are generated from the top's DEF (``build/gongga_mcl/2_floorplan.def``) and the slice's abstract (``build/mcl_slice/views/mcl_slice.lef``) of run top-strip-6.
+The tables below are generated from the top's DEF (``build/gongga_mcl/2_floorplan.def``) and the slice's abstract (``build/mcl_slice/views/mcl_slice.lef``) of run top-833-6.
 The die is 379.89 x 669.33 um, and the slice 169.94 x 159.84 um.
 
 .. list-table:: Slices and their outer edges (um)
@@ -125,7 +130,7 @@ The die is 379.89 x 669.33 um, and the slice 169.94 x 159.84 um.
      - 1.296
      - 0.000
      - 0.042
-     - 52.428 to 120.108
+     - 45.228 to 117.036
    * - 1
      - ``u_slice1``
      - east
@@ -133,7 +138,7 @@ The die is 379.89 x 669.33 um, and the slice 169.94 x 159.84 um.
      - 208.656
      - 0.000
      - 379.848
-     - 52.428 to 120.108
+     - 45.228 to 117.036
    * - 2
      - ``u_slice2``
      - west
@@ -141,7 +146,7 @@ The die is 379.89 x 669.33 um, and the slice 169.94 x 159.84 um.
      - 1.296
      - 169.824
      - 0.042
-     - 222.252 to 289.932
+     - 215.052 to 286.860
    * - 3
      - ``u_slice3``
      - east
@@ -149,7 +154,7 @@ The die is 379.89 x 669.33 um, and the slice 169.94 x 159.84 um.
      - 208.656
      - 169.824
      - 379.848
-     - 222.252 to 289.932
+     - 215.052 to 286.860
    * - 4
      - ``u_slice4``
      - west
@@ -157,7 +162,7 @@ The die is 379.89 x 669.33 um, and the slice 169.94 x 159.84 um.
      - 1.296
      - 339.648
      - 0.042
-     - 392.076 to 459.756
+     - 384.876 to 456.684
    * - 5
      - ``u_slice5``
      - east
@@ -165,7 +170,7 @@ The die is 379.89 x 669.33 um, and the slice 169.94 x 159.84 um.
      - 208.656
      - 339.648
      - 379.848
-     - 392.076 to 459.756
+     - 384.876 to 456.684
    * - 6
      - ``u_slice6``
      - west
@@ -173,7 +178,7 @@ The die is 379.89 x 669.33 um, and the slice 169.94 x 159.84 um.
      - 1.296
      - 509.472
      - 0.042
-     - 561.900 to 629.580
+     - 554.700 to 626.508
    * - 7
      - ``u_slice7``
      - east
@@ -181,7 +186,7 @@ The die is 379.89 x 669.33 um, and the slice 169.94 x 159.84 um.
      - 208.656
      - 509.472
      - 379.848
-     - 561.900 to 629.580
+     - 554.700 to 626.508
 
 All 1,896 outer-edge ports are on M4, 237 for each pipe.
 Each pipe's ports stand at the same heights above its slice's south edge, given below for every pipe (``{p}`` is the pipe).
@@ -202,70 +207,70 @@ The DEF holds 1,896 port buffers ``BUFx4_ASAP7_75t_L`` in the strips between the
      - out
      - 128
      - M4
-     - 52.428 to 103.788
+     - 45.228 to 97.260
      - mixed
    * - ``lkp{p}_rsp_status``
      - out
      - 2
      - M4
-     - 70.476 to 85.164
-     - bit 0 highest, in order
+     - 56.076 to 79.212
+     - bit 0 lowest, in order
    * - ``scan_in_s{p}``
      - in
      - 16
      - M4
-     - 85.932 to 88.908
+     - 73.836 to 76.812
      - mixed
    * - ``scan_out_s{p}``
      - out
      - 16
      - M4
-     - 86.028 to 88.812
+     - 73.932 to 76.716
      - mixed
    * - ``lkp{p}_rsp_handle``
      - out
      - 16
      - M4
-     - 89.004 to 98.796
+     - 87.372 to 96.876
      - mixed
    * - ``lkp{p}_rsp_valid``
      - out
      - 1
      - M4
-     - 90.732
+     - 93.516
      - single
    * - ``lkp{p}_req_addr``
      - in
      - 32
      - M4
-     - 104.364 to 120.108
+     - 103.308 to 117.036
      - mixed
    * - ``lkp{p}_req_net``
      - in
      - 8
      - M4
-     - 108.396 to 114.732
+     - 109.164 to 115.212
+     - mixed
+   * - ``lkp{p}_req_handle``
+     - in
+     - 16
+     - M4
+     - 112.140 to 113.676
      - mixed
    * - ``lkp{p}_req_ready``
      - out
      - 1
      - M4
-     - 112.044
+     - 113.868
      - single
    * - ``lkp{p}_req_valid``
      - in
      - 1
      - M4
-     - 113.580
+     - 114.540
      - single
-   * - ``lkp{p}_req_handle``
-     - in
-     - 16
-     - M4
-     - 113.868 to 115.596
-     - mixed
 
-The scan chains' pin pairs stand from south to north in the order 15, 12, 11, 1, 6, 4, 2, 3, 5, 10, 0, 7, 8, 9, 13, 14.
+The scan chains' pin pairs stand from south to north in the order 15, 14, 13, 12, 9, 2, 1, 5, 3, 7, 8, 6, 11, 0, 10, 4.
 
 .. list-table:: South-end ports, west to east (um)
    :header-rows: 1
@@ -276,123 +281,127 @@ The scan chains' pin pairs stand from south to north in the order 15, 12, 11, 1,
      - Bits
      - Layer
      - x
-   * - ``rp_wdata``
-     - in
-     - 32
-     - M3 18, M5 14
-     - 172.305 to 199.020
-   * - ``scan_in_sp``
-     - in
-     - 16
-     - M3 9, M5 7
-     - 172.620 to 207.084
    * - ``scan_out_sp``
      - out
      - 16
-     - M3 9, M5 7
-     - 172.809 to 206.028
+     - M3 7, M5 9
+     - 172.236 to 205.137
+   * - ``rp_wdata``
+     - in
+     - 32
+     - M3 17, M5 15
+     - 172.377 to 206.433
    * - ``cp_ins_data``
      - in
      - 144
-     - M3 88, M5 56
-     - 173.196 to 194.841
+     - M3 100, M5 44
+     - 172.593 to 206.001
+   * - ``reg_clk``
+     - in
+     - 1
+     - M3
+     - 176.553
+   * - ``reg_rst_n``
+     - in
+     - 1
+     - M5
+     - 176.940
+   * - ``rp_req``
+     - in
+     - 1
+     - M5
+     - 177.036
+   * - ``rp_ack``
+     - out
+     - 1
+     - M3
+     - 177.057
+   * - ``rp_addr``
+     - in
+     - 8
+     - M3 5, M5 3
+     - 178.281 to 181.809
+   * - ``rp_rdata``
+     - out
+     - 32
+     - M3 21, M5 11
+     - 179.217 to 185.100
+   * - ``rp_write``
+     - in
+     - 1
+     - M3
+     - 179.865
+   * - ``cp_ins_valid``
+     - in
+     - 1
+     - M5
+     - 181.932
+   * - ``cp_ins_ready``
+     - out
+     - 1
+     - M3
+     - 183.249
+   * - ``cp_req_valid``
+     - out
+     - 1
+     - M3
+     - 184.257
+   * - ``test_mode``
+     - in
+     - 1
+     - M3
+     - 184.329
+   * - ``cp_req_ready``
+     - in
+     - 1
+     - M5
+     - 184.332
+   * - ``scan_en``
+     - in
+     - 1
+     - M5
+     - 186.252
    * - ``cp_req_data``
      - out
      - 64
-     - M3 36, M5 28
-     - 182.673 to 193.113
+     - M3 37, M5 27
+     - 187.497 to 199.500
+   * - ``core_rst_n``
+     - in
+     - 1
+     - M5
+     - 188.076
    * - ``core_clk``
      - in
      - 1
      - M5
      - 189.948
-   * - ``core_rst_n``
+   * - ``scan_in_sp``
      - in
-     - 1
-     - M5
-     - 190.188
-   * - ``cp_ins_valid``
-     - in
-     - 1
-     - M3
-     - 190.377
-   * - ``cp_ins_ready``
-     - out
-     - 1
-     - M3
-     - 190.593
-   * - ``cp_req_valid``
-     - out
-     - 1
-     - M3
-     - 192.249
-   * - ``cp_req_ready``
-     - in
-     - 1
-     - M3
-     - 192.897
-   * - ``scan_en``
-     - in
-     - 1
-     - M3
-     - 194.121
-   * - ``test_mode``
-     - in
-     - 1
-     - M5
-     - 194.892
-   * - ``rp_rdata``
-     - out
-     - 32
-     - M3 20, M5 12
-     - 195.417 to 201.033
-   * - ``rp_addr``
-     - in
-     - 8
-     - M3 6, M5 2
-     - 195.921 to 197.505
-   * - ``rp_write``
-     - in
-     - 1
-     - M3
-     - 199.953
-   * - ``reg_clk``
-     - in
-     - 1
-     - M5
-     - 201.708
-   * - ``rp_ack``
-     - out
-     - 1
-     - M3
-     - 202.473
-   * - ``reg_rst_n``
-     - in
-     - 1
-     - M5
-     - 202.476
-   * - ``rp_req``
-     - in
-     - 1
-     - M3
-     - 202.545
+     - 16
+     - M3 9, M5 7
+     - 206.505 to 207.084
 
-The 325 south-end ports lie between x = 172.305 and 207.084 um, with least gaps of 0.072 um on M3 and 0.048 um on M5.
+The 325 south-end ports lie between x = 172.236 and 207.084 um, with least gaps of 0.072 um on M3 and 0.096 um on M5.
 
 .. END PIN TABLES
 
 Clock
 -----
 
-``core_clk`` (889 ps) enters at the middle of the south edge.
+``core_clk`` enters at the middle of the south edge, at 889 ps in the 1.125 GHz grade and 833 ps in the 1.2 GHz grade.
 A trunk of ``BUFx12f_ASAP7_75t_L`` buffers climbs the middle of the spine on M7 to its midpoint, splits into a balanced tree of 170 um to the middle of each half of the spine and 85 um on to each pair's row, and a tap at each row drives the clock pins of the pair's two slices, which sit at the middle of their inner edges.
 Each slice builds its own tree behind its clock pin.
-The spine's registers hang on a branch that leaves the trunk at the midpoint.
-``reg_clk`` (4.0 ns) also enters at the south end, has its own small tree, and is asynchronous to ``core_clk``.
+The spine's registers hang on a branch that leaves the trunk at the midpoint through one more ``BUFx12f_ASAP7_75t_L``, which brings them onto the arrival of the slices' registers, so that the top alone and the block timed flat count the port budgets from the same time.
+The registers that take the control-plane pins straight in, the install port's two entries and ``fence_hold`` (289 registers), hang on a south capture branch of their own.
+It leaves the trunk at ``clock_trunk_2``, 224 um up the spine, through six ``BUFx4_ASAP7_75t_L``, and lands about 20 ps before the spine's mean at SS and 10 ps at FF, early enough that the hold of those inputs closes without hold buffers (Gongga-MCL slice physical design, section South capture branch).
+With three cells the branch stood 125 ps before the slices' latest registers at SS, over the skew limit, and with five it took the clock 53.3 ps before the mean at SS, over sign-off's port-register window of 5% of the period (run top-833-6).
+``reg_clk`` (4.0 ns in both grades) also enters at the south end, has its own small tree, and is asynchronous to ``core_clk``.
 
-The arrivals below include the ``BUFx4_ASAP7_75t_L`` that the constraints put in front of the clock pin and the 5% late derate (``make check-clock-tree``, over every flop and SRAM clock pin on ``core_clk``).
+The arrivals below include the ``BUFx4_ASAP7_75t_L`` that the constraints put in front of the clock pin and the 5% late derate (``make check-clock-tree``, over every flop and SRAM clock pin on ``core_clk``, one corner a session).
+They do not depend on the period, and the check gave the same figures at 889 ps and 833 ps.
 
-.. list-table:: Clock arrival from the ``core_clk`` pin, run make-signoff-2
+.. list-table:: Clock arrival from the ``core_clk`` pin, ``make check-clock-tree``, run top-833-6
    :header-rows: 1
 
    * - Sinks
@@ -400,58 +409,75 @@ The arrivals below include the ``BUFx4_ASAP7_75t_L`` that the constraints put in
      - SS, earliest to latest (ps)
      - FF, earliest to latest (ps)
    * - Spine registers
-     - 4,289
-     - 431.8 to 454.6
-     - 263.8 to 284.1
+     - 4,291
+     - 437.1 to 472.4
+     - 267.1 to 289.6
    * - Slices 0 and 1 (pair 0)
      - 9,722
-     - 445.3 to 491.0
-     - 290.4 to 329.9
+     - 438.4 to 478.9
+     - 285.2 to 317.3
    * - Slices 2 and 3 (pair 1)
      - 9,722
-     - 449.1 to 494.8
-     - 293.7 to 333.2
+     - 439.9 to 480.3
+     - 286.4 to 318.5
    * - Slices 4 and 5 (pair 2)
      - 9,722
-     - 441.4 to 487.1
-     - 287.6 to 327.2
+     - 435.9 to 476.3
+     - 283.6 to 315.7
    * - Slices 6 and 7 (pair 3)
      - 9,722
-     - 442.0 to 487.6
-     - 288.0 to 327.5
-   * - Insertion delay, all 43,177 sinks (limit 595 ps)
+     - 436.1 to 476.6
+     - 283.8 to 315.9
+   * - Insertion delay, all 43,179 sinks (limit 595 ps)
      -
-     - 494.8
-     - 333.2
+     - 480.3
+     - 318.5
    * - Skew, all sinks (limit 100 ps)
      -
-     - 63.1
-     - 69.4
+     - 44.5
+     - 51.3
 
-The figures are those of run top-strip-6 on the same layout.
+The earliest sinks of the spine are the registers of the south capture branch, as the flow's latest rising arrivals of the same layout show.
+
+.. list-table:: Latest rising arrival with the late derate, flow's extraction, one corner a session, run top-833-6
+   :header-rows: 1
+
+   * - Sinks
+     - SS (ps)
+     - FF (ps)
+   * - Slice clock pins
+     - 290.3 to 294.1
+     - 190.8 to 193.5
+   * - Spine registers, mean
+     - 459.5
+     - 280.8
+   * - South capture branch (289 registers)
+     - 437.1 to 443.0
+     - 267.1 to 273.5
 
 The port budgets count from the mean clock arrival at the block's registers, which the sign-off measures on the registers of the spine.
 The hand-off constraints count them from the register clock pin nearest that mean instead (section Views and corners).
 
-.. list-table:: Mean clock arrival at the registers, clocks check of the sign-off, run make-signoff-2
+.. list-table:: Mean clock arrival at the registers, hand-off constraints of run make-signoff-3
    :header-rows: 1
 
    * - Clock
      - SS (ps)
-     - TT (ps)
      - FF (ps)
+     - Reference pin of the hand-off
    * - ``core_clk``
-     - 433.6
-     - 329.2
-     - 270.4
+     - 428.5
+     - 262.6
+     - ``u_install_engine.release_prefix[19]$_DFF_P_/CLK``
    * - ``reg_clk``
-     - 63.1
-     - 47.2
-     - 38.0
+     - 62.9
+     - 37.1
+     - ``u_reg_port.hold_wdata[18]$_DFF_P_/CLK``
 
 The chip's clock root also drives the eight packet pipes that face the lookup ports, so the pipes' registers must be clocked at the block's mean arrival above for the budgets to hold as signed off.
 A pipe whose registers are clocked earlier than that by some delay loses that delay in setup on the block's outputs and in hold on the block's inputs, and a pipe clocked later loses it in setup on the inputs and in hold on the outputs.
-In run make-signoff-2 the slices' own registers are clocked up to 61 ps later than the mean at SS (494.8 ps against 433.6 ps), about 40 ps past the spine's latest register, and each slice closes the hold of its lookup and scan inputs inside itself against that offset (Gongga-MCL slice physical design, section Slice input hold).
+On the final layout the slices' own registers are clocked up to 52 ps later than that mean at SS (480.3 ps against 428.5 ps), about 8 ps past the spine's latest register.
+Each slice closes the hold of its lookup and scan inputs inside itself against that offset (Gongga-MCL slice physical design, sections Slice input hold and Slice outer-edge window).
 The top adds nothing there beyond its port buffer, which the slice's minimum input delays already count, because the strip buffers are held as placed and no repair pads them.
 A pipe clocked earlier than the mean arrival therefore takes the difference straight off that hold margin.
 
@@ -460,6 +486,8 @@ Resets
 
 Both resets are active low, asserted asynchronously and released through two-stage synchronizers.
 Each slice and the spine synchronize ``core_rst_n`` themselves, so the raw reset is the only reset net that crosses the top.
+It climbs the spine beside the clock trunk through one ``BUFx4_ASAP7_75t_L`` a pair (``core_rst_pair0`` to ``core_rst_pair3``, driving the nets ``core_rst_n_pair0`` to ``core_rst_n_pair3``), which is built before the first placement and kept from the repairs.
+Timed flat at 833 ps, the raw reset reaches the bypass of slice 7's synchronizer, the farthest, with 112.7 ps to spare at SS (``make check-flat-timing``, run make-signoff-3).
 ``test_mode`` bypasses every synchronizer, and must be low in functional operation.
 What each reset does at the ports is given in the interface document (Gongga-MCL interface, section Resets), and the table below sums it up for the chip.
 
@@ -485,18 +513,21 @@ What each reset does at the ports is given in the interface document (Gongga-MCL
      - Every entry is freed. Releases of requests issued before the reset are dropped and counted in ``STALE_RELEASES``.
      - No effect
    * - Timing from the pin
-     - Within one core period (889 ps) of every synchronizer, slice pins included, with no hold check. In the shift mode 10 ns, and 20 ns to ``cp_ins_ready``, ``cp_req_valid`` and ``lkp{p}_req_ready``.
+     - Within one core period (889 ps or 833 ps by grade) of every synchronizer, slice pins included, with no hold check. In the shift mode 10 ns, and 20 ns to ``cp_ins_ready``, ``cp_req_valid`` and ``lkp{p}_req_ready``.
      - Within one register port period (4.0 ns), 10 ns in the shift mode, with no hold check
+
+The cycle counts above are the same in both grades.
 
 Port budgets
 ------------
 
-The block is signed off against the budgets below, in the functional mode at 889 ps and with the same delays in the shift mode at 10 ns.
+The block is signed off against the budgets below in the functional mode at 889 ps (1.125 GHz) and at 833 ps (1.2 GHz), and with the same delays in the shift mode at 10 ns.
+The budgets are in ps and the same in both grades.
 Every delay counts from the mean clock arrival of its clock at the block's registers (section Clock), and every minimum delay is 0 ps.
 Every input is driven by a ``BUFx4_ASAP7_75t_L``, lookup outputs carry 4 fF and all other outputs 8 fF.
 The clocks carry 27 ps of setup and 8 ps of hold uncertainty, cells and wires a derate of 5% each way, and the SRAMs inside the slices 10%.
 
-.. list-table:: Port budgets of ``gongga_mcl``
+.. list-table:: Port budgets of ``gongga_mcl``, both grades
    :header-rows: 1
 
    * - Ports
@@ -560,80 +591,82 @@ The clocks carry 27 ps of setup and 8 ps of hold uncertainty, cells and wires a 
      -
      -
 
-Paths between ``reg_clk`` and ``core_clk`` inside the block are bounded by one core period and have no hold check.
+Paths between ``reg_clk`` and ``core_clk`` inside the block are bounded by one core period of the grade and have no hold check.
 ``rp_wdata[31:24]`` is not read, since no register is wider than 24 bits.
 
-The worst setup and hold are those of the sign-off's slack check in run make-signoff-2, and equal those of its earlier run on top-strip-6 together with the parasitics and electrical checks (``signoff run signoff/gongga_mcl.toml --only parasitics,electrical,slack``).
-The output paths are taken from that earlier run, and the flat figure is that of ``make check-flat-timing`` on both routed levels.
+The worst setup and hold are those of the sign-off's slack check in each grade, and the flat figures those of ``make check-flat-timing`` on both routed levels.
 
-.. list-table:: Worst slack against these budgets, both modes
+.. list-table:: Worst setup slack of the top at SS against these budgets, functional mode
    :header-rows: 1
 
-   * - Check
-     - Slack (ps)
-     - Where
+   * - Layout and check
+     - 1.125 GHz (889 ps)
+     - 1.2 GHz (833 ps)
      - Run
-   * - Setup, SS
-     - +36.5
-     - ``cp_req_ready`` into the ingress's request output register
-     - make-signoff-2
-   * - Output setup, SS
-     - +116.4
-     - ``cp_req_data[17]``
-     - top-strip-6
-   * - Hold, FF
-     - +6.1
-     - ``cp_ins_data[140]`` into the ingress (``fence_hold``)
-     - make-signoff-2
-   * - Output hold, FF
-     - +59.6
-     - ``rp_ack``
-     - top-strip-6
-   * - Flat timing of both levels, setup SS and hold FF
-     - +20.9 and +7.9
+   * - Final layout, sign-off's slack check
+     - passes, 45 of 45 items
+     - -5.0 ps, ``cp_ins_valid`` into ``u_ingress.write_ptr``, 1 of 10,876 endpoints
+     - make-signoff-3
+   * - Final layout, top alone at sign-off's corners one at a time (``make path-groups``)
      -
-     - top-strip-6, slice-strip-3
+     - -18.4 ps, ``cp_ins_valid`` into ``write_ptr``, and -13.6 ps, ``cp_ins_data[140]`` into ``ready_q``; hold +8.4 ps at FF
+     - top-833-6
+   * - Five-cell layout, sign-off's slack check
+     - passes, 45 of 45 items
+     - passes, 45 of 45 items
+     - make-signoff-3
+   * - Final layout, flat timing of both levels (``make check-flat-timing``)
+     - +47.7 ps; hold +8.4 ps at FF
+     - -8.3 ps, ``cp_ins_valid`` into ``u_ingress.write_ptr``; hold +8.4 ps at FF
+     - make-signoff-3
+
+The sign-off's figures of the 1.125 GHz grade and its hold figures are not recorded here.
+The south end's logic captures keep a window of only about 13 ps between setup and hold at 833 ps, and the one that misses moves from layout to layout, because the flow's hold repair, which reads both corners in one session, pads these inputs more than sign-off needs at FF alone (run top-833-6).
 
 Inside the block the port buffer of the strip takes its share of the pipe's budget.
 The slice's own outer budgets therefore grow by the buffer's delay at the slow corner with the late derate, and its minimum input delays by the buffer's delay at the fast corner with the early derate (Gongga-MCL slice physical design, section Slice port budgets).
-Before the strips the slice's pins lay on the die edge, and the slice of run slice-route-4 took the pipe's budgets as they are.
+At 833 ps they also move by the offset between the top's mean arrival and the slice's clock pin, measured on the routed top, with 5 ps more on the inputs for the difference between rebuilt layouts (Gongga-MCL slice physical design, section Slice outer-edge window).
+The slice takes the same budgets in both grades.
 
 .. list-table:: Outer-edge budgets of the slice itself (ps)
    :header-rows: 1
 
    * - Ports
-     - Before the strips (slice-route-4)
-     - With the port strip (slice-strip-1 on)
+     - Release 1.0 (slice-strip-3)
+     - Both grades (slice-833-3)
      - Port buffer's share
    * - Lookup inputs, max and min
-     - 355 and -65
      - 386 and -52
+     - 421 and -30
      - 31 and 13
    * - Lookup outputs, max
-     - 400
      - 437
+     - 448
      - 37
    * - ``scan_in``, max and min
-     - 355 and -50
      - 386 and -37
+     - 421 and -30
      - 31 and 13
    * - ``scan_out``, max
-     - 400
      - 443
+     - 461
      - 43 (8 fF)
-   * - Inner edge, inputs and outputs
-     - 300
-     - 300
+   * - Inner edge, inputs and outputs, max and min
+     - 300 and 0
+     - 300 and 0
      -
 
-The slice meets these budgets in its whole sign-off of run make-signoff-2, with +46.5 ps of setup at SS and +12.6 ps of hold at FF, as in the earlier partial sign-off of run slice-strip-3 (``--only``).
+On the five-cell layout of run top-833-6, whose slices and spine registers are those of the final layout, ``make slice-window`` finds up to 2.9 ps less setup slack through the outer inputs at the top than in the slice alone, so the slice's own check does not quite cover the top there, while the outputs and every hold have slack to spare (Gongga-MCL slice physical design, section Slice outer-edge window).
+The flow's outer-port report of the final layout gives those inputs +41.7 ps (lookup) and +47.1 ps (``scan_in``) of setup and at least +23.5 ps of hold at 833 ps.
+
+The slice meets these budgets in its sign-off of both grades (section Sign-off).
 
 Supply
 ------
 
 The block is fed from bumps on M9, 50 um apart on each rail and centred on the die, with the VSS array offset from the VDD array by half a pitch both ways.
 Each bump is a 16 um pad that lands on two M9 straps of its rail.
-The array follows from the die alone and does not change with the port strips.
+The array follows from the die alone and is the same in both grades.
 
 .. list-table:: Bump array (um)
    :header-rows: 1
@@ -651,7 +684,7 @@ The array follows from the die alone and does not change with the port strips.
      - 7, from 39.945 to 339.945
      - 13, from 34.665 to 634.665
 
-``scripts/bump_sources.py`` writes the feed points under every pad from the routed top's M9 straps (``make bumps``), and the sign-off configuration reads them.
+``scripts/bump_sources.py`` writes the feed points under every pad from the routed top's M9 straps (``make bumps``), and the sign-off configurations of both grades read them.
 
 .. list-table:: Power grid
    :header-rows: 1
@@ -681,75 +714,72 @@ The array follows from the die alone and does not change with the port strips.
      - M8, M9
      - mesh of 2.0 um straps in pairs on a 10 um pitch over the whole die, with a VDD strap of M9 up the middle
 
-The drop limit of 3% on each rail is shared out as 1.0% inside a slice and 2.0% from the bumps to the slice pins.
-Both are static analyses at the workload of the testbench, at the typical corner.
+The drop limit of 3% on each rail is shared out between a slice, from its M6 pins, and the top, from the bumps to the slice pins.
+The 1.125 GHz grade gives 1.0% to the slice and 2.0% to the top, and the 1.2 GHz grade 0.8% and 2.2%.
+Both are static analyses at the workload of the testbench run at the grade's period, at the typical corner, so the drop grows with the clock.
 
-.. list-table:: Static drop
+.. list-table:: Static drop, run make-signoff-3
    :header-rows: 1
 
    * - Level
+     - Grade
      - Limit
      - VDD
      - VSS
-     - Run
    * - Slice, from its M6 pins
+     - 1.125 GHz
      - 1.0%
-     - at most 0.59% (4.16 mV)
-     - at most 0.59% (4.16 mV)
-     - make-signoff-2
-   * - Top, from the bumps to the slice pins
-     - 2.0%
-     - 1.84% (12.9 mV, at ``u_slice1``)
-     - 1.25% (8.74 mV, at ``u_slice0``)
-     - make-signoff-2
-   * - Both levels
-     - 3.0%
-     - at most 2.44%
-     - at most 1.84%
-     - make-signoff-2
+     - 0.743% (5.20 mV)
+     - 0.663% (4.64 mV)
+   * - Slice, from its M6 pins
+     - 1.2 GHz
+     - 0.8%
+     - 0.792% (5.54 mV)
+     - 0.707% (4.95 mV)
 
-The slice's figure is that of its worse rail, and the sum over both levels adds it to each rail of the top.
+The top's drop from the bumps to the slice pins, and with it the sum over both levels, is not recorded here for either grade.
+In release 1.0 it was 1.84% on VDD and 1.25% on VSS at 889 ps (run make-signoff-2).
+
 The drop analysis counts each SRAM at the larger of its typical view's power and the figure of the requirements, 2.0 mW for each 256x64 or 256x32 and 3.5 mW for each 256x128 (Gongga-MCL slice physical design, section SRAM power).
-The top counts each slice with the power of the slice's own sign-off.
+The top counts each slice with the power of the slice's own sign-off in the same grade.
 
-.. list-table:: Power at the workload, TT
+.. list-table:: Power at the workload, TT, run make-signoff-3
    :header-rows: 1
 
    * - Item
      - Count
-     - Power (mW)
-     - Run
+     - 1.125 GHz (mW)
+     - 1.2 GHz (mW)
    * - ``fakeram_256x64``, node levels, at the view's figure
      - 8 a slice
      - 3.157 to 3.171 each
-     - make-signoff-2
+     - 3.360 to 3.375 each
    * - ``fakeram7_256x32``, lists, at the view's figure
      - 1 a slice
      - 3.156
-     - make-signoff-2
+     - 3.360
    * - ``fakeram_256x128``, record banks, at the view's figure and 0.35 mW
      - 4 a slice
-     - 3.155 to 3.212 each, and 0.35
-     - make-signoff-2
+     - 3.155 to 3.199 each, and 0.35
+     - 3.358 to 3.404 each, and 0.35
    * - SRAMs of one slice
      - 13
-     - 42.57
-     - make-signoff-2
+     - 42.56
+     - 44.21
    * - One slice
      -
-     - 49.29
-     - make-signoff-2
-   * - Block, eight slices and the spine
-     -
-     - 398.5, 394.3 of it in the slices
-     - make-signoff-2
+     - 49.50
+     - 51.48
+
+The power of the whole block is not recorded here for either grade. In release 1.0 it was 398.5 mW at 889 ps, 394.3 mW of it in the slices (run make-signoff-2).
 
 Scan
 ----
 
 The block has 144 scan chains, none longer than 400 flops.
+The shift mode runs at 10 ns in both grades, so scan does not depend on the grade.
 
-.. list-table:: Scan chains, ``make check-scan``
+.. list-table:: Scan chains, ``make check-scan``, run make-signoff-3
    :header-rows: 1
 
    * - Ports
@@ -757,28 +787,25 @@ The block has 144 scan chains, none longer than 400 flops.
      - Chains
      - Clock
      - Flops per chain
-     - Run
    * - ``scan_in_s{p}[15:0]``, ``scan_out_s{p}[15:0]``
      - west and east, beside slice p
      - 16 a slice, 128 in all
      - ``core_clk``
      - 301 to 303 (4,846 a slice)
-     - make-signoff-2
    * - ``scan_in_sp[14:0]``, ``scan_out_sp[14:0]``
      - south
      - 15
      - ``core_clk``
-     - 280 to 286
-     - make-signoff-2
+     - 282 to 286
    * - ``scan_in_sp[15]``, ``scan_out_sp[15]``
      - south
      - 1
      - ``reg_clk``
      - 73
-     - make-signoff-2
 
 In that run ``make check-scan`` shifted through every chain of the slice and of the spine without a mismatch.
 A chain holds flops of one clock only, so no chain needs a lockup latch.
+No register of the south capture branch starts or ends a spine chain, because its early clock would take the advance off the chain's input setup or its output hold at the port.
 Chain 15 of the spine holds the register port's front end, and the constraints time its ports on ``reg_clk``.
 The first stages of the synchronizers, and the two reset synchronizer flops of each slice, whose asynchronous reset has no scan flop in the kit, stay out of the chains.
 
@@ -796,6 +823,7 @@ Views and corners
 -----------------
 
 ``make handoff`` writes the views of both levels.
+There is one set of layout, netlist, parasitics and timing models, and a set of hand-off constraints for each grade.
 
 .. list-table::
    :header-rows: 1
@@ -809,25 +837,31 @@ Views and corners
    * - ``build/gongga_mcl/views/gongga_mcl.spef``
      - parasitics of the top's own nets, which end at the slice pins
    * - ``build/gongga_mcl/views/gongga_mcl.func.sdc``, ``gongga_mcl.shift.sdc``
-     - the top's hand-off constraints of the functional and shift modes
+     - the top's hand-off constraints of the functional and shift modes at 889 ps (1.125 GHz)
+   * - ``build/gongga_mcl/views/gongga_mcl_1200.func.sdc``, ``gongga_mcl_1200.shift.sdc``
+     - the same at 833 ps (1.2 GHz)
    * - ``build/mcl_slice/views/mcl_slice.lef``
      - abstract of the slice, every layer in use blocked over it
    * - ``build/mcl_slice/views/mcl_slice_slow.lib``, ``mcl_slice_typical.lib``, ``mcl_slice_fast.lib``
-     - timing models of the slice at SS, TT and FF, with its extracted parasitics and ``scan_en`` free
+     - timing models of the slice at SS, TT and FF, with its extracted parasitics and ``scan_en`` free, for both grades
    * - ``build/mcl_slice/views/mcl_slice.gds``, ``mcl_slice.v``, ``mcl_slice.spef``
      - layout, netlist and parasitics of the slice
    * - ``build/mcl_slice/views/mcl_slice.func.sdc``, ``mcl_slice.shift.sdc``
-     - the slice's hand-off constraints of both modes, without the driving cells
+     - the slice's hand-off constraints of both modes at 889 ps, without the driving cells
+   * - ``build/mcl_slice/views/mcl_slice_1200.func.sdc``, ``mcl_slice_1200.shift.sdc``
+     - the same at 833 ps
 
-Each hand-off SDC is the project's constraints of its mode for the routed layout, and it reads with the kit and the views alone.
+Each hand-off SDC is the project's constraints of its mode and grade for the routed layout, with the core period written in as a number, and it reads with the kit and the views alone.
+The shift constraints run at 10 ns, and those of the two grades differ only in their first comment.
 The project's own constraints count every port budget from the mean clock arrival through a helper that the sign-off provides, and the hand-off must read without it.
 In the hand-off SDC each of these budgets is written out with ``-reference_pin`` on the register clock pin nearest that mean at SS and FF together, on the routed layout with its parasitics.
 A comment above the budgets names the pin, the mean arrivals it stands for, and the pin that each corner alone would pick.
 The pins change with every layout, so the SDCs must be taken from the same run as the netlists and parasitics.
 
-``make check-handoff`` reads the views of both levels together in clean sessions: the top with the slice's abstract and the Liberty view of each corner, the top with the slice's netlist and its parasitics in every instance, and the slice alone, each with both of its hand-off SDCs.
-It fails on a missing view, an SDC that sources a file, or a name that matches nothing, and it times nothing.
-It passes on the views of runs top-strip-6 and slice-strip-3.
+``make check-handoff`` reads the views of both levels together in clean sessions, in both grades: the top with the slice's abstract and the Liberty view of each corner, the top with the slice's netlist and its parasitics in every instance, and the slice alone, each with both of its hand-off SDCs.
+It fails on a missing view, an SDC that sources a file or reads the environment, a core period other than the grade's, or a name that matches nothing, and it times nothing.
+In run make-signoff-3 all twenty sessions, ten in each grade, read the views of the final layouts with every name matched.
+On the first top of that run, whose reset buffers and the nets they drive shared their names, every session of the top failed, because the parasitics' node names of those nets read as pins of the buffers.
 
 The hand-off has no abstract and no timing model of ``gongga_mcl`` itself.
 The chip takes the outline, pins and blockages from the top's final DEF, and times the block flat from the two netlists and parasitics, as ``make check-flat-timing`` does, or with the slices by their Liberty views, as the sign-off does.
@@ -855,61 +889,71 @@ The SRAMs have no layout in the kit either, and stay empty cells in the GDS.
 Sign-off
 --------
 
-Both levels went through the whole sign-off in run make-signoff-2 and passed, the slice on 28 checks and the top on 29.
-DRC, LVS, drop, power and the other checks that had last run before the strips (runs top-route-3 and slice-route-4) now pass on the strip layouts.
-The project's own checks passed in the same run.
-``signoff/pending`` is empty, because the parasitics and port buffer items that run top-route-3 left open pass since run top-strip-6, where every outer-edge port has a buffer and wires of the top's own.
+The sign-off command runs four configurations on the one GDS of each level: ``mcl_slice`` and ``gongga_mcl`` at 889 ps, and ``mcl_slice_1200`` and ``gongga_mcl_1200`` at 833 ps.
+They differ only in the core period and in the share of the drop limit.
+The top's configuration of each grade reads the slice's views and the slice's own sign-off report of the same grade, so ``make signoff`` signs the slice off before the top in each grade.
+In run make-signoff-3 both configurations of the slice end SIGNOFF PASS on 28 checks.
+The top's first sign-off in that run, on the layout with five cells on the south capture branch, passed every check in both grades but ``clocks``, where 289 of 442 port registers took the clock outside the window of 5% of the period (run top-833-6).
+On the final layout with six cells, ``gongga_mcl_1200`` fails its slack check by 5.0 ps (section Port budgets), so the 1.2 GHz grade of the top is not signed off.
+The verdict of ``gongga_mcl`` and the other figures of the top's sign-off on the final layout are not recorded here.
 
-.. list-table:: Figures of run make-signoff-2
+.. list-table:: Sign-off of the slice, run make-signoff-3
    :header-rows: 1
 
    * - Check
-     - Top
-     - Slice
+     - ``mcl_slice`` (889 ps)
+     - ``mcl_slice_1200`` (833 ps)
    * - Verdict
-     - SIGNOFF PASS, 29 checks
      - SIGNOFF PASS, 28 checks
+     - SIGNOFF PASS, 28 checks
+   * - Setup at SS, hold at FF, every mode
+     - +106.8 ps, +11.9 ps
+     - +50.8 ps, +11.9 ps
    * - DRC markers beyond the stock rules
-     - 0 in 510 of the die's 2,546 windows
-     - pass
+     - 0 in 55 of the die's 272 windows
+     - 0 in 55 of the die's 272 windows
    * - LVS
      - pass
      - pass
-   * - Mutants caught
-     - 90.0%
-     - 93.3%
+   * - Mutants caught (control logic)
+     - 93.3%, 28 of 30 (100%)
+     - 93.3%, 28 of 30 (100%)
    * - Line and branch coverage
-     - 99.6% and 99.2%
      - 99.1% and 98.4%
-   * - Spine bus plan, least setup slack at SS
-     - +82.3 ps, ``request_queue`` into the ``cp_req`` port
-     -
-   * - Spine bus plan, least hold slack at FF
-     - +10.3 ps, ``install_pair0`` into pair tap 0
-     -
+     - 99.1% and 98.4%
+   * - Cells, buffers and ties aside (planned)
+     - 13,874 (28,000)
+     - 13,874 (28,000)
 
-The same run regenerated the spine's bus plan from the flat timing of both levels (Gongga-MCL spine bus plan).
+The slice's drop and power are in section Supply.
+
+The same run regenerated the spine's bus plan from the flat timing of both levels at both periods (Gongga-MCL spine bus plan). Its least setup slack is +94.0 ps at 889 ps and +38.0 ps at 833 ps, on the miss of pair 3 into the merge table's compare, and its least hold slack +9.9 ps, on the install word of pair 0 into its pair tap.
 
 Known limitations
 -----------------
 
 The layout of the top leaves these points:
 
-* The inputs of the south port registers need about 55 ps more hold at FF than their own paths give, because of the derate and the ingress's clock wire back south from the trunk's midpoint. The repair pads them, with four hold buffers on ``cp_ins_data[134]``, which then sets the worst flat setup path (+20.9 ps at SS, run top-strip-6). A clock branch of their own is not built (Gongga-MCL slice physical design, section Clock trunk).
-* The DRC deck checks a sample of the die's windows (510 of 2,546), and the rest is held only to the router's rules.
-* The top's own hold at FF fell to +6.1 ps on ``cp_ins_data[140]`` into the ingress (run top-strip-6), from +8.5 ps before the strips (run top-route-3).
+* The top of the final layout misses 833 ps by 5.0 ps in sign-off, on ``cp_ins_valid`` into the install port's write pointer, so the block is not signed off at 1.2 GHz. An ECO round that takes a hold buffer off such a path (``make eco-top``) closed the same kind of miss on the five-cell layout, but is not part of ``make signoff`` (run top-833-6).
+* Flat timing of both levels misses 833 ps by 8.3 ps on the same path (run make-signoff-3).
+* The slice's own check leaves its outer inputs up to 2.9 ps short of what the top finds (section Port budgets).
+* The slice's static drop at 833 ps is 0.792% on VDD against its share of 0.8%.
+* The DRC deck checks a sample of each die's windows (55 of the slice's 272 in run make-signoff-3), and the rest is held only to the router's rules.
+* The east slices take no supply halo, and the spine's straps keep clear of them by their own pattern, which no check holds to a distance (Gongga-MCL slice physical design, section Port strips).
+* The hand-off constraints name one reference pin for each budget that counts from the mean arrival, while sign-off resolves each corner alone (section Views and corners).
 
 The verification leaves these points (Gongga-MCL verification, sections Results, Known misses and Not checked):
 
 * The equivalence proof of the placed slice lets an unknown of the RTL stand for any value, so reads past the 15th row of the per-id tables are not covered.
+* The floorplan scripts replace the reset synchronizers' bypass gate with one of the same function but without the term that kept the reset with ``test_mode`` unknown, so a netlist simulation must drive ``test_mode``.
+* The slice mutant in the search for the highest free list slot (``group_highest``) is not caught, and no directed test reaches it. The testbench is locked for this release.
 * The saturation of ``STALE_RELEASES`` at 65535 is never reached, and the testbench stops at 8,200 releases.
+* The four-state simulator and seeds 1 to 5 have not been run again since the last additions to the testbench, at either period.
 * The testbench does not check the scan outputs, since the chains differ between RTL and netlist.
 * The drain rate and the delay from a release to the first repeated lookup are checked only against the two-edge rule.
 * Within a pair and around a release the table order of misses is known only within windows, so a wrong merge decision there shows only through the packets' answers.
 * A release that overtakes its own request word is sent only in the run ``queue_expiry``.
 * The second and third counterexamples of the protocol models are reached only by the sweeps of ``release_sweep`` and ``core_reset``.
-* One mutant of the slice that a run could reach is not caught (a constant bit of the search for the highest free list slot).
-* The four-state simulator and seeds 1 to 5 have not been run again since the last additions to the testbench.
 * The bus lengths of the bus plan are distances between register centres, not routed lengths.
 * The scan run of the top leaves out the slices' own chains, which the slice's run covers.
 * The SRAMs have a typical view only, so every figure on a path through them is an estimate.

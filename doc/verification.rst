@@ -10,6 +10,7 @@ Testbench
 
 The bench drives its inputs between rising edges of ``core_clk`` and reads the outputs there, so the values it reads were loaded at the last edge.
 ``core_clk`` takes its period from ``+period_ns`` (0.889 ns by default) and ``reg_clk`` runs at 4.0 ns from an odd offset, so the two drift.
+The sign-off runs the bench at the core period of its configuration, 0.889 ns for the 1.125 GHz grade and 0.833 ns for the 1.2 GHz grade.
 Both resets are asserted at time zero and released one at a time, active low.
 
 The model follows each slice edge by edge:
@@ -139,62 +140,93 @@ Figures
      - 7
      - ``latency``
 
+The figures are the same at both periods (run make-signoff-3).
 The merge latency is 6 in every slice alone and 7 for the second slice of a pair whose slices miss in the same cycle.
 The hit latency is taken in the window without holds, and every other hit is checked against its launch edge with the holds counted.
 
 Results
 -------
 
-Results on the RTL, with the wall time of each run under Verilator 5.046 as the sign-off's bench check builds it (``--binary --timing``) on the project's machine, from the sign-off run ``mut_top``.
+Results on the RTL at both core periods, with the wall time of each run under Verilator 5.046 as the sign-off's bench check builds it on the project's machine, from the slice's sign-off of each grade in run make-signoff-3 (``mcl_slice`` at 0.889 ns, ``mcl_slice_1200`` at 0.833 ns).
 
 .. list-table::
    :header-rows: 1
 
    * - Run
-     - Result
+     - Result at 0.889 ns
+     - Seconds
+     - Result at 0.833 ns
      - Seconds
    * - ``workload``
      - pass
      - 0.8
+     - pass
+     - 0.9
    * - ``latency``
+     - pass
+     - 0.3
      - pass
      - 0.4
    * - ``hold``
      - pass
-     - 1.2
+     - 1.1
+     - pass
+     - 0.6
    * - ``table_full``
      - pass
-     - 0.4
-   * - ``release_sweep``
-     - pass
-     - 0.4
-   * - ``core_reset``
-     - pass
-     - 0.7
-   * - ``overwrite``
+     - 0.5
      - pass
      - 0.3
+   * - ``release_sweep``
+     - pass
+     - 0.5
+     - pass
+     - 0.3
+   * - ``core_reset``
+     - pass
+     - 0.6
+     - pass
+     - 0.6
+   * - ``overwrite``
+     - pass
+     - 0.2
+     - pass
+     - 0.2
    * - ``queue_expiry``
      - pass
-     - 0.7
+     - 0.6
+     - pass
+     - 0.5
    * - ``hosts``
+     - pass
+     - 0.3
      - pass
      - 0.2
    * - ``reg_reset``
      - pass
-     - 1.4
+     - 1.8
+     - pass
+     - 1.6
    * - ``drain_reuse``
      - pass
-     - 3.2
+     - 3.0
+     - pass
+     - 3.4
    * - ``fence``
      - pass
-     - 0.3
+     - 0.2
+     - pass
+     - 0.2
 
-All twelve runs take about 10 seconds together.
-Before the scan check and the additions to ``overwrite``, ``reg_reset``, ``queue_expiry`` and ``drain_reuse``, the four-state simulator gave the same results, and so did Verilator with seeds 1 to 5 (``+seed=N``). Neither has been repeated since.
+All twelve runs take about 10 seconds together at 0.889 ns and 9 seconds at 0.833 ns.
+The request port's two slots and the install port's full flags (Gongga-MCL slice physical design, section South capture branch) changed no port and no cycle, and the bench passes on them unchanged.
+Before the scan check and the additions to ``overwrite``, ``reg_reset``, ``queue_expiry`` and ``drain_reuse``, the four-state simulator gave the same results at 0.889 ns, and so did Verilator with seeds 1 to 5 (``+seed=N``).
+Neither has been repeated since, and neither has run at 0.833 ns.
 
-The sign-off's coverage check over the twelve runs reaches 99.6% of the RTL's lines and 99.2% of its branches (run ``mut_top``).
+The slice's sign-off reaches 99.1% of the slice's lines and 98.4% of its branches over the twelve runs at both periods (run make-signoff-3).
 The lines left are the ``test_mode`` arm of the reset synchronizer, the default arm of the list manager's state machine, and one arm of a leaf bitmap test in the slice package.
+The coverage of the whole RTL, the request port's two slots and the install port's full flags among it, is measured by the top's sign-off, whose figures of run make-signoff-3 are not recorded here.
+Release 1.0 reached 99.6% of the RTL's lines and 99.2% of its branches (run make-signoff-2).
 
 .. list-table::
    :header-rows: 1
@@ -203,26 +235,29 @@ The lines left are the ``test_mode`` arm of the reset synchronizer, the default 
      - Run
      - All modules
      - Control logic
-   * - Top
-     - ``mut_top``
+   * - Top, release 1.0
+     - make-signoff-2
      - 27 of 30 (90.0%)
      - 19 of 20 (95.0%)
-   * - Slice
-     - ``mut_slice``
+   * - Slice, both grades
+     - make-signoff-3
      - 28 of 30 (93.3%)
      - 20 of 20 (100%)
 
+The top's mutants of run make-signoff-3 are not recorded here.
 Before the last additions to the bench the top stood at 26 of 30.
 Bit 13 of ``STALE_RELEASES`` is now caught by ``reg_reset``, and the product term of the merge table's count of free entries by the chosen patterns of ``drain_reuse``.
 
-The mutants left cannot be seen at the ports:
+The mutants left in the top of release 1.0 and in the slice of run make-signoff-3 cannot be seen at the ports:
 
 * Bit 57 of the level 0 write data, stuck at 0. Bits 63:49 of a node word are reserved, and the slice reads only bits 48:0 of the words it fetches.
 * Bit 1 of the south station's count, stuck at 0. The station never holds two words, because the engine stops only for a FENCE, and the ingress takes no word from the cycle after a FENCE until the fence has ended. The sign-off proved this mutant equivalent in an earlier run (``tb_trial``) and left it as a survivor in ``mut_top``.
 * The TTL scanner's wait for a slot's answer (``answer_seen`` held high, or ``outstanding`` held low). Counting the stations on its path, slice 0's answer reaches the scanner 8 edges after the slot is taken, and a miss channel without credit delays it by at most 3 more. The next slot waits at least 16 edges, because ``SCAN_INTERVAL`` is clamped at 16, so the wait never decides when a slot goes.
 * In the slice, bit 4 of the level 0 clear address, inverted. The clear still writes all 256 words, only in another order, and no lookup or install word reaches level 0 before it ends. With this fault put in by hand, all twelve runs passed.
 
-One slice mutant is left that a run could reach: bit 0 of the constant of one step of the search for the highest free list slot in a group (``group_highest``), inverted. It gives a wrong second spare only when that step finds the highest free slot, so slice 0 would have to take its second spare from every slot position in turn. A run that parks and drains slice 0 long enough to walk the highest free slot down through all 256 positions should reach it.
+One slice mutant is left that a run could reach: bit 0 of the constant of one step of the search for the highest free list slot in a group (``group_highest``), inverted.
+It gives a wrong second spare only when that step finds the highest free slot, so slice 0 would have to take its second spare from every slot position in turn.
+A run that parks and drains slice 0 long enough to walk the highest free slot down through all 256 positions should reach it, but no such directed test exists, and the testbench is locked for this release.
 
 Readings of the interface
 -------------------------
@@ -242,10 +277,11 @@ Known misses
 * ``reg_reset`` first failed on a write acknowledged just before a core reset and sampled by the host after it. The interface now lets such a write end either way, and the run passes. The bench requires the write to be carried out again only when the reset began before the acknowledge rose.
 * The protocol models' first counterexample (a repeated RELEASE that frees an entry while its request word still waits, with the request queue held) is reached by ``queue_expiry``. The second and third (a RELEASE repeated in the next cycle, and one that meets the allocation of its entry in the previous cycle) are reached only by the sweeps of ``release_sweep`` and ``core_reset``, not by a run aimed at them.
 * The equivalence proof of the placed slice (``make equivalence-slice``) lets an unknown of the RTL stand for any value. The slice's per-id tables have 15 rows under 4-bit merge ids, so a read past the last row is unknown in the RTL. No merge id above 14 reaches the slice, but the proof does not show that.
-* The hand-off SDCs name one register clock pin for each mean-arrival budget, the pin chosen with both corners loaded, while sign-off resolves the budget at each corner alone and there picks other pins; the file notes each corner's own pin and mean arrival. ``make check-handoff`` shows only that the views read together, and times nothing. Its session with both netlists links the hierarchy with a command that OpenROAD still marks as in development.
-* The congestion map (``make congestion-map-top``) estimates each gcell's free tracks from the guides and the blockages, and rates the router's busiest spot of run top-strip-6 at 89% where the router gives 110% of what detailed routing can fill. It shows where the load lies, not the router's own figure.
-* The east slices take no supply halo on either side, since the grid generator reads a mirrored slice's halo in two frames (Gongga-MCL physical design, section Port strips). The spine's straps keep clear of them by their own pattern, which no check holds to a distance.
-* The south port registers' inputs carry up to four hold buffers (275 ps at SS on ``cp_ins_data[134]``), which set the worst flat setup path, and the top's own worst hold at FF is on such an input (``cp_ins_data[140]``, +6.1 ps, run top-strip-6). The physical design notes, section Clock trunk, give the cause.
+* The floorplan scripts of both levels replace the reset synchronizers' bypass gate (an OAI222 from synthesis) with the OAI22 of the same function, to keep the raw reset off the synchronized one. The two agree on every known value, but the third term is what kept the reset with ``test_mode`` unknown, so a netlist simulation must drive ``test_mode``.
+* The hand-off SDCs name one register clock pin for each mean-arrival budget, the pin chosen with both corners loaded, while sign-off resolves the budget at each corner alone and there picks other pins. The file notes each corner's own pin and mean arrival. ``make check-handoff`` shows only that the views read together, and times nothing. Its session with both netlists links the hierarchy with a command that OpenROAD still marks as in development.
+* The congestion map (``make congestion-map-top``) estimates each gcell's free tracks from the guides and the blockages, and rated the router's busiest spot of run top-strip-6 at 89% where the router gives 110% of what detailed routing can fill. It shows where the load lies, not the router's own figure, and the last map drawn is that of run top-833-6.
+* The east slices take no supply halo on either side, since the grid generator reads a mirrored slice's halo in two frames (Gongga-MCL slice physical design, section Port strips). The spine's straps keep clear of them by their own pattern, which no check holds to a distance.
+* The slice's static drop at 833 ps is 0.792% on VDD against its share of 0.8% (run make-signoff-3), a margin of 0.008 points.
 * The saturation of ``STALE_RELEASES`` at 65535 is not reached. ``reg_reset`` stops at 8,200, because each release takes an edge and the run would grow by about 57,000 edges.
 * The scan outputs are not checked, because the flow stitches the chains and their values then differ between RTL and netlist.
 * The drain rate and the delay from a release to the first repeated lookup are not checked beyond the two-edge rule, since the interface gives no figure for them.
@@ -261,6 +297,8 @@ It also fails when an input file, a report section or a figure is missing.
 The checks read the flow's outputs as they stand in ``build/`` and never rebuild a layout.
 Their own outputs go to ``build/checks``.
 ``make checks`` runs them all.
+The checks that read the functional constraints (flat timing, the clock tree and the bus plan) run once at each grade's period, 889 ps and 833 ps, set on their own command line, write each grade's output to a folder named after its period, and fail when either grade fails.
+The shift mode runs at 10 ns in both grades, so flat timing times it once.
 
 .. list-table::
    :header-rows: 1
@@ -269,10 +307,10 @@ Their own outputs go to ``build/checks``.
      - What is checked
      - Limit
    * - ``check-flat-timing``
-     - Worst setup and hold slack of both levels timed flat, in the func and shift modes, at the slow and fast corners
+     - Worst setup and hold slack of both levels timed flat, in the func mode at each grade's period and in the shift mode, at the slow and fast corners
      - 0 ps
    * - ``check-clock-tree``
-     - Insertion delay and skew at every flop and SRAM clock pin on ``core_clk`` in the spine and all eight slices, at both corners
+     - Insertion delay and skew at every flop and SRAM clock pin on ``core_clk`` in the spine and all eight slices, at both corners and at each grade's period
      - 595 ps, 100 ps
    * - ``check-utilization``
      - Slice standard cells, taps and macros over the core area at the floorplan
@@ -287,14 +325,14 @@ Their own outputs go to ``build/checks``.
      - Shift through every chain of the slice and of the spine
      - 400 flops per chain, no mismatch
    * - ``check-bus-plan``
-     - Slack at every station of the spine buses, written to the bus plan
+     - Slack at every station of the spine buses at each grade's period, written to the bus plan
      - 0 ps
    * - ``check-bumps``
      - The top's bump feed points in the sign-off configuration against those written from the routed top's M9 straps
      - equal
    * - ``check-handoff`` (not in ``make checks``, run by ``make signoff``)
-     - The hand-off views of both levels read together in clean sessions from the kit and the two ``views`` folders: the top with the slice's LEF and each corner's Liberty, the top with the slice's netlist and its parasitics in every instance, and the slice alone, each with the hand-off SDC of both modes. It times nothing.
-     - no missing view, no sourced file, every name matched
+     - The hand-off views of both levels read together in clean sessions from the kit and the two ``views`` folders: the top with the slice's LEF and each corner's Liberty, the top with the slice's netlist and its parasitics in every instance, and the slice alone, each with the hand-off SDC of both modes and both grades. It times nothing.
+     - no missing view, no sourced file or environment, the grade's period, every name matched
 
 Flat timing
 ~~~~~~~~~~~
@@ -339,83 +377,98 @@ Stages between ``reg_clk`` and ``core_clk`` have no hold check.
 Results
 ~~~~~~~
 
-The figures below come from the own checks of ``make signoff`` at commit 8f3fe2d (run make-signoff-2), on the routed slice and top with the port strips, equal byte for byte to runs slice-strip-3 and top-strip-6.
-Before the strips, on runs slice-route-4 and top-route-3, the same checks passed with flat setup 17.3 ps (SS) and hold 7.8 ps (FF), insertion delay 477.7 ps (SS) and 320.9 ps (FF), and skew 50.4 ps (SS) and 59.3 ps (FF).
+The figures below come from the own checks of run make-signoff-3 on the final layouts of runs slice-833-3 and top-833-6 (commit 789990e).
+Release 1.0 passed the same checks at 889 ps alone, with flat setup +20.9 ps (SS), hold +7.9 ps (FF) and skew 63.1 ps (SS) (run make-signoff-2).
 
 .. list-table::
    :header-rows: 1
 
    * - Check
-     - Figure
+     - 1.125 GHz (889 ps)
+     - 1.2 GHz (833 ps)
      - Limit
      - Result
    * - Flat timing, func
-     - Setup 20.9 ps (SS), 166.4 ps (FF); hold 21.9 ps (SS), 7.9 ps (FF)
+     - Setup +47.7 ps (SS), +193.3 ps (FF); hold +28.5 ps (SS), +8.4 ps (FF)
+     - Setup -8.3 ps (SS), +137.3 ps (FF); hold +28.5 ps (SS), +8.4 ps (FF)
      - 0 ps
-     - pass
-   * - Flat timing, shift
-     - Setup 7226.7 ps (SS), 7603.1 ps (FF); hold 21.9 ps (SS), 7.9 ps (FF)
+     - fail at 833 ps
+   * - Flat timing, shift (10 ns, one run)
+     - Setup +7020.8 ps (SS), +7505.2 ps (FF); hold +28.5 ps (SS), +8.4 ps (FF)
+     - the same
      - 0 ps
      - pass
    * - Insertion delay
-     - 494.8 ps (SS), 333.2 ps (FF), over 43,177 sinks with all 104 SRAMs
+     - 480.3 ps (SS), 318.5 ps (FF), over 43,179 sinks with all 104 SRAMs
+     - the same
      - 595 ps
      - pass
    * - Skew
-     - 63.1 ps (SS), 69.4 ps (FF)
+     - 44.5 ps (SS), 51.3 ps (FF)
+     - the same
      - 100 ps
      - pass
    * - Slice utilization
-     - 53.01% at the floorplan, 55.39% routed (fill and decap not counted)
+     - 53.03% at the floorplan, 55.46% routed (fill and decap not counted)
+     - the same
      - 53%
      - pass
    * - SLVT share
-     - 4.6% (slice), 9.9% (top)
+     - 6.3% (slice), 12.9% (top)
+     - the same
      - 32%
      - pass
    * - Channels
      - 9.984 um between every stacked pair, spine 37.422 um
+     - the same
      - 10 um
      - pass
-   * - Scan shift
-     - Slice 16 chains of 301 to 303 flops, spine 15 chains of 280 to 286 and one of 73, no mismatch
+   * - Scan shift (10 ns)
+     - Slice 16 chains of 301 to 303 flops, spine 15 chains of 282 to 286 and one of 73, no mismatch
+     - the same
      - 400 flops
      - pass
    * - Bus stations
-     - Least setup slack 82.3 ps (``request_queue`` into the ``cp_req`` port), least hold slack 10.3 ps (``install_pair0`` into pair tap 0)
+     - Least setup +94.0 ps (``miss_pair3`` into the merge table's compare), least hold +9.9 ps (``install_pair0`` into pair tap 0)
+     - Least setup +38.0 ps, least hold +9.9 ps, at the same stations
      - 0 ps
      - pass
    * - Bump feed points
      - The committed points of ``signoff/gongga_mcl.bumps.toml`` equal those written from the routed top
+     - the same points
      - equal
      - pass
    * - Hand-off views
-     - Ten clean sessions read the views of both levels with every name matched
+     - Ten clean sessions read the views with ``gongga_mcl`` and ``mcl_slice`` SDCs, every name matched
+     - Ten sessions with the ``_1200`` SDCs, every name matched
      - no miss
      - pass
 
-Every ``-bad`` twin failed as it should on the same layouts.
+Flat timing misses 833 ps by 8.3 ps on ``cp_ins_valid`` into ``u_ingress.write_ptr``, the path on which sign-off finds the top 5.0 ps short at 833 ps (Gongga-MCL integration notes, section Port budgets), so ``make check-flat-timing`` fails.
+``make xcheck`` and the floorplan targets passed in the same run.
+With five cells on the south capture branch the skew was 71.6 ps at SS and 69.0 ps at FF, and with three it was 125.4 ps at SS, over the limit (run top-833-6).
 
 Failing inputs
 ~~~~~~~~~~~~~~
 
 Every check has a ``-bad`` target that runs it on a small wrong input from ``tests/cases/checks`` and passes only when the check fails with the expected message.
+Where a check runs in both grades, the wrong input acts in one grade only, so that the check must fail even when the other grade passes.
 
 .. list-table::
    :header-rows: 1
 
    * - Target
      - Input
-     - Failure seen
+     - Required failure
    * - ``check-flat-timing-bad``
-     - The func constraints with 600 ps of setup uncertainty (``flat_timing_uncertainty.sdc``)
-     - Setup -563.9 ps (SS)
+     - The func constraints with 600 ps of setup uncertainty at 833 ps alone (``flat_timing_uncertainty.sdc``)
+     - Setup below -100 ps at SS in the 833 ps run
    * - ``check-clock-tree-bad``
-     - The func constraints with 400 ps of source latency on ``core_clk`` (``clock_source_latency.sdc``)
-     - Insertion delay 716.6 ps (FF)
+     - The func constraints with 400 ps of source latency on ``core_clk`` at 889 ps alone (``clock_source_latency.sdc``)
+     - Insertion delay over 595 ps in the 889 ps run
    * - ``check-utilization-bad``
      - A slice outline with two SRAMs and no cells (``make_sparse_floorplan.py``)
-     - Utilization 7.86%
+     - Utilization at the floorplan off 53% (7.86%)
    * - ``check-slvt-bad``
      - A five-cell netlist with three SLVT cells (``slvt_heavy.v``)
      - SLVT share 60.0%
@@ -424,16 +477,18 @@ Every check has a ``-bad`` target that runs it on a small wrong input from ``tes
      - Channels of 14.984 um
    * - ``check-scan-bad``
      - The slice's chain listing with positions 100 and 101 of chain 3 swapped (``swap_chain_flops.py``)
-     - 24 mismatches
+     - ``SCAN FAIL`` on chain 3
    * - ``check-bus-plan-bad``
-     - A slack table with -12.0 ps at the south station (``bus_slack_negative.tsv``)
-     - Miss at the south station
+     - Slack tables of both grades, with -12.0 ps at the south station at 833 ps alone (``bus_slack_positive.tsv``, ``bus_slack_negative.tsv``)
+     - A miss at the south station at 833 ps and none at 889 ps
    * - ``check-bumps-bad``
      - The bump points written from the routed top with the first point moved to x = 1 um
      - The committed points differ
    * - ``check-handoff-bad``
-     - Two copies of the top's views, one with ``rp_req`` renamed ``rp_request`` in the functional SDC and one with the committed SDC, which sources the sign-off's helper
-     - ``port 'rp_request' not found``, and the SDC sources a file
+     - Four copies of the top's views, each with one functional SDC replaced. At 889 ps one has ``rp_req`` renamed ``rp_request`` and one the committed SDC, which sources the sign-off's helper. At 833 ps one has the 889 ps hand-off and one an SDC that reads its period from the environment.
+     - ``port 'rp_request' not found``, a sourced file, a core period of 889 ps in the 833 ps grade, and a read of the environment
+
+The ``-bad`` twins are not part of ``make signoff``, and have not been run on the layouts of run top-833-6.
 
 Not checked
 ~~~~~~~~~~~
