@@ -138,8 +138,16 @@ Area is the utilization of the core (standard cells, taps and SRAMs) and the sta
      - 0
      - 0 router violations
      - 53% at the floorplan
+   * - make-signoff-3 (slice)
+     - sign-off by ``make signoff`` at commit 20e35c0, SIGNOFF PASS at 889 ps and at 833 ps
+     - 0 (+106.8 at 889, +50.8 at 833)
+     - 0
+     - +11.9
+     - 0
+     - 0 router violations, 0 markers
+     - 53.03% at the floorplan, 3,121 um2
 
-``signoff.csv`` holds the figures of the last whole sign-off of the slice, written by ``make signoff`` with ``SIGNOFF_ARGS=--record`` at commit 8f3fe2d (run make-signoff-2).
+``signoff.csv`` holds the figures of the last whole sign-off of the slice in each grade, written by ``make signoff`` with ``SIGNOFF_ARGS=--record`` at commit 20e35c0 (run make-signoff-3).
 Run make-signoff-1 rebuilt the slice of run slice-route-4 from a clean checkout of commit 6cb157f and repeated its figures.
 
 Top runs
@@ -293,6 +301,14 @@ Area is the utilization of the die (spine cells, taps and the eight slices) and 
      - 0
      - +9.9
      - 0
+     - 0 router violations
+     - 87%
+   * - make-signoff-3 (top)
+     - sign-off at commit 789990e: 833 ps FAIL on slack (-5.0 ps, one endpoint), stopped in DRC; 889 ps see the run record
+     - -5.0 at 833
+     - -5.0 at 833
+     - passed
+     - 0 (111% at the busiest spot)
      - 0 router violations
      - 87%
 

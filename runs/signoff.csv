@@ -26,16 +26,36 @@ mcl_slice,bench_install_latency_cycles,5
 mcl_slice,bench_install_skew_cycles,0
 mcl_slice,bench_lookups_per_cycle,8
 mcl_slice,bench_merge_latency_cycles,6
-mcl_slice,cell_area_um2,3103.19
+mcl_slice,cell_area_um2,3121.05
 mcl_slice,core_area_um2,26807.9
 mcl_slice,die_area_um2,27162.9
-mcl_slice,excepted_endpoints,968
+mcl_slice,excepted_endpoints,964
 mcl_slice,exceptions,7
-mcl_slice,hold_slack_ns,0.012562
+mcl_slice,hold_slack_ns,0.011922
 mcl_slice,max_delays_ns,10.889
 mcl_slice,period_ns,0.889
-mcl_slice,power_mw,49.2916
-mcl_slice,setup_slack_ns,0.046492
-mcl_slice,synth_cells,13833
-mcl_slice,timed_endpoints,22891
-mcl_slice,wire_length_um,207091
+mcl_slice,power_mw,49.4967
+mcl_slice,setup_slack_ns,0.106818
+mcl_slice,synth_cells,13892
+mcl_slice,timed_endpoints,23009
+mcl_slice,wire_length_um,209015
+mcl_slice_1200,bench_cycles,4097
+mcl_slice_1200,bench_hit_latency_cycles,20
+mcl_slice_1200,bench_hit_latency_spread_cycles,0
+mcl_slice_1200,bench_install_latency_cycles,5
+mcl_slice_1200,bench_install_skew_cycles,0
+mcl_slice_1200,bench_lookups_per_cycle,8
+mcl_slice_1200,bench_merge_latency_cycles,6
+mcl_slice_1200,cell_area_um2,3121.05
+mcl_slice_1200,core_area_um2,26807.9
+mcl_slice_1200,die_area_um2,27162.9
+mcl_slice_1200,excepted_endpoints,964
+mcl_slice_1200,exceptions,7
+mcl_slice_1200,hold_slack_ns,0.011922
+mcl_slice_1200,max_delays_ns,10.833
+mcl_slice_1200,period_ns,0.833
+mcl_slice_1200,power_mw,51.4849
+mcl_slice_1200,setup_slack_ns,0.050818
+mcl_slice_1200,synth_cells,13892
+mcl_slice_1200,timed_endpoints,23009
+mcl_slice_1200,wire_length_um,209015
