@@ -72,4 +72,48 @@ The branch took a sixth cell (commit 789990e).
 Final top run (commit 789990e, six cells)
 -----------------------------------------
 
-@FINAL_TOP@
+The top's half ran by hand again in the same clone.
+``make gds-top image-top`` (169 s), ``make handoff`` (50 s), ``make check-bumps`` and ``make check-handoff`` (both grades, 20 sessions, 717 s) passed.
+The two top sign-offs first ran side by side at seven jobs each.
+
+* ``gongga_mcl_1200`` failed its slack check, 44 of 45 items: setup at SS -5.0 ps on ``cp_ins_valid`` into ``u_ingress.write_ptr``, 1 of 10,876 endpoints. Every other check that had ended passed (lock, placement, size, structure, design, equivalence, crossings, grid, parasitics, electrical, corners, LVS, RTL, power, macros). It was stopped in its DRC deck, which at seven jobs would have run past the end of the working session, and the miss stands in ``signoff/pending``.
+* ``gongga_mcl`` was stopped with it and started again alone with 14 jobs.
+
+``gongga_mcl`` alone with 14 jobs ended SIGNOFF PASS on 29 checks in 2,886 s: setup +51.0 ps at SS, hold +8.0 ps at FF, static drop 1.85% on VDD and 1.25% on VSS against 2.0%, 400.3 mW at the workload, mutants 93.3%.
+With the slice's 0.74%, the drop on VDD from the bumps to the slice's cells is 2.59% against 3%.
+
+The own checks ran on the final layout beside that sign-off, by the steps of ``scripts/signoff.sh``.
+
+.. list-table:: Own checks, final layout
+   :header-rows: 1
+
+   * - Check
+     - 889 ps
+     - 833 ps
+   * - ``xcheck``
+     - passed
+     - (one RTL)
+   * - Flat timing, functional mode, setup at SS and hold at FF
+     - +47.7 ps, +8.4 ps
+     - -8.3 ps (``cp_ins_valid`` into ``write_ptr``), +8.4 ps
+   * - Flat timing, shift mode
+     - +7,020.8 ps, +8.4 ps
+     - the same
+   * - Clock insertion and skew
+     - 480.3 ps and 44.5 ps at SS, 318.5 ps and 51.3 ps at FF
+     - the same
+   * - Utilization, SLVT, channels
+     - 53.03% at the floorplan; SLVT 6.3% (slice), 14.4% (top); channels 9.984 um
+     - the same
+   * - Scan shift
+     - slice 16 chains of up to 303 flops, spine 15 of 286 and one of 73, no mismatch
+     - the same
+   * - Bus stations, least setup and hold
+     - +94.0 ps and +9.9 ps
+     - +38.0 ps and +9.9 ps
+   * - Floorplan targets
+     - passed
+     - the same
+
+``runs/signoff.csv`` holds the figures of this run: the slice's in both grades and the top's at 889 ps.
+

@@ -304,7 +304,7 @@ Area is the utilization of the die (spine cells, taps and the eight slices) and 
      - 0 router violations
      - 87%
    * - make-signoff-3 (top)
-     - sign-off at commit 789990e: 833 ps FAIL on slack (-5.0 ps, one endpoint), stopped in DRC; 889 ps see the run record
+     - sign-off at commit 789990e: SIGNOFF PASS at 889 ps (29 checks); 833 ps FAIL on slack (-5.0 ps, one endpoint), stopped in DRC
      - -5.0 at 833
      - -5.0 at 833
      - passed
@@ -312,5 +312,5 @@ Area is the utilization of the die (spine cells, taps and the eight slices) and 
      - 0 router violations
      - 87%
 
-``signoff.csv`` also holds the figures of the top's last whole sign-off (run make-signoff-2), written with ``--record``.
+``signoff.csv`` also holds the figures of the top's last whole sign-off (run make-signoff-3, 889 ps), written with ``--record``.
 Run make-signoff-1 rebuilt the top of run top-route-3 from a clean checkout of commit 6cb157f and repeated its figures (SIGNOFF OPEN on its two ``tool:`` rows).

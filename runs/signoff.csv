@@ -6,19 +6,19 @@ gongga_mcl,bench_install_latency_cycles,5
 gongga_mcl,bench_install_skew_cycles,0
 gongga_mcl,bench_lookups_per_cycle,8
 gongga_mcl,bench_merge_latency_cycles,6
-gongga_mcl,cell_area_um2,3324.21
+gongga_mcl,cell_area_um2,3324.72
 gongga_mcl,core_area_um2,254272
 gongga_mcl,die_area_um2,254272
-gongga_mcl,excepted_endpoints,1191
+gongga_mcl,excepted_endpoints,1195
 gongga_mcl,exceptions,23
-gongga_mcl,hold_slack_ns,0.006133
+gongga_mcl,hold_slack_ns,0.007995
 gongga_mcl,max_delays_ns,34.889
 gongga_mcl,period_ns,0.889
-gongga_mcl,power_mw,398.459
-gongga_mcl,setup_slack_ns,0.036472
-gongga_mcl,synth_cells,16565
-gongga_mcl,timed_endpoints,24630
-gongga_mcl,wire_length_um,362864
+gongga_mcl,power_mw,400.307
+gongga_mcl,setup_slack_ns,0.050997
+gongga_mcl,synth_cells,16483
+gongga_mcl,timed_endpoints,24620
+gongga_mcl,wire_length_um,359075
 mcl_slice,bench_cycles,3995
 mcl_slice,bench_hit_latency_cycles,20
 mcl_slice,bench_hit_latency_spread_cycles,0
