@@ -13,13 +13,13 @@ set_propagated_clock [all_clocks]
 set ::clock_tree_built 1
 read_constraints
 
-# Sign-off's own extraction, where a run has left it, else the flow's.
-set spef build/signoff/$design/parasitics
-if {[file exists $spef/slow.spef] && [file exists $spef/fast.spef]} {
-  read_spef -corner slow $spef/slow.spef
-  read_spef -corner fast $spef/fast.spef
-} else {
+# The stage's own parasitics where it has them, else an extraction of its wires in this session.
+if {[file exists $build/$from.spef]} {
   read_spef $build/$from.spef
+} else {
+  extract_parasitics -ext_model_file $kit/rcx_patterns.rules
+  write_spef $build/${name}_input.spef
+  read_spef $build/${name}_input.spef
 }
 
 # Records each net's pins with their cells and places, so that the nets whose pins the edits change, resize or
@@ -59,12 +59,15 @@ dict for {net places} $after {
   }
 }
 puts "eco: $rerouted nets to route again"
-global_route -end_incremental
-detailed_route -output_drc $build/reports/${name}_drc.rpt
+# Fillers and decaps go back before the detailed route, as in the route stage, since decaps placed after it
+# can break spacing to the new wires.
 filler_placement $fill_cells
 add_global_connection -net VDD -inst_pattern .* -pin_pattern {^VDD$} -power
 add_global_connection -net VSS -inst_pattern .* -pin_pattern {^VSS$} -ground
 global_connect
+check_placement
+global_route -end_incremental
+detailed_route -output_drc $build/reports/${name}_drc.rpt
 # The top's eight unconstrained endpoints are listed, as at the final stage (the physical design notes give them).
 with_output_to_variable gaps { check_setup -verbose -unconstrained_endpoints -no_clock -loops }
 set out [open $build/reports/${name}_gaps.txt w]

@@ -3,7 +3,7 @@ source flow/common/scan.tcl
 source flow/gongga_mcl/setup.tcl
 
 set ::clock_tree_built 1
-open_top_stage 5_2_route
+open_top_stage 5_3_eco
 set_propagated_clock [all_clocks]
 
 # RESULTS

@@ -1,4 +1,4 @@
-.PHONY: synth-top floorplan-top place-top cts-top global-route-top route-top final-top gds-top image-top views-top handoff \
+.PHONY: synth-top floorplan-top place-top cts-top global-route-top route-top eco-stage-top final-top gds-top image-top views-top handoff \
         early-top early-top-placed signoff-top congestion-map-top eco-top
 
 # TOP
@@ -27,6 +27,7 @@ place-top: $(TOP)/3_place.def
 cts-top: $(TOP)/4_cts.def
 global-route-top: $(TOP)/5_1_global_route.odb
 route-top: $(TOP)/5_2_route.odb
+eco-stage-top: $(TOP)/5_3_eco.odb
 final-top: $(TOP)/6_final.def
 gds-top: $(TOP)/6_final.gds
 image-top: doc/images/gongga_mcl.png
@@ -90,8 +91,17 @@ $(TOP)/.route.sum: $(TOP)/5_1_global_route.odb FORCE
 $(TOP)/5_2_route.odb: $(TOP)/.route.sum
 	$(PNR) flow/gongga_mcl/detail_route.tcl 2>&1 | tee $(TOP)/logs/5_2_route.log
 
+# ECO stage on the routed top: hold buffers on paths that miss setup are made faster where their hold allows
+# (flow/gongga_mcl/hold_trade.tcl), and the nets that change are routed again.
+$(TOP)/.eco.sum: $(TOP)/5_2_route.odb FORCE
+	@$(STAMP) $@ $< $(TOP_FLOW) flow/gongga_mcl/eco.tcl flow/gongga_mcl/hold_trade.tcl
+
+$(TOP)/5_3_eco.odb: $(TOP)/.eco.sum
+	ECO_FROM=5_2_route ECO_EDITS=flow/gongga_mcl/hold_trade.tcl ECO_NAME=5_3_eco \
+	  $(PNR) flow/gongga_mcl/eco.tcl 2>&1 | tee $(TOP)/logs/5_3_eco.log
+
 # Final database, DEF for sign-off, netlist and parasitics
-$(TOP)/.final.sum: $(TOP)/5_2_route.odb FORCE
+$(TOP)/.final.sum: $(TOP)/5_3_eco.odb FORCE
 	@$(STAMP) $@ $< $(TOP_FLOW) flow/gongga_mcl/final.tcl
 
 $(TOP)/6_final.def: $(TOP)/.final.sum

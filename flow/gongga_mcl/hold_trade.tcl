@@ -1,0 +1,138 @@
+# Edits of the routed top's ECO stage: hold buffers that the repairs left on paths that now miss setup are made
+# faster (a faster threshold or a smaller size), as far as the hold through each allows.
+#
+# The repairs pad hold on the global routes' estimates, and hold buffers come in steps, so some paths keep far
+# more hold slack at FF than the margin while they miss setup at SS: the south end's logic captures at 833 ps
+# kept 30 ps of hold at FF and missed setup by 5 ps (run make-signoff-3). For each endpoint under the setup
+# target at the slow corner, every hold buffer on its worst path is tried in each faster master; the one kept
+# leaves the worst hold through the buffer at the fast corner at the floor or above, and gains the most setup
+# (the least hold given up, where several reach the target). scan_en and test_mode stay free, as in the hold
+# repair, so that the shift paths through a buffer keep their hold too. The timing is the session's: the
+# parasitics extracted from the routed stage, which keep their wires, since a swap changes no net.
+
+set trade_setup_target 5.0   ;# ps at the slow corner
+set trade_hold_floor 20.0    ;# ps at the fast corner, above the margin for the extraction's spread (notes)
+set trade_endpoints 200      ;# most endpoints tried
+
+proc hb_masters {} {
+  set masters {}
+  foreach size {1 2 3 4} {
+    foreach vt {L R SL} {
+      set name HB${size}xp67_ASAP7_75t_$vt
+      if {[llength [get_lib_cells -quiet */$name]]} {
+        lappend masters $name
+      }
+    }
+  }
+  return $masters
+}
+
+# The least slack of path ends, which come one a path group.
+proc worst_of {paths} {
+  return [tcl::mathfunc::min {*}[lmap path $paths { get_property $path slack }]]
+}
+
+proc setup_slack_through {pin endpoint} {
+  # No path counts as no gain, so nothing is traded on it.
+  if {[catch {find_timing_paths -through $pin -to $endpoint -path_delay max -corner slow -group_path_count 1} paths] ||
+      ![llength $paths]} {
+    return -1e9
+  }
+  return [worst_of $paths]
+}
+
+proc hold_slack_through {pin} {
+  # No path counts as no hold, so nothing is traded on it.
+  if {[catch {find_timing_paths -through $pin -path_delay min -corner fast -group_path_count 1} paths] ||
+      ![llength $paths]} {
+    return -1e9
+  }
+  return [worst_of $paths]
+}
+
+# Hold buffers on a path, in the path's order.
+proc hold_buffers_on {path} {
+  set cells {}
+  foreach point [get_property $path points] {
+    set pin [get_property $point pin]
+    if {[get_property $pin direction] ne "output"} continue
+    if {[catch {get_cells -of_objects $pin} cell] || ![llength $cell]} continue
+    if {[string match HB* [get_property $cell ref_name]]} {
+      lappend cells [get_full_name $cell]
+    }
+  }
+  return [lsort -unique $cells]
+}
+
+set masters [hb_masters]
+set trade_report [open $build/reports/${name}_trade.txt w]
+puts $trade_report [format "Hold buffers made faster: setup target %.1f ps at SS, hold floor %.1f ps at FF" \
+  $trade_setup_target $trade_hold_floor]
+puts $trade_report [format "%-44s %-22s %-22s %9s %9s %9s %9s" endpoint buffer master "setup" "setup'" "hold" "hold'"]
+
+# The endpoints and their hold buffers in the functional mode, as sign-off times setup.
+set_case_analysis 0 [get_ports $scan_enable_port]
+set_case_analysis 0 [get_ports $test_mode_port]
+set ends {}
+foreach end [find_timing_paths -path_delay max -corner slow -group_path_count $trade_endpoints -endpoint_path_count 1 \
+    -slack_max $trade_setup_target -sort_by_slack] {
+  set buffers [hold_buffers_on $end]
+  if {[llength $buffers]} {
+    lappend ends [list [get_property $end endpoint] $buffers]
+  }
+}
+puts "eco: [llength $ends] endpoints under $trade_setup_target ps of setup at the slow corner with hold buffers on the path"
+
+# The trades, with scan_en and test_mode free.
+unset_case_analysis [get_ports $scan_enable_port]
+unset_case_analysis [get_ports $test_mode_port]
+set swaps 0
+set tried {}
+foreach end $ends {
+  lassign $end endpoint buffers
+  foreach buffer $buffers {
+    if {$buffer in $tried} continue
+    lappend tried $buffer
+    set cell [get_cells $buffer]
+    set output [get_pins -of_objects $cell -filter "direction == output"]
+    set setup [setup_slack_through $output $endpoint]
+    if {$setup >= $trade_setup_target} continue
+    set original [get_property $cell ref_name]
+    set hold [hold_slack_through $output]
+    # Each other master, measured in place.
+    set best {}
+    foreach master $masters {
+      if {$master eq $original} continue
+      replace_cell $cell [get_lib_cells */$master]
+      set new_setup [setup_slack_through $output $endpoint]
+      set new_hold [hold_slack_through $output]
+      if {$new_hold >= $trade_hold_floor && $new_setup > $setup} {
+        set reaches [expr {$new_setup >= $trade_setup_target}]
+        if {![llength $best]} {
+          set best [list $master $new_setup $new_hold $reaches]
+        } else {
+          lassign $best - best_setup best_hold best_reaches
+          if {($reaches && !$best_reaches) || ($reaches && $best_reaches && $new_hold > $best_hold) ||
+              (!$reaches && !$best_reaches && $new_setup > $best_setup)} {
+            set best [list $master $new_setup $new_hold $reaches]
+          }
+        }
+      }
+    }
+    if {[llength $best]} {
+      lassign $best master new_setup new_hold
+      incr swaps
+    } else {
+      set master $original
+      set new_setup $setup
+      set new_hold $hold
+    }
+    replace_cell $cell [get_lib_cells */$master]
+    puts $trade_report [format "%-44s %-22s %-22s %9.1f %9.1f %9.1f %9.1f" [get_full_name $endpoint] $buffer \
+      "$original>$master" $setup $new_setup $hold $new_hold]
+  }
+}
+puts "eco: $swaps hold buffers made faster, [llength $tried] tried"
+puts $trade_report "$swaps hold buffers made faster, [llength $tried] tried"
+close $trade_report
+set_case_analysis 0 [get_ports $test_mode_port]
