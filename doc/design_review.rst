@@ -112,8 +112,8 @@ Where the run has not yet passed on the design, the verification document lists 
    * - G2
      - The top's worst setup was ``cp_req_ready`` into the request output register (+36.5 ps at 889 ps, about -19.5 ps at 833 ps), with ``cp_ins_valid`` into the ingress count nearly as tight. An earlier capture clock at the south end would take its advance straight off their setup and cut the hold of the ``cp_*`` outputs.
      - high
-     - Only the plain data captures (the install port's entries and ``fence_hold``) take an early clock, from ``clock_trunk_2`` through three ``BUFx4``, derived in the physical design notes (section South capture branch). The logic captures stay on the spine's branch and were closed by their logic: the request port became two slots read through a multiplexer, so ``cp_req_ready`` reaches only the valid flags and the read pointer, and the install port's count became a full flag per entry.
-     - The entries' inputs close hold at FF with no hold buffer (run top-833-1); ``cp_req_ready`` and ``cp_ins_valid`` pass setup at 833 ps and hold at FF (runs top-833-6, make-signoff-3); ``make check-clock-tree`` at both corners in both grades (run make-signoff-3)
+     - Only the plain data captures (the install port's entries and ``fence_hold``) take an early clock, from ``clock_trunk_2`` through six ``BUFx4``, derived in the physical design notes (section South capture branch). The logic captures stay on the spine's branch and were closed by their logic: the request port became two slots read through a multiplexer, so ``cp_req_ready`` reaches only the valid flags and the read pointer, and the install port's count became a full flag per entry. The hold buffers that the repairs left on those paths beyond their need are made faster by the ECO stage on the routed top (physical design notes, section ECO stage).
+     - The entries' inputs close hold at FF with no hold buffer (run top-833-1); ``cp_req_ready`` and ``cp_ins_valid`` pass setup at 833 ps (+15.3 ps on ``write_ptr``) and hold at FF (run top-833-7; whole sign-off in run make-signoff-4); ``make check-clock-tree`` at both corners in both grades (run make-signoff-3)
    * - G3
      - The testbench and its reference model fix the hit response at stage 20, install at 5 cycles, merge at 6 and the fence count at the pipeline depth. Both grades share the RTL, so an added stage would fail the bench in both and the 1.125 GHz grade would lose its sign-off.
      - high

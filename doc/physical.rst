@@ -952,6 +952,65 @@ A lower target density for the whole spine moved the spot without lowering it an
 The placement therefore caps the density over the merge table's cluster alone at 40%, over the span that its cells take in the first placement, and removes the cap before legalization.
 The busiest spot is then 110% of what the detailed router can fill, with 0.1% of the die above 100%, against 113% and 0.1% on the wider spine (run top-strip-6).
 
+ECO stage
+~~~~~~~~~
+
+The repairs pad hold on the global routes' estimates, and hold buffers come in steps, so a few paths leave the detailed route with far more hold slack at FF than the margin while they miss setup at SS.
+At 833 ps the south end's logic captures, ``cp_ins_valid`` into ``u_ingress.write_ptr`` and ``full0`` and ``cp_req_ready`` into ``ready_q``, kept about 30 ps of hold at FF with three hold buffers each (up to 147 ps at SS), and ``write_ptr`` missed setup by 5.0 ps in sign-off (run make-signoff-3).
+The stage ``5_3_eco`` (``flow/gongga_mcl/eco.tcl`` with ``flow/gongga_mcl/hold_trade.tcl``) takes the routed database, extracts its wires, and for each endpoint under 5 ps of setup at SS tries every hold buffer on the worst path in each other ``HB`` master, measured in place.
+It keeps the master that gains the most setup while the worst hold through the buffer stays at 20 ps or more at FF, with ``scan_en`` and ``test_mode`` free as in the hold repair, so that shift paths keep their hold as well.
+The floor of 20 ps is the hold margin of 10 ps and the flow's extraction's spread, below.
+The swaps change no net, only the cells' masters, so the session's parasitics hold while the stage measures; the nets of the changed cells are routed again after the fillers are placed.
+The stage writes its table to ``reports/5_3_eco_trade.txt``.
+
+.. list-table:: Swaps of the ECO stage at 833 ps (run top-833-7, flow's extraction; setup at SS and hold at FF through the buffer, ps)
+   :header-rows: 1
+
+   * - Endpoint
+     - Buffer
+     - Master
+     - Setup before
+     - Setup after
+     - Hold before
+     - Hold after
+   * - ``write_ptr``
+     - ``hold10760``
+     - ``HB3xp67`` R to SL
+     - -20.0
+     - +13.2
+     - +46.0
+     - +38.9
+   * - ``ready_q``
+     - ``hold10788``
+     - ``HB1xp67`` R to SL
+     - -15.2
+     - +1.6
+     - +35.5
+     - +31.8
+   * - ``ready_q``
+     - ``hold7061``
+     - ``HB2xp67`` R to ``HB3xp67`` SL
+     - +1.6
+     - +10.1
+     - +31.3
+     - +32.1
+   * - ``full0``
+     - ``hold10765``
+     - ``HB1xp67`` R to SL
+     - -9.6
+     - +9.2
+     - +27.2
+     - +23.7
+
+After the stage the top's functional setup at SS is +2.0 ps in the flow's own extraction, and hold at FF is unchanged at +8.4 ps.
+Sign-off's slack check, run alone on this layout, gives +11.4 ps of setup and +8.0 ps of hold at 833 ps, and +67.4 ps of setup at 889 ps (run top-833-7).
+
+The flow's extraction and sign-off's differ.
+Both read the kit's rules, but on the same layout the flow's extraction gives the top's nets 61.24 pF in all, and the parasitics that sign-off writes 57.74 pF, 6% less, over the same 27,047 nets (run make-signoff-3).
+On the south end's paths the flow read setup about 10 ps worse and hold about 8 ps better than sign-off (``write_ptr`` before the stage: -15.2 against -5.1 ps at SS, +39.3 against +31.5 ps at FF).
+That is the spread that the stage's hold floor allows for, and the reason why ``scripts/path_groups.tcl``, which reads the flow's parasitics, read such paths up to 14 ps worse than sign-off.
+The flow's own timing is therefore an estimate on the pessimistic side for setup and the optimistic side for hold, and the figures that count are sign-off's.
+
 The final stage writes the database and DEF before extraction, then the netlist without taps and fillers and the parasitics of the top's own nets, which end at the slice pins.
 The GDS merges the final DEF with the cells' layouts and the slice's GDS in KLayout, with the platform's layer map.
 The slice's GDS is copied into its cell, whose eight instances the DEF places (R0 in the west, MY in the east), with its kit cells mapped onto those of the top and its SRAMs left as empty cells.

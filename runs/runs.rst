@@ -311,6 +311,14 @@ Area is the utilization of the die (spine cells, taps and the eight slices) and 
      - 0 (111% at the busiest spot)
      - 0 router violations
      - 87%
+   * - top-833-7
+     - ECO stage at commit 41acb09 on the layout of make-signoff-3; sign-off ``--only slack,parasitics,corners``: 833 ps setup +11.4, 889 ps setup +67.4
+     - 0 (+11.4 at 833)
+     - 0
+     - +8.0
+     - 0 (111% at the busiest spot)
+     - 0 router violations on the 14 rerouted nets
+     - 87%
 
-``signoff.csv`` also holds the figures of the top's last whole sign-off (run make-signoff-3, 889 ps), written with ``--record``.
+``signoff.csv`` holds, for the top at 889 ps, the figures of run make-signoff-3 with setup, cell area and wire length of the ECO stage's layout (run top-833-7, ``--record`` with ``--only``), and for the top at 833 ps the figures of that layout written by ``--record`` with ``--only`` (runs top-833-7 and make-signoff-4, section Record).
 Run make-signoff-1 rebuilt the top of run top-route-3 from a clean checkout of commit 6cb157f and repeated its figures (SIGNOFF OPEN on its two ``tool:`` rows).
