@@ -225,7 +225,7 @@ Neither has been repeated since, and neither has run at 0.833 ns.
 
 The slice's sign-off reaches 99.1% of the slice's lines and 98.4% of its branches over the twelve runs at both periods (run make-signoff-3).
 The lines left are the ``test_mode`` arm of the reset synchronizer, the default arm of the list manager's state machine, and one arm of a leaf bitmap test in the slice package.
-The coverage of the whole RTL, the request port's two slots and the install port's full flags among it, is measured by the top's sign-off, whose figures of run make-signoff-3 are not recorded here.
+The coverage of the whole RTL, the request port's two slots and the install port's full flags among it, is measured by the top's sign-off: 99.6% of the lines and 99.2% of the branches in both grades (run make-signoff-4).
 Release 1.0 reached 99.6% of the RTL's lines and 99.2% of its branches (run make-signoff-2).
 
 .. list-table::
@@ -240,15 +240,19 @@ Release 1.0 reached 99.6% of the RTL's lines and 99.2% of its branches (run make
      - 27 of 30 (90.0%)
      - 19 of 20 (95.0%)
    * - Slice, both grades
-     - make-signoff-3
+     - make-signoff-3, make-signoff-4
      - 28 of 30 (93.3%)
      - 20 of 20 (100%)
+   * - Top, both grades
+     - make-signoff-4
+     - 28 of 30 (93.3%)
+     - 19 of 20 (95.0%)
 
-The top's mutants of run make-signoff-3 are not recorded here.
+In run make-signoff-4 the top's survivors were bit 57 of slice 0's level 0 write data stuck at 0, and the TTL scanner's ``answer_seen`` stuck at 1 (all modules) and ``outstanding`` stuck at 0 (control logic), in both grades.
 Before the last additions to the bench the top stood at 26 of 30.
 Bit 13 of ``STALE_RELEASES`` is now caught by ``reg_reset``, and the product term of the merge table's count of free entries by the chosen patterns of ``drain_reuse``.
 
-The mutants left in the top of release 1.0 and in the slice of run make-signoff-3 cannot be seen at the ports:
+The mutants left in the top of release 1.0 and of run make-signoff-4 and in the slice of runs make-signoff-3 and make-signoff-4 cannot be seen at the ports:
 
 * Bit 57 of the level 0 write data, stuck at 0. Bits 63:49 of a node word are reserved, and the slice reads only bits 48:0 of the words it fetches.
 * Bit 1 of the south station's count, stuck at 0. The station never holds two words, because the engine stops only for a FENCE, and the ingress takes no word from the cycle after a FENCE until the fence has ended. The sign-off proved this mutant equivalent in an earlier run (``tb_trial``) and left it as a survivor in ``mut_top``.
@@ -377,7 +381,7 @@ Stages between ``reg_clk`` and ``core_clk`` have no hold check.
 Results
 ~~~~~~~
 
-The figures below come from the own checks of run make-signoff-3 on the final layouts of runs slice-833-3 and top-833-6 (commit 789990e).
+The figures below come from the own checks of run make-signoff-4 (commit a52ffa1) on the layouts of runs slice-833-3 and top-833-7.
 Release 1.0 passed the same checks at 889 ps alone, with flat setup +20.9 ps (SS), hold +7.9 ps (FF) and skew 63.1 ps (SS) (run make-signoff-2).
 
 .. list-table::
@@ -389,12 +393,12 @@ Release 1.0 passed the same checks at 889 ps alone, with flat setup +20.9 ps (SS
      - Limit
      - Result
    * - Flat timing, func
-     - Setup +47.7 ps (SS), +193.3 ps (FF); hold +28.5 ps (SS), +8.4 ps (FF)
-     - Setup -8.3 ps (SS), +137.3 ps (FF); hold +28.5 ps (SS), +8.4 ps (FF)
+     - Setup +69.7 ps (SS), +202.9 ps (FF); hold +28.5 ps (SS), +8.4 ps (FF)
+     - Setup +13.7 ps (SS), +146.9 ps (FF); hold +28.5 ps (SS), +8.4 ps (FF)
      - 0 ps
-     - fail at 833 ps
+     - pass
    * - Flat timing, shift (10 ns, one run)
-     - Setup +7020.8 ps (SS), +7505.2 ps (FF); hold +28.5 ps (SS), +8.4 ps (FF)
+     - Setup +7021.9 ps (SS), +7505.7 ps (FF); hold +28.5 ps (SS), +8.4 ps (FF)
      - the same
      - 0 ps
      - pass

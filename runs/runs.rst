@@ -319,6 +319,14 @@ Area is the utilization of the die (spine cells, taps and the eight slices) and 
      - 0 (111% at the busiest spot)
      - 0 router violations on the 14 rerouted nets
      - 87%
+   * - make-signoff-4
+     - ``make signoff`` with ``--release`` at commit a52ffa1: SIGNOFF PASS in all four configurations, record 22 of 22 in each; own checks 18 of 18
+     - 0 (+11.4 at 833, +67.4 at 889)
+     - 0
+     - +8.0
+     - 0 (111% at the busiest spot)
+     - 0 beyond the stock rules
+     - 87%
 
 ``signoff.csv`` holds, for the top at 889 ps, the figures of run make-signoff-3 with setup, cell area and wire length of the ECO stage's layout (run top-833-7, ``--record`` with ``--only``), and for the top at 833 ps the figures of that layout written by ``--record`` with ``--only`` (runs top-833-7 and make-signoff-4, section Record).
 Run make-signoff-1 rebuilt the top of run top-route-3 from a clean checkout of commit 6cb157f and repeated its figures (SIGNOFF OPEN on its two ``tool:`` rows).

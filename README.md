@@ -5,7 +5,7 @@ Eight lookup slices, one hardened partition (`mcl_slice`) placed eight times in 
 Each slice walks a stride-4 tree bitmap trie in its own copy of the map cache (13 SRAMs) and answers one lookup per cycle.
 Misses are folded by resolution prefix in the merge table, sent to the control plane, and repeated in their slice when the control plane releases them.
 
-![Routed top of run top-833-6: the eight slices with their SRAMs in four mirrored pairs, and the spine's cells coloured by unit](doc/images/gongga_mcl.png)
+![Routed top of run make-signoff-4, equal byte for byte to the picture of run top-833-6: the eight slices with their SRAMs in four mirrored pairs, and the spine's cells coloured by unit](doc/images/gongga_mcl.png)
 
 The design is described in `doc/`: the specification (`specification.rst`), the interface seen at the ports and registers (`interface.rst`), the review table (`design_review.rst`), the protocol models (`models.rst`), the verification plan and results (`verification.rst`), the physical plan (`physical.rst`), the bus plan (`bus_plan.rst`, generated) and the notes for placing the block in the chip (`integration.rst`).
 Runs that decided something are recorded in `runs/`.
@@ -14,34 +14,32 @@ Runs that decided something are recorded in `runs/`.
 
 The RTL is frozen as of commit ef9f912, with a die of 379.89 x 669.33 um (254,272 um2, 1.76 : 1) and a slice of 169.94 x 159.84 um, as the specification records (Gongga-MCL specification, section RTL freeze); both outlines stand as goals of the sign-off.
 The flow builds both levels at 833 ps, and the same GDS is signed off at each level in both grades: by `mcl_slice` and `gongga_mcl` at 889 ps and by `mcl_slice_1200` and `gongga_mcl_1200` at 833 ps (Gongga-MCL slice physical design, section Speed grades).
-The figures below are those of run make-signoff-3 (`make signoff` from a clean checkout, the slice at commit 20e35c0 and the top at commit 789990e, the same layouts as the working tree's) unless a row names another run.
+The figures below are those of run make-signoff-4 (`make signoff` from a clean checkout of commit a52ffa1 with `SIGNOFF_ARGS=--release`) unless a row names another run.
 All timing, power and drop figures rest on the SRAMs' typical-only Liberty views and are estimates.
 
-Run make-signoff-3 signed off the slice in both grades (SIGNOFF PASS on 28 checks each).
-The top's sign-off of the final layout at 1.125 GHz ended SIGNOFF PASS on 29 checks, so the 1.125 GHz grade is signed off at both levels on the new layout.
-Flat timing, the clock tree and every other own check pass at 889 ps on the final layout.
-At 1.2 GHz the top's sign-off failed its slack check by 5.0 ps on one endpoint and was stopped there, and flat timing misses by 8.3 ps on the same path; both stand in `signoff/pending`.
+Closed: run make-signoff-4 signed off all four configurations under the release bars, each SIGNOFF PASS with its record check at 22 of 22 figures (slices 29 checks, tops 30), and every own check passed in both grades (18 passed, 0 failed; runs/make-signoff-4.rst).
+Both speed grades are therefore signed off at both levels on one layout, and `signoff/pending` is empty.
 
-What changed for the 1.2 GHz grade (runs grade-baseline, top-833-1 to top-833-6, slice-833-1 and slice-833-3):
+What changed for the 1.2 GHz grade (runs grade-baseline, top-833-1 to top-833-7, slice-833-1 and slice-833-3):
 
-* The install port's entries and `fence_hold` take the control-plane pins on a clock branch of their own from the trunk below the midpoint, whose arrival is set against the spine's mean, so their inputs close hold without a hold buffer (section South capture branch).
+* The install port's entries and `fence_hold` take the control-plane pins on a clock branch of their own from the trunk below the midpoint, whose arrival is set against the spine's mean, so their inputs close hold without a hold buffer (Gongga-MCL slice physical design, section South capture branch).
 * The request port is two slots read through a multiplexer and the install port has a full flag per entry, so `cp_req_ready` and `cp_ins_valid` reach a few registers through one term. No cycle changed, and the testbench passes unchanged in both grades.
 * A cell ahead of the spine branch brings the spine's registers onto the slices', so that the top alone and flat timing count the port budgets from the same mean arrival, and the raw core reset climbs the spine through one buffer a pair.
 * The slice's outer-edge window was measured on the routed top and moved by the offset it showed: 421 ps on the lookup and scan inputs with -30 ps as their minimum, 448 ps on the lookup outputs and 461 ps on `scan_out` (section Slice outer-edge window).
+* An ECO stage on the routed top gives four over-padded hold buffers on the south end's logic captures a faster master where their hold at FF stays at 20 ps or more, which took the 1.2 GHz top from -5.0 ps to +11.4 ps of setup (section ECO stage, run top-833-7).
 
 Still open:
 
-* The 1.2 GHz top misses setup by 5.0 ps at SS on `cp_ins_valid` into the install port's write pointer, 1 of 10,876 endpoints, and flat timing at 833 ps by 8.3 ps on the same path. The south end's logic captures keep only about 13 ps between setup and hold at 833 ps, and the flow's hold repair, which reads both corners with one reference pin, pads them more than sign-off needs at FF. An ECO round on the routed top that takes one such hold buffer off (`make eco-top`, `eco/request_valid_hold.tcl`) closed the same kind of path on the previous layout (from -15.0 to +0.9 ps), and is the next step; it is not part of `make signoff` yet (runs/top-833-6.rst).
-* `gongga_mcl_1200` was stopped after its slack check to give the 1.125 GHz top's sign-off the machine, so its other checks (DRC, drop, mutants and the rest) were not run to their end on the final layout; every one that had ended passed. The same layout's `gongga_mcl` passes all of them but the drop at 833 ps (1.85% on VDD at 889 ps against 2.2% at 833 ps).
-* The release bars (`signoff run --release`) have not run on this build, so release 1.1 is not made.
-* The slice's drop at 833 ps is 0.792% on VDD against its share of 0.8%.
+* The slice's drop at 833 ps is 0.792% on VDD against its share of 0.8%, a margin of 0.008 points.
 * The slice mutant `group_highest` still has no directed test; the testbench is locked for this release.
+* The flow's own extraction reads the top's nets with 6% more capacitance than sign-off's parasitics on the same layout, so the flow's setup figures are pessimistic and its hold figures optimistic against sign-off's (section ECO stage).
+* The integration notes still give the figures of runs top-833-6 and make-signoff-3 in places, with the 1.2 GHz top listed as not signed off; the figures of run make-signoff-4 in this README, runs/make-signoff-4.rst and the verification document stand over them.
 
 Listed weaknesses and what is not checked are in the verification document (Gongga-MCL verification, sections Known misses and Not checked), and the integration notes give a line on each for the chip team.
 
 ## Targets
 
-Figures of run make-signoff-3 (slice at commit 20e35c0, top at commit 789990e), unless a row names another run.
+Figures of run make-signoff-4 (commit a52ffa1), unless a row names another run.
 All timing, power and drop figures rest on the SRAMs' typical-only Liberty views and are estimates.
 
 | Target | Limit | 1.125 GHz (889 ps) | 1.2 GHz (833 ps) | Source |
@@ -52,17 +50,17 @@ All timing, power and drop figures rest on the SRAMs' typical-only Liberty views
 | Miss to merge id, farthest pair | 7 cycles | 6 (7 for the second slice of a pair when both miss together) | the same | testbench `latency` |
 | Slice setup at SS, 5% OCV | 0 ps | +106.8 ps | +50.8 ps | sign-off |
 | Slice hold at FF | 0 ps | +11.9 ps | +11.9 ps | sign-off |
-| Top setup at SS (slices by their Liberty) | 0 ps | +51.0 ps | -5.0 ps (`cp_ins_valid` into `write_ptr`, listed in `signoff/pending`) | sign-off |
-| Top hold at FF | 0 ps | +8.0 ps | the same hold checks, passed | sign-off |
-| Flat timing, both levels, extracted, func and shift | 0 ps | setup +47.7 ps (SS), hold +8.4 ps (FF) | setup -8.3 ps (SS, listed in `signoff/pending`), hold +8.4 ps (FF) | `make check-flat-timing` |
+| Top setup at SS (slices by their Liberty) | 0 ps | +67.4 ps | +11.4 ps (`cp_ins_data[35]` into `u_ingress.entry0[35]`) | sign-off |
+| Top hold at FF | 0 ps | +8.0 ps | +8.0 ps | sign-off |
+| Flat timing, both levels, extracted, func and shift | 0 ps | setup +69.7 ps (SS), hold +8.4 ps (FF) | setup +13.7 ps (SS), hold +8.4 ps (FF) | `make check-flat-timing` |
 | Clock insertion delay, every flop and SRAM | 595 ps | 480.3 ps (SS), 318.5 ps (FF) | the same | `make check-clock-tree` |
 | Clock skew | 100 ps | 44.5 ps (SS), 51.3 ps (FF) | the same | `make check-clock-tree` |
 | Slice utilization at the floorplan | 53% | 53.03% | the same layout | `make check-utilization` |
 | Channels between partitions | 10 um | 9.984 um | the same | `make check-channels` |
-| SLVT share | 32% | 6.3% (slice), 14.4% (top) | the same | `make check-slvt` |
+| SLVT share | 32% | 6.3% (slice), 12.9% (top) | the same | `make check-slvt` |
 | Static IR drop, slice | 1.0% (889), 0.8% (833) | 0.74% (VDD), 0.66% (VSS) | 0.79% (VDD), 0.71% (VSS) | sign-off |
-| Static IR drop, top, fed at bumps 50 um apart per rail | 2.0% (889), 2.2% (833) | 1.85% (VDD), 1.25% (VSS); 2.59% on VDD with the slice's 0.74%, against 3% | not measured (run stopped) | sign-off |
-| Power at the workload, slice / top | | 49.5 mW / 400.3 mW | 51.5 mW / not measured | sign-off |
+| Static IR drop, top, fed at bumps 50 um apart per rail | 2.0% (889), 2.2% (833) | 1.85% (VDD), 1.25% (VSS); 2.59% on VDD with the slice's 0.74%, against 3% | 1.92% (VDD), 1.31% (VSS); 2.72% on VDD with the slice's 0.79%, against 3% | sign-off |
+| Power at the workload, slice / top | | 49.5 mW / 400.3 mW | 51.5 mW / 416.5 mW | sign-off |
 | Least bus-station slack, flat | 0 ps | setup +94.0 ps, hold +9.9 ps | setup +38.0 ps, hold +9.9 ps | `make check-bus-plan` |
 | Scan chains | 400 flops | 303 (slice), 286 (spine) | the same | `make check-scan` |
 | Mutants caught | 85% | 93.3% (slice), 93.3% (top) | the same | sign-off function checks |
@@ -75,7 +73,7 @@ All timing, power and drop figures rest on the SRAMs' typical-only Liberty views
 Releases are named by their commits.
 
 * Release 1.0 is commit 88c96c0, whose design, constraints and flow are those of commit 8f3fe2d. Run make-signoff-2 rebuilt that commit from a clean checkout and signed both levels off at 1.125 GHz, and the release bars of the sign-off command (`--release`, every check against `runs/signoff.csv`) passed at both levels on that build (runs/make-signoff-2.rst, section Release bars).
-* Release 1.1, the 1.2 GHz grade on the same layout, is not made yet. It waits for the 1.2 GHz top to close and for the release bars to pass on all four configurations of one build; the commit that makes it will be named here.
+* Release 1.1, the 1.2 GHz grade on the same layout, is commit a52ffa1 for its design, constraints, flow and record, with the run record and documents of the commit that names it here. Run make-signoff-4 rebuilt commit a52ffa1 from a clean checkout and signed all four configurations off under the release bars (`--release`): SIGNOFF PASS for `mcl_slice`, `mcl_slice_1200`, `gongga_mcl` and `gongga_mcl_1200`, each with its record check at 22 of 22 figures (runs/make-signoff-4.rst).
 
 ## Building and testing
 
@@ -85,7 +83,7 @@ The test command, which CI runs on every landing, is
 
 It runs the sign-off command's lock, design, bench, coverage and mutant checks at 1.125 GHz and its lock, design and bench checks at 1.2 GHz, checks that the 1.2 GHz design descriptions follow the 1.125 GHz ones (`make design-grades` writes them), the four-state check of the control outputs after reset (and its failure on a bad input), synthesizes and places the slice, proves the placed netlist equal to the RTL, holds it to the floorplan and scan targets, and runs the sign-off command's early checks on both levels. A clean clone of commit eaed033 with an empty HOME passed 14 of 14 steps in about 17 minutes.
 
-`make signoff` rebuilds the slice and the top from the checkout to GDS, signs off the slice in both grades and then the top in both grades, builds and reads back the hand-off views of both grades and runs the project's own checks in both grades, and ends with the four verdicts (in run make-signoff-3 on this machine the slice's half took 45 minutes with 12 jobs and the top's sign-off about 45 minutes a grade with 14 jobs; `SIGNOFF_JOBS` sets the sign-off's jobs, and `SIGNOFF_ARGS=--record` renews `runs/signoff.csv`).
+`make signoff` rebuilds the slice and the top from the checkout to GDS, signs off the slice in both grades and then the top in both grades, builds and reads back the hand-off views of both grades and runs the project's own checks in both grades, and ends with the four verdicts (run make-signoff-4 took about 2 hours 33 minutes with 12 jobs: about 40 minutes for the slice in both grades and 41 to 44 minutes for the top in each grade; `SIGNOFF_JOBS` sets the sign-off's jobs, and `SIGNOFF_ARGS=--record` renews `runs/signoff.csv`).
 Other targets:
 
 * `make slice` builds the slice to GDS and its views, and `make place-top`, `make route-top` and `make gds-top` build the top's stages.
