@@ -603,7 +603,11 @@ The worst setup and hold are those of the sign-off's slack check in each grade, 
      - 1.125 GHz (889 ps)
      - 1.2 GHz (833 ps)
      - Run
-   * - Final layout, sign-off's slack check
+   * - Final layout with the ECO stage, sign-off's slack check
+     - +67.4 ps, ``cp_ins_data[35]`` into ``u_ingress.entry0[35]``; hold +8.0 ps at FF
+     - +11.4 ps on the same path; hold +8.0 ps at FF
+     - make-signoff-4
+   * - Final layout before the ECO stage, sign-off's slack check
      - passes, 45 of 45 items
      - -5.0 ps, ``cp_ins_valid`` into ``u_ingress.write_ptr``, 1 of 10,876 endpoints
      - make-signoff-3
@@ -615,10 +619,10 @@ The worst setup and hold are those of the sign-off's slack check in each grade, 
      - passes, 45 of 45 items
      - passes, 45 of 45 items
      - make-signoff-3
-   * - Final layout, flat timing of both levels (``make check-flat-timing``)
-     - +47.7 ps; hold +8.4 ps at FF
-     - -8.3 ps, ``cp_ins_valid`` into ``u_ingress.write_ptr``; hold +8.4 ps at FF
-     - make-signoff-3
+   * - Final layout with the ECO stage, flat timing of both levels (``make check-flat-timing``)
+     - +69.7 ps; hold +8.4 ps at FF
+     - +13.7 ps; hold +8.4 ps at FF
+     - make-signoff-4
 
 The sign-off's figures of the 1.125 GHz grade and its hold figures are not recorded here.
 The south end's logic captures keep a window of only about 13 ps between setup and hold at 833 ps, and the one that misses moves from layout to layout, because the flow's hold repair, which reads both corners in one session, pads these inputs more than sign-off needs at FF alone (run top-833-6).
@@ -894,7 +898,8 @@ They differ only in the core period and in the share of the drop limit.
 The top's configuration of each grade reads the slice's views and the slice's own sign-off report of the same grade, so ``make signoff`` signs the slice off before the top in each grade.
 In run make-signoff-3 both configurations of the slice end SIGNOFF PASS on 28 checks.
 The top's first sign-off in that run, on the layout with five cells on the south capture branch, passed every check in both grades but ``clocks``, where 289 of 442 port registers took the clock outside the window of 5% of the period (run top-833-6).
-On the final layout with six cells, ``gongga_mcl_1200`` fails its slack check by 5.0 ps (section Port budgets), so the 1.2 GHz grade of the top is not signed off.
+On the final layout with six cells, before the ECO stage, ``gongga_mcl_1200`` failed its slack check by 5.0 ps (section Port budgets).
+In run make-signoff-4, on that layout with the ECO stage and under the release bars, all four configurations end SIGNOFF PASS: the slice on 29 checks in each grade, the top on 30; ``gongga_mcl_1200`` with setup +11.4 ps at SS, hold +8.0 ps at FF, static drop 1.92% on VDD and 1.31% on VSS against 2.2% (2.72% with the slice's 0.79%, against 3%) and 416.5 mW at the workload; ``gongga_mcl`` with setup +67.4 ps and the drop and power figures of run make-signoff-3.
 ``gongga_mcl`` ends SIGNOFF PASS on 29 checks on the final layout (run make-signoff-3): setup +51.0 ps at SS, hold +8.0 ps at FF, static drop 1.85% on VDD and 1.25% on VSS against 2.0%, 400.3 mW at the workload, mutants 93.3%. ``gongga_mcl_1200`` failed its slack check by 5.0 ps and was stopped in its DRC deck.
 
 .. list-table:: Sign-off of the slice, run make-signoff-3
@@ -934,8 +939,7 @@ Known limitations
 
 The layout of the top leaves these points:
 
-* The top of the final layout misses 833 ps by 5.0 ps in sign-off, on ``cp_ins_valid`` into the install port's write pointer, so the block is not signed off at 1.2 GHz. An ECO round that takes a hold buffer off such a path (``make eco-top``) closed the same kind of miss on the five-cell layout, but is not part of ``make signoff`` (run top-833-6).
-* Flat timing of both levels misses 833 ps by 8.3 ps on the same path (run make-signoff-3).
+* The top's 1.2 GHz setup rests on the ECO stage, which gives four hold buffers on the south end's logic captures a faster master; the flow's own extraction reads those paths about 10 ps slower and 8 ps faster at hold than sign-off does (Gongga-MCL slice physical design, section ECO stage).
 * The slice's own check leaves its outer inputs up to 2.9 ps short of what the top finds (section Port budgets).
 * The slice's static drop at 833 ps is 0.792% on VDD against its share of 0.8%.
 * The DRC deck checks a sample of each die's windows (55 of the slice's 272 in run make-signoff-3), and the rest is held only to the router's rules.

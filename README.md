@@ -33,7 +33,7 @@ Still open:
 * The slice's drop at 833 ps is 0.792% on VDD against its share of 0.8%, a margin of 0.008 points.
 * The slice mutant `group_highest` still has no directed test; the testbench is locked for this release.
 * The flow's own extraction reads the top's nets with 6% more capacitance than sign-off's parasitics on the same layout, so the flow's setup figures are pessimistic and its hold figures optimistic against sign-off's (section ECO stage).
-* The integration notes still give the figures of runs top-833-6 and make-signoff-3 in places, with the 1.2 GHz top listed as not signed off; the figures of run make-signoff-4 in this README, runs/make-signoff-4.rst and the verification document stand over them.
+* The integration notes give the top's sign-off and flat timing of run make-signoff-4, but their outline, pin, clock and per-pin tables are still those of runs top-833-6 and make-signoff-3 (the same layout but for the ECO stage's four cell masters), not drawn again from run make-signoff-4.
 
 Listed weaknesses and what is not checked are in the verification document (Gongga-MCL verification, sections Known misses and Not checked), and the integration notes give a line on each for the chip team.
 
