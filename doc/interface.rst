@@ -453,8 +453,8 @@ An access takes a few cycles of each clock, because it crosses into ``core_clk``
    * - 0x00
      - ``ID``
      - RO
-     - 0x4D434C01
-     - Block identifier and version
+     - 0x4D434C02
+     - Block identifier. Bits 7:0 are the revision, read from the revision cells
    * - 0x04
      - ``CONTROL``
      - RW
@@ -495,9 +495,54 @@ An access takes a few cycles of each clock, because it crosses into ``core_clk``
      - RO
      -
      - Bits 5:0 ``MERGE_ENTRIES``
+   * - 0x24
+     - ``FULL_REPLIES``
+     - RO, write clears
+     - 0
+     - Bits 31:0, misses answered FULL, saturating at 2^32 - 1
+   * - 0x28
+     - ``FULL_CYCLES``
+     - RO, write clears
+     - 0
+     - Bits 31:0, cycles in which no merge entry was free, saturating at 2^32 - 1
+   * - 0x2C
+     - ``MERGE_PEAK``
+     - RO, write loads the current count
+     - 0
+     - Bits 5:0, the most entries live or draining at once since the last write or core reset
 
 Other addresses read as zero and ignore writes.
+Bits of a register above those listed read as zero.
 The limits on ``TICK_DIV`` and ``SCAN_INTERVAL`` keep a full scan of the 1,024 records within 16,320 ticks, half of the 32,768 ticks in which a stamp compares correctly.
+
+Merge table counters
+~~~~~~~~~~~~~~~~~~~~
+
+The three counters let the control plane see how often and how long the merge table ran out of entries, which ``MERGE_STATUS`` shows only as it stands.
+
+* A FULL reply is a merge reply to a slice with its valid flag set and status FULL.
+  Every miss that the table answers FULL counts once, whatever the slice then does with the packet.
+  Replies NEW and MERGED, expiry notices, releases and idle cycles count nothing.
+* Up to four FULL replies come in one cycle, one from each pair of slices, and they are added in one step.
+  An add that would pass 2^32 - 1 leaves the count at 2^32 - 1.
+* ``FULL_CYCLES`` adds one for every core clock cycle in which the count of entries live or draining (``MERGE_STATUS`` bits 5:0) equals ``MERGE_ENTRIES``, and stops at 2^32 - 1.
+* ``MERGE_PEAK`` takes the count of entries live or draining whenever it exceeds the value held.
+  Since an entry can be taken only when one is free, it never exceeds ``MERGE_ENTRIES``.
+* A write to ``FULL_REPLIES`` or ``FULL_CYCLES`` clears it, and the increment of the same cycle still counts, so the register holds that increment (0 to 4 for ``FULL_REPLIES``) after the write.
+  A write to ``MERGE_PEAK`` loads the count of entries live or draining in that cycle.
+  The written data is ignored in all three.
+* A count follows its event by a few core clock cycles, and a read returns the value of the cycle in which the access reaches the core.
+  A read while the table is busy can therefore lag the events of the last few cycles.
+
+A core reset clears all three.
+A register port reset leaves them counting.
+
+Revision
+~~~~~~~~
+
+``ID`` bits 7:0 give the revision of the metal layers.
+Each bit is driven by one of a pair of tie cells placed side by side, so that a change of the lowest metal layers alone can switch it.
+This revision reads 0x02.
 
 Resets
 ------
@@ -509,7 +554,7 @@ A core reset alone:
 
 * drops every lookup in the pipelines, every parked packet, every merge entry, every queued request word and every install word not yet written;
 * holds ``lkp{p}_req_ready``, ``cp_ins_ready`` and ``cp_req_valid`` low;
-* returns the registers to their reset values and ``TIME`` to zero;
+* returns the registers to their reset values, ``TIME`` to zero and the merge table counters to zero;
 * leaves the node and record memories as they were, except that every slice then writes zero into all 256 level 0 words, so that every lookup misses until the map is built again. ``lkp{p}_req_ready`` stays low during this clear (about 260 cycles), and ``cp_ins_ready`` for 272 cycles after the reset ends;
 * leaves ``rp_ack`` low until the core is out of reset. A register access whose ``rp_ack`` has not risen when the core reset begins is carried out after the reset ends, on the registers' reset values, and in a narrow window it takes effect twice, which changes nothing for any register here. An access whose ``rp_ack`` the host sampled before the reset began is complete, and the reset returns its register to the reset value. One whose ``rp_ack`` rose before the reset but was sampled only after it may end either way.
 
