@@ -76,7 +76,7 @@ step slice_equivalence make equivalence-slice
 step slice_early signoff run signoff/mcl_slice.toml --early build/mcl_slice/3_place.def --out build/signoff/ci_slice_early
 
 # TOP CONSTRAINTS
-step top_synth make synth-top
+step top_synth make synth-top TOP_SYNTH_ALONE=1
 step top_early signoff run signoff/gongga_mcl.toml --early build/gongga_mcl/1_synth.v --out build/signoff/ci_top_early
 
 finish top_function_1200

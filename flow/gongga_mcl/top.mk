@@ -19,7 +19,12 @@ export SLICE_VIEWS ?= build/mcl_slice/views
 
 # The top reads the slice's views where the slice flow writes them, so a change to the slice rebuilds the top.
 SLICE_LEF := $(SLICE_VIEWS)/mcl_slice.lef
-SLICE_LIBS := $(wildcard $(SLICE_VIEWS)/mcl_slice_slow.lib $(SLICE_VIEWS)/mcl_slice_fast.lib)
+SLICE_LIBS = $(wildcard $(SLICE_VIEWS)/mcl_slice_slow.lib $(SLICE_VIEWS)/mcl_slice_fast.lib)
+
+# The top is synthesized with the slice's timing views, which are built first. TOP_SYNTH_ALONE=1 lets the landing
+# check synthesize the top for its early constraint check without building the slice, and the stamp then lacks
+# the views, so that a later layout build synthesizes again with them.
+TOP_SYNTH_NEEDS := $(if $(TOP_SYNTH_ALONE),,$(SLICE_VIEWS)/mcl_slice_slow.lib $(SLICE_VIEWS)/mcl_slice_fast.lib)
 
 synth-top: $(TOP)/1_synth.v
 floorplan-top: $(TOP)/2_floorplan.def
@@ -33,7 +38,7 @@ gds-top: $(TOP)/6_final.gds
 image-top: doc/images/gongga_mcl.png
 
 # Synthesis of the spine, slices kept as blocks
-$(TOP)/.synth.sum: FORCE
+$(TOP)/.synth.sum: FORCE | $(TOP_SYNTH_NEEDS)
 	@$(STAMP) $@ $(TOP_RTL) $(TOP_SDC) $(SLICE_LIBS) tools/synth.tcl tools/tools.mk
 
 $(TOP)/1_synth.v: $(TOP)/.synth.sum
