@@ -125,9 +125,19 @@ $(SLICE)/.route.sum: $(SLICE)/5_1_global_route.odb FORCE
 $(SLICE)/5_2_route.odb: $(SLICE)/.route.sum | $(SLICE)/logs
 	$(PNR) flow/mcl_slice/detail_route.tcl 2>&1 | tee $(SLICE)/logs/5_2_route.log
 
+# Extraction rules of the flow: the kit's, with every capacitance scaled by the level's factor, which brings the
+# total capacitance of the level's nets to that of sign-off's parasitics on the layout of release 1.1 (Gongga-MCL
+# slice physical design, section Extraction against sign-off).
+KIT_RULES := $(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
+EXTRACTION_SCALE_SLICE := 0.9324
+EXTRACTION_SCALE_TOP := 0.9429
+
+$(SLICE)/extraction.rules: scripts/extraction_rules.py $(KIT_RULES) Makefile | $(SLICE)/logs
+	python3 scripts/extraction_rules.py --rules $(KIT_RULES) --coupling $(EXTRACTION_SCALE_SLICE) --ground $(EXTRACTION_SCALE_SLICE) --out $@
+
 # Final database, DEF for sign-off, netlist and parasitics
-$(SLICE)/.final.sum: $(SLICE)/5_2_route.odb FORCE
-	@$(STAMP) $@ $< $(SLICE_FLOW) flow/mcl_slice/final.tcl
+$(SLICE)/.final.sum: $(SLICE)/5_2_route.odb $(SLICE)/extraction.rules FORCE
+	@$(STAMP) $@ $(filter-out FORCE,$^) $(SLICE_FLOW) flow/mcl_slice/final.tcl
 
 $(SLICE)/6_final.def: $(SLICE)/.final.sum | $(SLICE)/logs
 	$(PNR) flow/mcl_slice/final.tcl 2>&1 | tee $(SLICE)/logs/6_final.log
@@ -190,6 +200,33 @@ path-groups:
 	    GROUPS_OUT=build/path_groups $(PNR) scripts/path_groups.tcl > build/path_groups/$(GROUPS_DESIGN)_$$corner.log 2>&1 \
 	    || { tail -5 build/path_groups/$(GROUPS_DESIGN)_$$corner.log; exit 1; }; \
 	  head -20 build/path_groups/$(GROUPS_DESIGN)_$(GROUPS_STAGE)_$${corner}_$(GRADE_PERIOD).txt; \
+	done
+
+# The flow's extraction against sign-off's parasitics of the same layout, from a sign-off run whose out folder
+# FIT_RUN names: the capacitance of every net, and the factor on the kit's rules that matches the total
+# (make extraction-fit FIT_DESIGN=gongga_mcl FIT_RUN=build/signoff/NAME [FIT_STAGE=6_final])
+FIT_DESIGN ?= gongga_mcl
+FIT_STAGE ?= 6_final
+EXTRACTION_SCALE_gongga_mcl = $(EXTRACTION_SCALE_TOP)
+EXTRACTION_SCALE_mcl_slice = $(EXTRACTION_SCALE_SLICE)
+
+.PHONY: extraction-fit extraction-residual
+extraction-fit: build/$(FIT_DESIGN)/extraction.rules
+	python3 scripts/extraction_fit.py --flow build/$(FIT_DESIGN)/$(FIT_STAGE).spef \
+	  --signoff $(FIT_RUN)/parasitics/SS.spef --scale $(EXTRACTION_SCALE_$(FIT_DESIGN))
+
+# The same layout's worst endpoints, setup at SS and hold at FF, under the flow's extraction and under
+# sign-off's parasitics
+RESIDUAL_COUNT ?= 100
+
+extraction-residual: build/$(FIT_DESIGN)/extraction.rules
+	@mkdir -p build/extraction_residual
+	for corner in slow fast; do \
+	  CORE_PERIOD=$(GRADE_PERIOD) RESIDUAL_DESIGN=$(FIT_DESIGN) RESIDUAL_STAGE=$(FIT_STAGE) RESIDUAL_CORNER=$$corner \
+	    RESIDUAL_SPEF=$(FIT_RUN)/parasitics/SS.spef RESIDUAL_COUNT=$(RESIDUAL_COUNT) RESIDUAL_OUT=build/extraction_residual \
+	    $(PNR) scripts/extraction_residual.tcl > build/extraction_residual/$(FIT_DESIGN)_$$corner.log 2>&1 \
+	    || { tail -5 build/extraction_residual/$(FIT_DESIGN)_$$corner.log; exit 1; }; \
+	  grep "^residual: flow" build/extraction_residual/$(FIT_DESIGN)_$$corner.log; \
 	done
 
 # The slice's port windows against the top's WINDOW_STAGE, from the layouts as they stand

@@ -17,7 +17,7 @@ read_constraints
 if {[file exists $build/$from.spef]} {
   read_spef $build/$from.spef
 } else {
-  extract_parasitics -ext_model_file $kit/rcx_patterns.rules
+  extract_parasitics -ext_model_file $extraction_rules
   write_spef $build/${name}_input.spef
   read_spef $build/${name}_input.spef
 }
@@ -76,7 +76,7 @@ close $out
 
 save_stage $name 1
 write_verilog -remove_cells [list $tap_master {*}$fill_cells] $build/$name.v
-extract_parasitics -ext_model_file $kit/rcx_patterns.rules
+extract_parasitics -ext_model_file $extraction_rules
 write_spef $build/$name.spef
 read_spef $build/$name.spef
 report_stage $name

@@ -13,7 +13,7 @@ write_verilog -remove_cells [list $tap_master {*}$fill_cells] $build/6_final.v
 
 # EXTRACTION
 # The slices come with their own parasitics. Those of the top end at the slice pins.
-extract_parasitics -ext_model_file $kit/rcx_patterns.rules
+extract_parasitics -ext_model_file $extraction_rules
 write_spef $build/6_final.spef
 read_spef $build/6_final.spef
 

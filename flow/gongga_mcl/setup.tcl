@@ -6,6 +6,9 @@ set sdc_file constraints/gongga_mcl.func.sdc
 
 # KIT
 set kit $::env(FLOW_HOME)/platforms/asap7
+
+# The kit's extraction rules with capacitance scaled to sign-off's parasitics, written by make
+set extraction_rules $build/extraction.rules
 set tech_lef $kit/lef/asap7_tech_1x_201209.lef
 set cell_lefs [lmap vt {L R SL} { string cat $kit/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef }]
 set sram_masters {fakeram_256x64 fakeram_256x128 fakeram7_256x32}

@@ -98,16 +98,20 @@ $(TOP)/5_2_route.odb: $(TOP)/.route.sum
 
 # ECO stage on the routed top: hold buffers on paths that miss setup are made faster where their hold allows
 # (flow/gongga_mcl/hold_trade.tcl), and the nets that change are routed again.
-$(TOP)/.eco.sum: $(TOP)/5_2_route.odb FORCE
-	@$(STAMP) $@ $< $(TOP_FLOW) flow/gongga_mcl/eco.tcl flow/gongga_mcl/hold_trade.tcl
+$(TOP)/extraction.rules: scripts/extraction_rules.py $(KIT_RULES) Makefile
+	@mkdir -p $(TOP)
+	python3 scripts/extraction_rules.py --rules $(KIT_RULES) --coupling $(EXTRACTION_SCALE_TOP) --ground $(EXTRACTION_SCALE_TOP) --out $@
+
+$(TOP)/.eco.sum: $(TOP)/5_2_route.odb $(TOP)/extraction.rules FORCE
+	@$(STAMP) $@ $(filter-out FORCE,$^) $(TOP_FLOW) flow/gongga_mcl/eco.tcl flow/gongga_mcl/hold_trade.tcl
 
 $(TOP)/5_3_eco.odb: $(TOP)/.eco.sum
 	ECO_FROM=5_2_route ECO_EDITS=flow/gongga_mcl/hold_trade.tcl ECO_NAME=5_3_eco \
 	  $(PNR) flow/gongga_mcl/eco.tcl 2>&1 | tee $(TOP)/logs/5_3_eco.log
 
 # Final database, DEF for sign-off, netlist and parasitics
-$(TOP)/.final.sum: $(TOP)/5_3_eco.odb FORCE
-	@$(STAMP) $@ $< $(TOP_FLOW) flow/gongga_mcl/final.tcl
+$(TOP)/.final.sum: $(TOP)/5_3_eco.odb $(TOP)/extraction.rules FORCE
+	@$(STAMP) $@ $(filter-out FORCE,$^) $(TOP_FLOW) flow/gongga_mcl/final.tcl
 
 $(TOP)/6_final.def: $(TOP)/.final.sum
 	$(PNR) flow/gongga_mcl/final.tcl 2>&1 | tee $(TOP)/logs/6_final.log
@@ -164,7 +168,7 @@ congestion-map-top:
 # An ECO round on the routed top: make eco-top ECO_EDITS=eco/NAME.tcl ECO_NAME=NAME [ECO_FROM=STAGE]. It writes its
 # own stage and leaves 6_final as it is.
 eco-top: override private THREADS := $(TOP_THREADS)
-eco-top:
+eco-top: $(TOP)/extraction.rules
 	@mkdir -p $(TOP)/logs
 	ECO_EDITS=$(ECO_EDITS) ECO_NAME=$(ECO_NAME) $(if $(ECO_FROM),ECO_FROM=$(ECO_FROM)) \
 	  $(PNR) flow/gongga_mcl/eco.tcl 2>&1 | tee $(TOP)/logs/$(ECO_NAME).log

@@ -14,7 +14,7 @@ write_verilog -remove_cells [list $tap_master {*}$fill_cells] $build/6_final.v
 
 # EXTRACTION
 # The kit has one set of rules, which serves both corners.
-extract_parasitics -ext_model_file $kit/rcx_patterns.rules
+extract_parasitics -ext_model_file $extraction_rules
 write_spef $build/6_final.spef
 read_spef $build/6_final.spef
 
