@@ -10,9 +10,18 @@
 # repair, so that the shift paths through a buffer keep their hold too. The timing is the session's: the
 # parasitics extracted from the routed stage, which keep their wires, since a swap changes no net.
 
-set trade_setup_target 5.0   ;# ps at the slow corner
-set trade_hold_floor 20.0    ;# ps at the fast corner, above the margin for the extraction's spread (notes)
+# The target and the floor take the flow's extraction's residual against sign-off on the top's 100 worst
+# endpoints (physical notes, section Extraction against sign-off): up to 15 ps optimistic for setup at SS, and
+# within 3 ps for hold at FF, on top of the hold margin of 10 ps.
+set trade_setup_target 20.0  ;# ps at the slow corner
+set trade_hold_floor 13.0    ;# ps at the fast corner
 set trade_endpoints 200      ;# most endpoints tried
+
+# The install port's data inputs need about 20 ps of padding at FF, but the repairs gave most of them two to
+# five hold buffers, up to 185 ps at SS, against the 100 ps that their setup was derived to keep (notes,
+# section South capture branch). Their buffers are traded up to that setup.
+set trade_port_inputs {cp_ins_data[*]}
+set trade_port_target 100.0  ;# ps at the slow corner
 
 proc hb_masters {} {
   set masters {}
@@ -78,10 +87,20 @@ foreach end [find_timing_paths -path_delay max -corner slow -group_path_count $t
     -slack_max $trade_setup_target -sort_by_slack] {
   set buffers [hold_buffers_on $end]
   if {[llength $buffers]} {
-    lappend ends [list [get_property $end endpoint] $buffers]
+    lappend ends [list [get_property $end endpoint] $buffers $trade_setup_target]
   }
 }
 puts "eco: [llength $ends] endpoints under $trade_setup_target ps of setup at the slow corner with hold buffers on the path"
+set port_ends 0
+foreach end [find_timing_paths -from [get_ports $trade_port_inputs] -path_delay max -corner slow \
+    -group_path_count 1000 -endpoint_path_count 1 -slack_max $trade_port_target -sort_by_slack] {
+  set buffers [hold_buffers_on $end]
+  if {[llength $buffers]} {
+    lappend ends [list [get_property $end endpoint] $buffers $trade_port_target]
+    incr port_ends
+  }
+}
+puts "eco: $port_ends endpoints of $trade_port_inputs under $trade_port_target ps of setup with hold buffers on the path"
 
 # The trades, with scan_en and test_mode free.
 unset_case_analysis [get_ports $scan_enable_port]
@@ -89,14 +108,14 @@ unset_case_analysis [get_ports $test_mode_port]
 set swaps 0
 set tried {}
 foreach end $ends {
-  lassign $end endpoint buffers
+  lassign $end endpoint buffers target
   foreach buffer $buffers {
     if {$buffer in $tried} continue
     lappend tried $buffer
     set cell [get_cells $buffer]
     set output [get_pins -of_objects $cell -filter "direction == output"]
     set setup [setup_slack_through $output $endpoint]
-    if {$setup >= $trade_setup_target} continue
+    if {$setup >= $target} continue
     set original [get_property $cell ref_name]
     set hold [hold_slack_through $output]
     # Each other master, measured in place.
@@ -107,7 +126,7 @@ foreach end $ends {
       set new_setup [setup_slack_through $output $endpoint]
       set new_hold [hold_slack_through $output]
       if {$new_hold >= $trade_hold_floor && $new_setup > $setup} {
-        set reaches [expr {$new_setup >= $trade_setup_target}]
+        set reaches [expr {$new_setup >= $target}]
         if {![llength $best]} {
           set best [list $master $new_setup $new_hold $reaches]
         } else {
