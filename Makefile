@@ -288,7 +288,8 @@ model:
 # FOUR-STATE CHECK
 # No control output of the top may be unknown once reset has acted, from unknown registers and memories.
 # xcheck-bad runs the same check on a copy of the RTL whose request valid flag is never reset, and must fail.
-XCHECK_MODELS := models/fakeram_256x64.v models/fakeram_256x128.v models/fakeram7_256x32.v models/ICGx2_ASAP7_75t_L.v
+XCHECK_MODELS := models/fakeram_256x64.v models/fakeram_256x128.v models/fakeram7_256x32.v models/ICGx2_ASAP7_75t_L.v \
+  models/TIEHIx1_ASAP7_75t_L.v models/TIELOx1_ASAP7_75t_L.v
 XCHECK_TB := tests/xcheck/gongga_mcl_xcheck_tb.sv
 
 xcheck:

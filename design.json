@@ -29,6 +29,7 @@
     "rtl/mcl_merge_table.sv",
     "rtl/mcl_request_queue.sv",
     "rtl/mcl_ttl_scanner.sv",
+    "rtl/mcl_revision.sv",
     "rtl/mcl_reg_file.sv",
     "rtl/mcl_reg_port.sv",
     "rtl/gongga_mcl.sv"

@@ -810,7 +810,9 @@ module gongga_mcl
     .scan_pointer    (slot_index),
     .stale_increment (stale_increment),
     .live_count      (live_count),
-    .queue_count     (request_words)
+    .queue_count     (request_words),
+    .reply_valid     (reply_valid),
+    .reply_status    (reply_status)
   );
 
 endmodule

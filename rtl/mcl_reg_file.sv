@@ -24,7 +24,9 @@ module mcl_reg_file
   input  logic [9:0]  scan_pointer,
   input  logic        stale_increment,
   input  logic [5:0]  live_count,
-  input  logic [5:0]  queue_count
+  input  logic [5:0]  queue_count,
+  input  logic [3:0]  reply_valid,         // merge table replies, one per pair
+  input  logic [3:0][1:0] reply_status
 );
 
   // ADDRESS MAP
@@ -37,8 +39,21 @@ module mcl_reg_file
   localparam logic [7:0] ADDR_MERGE_STATUS   = 8'h18;
   localparam logic [7:0] ADDR_SCAN_POINTER   = 8'h1C;
   localparam logic [7:0] ADDR_PARAMS         = 8'h20;
+  localparam logic [7:0] ADDR_FULL_REPLIES   = 8'h24;
+  localparam logic [7:0] ADDR_FULL_CYCLES    = 8'h28;
+  localparam logic [7:0] ADDR_MERGE_PEAK     = 8'h2C;
 
-  localparam logic [31:0] BLOCK_ID = 32'h4D43_4C01;
+  localparam logic [23:0] BLOCK_ID = 24'h4D_434C;   // above the revision byte
+  localparam logic [7:0]  REVISION = 8'h02;
+
+  // REVISION CELLS
+  logic [7:0] revision;
+
+  mcl_revision #(
+    .REVISION (REVISION)
+  ) u_revision (
+    .revision (revision)
+  );
 
   // WRITES
   logic        write_strobe;
@@ -81,11 +96,76 @@ module mcl_reg_file
     end
   end
 
+  // MERGE TABLE COUNTERS
+  // The reply flags and the full flag are registered before they count, so the counters hang off the
+  // table's outputs and add nothing to the compare paths inside it.
+  logic [3:0]  full_reply;
+  logic [2:0]  full_count;
+  logic [32:0] full_replies_sum;
+  logic [31:0] full_replies;
+  logic        full_cycle;
+  logic [32:0] full_cycles_sum;
+  logic [31:0] full_cycles;
+  logic [5:0]  merge_peak;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      full_reply <= '0;
+      full_cycle <= 1'b0;
+    end else begin
+      for (int p = 0; p < 4; p++) begin
+        full_reply[p] <= reply_valid[p] & (reply_status[p] == MRSP_FULL);
+      end
+      full_cycle <= live_count == 6'(MERGE_ENTRIES);
+    end
+  end
+
+  assign full_count = 3'(full_reply[0]) + 3'(full_reply[1]) + 3'(full_reply[2]) + 3'(full_reply[3]);
+
+  // An add that carries out of bit 31 leaves the count at its ceiling.
+  assign full_replies_sum = {1'b0, full_replies} + 33'(full_count);
+  assign full_cycles_sum  = {1'b0, full_cycles} + 33'(full_cycle);
+
+  // A write clears a count and keeps the increment of its own cycle.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      full_replies <= '0;
+    end else if (write_strobe && access_addr == ADDR_FULL_REPLIES) begin
+      full_replies <= 32'(full_count);
+    end else if (full_replies_sum[32]) begin
+      full_replies <= '1;
+    end else begin
+      full_replies <= full_replies_sum[31:0];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      full_cycles <= '0;
+    end else if (write_strobe && access_addr == ADDR_FULL_CYCLES) begin
+      full_cycles <= 32'(full_cycle);
+    end else if (full_cycles_sum[32]) begin
+      full_cycles <= '1;
+    end else begin
+      full_cycles <= full_cycles_sum[31:0];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      merge_peak <= '0;
+    end else if (write_strobe && access_addr == ADDR_MERGE_PEAK) begin
+      merge_peak <= live_count;
+    end else if (live_count > merge_peak) begin
+      merge_peak <= live_count;
+    end
+  end
+
   // READS
   always_comb begin
     read_data = 32'd0;
     case (access_addr)
-      ADDR_ID:             read_data = BLOCK_ID;
+      ADDR_ID:             read_data = {BLOCK_ID, revision};
       ADDR_CONTROL:        read_data[0] = scan_enable;
       ADDR_TICK_DIV:       read_data[23:0] = tick_div;
       ADDR_SCAN_INTERVAL:  read_data[7:0] = scan_interval;
@@ -94,6 +174,9 @@ module mcl_reg_file
       ADDR_MERGE_STATUS:   read_data = {18'd0, queue_count, 2'd0, live_count};
       ADDR_SCAN_POINTER:   read_data[9:0] = scan_pointer;
       ADDR_PARAMS:         read_data[5:0] = 6'(MERGE_ENTRIES);
+      ADDR_FULL_REPLIES:   read_data = full_replies;
+      ADDR_FULL_CYCLES:    read_data = full_cycles;
+      ADDR_MERGE_PEAK:     read_data[5:0] = merge_peak;
       default:             read_data = 32'd0;
     endcase
   end
