@@ -62,6 +62,14 @@ if {[llength $gates]} {
   set_dont_touch $gates
 }
 
+# The revision's tie cells stay with their nets, so that the ID's low byte is read from them and a change of
+# the lowest metal layers alone can switch a bit.
+set ties [get_cells -hierarchical -filter "ref_name =~ TIE*"]
+if {[llength $ties]} {
+  set_dont_touch $ties
+  set_dont_touch [get_nets -of_objects $ties]
+}
+
 synthesize -stages $stages
 
 # RESULTS
