@@ -266,10 +266,8 @@ check-floorplan-bad:
 	grep -q "on M7, above M6" build/tests/bad_floorplan/check.log
 	grep -q "401 flops, over 400" build/tests/bad_floorplan/check.log
 
-# The list memory's tables have MERGE_ENTRIES (15) rows under 4-bit ids. A read past the last row is x in the
-# RTL and any value in the netlist, so the proof takes such an x as free to be any value.
 equivalence-slice: $(SLICE)/3_place.def
-	REMOVE_PORTS="scan_out" CONSTANT_LOW="scan_en" GOLDEN_X=dont_care LIBERTY="$(SLOW_LIBS) $(SRAM_LIBS)" \
+	REMOVE_PORTS="scan_out" CONSTANT_LOW="scan_en" LIBERTY="$(SLOW_LIBS) $(SRAM_LIBS)" \
 	  $(EQUIV) $(SLICE)/equivalence mcl_slice $(SLICE)/3_place.v $(SLICE)/synth_stages core_clk -- $(SLICE_RTL) \
 	  2>&1 | tee $(SLICE)/logs/equivalence.log
 

@@ -38,6 +38,7 @@ module mcl_slice_list
 
   localparam int ID_BITS    = $clog2(MERGE_ENTRIES);
   localparam int QUEUE_BITS = $clog2(MERGE_ENTRIES + 1);
+  localparam int ROWS       = 1 << ID_BITS;   // rows that an id can reach
 
   typedef enum logic [1:0] {
     IDLE,
@@ -60,15 +61,16 @@ module mcl_slice_list
   logic [7:0]            park_next_slot;
 
   logic [MERGE_ENTRIES-1:0] exists;
-  logic [7:0]            heads [MERGE_ENTRIES];
-  logic [7:0]            tails [MERGE_ENTRIES];
+  logic [ROWS-1:0]       exists_row;
+  logic [7:0]            heads [ROWS];
+  logic [7:0]            tails [ROWS];
 
   logic [7:0]            spare_first;
   logic [7:0]            spare_second;
   logic [1:0]            spares;
   logic [1:0]            spares_next;
 
-  logic [36:0]           releases [MERGE_ENTRIES];
+  logic [36:0]           releases [ROWS];
   logic [ID_BITS-1:0]    release_write;
   logic [ID_BITS-1:0]    release_read;
   logic [QUEUE_BITS-1:0] release_count;
@@ -103,7 +105,7 @@ module mcl_slice_list
   // A reply is parked or turned into a token at the edge that registers it,
   // because lkp_req_ready for the token's cycle is loaded at that edge too.
   assign reply_id     = mrsp_id[ID_BITS-1:0];
-  assign exists_after = exists[reply_id] | (park_valid & (park_id == reply_id));
+  assign exists_after = exists_row[reply_id] | (park_valid & (park_id == reply_id));
   assign wants_park   = (mrsp_status == MRSP_NEW) | (mrsp_status == MRSP_MERGED);
   assign slots_enough = exists_after ? (spares_next != 2'd0) : (spares_next == 2'd2);
   assign park_next    = mrsp_valid & wants_park & slots_enough;
@@ -153,6 +155,17 @@ module mcl_slice_list
 
     assign heads[i] = head;
     assign tails[i] = tail;
+  end
+
+  // ROWS PAST THE LAST ID
+  // With MERGE_ENTRIES below a power of two, an id can name a row that does not exist. Such a row reads
+  // as zero, so no table read is unknown; the checks below show that no such id arrives.
+  assign exists_row = ROWS'(exists);
+
+  for (genvar i = MERGE_ENTRIES; i < ROWS; i++) begin : g_pad
+    assign heads[i]    = '0;
+    assign tails[i]    = '0;
+    assign releases[i] = '0;
   end
 
   always_ff @(posedge clk) begin
@@ -227,7 +240,7 @@ module mcl_slice_list
   // A release waits while a park is registered, so a reply that arrived
   // with it is on the list before the list is read.
   assign start      = (state == IDLE) & (release_count != '0) & ~park_valid;
-  assign start_walk = start & exists[release_index];
+  assign start_walk = start & exists_row[release_index];
 
   assign walk_address = last_read ? list_read_data[7:0] : walk_pointer;
   assign at_end       = walk_address == end_slot;
@@ -331,10 +344,14 @@ module mcl_slice_list
 
   // CHECKS
   assert property (@(posedge clk) disable iff (!rst_n) mrsp_valid |-> int'(mrsp_id) < MERGE_ENTRIES);
+  assert property (@(posedge clk) disable iff (!rst_n) mrel_valid |-> int'(mrel_id) < MERGE_ENTRIES);
+  assert property (@(posedge clk) disable iff (!rst_n) int'(release_read) < MERGE_ENTRIES);
+  assert property (@(posedge clk) disable iff (!rst_n) start |-> int'(release_index) < MERGE_ENTRIES);
+  assert property (@(posedge clk) disable iff (!rst_n) state != IDLE |-> int'(drain_index) < MERGE_ENTRIES);
   assert property (@(posedge clk) disable iff (!rst_n) mrel_valid |-> release_count < QUEUE_BITS'(MERGE_ENTRIES) || start);
   assert property (@(posedge clk) disable iff (!rst_n) fifo_count_next <= 2'd2);
   assert property (@(posedge clk) disable iff (!rst_n) drain_pop |-> drain_waiting);
-  assert property (@(posedge clk) disable iff (!rst_n) park_valid |-> park_first == !exists[park_id]);
+  assert property (@(posedge clk) disable iff (!rst_n) park_valid |-> park_first == !exists_row[park_id]);
   assert property (@(posedge clk) disable iff (!rst_n) park_valid && park_first |-> spares == 2'd2);
   assert property (@(posedge clk) disable iff (!rst_n) park_valid && !park_first |-> spares != 2'd0);
   assert property (@(posedge clk) disable iff (!rst_n) !(finish && park_valid && park_id == drain_index));
