@@ -30,7 +30,6 @@ python3 "$root/scripts/remove_ports.py" "$root/$netlist" "$work/in/net.v" $REMOV
 cp -r "$root/$stages" "$work/in/stages"
 
 # JOB
-# GOLDEN_X=dont_care lets an x of the RTL stand for any value, as synthesis reads it.
 lib_list=$(printf "'%s', " $LIBERTY)
 constants=$(printf "%s: 0, " $CONSTANT_LOW)
 cat > "$work/job.yaml" <<JOB
@@ -41,7 +40,7 @@ verilog_design1_top: '$top'
 verilog_design2_top: '$top'
 liberty_files: [${lib_list%, }]
 mode: replace
-golden_x: ${GOLDEN_X:-free}
+golden_x: free
 coarse_cells: true
 clock: ['$clock']
 constants: {${constants%, }}
