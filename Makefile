@@ -3,7 +3,7 @@ SHELL := bash
 .DELETE_ON_ERROR:
 .PHONY: FORCE ci signoff versions design-grades model xcheck xcheck-bad synth-slice place-slice cts-slice global-route-slice route-slice final-slice gds-slice \
         views-slice image-slice slice eco-slice check-floorplan check-floorplan-bad equivalence-slice early-slice \
-        signoff-slice port-budget port-paths-slice path-groups slice-window
+        signoff-slice port-budget port-paths-slice path-groups slice-window check-revision check-revision-bad
 
 export FLOW_HOME ?= /opt/orfs/flow
 export THREADS ?= 8
@@ -303,6 +303,24 @@ xcheck-bad:
 	printf '%s\n' $(addprefix build/xcheck_bad/,$(TOP_RTL)) $(XCHECK_MODELS) $(XCHECK_TB) > build/xcheck_bad/files.f
 	! $(call SIM_TOP,build/xcheck_bad/files.f,gongga_mcl_xcheck_tb) > build/xcheck_bad/xcheck.log 2>&1
 	grep "control outputs unknown" build/xcheck_bad/xcheck.log
+
+# REVISION CELLS
+# Both tie cells of every revision bit stand in the synthesized top, and the used one's output reaches the
+# register read path. check-revision-bad runs the check on a copy with one cell removed and one read of a used
+# output folded to a constant, and must fail on both.
+REVISION_BAD := build/tests/bad_revision
+
+check-revision: build/gongga_mcl/1_synth.v
+	python3 scripts/check_revision.py $< rtl/mcl_reg_file.sv
+
+check-revision-bad: build/gongga_mcl/1_synth.v
+	rm -rf $(REVISION_BAD) && mkdir -p $(REVISION_BAD)
+	sed -E -e '/TIEHIx1_ASAP7_75t_L \\u_reg_file\.u_revision\.g_bit\[3\]\.u_tie_high /,/\);/d' \
+	  -e "s/\.([A-GI-KM-Z][A-Za-z0-9]*)\(\\\\u_reg_file\.revision\[1\] \)/.\1(1'b1)/" $< > $(REVISION_BAD)/1_synth.v
+	! python3 scripts/check_revision.py $(REVISION_BAD)/1_synth.v rtl/mcl_reg_file.sv > $(REVISION_BAD)/check.log
+	cat $(REVISION_BAD)/check.log
+	grep -q "bit 3: TIEHIx1_ASAP7_75t_L u_reg_file.u_revision.g_bit\[3\].u_tie_high missing" $(REVISION_BAD)/check.log
+	grep -q "bit 1: u_reg_file.u_revision.g_bit\[1\].u_tie_high output .* reaches no register" $(REVISION_BAD)/check.log
 
 # INTEGRATION NOTES
 # The pin tables of the integration notes, from the top's DEF and the slice's abstract as they stand. Neither is a
