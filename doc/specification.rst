@@ -41,7 +41,7 @@ Neither level is padded or cut to meet an estimate.
 RTL freeze
 ----------
 
-The RTL is frozen as of commit ef9f912, the last change to ``rtl/``.
+The RTL was frozen as of commit ef9f912 for releases 1.0 and 1.1.
 The floorplan at 53% slice utilization fixes the die outline with it.
 
 .. list-table:: Die outline
@@ -63,6 +63,25 @@ The floorplan at 53% slice utilization fixes the die outline with it.
 Any later change to the RTL needs a reason from a report, a review or a failing test, and is recorded with that reason in the change's commit and in this document.
 Both outlines stand as goals of the sign-off (``die_area_um2``: 27,100 to 27,200 um2 for the slice, 254,200 to 254,300 um2 for the die).
 The port strips, a later change of the floorplan, move each slice 1.296 um in from the die edge and narrow the spine by the same amount on each side, inside this outline.
+
+Revision B base
+~~~~~~~~~~~~~~~
+
+Release 1.2 reopens the RTL for the base of revision B with three changes (commits f714d63 and 12eb466).
+
+* The register file counts FULL replies, cycles with no merge entry free, and the peak of entries live or draining (``FULL_REPLIES``, ``FULL_CYCLES`` and ``MERGE_PEAK``).
+  ``MERGE_STATUS`` shows only the live count as it stands, so a host cannot tell from it how often the table ran out.
+  With the counters, a derivative's ``MERGE_ENTRIES`` can be chosen from field data.
+* ``ID`` bits 7:0 are read from pairs of tie cells, so that a metal-only revision can mark itself by a change of M1 or M2 alone.
+  This revision reads 0x02.
+* A read of the slice's list tables past their last row (id 15 with 15 entries) is defined as zero.
+  It was unknown in the RTL, and the slice's equivalence proof had to take that unknown as free to be any value.
+  The proof now holds with every unknown of the RTL taken strictly.
+
+No latency changes (hit 20, install 5, merge 6 cycles).
+The spine grows by 462 cells in synthesis (16,500 to 16,962 in the cell mix of ``make synth-top`` without the slice's views, against 16,483 in run make-signoff-4 with them).
+The slice grows by 30 cells (13,892 to 13,922, with the same 4,848 registers), and its placement at 833 ps (``make place-slice``) still meets setup at the slow corner.
+The die outline above is unchanged, and the layout has not yet been rebuilt with these changes.
 
 Slice
 -----
@@ -241,6 +260,7 @@ A word holds the handle (bits 31:16), the low address byte (bits 15:8) and the n
 Each merge id has a head pointer, a tail pointer and a flag for a list that exists.
 The tail points at an empty slot that is already allocated, so a park is one write: the packet goes into the tail slot, with a newly allocated slot as its next pointer and as the new tail.
 The first park of an id takes two slots, one for the packet and one for the tail.
+Ids are 4 bits wide and the tables have ``MERGE_ENTRIES`` (15) rows, so rows past the last one read as zero, and assertions check that no such id arrives with a reply or a release or reaches the drain.
 Free slots are tracked in a 256-bit map.
 
 A drain reads the list from its head, one word per read, and injects each packet at stage 0 with the key rebuilt from the release.
@@ -270,9 +290,9 @@ Spine
      - South end
      - ``cp_ins_*`` port register and skid buffer, ``cp_req_*`` output register
    * - Register port
-     - ``mcl_reg_port``, ``mcl_reg_file``
+     - ``mcl_reg_port``, ``mcl_reg_file``, ``mcl_revision``
      - South end
-     - Four-phase front end on ``reg_clk``, toggle handshake into ``core_clk``, registers
+     - Four-phase front end on ``reg_clk``, toggle handshake into ``core_clk``, registers, merge table counters, revision cells
    * - Install engine
      - ``mcl_install_engine``
      - Midpoint
@@ -351,6 +371,25 @@ So a release whose entry was released in the previous cycle is dropped, and one 
 A miss that matches no live entry takes the lowest entry that is free in the second cycle and not taken by a pair ahead.
 The second cycle then issues replies, releases and request words.
 The result equals that of handling the requests one at a time in table order.
+
+Register file
+~~~~~~~~~~~~~
+
+The registers, their access and their reset values are given in the interface document (Gongga-MCL interface, section Register port).
+The register file sits at the south end in the core clock domain and is reset by the spine's core reset.
+
+The merge table counters read the table's registered outputs: the four reply valid flags with their status, and the count of entries live or draining.
+The status register of a pair loads in every cycle and reads FULL for a pair with no miss, so a FULL reply is taken only with its valid flag.
+The four FULL flags and the flag for a full table are registered first, and the counters add them one cycle later.
+The counters therefore hang off the table's outputs, away from the compare, and change no latency.
+Each count is 32 bits wide and adds its increment (up to four FULL replies) in one step, held at 2^32 - 1 by the carry of the add.
+``MERGE_PEAK`` compares the live count with the value held in every cycle.
+
+The revision byte comes from ``mcl_revision`` (instance ``u_revision`` of the register file).
+Each bit has a tie-high and a tie-low cell placed side by side (``g_bit[i].u_tie_high`` and ``g_bit[i].u_tie_low``, ``TIEHIx1_ASAP7_75t_L`` and ``TIELOx1_ASAP7_75t_L``).
+The revision parameter selects which one drives the bit into the read multiplexer, and the other cell's output stays open.
+A metal-only revision moves the connection to the other cell on M1 or M2.
+Synthesis keeps all 16 cells and their output nets, and ``make check-revision`` shows in the synthesized top that every cell stands, the unused outputs are open and every used output reaches the read data register of the register port.
 
 Protocol models
 ---------------

@@ -280,7 +280,8 @@ Known misses
 * ``table_full`` and ``queue_expiry`` first failed on the RTL, because ``MERGE_STATUS`` left out the two request words held at the south end (13 instead of 15). The RTL now counts them, and both runs pass.
 * ``reg_reset`` first failed on a write acknowledged just before a core reset and sampled by the host after it. The interface now lets such a write end either way, and the run passes. The bench requires the write to be carried out again only when the reset began before the acknowledge rose.
 * The protocol models' first counterexample (a repeated RELEASE that frees an entry while its request word still waits, with the request queue held) is reached by ``queue_expiry``. The second and third (a RELEASE repeated in the next cycle, and one that meets the allocation of its entry in the previous cycle) are reached only by the sweeps of ``release_sweep`` and ``core_reset``, not by a run aimed at them.
-* The equivalence proof of the placed slice (``make equivalence-slice``) lets an unknown of the RTL stand for any value. The slice's per-id tables have 15 rows under 4-bit merge ids, so a read past the last row is unknown in the RTL. No merge id above 14 reaches the slice, but the proof does not show that.
+* The equivalence proof of the placed slice (``make equivalence-slice``) let an unknown of the RTL stand for any value, because a read of the slice's per-id tables past their last row (id 15 with 15 entries) was unknown in the RTL. Without that note the proof of the old RTL ended with no answer (exit 2). The tables now read zero past the last row, assertions check that no such id arrives, and the proof holds with every unknown taken strictly (EQUIVALENT, exit 0, on the placement of ``make place-slice`` at 833 ps).
+* ``core_reset`` and ``reg_reset`` fail on the RTL of release 1.2, because ``ID`` reads 0x4D434C02 and the bench still expects 0x4D434C01 (sign-off bench run ``rtl_bench``: 14 of 16 items, with hit latency 20, install 5 and merge 6 cycles in the other runs). The bench does not yet read ``FULL_REPLIES``, ``FULL_CYCLES`` or ``MERGE_PEAK``, so the counters are untested until it does.
 * The floorplan scripts of both levels replace the reset synchronizers' bypass gate (an OAI222 from synthesis) with the OAI22 of the same function, to keep the raw reset off the synchronized one. The two agree on every known value, but the third term is what kept the reset with ``test_mode`` unknown, so a netlist simulation must drive ``test_mode``.
 * The hand-off SDCs name one register clock pin for each mean-arrival budget, the pin chosen with both corners loaded, while sign-off resolves the budget at each corner alone and there picks other pins. The file notes each corner's own pin and mean arrival. ``make check-handoff`` shows only that the views read together, and times nothing. Its session with both netlists links the hierarchy with a command that OpenROAD still marks as in development.
 * The congestion map (``make congestion-map-top``) estimates each gcell's free tracks from the guides and the blockages, and rated the router's busiest spot of run top-strip-6 at 89% where the router gives 110% of what detailed routing can fill. It shows where the load lies, not the router's own figure, and the last map drawn is that of run top-833-6.
@@ -452,6 +453,13 @@ Flat timing misses 833 ps by 8.3 ps on ``cp_ins_valid`` into ``u_ingress.write_p
 ``make xcheck`` and the floorplan targets passed in the same run.
 With five cells on the south capture branch the skew was 71.6 ps at SS and 69.0 ps at FF, and with three it was 125.4 ps at SS, over the limit (run top-833-6).
 
+Revision cells
+~~~~~~~~~~~~~~
+
+``make check-revision`` reads the synthesized top and passes when all 16 tie cells of ``u_reg_file.u_revision`` stand, the unused outputs drive nothing, and each used output reaches ``u_reg_port.read_hold`` through the read multiplexer.
+``make check-revision-bad`` removes one cell from a copy of the netlist and ties one read of a used output to a constant, and passes only when the check reports both.
+Both passed on the netlist of ``make synth-top`` for release 1.2.
+
 Failing inputs
 ~~~~~~~~~~~~~~
 
@@ -504,5 +512,5 @@ Not checked
 Running
 -------
 
-The bench needs the design's files, the project's SRAM and clock gate models in ``models/``, and then ``tb/mcl_ref_model.sv`` and ``tb/gongga_mcl_tb.sv``.
+The bench needs the design's files, the project's SRAM, clock gate and tie cell models in ``models/``, and then ``tb/mcl_ref_model.sv`` and ``tb/gongga_mcl_tb.sv``.
 ``+test=NAME`` selects a run (``workload`` by default), ``+seed=N`` changes the random stimulus and ``+trace`` prints holds, words, misses and releases as they happen.

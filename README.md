@@ -12,7 +12,8 @@ Runs that decided something are recorded in `runs/`.
 
 ## Status
 
-The RTL is frozen as of commit ef9f912, with a die of 379.89 x 669.33 um (254,272 um2, 1.76 : 1) and a slice of 169.94 x 159.84 um, as the specification records (Gongga-MCL specification, section RTL freeze); both outlines stand as goals of the sign-off.
+The RTL was frozen as of commit ef9f912 for releases 1.0 and 1.1, with a die of 379.89 x 669.33 um (254,272 um2, 1.76 : 1) and a slice of 169.94 x 159.84 um, as the specification records (Gongga-MCL specification, section RTL freeze); both outlines stand as goals of the sign-off.
+Release 1.2 reopens the RTL for the revision B base: merge table counters, a revision byte from tie cells, and a defined read past the slice's list tables, with the layout not yet rebuilt (same section).
 The flow builds both levels at 833 ps, and the same GDS is signed off at each level in both grades: by `mcl_slice` and `gongga_mcl` at 889 ps and by `mcl_slice_1200` and `gongga_mcl_1200` at 833 ps (Gongga-MCL slice physical design, section Speed grades).
 The figures below are those of run make-signoff-4 (`make signoff` from a clean checkout of commit a52ffa1 with `SIGNOFF_ARGS=--release`) unless a row names another run.
 All timing, power and drop figures rest on the SRAMs' typical-only Liberty views and are estimates.
