@@ -67,7 +67,7 @@ if {[llength $gates]} {
 set ties [get_cells -hierarchical -filter "ref_name =~ TIE*"]
 if {[llength $ties]} {
   set_dont_touch $ties
-  set_dont_touch [get_nets -of_objects $ties]
+  set_dont_touch [get_nets -hierarchical u_reg_file.revision*]
 }
 
 synthesize -stages $stages
