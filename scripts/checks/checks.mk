@@ -1,6 +1,7 @@
 .PHONY: checks check-flat-timing check-flat-timing-bad check-clock-tree check-clock-tree-bad check-utilization \
         check-utilization-bad check-slvt check-slvt-bad check-channels check-channels-bad check-scan check-scan-bad \
-        check-bus-plan check-bus-plan-bad check-estimates bumps check-bumps check-bumps-bad
+        check-bus-plan check-bus-plan-bad check-estimates bumps check-bumps check-bumps-bad base-digest check-base \
+        check-base-bad
 
 CHECKS := build/checks
 CHECK_THREADS := 3
@@ -193,6 +194,47 @@ check-bumps-bad:
 	python3 scripts/bump_sources.py --def build/gongga_mcl/6_final.def --out $(CHECKS)/bad/bumps.toml
 	sed -i '0,/"M9", [0-9.]*, /s//"M9", 1.000, /' $(CHECKS)/bad/bumps.toml
 	! diff signoff/gongga_mcl.bumps.toml $(CHECKS)/bad/bumps.toml
+
+# BASE DIGEST
+# A metal-only change must leave every layer below M1 as released. base-digest writes each level's cell places
+# and base-layer checksums from the final DEF and GDS into the committed folder, and check-base compares the
+# current build with them, rebuilding nothing. BASE_BUILD names another build folder.
+BASE_DIR := base
+BASE_BUILD := build
+BASE_LEVELS := mcl_slice gongga_mcl
+BASE_OUT := $(CHECKS)/base
+BASE_DIGEST := python3 scripts/base_digest.py
+
+base-digest:
+	mkdir -p $(BASE_DIR)
+	for level in $(BASE_LEVELS); do \
+	  $(BASE_DIGEST) write --def $(BASE_BUILD)/$$level/6_final.def --gds $(BASE_BUILD)/$$level/6_final.gds \
+	    --out $(BASE_DIR)/$$level.digest.gz | grep -v "^base_digest: not base" || exit 1; \
+	done
+
+check-base:
+	@mkdir -p $(BASE_OUT)
+	status=0; for level in $(BASE_LEVELS); do \
+	  $(BASE_DIGEST) write --def $(BASE_BUILD)/$$level/6_final.def --gds $(BASE_BUILD)/$$level/6_final.gds \
+	    --out $(BASE_OUT)/$$level.digest.gz > $(BASE_OUT)/$$level.log 2>&1 || { cat $(BASE_OUT)/$$level.log; status=1; continue; }; \
+	  $(BASE_DIGEST) compare $(BASE_DIR)/$$level.digest.gz $(BASE_OUT)/$$level.digest.gz || status=1; \
+	done; exit $$status
+
+# The slice's final DEF and GDS with one logic cell moved a site east, against a digest of the build itself.
+# The check must fail and name that cell and the layers that its move changes.
+BASE_BAD := $(CHECKS)/bad/base
+
+check-base-bad:
+	rm -rf $(BASE_BAD) && mkdir -p $(BASE_BAD)
+	$(MAKE) --no-print-directory base-digest BASE_LEVELS=mcl_slice BASE_DIR=$(BASE_BAD)/reference
+	python3 tests/cases/checks/move_cell.py build/mcl_slice/6_final.def build/mcl_slice/6_final.gds \
+	  $(BASE_BAD)/build/mcl_slice > $(BASE_BAD)/moved.txt
+	! $(MAKE) --no-print-directory check-base BASE_LEVELS=mcl_slice BASE_DIR=$(BASE_BAD)/reference \
+	  BASE_BUILD=$(BASE_BAD)/build BASE_OUT=$(BASE_BAD)/digest > $(BASE_BAD)/check.log 2>&1
+	grep "^base\|^FAIL" $(BASE_BAD)/check.log
+	grep -Fq "base mcl_slice: moved $$(cat $(BASE_BAD)/moved.txt) (" $(BASE_BAD)/check.log
+	grep -q "base mcl_slice: layer 7/0 Gate checksum differs" $(BASE_BAD)/check.log
+	grep -q "^FAIL base mcl_slice differs .*: 1 moved, [0-9]* layer$$" $(BASE_BAD)/check.log
 
 # HAND-OFF VIEWS
 # Outside CI. The views of both levels are read together in clean sessions, from the kit and the two views folders
