@@ -1171,3 +1171,71 @@ With the port strips, ``make signoff`` at commit 8f3fe2d (run make-signoff-2) si
 The drop of both levels together is at most 2.43% on VDD, against 3%.
 The spine's cells take 3,324 um2 against 3,183 um2 before the strips, 1,896 port buffers among them.
 Every figure rests on the SRAMs' typical-only views and is an estimate.
+
+Base digest
+-----------
+
+Later fixes to the block will be metal-only changes on the released database, so their masks must fit the release's layers below M1 exactly.
+A rebuild can differ from the released base, for example under another tool version or thread count, so each release commits a digest of each level's base to ``base/`` (``mcl_slice.digest.gz``, ``gongga_mcl.digest.gz``), and ``make check-base`` compares the current build with it.
+
+``scripts/base_digest.py`` writes a level's digest from its final DEF and GDS as sorted lines:
+
+* the design name, the DEF units, the die area and the GDS database unit,
+* every component with its master, orientation and place, taps, fill and decaps included,
+* for each base layer present in the GDS, its shape count over the hierarchy and a SHA-256 checksum.
+
+The flow's final DEF holds the taps and the fill, so both are taken from it.
+The script fails when the DEF has no tap or no fill cell, when a COMPONENTS statement does not parse or a cell is unplaced, and when the GDS's top cell does not place as many cells of the DEF's masters as the DEF lists.
+Placement status and source are left out, since neither reaches a mask.
+
+The base layers are taken by name from the platform's layer properties (``KLayout/asap7.lyp`` under ``$FLOW_HOME/platforms/asap7``), read at run time: well, P_SUB, fin, Active, Gate, Dummy, GCut, Nselect, Pselect, SLVT, LVT, SRAMVT, SDT, LIG, LISD and V0.
+We count V0 in the base because it joins the local interconnect to M1 inside the cells, the router never draws it, and a metal-only change works from M1 up.
+M1 and above, the cell boundary, the die area and the region layer that the DEF reader adds to the top (31/0, not in the layer map) are left out, and the script lists them in its log.
+
+A layer's checksum is built per cell, bottom up, and the die is never flattened.
+A cell's sum covers its own shapes on the layer in sorted order, then its instances of cells that have shapes on the layer, each given as that cell's sum and the instance's transform, also sorted.
+Instances with nothing on the layer are left out, so that vias and cells of metal alone added by a change leave the sum as it was.
+The top's GDS is read once, and the slice's cell is summed once for its eight instances.
+
+The digests are compressed with gzip, without a name or time in the header as ``gzip -n`` writes them, because the top's listing is 7.4 MB of text against 0.82 MB compressed.
+The check compares the contents, never the bytes, so another zlib cannot make a difference.
+
+``make check-base`` writes the current build's digests to ``build/checks/base`` and fails on any difference, naming the cells moved, added, removed, given another master or turned (the first 20 of each kind, with the count) and every base layer whose sum differs.
+A missing digest or build output fails, so the check fails until the release's digests are committed.
+``make base-digest`` writes them from the current build (``BASE_DIR`` names another folder, ``BASE_BUILD`` another build), and ``make check-base-bad`` moves one logic cell of the slice a site east in copies of its DEF and GDS and requires the check to name it and the layers that it changes.
+
+.. list-table:: Run base-digest-1, the build of release 1.1's layout without spare cells, one thread
+   :header-rows: 1
+
+   * - Level
+     - Cells
+     - Taps
+     - Fill and decaps
+     - Base layers
+     - Text
+     - Compressed
+     - DEF read
+     - GDS summed
+   * - ``mcl_slice``
+     - 79,794
+     - 5,473
+     - 52,937
+     - 15
+     - 4.59 MB
+     - 0.55 MB
+     - 0.4 s
+     - 2.4 s
+   * - ``gongga_mcl``
+     - 125,669
+     - 8,446
+     - 91,878
+     - 15
+     - 7.42 MB
+     - 0.82 MB
+     - 0.6 s
+     - 5.0 s
+
+``make base-digest`` took 9.8 s for both levels and ``make check-base`` 12.1 s, in 0.54 GB.
+Checked against digests of the same build written to ``build/``, ``make check-base`` passed, and against ``base/`` it failed on the missing digests.
+No digest of this build is committed, since the release's own build will give them.
+The SRAMs have no layout in the kit, so their base is covered by their DEF lines alone.
