@@ -499,6 +499,9 @@ Where a check runs in both grades, the wrong input acts in one grade only, so th
    * - ``check-handoff-bad``
      - Four copies of the top's views, each with one functional SDC replaced. At 889 ps one has ``rp_req`` renamed ``rp_request`` and one the committed SDC, which sources the sign-off's helper. At 833 ps one has the 889 ps hand-off and one an SDC that reads its period from the environment.
      - ``port 'rp_request' not found``, a sourced file, a core period of 889 ps in the 833 ps grade, and a read of the environment
+   * - ``check-base-bad``
+     - The slice's final DEF and GDS with one logic cell moved a site east (``move_cell.py``), against a digest of the build itself
+     - The cell named as moved, and the layers that it changes (13 of 15 in run base-digest-1)
 
 The ``-bad`` twins are not part of ``make signoff``, and have not been run on the layouts of run top-833-6.
 
@@ -508,6 +511,11 @@ Not checked
 * The bus lengths are distances between register centres, not routed wire lengths.
 * The scan run of the top leaves out the slices' own chains, which the slice run covers.
 * The SRAMs have a typical view only, so every figure on paths through them is an estimate.
+* The base digest covers the SRAMs by their DEF lines only, because the kit has no layout for them.
+* The base digest sums shapes as drawn, not merged, so a rebuild that draws the same mask in other pieces (for example from another release of the kit's cell layouts) fails the check.
+* A GDS layer that the platform's layer map does not name is taken as not base without failing, and the script only lists it in its log.
+* The base digest holds the DEF's cells and the GDS's layers side by side and compares only their counts, so a GDS streamed from another DEF with the same number of cells is not caught.
+* ``make check-base`` is not part of ``make checks`` or ``make signoff`` until the release's digests are committed, and CI builds no final layout for it.
 
 Running
 -------
