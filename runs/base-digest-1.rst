@@ -33,7 +33,7 @@ The final DEF of each level holds its taps and its fill and decap cells, so the 
 The 15 base layers in both GDS files are 1/0 and 1/251 (well), 2/0 (fin), 3/251 (P_SUB), 7/0 (Gate), 10/0 (GCut), 11/0 (Active), 12/0 and 13/0 (Nselect, Pselect), 16/0 (LIG), 17/0 (LISD), 18/0 (V0), 88/0 (SDT), 97/0 (SLVT) and 98/0 (LVT).
 The moved cell is an RVT cell, so SLVT and LVT kept their sums in the bad case.
 
-By hand, the script also failed on a COMPONENTS statement with an unknown option, on a line that is no statement, on a section one statement short, on a DEF without fill, on a missing GDS and on the top's GDS given for the slice.
+Run alone on wrong inputs in ``build/``, the script also failed on a COMPONENTS statement with an unknown option, on a line that is no statement, on a section one statement short, on a DEF without fill, on a missing GDS and on the top's GDS given for the slice.
 A copy of the slice's GDS with an M1 box, an M2 box and a via instance added at its top gave the same digest, and a DEF copy with one cell given its SLVT master and another turned to FS failed with both named.
 
 The digests of this build stay in ``build/`` and are not committed.
