@@ -127,9 +127,8 @@ def read_def(path):
 def base_layers():
     names = {}
     with open(require(LAYER_MAP)) as handle:
-        for entry in re.findall(r"<name>\s*(\d+)\s*/\s*(\d+)\s+(\S+)[^<]*</name>", handle.read()):
-            layer, datatype, name = int(entry[0]), int(entry[1]), entry[2]
-            names.setdefault(layer, name)
+        for layer, name in re.findall(r"<name>\s*(\d+)\s*/\s*\d+\s+(\S+)[^<]*</name>", handle.read()):
+            names.setdefault(int(layer), name)
     base = {layer: name for layer, name in names.items() if name in BASE_LAYERS}
     missing = sorted(set(BASE_LAYERS) - set(base.values()))
     if missing:
