@@ -847,15 +847,24 @@ At 833 ps the four hold buffers on those inputs set the worst flat setup path, s
 Its arrival is set on purpose against the spine's mean, early enough at FF that their input hold closes without a hold buffer.
 At FF an input reaches such a register at least at the reference pin's early arrival plus the port's driver, input buffer and wire (about 28 ps), and must come 8 ps of uncertainty, the flop's hold time (about 1 ps) and the flow's hold margin of 10 ps after the register's late arrival.
 The register must therefore take its clock at FF no later than about 9 ps after the reference pin's early arrival, which was 236 ps at FF (run grade-baseline), so about 245 ps late at FF, against 263 to 278 ps on the spine branch.
-At SS the same branch lands about 75 ps before the mean, and the input setup, whose only logic is the input buffer, keeps over 100 ps at 833 ps.
+At SS the same branch lands about 75 ps before the mean, and the input setup, whose only logic is the input buffer, would keep over 100 ps at 833 ps without hold cells.
 
 The branch leaves the trunk at ``clock_trunk_2``, 224 um up the spine, through a chain of ``BUFx4`` cells, and the tree builder builds it as a clock of its own.
 From the midpoint instead, the entries landed at 262 to 266 ps at FF, and still needed padding; straight from ``clock_trunk_2`` at 188 to 192 ps, early enough that the entries' own outputs into the south station needed 818 hold buffers (run top-833-1).
 With three cells they landed at 235 to 239 ps at FF and 375 to 378 ps at SS (late), and their inputs closed hold at FF with no hold buffer (run top-833-1).
 Once the spine branch took its own cell (section Spine branch against the slices), the spine's mean moved about 20 ps later, and the branch's registers stood 125 ps before the slices' latest at SS, over the 100 ps skew limit.
 With five cells the skew was 71.6 ps, but sign-off's port-register check found them 53.3 ps before the mean at SS, over its window of 5% of the period (41.65 ps at 833 ps, 44.45 ps at 889 ps).
-With six cells they land at 269 to 274 ps at FF and 437 to 443 ps at SS, about 10 and 20 ps before the spine's mean, their inputs still close hold at FF with no hold buffer (+25 ps on ``cp_ins_data[65]``), and the skew is 44.5 ps at SS and 51.3 ps at FF (run top-833-6).
-The derivation above gives the late bound, which moves with the reference: against the final layout's reference pin (about 254 ps early at FF) it is about 263 ps, and the entries' actual input paths, longer than the 28 ps assumed, leave them +25 ps of hold at 269 to 274 ps. The early bound is sign-off's port-register window, and six cells put the branch between the two.
+With six cells they land at 269 to 274 ps at FF and 437 to 443 ps at SS, about 10 and 20 ps before the spine's mean in the flow's extraction, and the skew is 44.5 ps at SS and 51.3 ps at FF (run top-833-6). Run top-833-6 read +25 ps of hold with no hold cell on ``cp_ins_data[65]``, but most data inputs did take hold cells (below).
+The derivation above gives the late bound, which moves with the reference: against the final layout's reference pin (about 254 ps early at FF) it is about 263 ps, and the early bound is sign-off's port-register window.
+Six cells put the branch beyond the late bound, not between the two, and the derivation left out the derates, which sign-off applies to the whole of both clock paths, since a port's reference pin and its capture register share no credit for their common path.
+On the layout of release 1.1 sign-off's reference pin arrives at 261.7 ps early at FF and ``u_ingress.entry0[35]`` at 277.7 ps late, 16 ps after it, while at SS the reference arrives at 478.0 ps late and the entry at 389.5 ps early, 88.5 ps before it (run extraction-cal-1).
+The data inputs therefore need about 20 ps of padding at FF, and the repairs, which work on estimates with a margin of 10 ps, gave them far more: of the 144 data inputs, 67 had no hold cell, one had one, 7 had two, 56 had three, 10 had four and 3 had five.
+``cp_ins_data[35]`` had an ``HB4xp67`` and two ``HB1xp67`` (185 ps at SS, 75 ps at FF), which left +11.4 ps of setup at 833 ps in sign-off and +62.9 ps of hold at FF, and set the top's worst path in run make-signoff-4.
+
+We moved the repair of these inputs from the clock tree's stage to the global route, where the clock nets are routed, and the repairs then gave 119 of them three hold cells and the top 1,230 hold cells more (run top-833-8), so that change was dropped.
+The ECO stage instead trades the hold cells of the install port's data inputs into faster masters up to 100 ps of setup at SS, on the south capture branch's registers only, while the hold through each stays at the floor of 13 ps at FF (section ECO stage).
+On the revision B RTL without spare cells it took 367 cells to faster masters, and sign-off's slack check then gave +18.6 ps of setup and +5.6 ps of hold at 833 ps, with the worst path at ``cp_req_ready`` into ``req_ready`` on the spine's branch, and the install port's inputs into the entries at +22.5 ps and above (median +95.4 ps) with sign-off's parasitics (run top-833-8).
+The branch itself still lands late at FF. An earlier tap that keeps the port-register window at SS was not tried.
 The outputs of these registers into the south station and along the scan chains launch earlier and are repaired for hold where they moved.
 A register on this branch neither starts nor ends a scan chain, because its early clock would take the advance off the chain's input setup or its output hold at the port.
 
@@ -959,7 +968,7 @@ The repairs pad hold on the global routes' estimates, and hold buffers come in s
 At 833 ps the south end's logic captures, ``cp_ins_valid`` into ``u_ingress.write_ptr`` and ``full0`` and ``cp_req_ready`` into ``ready_q``, kept about 30 ps of hold at FF with three hold buffers each (up to 147 ps at SS), and ``write_ptr`` missed setup by 5.0 ps in sign-off (run make-signoff-3).
 The stage ``5_3_eco`` (``flow/gongga_mcl/eco.tcl`` with ``flow/gongga_mcl/hold_trade.tcl``) takes the routed database, extracts its wires, and for each endpoint under 5 ps of setup at SS tries every hold buffer on the worst path in each other ``HB`` master, measured in place.
 It keeps the master that gains the most setup while the worst hold through the buffer stays at 20 ps or more at FF, with ``scan_en`` and ``test_mode`` free as in the hold repair, so that shift paths keep their hold as well.
-The floor of 20 ps is the hold margin of 10 ps and the flow's extraction's spread, below.
+The setup target and the hold floor, 5 and 20 ps in this run, are now 20 and 13 ps, derived in section Extraction against sign-off.
 The swaps change no net, only the cells' masters, so the session's parasitics hold while the stage measures; the nets of the changed cells are routed again after the fillers are placed.
 The stage writes its table to ``reports/5_3_eco_trade.txt``.
 
@@ -1006,10 +1015,9 @@ After the stage the top's functional setup at SS is +2.0 ps in the flow's own ex
 Sign-off's slack check, run alone on this layout, gives +11.4 ps of setup and +8.0 ps of hold at 833 ps, and +67.4 ps of setup at 889 ps (run top-833-7).
 
 The flow's extraction and sign-off's differ.
-Both read the kit's rules, but on the same layout the flow's extraction gives the top's nets 61.24 pF in all, and the parasitics that sign-off writes 57.74 pF, 6% less, over the same 27,047 nets (run make-signoff-3).
-On the south end's paths the flow read setup about 10 ps worse and hold about 8 ps better than sign-off (``write_ptr`` before the stage: -15.2 against -5.1 ps at SS, +39.3 against +31.5 ps at FF).
-That is the spread that the stage's hold floor allows for, and the reason why ``scripts/path_groups.tcl``, which reads the flow's parasitics, read such paths up to 14 ps worse than sign-off.
-The flow's own timing is therefore an estimate on the pessimistic side for setup and the optimistic side for hold, and the figures that count are sign-off's.
+In this run the flow read the south end's logic captures about 10 ps worse for setup and about 8 ps better for hold than sign-off (``write_ptr`` before the stage: -15.2 against -5.1 ps at SS, +39.3 against +31.5 ps at FF).
+The flow's extraction has since been calibrated against sign-off's parasitics, and its residual sets the stage's target and floor (section Extraction against sign-off).
+The figures that count are sign-off's.
 
 The final stage writes the database and DEF before extraction, then the netlist without taps and fillers and the parasitics of the top's own nets, which end at the slice pins.
 The GDS merges the final DEF with the cells' layouts and the slice's GDS in KLayout, with the platform's layer map.
@@ -1171,6 +1179,77 @@ With the port strips, ``make signoff`` at commit 8f3fe2d (run make-signoff-2) si
 The drop of both levels together is at most 2.43% on VDD, against 3%.
 The spine's cells take 3,324 um2 against 3,183 um2 before the strips, 1,896 port buffers among them.
 Every figure rests on the SRAMs' typical-only views and is an estimate.
+
+Extraction against sign-off
+---------------------------
+
+The flow times its routed layouts with the router's own extraction, and sign-off with the open extractor, both from the kit's rules.
+On the same layout they differ, so the flow's extraction is calibrated against sign-off's parasitics on the layout of release 1.1 (run extraction-cal-1).
+That layout was rebuilt from commit a52ffa1's design and flow, and sign-off's slack check gave it the figures of run make-signoff-4 exactly (setup +11.4 ps and hold +8.0 ps for ``gongga_mcl_1200``, +50.8 and +11.9 ps for ``mcl_slice_1200``), so it is the released layout.
+``make extraction-fit`` pairs the nets of the two SPEF files by the pins they join.
+
+.. list-table:: Extraction of the released layout, summed over every net (run extraction-cal-1, SS)
+   :header-rows: 1
+
+   * - Level
+     - Nets
+     - Capacitance, flow / sign-off
+     - To ground
+     - Coupling
+     - Resistance
+   * - ``mcl_slice``
+     - 22,783
+     - 34.32 / 32.00 pF (1.073)
+     - 1.492
+     - 0.718
+     - 0.985
+   * - ``gongga_mcl``
+     - 27,047
+     - 61.24 / 57.74 pF (1.061)
+     - 1.390
+     - 0.801
+     - 0.988
+
+The router's extraction grounds much of what sign-off keeps as coupling, and reads about 7% more capacitance in all.
+Its result scales linearly with the rules' capacitance (a copy with every value times 0.9 gave exactly 0.9 of the total), so make writes a copy of the kit's rules into each level's build folder with every coupling and ground value times the level's factor, and the flow extracts with that copy (``scripts/extraction_rules.py``).
+The factors bring each level's total to sign-off's: 0.9324 for the slice and 0.9429 for the top.
+With them, the ratio of a net's capacitance to sign-off's has its 10th and 90th percentiles at 0.946 and 1.086 in the slice and 0.964 and 1.073 in the top, over the nets of 1 fF or more.
+Separate factors for ground and coupling were fitted as well, and moved the timing figures below by less than 3 ps (mean +6.3 to +7.2 ps, range -11.9 to +13.7 ps for setup), so one factor per level is kept.
+Resistance is within 1.5% and is left as it is.
+
+``make extraction-residual`` times the top's 100 worst endpoints at 833 ps under the flow's extraction and again under sign-off's SPEF of the same layout.
+
+.. list-table:: Flow's slack minus sign-off's on the released top's 100 worst endpoints at 833 ps (run extraction-cal-1, ps)
+   :header-rows: 1
+
+   * - Rules
+     - Setup at SS, mean
+     - Setup at SS, range
+     - Hold at FF, mean
+     - Hold at FF, range
+   * - Kit's
+     - +3.1
+     - -13.9 to +9.6
+     - +0.2
+     - -2.2 to +2.5
+   * - Scaled, 0.9429
+     - +8.5
+     - -10.7 to +15.2
+     - +0.1
+     - -2.7 to +2.6
+
+Hold agrees within 3 ps either way.
+The setup spread comes from the clock, not from the data nets.
+The 100 worst setup endpoints are all at the south end, and the flow reads the wide-spaced trunk and spine tree nets with 5 to 25% less capacitance than sign-off after the factor (``clock_middle`` 45.0 against 50.2 fF, the spine tree's root 23.1 against 29.1 fF).
+It therefore puts the spine's mean arrival, the reference of the port budgets, 26 ps earlier at SS than sign-off does, and the south capture branch, which leaves the trunk below the midpoint, only 13 ps earlier.
+The install port's data inputs then read up to 15 ps better in the flow than in sign-off, and the logic captures on the spine's branch up to 11 ps worse.
+
+The margins follow from this residual.
+
+* The ECO stage's setup target is 20 ps, the 5 ps it had plus the 15 ps by which the flow can read a south end path better than sign-off.
+* Its hold floor is 13 ps, the hold margin of 10 ps plus the 3 ps residual at FF. It was 20 ps while the flow's extraction was uncalibrated.
+* The hold margin of the repairs stays at 10 ps, because they run on estimates before the detailed route, whose spread against the extraction is larger than 3 ps (section Routing).
+* The setup margin at global route stays at 25 ps, which covers the 17 ps that internal paths lost from the global routes to extraction (run top-833-5). The internal paths among the 100 read 3.8 ps worse in the flow than in sign-off, so the residual asks for no more.
 
 Base digest
 -----------

@@ -19,8 +19,10 @@ set trade_endpoints 200      ;# most endpoints tried
 
 # The install port's data inputs need about 20 ps of padding at FF, but the repairs gave most of them two to
 # five hold buffers, up to 185 ps at SS, against the 100 ps that their setup was derived to keep (notes,
-# section South capture branch). Their buffers are traded up to that setup.
+# section South capture branch). Their buffers are traded up to that setup on the south capture branch's
+# registers alone, since the logic captures that some of these inputs also reach sit on the spine's branch.
 set trade_port_inputs {cp_ins_data[*]}
+set trade_port_captures {u_ingress.entry* u_ingress.fence_hold*}
 set trade_port_target 100.0  ;# ps at the slow corner
 
 proc hb_masters {} {
@@ -95,7 +97,8 @@ set port_ends 0
 foreach end [find_timing_paths -from [get_ports $trade_port_inputs] -path_delay max -corner slow \
     -group_path_count 1000 -endpoint_path_count 1 -slack_max $trade_port_target -sort_by_slack] {
   set buffers [hold_buffers_on $end]
-  if {[llength $buffers]} {
+  set capture [get_full_name [get_property $end endpoint]]
+  if {[llength $buffers] && [matches_any $capture $trade_port_captures]} {
     lappend ends [list [get_property $end endpoint] $buffers $trade_port_target]
     incr port_ends
   }
