@@ -45,10 +45,11 @@ set outside [at_mean_arrival core_clk]
 # The pipe's 355 and 400 ps, plus the share of the top's port buffer in the strip (31 ps in, 37 ps out, 43 ps
 # into the 8 fF of a scan output), plus the offset that the routed top at 833 ps shows against the slice alone
 # on each group, plus 5 ps for the difference between rebuilt layouts (physical design notes, section Slice
-# outer-edge window). With the spine's branch brought onto the slices' arrival, the top needs 30 ps more on the
-# inputs than the pipe's budget and the buffer, 6 ps more on the lookup outputs and 13 ps more on scan_out.
+# outer-edge window). With the spine's branch brought onto the slices' arrival, the top needs 33 ps more on the
+# inputs than the pipe's budget and the buffer (30 ps, and the 2.9 ps by which the slice alone still read them
+# better on the layout of release 1.1), 6 ps more on the lookup outputs and 13 ps more on scan_out.
 set window_margin 5
-set lookup_in_budget [expr {355 + 31 + 30 + $window_margin}]
+set lookup_in_budget [expr {355 + 31 + 33 + $window_margin}]
 set lookup_out_budget [expr {400 + 37 + 6 + $window_margin}]
 set scan_out_budget [expr {400 + 43 + 13 + $window_margin}]
 # At FF the routed top gives the lookup inputs 23 ps and the scan inputs 12 ps more hold than the slice's

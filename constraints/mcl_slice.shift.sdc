@@ -40,7 +40,7 @@ set outside [at_mean_arrival core_clk]
 # OUTER-EDGE WINDOW
 # The same windows as in the functional mode.
 set window_margin 5
-set lookup_in_budget [expr {355 + 31 + 30 + $window_margin}]
+set lookup_in_budget [expr {355 + 31 + 33 + $window_margin}]
 set lookup_out_budget [expr {400 + 37 + 6 + $window_margin}]
 set scan_out_budget [expr {400 + 43 + 13 + $window_margin}]
 set lookup_in_early -30

@@ -396,7 +396,8 @@ From it the slice took 391 ps on its inputs, 470 ps on the lookup outputs and 49
 
 Run top-833-5 is the top once the spine's branch was brought onto the slices' arrival (section South capture branch), which launches the lookup inputs about 25 ps later against the slices' clock pins.
 From it the slice took the final window: 416 ps of inputs plus 5 ps, 421 ps in all; 448 ps on the lookup outputs and 461 ps on ``scan_out``; and -30 ps as the minimum on both inputs, where the top gave 12 to 23 ps more hold than the slice (run slice-833-3).
-On run top-833-6, the final pair, the top finds up to 2.9 ps less setup slack than the slice alone on the outer inputs, so the slice's own check leaves them that much short of the top's, while the top's own check gives them +45.3 ps (lookup) and +50.7 ps (``scan_in``). The outputs and every hold have slack to spare.
+On run top-833-6, the pair of release 1.1, the top finds up to 2.9 ps less setup slack than the slice alone on the outer inputs, so the slice's own check left them that much short of the top's, while the top's own check gives them +45.3 ps (lookup) and +50.7 ps (``scan_in``). The outputs and every hold have slack to spare.
+For release 1.2 the inputs take that offset too, rounded up to 3 ps: 424 ps on the lookup and scan inputs.
 The spine pins are timed at the top by the spine's own registers, so their offsets say nothing about the inner budgets, which stay at 300 ps.
 
 Clock tree

@@ -3,14 +3,14 @@
 # top shows against the slice alone.
 [[timing.port]]
 name = "lkp*"
-input_ns = [0.0, 0.421]
+input_ns = [0.0, 0.424]
 output_ns = [0.0, 0.448]
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 4
 
 [[timing.port]]
 name = "scan_*"
-input_ns = [0.0, 0.421]
+input_ns = [0.0, 0.424]
 output_ns = [0.0, 0.461]
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 8
