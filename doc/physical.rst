@@ -1029,7 +1029,7 @@ The pin shapes of the top are drawn on their metal as well, as in the slice's GD
 .. figure:: images/gongga_mcl.png
    :width: 40%
 
-   The routed top of run top-strip-6: the slices with their SRAMs (the dark band marks each SRAM's pin edge), and the spine's cells coloured by unit, drawn by ``scripts/layout_picture.py``.
+   The routed top of run make-signoff-4, equal byte for byte to the picture of run top-833-6: the slices with their SRAMs (the dark band marks each SRAM's pin edge), and the spine's cells coloured by unit, drawn by ``scripts/layout_picture.py``.
 
 Results
 ~~~~~~~
