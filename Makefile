@@ -49,7 +49,7 @@ versions:
 SLICE := build/mcl_slice
 SLICE_RTL := $(shell python3 scripts/design_files.py designs/mcl_slice.json)
 SLICE_SDC := constraints/mcl_slice.func.sdc constraints/mcl_slice.shift.sdc $(PERIOD_FILE)
-SLICE_FLOW := flow/common/stage.tcl flow/common/scan.tcl flow/mcl_slice/setup.tcl flow/mcl_slice/checks.tcl $(SLICE_SDC)
+SLICE_FLOW := flow/common/stage.tcl flow/common/scan.tcl flow/common/spares.tcl flow/mcl_slice/setup.tcl flow/mcl_slice/checks.tcl $(SLICE_SDC)
 SLICE_VIEWS := $(SLICE)/views
 
 $(SLICE)/logs:

@@ -1,4 +1,6 @@
 source flow/common/stage.tcl
+source flow/common/scan.tcl
+source flow/common/spares.tcl
 source flow/mcl_slice/setup.tcl
 source flow/mcl_slice/checks.tcl
 
@@ -41,6 +43,13 @@ foreach inst [$block getInsts] {
     lappend srams $inst
   }
 }
+
+# SPARE FLOPS
+# The tree builder must move their clock pins onto its leaves, and the hold repair must pad the scan chain
+# behind them: it passes over a net whose driver is kept, which left -3.9 ps at FF on the global routes. They
+# stay free from here on, and the spare report stops the flow if a repair has changed their master.
+set spare_flop_names [lmap inst [spare_flops] { $inst getName }]
+unset_dont_touch [get_cells $spare_flop_names]
 
 # CLOCK TREE
 # Copies of the clock gates stand by their own registers, so that a gate drives its registers directly and
@@ -129,4 +138,5 @@ estimate_parasitics -placement
 report_stage 4_cts
 report_hold 4_cts
 report_clock_tree 4_cts
+report_spares $build/reports/spare_cells.txt $build/scan_chains.tsv $spare_clock_avoid
 save_stage 4_cts 1

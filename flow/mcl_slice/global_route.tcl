@@ -1,4 +1,6 @@
 source flow/common/stage.tcl
+source flow/common/scan.tcl
+source flow/common/spares.tcl
 source flow/mcl_slice/setup.tcl
 source flow/mcl_slice/checks.tcl
 
@@ -49,4 +51,5 @@ check_slice
 report_stage 5_1_global_route
 report_hold 5_1_global_route
 report_clock_tree 5_1_global_route
+report_spares $build/reports/spare_cells.txt $build/scan_chains.tsv $spare_clock_avoid
 save_stage 5_1_global_route

@@ -1,5 +1,6 @@
 source flow/common/stage.tcl
 source flow/common/scan.tcl
+source flow/common/spares.tcl
 source flow/mcl_slice/setup.tcl
 
 open_stage 2_floorplan
@@ -11,12 +12,19 @@ set_dont_use $repair_dont_use
 global_placement -timing_driven -density $place_density
 save_stage 3_1_global
 
+# SPARE CELLS
+# The groups spread over the logic as the first placement left it, and their flops join the chains below.
+set block [ord::get_db_block]
+insert_spares [[$block getDieArea] xMin] [[$block getDieArea] xMax] [[$block findBTerm $clock_port] getNet] \
+  [port_net $block $scan_enable_port]
+
 # SCAN CHAINS
 stitch_scan_chains $scan_in_port $scan_out_port $scan_chains $scan_chain_limit \
   INVx2_ASAP7_75t_R BUFx2_ASAP7_75t_R $build/scan_chains.tsv
 add_global_connection -net VDD -inst_pattern .* -pin_pattern {^VDD$} -power
 add_global_connection -net VSS -inst_pattern .* -pin_pattern {^VSS$} -ground
 global_connect
+keep_spares
 save_stage 3_2_scan
 
 # PLACEMENT
@@ -35,3 +43,4 @@ estimate_parasitics -placement
 report_stage 3_place
 save_stage 3_place 1
 write_verilog -remove_cells [list $tap_master] $build/3_place.v
+report_spares $build/reports/spare_cells.txt $build/scan_chains.tsv $spare_clock_avoid

@@ -51,6 +51,29 @@ set scan_out_port scan_out
 set scan_enable_port scan_en
 set scan_skip {*sync*.stage1*} ;# first stages of synchronizers stay out of the chains
 
+# SPARE CELLS
+# About 2% of the 13,905 synthesized cells, in groups of the kinds that the placed netlist uses most, each
+# logic input on the group's TIEHI or TIELO
+set spare_groups {{*} 12}      ;# instance patterns, and the groups spread over their cells
+set spare_kinds {
+  inv    INVx2_ASAP7_75t_R     3 low
+  oai22  OAI22xp5_ASAP7_75t_R  2 low
+  nand2  NAND2xp5_ASAP7_75t_R  2 high
+  nor2   NOR2xp33_ASAP7_75t_R  2 low
+  oai21  OAI21xp5_ASAP7_75t_R  2 low
+  aoi21  AOI21xp5_ASAP7_75t_R  2 low
+  aoi22  AOI22xp5_ASAP7_75t_R  1 low
+  aoi221 AOI221xp5_ASAP7_75t_R 1 low
+  xor2   XOR2xp5_ASAP7_75t_R   1 low
+  buf    BUFx8_ASAP7_75t_R     1 high
+  hb1    HB1xp67_ASAP7_75t_R   1 high
+  hb3    HB3xp67_ASAP7_75t_R   1 high
+  flop   SDFHx1_ASAP7_75t_R    2 low
+}
+set spare_tie_high TIEHIx1_ASAP7_75t_R
+set spare_tie_low TIELOx1_ASAP7_75t_R
+set spare_clock_avoid {}       ;# every ungated leaf of the slice may clock a spare flop
+
 # PLACEMENT
 set place_density 0.60
 set repair_dont_use {DFFHQx4_ASAP7_75t_* DFFLQx4_ASAP7_75t_* CKINVDC*} ;# clock inverters stay out of data paths
