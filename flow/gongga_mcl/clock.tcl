@@ -1,5 +1,6 @@
 source flow/common/stage.tcl
 source flow/common/scan.tcl
+source flow/common/spares.tcl
 source flow/gongga_mcl/setup.tcl
 
 open_top_stage 3_place
@@ -82,6 +83,11 @@ for {set index 1} {$index <= $south_capture_delay} {incr index} {
   set net [trunk_buffer clock_south_delay_$index $x $tap_y $net $south_capture_delay_cell]
 }
 set capture_net [trunk_buffer clock_south_capture $x $tap_y $net]
+
+# The spare flops go onto the spine branch with the other registers, and the tree builder then hangs them on
+# its leaves. They stay free from here on, so that the hold repair can pad the scan chain behind them.
+set spare_flop_names [lmap inst [spare_flops] { $inst getName }]
+unset_dont_touch [get_cells $spare_flop_names]
 set capture_pins 0
 foreach iterm $sinks {
   set inst [$iterm getInst]
@@ -171,4 +177,5 @@ foreach pin [get_pins -of_objects [get_cells {u_ingress.entry* u_ingress.fence_h
 puts $out [format "Latest rising arrival at the south capture branch's %d registers: %.1f to %.1f ps" \
   [llength $arrivals] [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals]]
 close $out
+report_spares $build/reports/spare_cells.txt $build/scan_chains.tsv $spare_clock_avoid
 save_stage 4_cts 1

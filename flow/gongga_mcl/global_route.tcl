@@ -1,5 +1,6 @@
 source flow/common/stage.tcl
 source flow/common/scan.tcl
+source flow/common/spares.tcl
 source flow/gongga_mcl/setup.tcl
 
 set ::clock_tree_built 1
@@ -84,4 +85,5 @@ report_stage 5_1_global_route
 report_functional_view 5_1_global_route
 report_top_hold 5_1_global_route
 report_outer_ports 5_1_global_route
+report_spares $build/reports/spare_cells.txt $build/scan_chains.tsv $spare_clock_avoid
 save_stage 5_1_global_route

@@ -1,5 +1,6 @@
 source flow/common/stage.tcl
 source flow/common/scan.tcl
+source flow/common/spares.tcl
 source flow/gongga_mcl/setup.tcl
 
 open_top_stage 2_floorplan
@@ -92,6 +93,26 @@ puts "place: $held cells held in the south end, with $drivers gates that drive t
 # The chains follow the places that the flops take here.
 global_placement -timing_driven -density $place_density
 save_stage 3_1_global
+
+# SPARE CELLS
+# The groups spread over the spine's cells between the slices, so that none stands in a port strip, and two
+# more flops on reg_clk stand by the register port's front end. All of their flops join the chains below.
+set enable [port_net $block $scan_enable_port]
+set groups [insert_spares $west $east [[$block findBTerm $clock_port] getNet] $enable]
+set xs {}
+set ys {}
+foreach cell [all_registers -clock reg_clk -edge_triggered] {
+  lassign [inst_center [sta::sta_to_db_inst $cell]] x y
+  lappend xs $x
+  lappend ys $y
+}
+set flop [lsearch -exact $spare_kinds flop]
+set kinds [lreplace [lrange $spare_kinds $flop [expr {$flop + 3}]] 2 2 $spare_register_port_flops]
+insert_spare_group [format %02d $groups] [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] \
+  [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}] $kinds [[$block findBTerm reg_clk] getNet] $enable
+if {$revision_cells} {
+  place_revision_cells $revision_pattern $revision_anchor $revision_cells
+}
 
 # MERGE TABLE
 # The merge table is the densest unit of the spine, and its cluster holds the busiest spot of the spine's
@@ -218,6 +239,7 @@ puts "scan: [llength $core_flops] core_clk flops in $core_chains chains, [llengt
 add_global_connection -net VDD -inst_pattern .* -pin_pattern {^VDD$} -power
 add_global_connection -net VSS -inst_pattern .* -pin_pattern {^VSS$} -ground
 global_connect
+keep_spares
 save_stage 3_2_scan
 
 # PLACEMENT
@@ -256,3 +278,4 @@ report_stage 3_place
 save_stage 3_place 1
 
 report_functional_view 3_place
+report_spares $build/reports/spare_cells.txt $build/scan_chains.tsv $spare_clock_avoid

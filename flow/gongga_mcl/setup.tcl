@@ -68,6 +68,37 @@ set scan_reg_chain 15          ;# the register port's flops, on reg_clk in the c
 set scan_enable_port scan_en
 set scan_skip {*stage1*}       ;# first stages of synchronizers stay out of the chains
 
+# SPARE CELLS
+# About 2% of the spine's 16,529 synthesized cells and 1,896 port buffers, in groups of the kinds that the placed
+# netlist uses most. The busiest units get groups of their own besides those spread along the spine.
+set spare_groups {
+  {u_merge_table.*}    3
+  {u_install_engine.*} 2
+  {u_reg_port.*}       2
+  {u_ingress.*}        1
+  {*}                  12
+}
+set spare_kinds {
+  inv    INVx2_ASAP7_75t_R     2 low
+  oai22  OAI22xp5_ASAP7_75t_R  2 low
+  oai221 OAI221xp5_ASAP7_75t_R 1 low
+  nand2  NAND2xp5_ASAP7_75t_R  2 high
+  nor2   NOR2xp33_ASAP7_75t_R  2 low
+  aoi22  AOI22xp5_ASAP7_75t_R  1 low
+  xor2   XOR2xp5_ASAP7_75t_R   1 low
+  buf    BUFx8_ASAP7_75t_R     1 high
+  hb1    HB1xp67_ASAP7_75t_R   1 high
+  hb3    HB3xp67_ASAP7_75t_R   1 high
+  flop   SDFHx1_ASAP7_75t_R    2 low
+}
+set spare_tie_high TIEHIx1_ASAP7_75t_R
+set spare_tie_low TIELOx1_ASAP7_75t_R
+set spare_register_port_flops 2 ;# on reg_clk, by the register port's front end
+set spare_clock_avoid {clock_south_capture clock_south_delay_*} ;# spare flops hang on the spine branch
+set revision_pattern *u_revision*
+set revision_anchor {u_reg_file.*}
+set revision_cells 0           ;# TIEHI and TIELO of each revision bit
+
 # PLACEMENT
 set place_density 0.60
 set merge_table_density 40     ;# percent, over the merge table's cluster after the first placement

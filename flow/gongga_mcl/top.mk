@@ -5,7 +5,7 @@
 TOP := build/gongga_mcl
 TOP_RTL := $(shell python3 scripts/design_files.py design.json)
 TOP_SDC := constraints/gongga_mcl.func.sdc constraints/gongga_mcl.shift.sdc $(PERIOD_FILE)
-TOP_FLOW := flow/common/stage.tcl flow/common/scan.tcl flow/gongga_mcl/setup.tcl $(TOP_SDC)
+TOP_FLOW := flow/common/stage.tcl flow/common/scan.tcl flow/common/spares.tcl flow/gongga_mcl/setup.tcl $(TOP_SDC)
 
 # Every stage of the top runs on the same number of threads, whatever THREADS the caller gives, so that a
 # rebuild repeats its layout. Private keeps the count from the slice's stages when the top rebuilds them.
