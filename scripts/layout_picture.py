@@ -23,12 +23,14 @@ UNITS = [
     ("pair stations", ("u_station",), 0xD62728),
     ("ingress", ("u_ingress",), 0x8C564B),
     ("clock tree", ("clkbuf_", "clock_"), 0xE377C2),
+    ("spare groups", ("spare_",), 0xF1C40F),
     ("port buffers", ("port_",), 0x00B4D8),
     ("other", ("",), 0xA8A8A8),
 ]
 TITLES = [title for title, prefixes, colour in UNITS]
 VOTERS = TITLES.index("clock tree")  # units ahead of it vote
 PORT = TITLES.index("port buffers")
+SPARE = TITLES.index("spare groups")
 OTHER = TITLES.index("other")
 PHYSICAL = ("CORE SPACER", "CORE WELLTAP", "ENDCAP")
 
@@ -280,6 +282,14 @@ def main():
     counts = [list(units.values()).count(unit) for unit in range(len(UNITS))]
     drawing += [(units[name], box) for name, box in cells.items()]
 
+    # SPARE GROUPS
+    # A group is a few um across, so each is ringed at 4 pixels out.
+    groups = {}
+    for name, box in cells.items():
+        match = re.match(r"spare_(\d+)_", name)
+        if match:
+            groups[match.group(1)] = groups.get(match.group(1), db.DBox()) + box
+
     # LEGEND
     row = 15 * pixel
     swatch = 9 * pixel
@@ -311,6 +321,8 @@ def main():
         drawing.append(("frame", frame_path(detail, pixel)))
         labels.append(label(f"{slice_name} port strip, {magnification:.0f}x",
                             db.DPoint(detail.left, panel_top - 9 * pixel), db.HAlign.HAlignLeft))
+    for box in groups.values():
+        drawing.append(("spare ring", frame_path(box.enlarged(4 * pixel, 4 * pixel), 2 * pixel)))
     extent = db.DBox(die.left - 4 * pixel, panel_bottom - 4 * pixel, die.right + 4 * pixel, die.top + 4 * pixel)
 
     # STYLES
@@ -322,7 +334,7 @@ def main():
     styles = shells + [(unit, colour, colour, 3 if unit == PORT else 1) for unit, (_, _, colour) in enumerate(UNITS)]
     styles += [("outside", 0xD5D8DC, 0xD5D8DC)] + [(("detail", key), fill, edge) for key, fill, edge in shells]
     styles += [(("detail", unit), colour, DARK) for unit, (_, _, colour) in enumerate(UNITS)]
-    styles += [("frame", DARK, DARK), ("label", DARK, DARK)]
+    styles += [("spare ring", 0xF1C40F, 0xB7950B, 2), ("frame", DARK, DARK), ("label", DARK, DARK)]
 
     # LAYOUT
     layout = db.Layout()
@@ -363,7 +375,7 @@ def main():
     print(f"layout_picture: {len(slices)} slices, {len(srams)} SRAMs each, "
           + f"{sum(counts)} spine cells (unit: by name/with neighbours): "
           + ", ".join(f"{title} {first}/{last}" for (title, _, _), first, last in zip(UNITS, named, counts))
-          + f"; {args.width} x {height} px to {args.out}")
+          + f"; {len(groups)} spare groups; {args.width} x {height} px to {args.out}")
 
 
 if __name__ == "__main__":
