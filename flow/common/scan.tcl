@@ -156,11 +156,12 @@ proc stitch_scan_chains {in_port out_port count limit inverter buffer listing} {
   puts "scan: $total flops in $count chains of at most $length"
 }
 
-# Tie cells whose constant went only to the scan outputs.
+# Tie cells whose constant went only to the scan outputs. Kept cells stay, since the open cell of each
+# revision pair must stand for a metal change.
 proc remove_dangling_ties {} {
   set block [ord::get_db_block]
   foreach inst [$block getInsts] {
-    if {![string match TIE* [[$inst getMaster] getName]]} continue
+    if {![string match TIE* [[$inst getMaster] getName]] || [$inst isDoNotTouch]} continue
     set loads 0
     foreach iterm [$inst getITerms] {
       set net [$iterm getNet]

@@ -97,7 +97,7 @@ set spare_register_port_flops 2 ;# on reg_clk, by the register port's front end
 set spare_clock_avoid {clock_south_capture clock_south_delay_*} ;# spare flops hang on the spine branch
 set revision_pattern *u_revision*
 set revision_anchor {u_reg_file.*}
-set revision_cells 0           ;# TIEHI and TIELO of each revision bit
+set revision_cells 16          ;# TIEHI and TIELO of each revision bit
 
 # PLACEMENT
 set place_density 0.60
