@@ -75,6 +75,7 @@ step utilization make check-utilization
 step slvt make check-slvt
 step channels make check-channels
 step scan_shift make check-scan
+step spare_groups make check-spares
 step bus_plan make check-bus-plan
 step floorplan_targets make check-floorplan
 

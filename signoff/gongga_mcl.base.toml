@@ -78,7 +78,7 @@ reason = "no register of the register file is wider than 24 bits (the tick divid
 hold = { scan_en = 0 }
 ports = ["scan_in_s*", "scan_out_s*", "scan_in_sp", "scan_out_sp"]
 stage = "layout"
-reason = "the spine's flops are swapped for scan flops after the floorplan and stitched after the first placement, and the slices arrive stitched; the RTL ties every scan output low"
+reason = "the spine's flops are swapped for scan flops after the floorplan and stitched after the first placement, and the slices arrive stitched; the RTL ties every scan output low, and the chains also pass the spare groups' flops, whose D is tied low"
 
 # REGISTER PORT CROSSINGS
 [[crossing]]

@@ -53,7 +53,7 @@ reason = "the slice parks a packet alike on NEW and MERGED, which differ only in
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "the flow swaps the flops for scan flops and stitches the chains after the first global placement"
+reason = "the flow swaps the flops for scan flops and stitches the chains after the first global placement; the chains also pass the spare groups' flops, whose D is tied low, so they hold no state in the functional mode"
 
 [[crossing]]
 scheme = "reset"

@@ -1,7 +1,7 @@
 .PHONY: checks check-flat-timing check-flat-timing-bad check-clock-tree check-clock-tree-bad check-utilization \
         check-utilization-bad check-slvt check-slvt-bad check-channels check-channels-bad check-scan check-scan-bad \
         check-bus-plan check-bus-plan-bad check-estimates bumps check-bumps check-bumps-bad base-digest check-base \
-        check-base-bad
+        check-base-bad check-spares check-spares-bad
 
 CHECKS := build/checks
 CHECK_THREADS := 3
@@ -153,6 +153,27 @@ check-scan-bad:
 	! $(call SIM_TOP,$(CHECKS)/bad/scan_slice/files.f,scan_shift_tb) > $(CHECKS)/bad/scan_slice/sim.log 2>&1
 	grep "^SCAN chain 3 position\|mismatches" $(CHECKS)/bad/scan_slice/sim.log
 	grep -q "SCAN FAIL" $(CHECKS)/bad/scan_slice/sim.log
+
+# SPARE GROUPS
+# The nearest spare group of every unit on the placed layouts, as the tables of the physical design notes. The
+# spine lies between the slices' inner edges.
+SPARE_SPINE := 171.234 208.656
+
+check-spares:
+	@mkdir -p $(CHECKS)/spares
+	python3 scripts/spare_distances.py --def build/mcl_slice/3_place.def --groups 12 \
+	  --title "Slice regions against their nearest spare group" > $(CHECKS)/spares/slice.rst
+	tail -n 1 $(CHECKS)/spares/slice.rst
+	python3 scripts/spare_distances.py --def build/gongga_mcl/3_place.def --x-range $(SPARE_SPINE) --groups 21 \
+	  --title "Spine units against their nearest spare group" > $(CHECKS)/spares/top.rst
+	tail -n 1 $(CHECKS)/spares/top.rst
+
+# The slice's floorplan, which has no spare cells yet.
+check-spares-bad:
+	@mkdir -p $(CHECKS)/bad
+	! python3 scripts/spare_distances.py --def build/mcl_slice/2_floorplan.def --groups 12 > $(CHECKS)/bad/spares.log 2>&1
+	cat $(CHECKS)/bad/spares.log
+	grep -q "^FAIL 0 spare groups" $(CHECKS)/bad/spares.log
 
 # BUS PLAN
 BUS_PLAN_DOC := doc/bus_plan.rst
