@@ -1029,7 +1029,7 @@ The pin shapes of the top are drawn on their metal as well, as in the slice's GD
 .. figure:: images/gongga_mcl.png
    :width: 40%
 
-   The routed top of run make-signoff-4, equal byte for byte to the picture of run top-833-6: the slices with their SRAMs (the dark band marks each SRAM's pin edge), and the spine's cells coloured by unit, drawn by ``scripts/layout_picture.py``.
+   The routed top of run spare-2: the slices with their SRAMs (the dark band marks each SRAM's pin edge), the spine's cells coloured by unit and the spare groups ringed in yellow, drawn by ``scripts/layout_picture.py``.
 
 Results
 ~~~~~~~
@@ -1319,3 +1319,447 @@ A missing digest or build output fails, so the check fails until the release's d
 Checked against digests of the same build written to ``build/``, ``make check-base`` passed, and against ``base/`` it failed on the missing digests.
 No digest of this build is committed, since the release's own build will give them.
 The SRAMs have no layout in the kit, so their base is covered by their DEF lines alone.
+
+Spare cells and revision cells
+------------------------------
+
+A functional fix after tape-out must be made in metal alone, so it can only rewire cells that already stand in the rows.
+Such a fix cannot resize a cell or change its threshold, so the spare groups hold strong buffers and hold-delay cells as well as logic, and a few scan flops for a fix that needs state.
+Both levels get spare groups from the revision B base on, and the spine's register file takes the revision byte of the block ID from tie cells that a metal change can swap.
+
+Spare groups
+~~~~~~~~~~~~
+
+Each group holds the kinds that the placed netlist of its level uses most (counted on the placed DEFs of the release layout: INV, OAI22, BUF, NOR2, HB1, NAND2, OAI21 and AOI21 lead in the slice, and BUF, INV, OAI22, OAI221, HB1, OAI21, NAND2 and NOR2 in the spine), plus an XOR2, a BUFx8 for a long wire and two HB cells of different delay for a hold fix.
+Every cell is LVT or RVT, never SLVT.
+The logic inputs of a group are tied to the group's own TIEHI or TIELO, and their outputs stay open.
+
+.. list-table:: Contents of a spare group
+   :header-rows: 1
+
+   * - Kind
+     - Master
+     - Slice group
+     - Spine group
+     - Inputs on
+   * - ``inv``
+     - ``INVx2_ASAP7_75t_R``
+     - 3
+     - 2
+     - TIELO
+   * - ``oai22``
+     - ``OAI22xp5_ASAP7_75t_R``
+     - 2
+     - 2
+     - TIELO
+   * - ``nand2``
+     - ``NAND2xp5_ASAP7_75t_R``
+     - 2
+     - 2
+     - TIEHI
+   * - ``nor2``
+     - ``NOR2xp33_ASAP7_75t_R``
+     - 2
+     - 2
+     - TIELO
+   * - ``oai21``, ``aoi21``
+     - ``OAI21xp5``, ``AOI21xp5`` (RVT)
+     - 2 each
+     -
+     - TIELO
+   * - ``oai221``
+     - ``OAI221xp5_ASAP7_75t_R``
+     -
+     - 1
+     - TIELO
+   * - ``aoi22``
+     - ``AOI22xp5_ASAP7_75t_R``
+     - 1
+     - 1
+     - TIELO
+   * - ``aoi221``
+     - ``AOI221xp5_ASAP7_75t_R``
+     - 1
+     -
+     - TIELO
+   * - ``xor2``
+     - ``XOR2xp5_ASAP7_75t_R``
+     - 1
+     - 1
+     - TIELO
+   * - ``buf``
+     - ``BUFx8_ASAP7_75t_R``
+     - 1
+     - 1
+     - TIEHI
+   * - ``hb1``, ``hb3``
+     - ``HB1xp67``, ``HB3xp67`` (RVT)
+     - 1 each
+     - 1 each
+     - TIEHI
+   * - ``flop``
+     - ``SDFHx1_ASAP7_75t_R``
+     - 2
+     - 2
+     - D on TIELO
+   * - ``tiehi``, ``tielo``
+     - ``TIEHIx1``, ``TIELOx1`` (RVT)
+     - 1 each
+     - 1 each
+     -
+   * - Cells
+     -
+     - 23
+     - 18
+     -
+
+Every cell is named ``spare_<group>_<kind>_<n>`` (``spare_07_nand2_1``), and its tie nets ``spare_<group>_tie_high`` and ``spare_<group>_tie_low``.
+The groups come to about 2% of each level's synthesized cells, counted as sign-off's size check counts them, and for the top with its port buffers.
+
+.. list-table:: Spare cells against the synthesized cells
+   :header-rows: 1
+
+   * - Level
+     - Groups
+     - Spare cells
+     - Cells counted, run spare-1
+     - Share
+     - Cells counted, run spare-2
+     - Share
+   * - Slice
+     - 12 of 23 cells
+     - 276
+     - 13,905
+     - 1.98%
+     - 13,935
+     - 1.98%
+   * - Top
+     - 20 of 18 cells, and the register port's pair of flops with its TIELO
+     - 363
+     - 16,529 and 1,896 port buffers
+     - 1.97%
+     - 17,013 and 1,896 port buffers
+     - 1.92%
+
+``flow/common/spares.tcl`` inserts the groups right after the first global placement, and each level's ``setup.tcl`` sets their kinds and where they go (``spare_groups``, ``spare_kinds``).
+The script chooses the centres from the cells as that placement leaves them.
+Each new centre starts at the cell farthest from every centre chosen so far, and then moves, ten rounds, to the middle of the cells nearest to it, which in Manhattan distance is the middle of their extent along both diagonals.
+In the slice all twelve groups spread over all the logic, so they land in the central band, in the SRAM channels and along the inner strip.
+In the top the cells are taken between the slices' inner edges alone, so no group stands in a port strip, and the channels between the slices have no rows.
+The merge table, the install engine, the register port and the ingress first get groups over their own registers (3, 2, 2 and 1), and twelve more spread along the whole spine.
+Two more scan flops on ``reg_clk`` stand at the centroid of the register port's front end.
+
+The cells of a group take the free sites nearest its centre in two rows of about equal width, and are marked FIRM, which the incremental placement, the legalizer and the fillers leave in place.
+Once the chains are stitched the cells and the tie nets are kept from every repair (``set_dont_touch``).
+The flops are freed again for the clock tree, because the tree builder must move their clock pins onto its leaves.
+They stay free from there on, because the hold repair passes over a net whose driver is kept: with the flops kept, the scan paths that they launch stayed at -3.9 ps of hold at FF on the global routes of the slice.
+The spare report stops the flow if a repair has changed the master of any spare cell.
+A repair also may not buffer the scan chain's nets named after a spare flop, so only the tie nets are kept.
+
+Spare flops
+~~~~~~~~~~~
+
+The spare flops are the scan flop of the flow's swap (``SDFHx1_ASAP7_75t_R``), with D on the group's TIELO and SE on ``scan_en``.
+They are inserted before the chains are stitched, so each joins the chain of the band where it stands, which is its nearest chain, and the chains keep every rule of section Scan.
+In the slice their clock pin goes on the ungated ``core_clk`` net, never behind a clock gate, and the tree builder hangs them on its leaves as sinks of the insertion-delay and skew checks.
+In the top the core_clk flops go onto the spine branch with the other registers, never onto the south capture branch, and the register port's pair goes onto ``reg_clk`` and its chain 15.
+``build/<level>/reports/spare_cells.txt`` lists every group with its centre and cells, and every spare flop with its clock net, the clock cells up to the port and its chain and position.
+It is written at placement, after the clock tree and at global route, and the flow stops there if a spare flop has no chain, hangs behind a clock gate, or, in the top, behind a cell of the south capture branch.
+
+.. list-table:: Chains with the spare flops, run spare-2 (``make check-scan``)
+   :header-rows: 1
+
+   * - Level
+     - Spare flops
+     - Chains
+     - Longest
+     - Limit
+   * - Slice
+     - 24
+     - 16
+     - 305
+     - 400
+   * - Top
+     - 40 on ``core_clk``, 2 on ``reg_clk``
+     - 15 on ``core_clk``, chain 15 on ``reg_clk``
+     - 294 and 75
+     - 400
+
+Revision cells
+~~~~~~~~~~~~~~
+
+The register file reads the low byte of its ID from eight pairs of ``TIEHIx1_ASAP7_75t_L`` and ``TIELOx1_ASAP7_75t_L`` (``u_reg_file.u_revision.g_bit[i].u_tie_high`` and ``u_tie_low``), one of which drives the bit while the other stays open.
+The top's placement finds the sixteen cells by master and by the name pattern ``*u_revision*``, stops unless all sixteen are there, and places each pair side by side on the free sites nearest the centroid of the register file's cells, fixed and kept.
+The scan stitching removes tie cells that drive nothing, and now passes over kept cells, so the open cell of each pair stays.
+In run spare-2 the pairs stand in five rows around (195.4, 53.6) um, each TIEHI abutting its TIELO, so a change of M1 or M2 alone moves a bit's net from one output to the other.
+
+``doc/images/mcl_slice.png`` (``make image-slice``) frames each of the slice's groups on M7, and ``doc/images/gongga_mcl.png`` (``make image-top``) rings the spine's groups, both drawn from the routed layouts of run spare-2.
+
+Reach
+~~~~~
+
+The tables below come from ``scripts/spare_distances.py`` (``make check-spares``) on the placed DEFs of run spare-2.
+The units are the instance-name prefixes, so they count the registers and the few named cells, and the centre is their mean.
+In the top ``spare_20`` is the register port's pair of flops.
+
+.. list-table:: Slice regions against their nearest spare group, run spare-2 (placed slice, Manhattan distances in um, ``make check-spares``)
+   :header-rows: 1
+
+   * - Unit
+     - Named cells
+     - Centre x, y (um)
+     - Nearest group
+     - Distance from the centre (um)
+     - Farthest named cell from its nearest group (um)
+   * - ``g_level[6]``
+     - 200
+     - 76.4, 54.5
+     - ``spare_06``
+     - 2.7
+     - 58.3
+   * - ``g_level[5]``
+     - 200
+     - 105.9, 59.2
+     - ``spare_00``
+     - 21.7
+     - 53.6
+   * - ``u_leaf``
+     - 176
+     - 77.1, 63.4
+     - ``spare_06``
+     - 12.1
+     - 35.3
+   * - ``g_level[4]``
+     - 200
+     - 106.0, 72.2
+     - ``spare_00``
+     - 8.7
+     - 34.8
+   * - ``u_record``
+     - 598
+     - 52.2, 81.4
+     - ``spare_09``
+     - 34.7
+     - 36.9
+   * - ``u_miss``
+     - 974
+     - 127.6, 83.5
+     - ``spare_00``
+     - 24.3
+     - 30.9
+   * - ``u_scan``
+     - 30
+     - 95.7, 84.6
+     - ``spare_00``
+     - 24.9
+     - 32.2
+   * - ``u_input``
+     - 345
+     - 96.0, 95.8
+     - ``spare_08``
+     - 35.1
+     - 35.5
+   * - ``u_install``
+     - 162
+     - 134.8, 100.4
+     - ``spare_10``
+     - 19.4
+     - 35.5
+   * - ``u_clear``
+     - 9
+     - 75.7, 102.5
+     - ``spare_08``
+     - 8.2
+     - 13.4
+   * - ``u_reset_sync``
+     - 3
+     - 79.9, 105.6
+     - ``spare_08``
+     - 9.3
+     - 9.6
+   * - ``u_list_control``
+     - 1,281
+     - 142.7, 106.9
+     - ``spare_10``
+     - 7.5
+     - 34.9
+   * - ``g_level[3]``
+     - 200
+     - 106.1, 112.2
+     - ``spare_08``
+     - 35.9
+     - 34.8
+   * - ``u_root``
+     - 176
+     - 86.8, 112.2
+     - ``spare_08``
+     - 16.5
+     - 35.4
+   * - ``g_level[2]``
+     - 200
+     - 102.9, 113.9
+     - ``spare_08``
+     - 34.4
+     - 35.9
+   * - ``g_level[1]``
+     - 200
+     - 87.2, 114.5
+     - ``spare_08``
+     - 19.2
+     - 35.2
+
+The twelve groups leave 75.0% of the slice's 15,900 logic cells within 25 um of a group's centre in Manhattan distance, and 90.8% in a straight line.
+The farthest cell is 58.3 um away (45.4 um in a straight line), and the 99th percentile 43.9 um.
+The far cells are the input buffers along the outer edge and the ends of the SRAM channels, which the placement adds or fills after the groups are placed.
+On the placed slice of run spare-1, eighteen groups of about 15 cells would bring every cell within about 27 um in Manhattan distance, against 47 um with twelve, so the plan's 25 um holds only in a straight line and only for nine cells in ten.
+
+.. list-table:: Spine units against their nearest spare group, run spare-2 (placed top, Manhattan distances in um, ``make check-spares``)
+   :header-rows: 1
+
+   * - Unit
+     - Named cells
+     - Centre x, y (um)
+     - Nearest group
+     - Distance from the centre (um)
+     - Farthest named cell from its nearest group (um)
+   * - ``u_ingress``
+     - 457
+     - 186.2, 22.9
+     - ``spare_07``
+     - 5.6
+     - 23.8
+   * - ``u_core_reset_sync``
+     - 13
+     - 197.3, 25.9
+     - ``spare_20``
+     - 8.2
+     - 22.2
+   * - ``u_reg_port``
+     - 175
+     - 198.7, 36.0
+     - ``spare_20``
+     - 3.4
+     - 8.6
+   * - ``u_ttl_scanner``
+     - 62
+     - 199.7, 45.8
+     - ``spare_05``
+     - 12.7
+     - 17.8
+   * - ``u_reg_file``
+     - 141
+     - 196.1, 54.0
+     - ``spare_06``
+     - 18.5
+     - 22.1
+   * - ``u_install_engine``
+     - 526
+     - 181.0, 72.4
+     - ``spare_04``
+     - 15.2
+     - 34.4
+   * - ``u_station0``
+     - 439
+     - 185.9, 116.8
+     - ``spare_02``
+     - 3.2
+     - 39.8
+   * - ``u_station1``
+     - 439
+     - 182.4, 268.6
+     - ``spare_12``
+     - 12.7
+     - 38.7
+   * - ``u_merge_table``
+     - 1,448
+     - 192.8, 319.9
+     - ``spare_00``
+     - 14.4
+     - 39.7
+   * - ``u_station2``
+     - 439
+     - 186.4, 435.8
+     - ``spare_08``
+     - 23.1
+     - 34.5
+   * - ``u_station3``
+     - 439
+     - 187.4, 556.5
+     - ``spare_01``
+     - 30.1
+     - 32.1
+
+In the spine 79.4% of the 21,117 logic cells lie within 25 um of a group in Manhattan distance and 94.3% in a straight line, the farthest at 53.8 um (38.7 um in a straight line).
+
+Results
+~~~~~~~
+
+Run spare-1 rebuilt both levels of the release base with the spares (commits 75a54ca and 2f94e66).
+Run spare-2 rebuilt them with the revision B RTL, the spares and the revision cells (commit 8fc3ee8), and is the build behind the tables and pictures of this section.
+The figures are the flow's own at 833 ps after global route, with the layout built before the spares (commit 0dd9ae3) as the reference.
+The slice's setup is given with ``scan_en`` free, as its reports give it, and the top's with ``scan_en`` low.
+
+.. list-table:: After global route at 833 ps, setup at SS, hold at FF
+   :header-rows: 1
+
+   * - Figure
+     - Before the spares
+     - spare-1
+     - spare-2
+   * - Slice setup
+     - +3.6 ps
+     - -4.7 ps (``scan_en`` into a clock gate's enable)
+     - -1.6 ps (``scan_en`` into a clock gate's enable)
+   * - Slice hold
+     - +24.9 ps
+     - +24.2 ps
+     - +24.8 ps
+   * - Slice overflow after repair, track usage
+     - 3 tracks, 11.28%
+     - 2 tracks, 10.91%
+     - 1 track, 11.07%
+   * - Slice busiest spot
+     - 118%, 0.9% of the die above 100%
+     - 119%, 0.9%
+     - 118%, 1.0%
+   * - Slice utilization, placed (``utilization.py``)
+     - 53.67%
+     - 53.79%
+     -
+   * - Slice cell area (flow)
+     - 14,868 um2
+     - 14,878 um2
+     - 14,850 um2
+   * - Top setup, ``scan_en`` low
+     - -21.7 ps
+     - +8.3 ps
+     - +24.0 ps
+   * - Top hold
+     - -0.6 ps
+     - +9.5 ps
+     - +10.1 ps
+   * - Top overflow after repair, track usage
+     - 0, 9.01%
+     - 0, 8.89%
+     - 0, 9.31%
+   * - Top busiest spot
+     - 113%
+     - 115%
+     - 112%
+   * - Top cell area (flow, 87% utilization)
+     - 220,910 um2
+     - 220,960 um2
+     - 221,114 um2
+
+The spares add 31.5 um2 of cells to the slice (0.12 points of its core) and about 50 um2 to the top.
+The slice's only setup misses at global route are ``scan_en`` paths into the enables of clock gates, which the functional mode holds low, and the final slice of run spare-2 has +33.5 ps of setup and +15.2 ps of hold in the flow's extraction.
+The differences between the runs are within the spread that a new placement gives, since the spares change the incremental placement of every cell around them.
+
+Sign-off's checks, run alone on run spare-2:
+
+* Slice, 1.125 GHz configuration: structure and equivalence pass, with no entry for the spares; the spare flops compare as scan insertions with ``scan_en`` at 0.
+* Slice, 1.2 GHz configuration: placement, clocks, electrical, power (51.3 mW) and drop pass, with a static drop of 0.549% against the 0.792% of the release layout and the 0.8% share.
+* Top, 1.2 GHz configuration: structure, placement and electrical pass, with the open revision cells and spare outputs.
+
+The project's checks on run spare-2 pass: ``check-scan`` (both levels, 0 mismatches), ``check-clock-tree`` (43,486 sinks with the spare flops, at most 483.3 ps at SS and skew 55.8 ps at FF), ``check-utilization`` (53.04% at the floorplan, 55.39% final), ``check-floorplan``, ``check-slvt`` (5.2% and 18.4%), ``check-revision`` and ``check-spares``, and ``check-spares-bad`` fails as it must.
+Sign-off's slack, routing, DRC and the top's equivalence were not run on these layouts.
