@@ -146,6 +146,22 @@ Area is the utilization of the core (standard cells, taps and SRAMs) and the sta
      - 0
      - 0 router violations, 0 markers
      - 53.03% at the floorplan, 3,121 um2
+   * - spare-1 (slice)
+     - 833 ps, final, flow's figures: the release base with twelve spare groups (commit 75a54ca)
+     - 0 (+19.7)
+     - 0
+     - +10.5
+     - 2 tracks at global route
+     - not recorded
+     - 53.03% at the floorplan, 55.50% final
+   * - spare-2 (slice)
+     - 833 ps, final, flow's figures: revision B RTL with the spare groups (commit 8fc3ee8); sign-off ``--only`` structure, equiv, placement, clocks, electrical, power and ir pass (drop 0.549%)
+     - 0 (+33.5)
+     - 0
+     - +15.2
+     - 1 track at global route
+     - 0 router violations
+     - 53.04% at the floorplan, 55.39% final
 
 ``signoff.csv`` holds the figures of the last whole sign-off of the slice in each grade, written by ``make signoff`` with ``SIGNOFF_ARGS=--record`` at commit 20e35c0 (run make-signoff-3).
 Run make-signoff-1 rebuilt the slice of run slice-route-4 from a clean checkout of commit 6cb157f and repeated its figures.
@@ -326,6 +342,22 @@ Area is the utilization of the die (spine cells, taps and the eight slices) and 
      - +8.0
      - 0 (111% at the busiest spot)
      - 0 beyond the stock rules
+     - 87%
+   * - spare-1 (top)
+     - 833 ps, final, flow's figures: twenty spare groups and the register port's spare flops on the release base (commit 2f94e66)
+     - 0 (+6.5)
+     - 0
+     - +6.2
+     - 0
+     - not recorded
+     - 87%
+   * - spare-2 (top)
+     - 833 ps, final, flow's figures: revision B RTL with the spare groups and the revision cells (commit 8fc3ee8); sign-off ``--only`` structure, placement and electrical pass
+     - 0 (+10.0)
+     - 0
+     - +9.0
+     - 0
+     - 0 router violations
      - 87%
 
 ``signoff.csv`` holds, for the top at 889 ps, the figures of run make-signoff-3 with setup, cell area and wire length of the ECO stage's layout (run top-833-7, ``--record`` with ``--only``), and for the top at 833 ps the figures of that layout written by ``--record`` with ``--only`` (runs top-833-7 and make-signoff-4, section Record).
