@@ -1500,6 +1500,7 @@ Reach
 
 The tables below come from ``scripts/spare_distances.py`` (``make check-spares``) on the placed DEFs of run spare-2.
 The units are the instance-name prefixes, so they count the registers and the few named cells, and the centre is their mean.
+The slice's SRAM pin channels are found from the SRAMs by master, as the gaps between facing macros, and measured over a grid of points in each channel.
 In the top ``spare_20`` is the register port's pair of flops.
 
 .. list-table:: Slice regions against their nearest spare group, run spare-2 (placed slice, Manhattan distances in um, ``make check-spares``)
@@ -1510,7 +1511,7 @@ In the top ``spare_20`` is the register port's pair of flops.
      - Centre x, y (um)
      - Nearest group
      - Distance from the centre (um)
-     - Farthest named cell from its nearest group (um)
+     - Farthest named cell, or point of a channel, from its nearest group (um)
    * - ``g_level[6]``
      - 200
      - 76.4, 54.5
@@ -1607,10 +1608,46 @@ In the top ``spare_20`` is the register port's pair of flops.
      - ``spare_08``
      - 19.2
      - 35.2
+   * - channel u_node0 to u_node1
+     - channel
+     - 75.7, 138.3
+     - ``spare_02``
+     - 16.0
+     - 28.1
+   * - channel u_node2 to u_node3
+     - channel
+     - 119.1, 138.3
+     - ``spare_11``
+     - 3.0
+     - 29.0
+   * - channel u_node5 to u_node4
+     - channel
+     - 119.1, 21.6
+     - ``spare_05``
+     - 3.0
+     - 29.0
+   * - channel u_node7 to u_node6
+     - channel
+     - 32.3, 21.6
+     - ``spare_01``
+     - 5.6
+     - 31.6
+   * - channel u_rec0 to u_rec1
+     - channel
+     - 32.3, 117.3
+     - ``spare_09``
+     - 21.1
+     - 53.4
+   * - channel u_rec3 to u_rec2
+     - channel
+     - 75.7, 42.6
+     - ``spare_06``
+     - 14.0
+     - 58.5
 
 The twelve groups leave 75.0% of the slice's 15,900 logic cells within 25 um of a group's centre in Manhattan distance, and 90.8% in a straight line.
 The farthest cell is 58.3 um away (45.4 um in a straight line), and the 99th percentile 43.9 um.
-The far cells are the input buffers along the outer edge and the ends of the SRAM channels, which the placement adds or fills after the groups are placed.
+The far cells are the input buffers along the outer edge and the cells at the die-edge ends of the SRAM channels, above all the 84 um channels of the record banks, which hold little logic and so drew no group of their own.
 On the placed slice of run spare-1, eighteen groups of about 15 cells would bring every cell within about 27 um in Manhattan distance, against 47 um with twelve, so the plan's 25 um holds only in a straight line and only for nine cells in ten.
 
 .. list-table:: Spine units against their nearest spare group, run spare-2 (placed top, Manhattan distances in um, ``make check-spares``)

@@ -47,7 +47,8 @@ def read_components(def_path, sizes):
         width, height = sizes[master]
         if orient in ("E", "W", "FE", "FW"):
             width, height = height, width
-        cells.append((name.replace("\\", ""), master, int(x) / units + width / 2, int(y) / units + height / 2))
+        cells.append((name.replace("\\", ""), master, int(x) / units + width / 2, int(y) / units + height / 2,
+                      width, height))
     return cells
 
 
@@ -69,6 +70,7 @@ def main():
     if not lefs:
         kit = os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms/asap7/lef")
         lefs = sorted(glob.glob(os.path.join(kit, "asap7sc7p5t_28_*_1x_220121a.lef")))
+        lefs += sorted(glob.glob(os.path.join(kit, "fakeram*.lef")))
     sizes = read_sizes(lefs)
     if not sizes:
         sys.exit("FAIL no cell sizes read")
@@ -76,7 +78,11 @@ def main():
 
     groups = collections.defaultdict(list)
     logic = []
-    for name, master, x, y in cells:
+    srams = []
+    for name, master, x, y, width, height in cells:
+        if master.startswith("fakeram"):
+            srams.append((name.split(".")[0], x - width / 2, y - height / 2, x + width / 2, y + height / 2))
+            continue
         match = SPARE.match(name)
         if match:
             groups[match.group(1)].append((x, y))
@@ -113,6 +119,21 @@ def main():
         farthest = max(p[2] for p in points)
         rows.append((unit, len(points), cx, cy, "spare_" + group, distance, farthest))
 
+    # Pin channels: the gap between two SRAMs of one row that face each other across at most 15 um.
+    for left in srams:
+        for right in srams:
+            gap = right[1] - left[3]
+            low, high = max(left[2], right[2]), min(left[4], right[4])
+            if not 0 < gap <= 15 or high - low < 0.5 * min(left[4] - left[2], right[4] - right[2]):
+                continue
+            if any(o[1] < right[1] and o[3] > left[3] and o[2] < high and o[4] > low for o in srams):
+                continue
+            grid = [(left[3] + gap * i / 4, low + (high - low) * j / 20) for i in range(5) for j in range(21)]
+            cx, cy = (left[3] + right[1]) / 2, (low + high) / 2
+            distance, group = nearest(cx, cy)
+            farthest = max(nearest(x, y)[0] for x, y in grid)
+            rows.append((f"channel {left[0]} to {right[0]}", "", cx, cy, "spare_" + group, distance, farthest))
+
     reaches.sort()
     straight.sort()
     within = sum(1 for d in reaches if d <= args.reach)
@@ -121,11 +142,11 @@ def main():
     print("   :header-rows: 1")
     print()
     for header in ("Unit", "Named cells", "Centre x, y (um)", "Nearest group", "Distance from the centre (um)",
-                   "Farthest named cell from its nearest group (um)"):
+                   "Farthest named cell, or point of a channel, from its nearest group (um)"):
         print(("   * - " if header == "Unit" else "     - ") + header)
     for unit, count, cx, cy, group, distance, farthest in rows:
-        print(f"   * - ``{unit}``")
-        print(f"     - {count:,}")
+        print(f"   * - ``{unit}``" if not unit.startswith("channel") else f"   * - {unit}")
+        print(f"     - {count:,}" if count != "" else "     - channel")
         print(f"     - {cx:.1f}, {cy:.1f}")
         print(f"     - ``{group}``")
         print(f"     - {distance:.1f}")
