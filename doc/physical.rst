@@ -1648,7 +1648,7 @@ In the top ``spare_20`` is the register port's pair of flops.
 The twelve groups leave 75.0% of the slice's 15,900 logic cells within 25 um of a group's centre in Manhattan distance, and 90.8% in a straight line.
 The farthest cell is 58.3 um away (45.4 um in a straight line), and the 99th percentile 43.9 um.
 The far cells are the input buffers along the outer edge and the cells at the die-edge ends of the SRAM channels, above all the 84 um channels of the record banks, which hold little logic and so drew no group of their own.
-On the placed slice of run spare-1, eighteen groups of about 15 cells would bring every cell within about 27 um in Manhattan distance, against 47 um with twelve, so the plan's 25 um holds only in a straight line and only for nine cells in ten.
+On the placed slice of run spare-1, eighteen groups of about 15 cells would bring every cell within about 27 um in Manhattan distance, against 47 um with twelve, so a reach of 25 um holds only in a straight line and only for nine cells in ten.
 
 .. list-table:: Spine units against their nearest spare group, run spare-2 (placed top, Manhattan distances in um, ``make check-spares``)
    :header-rows: 1
@@ -1790,13 +1790,13 @@ The slice's setup is given with ``scan_en`` free, as its reports give it, and th
 
 The spares add 31.5 um2 of cells to the slice (0.12 points of its core) and about 50 um2 to the top.
 The slice's only setup misses at global route are ``scan_en`` paths into the enables of clock gates, which the functional mode holds low, and the final slice of run spare-2 has +33.5 ps of setup and +15.2 ps of hold in the flow's extraction.
-The differences between the runs are within the spread that a new placement gives, since the spares change the incremental placement of every cell around them.
+The spares change the incremental placement of every cell around them, so the differences between the runs mix their own cost with that of a new placement, and no rebuild without spares was made to part the two.
 
 Sign-off's checks, run alone on run spare-2:
 
 * Slice, 1.125 GHz configuration: structure and equivalence pass, with no entry for the spares; the spare flops compare as scan insertions with ``scan_en`` at 0.
-* Slice, 1.2 GHz configuration: placement, clocks, electrical, power (51.3 mW) and drop pass, with a static drop of 0.549% against the 0.792% of the release layout and the 0.8% share.
-* Top, 1.2 GHz configuration: structure, placement and electrical pass, with the open revision cells and spare outputs.
+* Slice, 1.2 GHz configuration: slack (+37.3 ps of setup at SS, +13.4 ps of hold at FF), placement, clocks, electrical, power (51.3 mW) and drop pass, with a static drop of 0.549% against the 0.792% of the release layout (run make-signoff-4) and the 0.8% share.
+* Top, 1.2 GHz configuration: slack (+16.3 ps of setup, +5.3 ps of hold, against +11.4 and +8.0 ps on the release layout of run make-signoff-4), structure, placement, electrical and equivalence pass, with the open revision cells and spare outputs, and no entry for them.
 
 The project's checks on run spare-2 pass: ``check-scan`` (both levels, 0 mismatches), ``check-clock-tree`` (43,486 sinks with the spare flops, at most 483.3 ps at SS and skew 55.8 ps at FF), ``check-utilization`` (53.04% at the floorplan, 55.39% final), ``check-floorplan``, ``check-slvt`` (5.2% and 18.4%), ``check-revision`` and ``check-spares``, and ``check-spares-bad`` fails as it must.
-Sign-off's slack, routing, DRC and the top's equivalence were not run on these layouts.
+Sign-off's routing, DRC, LVS and the top's drop were not run on these layouts.

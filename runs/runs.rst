@@ -155,7 +155,7 @@ Area is the utilization of the core (standard cells, taps and SRAMs) and the sta
      - not recorded
      - 53.03% at the floorplan, 55.50% final
    * - spare-2 (slice)
-     - 833 ps, final, flow's figures: revision B RTL with the spare groups (commit 8fc3ee8); sign-off ``--only`` structure, equiv, placement, clocks, electrical, power and ir pass (drop 0.549%)
+     - 833 ps, final, flow's figures: revision B RTL with the spare groups (commit 8fc3ee8); sign-off ``--only`` slack (+37.3, +13.4), structure, equiv, placement, clocks, electrical, power and ir pass (drop 0.549%)
      - 0 (+33.5)
      - 0
      - +15.2
@@ -352,7 +352,7 @@ Area is the utilization of the die (spine cells, taps and the eight slices) and 
      - not recorded
      - 87%
    * - spare-2 (top)
-     - 833 ps, final, flow's figures: revision B RTL with the spare groups and the revision cells (commit 8fc3ee8); sign-off ``--only`` structure, placement and electrical pass
+     - 833 ps, final, flow's figures: revision B RTL with the spare groups and the revision cells (commit 8fc3ee8); sign-off ``--only`` slack (+16.3, +5.3), structure, placement, electrical and equiv pass
      - 0 (+10.0)
      - 0
      - +9.0
