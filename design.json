@@ -71,16 +71,16 @@
     "plusargs": [
       "+test=workload",
       "+test=latency",
-      "+test=hold",
-      "+test=table_full",
-      "+test=release_sweep",
-      "+test=core_reset",
-      "+test=overwrite",
+      "+test=hold+revision",
+      "+test=table_full+counter_full",
+      "+test=release_sweep+counter_write",
+      "+test=core_reset+counter_zero",
+      "+test=overwrite+counter_saturation",
       "+test=queue_expiry",
       "+test=hosts",
       "+test=reg_reset",
       "+test=drain_reuse",
-      "+test=fence"
+      "+test=fence+list_walk"
     ],
     "timescale": "1ns/1ps"
   },

@@ -449,6 +449,16 @@ module gongga_mcl_tb;
   logic [31:0] list_address [8][$];
   int          traffic_tag = 0;
 
+  // merge table counters
+  merge_counters counters;
+  int          burst_round = 0;
+  int          table_words = 0;
+  bit          preset_hook = 0;   // set by a wrapper that can deposit into the counters
+  bit          preset_asked = 0;
+  bit          preset_done = 0;
+  int          preset_target;     // 0 FULL_REPLIES, 1 FULL_CYCLES
+  logic [31:0] preset_value;
+
   // registers seen by the bench
   logic [31:0] shadow_tick_div;
   logic [31:0] shadow_scan_interval;
@@ -480,6 +490,7 @@ module gongga_mcl_tb;
     image = new();
     map = new();
     tracker = new();
+    counters = new();
     if (!$value$plusargs("seed=%d", seed))
       seed = 1;
     trace = $test$plusargs("trace");
@@ -2241,6 +2252,21 @@ module gongga_mcl_tb;
 
   // FINAL CHECKS
   task automatic finish_run();
+    final_checks();
+    $display("summary: %0d lookups, %0d first hits, %0d misses, %0d repeated hits, %0d unparked, %0d unparked at once",
+             lookups_accepted, hits_seen, misses_seen, drained_seen, unparked_seen, inplace_seen);
+    $display("summary: %0d install words, %0d writes, %0d fences, %0d request words, %0d notices, %0d scan slots, %0d stale releases",
+             words_accepted, writes_done, cp_fences, request_words, notices_seen, scan_slots,
+             tracker.stale_expected);
+    finished = 1;
+    if (errors == 0)
+      $display("BENCH PASS");
+    else
+      $display("BENCH FAIL %0d errors in %s", errors, test_name);
+    $finish;
+  endtask
+
+  task automatic final_checks();
     cycles(8);
     check_reuses();
     foreach (tokens[t]) begin
@@ -2260,17 +2286,6 @@ module gongga_mcl_tb;
                        packets[n].handle, packets[n].net, packets[n].address));
         break;
       end
-    $display("summary: %0d lookups, %0d first hits, %0d misses, %0d repeated hits, %0d unparked, %0d unparked at once",
-             lookups_accepted, hits_seen, misses_seen, drained_seen, unparked_seen, inplace_seen);
-    $display("summary: %0d install words, %0d writes, %0d fences, %0d request words, %0d notices, %0d scan slots, %0d stale releases",
-             words_accepted, writes_done, cp_fences, request_words, notices_seen, scan_slots,
-             tracker.stale_expected);
-    finished = 1;
-    if (errors == 0)
-      $display("BENCH PASS");
-    else
-      $display("BENCH FAIL %0d errors in %s", errors, test_name);
-    $finish;
   endtask
 
   // Both resets fall 1 ps into the run, ahead of the first clock edge, so the reset
@@ -2801,7 +2816,7 @@ module gongga_mcl_tb;
       begin
         cycles(6);
         reg_read(8'h00, value);
-        if (value !== 32'h4D434C01)
+        if (value !== ID_VALUE)
           fail($sformatf("ID read across a core reset gave %h", value));
       end
     join_none
@@ -3027,7 +3042,7 @@ module gongga_mcl_tb;
     bit completed;
 
     // reset values
-    expect_register(8'h00, 32'h4D434C01, "(ID)");
+    expect_register(8'h00, ID_VALUE, "(ID)");
     expect_register(8'h04, 32'h0, "(CONTROL)");
     expect_register(8'h08, 32'd1024, "(TICK_DIV)");
     expect_register(8'h0C, 32'd64, "(SCAN_INTERVAL)");
@@ -3036,7 +3051,10 @@ module gongga_mcl_tb;
     check_merge_status(0, 0);
     expect_register(8'h1C, 32'h0, "(SCAN_POINTER)");
     expect_register(8'h20, 32'(MERGE_ENTRIES), "(PARAMS)");
-    expect_register(8'h24, 32'h0, "(unused)");
+    expect_register(REG_FULL_REPLIES, 32'h0, "(FULL_REPLIES)");
+    expect_register(REG_FULL_CYCLES, 32'h0, "(FULL_CYCLES)");
+    expect_register(REG_MERGE_PEAK, 32'h0, "(MERGE_PEAK)");
+    expect_register(8'h30, 32'h0, "(unused)");
     expect_register(8'h80, 32'h0, "(unused)");
     expect_register(8'hfc, 32'h0, "(unused)");
     expect_register(8'h05, 32'h0, "(unaligned)");
@@ -3056,15 +3074,15 @@ module gongga_mcl_tb;
     expect_register(8'h0C, 32'hff, "(SCAN_INTERVAL width)");
     reg_write(8'h0C, 32'd20);
     reg_write(8'h00, 32'h0);
-    expect_register(8'h00, 32'h4D434C01, "(ID after a write)");
+    expect_register(8'h00, ID_VALUE, "(ID after a write)");
     reg_write(8'h20, 32'h0);
     expect_register(8'h20, 32'(MERGE_ENTRIES), "(PARAMS after a write)");
     reg_write(8'h1C, 32'h3ff);
     expect_register(8'h1C, 32'h0, "(SCAN_POINTER after a write)");
     reg_write(8'h18, 32'hffff);
     check_merge_status(0, 0);
-    reg_write(8'h24, 32'hffff_ffff);
-    expect_register(8'h24, 32'h0, "(unused after a write)");
+    reg_write(8'h30, 32'hffff_ffff);
+    expect_register(8'h30, 32'h0, "(unused after a write)");
     reg_write(8'h05, 32'h1);
     expect_register(8'h04, 32'h0, "(CONTROL after a write to 0x05)");
     check_time_register();
@@ -3110,7 +3128,7 @@ module gongga_mcl_tb;
     if (completed)
       fail("register access completed through a register port reset");
     // an access in the first cycle after the reset
-    expect_register(8'h00, 32'h4D434C01, "(ID right after a register port reset)");
+    expect_register(8'h00, ID_VALUE, "(ID right after a register port reset)");
     reg_read(8'h0C, value);
     if (value != 32'd20 && value != 32'd40)
       fail($sformatf("SCAN_INTERVAL reads %h after an access cut off by a reset", value));
@@ -3170,7 +3188,7 @@ module gongga_mcl_tb;
         begin
           if (step % 3 == 0) begin
             reg_read(address, value);
-            if (value !== 32'h4D434C01)
+            if (value !== ID_VALUE)
               fail($sformatf("ID read across a core reset gave %h", value));
           end else
             reg_write(address, data);
@@ -3643,6 +3661,510 @@ module gongga_mcl_tb;
     check_merge_status(0, 0);
   endtask
 
+  // MERGE TABLE COUNTERS
+  // Every merge entry taken by a key of its own network, with the request
+  // words held, so no entry frees until the test answers it.
+  task automatic fill_table(input logic [7:0] net);
+    table_words = request_words + MERGE_ENTRIES;
+    req_ready_mode = 0;
+    cp_mode = CP_MANUAL;
+    for (int key = 0; key < MERGE_ENTRIES; key++) begin
+      void'(lookup(key % 8, net, ip(10, net, key, 1)));
+      cycles(3);
+    end
+    cycles(60);
+    check_merge_status(MERGE_ENTRIES, MERGE_ENTRIES);
+  endtask
+
+  // One miss from each of the first count pairs, accepted at one edge and so
+  // answered FULL in one table cycle.
+  task automatic full_burst(input logic [7:0] net, input int count, ref int burst [$]);
+    longint start = core_edge + 4;
+    int first = burst.size();
+    for (int pair = 0; pair < count; pair++) begin
+      int pipe = 2 * pair + (burst_round % 2);
+      burst.push_back(lookup(pipe, net, ip(10, net, 32 + burst_round % 200, 16 * pair + 1), -1,
+                             start, 2));
+    end
+    burst_round++;
+    wait_answered(burst);
+    for (int i = first; i < burst.size(); i++) begin
+      if (packets[burst[i]].accepted != packets[burst[first]].accepted)
+        fail($sformatf("burst of %0d split: pipe %0d accepted at %0d, pipe %0d at %0d", count,
+                       packets[burst[first]].pipe, packets[burst[first]].accepted,
+                       packets[burst[i]].pipe, packets[burst[i]].accepted));
+      if (packets[burst[i]].status != RSP_UNPARKED)
+        fail($sformatf("pipe %0d handle %h answered %0d with the table full", packets[burst[i]].pipe,
+                       packets[burst[i]].handle, packets[burst[i]].status));
+    end
+    counters.full(count);
+  endtask
+
+  task automatic wait_answered(ref int list [$], input int limit = 4000);
+    int waited = 0;
+    foreach (list[i])
+      while (packets[list[i]].state != ANSWERED && packets[list[i]].state != DROPPED) begin
+        @(posedge core_clk);
+        if (++waited > limit) begin
+          fail($sformatf("pipe %0d handle %h not answered after %0d edges", packets[list[i]].pipe,
+                         packets[list[i]].handle, limit));
+          return;
+        end
+      end
+    cycles(4);
+  endtask
+
+  task automatic read_window(input logic [7:0] address, output logic [31:0] value,
+                             output longint low, output longint high);
+    reg_read(address, value);
+    low = reg_request_edge;
+    high = reg_ack_edge;
+  endtask
+
+  task automatic expect_counters(input logic [31:0] replies, input logic [31:0] full_cycles,
+                                 input int peak, input string what);
+    expect_register(REG_FULL_REPLIES, replies, {"(FULL_REPLIES ", what, ")"});
+    expect_register(REG_FULL_CYCLES, full_cycles, {"(FULL_CYCLES ", what, ")"});
+    expect_register(REG_MERGE_PEAK, 32'(peak), {"(MERGE_PEAK ", what, ")"});
+  endtask
+
+  // FULL_CYCLES counts one for every cycle between two reads while the table stays full.
+  task automatic check_full_cycles_rate(input int gap);
+    logic [31:0] first;
+    logic [31:0] second;
+    longint first_low, first_high, second_low, second_high, low, high;
+    read_window(REG_FULL_CYCLES, first, first_low, first_high);
+    cycles(gap);
+    read_window(REG_FULL_CYCLES, second, second_low, second_high);
+    counters.cycles_between(first_low, first_high, second_low, second_high, low, high);
+    if (first == 0 || longint'(second - first) < low || longint'(second - first) > high)
+      fail($sformatf("FULL_CYCLES read %0d then %0d, a change of %0d where %0d to %0d cycles passed",
+                     first, second, second - first, low, high));
+  endtask
+
+  task automatic check_full_cycles_still(input int gap);
+    logic [31:0] first;
+    logic [31:0] second;
+    reg_read(REG_FULL_CYCLES, first);
+    cycles(gap);
+    reg_read(REG_FULL_CYCLES, second);
+    if (second != first)
+      fail($sformatf("FULL_CYCLES moved from %0d to %0d with entries free", first, second));
+  endtask
+
+  task automatic check_merge_latency(input logic [7:0] pipes);
+    for (int s = 0; s < 8; s++)
+      if (pipes[s] && merge_latency[s] != MERGE_LATENCY)
+        fail($sformatf("merge latency %0d on pipe %0d", merge_latency[s], s));
+  endtask
+
+  // A /0 route on a network of its own: the record at index record_index and
+  // the network's root, so every address of the network hits.
+  function automatic void default_route(logic [7:0] net, int record_index);
+    logic [127:0] record = live_record(net, 32'h0, 0);
+    send(install_word(OP_WRITE, 4'(8 + record_index / 256), 8'(record_index % 256), record));
+    send(install_word(OP_WRITE, 4'd0, net, {64'h0, node_word(16'h0, 15'h1, 8'h0, 10'(record_index))}));
+  endfunction
+
+  // A hit with no hold edge near it takes exactly the hit latency.
+  task automatic check_hit_latency(input int pipe, input logic [7:0] net, input logic [31:0] address);
+    int probe [$];
+    wait_installs();
+    cycles(30);
+    probe.push_back(lookup(pipe, net, address));
+    wait_answered(probe);
+    if (packets[probe[0]].status == RSP_UNPARKED ||
+        packets[probe[0]].answered - packets[probe[0]].accepted != RESPONSE_STAGE)
+      fail($sformatf("hit on pipe %0d took %0d edges (status %0d)", pipe,
+                     packets[probe[0]].answered - packets[probe[0]].accepted, packets[probe[0]].status));
+  endtask
+
+  // Every waiting key answered, and the table empty again.
+  task automatic answer_all();
+    req_ready_mode = 1;
+    cycles(40);
+    resolve_waiting(CP_ROUTE);
+    cp_mode = CP_ROUTE;
+    cp_delay_low = 10;
+    cp_delay_high = 40;
+    wait_quiet(40000);
+    check_merge_status(0, 0);
+  endtask
+
+  task automatic core_reset_then_ready();
+    core_reset_pulse(24);
+    wait_ready();
+    cycles(20);
+  endtask
+
+  // COUNTERS AT ZERO
+  task automatic test_counter_zero();
+    int burst [$];
+    logic [127:0] expired_record = route_record(8'd3, ip(10, 3, 0, 0), 24, 1, 0, 16'hffff, 8'h01);
+    int words;
+    logic [31:0] value;
+
+    cp_mode = CP_MANUAL;
+    req_ready_mode = 1;
+    expect_counters(0, 0, 0, "after a core reset");
+    cycles(400);
+    expect_counters(0, 0, 0, "after idle cycles");
+
+    // NEW and MERGED replies on three keys from every pipe
+    words = request_words;
+    for (int key = 0; key < 3; key++) begin
+      for (int s = 0; s < 8; s++)
+        void'(lookup(s, 8'd3, ip(10, 3, key, 1 + s)));
+      cycles(3);
+    end
+    wait_words(words + 3);
+    cycles(40);
+    expect_counters(0, 0, 3, "after NEW and MERGED replies");
+
+    // expiry notices
+    fill_records();
+    send(install_word(OP_WRITE, 4'd8, 8'd5, expired_record));
+    wait_installs();
+    set_scan(1, 16);
+    begin
+      int waited = 0;
+      while (notices_seen == 0 && waited < 4000) begin
+        cycles(1);
+        waited++;
+      end
+    end
+    if (notices_seen == 0)
+      fail("the scan never reported the expired record");
+    cycles(40);
+    expect_counters(0, 0, 3, "after expiry notices");
+    set_scan(0);
+
+    // the three keys answered, then hits at the hit latency
+    resolve_waiting(CP_ROUTE);
+    wait_quiet();
+    expect_counters(0, 0, 3, "after releases");
+    check_hit_latency(2, 8'd3, ip(10, 3, 1, 77));
+
+    // counts taken away from zero, kept through a register port reset
+    fill_table(8'd4);
+    full_burst(8'd4, 2, burst);
+    check_merge_latency(8'b0000_0101);
+    expect_register(REG_FULL_REPLIES, 32'd2, "(FULL_REPLIES before the resets)");
+    expect_register(REG_MERGE_PEAK, 32'(MERGE_ENTRIES), "(MERGE_PEAK before the resets)");
+    @(negedge reg_clk);
+    reg_rst_n = 1'b0;
+    cycles(20);
+    @(negedge reg_clk);
+    reg_rst_n = 1'b1;
+    cycles(10);
+    expect_register(REG_FULL_REPLIES, 32'd2, "(FULL_REPLIES after a register port reset)");
+    expect_register(REG_MERGE_PEAK, 32'(MERGE_ENTRIES), "(MERGE_PEAK after a register port reset)");
+    check_full_cycles_rate(200);
+
+    // a core reset clears all three, and the level 0 clear counts nothing
+    core_reset_pulse(24);
+    counters.reset();
+    expect_counters(0, 0, 0, "right after a core reset");
+    cycles(100);
+    expect_counters(0, 0, 0, "during the level 0 clear");
+    wait_ready();
+    cycles(200);
+    expect_counters(0, 0, 0, "after the level 0 clear");
+    req_ready_mode = 1;
+  endtask
+
+  // FULL REPLIES AND PEAK
+  task automatic test_counter_full();
+    int burst [$];
+    logic [31:0] value;
+
+    fill_table(8'd2);
+    expect_register(REG_MERGE_PEAK, 32'(MERGE_ENTRIES), "(MERGE_PEAK with the table full)");
+    expect_register(REG_FULL_REPLIES, 32'd0, "(FULL_REPLIES before any FULL reply)");
+    check_full_cycles_rate(300);
+
+    // adds of one to four FULL replies in one cycle
+    for (int round = 0; round < 8; round++) begin
+      int count = (round < 4) ? 4 - round : 1 + round % 4;
+      full_burst(8'd2, count, burst);
+      expect_register(REG_FULL_REPLIES, counters.full_replies,
+                      $sformatf("(FULL_REPLIES after an add of %0d)", count));
+    end
+    check_merge_latency(8'hff);
+    check_full_cycles_rate(200);
+
+    // a write to MERGE_PEAK loads the count of the cycle
+    reg_write(REG_MERGE_PEAK, random.next());
+    expect_register(REG_MERGE_PEAK, 32'(MERGE_ENTRIES), "(MERGE_PEAK loaded with the table full)");
+
+    // three entries answered: the peak holds until the next write
+    begin
+      request_t chosen [$];
+      req_ready_mode = 1;
+      wait_words(table_words);
+      cycles(40);
+      for (int key = 0; key < 3; key++)
+        chosen.push_back(take_request_for(key_of(8'd2, ip(10, 2, key, 1))));
+      resolve(chosen, CP_ROUTE);
+      wait_installs();
+      cycles(600);
+    end
+    check_merge_status(MERGE_ENTRIES - 3, 0);
+    expect_register(REG_MERGE_PEAK, 32'(MERGE_ENTRIES), "(MERGE_PEAK after three entries freed)");
+    check_full_cycles_still(300);
+    reg_write(REG_MERGE_PEAK, 32'hffff_ffff);
+    expect_register(REG_MERGE_PEAK, 32'(MERGE_ENTRIES - 3), "(MERGE_PEAK loaded with three entries free)");
+    begin
+      int words = request_words;
+      void'(lookup(5, 8'd2, ip(10, 2, 20, 1)));
+      wait_words(words + 1);
+      cycles(20);
+    end
+    expect_register(REG_MERGE_PEAK, 32'(MERGE_ENTRIES - 2), "(MERGE_PEAK after one more entry)");
+
+    // writes clear both counts when nothing is added
+    expect_register(REG_FULL_REPLIES, counters.full_replies, "(FULL_REPLIES ahead of a write)");
+    reg_write(REG_FULL_REPLIES, 32'hffff_ffff);
+    counters.written(0);
+    expect_register(REG_FULL_REPLIES, 32'h0, "(FULL_REPLIES after a write)");
+    reg_write(REG_FULL_CYCLES, 32'h1);
+    expect_register(REG_FULL_CYCLES, 32'h0, "(FULL_CYCLES after a write with entries free)");
+
+    answer_all();
+    expect_register(REG_MERGE_PEAK, 32'(MERGE_ENTRIES - 2), "(MERGE_PEAK with the table empty)");
+    reg_write(REG_MERGE_PEAK, 32'h0);
+    expect_counters(0, 0, 0, "with the table empty after writes");
+    check_hit_latency(4, 8'd2, ip(10, 2, 1, 9));
+  endtask
+
+  // WRITE MEETING AN INCREMENT
+  // The register port places a write only within a window of some core cycles,
+  // so the FULL replies of a trial come at offsets swept across that window.
+  // Each trial must read either zero (the replies came before the write) or
+  // exactly the replies of the trial (with or after the write), never the
+  // count from before the write plus them.
+  task automatic test_counter_write();
+    int burst [$];
+    int seen_zero = 0;
+    int seen_count = 0;
+
+    fill_table(8'd6);
+    for (int trial = 0; trial < 16; trial++) begin
+      int count = 1 + trial % 4;
+      int lead = 2 * trial;
+      logic [31:0] value;
+      full_burst(8'd6, 4, burst);
+      expect_register(REG_FULL_REPLIES, counters.full_replies, "(FULL_REPLIES ahead of a write)");
+      fork
+        begin
+          cycles(lead);
+          reg_write(REG_FULL_REPLIES, random.next());
+        end
+        full_burst(8'd6, count, burst);
+      join
+      cycles(20);
+      reg_read(REG_FULL_REPLIES, value);
+      if (value == 0)
+        seen_zero++;
+      else if (value == 32'(count))
+        seen_count++;
+      else
+        fail($sformatf("FULL_REPLIES reads %0d after a write meeting an add of %0d (before: %0d)",
+                       value, count, counters.full_replies - count));
+      counters.written(int'(value));
+    end
+    $display("write against an add: %0d trials read zero, %0d read the add", seen_zero, seen_count);
+    if (seen_zero == 0 || seen_count == 0)
+      fail("the trials did not reach both sides of the write");
+
+    // FULL_CYCLES written with the table full holds the cycles since the write
+    begin
+      logic [31:0] value;
+      longint write_low, write_high, read_low, read_high;
+      reg_write(REG_FULL_CYCLES, 32'h0);
+      write_low = reg_request_edge;
+      write_high = reg_ack_edge;
+      read_window(REG_FULL_CYCLES, value, read_low, read_high);
+      if (longint'(value) < read_low - write_high || longint'(value) > read_high - write_low + 1)
+        fail($sformatf("FULL_CYCLES reads %0d after a write with the table full, expected %0d to %0d",
+                       value, read_low - write_high, read_high - write_low + 1));
+    end
+    check_merge_latency(8'hff);
+    answer_all();
+  endtask
+
+  // SATURATION
+  // A preset needs a deposit into the RTL's counters, which the bench never
+  // makes itself. A wrapper that can make it sets preset_hook.
+  task automatic preset_counter(input int target, input logic [31:0] value, output bit made);
+    int waited = 0;
+    made = 0;
+    if (!preset_hook)
+      return;
+    preset_target = target;
+    preset_value = value;
+    preset_done = 0;
+    preset_asked = 1;
+    while (!preset_done && waited < 100) begin
+      cycles(1);
+      waited++;
+    end
+    preset_asked = 0;
+    made = preset_done;
+    if (!made)
+      fail("the preset hook did not answer");
+    cycles(2);
+  endtask
+
+  task automatic test_counter_saturation();
+    int burst [$];
+    bit made;
+    int presets [9][2] = '{'{3, 1}, '{3, 2}, '{3, 3}, '{3, 4}, '{2, 4}, '{1, 4}, '{0, 1}, '{4, 4},
+                           '{2, 3}};
+
+    fill_table(8'd7);
+    preset_counter(0, COUNT_LIMIT - 3, made);
+    if (!made) begin
+      $display("NOTE counter_saturation: no preset hook in this run, so the counters start from zero and 2^32 - 1 is not reached");
+      for (int count = 1; count <= 4; count++) begin
+        full_burst(8'd7, count, burst);
+        expect_register(REG_FULL_REPLIES, counters.full_replies,
+                        $sformatf("(FULL_REPLIES after an add of %0d)", count));
+      end
+    end else begin
+      foreach (presets[c]) begin
+        logic [31:0] start = COUNT_LIMIT - 32'(presets[c][0]);
+        if (c > 0)
+          preset_counter(0, start, made);
+        counters.full_replies = start;
+        expect_register(REG_FULL_REPLIES, start, "(FULL_REPLIES preset)");
+        full_burst(8'd7, presets[c][1], burst);
+        expect_register(REG_FULL_REPLIES, counters.full_replies,
+                        $sformatf("(FULL_REPLIES from 2^32 - 1 - %0d after an add of %0d)",
+                                  presets[c][0], presets[c][1]));
+      end
+      full_burst(8'd7, 4, burst);
+      expect_register(REG_FULL_REPLIES, COUNT_LIMIT, "(FULL_REPLIES held at 2^32 - 1)");
+
+      // FULL_CYCLES runs into its limit with the table full
+      begin
+        logic [31:0] value;
+        longint preset_edge;
+        longint read_low, read_high;
+        preset_counter(1, COUNT_LIMIT - 400, made);
+        preset_edge = core_edge;
+        read_window(REG_FULL_CYCLES, value, read_low, read_high);
+        if (value < COUNT_LIMIT - 400 + 32'(read_low - preset_edge - 2) ||
+            value > COUNT_LIMIT - 400 + 32'(read_high - preset_edge + 2))
+          fail($sformatf("FULL_CYCLES reads %h after a preset to 2^32 - 401", value));
+        cycles(500);
+        expect_register(REG_FULL_CYCLES, COUNT_LIMIT, "(FULL_CYCLES held at 2^32 - 1)");
+        cycles(100);
+        expect_register(REG_FULL_CYCLES, COUNT_LIMIT, "(FULL_CYCLES still at 2^32 - 1)");
+        preset_counter(1, COUNT_LIMIT - 1, made);
+        cycles(10);
+        expect_register(REG_FULL_CYCLES, COUNT_LIMIT, "(FULL_CYCLES from 2^32 - 2)");
+      end
+      $display("counter_saturation: presets made, both counts held at 2^32 - 1");
+    end
+    check_merge_latency(8'b0000_1111);
+    answer_all();
+  endtask
+
+  // REVISION
+  task automatic test_revision();
+    logic [31:0] value;
+    reg_read(REG_ID, value);
+    if (value !== ID_VALUE || value[7:0] !== 8'h02)
+      fail($sformatf("ID reads %h, expected %h with revision 02", value, ID_VALUE));
+    reg_write(REG_ID, ~ID_VALUE);
+    expect_register(REG_ID, ID_VALUE, "(ID after a write)");
+    core_reset_then_ready();
+    expect_register(REG_ID, ID_VALUE, "(ID after a core reset)");
+    @(negedge reg_clk);
+    reg_rst_n = 1'b0;
+    cycles(20);
+    @(negedge reg_clk);
+    reg_rst_n = 1'b1;
+    cycles(4);
+    expect_register(REG_ID, ID_VALUE, "(ID after a register port reset)");
+  endtask
+
+  // LIST WALK
+  // Slice 0 keeps one list open whose tail takes the highest free slot of the
+  // list memory in every round. In each round a new key is parked twice (the
+  // first park takes both spares, so the refill reads the highest free slot),
+  // the open list takes that slot, and the new key is answered and drained.
+  // The highest free slot so steps down through the list memory.
+  task automatic test_list_walk();
+    logic [7:0] hold_net = 8'd250;
+    int words = request_words;
+    request_t held;
+    int rounds = 250;
+
+    cp_mode = CP_MANUAL;
+    req_ready_mode = 1;
+    void'($value$plusargs("walk_rounds=%d", rounds));
+    void'(lookup(0, hold_net, ip(10, 0, 0, 0)));
+    wait_words(words + 1);
+    held = take_request_for(key_of(hold_net, ip(10, 0, 0, 0)));
+
+    for (int round = 0; round < rounds; round++) begin
+      logic [7:0] net = 8'(round);
+      int pair [$];
+      request_t due;
+      words = request_words;
+      pair.push_back(lookup(0, net, ip(10, 0, 0, 1)));
+      pair.push_back(lookup(0, net, ip(10, 0, 0, 2)));
+      void'(lookup(0, hold_net, ip(10, 0, 0, 1 + round)));
+      wait_words(words + 1);
+      due = take_request_for(key_of(net, ip(10, 0, 0, 1)));
+      default_route(net, round);
+      send(release_word(due.id, due.key));
+      wait_answered(pair);
+    end
+
+    default_route(hold_net, 255);
+    send(release_word(held.id, held.key));
+    wait_quiet(40000);
+    if (unparked_seen > 0)
+      $display("list walk: %0d packets unparked once the list memory was short", unparked_seen);
+    check_hit_latency(1, 8'd7, ip(10, 0, 0, 9));
+  endtask
+
+  // RUN
+  // Tests that share a run follow one another after a core reset, each from
+  // the bench's defaults.
+  task automatic between_tests();
+    all_traffic(TRAFFIC_OFF);
+    wait_quiet(40000);
+    final_checks();
+    cp_mode = CP_MANUAL;
+    cp_delay_low = 20;
+    cp_delay_high = 60;
+    req_ready_mode = 1;
+    junk_fields = 0;
+    burst_round = 0;
+    for (int s = 0; s < 8; s++) begin
+      merge_latency[s] = -1;
+      fixed_spread[s] = 0;
+    end
+    core_reset_then_ready();
+    counters.reset();
+  endtask
+
+  task automatic run_tests(input string names);
+    int start = 0;
+    for (int i = 0; i <= names.len(); i++)
+      if (i == names.len() || names[i] == "+") begin
+        if (start > 0)
+          between_tests();
+        $display("test %s", names.substr(start, i - 1));
+        run_test(names.substr(start, i - 1));
+        start = i + 1;
+      end
+  endtask
+
   task automatic run_test(input string name);
     case (name)
       "workload": test_workload();
@@ -3657,6 +4179,12 @@ module gongga_mcl_tb;
       "reg_reset": test_reg_reset();
       "drain_reuse": test_drain_reuse();
       "fence": test_fence();
+      "counter_zero": test_counter_zero();
+      "counter_full": test_counter_full();
+      "counter_saturation": test_counter_saturation();
+      "counter_write": test_counter_write();
+      "revision": test_revision();
+      "list_walk": test_list_walk();
       default: fail({"unknown test ", name});
     endcase
   endtask
@@ -3668,7 +4196,7 @@ module gongga_mcl_tb;
     watchdog_edges = 200000;
     $display("test %s seed %0d core period %0.3f ns", test_name, seed, core_period_ns);
     start_engine();
-    run_test(test_name);
+    run_tests(test_name);
     finish_run();
   end
 

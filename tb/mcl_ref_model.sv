@@ -127,6 +127,62 @@ package mcl_ref_model;
     return age >= 16'd1 && age <= 16'd32767;
   endfunction
 
+  // REGISTERS
+  localparam logic [7:0]  REG_ID           = 8'h00;
+  localparam logic [7:0]  REG_FULL_REPLIES = 8'h24;
+  localparam logic [7:0]  REG_FULL_CYCLES  = 8'h28;
+  localparam logic [7:0]  REG_MERGE_PEAK   = 8'h2C;
+  localparam logic [31:0] ID_VALUE         = 32'h4D434C02;   // revision 0x02
+  localparam logic [31:0] COUNT_LIMIT      = 32'hffff_ffff;
+
+  function automatic logic [31:0] count_add(logic [31:0] count, int add);
+    longint sum = longint'(count) + longint'(add);
+    return (sum > longint'(COUNT_LIMIT)) ? COUNT_LIMIT : 32'(sum);
+  endfunction
+
+  // MERGE TABLE COUNTERS
+  // FULL_REPLIES is exact once the test knows every FULL reply. FULL_CYCLES
+  // and MERGE_PEAK depend on the table's own edges, so the bench judges them
+  // over the window of each register access.
+  class merge_counters;
+    logic [31:0] full_replies;
+    int          peak;
+
+    function new();
+      reset();
+    endfunction
+
+    function void reset();
+      full_replies = '0;
+      peak = 0;
+    endfunction
+
+    function void full(int count);
+      full_replies = count_add(full_replies, count);
+    endfunction
+
+    // A write clears the count and keeps the increment of its own cycle.
+    function void written(int increment);
+      full_replies = 32'(increment);
+    endfunction
+
+    function void entries(int live);
+      if (live > peak)
+        peak = live;
+    endfunction
+
+    function void peak_loaded(int live);
+      peak = live;
+    endfunction
+
+    // Change of FULL_CYCLES between two reads, with the table full throughout.
+    function void cycles_between(longint first_low, longint first_high, longint second_low,
+                                 longint second_high, output longint low, output longint high);
+      low = second_low - first_high;
+      high = second_high - first_low;
+    endfunction
+  endclass
+
   // MAP IMAGE
   // Every version of every word is kept with its write edge, so a lookup can be
   // evaluated at its launch against the words that its reads returned.
