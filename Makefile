@@ -1,7 +1,7 @@
 SHELL := bash
 .SHELLFLAGS := -o pipefail -c
 .DELETE_ON_ERROR:
-.PHONY: FORCE ci signoff versions design-grades model xcheck xcheck-bad synth-slice place-slice cts-slice global-route-slice route-slice final-slice gds-slice \
+.PHONY: FORCE ci signoff versions design-grades model xcheck xcheck-bad counter-preset counter-preset-bad synth-slice place-slice cts-slice global-route-slice route-slice final-slice gds-slice \
         views-slice image-slice slice eco-slice check-floorplan check-floorplan-bad equivalence-slice early-slice \
         signoff-slice port-budget port-paths-slice path-groups slice-window check-revision check-revision-bad
 
@@ -303,6 +303,29 @@ xcheck-bad:
 	printf '%s\n' $(addprefix build/xcheck_bad/,$(TOP_RTL)) $(XCHECK_MODELS) $(XCHECK_TB) > build/xcheck_bad/files.f
 	! $(call SIM_TOP,build/xcheck_bad/files.f,gongga_mcl_xcheck_tb) > build/xcheck_bad/xcheck.log 2>&1
 	grep "control outputs unknown" build/xcheck_bad/xcheck.log
+
+# COUNTER SATURATION
+# The testbench's counter_saturation run, with the merge table counters preset near 2^32 - 1 by a wrapper
+# that forces the RTL's registers. The sign-off runs of the bench cannot make the preset.
+# counter-preset-bad runs it on a copy of the RTL whose counters wrap, and must fail.
+PRESET_TB := tb/mcl_ref_model.sv tb/gongga_mcl_tb.sv tests/counters/counter_preset_tb.sv
+
+counter-preset:
+	@mkdir -p build/counter_preset
+	printf '%s\n' $(TOP_RTL) $(XCHECK_MODELS) $(PRESET_TB) +test=counter_saturation > build/counter_preset/files.f
+	$(call SIM_TOP,build/counter_preset/files.f,counter_preset_tb) > build/counter_preset/run.log 2>&1
+	grep "presets made" build/counter_preset/run.log
+	tail -n 1 build/counter_preset/run.log | grep -x "BENCH PASS"
+
+counter-preset-bad:
+	rm -rf build/counter_preset_bad && mkdir -p build/counter_preset_bad
+	cp -r rtl build/counter_preset_bad/
+	patch -s -d build/counter_preset_bad -p1 < tests/cases/counter_wrap.patch
+	printf '%s\n' $(addprefix build/counter_preset_bad/,$(TOP_RTL)) $(XCHECK_MODELS) $(PRESET_TB) +test=counter_saturation \
+	  > build/counter_preset_bad/files.f
+	-$(call SIM_TOP,build/counter_preset_bad/files.f,counter_preset_tb) > build/counter_preset_bad/run.log 2>&1
+	! tail -n 1 build/counter_preset_bad/run.log | grep -qx "BENCH PASS"
+	grep "BENCH FAIL register 24 (FULL_REPLIES from 2^32 - 1 - 3 after an add of 4)" build/counter_preset_bad/run.log
 
 # REVISION CELLS
 # Both tie cells of every revision bit stand in the synthesized top, and the used one's output reaches the
