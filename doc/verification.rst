@@ -60,6 +60,8 @@ Runs
 
 Every run ends with ``BENCH PASS`` as its last line, or prints ``BENCH FAIL`` with the reason.
 A watchdog ends a run after 200,000 edges.
+The sign-off's bench check takes twelve runs at most, so the tests of the revision B base share runs with earlier ones.
+A run names its tests joined by ``+`` (``+test=table_full+counter_full``), and each test after the first starts from a core reset with the bench's defaults, once the one before it has passed its end checks.
 
 .. list-table::
    :header-rows: 1
@@ -104,6 +106,24 @@ A watchdog ends a run after 200,000 edges.
    * - ``fence``
      - Network 11 moves to new blocks, a FENCE follows, and its old record and nodes go to network 12 while every pipe looks up both networks. A word long after each FENCE must be written on time. Then FENCEs while the scan runs with nothing behind them.
      - S4, FENCE timing
+   * - ``counter_zero`` (run ``core_reset+counter_zero``)
+     - The three merge table counters read after a core reset, after 400 idle cycles, after NEW and MERGED replies from every pipe on three keys, while the scan reports an expired record and after the releases. Then the table is filled and two FULL replies are counted, a register port reset keeps the counts, and a core reset clears all three, read at once, during the level 0 clear and after it.
+     - Counters at zero, both resets
+   * - ``counter_full`` (run ``table_full+counter_full``)
+     - With the table full and its request words held, misses from one to four pairs accepted at one edge, eight times, each answered FULL in one table cycle. ``FULL_REPLIES`` must equal the sum after each add, and ``FULL_CYCLES`` change between two reads by the cycles between them. ``MERGE_PEAK`` reads 15, is loaded with 15 and then with 12 after three entries are answered, and follows the next allocation to 13. Writes clear both counts when nothing is added.
+     - FULL replies, FULL_CYCLES, MERGE_PEAK
+   * - ``counter_write`` (run ``release_sweep+counter_write``)
+     - With the table full, sixteen writes of ``FULL_REPLIES`` against an add of one to four, the add moved over 30 edges against the write. Each read must give zero or exactly the add, never the count from before the write plus the add, and the trials must reach both sides of the write. Then a write of ``FULL_CYCLES`` with the table full.
+     - A write meeting an increment
+   * - ``counter_saturation`` (run ``overwrite+counter_saturation``)
+     - With a preset (``make counter-preset``), ``FULL_REPLIES`` from 2^32 - 1 - k (k from 0 to 4) with adds of one to four, and ``FULL_CYCLES`` from 2^32 - 401 and 2^32 - 2 with the table full, must stop at 2^32 - 1. Without a preset, the run prints a ``NOTE`` that 2^32 - 1 is not reached and checks adds of one to four from zero.
+     - Saturation (with the preset only)
+   * - ``revision`` (run ``hold+revision``)
+     - ``ID`` reads 0x4D434C02 with revision byte 0x02, ignores a write, and keeps its value through a core reset and a register port reset.
+     - ID and revision
+   * - ``list_walk`` (run ``fence+list_walk``)
+     - Slice 0 keeps one list open for 250 rounds. In each round a key of a network of its own misses twice and the open list's key once, so the new list's first park takes both spare slots and the refill reads the highest free slot, the second park takes the lowest, and the open list's park takes the highest as its new tail. The new key is then given a /0 route and released, and its list drains. The highest free slot so steps down from 255 through the list memory, and a slot handed out twice loses a parked packet.
+     - The list memory's search for the highest free slot
 
 Figures
 -------
@@ -147,7 +167,60 @@ The hit latency is taken in the window without holds, and every other hit is che
 Results
 -------
 
-Results on the RTL at both core periods, with the wall time of each run under Verilator 5.046 as the sign-off's bench check builds it on the project's machine, from the slice's sign-off of each grade in run make-signoff-3 (``mcl_slice`` at 0.889 ns, ``mcl_slice_1200`` at 0.833 ns).
+The bench of the revision B base was run on the RTL of the revision B base (the register file with the merge table counters and the revision cells) by the top's sign-off at 0.889 ns (run ``tb_top``, ``--only lock,design,bench``), with the wall time of each run under Verilator 5.046 as the sign-off's bench check builds it on the project's machine.
+The lock, design and bench checks passed, the bench with 16 of 16 items, and the figures stayed at 8.00 lookups per cycle, a hit latency of 20 with spread 0, an install latency of 5 with skew 0 and a merge latency of 6.
+The tests that share a run are listed by the run's name.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Result at 0.889 ns (``tb_top``)
+     - Seconds
+   * - ``workload``
+     - pass
+     - 0.47
+   * - ``latency``
+     - pass
+     - 0.24
+   * - ``hold+revision``
+     - pass
+     - 0.63
+   * - ``table_full+counter_full``
+     - pass
+     - 0.43
+   * - ``release_sweep+counter_write``
+     - pass
+     - 0.47
+   * - ``core_reset+counter_zero``
+     - pass
+     - 0.56
+   * - ``overwrite+counter_saturation``
+     - pass
+     - 0.17
+   * - ``queue_expiry``
+     - pass
+     - 0.37
+   * - ``hosts``
+     - pass
+     - 0.17
+   * - ``reg_reset``
+     - pass
+     - 2.05
+   * - ``drain_reuse``
+     - pass
+     - 1.44
+   * - ``fence+list_walk``
+     - pass
+     - 1.73
+
+The twelve runs take about 8.7 seconds together.
+``counter_saturation`` printed its ``NOTE`` that no preset was made, as it must in the sign-off.
+``make counter-preset`` passed the same test with the presets on the RTL in the four-state simulator, and ``make counter-preset-bad`` failed it on a copy of the RTL whose counters wrap (``FULL_REPLIES`` read 0 after an add of 4 from 2^32 - 4).
+``counter_write`` read zero in 4 of its 16 trials and the add in 12.
+The runs at 0.833 ns were not repeated with the new tests.
+
+Before the tests of the revision B base, the results on the RTL at both core periods were the following, with the wall time of each run under Verilator 5.046 as the sign-off's bench check builds it on the project's machine, from the slice's sign-off of each grade in run make-signoff-3 (``mcl_slice`` at 0.889 ns, ``mcl_slice_1200`` at 0.833 ns).
 
 .. list-table::
    :header-rows: 1
@@ -273,6 +346,9 @@ Where the interface document leaves a point open, the bench takes the reading be
 * Addresses that name no register, unaligned ones included (0x05), read as zero and ignore writes.
 * A RELEASE whose merge id is not below ``MERGE_ENTRIES`` names no entry and is counted as stale.
 * The host samples ``rp_ack`` at the first rising edge of ``reg_clk`` after it rose, so a write near a core reset may end either way only within that one cycle, and the bench judges the rest of the window as the section Resets says.
+* A read of a merge table counter returns its value at some core edge between the raising of ``rp_req`` and the sampling of ``rp_ack``. The bench takes ``FULL_REPLIES`` as exact once the FULL replies' unparked responses have left the ports and four more edges have passed, and judges a change of ``FULL_CYCLES`` between two reads against the edges between the two windows.
+* ``FULL_CYCLES`` counts while all ``MERGE_ENTRIES`` entries are live or draining, also when no miss arrives, so a table held full by unanswered request words counts every cycle.
+* A FULL reply counts at the table, so a packet unparked because its slice's list memory is short counts nothing. The bench's tests produce FULL replies only with the list memory far from short.
 
 Known misses
 ------------
@@ -287,6 +363,11 @@ Known misses
 * The congestion map (``make congestion-map-top``) estimates each gcell's free tracks from the guides and the blockages, and rated the router's busiest spot of run top-strip-6 at 89% where the router gives 110% of what detailed routing can fill. It shows where the load lies, not the router's own figure, and the last map drawn is that of run top-833-6.
 * The east slices take no supply halo on either side, since the grid generator reads a mirrored slice's halo in two frames (Gongga-MCL slice physical design, section Port strips). The spine's straps keep clear of them by their own pattern, which no check holds to a distance.
 * The slice's static drop at 833 ps is 0.792% on VDD against its share of 0.8% (run make-signoff-3), a margin of 0.008 points.
+* The merge table counters reach 2^32 - 1 only in ``make counter-preset``, which runs ``counter_saturation`` on the RTL in the four-state simulator with a wrapper that forces the RTL's register file (``u_reg_file.full_replies`` and ``u_reg_file.full_cycles``). The sign-off bench may not reach inside the design, and a netlist has no such registers by name, so in every sign-off run (RTL, netlists and mutants) ``counter_saturation`` prints a ``NOTE`` that no preset was made and checks adds of one to four from zero. The saturating arms of both counters are therefore not covered by the sign-off's coverage, and a mutant drawn there would survive.
+* ``counter_write`` cannot tell a write that keeps the increment of its own cycle from one that drops it and lands a cycle earlier, because the register port places the write only within a window of several core cycles. It catches a write lost against an increment (the old count plus the add) and a count that is not cleared, and each of its trials must read zero or exactly the add.
+* ``FULL_CYCLES`` is judged against the edges between two read windows, so a count off by less than the width of those windows (about 20 edges) is not seen. ``MERGE_PEAK`` is read only with the table idle, so its tracking of a count that rises and falls between reads is not checked.
+* ``list_walk`` moves slice 0's highest free list slot through 251 of the 256 positions (255 down to 5). Each round needs five free slots at or below the highest (the two spares and the three taken by the new list and the open list), so the highest free slot never falls below 5. With the search for the highest free slot in a group made to return the step's position with bit 0 inverted, one group and step at a time, in a copy of the RTL with the RTL's assertions off, the run failed for 250 of the 256 group and step pairs and passed for steps 0 to 5 of group 0.
+* Tests of the revision B base share runs with earlier tests, because the sign-off's bench check takes twelve runs at most. A failure in either test fails the whole run, and the run's name is then the only pointer to the test.
 * The saturation of ``STALE_RELEASES`` at 65535 is not reached. ``reg_reset`` stops at 8,200, because each release takes an edge and the run would grow by about 57,000 edges.
 * The scan outputs are not checked, because the flow stitches the chains and their values then differ between RTL and netlist.
 * The drain rate and the delay from a release to the first repeated lookup are not checked beyond the two-edge rule, since the interface gives no figure for them.
