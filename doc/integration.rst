@@ -950,7 +950,7 @@ The verification leaves these points (Gongga-MCL verification, sections Results,
 
 * The equivalence proof of the placed slice lets an unknown of the RTL stand for any value, so reads past the 15th row of the per-id tables are not covered.
 * The floorplan scripts replace the reset synchronizers' bypass gate with one of the same function but without the term that kept the reset with ``test_mode`` unknown, so a netlist simulation must drive ``test_mode``.
-* The slice mutant in the search for the highest free list slot (``group_highest``) is not caught, and no directed test reaches it. The testbench is locked for this release.
+* The slice mutant in the search for the highest free list slot (``group_highest``) is caught by the testbench's ``list_walk`` on the revision B base. The merge table counters' saturation at 2^32 - 1 is checked only on the RTL with a forced preset, never on a netlist.
 * The saturation of ``STALE_RELEASES`` at 65535 is never reached, and the testbench stops at 8,200 releases.
 * The four-state simulator and seeds 1 to 5 have not been run again since the last additions to the testbench, at either period.
 * The testbench does not check the scan outputs, since the chains differ between RTL and netlist.

@@ -320,6 +320,10 @@ Release 1.0 reached 99.6% of the RTL's lines and 99.2% of its branches (run make
      - make-signoff-4
      - 28 of 30 (93.3%)
      - 19 of 20 (95.0%)
+   * - Slice, revision B base, 1.125 GHz
+     - tb_mut_slice
+     - 29 of 30 (96.7%)
+     - 20 of 20 (100%)
 
 In run make-signoff-4 the top's survivors were bit 57 of slice 0's level 0 write data stuck at 0, and the TTL scanner's ``answer_seen`` stuck at 1 (all modules) and ``outstanding`` stuck at 0 (control logic), in both grades.
 Before the last additions to the bench the top stood at 26 of 30.
@@ -332,9 +336,10 @@ The mutants left in the top of release 1.0 and of run make-signoff-4 and in the 
 * The TTL scanner's wait for a slot's answer (``answer_seen`` held high, or ``outstanding`` held low). Counting the stations on its path, slice 0's answer reaches the scanner 8 edges after the slot is taken, and a miss channel without credit delays it by at most 3 more. The next slot waits at least 16 edges, because ``SCAN_INTERVAL`` is clamped at 16, so the wait never decides when a slot goes.
 * In the slice, bit 4 of the level 0 clear address, inverted. The clear still writes all 256 words, only in another order, and no lookup or install word reaches level 0 before it ends. With this fault put in by hand, all twelve runs passed.
 
-One slice mutant is left that a run could reach: bit 0 of the constant of one step of the search for the highest free list slot in a group (``group_highest``), inverted.
-It gives a wrong second spare only when that step finds the highest free slot, so slice 0 would have to take its second spare from every slot position in turn.
-A run that parks and drains slice 0 long enough to walk the highest free slot down through all 256 positions should reach it, but no such directed test exists, and the testbench is locked for this release.
+The slice mutant in the search for the highest free list slot in a group (``group_highest``, bit 0 of the constant of one step inverted) is now caught by ``list_walk``.
+It gives a wrong second spare only when that step finds the highest free slot, and the slot it gives instead is then handed out twice, so a parked packet is overwritten and never answered.
+In the slice's mutant check on the revision B base (run ``tb_mut_slice``, ``--only mutants`` at 1.125 GHz) the run ``fence+list_walk`` caught it, and the slice stood at 29 of 30 with bit 4 of the level 0 clear address as the only survivor, and 20 of 20 in control logic.
+The top's mutant check and the 1.2 GHz mutant checks were not run on the revision B base.
 
 Readings of the interface
 -------------------------

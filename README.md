@@ -32,7 +32,7 @@ What changed for the 1.2 GHz grade (runs grade-baseline, top-833-1 to top-833-7,
 Still open:
 
 * The slice's drop at 833 ps is 0.792% on VDD against its share of 0.8%, a margin of 0.008 points.
-* The slice mutant `group_highest` still has no directed test; the testbench is locked for this release.
+* The merge table counters reach 2^32 - 1 only in `make counter-preset` (the RTL with a forced preset), not in any sign-off run of the bench, and the top's mutant check has not been run on the revision B base. The slice mutant `group_highest` is caught by the testbench's `list_walk` (Gongga-MCL verification, section Results).
 * The flow's own extraction reads the top's nets with 6% more capacitance than sign-off's parasitics on the same layout, so the flow's setup figures are pessimistic and its hold figures optimistic against sign-off's (section ECO stage).
 * The integration notes give the top's sign-off and flat timing of run make-signoff-4, but their outline, pin, clock and per-pin tables are still those of runs top-833-6 and make-signoff-3 (the same layout but for the ECO stage's four cell masters), not drawn again from run make-signoff-4.
 
