@@ -95,6 +95,7 @@ Other targets:
 * `make congestion-map-top MAP_RUN=NAME` draws the top's global route usage, `make pin-tables PIN_RUN=NAME` writes the pin tables of the integration notes, and `make image-top` and `make image-slice` draw the layouts.
 * `make bumps` writes the top's bump feed points, and `make model` runs the protocol models (outside CI, needs the `rumur` package).
 * `make base-digest` writes each level's base digest (every cell's place and the checksums of the layers below M1) to `base/`, and `make check-base` compares the current build with it without rebuilding, for the metal-only changes that follow a release (Gongga-MCL slice physical design, section Base digest). No release digest is committed yet, so `make check-base` fails on the missing files.
+* `make counter-preset` runs the testbench's `counter_saturation` test on the RTL with the merge table counters preset near 2^32 - 1 (outside CI), and `make counter-preset-bad` shows it failing on counters that wrap.
 
 The project needs the sign-off command `signoff`, and the synthesis, place-and-route, simulation and equivalence tools that `tools/README.rst` names with their versions and steps.
 Only a sign-off run that ends in SIGNOFF PASS signs a level off.
