@@ -215,6 +215,8 @@ The tests that share a run are listed by the run's name.
      - 1.73
 
 The twelve runs take about 8.7 seconds together.
+The slice's sign-off at 0.889 ns (run ``tb_slice``, ``--only lock,design,bench``) passed the same twelve runs with the slice as the design (bench 15 of 15 items, the same figures), in about 6.8 seconds together, the longest being ``drain_reuse`` (1.4 s) and ``fence+list_walk`` (1.4 s), well inside its 40 seconds a run, so neither design description's ``seconds`` was raised.
+The top's coverage check and mutant check were not run on the revision B base.
 ``counter_saturation`` printed its ``NOTE`` that no preset was made, as it must in the sign-off.
 ``make counter-preset`` passed the same test with the presets on the RTL in the four-state simulator, and ``make counter-preset-bad`` failed it on a copy of the RTL whose counters wrap (``FULL_REPLIES`` read 0 after an add of 4 from 2^32 - 4).
 ``counter_write`` read zero in 4 of its 16 trials and the add in 12.
