@@ -53,17 +53,17 @@ set scan_skip {*sync*.stage1*} ;# first stages of synchronizers stay out of the 
 
 # SPARE CELLS
 # About 2% of the 13,905 synthesized cells, in groups of the kinds that the placed netlist uses most, each
-# logic input on the group's TIEHI or TIELO
-set spare_groups {{*} 12}      ;# instance patterns, and the groups spread over their cells
+# logic input on the group's TIEHI or TIELO. Sixteen groups of 18 cells rather than twelve of 23, because twelve
+# left the far ends of the record banks' pin channels over 50 um from a group (run spare-2).
+set spare_groups {{*} 16}      ;# instance patterns, and the groups spread over their cells
 set spare_kinds {
-  inv    INVx2_ASAP7_75t_R     3 low
-  oai22  OAI22xp5_ASAP7_75t_R  2 low
+  inv    INVx2_ASAP7_75t_R     2 low
+  oai22  OAI22xp5_ASAP7_75t_R  1 low
   nand2  NAND2xp5_ASAP7_75t_R  2 high
   nor2   NOR2xp33_ASAP7_75t_R  2 low
-  oai21  OAI21xp5_ASAP7_75t_R  2 low
-  aoi21  AOI21xp5_ASAP7_75t_R  2 low
+  oai21  OAI21xp5_ASAP7_75t_R  1 low
+  aoi21  AOI21xp5_ASAP7_75t_R  1 low
   aoi22  AOI22xp5_ASAP7_75t_R  1 low
-  aoi221 AOI221xp5_ASAP7_75t_R 1 low
   xor2   XOR2xp5_ASAP7_75t_R   1 low
   buf    BUFx8_ASAP7_75t_R     1 high
   hb1    HB1xp67_ASAP7_75t_R   1 high

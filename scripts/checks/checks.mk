@@ -161,7 +161,7 @@ SPARE_SPINE := 171.234 208.656
 
 check-spares:
 	@mkdir -p $(CHECKS)/spares
-	python3 scripts/spare_distances.py --def build/mcl_slice/3_place.def --groups 12 \
+	python3 scripts/spare_distances.py --def build/mcl_slice/3_place.def --groups 16 \
 	  --title "Slice regions against their nearest spare group" > $(CHECKS)/spares/slice.rst
 	tail -n 1 $(CHECKS)/spares/slice.rst
 	python3 scripts/spare_distances.py --def build/gongga_mcl/3_place.def --x-range $(SPARE_SPINE) --groups 21 \
@@ -171,7 +171,7 @@ check-spares:
 # The slice's floorplan, which has no spare cells yet.
 check-spares-bad:
 	@mkdir -p $(CHECKS)/bad
-	! python3 scripts/spare_distances.py --def build/mcl_slice/2_floorplan.def --groups 12 > $(CHECKS)/bad/spares.log 2>&1
+	! python3 scripts/spare_distances.py --def build/mcl_slice/2_floorplan.def --groups 16 > $(CHECKS)/bad/spares.log 2>&1
 	cat $(CHECKS)/bad/spares.log
 	grep -q "^FAIL 0 spare groups" $(CHECKS)/bad/spares.log
 
