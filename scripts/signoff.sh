@@ -76,6 +76,8 @@ step slvt make check-slvt
 step channels make check-channels
 step scan_shift make check-scan
 step spare_groups make check-spares
+step revision_cells make check-revision
+step base_layers make check-base
 step bus_plan make check-bus-plan
 step floorplan_targets make check-floorplan
 
