@@ -157,4 +157,50 @@ foreach end $ends {
 puts "eco: $swaps hold buffers made faster, [llength $tried] tried"
 puts $trade_report "$swaps hold buffers made faster, [llength $tried] tried"
 close $trade_report
+
+# HOLD AFTER THE DETAILED ROUTE
+# The detailed route and the extraction take a few ps from paths that the global route left just short of the
+# margin (scan_in_sp[1] into ready_q went from over 5 ps to 0.8 ps, and -2.4 ps in sign-off). Each endpoint under
+# the residual of 3 ps plus 5 ps gets one hold cell at its pin, the smallest that reaches the margin and keeps
+# its setup, with scan_en and test_mode free as in the other repairs. The repair command itself put 538 cells on
+# the nets of 12 such endpoints, so the cells are placed one by one.
+set eco_hold_margin 8.0      ;# ps at the fast corner
+set eco_hold_masters {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
+
+proc endpoint_slack {pin side corner} {
+  if {[catch {find_timing_paths -to $pin -path_delay $side -corner $corner -group_path_count 1} paths] ||
+      ![llength $paths]} {
+    return 1e9
+  }
+  return [worst_of $paths]
+}
+
+set padded 0
+foreach path [find_timing_paths -path_delay min -corner fast -group_path_count 100 -endpoint_path_count 1 \
+    -slack_max $eco_hold_margin -sort_by_slack] {
+  set endpoint [get_property $path endpoint]
+  set endpoint_name [get_full_name $endpoint]
+  if {[catch {get_cells -of_objects $endpoint} owner] || ![llength $owner]} continue
+  set hold [get_property $path slack]
+  set cell [insert_buffer -buffer_cell [lindex $eco_hold_masters 0] -load_pins [list $endpoint_name] \
+    -buffer_name eco_hold -net_name eco_hold]
+  foreach master $eco_hold_masters {
+    replace_cell $cell [get_lib_cells */$master]
+    set new_hold [endpoint_slack $endpoint min fast]
+    set new_setup [endpoint_slack $endpoint max slow]
+    if {$new_setup < 0} {
+      # The step before is kept, or the smallest cell where even that misses setup.
+      set index [lsearch $eco_hold_masters $master]
+      replace_cell $cell [get_lib_cells */[lindex $eco_hold_masters [expr {max(0, $index - 1)}]]]
+      set new_hold [endpoint_slack $endpoint min fast]
+      set new_setup [endpoint_slack $endpoint max slow]
+      break
+    }
+    if {$new_hold >= $eco_hold_margin} break
+  }
+  incr padded
+  puts [format "eco: %s hold %.1f to %.1f ps at FF, setup %.1f ps at SS, %s" $endpoint_name $hold $new_hold $new_setup \
+    [get_property $cell ref_name]]
+}
+puts "eco: $padded hold cells put in at endpoints under $eco_hold_margin ps of hold"
 set_case_analysis 0 [get_ports $test_mode_port]
