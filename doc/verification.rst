@@ -170,6 +170,7 @@ Results
 The bench of the revision B base was run on the RTL of the revision B base (the register file with the merge table counters and the revision cells) by the top's sign-off at 0.889 ns (run ``tb_top``, ``--only lock,design,bench``), with the wall time of each run under Verilator 5.046 as the sign-off's bench check builds it on the project's machine.
 The lock, design and bench checks passed, the bench with 16 of 16 items, and the figures stayed at 8.00 lookups per cycle, a hit latency of 20 with spread 0, an install latency of 5 with skew 0 and a merge latency of 6.
 The tests that share a run are listed by the run's name.
+The slice's equivalence proof of its placed netlist against the RTL (``make equivalence-slice``) holds with every unknown of the RTL taken strictly (EQUIVALENT, exit 0), now that the per-id tables of the list read zero past their last row; before, it needed the RTL's unknown there to stand for any value.
 
 .. list-table::
    :header-rows: 1
@@ -363,8 +364,7 @@ Known misses
 * ``table_full`` and ``queue_expiry`` first failed on the RTL, because ``MERGE_STATUS`` left out the two request words held at the south end (13 instead of 15). The RTL now counts them, and both runs pass.
 * ``reg_reset`` first failed on a write acknowledged just before a core reset and sampled by the host after it. The interface now lets such a write end either way, and the run passes. The bench requires the write to be carried out again only when the reset began before the acknowledge rose.
 * The protocol models' first counterexample (a repeated RELEASE that frees an entry while its request word still waits, with the request queue held) is reached by ``queue_expiry``. The second and third (a RELEASE repeated in the next cycle, and one that meets the allocation of its entry in the previous cycle) are reached only by the sweeps of ``release_sweep`` and ``core_reset``, not by a run aimed at them.
-* The equivalence proof of the placed slice (``make equivalence-slice``) let an unknown of the RTL stand for any value, because a read of the slice's per-id tables past their last row (id 15 with 15 entries) was unknown in the RTL. Without that note the proof of the old RTL ended with no answer (exit 2). The tables now read zero past the last row, assertions check that no such id arrives, and the proof holds with every unknown taken strictly (EQUIVALENT, exit 0, on the placement of ``make place-slice`` at 833 ps).
-* ``core_reset`` and ``reg_reset`` fail on the RTL of release 1.2, because ``ID`` reads 0x4D434C02 and the bench still expects 0x4D434C01 (sign-off bench run ``rtl_bench``: 14 of 16 items, with hit latency 20, install 5 and merge 6 cycles in the other runs). The bench does not yet read ``FULL_REPLIES``, ``FULL_CYCLES`` or ``MERGE_PEAK``, so the counters are untested until it does.
+* ``core_reset`` and ``reg_reset`` first failed on the RTL of release 1.2, because ``ID`` reads 0x4D434C02 and the bench still expected 0x4D434C01 (sign-off bench run ``rtl_bench``). The bench now expects the new value and both runs pass (run tb_top).
 * The floorplan scripts of both levels replace the reset synchronizers' bypass gate (an OAI222 from synthesis) with the OAI22 of the same function, to keep the raw reset off the synchronized one. The two agree on every known value, but the third term is what kept the reset with ``test_mode`` unknown, so a netlist simulation must drive ``test_mode``.
 * The hand-off SDCs name one register clock pin for each mean-arrival budget, the pin chosen with both corners loaded, while sign-off resolves the budget at each corner alone and there picks other pins. The file notes each corner's own pin and mean arrival. ``make check-handoff`` shows only that the views read together, and times nothing. Its session with both netlists links the hierarchy with a command that OpenROAD still marks as in development.
 * The congestion map (``make congestion-map-top``) estimates each gcell's free tracks from the guides and the blockages, and rated the router's busiest spot of run top-strip-6 at 89% where the router gives 110% of what detailed routing can fill. It shows where the load lies, not the router's own figure, and the last map drawn is that of run top-833-6.
