@@ -6,6 +6,7 @@ The first review worked ordinary operation, limits with errors and mode changes,
 The second worked concrete cases through the pipeline hold, the release path, the expiry scan, map updates and resets (S1 to S5).
 The port strips, a change of the floorplan after RTL freeze, were reviewed on their own against the budgets and mode changes (P1 and P2); strip capacity, the spine's buses and south-end pin tracks, spine area, drop, clock insertion, hold credit, outline and cell limits were also worked and did not fail.
 The 1.2 GHz speed grade on the same layout was reviewed against the requirements, the plan, the locked limits of both grades and the released run records (G1 to G3); the period arithmetic, the inner-edge budgets, the drop split, the insertion cap, the SLVT share and the period-scaled constraints were also worked and did not fail.
+The revision B base (spare cells, revision cells, merge table counters and the base digest) was reviewed against the requirements, the plan and the block as released (B1 to B5); the spares' drop, the SLVT share, the chain lengths, the latencies, the read crossing of the new registers and their resets were also worked and did not fail.
 Each finding below has its failing case, severity, the fix now in the specification, and the test or run that covers it.
 A covering test named here is a run of the top-level testbench (see the verification document, Gongga-MCL verification) unless it says otherwise.
 Where the run has not yet passed on the design, the verification document lists it as a miss.
@@ -113,9 +114,34 @@ Where the run has not yet passed on the design, the verification document lists 
      - The top's worst setup was ``cp_req_ready`` into the request output register (+36.5 ps at 889 ps, about -19.5 ps at 833 ps), with ``cp_ins_valid`` into the ingress count nearly as tight. An earlier capture clock at the south end would take its advance straight off their setup and cut the hold of the ``cp_*`` outputs.
      - high
      - Only the plain data captures (the install port's entries and ``fence_hold``) take an early clock, from ``clock_trunk_2`` through six ``BUFx4``, derived in the physical design notes (section South capture branch). The logic captures stay on the spine's branch and were closed by their logic: the request port became two slots read through a multiplexer, so ``cp_req_ready`` reaches only the valid flags and the read pointer, and the install port's count became a full flag per entry. The hold buffers that the repairs left on those paths beyond their need are made faster by the ECO stage on the routed top (physical design notes, section ECO stage).
-     - The entries' inputs close hold at FF with no hold buffer (run top-833-1); ``cp_req_ready`` and ``cp_ins_valid`` pass setup at 833 ps (+15.3 ps on ``write_ptr``) and hold at FF (run top-833-7; whole sign-off in run make-signoff-4); ``make check-clock-tree`` at both corners in both grades (run make-signoff-3)
+     - The entries' inputs closed hold at FF with no hold buffer on the first layout (run top-833-1), but on the final layout of release 1.1 most of them carried two to five hold cells and set the worst path at +11.4 ps; the ECO stage now trades those cells into faster masters (run top-833-8); ``cp_req_ready`` and ``cp_ins_valid`` pass setup at 833 ps (+15.3 ps on ``write_ptr``) and hold at FF (run top-833-7; whole sign-off in run make-signoff-4); ``make check-clock-tree`` at both corners in both grades (run make-signoff-3)
    * - G3
      - The testbench and its reference model fix the hit response at stage 20, install at 5 cycles, merge at 6 and the fence count at the pipeline depth. Both grades share the RTL, so an added stage would fail the bench in both and the 1.125 GHz grade would lose its sign-off.
      - high
      - RTL changes for the grade keep every stage count: the request port's slots and the install port's full flags change no cycle at the ports.
      - ``signoff run --only lock,design,bench`` on the 1.125 GHz and 1.2 GHz tops after each RTL change, figures at 20, 5 and 6 cycles with spread 0 (runs top-833-2 and top-833-3), and the bench in CI in both grades
+   * - B1
+     - The merge table's reply status register loads every cycle without an enable, and a pair with no miss resolves to FULL, so a counter of registered FULL replies would add four in every idle cycle and saturate within microseconds.
+     - high
+     - A FULL reply is one with its valid flag set and status FULL, and the counters take the registered valid flags with the status (Gongga-MCL interface, section Merge table counters).
+     - ``counter_zero`` (the counters stay at zero through idle cycles, NEW and MERGED replies, scan results and the cycles after a core reset) and ``counter_full`` (four FULL replies in one cycle), runs tb_top and tb_slice
+   * - B2
+     - A metal-only fix cannot resize a cell or change its threshold, since both are base layers, so groups of plain gates and one buffer cannot close the hold or setup of a fix such as a new flop-to-flop path or a change in an SRAM's input cone.
+     - high
+     - Every spare group holds hold cells of two delays (``HB1xp67``, ``HB3xp67``) and a ``BUFx8`` beside its logic gates and two scan flops. The slice's sixteen groups lie over its logic and beside its SRAM pin channels, the spine's twenty along its length, denser over the merge table, the install engine, the register port and the ingress (Gongga-MCL slice physical design, section Spare cells and revision cells).
+     - ``make check-spares`` (reach of every unit to a group) on both levels; closing a real fix from spares alone is left to the first metal-only revision
+   * - B3
+     - A spare flop off the chains leaves a fix's state unscanned, and stitching it later changes the chain's cells. The nearest leaf may be gated, the south capture branch, or the wrong clock for a fix at the register port.
+     - high
+     - Spare flops are the design's scan flop, stitched into the nearest chain with D tied. They take ungated leaves only: the slice's ``core_clk`` leaves and the spine's branch, never the south capture branch. Two more at the register port take ``reg_clk``. The flow stops on a spare flop that is gated, on the south capture branch or off a chain, and its report lists each spare flop's clock source.
+     - ``make check-scan`` with the spares on the chains, ``make check-clock-tree`` with them among the sinks, and ``reports/spare_cells.txt`` of both levels (runs spare-2 and make-signoff-5)
+   * - B4
+     - A later metal-only revision would check its base layers against a rebuild of the base, not against the released masks, so a rebuild that places differently (another tool version or thread count) would pass while the metal masks no longer fit.
+     - high
+     - ``scripts/base_digest.py`` writes each level's base digest (every cell's name, master, orientation and place, taps and fill included, and a checksum of each layer below M1), committed with the release in ``base/``, and ``make check-base`` compares a rebuild with it.
+     - ``make check-base-bad`` fails on one moved cell (run base-digest-1); ``make check-base`` on the rebuild of ``make signoff`` (run make-signoff-5)
+   * - B5
+     - With 15 entries live and four pairs missing, a 16-bit count of FULL replies saturates in 13.7 us, so a control plane polling every millisecond reads 65535, and ``MERGE_PEAK`` stops at 15 whenever the table fills.
+     - medium
+     - ``FULL_REPLIES`` is 32 bits, a 32-bit ``FULL_CYCLES`` counts the cycles with no free entry, an add of up to four stops at 2^32 - 1, and a write that meets an increment keeps that cycle's increment.
+     - ``counter_saturation`` with the registers preset near the maximum and adds of one to four (``make counter-preset``, on the RTL only, since the sign-off bench cannot preset them), and ``counter_write`` (a write meeting an increment), run tb_top
