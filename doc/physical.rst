@@ -1344,12 +1344,12 @@ The logic inputs of a group are tied to the group's own TIEHI or TIELO, and thei
      - Inputs on
    * - ``inv``
      - ``INVx2_ASAP7_75t_R``
-     - 3
+     - 2
      - 2
      - TIELO
    * - ``oai22``
      - ``OAI22xp5_ASAP7_75t_R``
-     - 2
+     - 1
      - 2
      - TIELO
    * - ``nand2``
@@ -1364,7 +1364,7 @@ The logic inputs of a group are tied to the group's own TIEHI or TIELO, and thei
      - TIELO
    * - ``oai21``, ``aoi21``
      - ``OAI21xp5``, ``AOI21xp5`` (RVT)
-     - 2 each
+     - 1 each
      -
      - TIELO
    * - ``oai221``
@@ -1376,11 +1376,6 @@ The logic inputs of a group are tied to the group's own TIEHI or TIELO, and thei
      - ``AOI22xp5_ASAP7_75t_R``
      - 1
      - 1
-     - TIELO
-   * - ``aoi221``
-     - ``AOI221xp5_ASAP7_75t_R``
-     - 1
-     -
      - TIELO
    * - ``xor2``
      - ``XOR2xp5_ASAP7_75t_R``
@@ -1409,7 +1404,7 @@ The logic inputs of a group are tied to the group's own TIEHI or TIELO, and thei
      -
    * - Cells
      -
-     - 23
+     - 18
      - 18
      -
 
@@ -1427,8 +1422,8 @@ The groups come to about 2% of each level's synthesized cells, counted as sign-o
      - Cells counted, run spare-2
      - Share
    * - Slice
-     - 12 of 23 cells
-     - 276
+     - 16 of 18 cells (12 of 23 in runs spare-1 and spare-2)
+     - 288 (276)
      - 13,905
      - 1.98%
      - 13,935
@@ -1441,10 +1436,12 @@ The groups come to about 2% of each level's synthesized cells, counted as sign-o
      - 17,013 and 1,896 port buffers
      - 1.92%
 
+From commit af05815 the slice has sixteen groups of 18 cells, 288 spare cells and 32 spare flops, 2.07% of the 13,935 cells of run spare-2, because twelve groups left the far ends of the record banks' channels over 50 um from a group (section Reach).
+
 ``flow/common/spares.tcl`` inserts the groups right after the first global placement, and each level's ``setup.tcl`` sets their kinds and where they go (``spare_groups``, ``spare_kinds``).
 The script chooses the centres from the cells as that placement leaves them.
 Each new centre starts at the cell farthest from every centre chosen so far, and then moves, ten rounds, to the middle of the cells nearest to it, which in Manhattan distance is the middle of their extent along both diagonals.
-In the slice all twelve groups spread over all the logic, so they land in the central band, in the SRAM channels and along the inner strip.
+In the slice all sixteen groups spread over all the logic, so they land in the central band, in the SRAM channels and along the inner strip.
 In the top the cells are taken between the slices' inner edges alone, so no group stands in a port strip, and the channels between the slices have no rows.
 The merge table, the install engine, the register port and the ingress first get groups over their own registers (3, 2, 2 and 1), and twelve more spread along the whole spine.
 Two more scan flops on ``reg_clk`` stand at the centroid of the register port's front end.
@@ -1498,12 +1495,12 @@ In run spare-2 the pairs stand in five rows around (195.4, 53.6) um, each TIEHI 
 Reach
 ~~~~~
 
-The tables below come from ``scripts/spare_distances.py`` (``make check-spares``) on the placed DEFs of run spare-2.
+The tables below come from ``scripts/spare_distances.py`` (``make check-spares``) on the placed DEFs of run spare-3, the build of commit 8e6a6db with sixteen groups in the slice.
 The units are the instance-name prefixes, so they count the registers and the few named cells, and the centre is their mean.
 The slice's SRAM pin channels are found from the SRAMs by master, as the gaps between facing macros, and measured over a grid of points in each channel.
 In the top ``spare_20`` is the register port's pair of flops.
 
-.. list-table:: Slice regions against their nearest spare group, run spare-2 (placed slice, Manhattan distances in um, ``make check-spares``)
+.. list-table:: Slice regions against their nearest spare group, run spare-3 (placed slice, Manhattan distances in um, ``make check-spares``)
    :header-rows: 1
 
    * - Unit
@@ -1514,143 +1511,143 @@ In the top ``spare_20`` is the register port's pair of flops.
      - Farthest named cell, or point of a channel, from its nearest group (um)
    * - ``g_level[6]``
      - 200
-     - 76.4, 54.5
+     - 74.4, 54.6
      - ``spare_06``
-     - 2.7
-     - 58.3
+     - 3.9
+     - 27.5
    * - ``g_level[5]``
      - 200
-     - 105.9, 59.2
-     - ``spare_00``
-     - 21.7
-     - 53.6
+     - 105.0, 56.2
+     - ``spare_13``
+     - 23.4
+     - 23.6
    * - ``u_leaf``
      - 176
-     - 77.1, 63.4
+     - 75.6, 61.3
      - ``spare_06``
-     - 12.1
-     - 35.3
+     - 11.8
+     - 26.5
    * - ``g_level[4]``
      - 200
-     - 106.0, 72.2
-     - ``spare_00``
-     - 8.7
-     - 34.8
+     - 104.9, 67.8
+     - ``spare_13``
+     - 17.0
+     - 28.2
    * - ``u_record``
      - 598
-     - 52.2, 81.4
+     - 53.1, 82.4
      - ``spare_09``
-     - 34.7
-     - 36.9
-   * - ``u_miss``
-     - 974
-     - 127.6, 83.5
-     - ``spare_00``
-     - 24.3
-     - 30.9
+     - 12.4
+     - 30.0
    * - ``u_scan``
      - 30
-     - 95.7, 84.6
+     - 97.8, 84.4
      - ``spare_00``
-     - 24.9
-     - 32.2
-   * - ``u_input``
-     - 345
-     - 96.0, 95.8
-     - ``spare_08``
-     - 35.1
-     - 35.5
-   * - ``u_install``
-     - 162
-     - 134.8, 100.4
-     - ``spare_10``
-     - 19.4
-     - 35.5
-   * - ``u_clear``
-     - 9
-     - 75.7, 102.5
-     - ``spare_08``
-     - 8.2
-     - 13.4
+     - 12.9
+     - 26.3
+   * - ``u_miss``
+     - 974
+     - 128.9, 84.5
+     - ``spare_07``
+     - 26.9
+     - 27.8
    * - ``u_reset_sync``
      - 3
-     - 79.9, 105.6
+     - 79.4, 87.9
+     - ``spare_09``
+     - 19.3
+     - 19.9
+   * - ``u_input``
+     - 345
+     - 94.4, 95.2
+     - ``spare_00``
+     - 14.5
+     - 23.4
+   * - ``u_install``
+     - 162
+     - 137.1, 95.7
+     - ``spare_10``
+     - 20.5
+     - 28.8
+   * - ``u_clear``
+     - 9
+     - 79.0, 102.4
      - ``spare_08``
-     - 9.3
-     - 9.6
+     - 14.1
+     - 19.1
    * - ``u_list_control``
      - 1,281
-     - 142.7, 106.9
+     - 138.4, 105.4
      - ``spare_10``
-     - 7.5
-     - 34.9
+     - 9.6
+     - 33.1
    * - ``g_level[3]``
      - 200
-     - 106.1, 112.2
+     - 103.8, 110.2
      - ``spare_08``
-     - 35.9
-     - 34.8
+     - 18.5
+     - 28.6
    * - ``u_root``
      - 176
-     - 86.8, 112.2
+     - 82.7, 112.8
      - ``spare_08``
-     - 16.5
-     - 35.4
+     - 6.8
+     - 23.4
    * - ``g_level[2]``
      - 200
-     - 102.9, 113.9
+     - 99.3, 113.0
      - ``spare_08``
-     - 34.4
-     - 35.9
+     - 16.7
+     - 28.6
    * - ``g_level[1]``
      - 200
-     - 87.2, 114.5
+     - 82.8, 115.1
      - ``spare_08``
-     - 19.2
-     - 35.2
+     - 8.9
+     - 26.1
    * - channel u_node0 to u_node1
      - channel
      - 75.7, 138.3
-     - ``spare_02``
-     - 16.0
-     - 28.1
+     - ``spare_12``
+     - 4.9
+     - 25.8
    * - channel u_node2 to u_node3
      - channel
      - 119.1, 138.3
      - ``spare_11``
-     - 3.0
-     - 29.0
+     - 4.5
+     - 30.5
    * - channel u_node5 to u_node4
      - channel
      - 119.1, 21.6
      - ``spare_05``
-     - 3.0
-     - 29.0
+     - 7.6
+     - 29.6
    * - channel u_node7 to u_node6
      - channel
      - 32.3, 21.6
      - ``spare_01``
-     - 5.6
-     - 31.6
+     - 5.3
+     - 31.3
    * - channel u_rec0 to u_rec1
      - channel
      - 32.3, 117.3
-     - ``spare_09``
-     - 21.1
-     - 53.4
+     - ``spare_02``
+     - 11.9
+     - 38.2
    * - channel u_rec3 to u_rec2
      - channel
      - 75.7, 42.6
      - ``spare_06``
-     - 14.0
-     - 58.5
+     - 11.6
+     - 29.2
 
-The twelve groups leave 75.0% of the slice's 15,900 logic cells within 25 um of a group's centre in Manhattan distance, and 90.8% in a straight line.
-The farthest cell is 58.3 um away (45.4 um in a straight line), and the 99th percentile 43.9 um.
-The far cells are the input buffers along the outer edge and the cells at the die-edge ends of the SRAM channels, above all the 84 um channels of the record banks, which hold little logic and so drew no group of their own.
-On the placed slice of run spare-1, eighteen groups of about 15 cells would bring every cell within about 27 um in Manhattan distance, against 47 um with twelve, so a reach of 25 um holds only in a straight line and only for nine cells in ten.
+The sixteen groups leave 89.7% of the slice's 15,853 logic cells within 25 um of a group's centre in Manhattan distance and 98.7% in a straight line.
+The farthest cell is 47.9 um away (35.6 um in a straight line), and the 99th percentile 34.2 um.
+With twelve groups of 23 cells (run spare-2) these were 75.0% and 90.8%, the farthest 58.3 um (45.4 um in a straight line), the far cells being the input buffers along the outer edge and the die-edge ends of the record banks' 84 um channels.
+The plan's reach of about 25 um therefore holds in a straight line for all but 1.3% of the cells, and not in Manhattan distance.
 
-.. list-table:: Spine units against their nearest spare group, run spare-2 (placed top, Manhattan distances in um, ``make check-spares``)
+.. list-table:: Spine units against their nearest spare group, run spare-3 (placed top, Manhattan distances in um, ``make check-spares``)
    :header-rows: 1
 
    * - Unit
@@ -1658,75 +1655,75 @@ On the placed slice of run spare-1, eighteen groups of about 15 cells would brin
      - Centre x, y (um)
      - Nearest group
      - Distance from the centre (um)
-     - Farthest named cell from its nearest group (um)
+     - Farthest named cell, or point of a channel, from its nearest group (um)
    * - ``u_ingress``
      - 457
-     - 186.2, 22.9
+     - 187.6, 22.7
      - ``spare_07``
-     - 5.6
-     - 23.8
+     - 4.7
+     - 23.6
    * - ``u_core_reset_sync``
-     - 13
-     - 197.3, 25.9
-     - ``spare_20``
-     - 8.2
-     - 22.2
+     - 12
+     - 189.3, 33.5
+     - ``spare_06``
+     - 4.0
+     - 15.1
    * - ``u_reg_port``
-     - 175
-     - 198.7, 36.0
+     - 174
+     - 186.6, 35.5
      - ``spare_20``
-     - 3.4
-     - 8.6
+     - 1.9
+     - 13.8
    * - ``u_ttl_scanner``
      - 62
-     - 199.7, 45.8
-     - ``spare_05``
-     - 12.7
-     - 17.8
+     - 194.3, 46.5
+     - ``spare_03``
+     - 14.1
+     - 21.5
    * - ``u_reg_file``
      - 141
-     - 196.1, 54.0
-     - ``spare_06``
-     - 18.5
-     - 22.1
+     - 187.5, 52.8
+     - ``spare_03``
+     - 1.1
+     - 18.2
    * - ``u_install_engine``
      - 526
-     - 181.0, 72.4
-     - ``spare_04``
-     - 15.2
-     - 34.4
+     - 185.4, 73.5
+     - ``spare_03``
+     - 21.8
+     - 29.3
    * - ``u_station0``
      - 439
-     - 185.9, 116.8
+     - 188.4, 113.9
      - ``spare_02``
-     - 3.2
-     - 39.8
+     - 17.1
+     - 37.2
    * - ``u_station1``
      - 439
-     - 182.4, 268.6
-     - ``spare_12``
-     - 12.7
-     - 38.7
+     - 191.2, 268.1
+     - ``spare_04``
+     - 14.2
+     - 37.2
    * - ``u_merge_table``
      - 1,448
-     - 192.8, 319.9
+     - 189.1, 324.5
      - ``spare_00``
-     - 14.4
-     - 39.7
+     - 15.3
+     - 37.8
    * - ``u_station2``
      - 439
-     - 186.4, 435.8
-     - ``spare_08``
-     - 23.1
-     - 34.5
+     - 189.5, 434.8
+     - ``spare_09``
+     - 20.1
+     - 38.2
    * - ``u_station3``
      - 439
-     - 187.4, 556.5
-     - ``spare_01``
-     - 30.1
-     - 32.1
+     - 189.3, 572.6
+     - ``spare_14``
+     - 18.9
+     - 33.3
 
-In the spine 79.4% of the 21,117 logic cells lie within 25 um of a group in Manhattan distance and 94.3% in a straight line, the farthest at 53.8 um (38.7 um in a straight line).
+In the spine 85.0% of the 21,272 logic cells lie within 25 um of a group in Manhattan distance and 99.2% in a straight line, the farthest at 41.0 um (29.8 um in a straight line).
 
 Results
 ~~~~~~~
