@@ -823,6 +823,36 @@ A chain of odd length ends in an inverter and one of even length in a buffer, so
 The flow lists every chain's flops in order, with the polarity that each holds, in ``build/mcl_slice/scan_chains.tsv`` and ``build/gongga_mcl/scan_chains.tsv``.
 Only the shift has been simulated (Gongga-MCL verification, section Scan shift), and no capture patterns have been generated.
 
+Spare cells and revision
+------------------------
+
+From release 1.2 the block is a base for metal-only fixes.
+Both levels carry spare groups on fixed sites, each with logic gates, a ``BUFx8``, hold cells of two delays and two scan flops, their inputs on the group's own tie cells and their outputs open (Gongga-MCL slice physical design, section Spare cells and revision cells).
+Every spare cell is named ``spare_<group>_<kind>_<n>``, and the equivalence, scan and frozen checks of a later fix can name them.
+
+.. list-table:: Spare groups
+   :header-rows: 1
+
+   * - Level
+     - Groups
+     - Where
+     - Each group holds
+   * - ``mcl_slice``, every instance
+     - 16 of 18 cells, 288 in all
+     - over the slice's logic, in the central band, the SRAM pin channels and the inner strip
+     - 2 INV, 1 OAI22, 2 NAND2, 2 NOR2, 1 OAI21, 1 AOI21, 1 AOI22, 1 XOR2, 1 BUFx8, 1 HB1, 1 HB3, 2 scan flops, TIEHI and TIELO
+   * - ``gongga_mcl``, spine
+     - 20 of 18 cells, and a pair of scan flops on ``reg_clk`` at the register port
+     - between the slices' inner edges, 3 over the merge table, 2 over the install engine, 2 over the register port, 1 over the ingress and 12 along the spine; none in the port strips or the channels
+     - 2 INV, 2 OAI22, 2 NAND2, 2 NOR2, 1 OAI221, 1 AOI22, 1 XOR2, 1 BUFx8, 1 HB1, 1 HB3, 2 scan flops, TIEHI and TIELO
+
+The spare flops are on the scan chains with D tied low, so the chains are longer than in release 1.1 (section Scan), and they hang on ungated leaves of ``core_clk`` (the spine's branch at the top, never the south capture branch), the register port's pair on ``reg_clk``.
+``build/<level>/reports/spare_cells.txt`` lists every group's place and cells and every spare flop's clock source and chain.
+
+Bits 7:0 of the ``ID`` register come from eight pairs of tie cells beside the register file, so that a change of M1 or M2 alone can switch a bit; this release reads 0x4D434C02.
+The register port also gains ``FULL_REPLIES`` (0x24), ``FULL_CYCLES`` (0x28) and ``MERGE_PEAK`` (0x2C), which show how often and how long the merge table ran out of entries (Gongga-MCL interface, section Register port).
+``base/`` holds the digest of each level's base layers, which a metal-only fix must match (``make check-base``).
+
 Views and corners
 -----------------
 
@@ -939,16 +969,15 @@ Known limitations
 
 The layout of the top leaves these points:
 
-* The top's 1.2 GHz setup rests on the ECO stage, which gives four hold buffers on the south end's logic captures a faster master; the flow's own extraction reads those paths about 10 ps slower and 8 ps faster at hold than sign-off does (Gongga-MCL slice physical design, section ECO stage).
-* The slice's own check leaves its outer inputs up to 2.9 ps short of what the top finds (section Port budgets).
-* The slice's static drop at 833 ps is 0.792% on VDD against its share of 0.8%.
+* The top's 1.2 GHz setup rests on the ECO stage, which trades the hold cells of the install port's data inputs into faster masters and puts one hold cell at each endpoint left under 8 ps of hold after the detailed route. The south capture branch still lands after the port budgets' reference at FF, so these inputs need hold cells (Gongga-MCL slice physical design, sections South capture branch and ECO stage).
+* The flow's extraction is scaled to sign-off's total capacitance, but reads the spine's clock trunk lighter than sign-off does, so the flow's setup on the south end's paths can be up to 15 ps better than sign-off's (section Extraction against sign-off of the physical design).
+* The slice's spare groups leave 1.3% of its logic cells over 25 um from a group in a straight line, the farthest 35.6 um.
 * The DRC deck checks a sample of each die's windows (55 of the slice's 272 in run make-signoff-3), and the rest is held only to the router's rules.
 * The east slices take no supply halo, and the spine's straps keep clear of them by their own pattern, which no check holds to a distance (Gongga-MCL slice physical design, section Port strips).
 * The hand-off constraints name one reference pin for each budget that counts from the mean arrival, while sign-off resolves each corner alone (section Views and corners).
 
 The verification leaves these points (Gongga-MCL verification, sections Results, Known misses and Not checked):
 
-* The equivalence proof of the placed slice lets an unknown of the RTL stand for any value, so reads past the 15th row of the per-id tables are not covered.
 * The floorplan scripts replace the reset synchronizers' bypass gate with one of the same function but without the term that kept the reset with ``test_mode`` unknown, so a netlist simulation must drive ``test_mode``.
 * The slice mutant in the search for the highest free list slot (``group_highest``) is caught by the testbench's ``list_walk`` on the revision B base. The merge table counters' saturation at 2^32 - 1 is checked only on the RTL with a forced preset, never on a netlist.
 * The saturation of ``STALE_RELEASES`` at 65535 is never reached, and the testbench stops at 8,200 releases.
