@@ -5,42 +5,42 @@ Eight lookup slices, one hardened partition (`mcl_slice`) placed eight times in 
 Each slice walks a stride-4 tree bitmap trie in its own copy of the map cache (13 SRAMs) and answers one lookup per cycle.
 Misses are folded by resolution prefix in the merge table, sent to the control plane, and repeated in their slice when the control plane releases them.
 
-![Routed top of run make-signoff-4, equal byte for byte to the picture of run top-833-6: the eight slices with their SRAMs in four mirrored pairs, and the spine's cells coloured by unit](doc/images/gongga_mcl.png)
+![Routed top of run spare-3 (the build of commit 8e6a6db, not yet signed off): the eight slices with their SRAMs in four mirrored pairs, the spine's cells coloured by unit and its spare groups ringed](doc/images/gongga_mcl.png)
 
 The design is described in `doc/`: the specification (`specification.rst`), the interface seen at the ports and registers (`interface.rst`), the review table (`design_review.rst`), the protocol models (`models.rst`), the verification plan and results (`verification.rst`), the physical plan (`physical.rst`), the bus plan (`bus_plan.rst`, generated) and the notes for placing the block in the chip (`integration.rst`).
 Runs that decided something are recorded in `runs/`.
 
 ## Status
 
-The RTL was frozen as of commit ef9f912 for releases 1.0 and 1.1, with a die of 379.89 x 669.33 um (254,272 um2, 1.76 : 1) and a slice of 169.94 x 159.84 um, as the specification records (Gongga-MCL specification, section RTL freeze); both outlines stand as goals of the sign-off.
-Release 1.2 reopens the RTL for the revision B base: merge table counters, a revision byte from tie cells, and a defined read past the slice's list tables, with the layout not yet rebuilt (same section).
-The flow builds both levels at 833 ps, and the same GDS is signed off at each level in both grades: by `mcl_slice` and `gongga_mcl` at 889 ps and by `mcl_slice_1200` and `gongga_mcl_1200` at 833 ps (Gongga-MCL slice physical design, section Speed grades).
-The figures below are those of run make-signoff-4 (`make signoff` from a clean checkout of commit a52ffa1 with `SIGNOFF_ARGS=--release`) unless a row names another run.
+Main is release 1.2 in progress, the revision B base: the same outlines, pins, floorplan and budgets as release 1.1, with spare cells in both levels, a revision byte that metal alone can change, three merge table counters, and a base digest for later metal-only fixes (Gongga-MCL specification, section RTL freeze; Gongga-MCL slice physical design, sections Spare cells and revision cells, Extraction against sign-off and Base digest).
+**Main's layout is not yet signed off after the RTL change.**
+The Targets table below gives release 1.1's figures (run make-signoff-4, commit a52ffa1), and the figures of main's layout so far come from sign-off checks run alone (`--only`) on the build of commit 8e6a6db (runs spare-3 and top-833-8).
 All timing, power and drop figures rest on the SRAMs' typical-only Liberty views and are estimates.
 
-Closed: run make-signoff-4 signed off all four configurations under the release bars, each SIGNOFF PASS with its record check at 22 of 22 figures (slices 29 checks, tops 30), and every own check passed in both grades (18 passed, 0 failed; runs/make-signoff-4.rst).
-Both speed grades are therefore signed off at both levels on one layout, and `signoff/pending` is empty.
+The RTL was frozen as of commit ef9f912 for releases 1.0 and 1.1, with a die of 379.89 x 669.33 um (254,272 um2, 1.76 : 1) and a slice of 169.94 x 159.84 um; both outlines stand as goals of the sign-off.
+The flow builds both levels at 833 ps, and the same GDS is signed off at each level in both grades: by `mcl_slice` and `gongga_mcl` at 889 ps and by `mcl_slice_1200` and `gongga_mcl_1200` at 833 ps.
 
-What changed for the 1.2 GHz grade (runs grade-baseline, top-833-1 to top-833-7, slice-833-1 and slice-833-3):
+Done on main for release 1.2:
 
-* The install port's entries and `fence_hold` take the control-plane pins on a clock branch of their own from the trunk below the midpoint, whose arrival is set against the spine's mean, so their inputs close hold without a hold buffer (Gongga-MCL slice physical design, section South capture branch).
-* The request port is two slots read through a multiplexer and the install port has a full flag per entry, so `cp_req_ready` and `cp_ins_valid` reach a few registers through one term. No cycle changed, and the testbench passes unchanged in both grades.
-* A cell ahead of the spine branch brings the spine's registers onto the slices', so that the top alone and flat timing count the port budgets from the same mean arrival, and the raw core reset climbs the spine through one buffer a pair.
-* The slice's outer-edge window was measured on the routed top and moved by the offset it showed: 421 ps on the lookup and scan inputs with -30 ps as their minimum, 448 ps on the lookup outputs and 461 ps on `scan_out` (section Slice outer-edge window).
-* An ECO stage on the routed top gives four over-padded hold buffers on the south end's logic captures a faster master where their hold at FF stays at 20 ps or more, which took the 1.2 GHz top from -5.0 ps to +11.4 ps of setup (section ECO stage, run top-833-7).
+* RTL and bench: `FULL_REPLIES`, `FULL_CYCLES` and `MERGE_PEAK` at 0x24 to 0x2C and `ID` 0x4D434C02, with no latency changed (hit 20, install 5, merge 6 cycles); the slice's list tables read zero past their last row, so the slice's equivalence proof holds with unknowns taken strictly. `signoff run --only lock,design,bench` passes on the RTL (runs tb_top and tb_slice), and the slice mutant `group_highest` is caught by the new `list_walk` (29 of 30 slice mutants).
+* Layout: 16 spare groups in the slice (288 cells, 2.1%) and 20 along the spine with a `reg_clk` pair (363 cells, 2.0%), spare flops on the chains and on ungated leaves, revision tie cells in pairs beside the register file, and `base/` with the digest of both levels' base layers (`make check-base`).
+* The flow's extraction is scaled to sign-off's total capacitance (0.9324 in the slice, 0.9429 in the top; run extraction-cal-1), and the ECO stage's target and floor follow from its residual.
+* The top's worst path of release 1.1 (`cp_ins_data[35]` into `u_ingress.entry0[35]`, +11.4 ps at 833 ps) came from two to five hold cells on most install port inputs; the ECO stage now trades them into faster masters (run top-833-8). The slice's outer inputs take the 2.9 ps that the top still found against them (424 ps).
+* Sign-off checks run alone on the build of commit 8e6a6db at 833 ps: slice slack +22.7 ps setup and +11.8 ps hold; top slack +30.8 ps setup and +4.6 ps hold.
 
 Still open:
 
-* The slice's drop at 833 ps is 0.792% on VDD against its share of 0.8%, a margin of 0.008 points.
-* The merge table counters reach 2^32 - 1 only in `make counter-preset` (the RTL with a forced preset), not in any sign-off run of the bench, and the top's mutant check has not been run on the revision B base. The slice mutant `group_highest` is caught by the testbench's `list_walk` (Gongga-MCL verification, section Results).
-* The flow's own extraction reads the top's nets with 6% more capacitance than sign-off's parasitics on the same layout, so the flow's setup figures are pessimistic and its hold figures optimistic against sign-off's (section ECO stage).
-* The integration notes give the top's sign-off and flat timing of run make-signoff-4, but their outline, pin, clock and per-pin tables are still those of runs top-833-6 and make-signoff-3 (the same layout but for the ECO stage's four cell masters), not drawn again from run make-signoff-4.
+* The release run: `make signoff` from a clean checkout with the record renewed and then the release bars on all four configurations, the own checks in both grades, and the hand-off and integration tables drawn from that run.
+* The merge table counters reach 2^32 - 1 only in `make counter-preset` (the RTL with a forced preset), not in any sign-off run, and the top's coverage and mutant checks have not been run on the revision B base.
+* The south capture branch still lands after the port budgets' reference at FF, so the install port's inputs need hold cells, which the ECO stage trades afterwards.
+* The slice's spare groups leave 1.3% of its logic cells over 25 um from a group in a straight line (the farthest 35.6 um).
 
+Releases 1.0 and 1.1 stay as they were (section Releases).
 Listed weaknesses and what is not checked are in the verification document (Gongga-MCL verification, sections Known misses and Not checked), and the integration notes give a line on each for the chip team.
 
 ## Targets
 
-Figures of run make-signoff-4 (commit a52ffa1), unless a row names another run.
+Release 1.1's figures, of run make-signoff-4 (commit a52ffa1), unless a row names another run. They are not figures of main's layout.
 All timing, power and drop figures rest on the SRAMs' typical-only Liberty views and are estimates.
 
 | Target | Limit | 1.125 GHz (889 ps) | 1.2 GHz (833 ps) | Source |
