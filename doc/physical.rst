@@ -1284,7 +1284,7 @@ The check compares the contents, never the bytes, so another zlib cannot make a 
 A missing digest or build output fails, so the check fails until the release's digests are committed.
 ``make base-digest`` writes them from the current build (``BASE_DIR`` names another folder, ``BASE_BUILD`` another build), and ``make check-base-bad`` moves one logic cell of the slice a site east in copies of its DEF and GDS and requires the check to name it and the layers that it changes.
 
-.. list-table:: Run base-digest-1, the build of release 1.1's layout without spare cells, one thread
+.. list-table:: Run base-digest-1, a build of release 1.1's commit without spare cells whose top was synthesized without the slice's timing views, one thread
    :header-rows: 1
 
    * - Level

@@ -1,7 +1,7 @@
 base-digest-1: base digests of the current build
 ================================================
 
-We wrote both levels' base digests from the build of release 1.1's layout (no spare cells), in one thread, with ``make base-digest BASE_DIR=build/base_1_1``, then ran ``make check-base`` against those digests and against the committed folder ``base/``, and ``make check-base-bad``.
+We wrote both levels' base digests from a build of release 1.1's commit (no spare cells), in one thread, with ``make base-digest BASE_DIR=build/base_1_1``, then ran ``make check-base`` against those digests and against the committed folder ``base/``, and ``make check-base-bad``.
 The final DEF of each level holds its taps and its fill and decap cells, so the digests take them from there.
 
 ::
@@ -37,3 +37,5 @@ Run alone on wrong inputs in ``build/``, the script also failed on a COMPONENTS 
 A copy of the slice's GDS with an M1 box, an M2 box and a via instance added at its top gave the same digest, and a DEF copy with one cell given its SLVT master and another turned to FS failed with both named.
 
 The digests of this build stay in ``build/`` and are not committed.
+
+That build came from one make call (``make slice gds-top``), which synthesized the top before the slice's timing views existed, so its top is not the released layout (run extraction-cal-1). The slice is. The figures of the script, its run times and its failures do not depend on it.
