@@ -162,6 +162,14 @@ Area is the utilization of the core (standard cells, taps and SRAMs) and the sta
      - 1 track at global route
      - 0 router violations
      - 53.04% at the floorplan, 55.39% final
+   * - spare-3 (slice)
+     - 833 ps, final, flow's figures: sixteen spare groups of 18 cells, the window of 424 ps and the calibrated extraction (commit 8e6a6db); sign-off ``--only slack`` at 833 ps +22.7, +11.8
+     - 0 (+22.0)
+     - 0
+     - +11.5
+     - not recorded
+     - 0 router violations
+     - not recorded
 
 ``signoff.csv`` holds the figures of the last whole sign-off of the slice in each grade, written by ``make signoff`` with ``SIGNOFF_ARGS=--record`` at commit 20e35c0 (run make-signoff-3).
 Run make-signoff-1 rebuilt the slice of run slice-route-4 from a clean checkout of commit 6cb157f and repeated its figures.
@@ -356,6 +364,30 @@ Area is the utilization of the die (spine cells, taps and the eight slices) and 
      - 0 (+10.0)
      - 0
      - +9.0
+     - 0
+     - 0 router violations
+     - 87%
+   * - extraction-cal-1
+     - 833 ps, the layout of release 1.1 rebuilt; sign-off ``--only slack`` +11.4, +8.0 as in make-signoff-4; the flow's extraction scaled by 0.9429 to sign-off's total capacitance
+     - 0 (+11.4)
+     - 0
+     - +8.0
+     - as make-signoff-4
+     - as make-signoff-4
+     - 87%
+   * - top-833-8
+     - 833 ps, final: the ECO stage trades the install port's hold cells on the revision B RTL without spares; sign-off ``--only slack`` +18.6, +5.6 (three attempts in the run record)
+     - 0 (+18.6)
+     - 0
+     - +5.6
+     - 0
+     - 0 router violations
+     - 87%
+   * - spare-3 (top)
+     - 833 ps, final: spares, revision cells, calibrated extraction, ECO stage with the trades and twelve hold cells after the detailed route (commit 8e6a6db); sign-off ``--only slack`` +30.8, +4.6
+     - 0 (+30.8)
+     - 0
+     - +4.6
      - 0
      - 0 router violations
      - 87%
