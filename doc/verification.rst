@@ -170,6 +170,8 @@ Results
 The bench of the revision B base was run on the RTL of the revision B base (the register file with the merge table counters and the revision cells) by the top's sign-off at 0.889 ns (run ``tb_top``, ``--only lock,design,bench``), with the wall time of each run under Verilator 5.046 as the sign-off's bench check builds it on the project's machine.
 The lock, design and bench checks passed, the bench with 16 of 16 items, and the figures stayed at 8.00 lookups per cycle, a hit latency of 20 with spread 0, an install latency of 5 with skew 0 and a merge latency of 6.
 The tests that share a run are listed by the run's name.
+The top's coverage and mutant checks on the revision B base ran in the landing check on a clean clone of commit 9f3efca: 99.3% of lines and 98.8% of branches, and 28 of 30 mutants caught (93.3%; 19 of 20 in control logic), the survivors being the TTL scanner's wait (``answer_seen`` stuck at 1, ``outstanding`` stuck at 0) and bit 57 of slice 0's level 0 write data, as before.
+None of the 50 mutants drawn fell in the merge table counters.
 The slice's equivalence proof of its placed netlist against the RTL (``make equivalence-slice``) holds with every unknown of the RTL taken strictly (EQUIVALENT, exit 0), now that the per-id tables of the list read zero past their last row; before, it needed the RTL's unknown there to stand for any value.
 
 .. list-table::
@@ -217,7 +219,7 @@ The slice's equivalence proof of its placed netlist against the RTL (``make equi
 
 The twelve runs take about 8.7 seconds together.
 The slice's sign-off at 0.889 ns (run ``tb_slice``, ``--only lock,design,bench``) passed the same twelve runs with the slice as the design (bench 15 of 15 items, the same figures), in about 6.8 seconds together, the longest being ``drain_reuse`` (1.4 s) and ``fence+list_walk`` (1.4 s), well inside its 40 seconds a run, so neither design description's ``seconds`` was raised.
-The top's coverage check and mutant check were not run on the revision B base.
+The top's coverage and mutant checks ran later, in the landing check (below).
 ``counter_saturation`` printed its ``NOTE`` that no preset was made, as it must in the sign-off.
 ``make counter-preset`` passed the same test with the presets on the RTL in the four-state simulator, and ``make counter-preset-bad`` failed it on a copy of the RTL whose counters wrap (``FULL_REPLIES`` read 0 after an add of 4 from 2^32 - 4).
 ``counter_write`` read zero in 4 of its 16 trials and the add in 12.
@@ -342,7 +344,7 @@ The mutants left in the top of release 1.0 and of run make-signoff-4 and in the 
 The slice mutant in the search for the highest free list slot in a group (``group_highest``, bit 0 of the constant of one step inverted) is now caught by ``list_walk``.
 It gives a wrong second spare only when that step finds the highest free slot, and the slot it gives instead is then handed out twice, so a parked packet is overwritten and never answered.
 In the slice's mutant check on the revision B base (run ``tb_mut_slice``, ``--only mutants`` at 1.125 GHz) the run ``fence+list_walk`` caught it, and the slice stood at 29 of 30 with bit 4 of the level 0 clear address as the only survivor, and 20 of 20 in control logic.
-The top's mutant check and the 1.2 GHz mutant checks were not run on the revision B base.
+The top's mutant check at 1.125 GHz ran in the landing check (below), and the 1.2 GHz mutant checks, which share the RTL and bench, were not run on the revision B base.
 
 Readings of the interface
 -------------------------

@@ -27,11 +27,12 @@ Done on main for release 1.2:
 * The flow's extraction is scaled to sign-off's total capacitance (0.9324 in the slice, 0.9429 in the top; run extraction-cal-1), and the ECO stage's target and floor follow from its residual.
 * The top's worst path of release 1.1 (`cp_ins_data[35]` into `u_ingress.entry0[35]`, +11.4 ps at 833 ps) came from two to five hold cells on most install port inputs; the ECO stage now trades them into faster masters (run top-833-8). The slice's outer inputs take the 2.9 ps that the top still found against them (424 ps).
 * Sign-off checks run alone on the build of commit 8e6a6db at 833 ps: slice slack +22.7 ps setup and +11.8 ps hold; top slack +30.8 ps setup and +4.6 ps hold.
+* The landing check on a clean clone of commit 9f3efca with an empty HOME passed 14 of 14 steps, with the top's coverage at 99.3% of lines and 98.8% of branches and its mutants at 93.3% (28 of 30; control logic 19 of 20) on the revision B base; the two survivors are the TTL scanner's wait and bit 57 of the level 0 write data, listed as unseen at the ports.
 
 Still open:
 
 * The release run: `make signoff` from a clean checkout with the record renewed and then the release bars on all four configurations, the own checks in both grades, and the hand-off and integration tables drawn from that run.
-* The merge table counters reach 2^32 - 1 only in `make counter-preset` (the RTL with a forced preset), not in any sign-off run, and the top's coverage and mutant checks have not been run on the revision B base.
+* The merge table counters reach 2^32 - 1 only in `make counter-preset` (the RTL with a forced preset), not in any sign-off run, so the counters' saturating arms are not covered in sign-off.
 * The south capture branch still lands after the port budgets' reference at FF, so the install port's inputs need hold cells, which the ECO stage trades afterwards.
 * The slice's spare groups leave 1.3% of its logic cells over 25 um from a group in a straight line (the farthest 35.6 um).
 
