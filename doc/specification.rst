@@ -81,7 +81,7 @@ Release 1.2 reopens the RTL for the base of revision B with three changes (commi
 No latency changes (hit 20, install 5, merge 6 cycles).
 The spine grows by 462 cells in synthesis (16,500 to 16,962 in the cell mix of ``make synth-top`` without the slice's views, against 16,483 in run make-signoff-4 with them).
 The slice grows by 30 cells (13,892 to 13,922, with the same 4,848 registers), and its placement at 833 ps (``make place-slice``) still meets setup at the slow corner.
-The die outline above is unchanged, and the layout has not yet been rebuilt with these changes.
+The die outline above is unchanged. The layout was rebuilt with these changes and the spare cells (run spare-3, commit 8e6a6db), and its whole sign-off in both grades is still to run.
 
 Slice
 -----
