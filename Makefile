@@ -80,7 +80,7 @@ $(SLICE)/1_synth.v: $(SLICE)/.synth.sum | $(SLICE)/logs
 
 # Floorplan, power grid and scan flops
 $(SLICE)/.floorplan.sum: $(SLICE)/1_synth.v FORCE
-	@$(STAMP) $@ $< $(SLICE_FLOW) flow/mcl_slice/floorplan.tcl
+	@$(STAMP) $@ $< $(SLICE_FLOW) flow/mcl_slice/floorplan.tcl flow/mcl_slice/pins.tsv
 
 $(SLICE)/2_1_floorplan.odb: $(SLICE)/.floorplan.sum | $(SLICE)/logs
 	$(PNR) flow/mcl_slice/floorplan.tcl 2>&1 | tee $(SLICE)/logs/2_1_floorplan.log

@@ -109,7 +109,7 @@ Exact places are in the top's DEF and the slice's abstract.
 
 .. BEGIN PIN TABLES, written by scripts/pin_tables.py (make pin-tables). Edit the script, not the tables.
 
-The tables below are generated from the top's DEF (``build/gongga_mcl/2_floorplan.def``) and the slice's abstract (``build/mcl_slice/views/mcl_slice.lef``) of run top-833-6.
+The tables below are generated from the top's DEF (``build/gongga_mcl/2_floorplan.def``) and the slice's abstract (``build/mcl_slice/views/mcl_slice.lef``) of run spare-4.
 The die is 379.89 x 669.33 um, and the slice 169.94 x 159.84 um.
 
 .. list-table:: Slices and their outer edges (um)

@@ -244,10 +244,9 @@ puts "floorplan: $placed outer edge pins on the die edge, each with its port buf
 # SOUTH PINS
 # The clock enters at the middle of the spine's south end. Control-plane, register, reset, test and spine scan
 # ports share the rest of that end, and the pin placer orders them by their wires.
+# From release 1.2 on they stand where release 1.1 placed them (frozen_pins); the placer below made that table.
 set spine_x0 [expr {$west_x + $slice_width + $slice_halo}]
 set spine_x1 [expr {$east_x - $slice_halo}]
-place_pin -pin_name $clock_port -layer M5 -location [list [expr {$die_width / 2}] 0] -force_to_die_boundary
-
 set south {}
 foreach bterm [$block getBTerms] {
   set name [$bterm getName]
@@ -255,6 +254,11 @@ foreach bterm [$block getBTerms] {
     lappend south $name
   }
 }
+
+if {$frozen_pins ne ""} {
+  place_frozen_pins $frozen_pins [list $clock_port {*}$south]
+} else {
+place_pin -pin_name $clock_port -layer M5 -location [list [expr {$die_width / 2}] 0] -force_to_die_boundary
 
 # The M5 supply straps of the spine run down to the south edge, with the via stacks from the rails under them,
 # so the pins keep 0.2 um off each pair. Pins over a pair could not be routed without a short to VSS.
@@ -268,5 +272,6 @@ set_io_pin_constraint -pin_names $south -region bottom:$spine_x0-$spine_x1
 place_pins -hor_layers M4 -ver_layers $south_pin_layers -corner_avoidance 0 \
   -exclude left:* -exclude right:* -exclude top:* \
   -exclude bottom:0-$spine_x0 -exclude bottom:$spine_x1-$die_width {*}$strap_gaps
+}
 
 save_stage 2_1_floorplan

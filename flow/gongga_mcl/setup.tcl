@@ -68,6 +68,9 @@ set scan_reg_chain 15          ;# the register port's flops, on reg_clk in the c
 set scan_enable_port scan_en
 set scan_skip {*stage1*}       ;# first stages of synchronizers stay out of the chains
 
+# PINS
+set frozen_pins flow/gongga_mcl/pins.tsv  ;# south pins, written by scripts/frozen_pins.py from release 1.1
+
 # SPARE CELLS
 # About 2% of the spine's 16,529 synthesized cells and 1,896 port buffers, in groups of the kinds that the placed
 # netlist uses most. The busiest units get groups of their own besides those spread along the spine.

@@ -51,7 +51,7 @@ $(TOP)/1_synth.v: $(TOP)/.synth.sum
 
 # Floorplan, power grid and scan flops
 $(TOP)/.floorplan.sum: $(TOP)/1_synth.v $(SLICE_LEF) $(SLICE_VIEWS)/mcl_slice_slow.lib $(SLICE_VIEWS)/mcl_slice_fast.lib FORCE
-	@$(STAMP) $@ $(filter-out FORCE,$^) $(TOP_FLOW) flow/gongga_mcl/floorplan.tcl
+	@$(STAMP) $@ $(filter-out FORCE,$^) $(TOP_FLOW) flow/gongga_mcl/floorplan.tcl flow/gongga_mcl/pins.tsv
 
 $(TOP)/2_1_floorplan.odb: $(TOP)/.floorplan.sum
 	$(PNR) flow/gongga_mcl/floorplan.tcl 2>&1 | tee $(TOP)/logs/2_1_floorplan.log

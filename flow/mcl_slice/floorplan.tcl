@@ -198,6 +198,17 @@ puts [format "floorplan: SRAMs %.0f um2, cells %.0f um2, taps %.0f um2, core %.2
 # PINS
 # Lookup and scan ports face the pipe on the outer (west) edge, all others the spine on the inner (east) edge.
 # The clock enters at the middle of the inner edge. Each scan chain's two ports stay side by side.
+# From release 1.2 on the pins stand where release 1.1 placed them (frozen_pins), since a base revision keeps
+# the pins; the placer below is how that table was made.
+if {$frozen_pins ne ""} {
+  set names {}
+  foreach bterm [$block getBTerms] {
+    if {[$bterm getSigType] ni {POWER GROUND}} {
+      lappend names [$bterm getName]
+    }
+  }
+  place_frozen_pins $frozen_pins $names
+} else {
 set die_x [um [[$block getDieArea] xMax]]
 set die_y [um [[$block getDieArea] yMax]]
 place_pin -pin_name $clock_port -layer $pin_layer -location [list $die_x [expr {$die_y / 2}]] -force_to_die_boundary
@@ -222,5 +233,6 @@ for {set k 0} {$k < $scan_chains} {incr k} {
   lappend groups -group_pins [list "$scan_in_port\[$k\]" "$scan_out_port\[$k\]"]
 }
 place_pins -hor_layers $pin_layer -ver_layers M5 -corner_avoidance 2 {*}$groups
+}
 
 save_stage 2_1_floorplan

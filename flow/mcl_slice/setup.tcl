@@ -51,6 +51,9 @@ set scan_out_port scan_out
 set scan_enable_port scan_en
 set scan_skip {*sync*.stage1*} ;# first stages of synchronizers stay out of the chains
 
+# PINS
+set frozen_pins flow/mcl_slice/pins.tsv  ;# written by scripts/frozen_pins.py from release 1.1
+
 # SPARE CELLS
 # About 2% of the 13,905 synthesized cells, in groups of the kinds that the placed netlist uses most, each
 # logic input on the group's TIEHI or TIELO. Sixteen groups of 18 cells rather than twelve of 23, because twelve
