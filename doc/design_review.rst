@@ -134,12 +134,12 @@ Where the run has not yet passed on the design, the verification document lists 
      - A spare flop off the chains leaves a fix's state unscanned, and stitching it later changes the chain's cells. The nearest leaf may be gated, the south capture branch, or the wrong clock for a fix at the register port.
      - high
      - Spare flops are the design's scan flop, stitched into the nearest chain with D tied. They take ungated leaves only: the slice's ``core_clk`` leaves and the spine's branch, never the south capture branch. Two more at the register port take ``reg_clk``. The flow stops on a spare flop that is gated, on the south capture branch or off a chain, and its report lists each spare flop's clock source.
-     - ``make check-scan`` with the spares on the chains, ``make check-clock-tree`` with them among the sinks, and ``reports/spare_cells.txt`` of both levels (runs spare-2 and make-signoff-5)
+     - ``make check-scan`` with the spares on the chains, ``make check-clock-tree`` with them among the sinks, and ``reports/spare_cells.txt`` of both levels (run spare-2)
    * - B4
      - A later metal-only revision would check its base layers against a rebuild of the base, not against the released masks, so a rebuild that places differently (another tool version or thread count) would pass while the metal masks no longer fit.
      - high
      - ``scripts/base_digest.py`` writes each level's base digest (every cell's name, master, orientation and place, taps and fill included, and a checksum of each layer below M1), committed with the release in ``base/``, and ``make check-base`` compares a rebuild with it.
-     - ``make check-base-bad`` fails on one moved cell (run base-digest-1); ``make check-base`` on the rebuild of ``make signoff`` (run make-signoff-5)
+     - ``make check-base-bad`` fails on one moved cell (run base-digest-1); ``make check-base`` on the rebuild of ``make signoff`` from a clean checkout, which matched every cell and base layer (run make-signoff-5)
    * - B5
      - With 15 entries live and four pairs missing, a 16-bit count of FULL replies saturates in 13.7 us, so a control plane polling every millisecond reads 65535, and ``MERGE_PEAK`` stops at 15 whenever the table fills.
      - medium
