@@ -111,3 +111,42 @@ proc place_frozen_pins {table names} {
   }
   puts "pins: [llength $listed] ports placed from $table"
 }
+
+# Puts one hold cell at the pin of each endpoint of the given paths, the smallest of masters that brings its
+# hold at the fast corner to margin while its setup at the slow corner stays positive. Returns the count.
+proc pad_hold_endpoints {paths margin masters} {
+  set padded 0
+  foreach path $paths {
+    set endpoint [get_property $path endpoint]
+    set endpoint_name [get_full_name $endpoint]
+    if {[catch {get_cells -of_objects $endpoint} owner] || ![llength $owner]} continue
+    set hold [get_property $path slack]
+    set cell [insert_buffer -buffer_cell [lindex $masters 0] -load_pins [list $endpoint_name] \
+      -buffer_name hold_pad -net_name hold_pad]
+    foreach master $masters {
+      replace_cell $cell [get_lib_cells */$master]
+      set new_hold [pad_slack $endpoint min fast]
+      set new_setup [pad_slack $endpoint max slow]
+      if {$new_setup < 0} {
+        set index [lsearch $masters $master]
+        replace_cell $cell [get_lib_cells */[lindex $masters [expr {max(0, $index - 1)}]]]
+        set new_hold [pad_slack $endpoint min fast]
+        set new_setup [pad_slack $endpoint max slow]
+        break
+      }
+      if {$new_hold >= $margin} break
+    }
+    incr padded
+    puts [format "pad: %s hold %.1f to %.1f ps at FF, setup %.1f ps at SS, %s" $endpoint_name $hold $new_hold \
+      $new_setup [get_property $cell ref_name]]
+  }
+  return $padded
+}
+
+proc pad_slack {pin side corner} {
+  if {[catch {find_timing_paths -to $pin -path_delay $side -corner $corner -group_path_count 1} paths] ||
+      ![llength $paths]} {
+    return 1e9
+  }
+  return [tcl::mathfunc::min {*}[lmap path $paths { get_property $path slack }]]
+}

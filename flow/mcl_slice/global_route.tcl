@@ -42,6 +42,23 @@ foreach bterm [$block getBTerms] {
   incr restored
 }
 puts "route: $restored inputs given their port buffer again"
+
+# INNER INPUTS
+# Sign-off times the inner-edge inputs' hold from the reference pin of the fast corner alone, which the flow,
+# with both corners in one session, reads later: ins_word[2] into u_install.target_data[2], repaired to 25 ps
+# here, kept +8.6 ps in the final extraction and -2.4 ps in sign-off (run spare-4). Their endpoints are padded
+# to inner_hold_margin.
+set inner_inputs {}
+foreach bterm [$block getBTerms] {
+  if {[$bterm getIoType] eq "INPUT" && [$bterm getSigType] eq "SIGNAL" && [$bterm getName] ne $clock_port &&
+      ![matches_any [$bterm getName] $outer_ports]} {
+    lappend inner_inputs [$bterm getName]
+  }
+}
+estimate_parasitics -global_routing
+set padded [pad_hold_endpoints [find_timing_paths -from [get_ports $inner_inputs] -path_delay min -corner fast \
+  -group_path_count 2000 -endpoint_path_count 1 -slack_max $inner_hold_margin] $inner_hold_margin $pad_masters]
+puts "route: $padded hold cells at inner-edge endpoints under $inner_hold_margin ps"
 detailed_placement
 check_placement
 global_route -end_incremental -congestion_report_file $build/reports/5_1_congestion.rpt

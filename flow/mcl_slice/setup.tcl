@@ -91,6 +91,8 @@ set clock_sram_buffer BUFx12f_ASAP7_75t_SL
 set clock_cluster_size 32      ;# pins a leaf drives at most
 set clock_max_skew 40          ;# ps, within the port registers' window of 5% of the period
 set hold_margin 25             ;# ps, for the 12 ps that detailed routing took off at most (run slice-strip-1), and flat timing
+set inner_hold_margin 35       ;# ps; the margin of 25 ps left ins_word[2] at -2.4 ps in sign-off (run spare-4)
+set pad_masters {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
 
 # CHECKS
 set unread_inputs {mrsp_id[4] mrsp_status[0]}
