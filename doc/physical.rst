@@ -163,6 +163,11 @@ The clock pin sits at the middle of the inner edge, so the west and east copies 
 Each scan chain's input and output pins stand next to each other.
 No net joins two ports, so the slice carries no feedthrough.
 
+From release 1.2 on the pins of both levels stand where release 1.1 put them, because a base revision keeps its pins.
+The placer had ordered them by the netlist's wires, and the revision B netlist moved them by up to 13 um (run make-signoff-5).
+``scripts/frozen_pins.py`` wrote each port's layer, centre and size from release 1.1's floorplan DEFs into ``flow/mcl_slice/pins.tsv`` (486 ports) and ``flow/gongga_mcl/pins.tsv`` (the 325 ports of the top's south end; its outer ports follow the slice pins), and both floorplans place the ports from them, stopping if a port is missing or extra.
+The pin tables of the integration notes drawn from the rebuild equal release 1.1's (run spare-4).
+
 Power grid
 ----------
 
@@ -459,6 +464,10 @@ A repair once put a CKINVDCx20 into a scan chain, which works but which the floo
 Hold is repaired at both corners with a margin of 15 ps.
 The first sign-off found an input path 0.6 ps short of hold at the fast corner with a margin of 10 ps, because its extraction reads the clock tree a few ps differently from the flow's (run slice-route-1).
 Detailed routing takes more from the padded lookup inputs: the margin of 15 ps at global route left 4.9 ps in the flow's final extraction and 1.2 ps in sign-off's, on ``lkp_req_addr[23]`` (run slice-route-3).
+
+The inner-edge inputs' hold is read later in the flow than in sign-off, because the flow has both corners in one session and takes one reference pin for the mean arrival, while sign-off resolves it at FF alone.
+With the repair margin of 25 ps, ``ins_word[2]`` into ``u_install.target_data[2]`` kept +8.6 ps in the flow's final extraction and -2.4 ps in sign-off, and four other install inputs missed by up to 2.2 ps (run spare-4, first build).
+The global route therefore pads every endpoint of an inner-edge input that is under 35 ps of hold at FF with one hold cell, the smallest that reaches the margin and keeps setup (219 cells), and sign-off then finds +3.6 ps of hold on the slice and +39.8 ps of setup at 833 ps.
 
 Hand-off views
 --------------
