@@ -5,7 +5,7 @@ Eight lookup slices, one hardened partition (`mcl_slice`) placed eight times in 
 Each slice walks a stride-4 tree bitmap trie in its own copy of the map cache (13 SRAMs) and answers one lookup per cycle.
 Misses are folded by resolution prefix in the merge table, sent to the control plane, and repeated in their slice when the control plane releases them.
 
-![Routed top of run spare-3 (the build of commit 8e6a6db, not yet signed off): the eight slices with their SRAMs in four mirrored pairs, the spine's cells coloured by unit and its spare groups ringed](doc/images/gongga_mcl.png)
+![Routed top of run spare-3 (the build of commit 8e6a6db, not signed off; run spare-4 differs in pins and hold cells): the eight slices with their SRAMs in four mirrored pairs, the spine's cells coloured by unit and its spare groups ringed](doc/images/gongga_mcl.png)
 
 The design is described in `doc/`: the specification (`specification.rst`), the interface seen at the ports and registers (`interface.rst`), the review table (`design_review.rst`), the protocol models (`models.rst`), the verification plan and results (`verification.rst`), the physical plan (`physical.rst`), the bus plan (`bus_plan.rst`, generated) and the notes for placing the block in the chip (`integration.rst`).
 Runs that decided something are recorded in `runs/`.
@@ -14,7 +14,7 @@ Runs that decided something are recorded in `runs/`.
 
 Main is release 1.2 in progress, the revision B base: the same outlines, pins, floorplan and budgets as release 1.1, with spare cells in both levels, a revision byte that metal alone can change, three merge table counters, and a base digest for later metal-only fixes (Gongga-MCL specification, section RTL freeze; Gongga-MCL slice physical design, sections Spare cells and revision cells, Extraction against sign-off and Base digest).
 **Main's layout is not yet signed off after the RTL change.**
-The Targets table below gives release 1.1's figures (run make-signoff-4, commit a52ffa1), and the figures of main's layout so far come from sign-off checks run alone (`--only`) on the build of commit 8e6a6db (runs spare-3 and top-833-8).
+The Targets table below gives release 1.1's figures (run make-signoff-4, commit a52ffa1), and the figures of main's layout so far come from the build of commit 775b40c (run spare-4): sign-off checks run alone (`--only`) and the project's own checks.
 All timing, power and drop figures rest on the SRAMs' typical-only Liberty views and are estimates.
 
 The RTL was frozen as of commit ef9f912 for releases 1.0 and 1.1, with a die of 379.89 x 669.33 um (254,272 um2, 1.76 : 1) and a slice of 169.94 x 159.84 um; both outlines stand as goals of the sign-off.
@@ -23,18 +23,20 @@ The flow builds both levels at 833 ps, and the same GDS is signed off at each le
 Done on main for release 1.2:
 
 * RTL and bench: `FULL_REPLIES`, `FULL_CYCLES` and `MERGE_PEAK` at 0x24 to 0x2C and `ID` 0x4D434C02, with no latency changed (hit 20, install 5, merge 6 cycles); the slice's list tables read zero past their last row, so the slice's equivalence proof holds with unknowns taken strictly. `signoff run --only lock,design,bench` passes on the RTL (runs tb_top and tb_slice), and the slice mutant `group_highest` is caught by the new `list_walk` (29 of 30 slice mutants).
-* Layout: 16 spare groups in the slice (288 cells, 2.1%) and 20 along the spine with a `reg_clk` pair (363 cells, 2.0%), spare flops on the chains and on ungated leaves, revision tie cells in pairs beside the register file, and `base/` with the digest of both levels' base layers (`make check-base`).
+* Layout: 16 spare groups in the slice (288 cells, 2.1%) and 20 along the spine with a `reg_clk` pair (363 cells, 2.0%), spare flops on the chains and on ungated leaves, revision tie cells in pairs beside the register file, and `base/` with the digest of both levels' base layers (`make check-base`). Every pin of both levels stands where release 1.1 put it (a frozen pin table), and a clean checkout rebuilt the committed base exactly (run make-signoff-5).
 * The flow's extraction is scaled to sign-off's total capacitance (0.9324 in the slice, 0.9429 in the top; run extraction-cal-1), and the ECO stage's target and floor follow from its residual.
 * The top's worst path of release 1.1 (`cp_ins_data[35]` into `u_ingress.entry0[35]`, +11.4 ps at 833 ps) came from two to five hold cells on most install port inputs; the ECO stage now trades them into faster masters (run top-833-8). The slice's outer inputs take the 2.9 ps that the top still found against them (424 ps).
-* Sign-off checks run alone on the build of commit 8e6a6db at 833 ps: slice slack +22.7 ps setup and +11.8 ps hold; top slack +30.8 ps setup and +4.6 ps hold.
+* Sign-off's slack check run alone on run spare-4 at 833 ps: slice +39.8 ps setup and +3.6 ps hold, top +23.1 ps and +3.0 ps. On the layout of run make-signoff-5 (the same design with the placer's pins) both slice configurations signed off whole (SIGNOFF PASS, 28 checks each; drop 0.618% at 833 ps against 0.8%).
+* Own checks on run spare-4, all passing in both grades: flat timing +18.2 / +7.0 ps at 833 ps and +74.2 / +7.0 ps at 889 ps (setup at SS / hold); clock insertion at most 475.4 ps (SS) and 300.2 ps (FF) with skew 54.0 / 27.6 ps over 43,550 sinks with the spare flops; utilization 53.04% at the floorplan; SLVT 5.5% (slice) and 16.6% (top); channels within 10 um; scan chains at most 305 flops with 0 mismatches; the bus plan's least station at +30.2 / +9.7 ps at 833 ps; the revision check, the spare check, the floorplan check and `make check-base`.
 * The landing check on a clean clone of commit 9f3efca with an empty HOME passed 14 of 14 steps, with the top's coverage at 99.3% of lines and 98.8% of branches and its mutants at 93.3% (28 of 30; control logic 19 of 20) on the revision B base; the two survivors are the TTL scanner's wait and bit 57 of the level 0 write data, listed as unseen at the ports.
 
 Still open:
 
-* The release run: `make signoff` from a clean checkout with the record renewed and then the release bars on all four configurations, the own checks in both grades, and the hand-off and integration tables drawn from that run.
+* The release run: `make signoff` from a clean checkout of the frozen-pin layout with the record renewed, then the release bars on all four configurations, and the integration notes' clock, drop and power tables drawn from that run.
+* Hold at FF is thin on both levels' sign-off checks of run spare-4 (+3.6 ps in the slice on `lkp_req_handle[0]`, +3.0 ps at the top on a spare flop's scan input).
 * The merge table counters reach 2^32 - 1 only in `make counter-preset` (the RTL with a forced preset), not in any sign-off run, so the counters' saturating arms are not covered in sign-off.
 * The south capture branch still lands after the port budgets' reference at FF, so the install port's inputs need hold cells, which the ECO stage trades afterwards.
-* The slice's spare groups leave 1.3% of its logic cells over 25 um from a group in a straight line (the farthest 35.6 um).
+* The spare groups leave 1.5% of the slice's logic cells and 10.6% of the spine's over 25 um from a group in a straight line (the farthest 47.6 and 39.7 um, run spare-4).
 
 Releases 1.0 and 1.1 stay as they were (section Releases).
 Listed weaknesses and what is not checked are in the verification document (Gongga-MCL verification, sections Known misses and Not checked), and the integration notes give a line on each for the chip team.
