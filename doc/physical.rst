@@ -1038,7 +1038,7 @@ The pin shapes of the top are drawn on their metal as well, as in the slice's GD
 .. figure:: images/gongga_mcl.png
    :width: 40%
 
-   The routed top of run spare-3, the build of commit 8e6a6db: the slices with their SRAMs (the dark band marks each SRAM's pin edge), the spine's cells coloured by unit and the spare groups ringed in yellow, drawn by ``scripts/layout_picture.py``.
+   The routed top of run spare-4, the build of commit 775b40c: the slices with their SRAMs (the dark band marks each SRAM's pin edge), the spine's cells coloured by unit and the spare groups ringed in yellow, drawn by ``scripts/layout_picture.py``.
 
 Results
 ~~~~~~~
@@ -1499,7 +1499,7 @@ The top's placement finds the sixteen cells by master and by the name pattern ``
 The scan stitching removes tie cells that drive nothing, and now passes over kept cells, so the open cell of each pair stays.
 In run spare-2 the pairs stand in five rows around (195.4, 53.6) um, each TIEHI abutting its TIELO, so a change of M1 or M2 alone moves a bit's net from one output to the other.
 
-``doc/images/mcl_slice.png`` (``make image-slice``) frames each of the slice's groups on M7, and ``doc/images/gongga_mcl.png`` (``make image-top``) rings the spine's groups, both drawn from the routed layouts of run spare-3 (commit 8e6a6db, sixteen groups in the slice).
+``doc/images/mcl_slice.png`` (``make image-slice``) frames each of the slice's groups on M7, and ``doc/images/gongga_mcl.png`` (``make image-top``) rings the spine's groups, both drawn from the routed layouts of run spare-4 (commit 775b40c).
 
 Reach
 ~~~~~

@@ -5,7 +5,7 @@ Eight lookup slices, one hardened partition (`mcl_slice`) placed eight times in 
 Each slice walks a stride-4 tree bitmap trie in its own copy of the map cache (13 SRAMs) and answers one lookup per cycle.
 Misses are folded by resolution prefix in the merge table, sent to the control plane, and repeated in their slice when the control plane releases them.
 
-![Routed top of run spare-3 (the build of commit 8e6a6db, not signed off; run spare-4 differs in pins and hold cells): the eight slices with their SRAMs in four mirrored pairs, the spine's cells coloured by unit and its spare groups ringed](doc/images/gongga_mcl.png)
+![Routed top of run spare-4 (the build of commit 775b40c, not yet signed off): the eight slices with their SRAMs in four mirrored pairs, the spine's cells coloured by unit and its spare groups ringed](doc/images/gongga_mcl.png)
 
 The design is described in `doc/`: the specification (`specification.rst`), the interface seen at the ports and registers (`interface.rst`), the review table (`design_review.rst`), the protocol models (`models.rst`), the verification plan and results (`verification.rst`), the physical plan (`physical.rst`), the bus plan (`bus_plan.rst`, generated) and the notes for placing the block in the chip (`integration.rst`).
 Runs that decided something are recorded in `runs/`.
