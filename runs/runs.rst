@@ -170,6 +170,14 @@ Area is the utilization of the core (standard cells, taps and SRAMs) and the sta
      - not recorded
      - 0 router violations
      - not recorded
+   * - spare-4 (slice)
+     - 833 ps, final: pins frozen at release 1.1's and the inner inputs padded to 35 ps (commit c9534ad); sign-off ``--only slack`` +39.8, +3.6
+     - 0 (+39.8)
+     - 0
+     - +3.6
+     - not recorded
+     - 0 router violations
+     - 53.04% at the floorplan, 55.53% final
 
 ``signoff.csv`` holds the figures of the last whole sign-off of the slice in each grade, written by ``make signoff`` with ``SIGNOFF_ARGS=--record`` at commit 20e35c0 (run make-signoff-3).
 Run make-signoff-1 rebuilt the slice of run slice-route-4 from a clean checkout of commit 6cb157f and repeated its figures.
@@ -388,6 +396,14 @@ Area is the utilization of the die (spine cells, taps and the eight slices) and 
      - 0 (+30.8)
      - 0
      - +4.6
+     - 0
+     - 0 router violations
+     - 87%
+   * - spare-4 (top)
+     - 833 ps, final: pins frozen at release 1.1's (commit c9534ad); sign-off ``--only slack`` +23.1, +3.0; every own check passes in both grades
+     - 0 (+23.1)
+     - 0
+     - +3.0
      - 0
      - 0 router violations
      - 87%
