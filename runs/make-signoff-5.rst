@@ -1,5 +1,5 @@
 make-signoff-5: the revision B base from a clean checkout, stopped in the top's sign-off
-=======================================================================================
+========================================================================================
 
 ``make signoff`` with ``SIGNOFF_JOBS=12`` and ``SIGNOFF_ARGS=--record``, from a clean clone of commit ccbb84f (the revision B RTL and bench, sixteen spare groups in the slice and twenty in the spine, the calibrated extraction, the ECO stage of run spare-3 and the base digests of that build).
 
