@@ -472,7 +472,9 @@ Stages between ``reg_clk`` and ``core_clk`` have no hold check.
 Results
 ~~~~~~~
 
-The figures below come from the own checks of run make-signoff-4 (commit a52ffa1) on the layouts of runs slice-833-3 and top-833-7.
+The figures below come from the own checks of run make-signoff-4 (commit a52ffa1) on the layouts of runs slice-833-3 and top-833-7, the layout of release 1.1.
+On the revision B base (run spare-4, commit 775b40c) the same checks passed in both grades, each run alone: flat timing at 833 ps +18.2 ps setup at SS and +7.0 ps hold at FF, and at 889 ps +74.2 and +7.0 ps, with the shift mode at +7.0 ps hold; clock insertion at most 475.4 ps at SS and 300.2 ps at FF with skew 54.0 and 27.6 ps over 43,550 sinks, the spare flops among them; utilization 53.04% at the floorplan; SLVT 5.5% in the slice and 16.6% in the top; every channel within 10 um; scan shift through every chain of both levels with 0 mismatches, the longest 305 flops; and the bus plan's least station at +30.2 ps setup and +9.7 ps hold at 833 ps (``doc/bus_plan.rst`` is that run's).
+The new checks of the revision B base passed on the same build: ``make check-revision``, ``make check-spares`` (16 slice groups and 21 at the top) and ``make check-base``.
 Release 1.0 passed the same checks at 889 ps alone, with flat setup +20.9 ps (SS), hold +7.9 ps (FF) and skew 63.1 ps (SS) (run make-signoff-2).
 
 .. list-table::
