@@ -594,6 +594,15 @@ Where a check runs in both grades, the wrong input acts in one grade only, so th
    * - ``check-base-bad``
      - The slice's final DEF and GDS with one logic cell moved a site east (``move_cell.py``), against a digest of the build itself
      - The cell named as moved, and the layers that it changes (13 of 15 in run base-digest-1)
+   * - ``check-spares-bad``
+     - The slice's floorplan DEF, before the spares are placed
+     - ``FAIL 0 spare groups``, against the 16 planned
+   * - ``check-revision-bad``
+     - The synthesized top with one revision tie cell removed and one used output folded to a constant
+     - Both faults named (``bit 3 ... missing``, ``bit 1 ... reaches no register``)
+   * - ``counter-preset-bad``
+     - The RTL with merge table counters that wrap instead of saturating, preset near 2^32 - 1
+     - ``counter_saturation`` fails (``FULL_REPLIES`` reads 0 after an add of 4 from 2^32 - 4)
 
 The ``-bad`` twins are not part of ``make signoff``, and have not been run on the layouts of run top-833-6.
 
@@ -607,7 +616,8 @@ Not checked
 * The base digest sums shapes as drawn, not merged, so a rebuild that draws the same mask in other pieces (for example from another release of the kit's cell layouts) fails the check.
 * A GDS layer that the platform's layer map does not name is taken as not base without failing, and the script only lists it in its log.
 * The base digest holds the DEF's cells and the GDS's layers side by side and compares only their counts, so a GDS streamed from another DEF with the same number of cells is not caught.
-* ``make check-base`` is not part of ``make checks`` or ``make signoff`` until the release's digests are committed, and CI builds no final layout for it.
+* ``make check-base`` is part of ``make signoff`` since the digests of run spare-4 were committed. CI builds no final layout for it.
+* The floorplans stop when a frozen pin table and the design's ports differ, but that stop has not been shown on a wrong table.
 
 Running
 -------
