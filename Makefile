@@ -345,6 +345,15 @@ check-revision-bad: build/gongga_mcl/1_synth.v
 	grep -q "bit 3: TIEHIx1_ASAP7_75t_L u_reg_file.u_revision.g_bit\[3\].u_tie_high missing" $(REVISION_BAD)/check.log
 	grep -q "bit 1: u_reg_file.u_revision.g_bit\[1\].u_tie_high output .* reaches no register" $(REVISION_BAD)/check.log
 
+# FROZEN PINS
+# The floorplans' frozen pin table with a port left out and one added must stop the slice's floorplan.
+.PHONY: pins-bad
+pins-bad: $(SLICE)/2_1_floorplan.odb
+	mkdir -p build/tests/pins_bad
+	PINS_BAD_OUT=build/tests/pins_bad $(PNR) tests/cases/frozen_pins_bad.tcl > build/tests/pins_bad/pins.log 2>&1
+	grep "^pins-bad" build/tests/pins_bad/pins.log
+	grep -q "^pins-bad: stopped: .*leaves out 1 ports .*lists 1 others (lkp_req_extra)" build/tests/pins_bad/pins.log
+
 # INTEGRATION NOTES
 # The pin tables of the integration notes, from the top's DEF and the slice's abstract as they stand. Neither is a
 # prerequisite, so the layouts are never rebuilt for them. PIN_RUN names the run whose floorplan the DEF holds.

@@ -600,6 +600,9 @@ Where a check runs in both grades, the wrong input acts in one grade only, so th
    * - ``check-revision-bad``
      - The synthesized top with one revision tie cell removed and one used output folded to a constant
      - Both faults named (``bit 3 ... missing``, ``bit 1 ... reaches no register``)
+   * - ``pins-bad``
+     - The slice's frozen pin table with its first port left out and a port that the design lacks added, on the slice's floorplan
+     - ``leaves out 1 ports (core_clk) and lists 1 others (lkp_req_extra)``
    * - ``counter-preset-bad``
      - The RTL with merge table counters that wrap instead of saturating, preset near 2^32 - 1
      - ``counter_saturation`` fails (``FULL_REPLIES`` reads 0 after an add of 4 from 2^32 - 4)
@@ -617,7 +620,6 @@ Not checked
 * A GDS layer that the platform's layer map does not name is taken as not base without failing, and the script only lists it in its log.
 * The base digest holds the DEF's cells and the GDS's layers side by side and compares only their counts, so a GDS streamed from another DEF with the same number of cells is not caught.
 * ``make check-base`` is part of ``make signoff`` since the digests of run spare-4 were committed. CI builds no final layout for it.
-* The floorplans stop when a frozen pin table and the design's ports differ, but that stop has not been shown on a wrong table.
 
 Running
 -------

@@ -95,21 +95,24 @@ proc check_design {} {
 # Places each port that a frozen pin table lists (name, layer, centre and size in um) where the table puts it.
 # The table must list exactly the ports given, so that a port added or renamed stops the floorplan.
 proc place_frozen_pins {table names} {
-  set listed {}
+  set rows {}
   set in [open $table]
   foreach line [split [read $in] \n] {
     if {$line eq "" || [string index $line 0] eq "#"} continue
-    lassign [split $line \t] name layer x y width height
-    lappend listed $name
-    place_pin -pin_name $name -layer $layer -location [list $x $y] -pin_size [list $width $height]
+    lappend rows [split $line \t]
   }
   close $in
+  set listed [lmap row $rows { lindex $row 0 }]
   set missing [lmap name $names { if {$name in $listed} continue; set name }]
   set extra [lmap name $listed { if {$name in $names} continue; set name }]
   if {[llength $missing] || [llength $extra]} {
     error "pins: $table leaves out [llength $missing] ports ([lrange $missing 0 4]) and lists [llength $extra] others ([lrange $extra 0 4])"
   }
-  puts "pins: [llength $listed] ports placed from $table"
+  foreach row $rows {
+    lassign $row name layer x y width height
+    place_pin -pin_name $name -layer $layer -location [list $x $y] -pin_size [list $width $height]
+  }
+  puts "pins: [llength $rows] ports placed from $table"
 }
 
 # Puts one hold cell at the pin of each endpoint of the given paths, the smallest of masters that brings its
