@@ -85,7 +85,7 @@ The test command, which CI runs on every landing, is
 
     make ci
 
-It runs the sign-off command's lock, design, bench, coverage and mutant checks at 1.125 GHz and its lock, design and bench checks at 1.2 GHz, checks that the 1.2 GHz design descriptions follow the 1.125 GHz ones (`make design-grades` writes them), the four-state check of the control outputs after reset (and its failure on a bad input), synthesizes and places the slice, proves the placed netlist equal to the RTL, holds it to the floorplan and scan targets, and runs the sign-off command's early checks on both levels. A clean clone of commit a52ffa1 with an empty HOME passed 14 of 14 steps, beside a sign-off run.
+It runs the sign-off command's lock, design, bench, coverage and mutant checks at 1.125 GHz and its lock, design and bench checks at 1.2 GHz, checks that the 1.2 GHz design descriptions follow the 1.125 GHz ones (`make design-grades` writes them), the four-state check of the control outputs after reset (and its failure on a bad input), synthesizes and places the slice, proves the placed netlist equal to the RTL, holds it to the floorplan and scan targets, and runs the sign-off command's early checks on both levels. A clean clone of commit 9f3efca with an empty HOME passed 14 of 14 steps.
 
 `make signoff` rebuilds the slice and the top from the checkout to GDS, signs off the slice in both grades and then the top in both grades, builds and reads back the hand-off views of both grades and runs the project's own checks in both grades, and ends with the four verdicts (run make-signoff-4 took about 2 hours 33 minutes with 12 jobs: about 40 minutes for the slice in both grades and 41 to 44 minutes for the top in each grade; `SIGNOFF_JOBS` sets the sign-off's jobs, and `SIGNOFF_ARGS=--record` renews `runs/signoff.csv`).
 Other targets:
@@ -97,7 +97,9 @@ Other targets:
 * `make path-groups GROUPS_DESIGN=NAME GROUPS_STAGE=STAGE [GRADE_PERIOD=889]` lists a stage's worst endpoints grouped by launching and capturing unit.
 * `make congestion-map-top MAP_RUN=NAME` draws the top's global route usage, `make pin-tables PIN_RUN=NAME` writes the pin tables of the integration notes, and `make image-top` and `make image-slice` draw the layouts.
 * `make bumps` writes the top's bump feed points, and `make model` runs the protocol models (outside CI, needs the `rumur` package).
-* `make base-digest` writes each level's base digest (every cell's place and the checksums of the layers below M1) to `base/`, and `make check-base` compares the current build with it without rebuilding, for the metal-only changes that follow a release (Gongga-MCL slice physical design, section Base digest). No release digest is committed yet, so `make check-base` fails on the missing files.
+* `make base-digest` writes each level's base digest (every cell's place and the checksums of the layers below M1) to `base/`, and `make check-base` compares the current build with it without rebuilding, for the metal-only changes that follow a release (Gongga-MCL slice physical design, section Base digest). The committed digests are those of run spare-4, not yet of a release.
+* `make extraction-fit FIT_DESIGN=NAME FIT_RUN=build/signoff/RUN` compares the flow's extraction of a level with a sign-off run's parasitics of the same layout and gives the factor on the kit's rules, and `make extraction-residual` times the top's 100 worst endpoints under both (section Extraction against sign-off).
+* `make check-revision` checks the revision byte's tie cells in the synthesized top, `make check-spares` the reach of the spare groups, and `make pins-bad` shows the floorplan stopping on a wrong frozen pin table.
 * `make counter-preset` runs the testbench's `counter_saturation` test on the RTL with the merge table counters preset near 2^32 - 1 (outside CI), and `make counter-preset-bad` shows it failing on counters that wrap.
 
 The project needs the sign-off command `signoff`, and the synthesis, place-and-route, simulation and equivalence tools that `tools/README.rst` names with their versions and steps.
