@@ -28,7 +28,7 @@ Done on main for release 1.2:
 * The top's worst path of release 1.1 (`cp_ins_data[35]` into `u_ingress.entry0[35]`, +11.4 ps at 833 ps) came from two to five hold cells on most install port inputs; the ECO stage now trades them into faster masters (run top-833-8). The slice's outer inputs take the 2.9 ps that the top still found against them (424 ps).
 * Sign-off's slack check run alone on run spare-4 at 833 ps: slice +39.8 ps setup and +3.6 ps hold, top +23.1 ps and +3.0 ps. On the layout of run make-signoff-5 (the same design with the placer's pins) both slice configurations signed off whole (SIGNOFF PASS, 28 checks each; drop 0.618% at 833 ps against 0.8%).
 * Own checks on run spare-4, all passing in both grades: flat timing +18.2 / +7.0 ps at 833 ps and +74.2 / +7.0 ps at 889 ps (setup at SS / hold); clock insertion at most 475.4 ps (SS) and 300.2 ps (FF) with skew 54.0 / 27.6 ps over 43,550 sinks with the spare flops; utilization 53.04% at the floorplan; SLVT 5.5% (slice) and 16.6% (top); channels within 10 um; scan chains at most 305 flops with 0 mismatches; the bus plan's least station at +30.2 / +9.7 ps at 833 ps; the revision check, the spare check, the floorplan check and `make check-base`.
-* The landing check on a clean clone of commit 9f3efca with an empty HOME passed 14 of 14 steps, with the top's coverage at 99.3% of lines and 98.8% of branches and its mutants at 93.3% (28 of 30; control logic 19 of 20) on the revision B base; the two survivors are the TTL scanner's wait and bit 57 of the level 0 write data, listed as unseen at the ports.
+* The landing check on clean clones of commits 9f3efca and 9c0b5b6 with an empty HOME passed 14 of 14 steps, with the top's coverage at 99.3% of lines and 98.8% of branches and its mutants at 93.3% (28 of 30; control logic 19 of 20) on the revision B base; the two survivors are the TTL scanner's wait and bit 57 of the level 0 write data, listed as unseen at the ports.
 
 Still open:
 
@@ -85,7 +85,7 @@ The test command, which CI runs on every landing, is
 
     make ci
 
-It runs the sign-off command's lock, design, bench, coverage and mutant checks at 1.125 GHz and its lock, design and bench checks at 1.2 GHz, checks that the 1.2 GHz design descriptions follow the 1.125 GHz ones (`make design-grades` writes them), the four-state check of the control outputs after reset (and its failure on a bad input), synthesizes and places the slice, proves the placed netlist equal to the RTL, holds it to the floorplan and scan targets, and runs the sign-off command's early checks on both levels. A clean clone of commit 9f3efca with an empty HOME passed 14 of 14 steps.
+It runs the sign-off command's lock, design, bench, coverage and mutant checks at 1.125 GHz and its lock, design and bench checks at 1.2 GHz, checks that the 1.2 GHz design descriptions follow the 1.125 GHz ones (`make design-grades` writes them), the four-state check of the control outputs after reset (and its failure on a bad input), synthesizes and places the slice, proves the placed netlist equal to the RTL, holds it to the floorplan and scan targets, and runs the sign-off command's early checks on both levels. A clean clone of commit 9c0b5b6 with an empty HOME passed 14 of 14 steps; the later commits change only documents.
 
 `make signoff` rebuilds the slice and the top from the checkout to GDS, signs off the slice in both grades and then the top in both grades, builds and reads back the hand-off views of both grades and runs the project's own checks in both grades, and ends with the four verdicts (run make-signoff-4 took about 2 hours 33 minutes with 12 jobs: about 40 minutes for the slice in both grades and 41 to 44 minutes for the top in each grade; `SIGNOFF_JOBS` sets the sign-off's jobs, and `SIGNOFF_ARGS=--record` renews `runs/signoff.csv`).
 Other targets:
