@@ -39,3 +39,18 @@ The slice's global route pads every endpoint of an inner-edge input under 35 ps 
 
 Own checks, all passing in both grades: flat timing at 833 ps +18.2 ps setup at SS and +7.0 ps hold at FF (at 889 ps +74.2 and +7.0 ps); clock insertion at most 475.4 ps at SS and 300.2 ps at FF, skew 54.0 and 27.6 ps, over 43,550 sinks with the spare flops; utilization 53.04% at the floorplan; SLVT 5.5% and 16.6%; channels within 10 um; scan chains at most 305 flops, 0 mismatches; the bus plan's least station +30.2 ps setup and +9.7 ps hold at 833 ps; ``make check-revision``, ``make check-spares``, ``make check-floorplan`` and ``make check-base``.
 ``make check-spares``: 98.5% of the slice's logic cells within 25 um of a group in a straight line (the farthest 47.6 um), 89.4% of the spine's (the farthest 39.7 um).
+
+Whole sign-off of the slice at 833 ps
+-------------------------------------
+
+``signoff run signoff/mcl_slice_1200.toml -j 12`` on this build, against the record of release 1.1:
+
+::
+
+   SIGNOFF FAIL mcl_slice_1200 (not signed off): 28 passed; failed: record; not applicable: frozen, antenna, rebuilt, levels, faults
+   FAIL  record       20 of 22 items passed, 0 s
+           fail excepted_endpoints: 966, recorded as 964 (within 0.02)
+           fail wire_length_um: 2.0441e+05, recorded as 2.0902e+05 (within 4.18e+03)
+
+Every check but the record passed: setup +39.8 ps and hold +3.6 ps, static drop 0.670% against the slice's 0.8%, 51.6 mW at the workload, DRC, LVS, gate-level simulation and mutants (96.7%, the survivor being bit 4 of the level 0 clear address).
+The record still holds release 1.1's figures, which the revision B base changes by design (two more excepted endpoints from the spare flops' tied inputs, and 2.2% less wire), so it must be renewed with ``--record`` before the release bars.
