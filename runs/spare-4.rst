@@ -53,4 +53,4 @@ Whole sign-off of the slice at 833 ps
            fail wire_length_um: 2.0441e+05, recorded as 2.0902e+05 (within 4.18e+03)
 
 Every check but the record passed: setup +39.8 ps and hold +3.6 ps, static drop 0.670% against the slice's 0.8%, 51.6 mW at the workload, DRC, LVS, gate-level simulation and mutants (96.7%, the survivor being bit 4 of the level 0 clear address).
-The record still holds release 1.1's figures, which the revision B base changes by design (two more excepted endpoints from the spare flops' tied inputs, and 2.2% less wire), so it must be renewed with ``--record`` before the release bars.
+The record still holds release 1.1's figures, which the revision B base changes (two more excepted endpoints, whose cause was not read, and 2.2% less wire), so it must be renewed with ``--record`` before the release bars.
