@@ -54,3 +54,22 @@ Whole sign-off of the slice at 833 ps
 
 Every check but the record passed: setup +39.8 ps and hold +3.6 ps, static drop 0.670% against the slice's 0.8%, 51.6 mW at the workload, DRC, LVS, gate-level simulation and mutants (96.7%, the survivor being bit 4 of the level 0 clear address).
 The record still holds release 1.1's figures, which the revision B base changes (two more excepted endpoints, whose cause was not read, and 2.2% less wire), so it must be renewed with ``--record`` before the release bars.
+
+Whole sign-off of the top at 833 ps
+-----------------------------------
+
+``signoff run signoff/gongga_mcl_1200.toml -j 12`` on this build, after the slice's run above:
+
+::
+
+   SIGNOFF FAIL gongga_mcl_1200 (not signed off): 28 passed; failed: levels, record; not applicable: frozen, antenna, rebuilt, faults
+   FAIL  levels       fail mcl_slice: build/signoff/mcl_slice_1200/report.json says FAIL
+   FAIL  record       fail cell_area_um2: 3528.4, recorded as 3324.7 (within 66.5)
+                      fail excepted_endpoints: 1345, recorded as 1195 (within 0.02)
+                      fail synth_cells: 17018, recorded as 16483 (within 330)
+                      fail wire_length_um: 3.7604e+05, recorded as 3.5908e+05 (within 7.18e+03)
+
+Every other check passed: setup +23.1 ps and hold +3.0 ps, static drop 1.93% against the top's 2.2% (2.60% with the slice's 0.67%, against 3%), 417.7 mW at the workload, DRC, LVS, gate-level simulation and mutants (93.3%).
+``levels`` fails only because the slice's report does, on its record.
+The record's four items are the spares, the revision B logic and their wires against release 1.1's figures, and must be renewed with ``--record`` before the release bars.
+Not run on this build: the 1.125 GHz configurations.

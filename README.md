@@ -26,7 +26,7 @@ Done on main for release 1.2:
 * Layout: 16 spare groups in the slice (288 cells, 2.1%) and 20 along the spine with a `reg_clk` pair (363 cells, 2.0%), spare flops on the chains and on ungated leaves, revision tie cells in pairs beside the register file, and `base/` with the digest of both levels' base layers (`make check-base`). Every pin of both levels stands where release 1.1 put it (a frozen pin table), and a clean checkout rebuilt the committed base exactly (run make-signoff-5).
 * The flow's extraction is scaled to sign-off's total capacitance (0.9324 in the slice, 0.9429 in the top; run extraction-cal-1), and the ECO stage's target and floor follow from its residual.
 * The top's worst path of release 1.1 (`cp_ins_data[35]` into `u_ingress.entry0[35]`, +11.4 ps at 833 ps) came from two to five hold cells on most install port inputs; the ECO stage now trades them into faster masters (run top-833-8). The slice's outer inputs take the 2.9 ps that the top still found against them (424 ps).
-* Sign-off's slack check run alone on run spare-4 at 833 ps: slice +39.8 ps setup and +3.6 ps hold, top +23.1 ps and +3.0 ps. The slice's whole sign-off at 833 ps on that build passed 28 checks and failed only the record, which still holds release 1.1's figures (wire length 2.2% lower, two more excepted endpoints); its drop is 0.670% against 0.8% and its power 51.6 mW. On the layout of run make-signoff-5 (the same design with the placer's pins) both slice configurations signed off whole (SIGNOFF PASS, 28 checks each; drop 0.618% at 833 ps against 0.8%).
+* Sign-off's slack check run alone on run spare-4 at 833 ps: slice +39.8 ps setup and +3.6 ps hold, top +23.1 ps and +3.0 ps. The slice's whole sign-off at 833 ps on that build passed 28 checks and failed only the record, which still holds release 1.1's figures (wire length 2.2% lower, two more excepted endpoints); its drop is 0.670% against 0.8% and its power 51.6 mW. The top's whole sign-off at 833 ps passed 28 checks and failed only the record (cell area, synthesized cells, wire length and excepted endpoints grown with the spares and the new logic) and, through the slice's report, `levels`; its drop is 1.93% against 2.2% (2.60% with the slice's, against 3%) and its power 417.7 mW (run spare-4). On the layout of run make-signoff-5 (the same design with the placer's pins) both slice configurations signed off whole (SIGNOFF PASS, 28 checks each; drop 0.618% at 833 ps against 0.8%).
 * Own checks on run spare-4, all passing in both grades: flat timing +18.2 / +7.0 ps at 833 ps and +74.2 / +7.0 ps at 889 ps (setup at SS / hold); clock insertion at most 475.4 ps (SS) and 300.2 ps (FF) with skew 54.0 / 27.6 ps over 43,550 sinks with the spare flops; utilization 53.04% at the floorplan; SLVT 5.5% (slice) and 16.6% (top); channels within 10 um; scan chains at most 305 flops with 0 mismatches; the bus plan's least station at +30.2 / +9.7 ps at 833 ps; the revision check, the spare check, the floorplan check and `make check-base`.
 * The landing check on clean clones of commits 9f3efca and 9c0b5b6 with an empty HOME passed 14 of 14 steps, with the top's coverage at 99.3% of lines and 98.8% of branches and its mutants at 93.3% (28 of 30; control logic 19 of 20) on the revision B base; the two survivors are the TTL scanner's wait and bit 57 of the level 0 write data, listed as unseen at the ports.
 
