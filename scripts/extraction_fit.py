@@ -64,24 +64,24 @@ def main():
 
     flow = read_spef(args.flow)
     signoff = read_spef(args.signoff)
-    shared = [key for key in flow if key in signoff]
-    if len(shared) < 0.99 * len(signoff):
-        sys.exit(f"extraction_fit: only {len(shared)} of {len(signoff)} nets pair up; not the same layout")
+    paired = [key for key in flow if key in signoff]
+    if len(paired) < 0.99 * len(signoff):
+        sys.exit(f"extraction_fit: only {len(paired)} of {len(signoff)} nets pair up; not the same layout")
 
-    print(f"nets: {len(flow)} in the flow's SPEF, {len(signoff)} in sign-off's, {len(shared)} paired by their pins")
+    print(f"nets: {len(flow)} in the flow's SPEF, {len(signoff)} in sign-off's, {len(paired)} paired by their pins")
     for quantity in ("total", "ground", "coupling", "resistance"):
-        mine = sum(flow[k][quantity] for k in shared)
-        theirs = sum(signoff[k][quantity] for k in shared)
+        mine = sum(flow[k][quantity] for k in paired)
+        theirs = sum(signoff[k][quantity] for k in paired)
         print(f"{quantity:10s} flow {mine:14.4f}  sign-off {theirs:14.4f}  flow / sign-off {mine / theirs:.4f}")
 
-    total_flow = sum(flow[k]["total"] for k in shared)
-    total_signoff = sum(signoff[k]["total"] for k in shared)
+    total_flow = sum(flow[k]["total"] for k in paired)
+    total_signoff = sum(signoff[k]["total"] for k in paired)
     factor = args.scale * total_signoff / total_flow
     print(f"factor on the kit's rules that matches the total capacitance: {factor:.4f}")
 
     # Nets of 1 fF or more, with the factor applied to the flow's capacitance
     scaled = total_signoff / total_flow
-    large = [k for k in shared if signoff[k]["total"] >= 1e-3]
+    large = [k for k in paired if signoff[k]["total"] >= 1e-3]
     ratios = [flow[k]["total"] * scaled / signoff[k]["total"] for k in large]
     differences = [(flow[k]["total"] * scaled - signoff[k]["total"]) * 1e3 for k in large]
     print(f"nets of 1 fF or more: {len(large)}")
