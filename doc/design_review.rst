@@ -124,22 +124,22 @@ Where the run has not yet passed on the design, the verification document lists 
      - The merge table's reply status register loads every cycle without an enable, and a pair with no miss resolves to FULL, so a counter of registered FULL replies would add four in every idle cycle and saturate within microseconds.
      - high
      - A FULL reply is one with its valid flag set and status FULL, and the counters take the registered valid flags with the status (Gongga-MCL interface, section Merge table counters).
-     - ``counter_zero`` (the counters stay at zero through idle cycles, NEW and MERGED replies, scan results and the cycles after a core reset) and ``counter_full`` (four FULL replies in one cycle), runs tb_top and tb_slice
+     - ``counter_zero`` (the counters stay at zero through idle cycles, NEW and MERGED replies, scan results and the cycles after a core reset) and ``counter_full`` (four FULL replies in one cycle), runs tb_top and tb_slice, and the sign-off bench and gate-level simulation of all four configurations in the release run (run make-signoff-6)
    * - B2
      - A metal-only fix cannot resize a cell or change its threshold, since both are base layers, so groups of plain gates and one buffer cannot close the hold or setup of a fix such as a new flop-to-flop path or a change in an SRAM's input cone.
      - high
      - Every spare group holds hold cells of two delays (``HB1xp67``, ``HB3xp67``) and a ``BUFx8`` beside its logic gates and two scan flops. The slice's sixteen groups lie over its logic and beside its SRAM pin channels, the spine's twenty along its length, denser over the merge table, the install engine, the register port and the ingress (Gongga-MCL slice physical design, section Spare cells and revision cells).
-     - ``make check-spares`` (reach of every unit to a group) on both levels; closing a real fix from spares alone is left to the first metal-only revision
+     - ``make check-spares`` (reach of every unit to a group) on both levels of the release build (run make-signoff-6); closing a real fix from spares alone is left to the first metal-only revision
    * - B3
      - A spare flop off the chains leaves a fix's state unscanned, and stitching it later changes the chain's cells. The nearest leaf may be gated, the south capture branch, or the wrong clock for a fix at the register port.
      - high
      - Spare flops are the design's scan flop, stitched into the nearest chain with D tied. They take ungated leaves only: the slice's ``core_clk`` leaves and the spine's branch, never the south capture branch. Two more at the register port take ``reg_clk``. The flow stops on a spare flop that is gated, on the south capture branch or off a chain, and its report lists each spare flop's clock source.
-     - ``make check-scan`` with the spares on the chains, ``make check-clock-tree`` with them among the sinks, and ``reports/spare_cells.txt`` of both levels (run spare-2)
+     - ``make check-scan`` with the spares on the chains, ``make check-clock-tree`` with them among the sinks, and ``reports/spare_cells.txt`` of both levels (runs spare-2 and make-signoff-6)
    * - B4
      - A later metal-only revision would check its base layers against a rebuild of the base, not against the released masks, so a rebuild that places differently (another tool version or thread count) would pass while the metal masks no longer fit.
      - high
      - ``scripts/base_digest.py`` writes each level's base digest (every cell's name, master, orientation and place, taps and fill included, and a checksum of each layer below M1), committed with the release in ``base/``, and ``make check-base`` compares a rebuild with it.
-     - ``make check-base-bad`` fails on one moved cell (run base-digest-1); ``make check-base`` on the rebuild of ``make signoff`` from a clean checkout, which matched every cell and base layer (run make-signoff-5)
+     - ``make check-base-bad`` fails on one moved cell (run base-digest-1); ``make check-base`` on the rebuilds of ``make signoff`` from clean checkouts, which matched every cell and base layer (runs make-signoff-5 and make-signoff-6, the latter against the digests committed with release 1.2)
    * - B5
      - With 15 entries live and four pairs missing, a 16-bit count of FULL replies saturates in 13.7 us, so a control plane polling every millisecond reads 65535, and ``MERGE_PEAK`` stops at 15 whenever the table fills.
      - medium

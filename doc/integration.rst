@@ -13,9 +13,10 @@ The flow builds both levels at 833 ps, and the same GDS of each level is signed 
 Where a figure depends on the period, its table gives a column for each grade.
 
 Each slice stands 1.296 um in from the die edge, and the port strip between the slice and the edge holds one buffer of the top for every lookup and slice scan port.
-The layouts are those of runs slice-833-3 and top-833-6, the top in its final form of commit 789990e, with six buffers on its south capture branch (section Clock).
-Run make-signoff-3 rebuilt both levels in a clean clone and took them through the sign-off of both grades, the slice before the top (section Sign-off).
-The figures of release 1.0 (run make-signoff-2, commit 8f3fe2d, 889 ps only) are history and appear only where a table compares with them.
+These notes describe release 1.2, the revision B base, whose layouts are those of run spare-4 with spare cells in both levels (section Spare cells and revision).
+Run make-signoff-6 rebuilt both levels in a clean clone of commit 39ea0a9, matched them cell for cell and layer for layer against the committed base digests, and took them through the sign-off of both grades under the release bars, the slice before the top (section Sign-off).
+Every table below names the run that made it.
+The figures of release 1.0 (run make-signoff-2, commit 8f3fe2d, 889 ps only) and release 1.1 (run make-signoff-4, commit a52ffa1) are history and appear only where a table compares with them.
 The die and the slice outline are frozen and did not change with the speed grades.
 
 Outline
@@ -24,7 +25,7 @@ Outline
 The slice outline was frozen at the RTL freeze for 53% utilization of its cells, taps and SRAMs at the floorplan, and every size of the top follows from it (Gongga-MCL specification, section RTL freeze).
 The floorplan script derives the die from the slice's abstract.
 
-.. list-table:: Outline of the top, run top-833-6
+.. list-table:: Outline of the top, run make-signoff-6
    :header-rows: 1
 
    * - Item
@@ -109,7 +110,7 @@ Exact places are in the top's DEF and the slice's abstract.
 
 .. BEGIN PIN TABLES, written by scripts/pin_tables.py (make pin-tables). Edit the script, not the tables.
 
-The tables below are generated from the top's DEF (``build/gongga_mcl/2_floorplan.def``) and the slice's abstract (``build/mcl_slice/views/mcl_slice.lef``) of run spare-4.
+The tables below are generated from the top's DEF (``build/gongga_mcl/2_floorplan.def``) and the slice's abstract (``build/mcl_slice/views/mcl_slice.lef``) of run make-signoff-6.
 The die is 379.89 x 669.33 um, and the slice 169.94 x 159.84 um.
 
 .. list-table:: Slices and their outer edges (um)
@@ -394,14 +395,15 @@ A trunk of ``BUFx12f_ASAP7_75t_L`` buffers climbs the middle of the spine on M7 
 Each slice builds its own tree behind its clock pin.
 The spine's registers hang on a branch that leaves the trunk at the midpoint through one more ``BUFx12f_ASAP7_75t_L``, which brings them onto the arrival of the slices' registers, so that the top alone and the block timed flat count the port budgets from the same time.
 The registers that take the control-plane pins straight in, the install port's two entries and ``fence_hold`` (289 registers), hang on a south capture branch of their own.
-It leaves the trunk at ``clock_trunk_2``, 224 um up the spine, through six ``BUFx4_ASAP7_75t_L``, and lands about 20 ps before the spine's mean at SS and 10 ps at FF, early enough that the hold of those inputs closes without hold buffers (Gongga-MCL slice physical design, section South capture branch).
+It leaves the trunk at ``clock_trunk_2``, 224 um up the spine, through six ``BUFx4_ASAP7_75t_L``.
+With sign-off's derates it lands before the budgets' reference at SS but after it at FF, so the install port's data inputs still carry hold cells, which the layout's ECO stage trades to faster masters as far as setup allows (Gongga-MCL slice physical design, sections South capture branch and ECO stage).
 With three cells the branch stood 125 ps before the slices' latest registers at SS, over the skew limit, and with five it took the clock 53.3 ps before the mean at SS, over sign-off's port-register window of 5% of the period (run top-833-6).
 ``reg_clk`` (4.0 ns in both grades) also enters at the south end, has its own small tree, and is asynchronous to ``core_clk``.
 
-The arrivals below include the ``BUFx4_ASAP7_75t_L`` that the constraints put in front of the clock pin and the 5% late derate (``make check-clock-tree``, over every flop and SRAM clock pin on ``core_clk``, one corner a session).
-They do not depend on the period, and the check gave the same figures at 889 ps and 833 ps.
+The arrivals below include the ``BUFx4_ASAP7_75t_L`` that the constraints put in front of the clock pin and the 5% late derate (``make check-clock-tree``, over every flop and SRAM clock pin on ``core_clk``, spare flops included, one corner a session).
+They do not depend on the period, and the check gives the same figures at 889 ps and 833 ps.
 
-.. list-table:: Clock arrival from the ``core_clk`` pin, ``make check-clock-tree``, run top-833-6
+.. list-table:: Clock arrival from the ``core_clk`` pin, ``make check-clock-tree``, run make-signoff-6
    :header-rows: 1
 
    * - Sinks
@@ -409,56 +411,41 @@ They do not depend on the period, and the check gave the same figures at 889 ps 
      - SS, earliest to latest (ps)
      - FF, earliest to latest (ps)
    * - Spine registers
-     - 4,291
-     - 437.1 to 472.4
-     - 267.1 to 289.6
+     - 4,406
+     - 445.5 to 475.4
+     - 272.6 to 291.2
    * - Slices 0 and 1 (pair 0)
-     - 9,722
-     - 438.4 to 478.9
-     - 285.2 to 317.3
+     - 9,786
+     - 421.6 to 449.6
+     - 275.5 to 300.2
    * - Slices 2 and 3 (pair 1)
-     - 9,722
-     - 439.9 to 480.3
-     - 286.4 to 318.5
+     - 9,786
+     - 421.6 to 449.6
+     - 275.2 to 300.0
    * - Slices 4 and 5 (pair 2)
-     - 9,722
-     - 435.9 to 476.3
-     - 283.6 to 315.7
+     - 9,786
+     - 421.4 to 449.3
+     - 275.0 to 299.6
    * - Slices 6 and 7 (pair 3)
-     - 9,722
-     - 436.1 to 476.6
-     - 283.8 to 315.9
-   * - Insertion delay, all 43,179 sinks (limit 595 ps)
+     - 9,786
+     - 421.4 to 449.4
+     - 275.2 to 299.9
+   * - Insertion delay, all 43,550 sinks with the 104 SRAMs (limit 595 ps)
      -
-     - 480.3
-     - 318.5
+     - 475.4
+     - 300.2
    * - Skew, all sinks (limit 100 ps)
      -
-     - 44.5
-     - 51.3
+     - 54.0
+     - 27.6
 
-The earliest sinks of the spine are the registers of the south capture branch, as the flow's latest rising arrivals of the same layout show.
-
-.. list-table:: Latest rising arrival with the late derate, flow's extraction, one corner a session, run top-833-6
-   :header-rows: 1
-
-   * - Sinks
-     - SS (ps)
-     - FF (ps)
-   * - Slice clock pins
-     - 290.3 to 294.1
-     - 190.8 to 193.5
-   * - Spine registers, mean
-     - 459.5
-     - 280.8
-   * - South capture branch (289 registers)
-     - 437.1 to 443.0
-     - 267.1 to 273.5
+In release 1.1 the insertion delay was 480.3 ps at SS and 318.5 ps at FF, with skew 44.5 and 51.3 ps (run make-signoff-4).
+The mean arrival of ``reg_clk`` in the table below stands 41.7 ps later at SS than in release 1.1 (62.9 ps, run make-signoff-3), and its cause was not read.
 
 The port budgets count from the mean clock arrival at the block's registers, which the sign-off measures on the registers of the spine.
 The hand-off constraints count them from the register clock pin nearest that mean instead (section Views and corners).
 
-.. list-table:: Mean clock arrival at the registers, hand-off constraints of run make-signoff-3
+.. list-table:: Mean clock arrival at the registers, hand-off constraints of run make-signoff-6
    :header-rows: 1
 
    * - Clock
@@ -466,17 +453,17 @@ The hand-off constraints count them from the register clock pin nearest that mea
      - FF (ps)
      - Reference pin of the hand-off
    * - ``core_clk``
-     - 428.5
-     - 262.6
-     - ``u_install_engine.release_prefix[19]$_DFF_P_/CLK``
+     - 430.4
+     - 264.3
+     - ``u_station1.g_buffer[1].word0_q[12]$_DFF_P_/CLK``
    * - ``reg_clk``
-     - 62.9
-     - 37.1
-     - ``u_reg_port.hold_wdata[18]$_DFF_P_/CLK``
+     - 104.6
+     - 61.4
+     - ``u_reg_port.hold_wdata[1]$_DFF_P_/CLK``
 
 The chip's clock root also drives the eight packet pipes that face the lookup ports, so the pipes' registers must be clocked at the block's mean arrival above for the budgets to hold as signed off.
 A pipe whose registers are clocked earlier than that by some delay loses that delay in setup on the block's outputs and in hold on the block's inputs, and a pipe clocked later loses it in setup on the inputs and in hold on the outputs.
-On the final layout the slices' own registers are clocked up to 52 ps later than that mean at SS (480.3 ps against 428.5 ps), about 8 ps past the spine's latest register.
+On the layout of release 1.2 the slices' own registers are clocked up to 19 ps later than that mean at SS (449.6 ps against 430.4 ps), and the spine's latest register 45 ps later (475.4 ps).
 Each slice closes the hold of its lookup and scan inputs inside itself against that offset (Gongga-MCL slice physical design, sections Slice input hold and Slice outer-edge window).
 The top adds nothing there beyond its port buffer, which the slice's minimum input delays already count, because the strip buffers are held as placed and no repair pads them.
 A pipe clocked earlier than the mean arrival therefore takes the difference straight off that hold margin.
@@ -487,7 +474,7 @@ Resets
 Both resets are active low, asserted asynchronously and released through two-stage synchronizers.
 Each slice and the spine synchronize ``core_rst_n`` themselves, so the raw reset is the only reset net that crosses the top.
 It climbs the spine beside the clock trunk through one ``BUFx4_ASAP7_75t_L`` a pair (``core_rst_pair0`` to ``core_rst_pair3``, driving the nets ``core_rst_n_pair0`` to ``core_rst_n_pair3``), which is built before the first placement and kept from the repairs.
-Timed flat at 833 ps, the raw reset reaches the bypass of slice 7's synchronizer, the farthest, with 112.7 ps to spare at SS (``make check-flat-timing``, run make-signoff-3).
+Timed flat at 833 ps, the raw reset reaches slice 7's synchronizer, the farthest, with 107.0 ps to spare at SS (``make check-flat-timing``, run make-signoff-6).
 ``test_mode`` bypasses every synchronizer, and must be low in functional operation.
 What each reset does at the ports is given in the interface document (Gongga-MCL interface, section Resets), and the table below sums it up for the chip.
 
@@ -603,15 +590,23 @@ The worst setup and hold are those of the sign-off's slack check in each grade, 
      - 1.125 GHz (889 ps)
      - 1.2 GHz (833 ps)
      - Run
-   * - Final layout with the ECO stage, sign-off's slack check
+   * - Release 1.2, sign-off's slack check
+     - +79.1 ps, ``u_merge_table.entry_live[5]`` into the enable of entry 12's clock gate; hold +3.0 ps at FF, ``scan_in_sp[11]`` into ``spare_05_flop_1``
+     - +23.1 ps on the same path; hold +3.0 ps at FF on the same path
+     - make-signoff-6
+   * - Release 1.2, flat timing of both levels (``make check-flat-timing``)
+     - +74.2 ps; hold +7.0 ps at SS and +8.2 ps at FF
+     - +18.2 ps; hold +7.0 ps at SS and +8.2 ps at FF
+     - make-signoff-6
+   * - Release 1.1 with the ECO stage, sign-off's slack check
      - +67.4 ps, ``cp_ins_data[35]`` into ``u_ingress.entry0[35]``; hold +8.0 ps at FF
      - +11.4 ps on the same path; hold +8.0 ps at FF
      - make-signoff-4
-   * - Final layout before the ECO stage, sign-off's slack check
+   * - Release 1.1 before the ECO stage, sign-off's slack check
      - passes, 45 of 45 items
      - -5.0 ps, ``cp_ins_valid`` into ``u_ingress.write_ptr``, 1 of 10,876 endpoints
      - make-signoff-3
-   * - Final layout, top alone at sign-off's corners one at a time (``make path-groups``)
+   * - Release 1.1, top alone at sign-off's corners one at a time (``make path-groups``)
      -
      - -18.4 ps, ``cp_ins_valid`` into ``write_ptr``, and -13.6 ps, ``cp_ins_data[140]`` into ``ready_q``; hold +8.4 ps at FF
      - top-833-6
@@ -619,12 +614,12 @@ The worst setup and hold are those of the sign-off's slack check in each grade, 
      - passes, 45 of 45 items
      - passes, 45 of 45 items
      - make-signoff-3
-   * - Final layout with the ECO stage, flat timing of both levels (``make check-flat-timing``)
+   * - Release 1.1 with the ECO stage, flat timing of both levels (``make check-flat-timing``)
      - +69.7 ps; hold +8.4 ps at FF
      - +13.7 ps; hold +8.4 ps at FF
      - make-signoff-4
 
-The sign-off's figures of the 1.125 GHz grade and its hold figures are not recorded here.
+In release 1.2 the top's hold at FF is +3.0 ps in both grades, from the spine's scan input ``scan_in_sp[11]`` into the scan input of the spare flop ``spare_05_flop_1``.
 The south end's logic captures keep a window of only about 13 ps between setup and hold at 833 ps, and the one that misses moves from layout to layout, because the flow's hold repair, which reads both corners in one session, pads these inputs more than sign-off needs at FF alone (run top-833-6).
 
 Inside the block the port buffer of the strip takes its share of the pipe's budget.
@@ -637,30 +632,37 @@ The slice takes the same budgets in both grades.
 
    * - Ports
      - Release 1.0 (slice-strip-3)
-     - Both grades (slice-833-3)
+     - Release 1.1 (slice-833-3)
+     - Release 1.2, both grades (spare-4)
      - Port buffer's share
    * - Lookup inputs, max and min
      - 386 and -52
      - 421 and -30
+     - 424 and -30
      - 31 and 13
    * - Lookup outputs, max
      - 437
+     - 448
      - 448
      - 37
    * - ``scan_in``, max and min
      - 386 and -37
      - 421 and -30
+     - 424 and -30
      - 31 and 13
    * - ``scan_out``, max
      - 443
+     - 461
      - 461
      - 43 (8 fF)
    * - Inner edge, inputs and outputs, max and min
      - 300 and 0
      - 300 and 0
+     - 300 and 0
      -
 
-On the five-cell layout of run top-833-6, whose slices and spine registers are those of the final layout, ``make slice-window`` finds up to 2.9 ps less setup slack through the outer inputs at the top than in the slice alone, so the slice's own check does not quite cover the top there, while the outputs and every hold have slack to spare (Gongga-MCL slice physical design, section Slice outer-edge window).
+On the five-cell layout of run top-833-6, whose slices and spine registers are those of the final layout, ``make slice-window`` finds up to 2.9 ps less setup slack through the outer inputs at the top than in the slice alone, so the slice's own check did not quite cover the top there, while the outputs and every hold had slack to spare (Gongga-MCL slice physical design, section Slice outer-edge window).
+Release 1.2 takes those 2.9 ps into the outer inputs' window, rounded up to 3 ps.
 The flow's outer-port report of the final layout gives those inputs +41.7 ps (lookup) and +47.1 ps (``scan_in``) of setup and at least +23.5 ps of hold at 833 ps.
 
 The slice meets these budgets in its sign-off of both grades (section Sign-off).
@@ -722,7 +724,7 @@ The drop limit of 3% on each rail is shared out between a slice, from its M6 pin
 The 1.125 GHz grade gives 1.0% to the slice and 2.0% to the top, and the 1.2 GHz grade 0.8% and 2.2%.
 Both are static analyses at the workload of the testbench run at the grade's period, at the typical corner, so the drop grows with the clock.
 
-.. list-table:: Static drop, run make-signoff-3
+.. list-table:: Static drop at the workload, sign-off under the release bars, run make-signoff-6
    :header-rows: 1
 
    * - Level
@@ -733,49 +735,60 @@ Both are static analyses at the workload of the testbench run at the grade's per
    * - Slice, from its M6 pins
      - 1.125 GHz
      - 1.0%
-     - 0.743% (5.20 mV)
-     - 0.663% (4.64 mV)
+     - 0.630% (4.41 mV)
+     - 0.503% (3.52 mV)
    * - Slice, from its M6 pins
      - 1.2 GHz
      - 0.8%
-     - 0.792% (5.54 mV)
-     - 0.707% (4.95 mV)
+     - 0.670% (4.69 mV)
+     - 0.536% (3.75 mV)
+   * - Top, from the bumps to the slice pins
+     - 1.125 GHz
+     - 2.0%
+     - 1.85% (13 mV)
+     - 1.26% (8.8 mV)
+   * - Top, from the bumps to the slice pins
+     - 1.2 GHz
+     - 2.2%
+     - 1.93% (13.5 mV)
+     - 1.31% (9.15 mV)
+   * - Both levels added
+     - 1.125 GHz
+     - 3%
+     - 2.48%
+     - 1.76%
+   * - Both levels added
+     - 1.2 GHz
+     - 3%
+     - 2.60%
+     - 1.84%
 
-The top's drop from the bumps to the slice pins, and with it the sum over both levels, is not recorded here for either grade.
-In release 1.0 it was 1.84% on VDD and 1.25% on VSS at 889 ps (run make-signoff-2).
+In release 1.1 the slice's drop was 0.792% on VDD at 1.2 GHz and the top's 1.92%, 2.72% added (run make-signoff-4).
+The spare cells add no switching at the workload, only their leakage and the clock power of the spare flops.
 
 The drop analysis counts each SRAM at the larger of its typical view's power and the figure of the requirements, 2.0 mW for each 256x64 or 256x32 and 3.5 mW for each 256x128 (Gongga-MCL slice physical design, section SRAM power).
 The top counts each slice with the power of the slice's own sign-off in the same grade.
 
-.. list-table:: Power at the workload, TT, run make-signoff-3
+.. list-table:: Power at the workload, TT, sign-off under the release bars, run make-signoff-6
    :header-rows: 1
 
    * - Item
-     - Count
      - 1.125 GHz (mW)
      - 1.2 GHz (mW)
-   * - ``fakeram_256x64``, node levels, at the view's figure
-     - 8 a slice
-     - 3.157 to 3.171 each
-     - 3.360 to 3.375 each
-   * - ``fakeram7_256x32``, lists, at the view's figure
-     - 1 a slice
-     - 3.156
-     - 3.360
-   * - ``fakeram_256x128``, record banks, at the view's figure and 0.35 mW
-     - 4 a slice
-     - 3.155 to 3.199 each, and 0.35
-     - 3.358 to 3.404 each, and 0.35
-   * - SRAMs of one slice
-     - 13
-     - 42.56
-     - 44.21
+   * - SRAMs of one slice (13)
+     - 42.59
+     - 44.24
    * - One slice
-     -
-     - 49.50
-     - 51.48
+     - 49.60
+     - 51.58
+   * - The top's own cells
+     - 4.75
+     - 5.05
+   * - Whole block, eight slices and the top
+     - 401.5
+     - 417.7
 
-The power of the whole block is not recorded here for either grade. In release 1.0 it was 398.5 mW at 889 ps, 394.3 mW of it in the slices (run make-signoff-2).
+In release 1.1 the whole block took 400.3 mW at 889 ps and 416.5 mW at 833 ps (run make-signoff-4).
 
 Scan
 ----
@@ -783,7 +796,7 @@ Scan
 The block has 144 scan chains, none longer than 400 flops.
 The shift mode runs at 10 ns in both grades, so scan does not depend on the grade.
 
-.. list-table:: Scan chains, ``make check-scan``, run make-signoff-3
+.. list-table:: Scan chains with the spare flops, ``make check-scan``, run make-signoff-6
    :header-rows: 1
 
    * - Ports
@@ -795,17 +808,17 @@ The shift mode runs at 10 ns in both grades, so scan does not depend on the grad
      - west and east, beside slice p
      - 16 a slice, 128 in all
      - ``core_clk``
-     - 301 to 303 (4,846 a slice)
+     - 303 to 305 (4,878 a slice)
    * - ``scan_in_sp[14:0]``, ``scan_out_sp[14:0]``
      - south
      - 15
      - ``core_clk``
-     - 282 to 286
+     - 285 to 294
    * - ``scan_in_sp[15]``, ``scan_out_sp[15]``
      - south
      - 1
      - ``reg_clk``
-     - 73
+     - 75
 
 In that run ``make check-scan`` shifted through every chain of the slice and of the spine without a mismatch.
 A chain holds flops of one clock only, so no chain needs a lockup latch.
@@ -894,7 +907,7 @@ The pins change with every layout, so the SDCs must be taken from the same run a
 
 ``make check-handoff`` reads the views of both levels together in clean sessions, in both grades: the top with the slice's abstract and the Liberty view of each corner, the top with the slice's netlist and its parasitics in every instance, and the slice alone, each with both of its hand-off SDCs.
 It fails on a missing view, an SDC that sources a file or reads the environment, a core period other than the grade's, or a name that matches nothing, and it times nothing.
-In run make-signoff-3 all twenty sessions, ten in each grade, read the views of the final layouts with every name matched.
+In run make-signoff-6 all twenty sessions, ten in each grade, read the views of the release layouts with every name matched.
 On the first top of that run, whose reset buffers and the nets they drive shared their names, every session of the top failed, because the parasitics' node names of those nets read as pins of the buffers.
 
 The hand-off has no abstract and no timing model of ``gongga_mcl`` itself.
@@ -926,43 +939,66 @@ Sign-off
 The sign-off command runs four configurations on the one GDS of each level: ``mcl_slice`` and ``gongga_mcl`` at 889 ps, and ``mcl_slice_1200`` and ``gongga_mcl_1200`` at 833 ps.
 They differ only in the core period and in the share of the drop limit.
 The top's configuration of each grade reads the slice's views and the slice's own sign-off report of the same grade, so ``make signoff`` signs the slice off before the top in each grade.
-In run make-signoff-3 both configurations of the slice end SIGNOFF PASS on 28 checks.
-The top's first sign-off in that run, on the layout with five cells on the south capture branch, passed every check in both grades but ``clocks``, where 289 of 442 port registers took the clock outside the window of 5% of the period (run top-833-6).
-On the final layout with six cells, before the ECO stage, ``gongga_mcl_1200`` failed its slack check by 5.0 ps (section Port budgets).
-In run make-signoff-4, on that layout with the ECO stage and under the release bars, all four configurations end SIGNOFF PASS: the slice on 29 checks in each grade, the top on 30; ``gongga_mcl_1200`` with setup +11.4 ps at SS, hold +8.0 ps at FF, static drop 1.92% on VDD and 1.31% on VSS against 2.2% (2.72% with the slice's 0.79%, against 3%) and 416.5 mW at the workload; ``gongga_mcl`` with setup +67.4 ps and the drop and power figures of run make-signoff-3.
-``gongga_mcl`` ends SIGNOFF PASS on 29 checks on the final layout (run make-signoff-3): setup +51.0 ps at SS, hold +8.0 ps at FF, static drop 1.85% on VDD and 1.25% on VSS against 2.0%, 400.3 mW at the workload, mutants 93.3%. ``gongga_mcl_1200`` failed its slack check by 5.0 ps and was stopped in its DRC deck.
+Release 1.2 was signed off by run make-signoff-6, ``make signoff`` from a clean clone of commit 39ea0a9 with every sign-off under the release bars, after the record of the main figures had been renewed on the same build.
 
-.. list-table:: Sign-off of the slice, run make-signoff-3
+.. list-table:: Sign-off under the release bars, run make-signoff-6
    :header-rows: 1
 
-   * - Check
+   * - Figure
      - ``mcl_slice`` (889 ps)
      - ``mcl_slice_1200`` (833 ps)
+     - ``gongga_mcl`` (889 ps)
+     - ``gongga_mcl_1200`` (833 ps)
    * - Verdict
-     - SIGNOFF PASS, 28 checks
-     - SIGNOFF PASS, 28 checks
-   * - Setup at SS, hold at FF, every mode
-     - +106.8 ps, +11.9 ps
-     - +50.8 ps, +11.9 ps
+     - SIGNOFF PASS, 29 checks
+     - SIGNOFF PASS, 29 checks
+     - SIGNOFF PASS, 30 checks
+     - SIGNOFF PASS, 30 checks
+   * - Record, main figures within 2% of ``runs/signoff.csv``
+     - 22 of 22
+     - 22 of 22
+     - 22 of 22
+     - 22 of 22
+   * - Setup at SS, every mode
+     - +95.8 ps
+     - +39.8 ps
+     - +79.1 ps
+     - +23.1 ps
+   * - Hold at FF, every mode
+     - +3.6 ps
+     - +3.6 ps
+     - +3.0 ps
+     - +3.0 ps
    * - DRC markers beyond the stock rules
      - 0 in 55 of the die's 272 windows
-     - 0 in 55 of the die's 272 windows
-   * - LVS
+     - the same
+     - 0 in 510 of the die's 2,546 windows
+     - the same
+   * - LVS (metal and vias traced to the cells' pins)
+     - pass
+     - pass
      - pass
      - pass
    * - Mutants caught (control logic)
-     - 93.3%, 28 of 30 (100%)
-     - 93.3%, 28 of 30 (100%)
+     - 96.7%, 29 of 30 (100%)
+     - the same
+     - 93.3%, 28 of 30 (95%)
+     - the same
    * - Line and branch coverage
      - 99.1% and 98.4%
-     - 99.1% and 98.4%
+     - the same
+     - 99.3% and 98.8%
+     - the same
    * - Cells, buffers and ties aside (planned)
-     - 13,874 (28,000)
-     - 13,874 (28,000)
+     - 13,883 (28,000)
+     - the same
+     - 16,960 (32,000), slices not counted
+     - the same
 
-The slice's drop and power are in section Supply.
+The drop and power of each level are in section Supply.
+In release 1.1 (run make-signoff-4) all four configurations also ended SIGNOFF PASS under the release bars, ``gongga_mcl_1200`` with setup +11.4 ps at SS and hold +8.0 ps at FF.
 
-The same run regenerated the spine's bus plan from the flat timing of both levels at both periods (Gongga-MCL spine bus plan). Its least setup slack is +94.0 ps at 889 ps and +38.0 ps at 833 ps, on the miss of pair 3 into the merge table's compare, and its least hold slack +9.9 ps, on the install word of pair 0 into its pair tap.
+The same run checked the spine's bus plan against the flat timing of both levels at both periods (Gongga-MCL spine bus plan). Its least setup slack is +86.2 ps at 889 ps and +30.2 ps at 833 ps, on the request queue into the ``cp_req`` port, and its least hold slack +9.7 ps, on the replies of pair 1 into station 1.
 
 Known limitations
 -----------------
@@ -971,8 +1007,9 @@ The layout of the top leaves these points:
 
 * The top's 1.2 GHz setup rests on the ECO stage, which trades the hold cells of the install port's data inputs into faster masters and puts one hold cell at each endpoint left under 8 ps of hold after the detailed route. The south capture branch still lands after the port budgets' reference at FF, so these inputs need hold cells (Gongga-MCL slice physical design, sections South capture branch and ECO stage).
 * The flow's extraction is scaled to sign-off's total capacitance, but reads the spine's clock trunk lighter than sign-off does, so the flow's setup on the south end's paths can be up to 15 ps better than sign-off's (section Extraction against sign-off of the physical design).
-* The slice's spare groups leave 1.3% of its logic cells over 25 um from a group in a straight line, the farthest 35.6 um.
-* The DRC deck checks a sample of each die's windows (55 of the slice's 272 in run make-signoff-3), and the rest is held only to the router's rules.
+* The spare groups leave 1.5% of the slice's logic cells and 10.6% of the spine's over 25 um from a group in a straight line, the farthest 47.6 um in the slice and 39.7 um in the spine (``make check-spares``, run make-signoff-6). No metal-only fix has yet been made from them.
+* Hold at FF is thin in release 1.2: +3.6 ps in the slice, on ``lkp_req_handle[0]``, and +3.0 ps at the top, on ``scan_in_sp[11]`` into a spare flop, in sign-off's slack check of both grades.
+* The DRC deck checks a sample of each die's windows (55 of the slice's 272 and 510 of the top's 2,546 in run make-signoff-6), and the rest is held only to the router's rules.
 * The east slices take no supply halo, and the spine's straps keep clear of them by their own pattern, which no check holds to a distance (Gongga-MCL slice physical design, section Port strips).
 * The hand-off constraints name one reference pin for each budget that counts from the mean arrival, while sign-off resolves each corner alone (section Views and corners).
 

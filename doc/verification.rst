@@ -301,9 +301,9 @@ The request port's two slots and the install port's full flags (Gongga-MCL slice
 Before the scan check and the additions to ``overwrite``, ``reg_reset``, ``queue_expiry`` and ``drain_reuse``, the four-state simulator gave the same results at 0.889 ns, and so did Verilator with seeds 1 to 5 (``+seed=N``).
 Neither has been repeated since, and neither has run at 0.833 ns.
 
-The slice's sign-off reaches 99.1% of the slice's lines and 98.4% of its branches over the twelve runs at both periods (run make-signoff-3).
+The slice's sign-off reaches 99.1% of the slice's lines and 98.4% of its branches over the twelve runs at both periods (runs make-signoff-3 and make-signoff-6).
 The lines left are the ``test_mode`` arm of the reset synchronizer, the default arm of the list manager's state machine, and one arm of a leaf bitmap test in the slice package.
-The coverage of the whole RTL, the request port's two slots and the install port's full flags among it, is measured by the top's sign-off: 99.6% of the lines and 99.2% of the branches in both grades (run make-signoff-4).
+The coverage of the whole RTL, the request port's two slots and the install port's full flags among it, is measured by the top's sign-off: 99.3% of the lines and 98.8% of the branches in both grades on the revision B RTL (run make-signoff-6), against 99.6% and 99.2% in release 1.1 (run make-signoff-4). The lines left in the register file are the counters' saturating arms (see Known misses).
 Release 1.0 reached 99.6% of the RTL's lines and 99.2% of its branches (run make-signoff-2).
 
 .. list-table::
@@ -329,12 +329,20 @@ Release 1.0 reached 99.6% of the RTL's lines and 99.2% of its branches (run make
      - tb_mut_slice
      - 29 of 30 (96.7%)
      - 20 of 20 (100%)
+   * - Slice, release 1.2, both grades
+     - make-signoff-6
+     - 29 of 30 (96.7%)
+     - 20 of 20 (100%)
+   * - Top, release 1.2, both grades
+     - make-signoff-6
+     - 28 of 30 (93.3%)
+     - 19 of 20 (95.0%)
 
-In run make-signoff-4 the top's survivors were bit 57 of slice 0's level 0 write data stuck at 0, and the TTL scanner's ``answer_seen`` stuck at 1 (all modules) and ``outstanding`` stuck at 0 (control logic), in both grades.
+In runs make-signoff-4 and make-signoff-6 the top's survivors were bit 57 of slice 0's level 0 write data stuck at 0, and the TTL scanner's ``answer_seen`` stuck at 1 (all modules) and ``outstanding`` stuck at 0 (control logic), in both grades.
 Before the last additions to the bench the top stood at 26 of 30.
 Bit 13 of ``STALE_RELEASES`` is now caught by ``reg_reset``, and the product term of the merge table's count of free entries by the chosen patterns of ``drain_reuse``.
 
-The mutants left in the top of release 1.0 and of run make-signoff-4 and in the slice of runs make-signoff-3 and make-signoff-4 cannot be seen at the ports:
+The mutants left in the top of release 1.0 and of runs make-signoff-4 and make-signoff-6 and in the slice of runs make-signoff-3, make-signoff-4 and make-signoff-6 cannot be seen at the ports:
 
 * Bit 57 of the level 0 write data, stuck at 0. Bits 63:49 of a node word are reserved, and the slice reads only bits 48:0 of the words it fetches.
 * Bit 1 of the south station's count, stuck at 0. The station never holds two words, because the engine stops only for a FENCE, and the ingress takes no word from the cycle after a FENCE until the fence has ended. The sign-off proved this mutant equivalent in an earlier run (``tb_trial``) and left it as a survivor in ``mut_top``.
@@ -371,7 +379,7 @@ Known misses
 * The hand-off SDCs name one register clock pin for each mean-arrival budget, the pin chosen with both corners loaded, while sign-off resolves the budget at each corner alone and there picks other pins. The file notes each corner's own pin and mean arrival. ``make check-handoff`` shows only that the views read together, and times nothing. Its session with both netlists links the hierarchy with a command that OpenROAD still marks as in development.
 * The congestion map (``make congestion-map-top``) estimates each gcell's free tracks from the guides and the blockages, and rated the router's busiest spot of run top-strip-6 at 89% where the router gives 110% of what detailed routing can fill. It shows where the load lies, not the router's own figure, and the last map drawn is that of run top-833-6.
 * The east slices take no supply halo on either side, since the grid generator reads a mirrored slice's halo in two frames (Gongga-MCL slice physical design, section Port strips). The spine's straps keep clear of them by their own pattern, which no check holds to a distance.
-* The slice's static drop at 833 ps is 0.792% on VDD against its share of 0.8% (run make-signoff-3), a margin of 0.008 points.
+* The slice's static drop at 833 ps was 0.792% on VDD against its share of 0.8% in release 1.1 (run make-signoff-3), a margin of 0.008 points. In release 1.2 it is 0.670% (run make-signoff-6).
 * The merge table counters reach 2^32 - 1 only in ``make counter-preset``, which runs ``counter_saturation`` on the RTL in the four-state simulator with a wrapper that forces the RTL's register file (``u_reg_file.full_replies`` and ``u_reg_file.full_cycles``). The sign-off bench may not reach inside the design, and a netlist has no such registers by name, so in every sign-off run (RTL, netlists and mutants) ``counter_saturation`` prints a ``NOTE`` that no preset was made and checks adds of one to four from zero. The saturating arms of both counters are therefore not covered by the sign-off's coverage, and a mutant drawn there would survive.
 * ``counter_write`` cannot tell a write that keeps the increment of its own cycle from one that drops it and lands a cycle earlier, because the register port places the write only within a window of several core cycles. It catches a write lost against an increment (the old count plus the add) and a count that is not cleared, and each of its trials must read zero or exactly the add.
 * ``FULL_CYCLES`` is judged against the edges between two read windows, so a count off by less than the width of those windows (about 20 edges) is not seen. ``MERGE_PEAK`` is read only with the table idle, so its tracking of a count that rises and falls between reads is not checked.
@@ -472,10 +480,9 @@ Stages between ``reg_clk`` and ``core_clk`` have no hold check.
 Results
 ~~~~~~~
 
-The figures below come from the own checks of run make-signoff-4 (commit a52ffa1) on the layouts of runs slice-833-3 and top-833-7, the layout of release 1.1.
-On the revision B base (run spare-4, commit 775b40c) the same checks passed in both grades, each run alone: flat timing at 833 ps +18.2 ps setup at SS and +7.0 ps hold at FF, and at 889 ps +74.2 and +7.0 ps, with the shift mode at +7.0 ps hold; clock insertion at most 475.4 ps at SS and 300.2 ps at FF with skew 54.0 and 27.6 ps over 43,550 sinks, the spare flops among them; utilization 53.04% at the floorplan; SLVT 5.5% in the slice and 16.6% in the top; every channel within 10 um; scan shift through every chain of both levels with 0 mismatches, the longest 305 flops; and the bus plan's least station at +30.2 ps setup and +9.7 ps hold at 833 ps (``doc/bus_plan.rst`` is that run's).
-The new checks of the revision B base passed on the same build: ``make check-revision``, ``make check-spares`` (16 slice groups and 21 at the top) and ``make check-base``.
-Release 1.0 passed the same checks at 889 ps alone, with flat setup +20.9 ps (SS), hold +7.9 ps (FF) and skew 63.1 ps (SS) (run make-signoff-2).
+The figures below come from the own checks of run make-signoff-6, ``make signoff`` from a clean clone of commit 39ea0a9, on the layouts of release 1.2 (the revision B base with its spare cells), in which every step passed.
+The revision B checks passed in the same run: ``make check-revision`` (16 tie cells, revision 0x02 read through the read path), ``make check-spares`` (16 slice groups and 21 at the top) and ``make check-base`` (80,129 slice cells, 127,171 top cells and 15 base layers of each level equal to the committed digests).
+Release 1.1 passed the same checks (run make-signoff-4), with flat setup +13.7 ps at 833 ps and skew 51.3 ps at FF, and release 1.0 at 889 ps alone (run make-signoff-2).
 
 .. list-table::
    :header-rows: 1
@@ -486,32 +493,32 @@ Release 1.0 passed the same checks at 889 ps alone, with flat setup +20.9 ps (SS
      - Limit
      - Result
    * - Flat timing, func
-     - Setup +69.7 ps (SS), +202.9 ps (FF); hold +28.5 ps (SS), +8.4 ps (FF)
-     - Setup +13.7 ps (SS), +146.9 ps (FF); hold +28.5 ps (SS), +8.4 ps (FF)
+     - Setup +74.2 ps (SS), +219.1 ps (FF); hold +7.0 ps (SS), +8.2 ps (FF)
+     - Setup +18.2 ps (SS), +163.1 ps (FF); hold +7.0 ps (SS), +8.2 ps (FF)
      - 0 ps
      - pass
    * - Flat timing, shift (10 ns, one run)
-     - Setup +7021.9 ps (SS), +7505.7 ps (FF); hold +28.5 ps (SS), +8.4 ps (FF)
+     - Setup +7115.9 ps (SS), +7546.5 ps (FF); hold +7.0 ps (SS), +8.2 ps (FF)
      - the same
      - 0 ps
      - pass
    * - Insertion delay
-     - 480.3 ps (SS), 318.5 ps (FF), over 43,179 sinks with all 104 SRAMs
+     - 475.4 ps (SS), 300.2 ps (FF), over 43,550 sinks with all 104 SRAMs and the spare flops
      - the same
      - 595 ps
      - pass
    * - Skew
-     - 44.5 ps (SS), 51.3 ps (FF)
+     - 54.0 ps (SS), 27.6 ps (FF)
      - the same
      - 100 ps
      - pass
    * - Slice utilization
-     - 53.03% at the floorplan, 55.46% routed (fill and decap not counted)
+     - 53.04% at the floorplan, 55.53% routed (fill and decap not counted)
      - the same
      - 53%
      - pass
    * - SLVT share
-     - 6.3% (slice), 12.9% (top)
+     - 5.5% (slice), 16.6% (top)
      - the same
      - 32%
      - pass
@@ -521,13 +528,13 @@ Release 1.0 passed the same checks at 889 ps alone, with flat setup +20.9 ps (SS
      - 10 um
      - pass
    * - Scan shift (10 ns)
-     - Slice 16 chains of 301 to 303 flops, spine 15 chains of 282 to 286 and one of 73, no mismatch
+     - Slice 16 chains of 303 to 305 flops, spine 15 chains of 285 to 294 and one of 75, no mismatch
      - the same
      - 400 flops
      - pass
    * - Bus stations
-     - Least setup +94.0 ps (``miss_pair3`` into the merge table's compare), least hold +9.9 ps (``install_pair0`` into pair tap 0)
-     - Least setup +38.0 ps, least hold +9.9 ps, at the same stations
+     - Least setup +86.2 ps (``request_queue`` into the ``cp_req`` port), least hold +9.7 ps (``reply_pair1`` into station 1)
+     - Least setup +30.2 ps, least hold +9.7 ps, at the same stations
      - 0 ps
      - pass
    * - Bump feed points
@@ -541,8 +548,7 @@ Release 1.0 passed the same checks at 889 ps alone, with flat setup +20.9 ps (SS
      - no miss
      - pass
 
-Flat timing misses 833 ps by 8.3 ps on ``cp_ins_valid`` into ``u_ingress.write_ptr``, the path on which sign-off finds the top 5.0 ps short at 833 ps (Gongga-MCL integration notes, section Port budgets), so ``make check-flat-timing`` fails.
-``make xcheck`` and the floorplan targets passed in the same run.
+``make xcheck`` (no control output unknown in 519 cycles after reset) and the floorplan targets passed in the same run.
 With five cells on the south capture branch the skew was 71.6 ps at SS and 69.0 ps at FF, and with three it was 125.4 ps at SS, over the limit (run top-833-6).
 
 Revision cells
@@ -619,7 +625,7 @@ Not checked
 * The base digest sums shapes as drawn, not merged, so a rebuild that draws the same mask in other pieces (for example from another release of the kit's cell layouts) fails the check.
 * A GDS layer that the platform's layer map does not name is taken as not base without failing, and the script only lists it in its log.
 * The base digest holds the DEF's cells and the GDS's layers side by side and compares only their counts, so a GDS streamed from another DEF with the same number of cells is not caught.
-* ``make check-base`` is part of ``make signoff`` since the digests of run spare-4 were committed. CI builds no final layout for it.
+* ``make check-base`` is part of ``make signoff``, and CI builds no final layout for it.
 
 Running
 -------

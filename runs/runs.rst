@@ -178,8 +178,16 @@ Area is the utilization of the core (standard cells, taps and SRAMs) and the sta
      - not recorded
      - 0 router violations
      - 53.04% at the floorplan, 55.53% final
+   * - make-signoff-6 (slice)
+     - release 1.2: the layout of run spare-4 rebuilt from a clean clone of commit 39ea0a9; SIGNOFF PASS under the release bars in both grades (29 checks, record 22 of 22), setup +95.8 / +39.8 at 889 / 833 ps
+     - 0 (+39.8)
+     - 0
+     - +3.6
+     - not recorded
+     - 0 DRC markers in 55 windows
+     - 53.04% at the floorplan, 55.53% final
 
-``signoff.csv`` holds the figures of the last whole sign-off of the slice in each grade, written by ``make signoff`` with ``SIGNOFF_ARGS=--record`` at commit 20e35c0 (run make-signoff-3).
+``signoff.csv`` holds, for the slice in each grade, the size, placement, routing, slack and exception figures of the release 1.2 layout, written by ``--record`` with ``--only`` on the build of run make-signoff-6, and the bench and power figures of run make-signoff-3 and release 1.1, which run make-signoff-6 met within 2%.
 Run make-signoff-1 rebuilt the slice of run slice-route-4 from a clean checkout of commit 6cb157f and repeated its figures.
 
 Top runs
@@ -407,6 +415,15 @@ Area is the utilization of the die (spine cells, taps and the eight slices) and 
      - 0
      - 0 router violations
      - 87%
+   * - make-signoff-6 (top)
+     - release 1.2: the layout of run spare-4 rebuilt from a clean clone of commit 39ea0a9; SIGNOFF PASS under the release bars in both grades (30 checks, record 22 of 22), setup +79.1 / +23.1 at 889 / 833 ps; every own check passed
+     - 0 (+23.1)
+     - 0
+     - +3.0
+     - 0
+     - 0 DRC markers in 510 windows
+     - 87%
 
-``signoff.csv`` holds, for the top at 889 ps, the figures of run make-signoff-3 with setup, cell area and wire length of the ECO stage's layout (run top-833-7, ``--record`` with ``--only``), and for the top at 833 ps the figures of that layout written by ``--record`` with ``--only`` (runs top-833-7 and make-signoff-4, section Record).
+From release 1.2 ``signoff.csv`` holds, for the top in each grade, the size, placement, routing, slack and exception figures written by ``--record`` with ``--only`` on the build of run make-signoff-6, and the bench and power figures of release 1.1, which run make-signoff-6 met within 2%.
+Before that it held, for the top at 889 ps, the figures of run make-signoff-3 with setup, cell area and wire length of the ECO stage's layout (run top-833-7, ``--record`` with ``--only``), and for the top at 833 ps the figures of that layout written by ``--record`` with ``--only`` (runs top-833-7 and make-signoff-4, section Record).
 Run make-signoff-1 rebuilt the top of run top-route-3 from a clean checkout of commit 6cb157f and repeated its figures (SIGNOFF OPEN on its two ``tool:`` rows).
