@@ -366,6 +366,7 @@ pin-tables:
 
 # TOP LEVEL
 include flow/gongga_mcl/top.mk
+include flow/gongga_mcl/rev_c.mk
 
 # OWN CHECKS
 include scripts/checks/checks.mk

@@ -1,8 +1,3 @@
-[files]
-synth = "build/gongga_mcl/1_synth.v"
-def = "build/gongga_mcl/6_final.def"
-gds = "build/gongga_mcl/6_final.gds"
-
 # PORTS
 # The locked budgets cover the functional mode. Shift mode keeps the same delays, and the scan ports
 # take those of their edge: the slice's lookup budgets on the outer edges, the streams' at the south end.

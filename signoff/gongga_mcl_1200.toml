@@ -4,6 +4,13 @@ design = "designs/gongga_mcl_1200.json"
 # The DRC deck alone runs for hours on this die, so every time-out is tripled.
 patience = 3
 
+# LAYOUT
+# The base settings are shared with revision C, which reads its own layout, so the files stand here.
+[files]
+synth = "build/gongga_mcl/1_synth.v"
+def = "build/gongga_mcl/6_final.def"
+gds = "build/gongga_mcl/6_final.gds"
+
 # MODES
 [[mode]]
 name = "func"
