@@ -1,0 +1,212 @@
+# REVISION C ON THE REVISION B LAYOUT
+# CONTROL.freeze, the gating of the counters' flags and of the peak's load, CONTROL's read of bit 1 and the
+# revision byte's bit 0, made with spare cells. Each net is found from the registers that keep their names, and
+# each cell on the way is checked, so that the edits stop on any other layout.
+
+# FOUND NETS
+# Write strobe and decode of CONTROL, from scan_enable's next state: D = ~(((sel_n | ~wdata[0]) & x) | reset).
+set scan_enable {u_reg_file.scan_enable$_SDFFE_PP0P_}
+set next_state [eco_driver [eco_pin_net $scan_enable D] O2A1O1I*]
+set control_write_n [eco_pin_net [$next_state getName] A1]
+set reset [eco_pin_net [$next_state getName] C]
+set write_decode [eco_driver $control_write_n NAND3*]
+set write_strobe [eco_pin_net [$write_decode getName] A]
+eco_driver $write_strobe NOR2*
+set write_data_1_n [eco_pin_net {u_reg_port.access_wdata[1]$_DFF_P_} QN]
+
+# Read of CONTROL, from the term of read_hold[0] that takes scan_enable: ~(scan_enable & ~a2 & ~a3) | ...
+set read_0 [eco_driver [eco_pin_net {u_reg_port.read_hold[0]$_DFF_P_} D] OR5*]
+set control_read [eco_driver [eco_pin_net [$read_0 getName] A] OAI322*]
+if {[[eco_pin_net [$control_read getName] A1] getName] ne [[eco_pin_net $scan_enable QN] getName]} {
+  error "eco: [$control_read getName] does not read scan_enable"
+}
+set control_read_a2 [eco_pin_net [$control_read getName] A2]
+set control_read_a3 [eco_pin_net [$control_read getName] A3]
+
+# Read of ID bit 1, the NAND2 that takes revision bit 1 into an OAI221 of read_hold[1]'s OR5
+set revision_1 [eco_pin_net {u_reg_file.u_revision.g_bit[1].u_tie_high} H]
+set id_read_1 {}
+foreach load [eco_loads $revision_1] {
+  set inst [eco_inst [file dirname $load]]
+  if {[string match NAND2* [[$inst getMaster] getName]]} {
+    set id_read_1 $inst
+  }
+}
+if {$id_read_1 eq ""} {
+  error "eco: no NAND2 reads revision bit 1"
+}
+set id_read_1_net [[$id_read_1 findITerm Y] getNet]
+set read_1_term [eco_inst [file dirname [lindex [eco_loads $id_read_1_net] 0]]]
+eco_master_is $read_1_term OAI221*
+set read_1 [eco_driver [eco_pin_net {u_reg_port.read_hold[1]$_DFF_P_} D] OR5*]
+set id_read_1_other [expr {[[eco_pin_net [$id_read_1 getName] A] getName] eq [$revision_1 getName] ? "B" : "A"}]
+
+# Peak load: load = write of MERGE_PEAK | live > peak, and its inverse, into the peak's six next states
+set peak_next [eco_driver [eco_pin_net {u_reg_file.merge_peak[0]$_SDFFE_PP0P_} D] OAI32*]
+set peak_load_n [eco_pin_net [$peak_next getName] A3]
+set peak_load_inverter [eco_driver $peak_load_n INV*]
+set peak_load [eco_pin_net [$peak_load_inverter getName] A]
+set peak_compare [eco_driver $peak_load OAI32*]
+set peak_decode_n [eco_pin_net [$peak_compare getName] A3]
+
+# The flags' nets into the adders: each flag's output through its buffers and inverters, leaving its scan load
+proc flag_net {register} {
+  set net [eco_pin_net $register QN]
+  set inverted 1
+  while 1 {
+    set logic {}
+    foreach load [eco_loads $net] {
+      set inst [eco_inst [file dirname $load]]
+      set master [[$inst getMaster] getName]
+      if {[file tail $load] eq "SI"} continue
+      lappend logic [list $inst $master]
+    }
+    if {[llength $logic] == 1 && [regexp {^(BUF|INV|HB)} [lindex $logic 0 1]]} {
+      set inst [lindex $logic 0 0]
+      set net [[$inst findITerm Y] getNet]
+      if {[string match INV* [lindex $logic 0 1]]} {
+        set inverted [expr {!$inverted}]
+      }
+      continue
+    }
+    return [list $net $inverted]
+  }
+}
+
+# FREEZE REGISTER
+# A spare flop of the spine's branch by scan_enable, already on its chain: its output is freeze inverted.
+set ::eco_flop_clock {clknet_leaf_*_clock_spine_clk}
+lassign [eco_place $scan_enable] x y
+set freeze [eco_spare flop $x $y "freeze register"]
+set freeze_n [eco_pin_net $freeze QN]
+
+set inverter [eco_spare inv $x $y "freeze"]
+set freeze_net [eco_new_net eco_freeze]
+eco_connect $inverter A $freeze_n
+eco_connect $inverter Y $freeze_net
+
+# Next state: reset ? 0 : (CONTROL write ? wdata[1] : freeze)
+set inverter [eco_spare inv $x $y "CONTROL write"]
+set control_write [eco_new_net eco_control_write]
+eco_connect $inverter A $control_write_n
+eco_connect $inverter Y $control_write
+
+set inverter [eco_spare inv $x $y "write data bit 1"]
+set write_data_1 [eco_new_net eco_write_data_1]
+eco_connect $inverter A $write_data_1_n
+eco_connect $inverter Y $write_data_1
+
+set select [eco_spare oai22 $x $y "freeze next state, inverted"]
+set freeze_next_n [eco_new_net eco_freeze_next_n]
+eco_connect $select A1 $control_write_n
+eco_connect $select A2 $write_data_1
+eco_connect $select B1 $control_write
+eco_connect $select B2 $freeze_net
+eco_connect $select Y $freeze_next_n
+
+set gate [eco_spare nor2 $x $y "freeze next state with reset"]
+set freeze_next [eco_new_net eco_freeze_next]
+eco_connect $gate A $freeze_next_n
+eco_connect $gate B $reset
+eco_connect $gate Y $freeze_next
+eco_connect $freeze D $freeze_next
+
+# COUNTED FLAGS
+# Each FULL reply flag and the full-cycle flag is gated on its way into the adders, beside them.
+set flags {}
+foreach bit {0 1 2 3} {
+  lappend flags "u_reg_file.full_reply\[$bit\]\$_SDFF_PP0_" "full reply $bit"
+}
+lappend flags {u_reg_file.full_cycle$_SDFF_PP0_} "full cycle"
+foreach {register label} $flags {
+  lassign [flag_net $register] net inverted
+  set loads [eco_loads $net]
+  set loads [lsearch -all -inline -not -glob $loads */SI]
+  lassign [eco_place [file dirname [lindex $loads 0]]] x y
+  set gated [eco_new_net "eco_counted_[regsub -all {[^a-z0-9]+} $label _]"]
+  if {$inverted} {
+    # counted_n = flag_n | freeze = ~(flag & freeze_n)
+    set inverter [eco_spare inv $x $y "$label"]
+    set flag [eco_new_net "eco_flag_[regsub -all {[^a-z0-9]+} $label _]"]
+    eco_connect $inverter A $net
+    eco_connect $inverter Y $flag
+    set gate [eco_spare nand2 $x $y "$label counted, inverted"]
+    foreach load $loads {
+      eco_connect [file dirname $load] [file tail $load] $gated
+    }
+    eco_connect $gate A $flag
+    eco_connect $gate B $freeze_n
+    eco_connect $gate Y $gated
+  } else {
+    # counted = flag & freeze_n
+    set gate [eco_spare nand2 $x $y "$label counted, inverted"]
+    set counted_n [eco_new_net "eco_counted_n_[regsub -all {[^a-z0-9]+} $label _]"]
+    set inverter [eco_spare inv $x $y "$label counted"]
+    foreach load $loads {
+      eco_connect [file dirname $load] [file tail $load] $gated
+    }
+    eco_connect $gate A $net
+    eco_connect $gate B $freeze_n
+    eco_connect $gate Y $counted_n
+    eco_connect $inverter A $counted_n
+    eco_connect $inverter Y $gated
+  }
+}
+
+# PEAK LOAD
+# load = write | (live > peak & ~freeze) = load_before & (write | ~freeze)
+lassign [eco_place [$peak_compare getName]] x y
+set inverter [eco_spare inv $x $y "write strobe, inverted"]
+set write_strobe_n [eco_new_net eco_write_strobe_n]
+eco_connect $inverter A $write_strobe
+eco_connect $inverter Y $write_strobe_n
+
+set gate [eco_spare nor2 $x $y "MERGE_PEAK write"]
+set peak_write [eco_new_net eco_peak_write]
+eco_connect $gate A $write_strobe_n
+eco_connect $gate B $peak_decode_n
+eco_connect $gate Y $peak_write
+
+set peak_loads_n [eco_loads $peak_load_n]
+set peak_loads [eco_loads $peak_load [list "[$peak_load_inverter getName]/A"]]
+set gate [eco_spare oai22 $x $y "peak load, inverted"]
+set gated_load_n [eco_new_net eco_peak_load_n]
+set inverter [eco_spare inv $x $y "peak load"]
+set gated_load [eco_new_net eco_peak_load]
+foreach load $peak_loads_n {
+  eco_connect [file dirname $load] [file tail $load] $gated_load_n
+}
+foreach load $peak_loads {
+  eco_connect [file dirname $load] [file tail $load] $gated_load
+}
+eco_connect $gate A1 $peak_load
+eco_connect $gate A2 $peak_load
+eco_connect $gate B1 $peak_write
+eco_connect $gate B2 $freeze_n
+eco_connect $gate Y $gated_load_n
+eco_connect $inverter A $gated_load_n
+eco_connect $inverter Y $gated_load
+
+# CONTROL READ OF BIT 1
+# The OAI221 term of read_hold[1] that reads ID bit 1 takes ~(ID & bit 1 | CONTROL & freeze) in its place.
+lassign [eco_place [$read_1_term getName]] x y
+set gate [eco_spare nor2 $x $y "CONTROL read"]
+set control_read_net [eco_new_net eco_control_read]
+eco_connect $gate A $control_read_a2
+eco_connect $gate B $control_read_a3
+eco_connect $gate Y $control_read_net
+
+set gate [eco_spare aoi22 $x $y "read of ID bit 1 and CONTROL bit 1, inverted"]
+set read_term [eco_new_net eco_read_1_term_n]
+eco_connect $gate A1 $revision_1
+eco_connect $gate A2 [eco_pin_net [$id_read_1 getName] $id_read_1_other]
+eco_connect $gate B1 $freeze_net
+eco_connect $gate B2 $control_read_net
+eco_connect $gate Y $read_term
+eco_connect [$read_1_term getName] C $read_term
+
+# REVISION BYTE
+# Bit 0 moves from its TIELO to its TIEHI, which stand side by side.
+set low [eco_pin_net {u_reg_file.u_revision.g_bit[0].u_tie_low} L]
+set high [eco_pin_net {u_reg_file.u_revision.g_bit[0].u_tie_high} H]
+eco_move_loads $low $high
