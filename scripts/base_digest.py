@@ -13,6 +13,11 @@ LAYER_MAP = os.path.join(KIT, "KLayout", "asap7.lyp")
 # interconnect to M1 inside the cells, the router never draws it, and a metal-only change never needs it.
 BASE_LAYERS = ("well", "P_SUB", "fin", "Active", "Gate", "Dummy", "GCut", "Nselect", "Pselect",
                "SLVT", "LVT", "SRAMVT", "SDT", "LIG", "LISD", "V0")
+METAL_LAYERS = tuple(f"M{level}" for level in range(1, 10)) + tuple(f"V{level}" for level in range(1, 10))
+
+# The kit's technology LEF has a Pad layer above V9, but its layer map gives it no GDS number. It is taken
+# as metal once the map names it, and until then a shape on it lands among the layers listed as other.
+OPTIONAL_METAL = ("Pad",)
 TAP_PREFIXES = ("TAPCELL",)
 FILL_PREFIXES = ("FILLER", "DECAP")
 ORIENTATIONS = ("N", "S", "E", "W", "FN", "FS", "FE", "FW")
@@ -124,16 +129,19 @@ def read_def(path):
 
 
 # LAYER MAP
-def base_layers():
+def layer_kinds():
     names = {}
     with open(require(LAYER_MAP)) as handle:
         for layer, name in re.findall(r"<name>\s*(\d+)\s*/\s*\d+\s+(\S+)[^<]*</name>", handle.read()):
             names.setdefault(int(layer), name)
-    base = {layer: name for layer, name in names.items() if name in BASE_LAYERS}
-    missing = sorted(set(BASE_LAYERS) - set(base.values()))
-    if missing:
-        fail(f"{LAYER_MAP}: no layer named {', '.join(missing)}")
-    return names, base
+    kinds = {}
+    for kind, wanted, optional in (("layer", BASE_LAYERS, ()), ("metal", METAL_LAYERS, OPTIONAL_METAL)):
+        found = {layer: name for layer, name in names.items() if name in wanted + optional}
+        missing = sorted(set(wanted) - set(found.values()))
+        if missing:
+            fail(f"{LAYER_MAP}: no layer named {', '.join(missing)}")
+        kinds.update({layer: (kind, name) for layer, name in found.items()})
+    return names, kinds
 
 
 # GDS
@@ -177,7 +185,7 @@ def instance_text(instance):
 def read_gds(path, design, masters):
     import klayout.db as db
 
-    names, base = base_layers()
+    names, kinds = layer_kinds()
     layout = db.Layout()
     layout.read(require(path))
     tops = layout.top_cells()
@@ -189,24 +197,30 @@ def read_gds(path, design, masters):
     others = []
     for index in layout.layer_indexes():
         info = layout.get_info(index)
-        if info.layer in base:
-            layers[index] = f"{info.layer}/{info.datatype} {base[info.layer]}"
+        if info.layer in kinds:
+            kind, name = kinds[info.layer]
+            layers[index] = f"{kind} {info.layer}/{info.datatype} {name}"
         else:
-            others.append(f"{info.layer}/{info.datatype} {names.get(info.layer, '(not in the layer map)')}")
+            others.append((index, f"{info.layer}/{info.datatype} {names.get(info.layer, '(not in the layer map)')}"))
 
     # CHECKSUMS, BOTTOM UP
+    # Other layers are only counted, for the log.
     sums = {}
+    tallies = {}
     for cell_index in layout.each_cell_bottom_up():
         cell = layout.cell(cell_index)
         own = {index: sorted(shape_text(shape) for shape in cell.shapes(index).each()) for index in layers}
         children = {index: [] for index in layers}
         counts = {index: len(own[index]) for index in layers}
+        tally = {index: cell.shapes(index).size() for index, _ in others}
         for instance in cell.each_inst():
+            copies = instance.na * instance.nb if instance.is_regular_array() else 1
+            for index, count in tallies[instance.cell_index].items():
+                tally[index] += count * copies
             child = sums.get(instance.cell_index)
             if not child:
                 continue
             text = instance_text(instance)
-            copies = instance.na * instance.nb if instance.is_regular_array() else 1
             for index, (digest, count) in child.items():
                 children[index].append(f"{digest} {text}")
                 counts[index] += count * copies
@@ -220,13 +234,15 @@ def read_gds(path, design, masters):
             hasher.update("\n".join(sorted(children[index])).encode())
             result[index] = (hasher.hexdigest(), counts[index])
         sums[cell_index] = result
+        tallies[cell_index] = tally
 
     cells = {cell.cell_index() for cell in layout.each_cell() if cell.name in masters}
     placed = sum(1 for instance in top.each_inst() if instance.cell_index in cells)
     lines = [f"dbu {layout.dbu:.9g}"]
     for index, (digest, count) in sums[top.cell_index()].items():
-        lines.append(f"layer {layers[index]} {count} {digest}")
-    return lines, placed, sorted(others)
+        lines.append(f"{layers[index]} {count} {digest}")
+    listed = sorted(f"{name}, {tallies[top.cell_index()][index]} shapes" for index, name in others)
+    return lines, placed, listed
 
 
 # WRITE
@@ -257,11 +273,13 @@ def write(args):
         with open(args.out, "w") as handle:
             handle.write(text)
 
-    print(f"base_digest: {header['design']} {len(cells)} cells ({taps} taps, {fill} fill), "
-          f"{len(layer_lines) - 1} base layers, {len(text)} bytes of text, {os.path.getsize(args.out)} in {args.out}")
+    base = sum(1 for line in layer_lines if line.startswith("layer "))
+    metal = sum(1 for line in layer_lines if line.startswith("metal "))
+    print(f"base_digest: {header['design']} {len(cells)} cells ({taps} taps, {fill} fill), {base} base layers, "
+          f"{metal} metal and via layers, {len(text)} bytes of text, {os.path.getsize(args.out)} in {args.out}")
     print(f"base_digest: DEF read in {parsed - started:.1f} s, GDS summed in {summed - parsed:.1f} s")
     for other in others:
-        print(f"base_digest: not base {other}")
+        print(f"base_digest: other layer {other}, not in the digest")
 
 
 # COMPARE
@@ -269,13 +287,13 @@ def read_digest(path):
     opener = gzip.open if path.endswith(".gz") else open
     with opener(require(path), "rt") as handle:
         lines = handle.read().splitlines()
-    header, layers, cells = {}, {}, {}
+    header, layers, cells = {}, {"layer": {}, "metal": {}}, {}
     for line_number, line in enumerate(lines, 1):
         fields = line.split()
         if fields[:1] == ["cell"] and len(fields) == 6:
             cells[fields[1]] = (fields[2], fields[3], (int(fields[4]), int(fields[5])))
-        elif fields[:1] == ["layer"] and len(fields) == 5:
-            layers[f"{fields[1]} {fields[2]}"] = (fields[3], fields[4])
+        elif fields[:1] in (["layer"], ["metal"]) and len(fields) == 5:
+            layers[fields[0]][f"{fields[1]} {fields[2]}"] = (fields[3], fields[4])
         elif (fields[:1] in (["design"], ["units"], ["dbu"]) and len(fields) == 2) or fields[:1] == ["die"]:
             header[fields[0]] = " ".join(fields[1:])
         else:
@@ -283,16 +301,21 @@ def read_digest(path):
     for key in ("design", "units", "die", "dbu"):
         if key not in header:
             fail(f"{path}: no {key} line")
-    if not cells or not layers:
-        fail(f"{path}: no cells or no layers")
+    if not cells or not layers["layer"] or not layers["metal"]:
+        fail(f"{path}: no cells, no base layers or no metal layers")
     return header, layers, cells
+
+
+def layer_order(name):
+    layer, datatype = name.split()[0].split("/")
+    return int(layer), int(datatype)
 
 
 def compare(args):
     header, layers, cells = read_digest(args.reference)
     new_header, new_layers, new_cells = read_digest(args.digest)
     design = header["design"]
-    found = {kind: [] for kind in ("header", "moved", "master", "orientation", "added", "removed", "layer")}
+    found = {kind: [] for kind in ("header", "moved", "master", "orientation", "added", "removed", "layer", "metal")}
 
     for key in sorted(set(header) | set(new_header)):
         if header.get(key) != new_header.get(key):
@@ -311,19 +334,22 @@ def compare(args):
             found["orientation"].append(f"{name} {orientation} is now {new_orientation}")
         if place != new_place:
             found["moved"].append(f"{name} ({place[0]} {place[1]}) is now ({new_place[0]} {new_place[1]})")
-    for name in sorted(set(layers) | set(new_layers)):
-        if name not in new_layers:
-            found["layer"].append(f"{name} is gone")
-        elif name not in layers:
-            found["layer"].append(f"{name} is new, {new_layers[name][0]} shapes")
-        elif layers[name] != new_layers[name]:
-            count, new_count = layers[name][0], new_layers[name][0]
-            shapes = f"{count} shapes" if count == new_count else f"{count} shapes, now {new_count}"
-            found["layer"].append(f"{name} checksum differs ({shapes})")
+    for kind in ("layer", "metal"):
+        old, new = layers[kind], new_layers[kind]
+        for name in sorted(set(old) | set(new), key=layer_order):
+            if name not in new:
+                found[kind].append(f"{name} is gone")
+            elif name not in old:
+                found[kind].append(f"{name} is new, {new[name][0]} shapes")
+            elif old[name] != new[name]:
+                count, new_count = old[name][0], new[name][0]
+                shapes = f"{count} shapes" if count == new_count else f"{count} shapes, now {new_count}"
+                found[kind].append(f"{name} checksum differs ({shapes})")
 
     total = sum(len(items) for items in found.values())
     if not total:
-        print(f"base {design}: {len(cells)} cells and {len(layers)} base layers match {args.reference}")
+        print(f"base {design}: {len(cells)} cells, {len(layers['layer'])} base layers and "
+              f"{len(layers['metal'])} metal and via layers match {args.reference}")
         return
     for kind, items in found.items():
         for item in items[:SHOWN]:

@@ -217,9 +217,10 @@ check-bumps-bad:
 	! diff signoff/gongga_mcl.bumps.toml $(CHECKS)/bad/bumps.toml
 
 # BASE DIGEST
-# A metal-only change must leave every layer below M1 as released. base-digest writes each level's cell places
-# and base-layer checksums from the final DEF and GDS into the committed folder, and check-base compares the
-# current build with them, rebuilding nothing. BASE_BUILD names another build folder.
+# A metal-only change must leave every layer below M1 as released. base-digest writes each level's cell places,
+# base-layer checksums and metal and via checksums from the final DEF and GDS into the committed folder, and
+# check-base compares the current build with them, rebuilding nothing. BASE_BUILD names another build folder.
+# Both print the GDS layers that are neither base nor metal, which the digest leaves out.
 BASE_DIR := base
 BASE_BUILD := build
 BASE_LEVELS := mcl_slice gongga_mcl
@@ -230,7 +231,7 @@ base-digest:
 	mkdir -p $(BASE_DIR)
 	for level in $(BASE_LEVELS); do \
 	  $(BASE_DIGEST) write --def $(BASE_BUILD)/$$level/6_final.def --gds $(BASE_BUILD)/$$level/6_final.gds \
-	    --out $(BASE_DIR)/$$level.digest.gz | grep -v "^base_digest: not base" || exit 1; \
+	    --out $(BASE_DIR)/$$level.digest.gz || exit 1; \
 	done
 
 check-base:
@@ -238,24 +239,32 @@ check-base:
 	status=0; for level in $(BASE_LEVELS); do \
 	  $(BASE_DIGEST) write --def $(BASE_BUILD)/$$level/6_final.def --gds $(BASE_BUILD)/$$level/6_final.gds \
 	    --out $(BASE_OUT)/$$level.digest.gz > $(BASE_OUT)/$$level.log 2>&1 || { cat $(BASE_OUT)/$$level.log; status=1; continue; }; \
+	  grep "^base_digest: other layer" $(BASE_OUT)/$$level.log; \
 	  $(BASE_DIGEST) compare $(BASE_DIR)/$$level.digest.gz $(BASE_OUT)/$$level.digest.gz || status=1; \
 	done; exit $$status
 
-# The slice's final DEF and GDS with one logic cell moved a site east, against a digest of the build itself.
-# The check must fail and name that cell and the layers that its move changes.
+# Copies of the final layouts with one logic cell of the slice moved a site east in its DEF and GDS, and one
+# M7 signal wire of the top moved 0.08 um across in its GDS (the top's DEF is linked unchanged, since the
+# digest reads only the components from it), against digests of the build itself. The check must fail on
+# both levels, naming the cell and the layers that its move changes, and M7 as the top's only change.
 BASE_BAD := $(CHECKS)/bad/base
 
 check-base-bad:
-	rm -rf $(BASE_BAD) && mkdir -p $(BASE_BAD)
-	$(MAKE) --no-print-directory base-digest BASE_LEVELS=mcl_slice BASE_DIR=$(BASE_BAD)/reference
-	python3 tests/cases/checks/move_cell.py build/mcl_slice/6_final.def build/mcl_slice/6_final.gds \
+	rm -rf $(BASE_BAD) && mkdir -p $(BASE_BAD)/build/gongga_mcl
+	$(MAKE) --no-print-directory base-digest BASE_DIR=$(BASE_BAD)/reference
+	python3 tests/cases/checks/move_cell.py $(BASE_BUILD)/mcl_slice/6_final.def $(BASE_BUILD)/mcl_slice/6_final.gds \
 	  $(BASE_BAD)/build/mcl_slice > $(BASE_BAD)/moved.txt
-	! $(MAKE) --no-print-directory check-base BASE_LEVELS=mcl_slice BASE_DIR=$(BASE_BAD)/reference \
+	ln -s $(abspath $(BASE_BUILD)/gongga_mcl/6_final.def) $(BASE_BAD)/build/gongga_mcl/6_final.def
+	python3 tests/cases/checks/move_wire.py $(BASE_BUILD)/gongga_mcl/6_final.gds 70/0 \
+	  $(BASE_BAD)/build/gongga_mcl/6_final.gds > $(BASE_BAD)/wire.txt
+	! $(MAKE) --no-print-directory check-base BASE_DIR=$(BASE_BAD)/reference \
 	  BASE_BUILD=$(BASE_BAD)/build BASE_OUT=$(BASE_BAD)/digest > $(BASE_BAD)/check.log 2>&1
 	grep "^base\|^FAIL" $(BASE_BAD)/check.log
 	grep -Fq "base mcl_slice: moved $$(cat $(BASE_BAD)/moved.txt) (" $(BASE_BAD)/check.log
 	grep -q "base mcl_slice: layer 7/0 Gate checksum differs" $(BASE_BAD)/check.log
-	grep -q "^FAIL base mcl_slice differs .*: 1 moved, [0-9]* layer$$" $(BASE_BAD)/check.log
+	grep -q "^FAIL base mcl_slice differs .*: 1 moved, [0-9]* layer, [0-9]* metal$$" $(BASE_BAD)/check.log
+	grep -q "base gongga_mcl: metal 70/0 M7 checksum differs" $(BASE_BAD)/check.log
+	grep -q "^FAIL base gongga_mcl differs .*: 1 metal$$" $(BASE_BAD)/check.log
 
 # HAND-OFF VIEWS
 # Outside CI. The views of both levels are read together in clean sessions, from the kit and the two views folders

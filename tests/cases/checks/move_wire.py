@@ -1,0 +1,36 @@
+import os
+import sys
+
+import klayout.db as db
+
+source_gds, layer_text, out_gds = sys.argv[1], sys.argv[2], sys.argv[3]
+STEP_UM = 0.08
+POWER_NETS = ("VDD", "VSS")
+
+# WIRE
+# The first signal wire drawn in the top cell itself on the layer moves one step across its own direction.
+layer, datatype = (int(field) for field in layer_text.split("/"))
+layout = db.Layout()
+layout.read(source_gds)
+top = layout.top_cell()
+index = layout.find_layer(layer, datatype)
+if index is None:
+    sys.exit(f"move_wire: no layer {layer_text} in {source_gds}")
+
+wire = None
+for shape in top.shapes(index).each():
+    net = shape.property(1)
+    if shape.is_path() and net is not None and net not in POWER_NETS:
+        wire = shape
+        break
+if wire is None:
+    sys.exit(f"move_wire: no signal wire on {layer_text} in the top cell of {source_gds}")
+
+box = wire.bbox()
+step = round(STEP_UM / layout.dbu)
+shift = db.Trans(step, 0) if box.height() > box.width() else db.Trans(0, step)
+print(f"{wire.property(1)} {box}")
+wire.transform(shift)
+
+os.makedirs(os.path.dirname(os.path.abspath(out_gds)), exist_ok=True)
+layout.write(out_gds)
