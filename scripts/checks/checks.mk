@@ -266,6 +266,52 @@ check-base-bad:
 	grep -q "base gongga_mcl: metal 70/0 M7 checksum differs" $(BASE_BAD)/check.log
 	grep -q "^FAIL base gongga_mcl differs .*: 1 metal$$" $(BASE_BAD)/check.log
 
+# MASK CHANGES
+# Lists every layer and datatype of two GDS files of a level, release 1.2's and a revision's, as unchanged or
+# changed with its shape counts, and fails on a change to a held layer. A metal-only revision of the top
+# may touch M1 to M6 and V1 to V5 but no base layer and nothing from V6 up, and the slice that it reads
+# must be release 1.2's. MASK_BASE and MASK_NEW name the top's two files, MASK_SLICE_BASE and
+# MASK_SLICE_NEW the slice's.
+.PHONY: check-masks check-masks-bad
+MASK_BASE := build/gongga_mcl/6_final.gds
+MASK_NEW := build/rev_c/6_final.gds
+MASK_HELD := V6 M7 V7 M8 V8 M9 base
+MASK_SLICE_BASE := build/mcl_slice/6_final.gds
+MASK_SLICE_NEW := build/mcl_slice/views/mcl_slice.gds
+MASK_SLICE_HELD := all
+MASK_OUT := $(CHECKS)/masks
+MASK_CHANGES := python3 scripts/mask_changes.py
+
+check-masks:
+	@mkdir -p $(MASK_OUT)
+	status=0; \
+	$(MASK_CHANGES) --name gongga_mcl --held "$(MASK_HELD)" --out $(MASK_OUT)/gongga_mcl.txt \
+	  $(MASK_BASE) $(MASK_NEW) || status=1; \
+	$(MASK_CHANGES) --name mcl_slice --held "$(MASK_SLICE_HELD)" --out $(MASK_OUT)/mcl_slice.txt \
+	  $(MASK_SLICE_BASE) $(MASK_SLICE_NEW) || status=1; \
+	exit $$status
+
+# Two copies of the top's GDS, one with an M3 signal wire moved 0.08 um across and one with an M7 wire moved.
+# The first must pass with M3 listed as changed, the second must fail naming M7.
+MASK_BAD := $(CHECKS)/bad/masks
+
+check-masks-bad:
+	rm -rf $(MASK_BAD) && mkdir -p $(MASK_BAD)
+	for layer in M3:30/0 M7:70/0; do \
+	  python3 tests/cases/checks/move_wire.py $(MASK_BASE) $${layer#*:} $(MASK_BAD)/$${layer%:*}.gds \
+	    > $(MASK_BAD)/$${layer%:*}_wire.txt || exit 1; \
+	done
+	$(MASK_CHANGES) --name gongga_mcl --held "$(MASK_HELD)" --out $(MASK_BAD)/M3.txt $(MASK_BASE) $(MASK_BAD)/M3.gds \
+	  > $(MASK_BAD)/M3.log
+	grep -v " unchanged$$" $(MASK_BAD)/M3.txt
+	grep -q "^30/0  *M3 drawing  *no .* 1  *1  *changed$$" $(MASK_BAD)/M3.txt
+	grep -q "^masks gongga_mcl: 1 of [0-9]* layers changed (30/0 M3 drawing), no held layer changed$$" $(MASK_BAD)/M3.txt
+	! $(MASK_CHANGES) --name gongga_mcl --held "$(MASK_HELD)" --out $(MASK_BAD)/M7.txt $(MASK_BASE) $(MASK_BAD)/M7.gds \
+	  > $(MASK_BAD)/M7.log 2>&1
+	grep -v " unchanged$$" $(MASK_BAD)/M7.txt
+	grep -q "^70/0  *M7 drawing  *yes .* 1  *1  *changed, held$$" $(MASK_BAD)/M7.txt
+	grep -q "^FAIL masks gongga_mcl: 1 of [0-9]* layers changed, held layers changed: 70/0 M7 drawing$$" $(MASK_BAD)/M7.txt
+
 # HAND-OFF VIEWS
 # Outside CI. The views of both levels are read together in clean sessions, from the kit and the two views folders
 # alone: the top with the slice's abstract and its timing view of each corner, the top with the slice's netlist and
