@@ -47,7 +47,7 @@ def held_layers(tokens, names, kinds):
 # The same sums as the base digest's, on every layer of the file. Each cell also keeps its placements with
 # the transform written out, so that a changed layer can be followed down to the cells that differ.
 class Masks:
-    def __init__(self, path):
+    def __init__(self, path, name=None):
         import klayout.db as db
 
         self.layout = db.Layout()
@@ -55,9 +55,14 @@ class Masks:
             fail(f"missing input {path}")
         self.layout.read(path)
         tops = self.layout.top_cells()
-        if len(tops) != 1:
+        if name:
+            if not self.layout.has_cell(name):
+                fail(f"{path}: no cell {name}")
+            self.top = self.layout.cell(name).cell_index()
+        elif len(tops) == 1:
+            self.top = tops[0].cell_index()
+        else:
             fail(f"{path}: {len(tops)} top cells ({', '.join(cell.name for cell in tops)}), not one")
-        self.top = tops[0].cell_index()
 
         self.indexes = {}
         for index in self.layout.layer_indexes():
@@ -143,13 +148,14 @@ def main():
     parser.add_argument("after")
     parser.add_argument("--name", required=True)
     parser.add_argument("--held", default="", help="layer names, or base, metal or all")
+    parser.add_argument("--cell", help="compare this cell of both files in place of their top cells")
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
 
     started = time.time()
     names, kinds, purposes = layer_names()
     held = held_layers(args.held.split(), names, kinds)
-    before, after = Masks(args.before), Masks(args.after)
+    before, after = Masks(args.before, args.cell), Masks(args.after, args.cell)
     if before.layout.dbu != after.layout.dbu:
         fail(f"database units {before.layout.dbu:.9g} in {args.before} and {after.layout.dbu:.9g} in {args.after}")
     read = time.time()
@@ -176,7 +182,7 @@ def main():
     headings = ("Layer", "Name", "Held", "Before", "After", "Removed", "Added", "Result")
     widths = [max(len(str(row[column])) for row in rows + [headings]) for column in range(len(headings))]
     lines = [f"masks {args.name}: {args.before} against {args.after}",
-             f"masks {args.name}: top cells {before.layout.cell(before.top).name} and {after.layout.cell(after.top).name}",
+             f"masks {args.name}: cells {before.layout.cell(before.top).name} and {after.layout.cell(after.top).name}",
              ""]
     for row in [headings] + rows:
         cells = [str(value).rjust(width) if isinstance(value, int) else str(value).ljust(width)

@@ -269,16 +269,15 @@ check-base-bad:
 # MASK CHANGES
 # Lists every layer and datatype of two GDS files of a level, release 1.2's and a revision's, as unchanged or
 # changed with its shape counts, and fails on a change to a held layer. A metal-only revision of the top
-# may touch M1 to M6 and V1 to V5 but no base layer and nothing from V6 up, and the slice that it reads
-# must be release 1.2's. MASK_BASE and MASK_NEW name the top's two files, MASK_SLICE_BASE and
-# MASK_SLICE_NEW the slice's.
+# may touch M1 to M6 and V1 to V5 but no base layer and nothing from V6 up, and the slice must stay release
+# 1.2's, both in the view that the revision reads and in the slice cell inside the revision's top.
+# MASK_BASE and MASK_NEW name the top's two files, MASK_SLICE_BASE and MASK_SLICE_NEW the slice's.
 .PHONY: check-masks check-masks-bad
 MASK_BASE := build/gongga_mcl/6_final.gds
 MASK_NEW := build/rev_c/6_final.gds
 MASK_HELD := V6 M7 V7 M8 V8 M9 base
 MASK_SLICE_BASE := build/mcl_slice/6_final.gds
 MASK_SLICE_NEW := build/mcl_slice/views/mcl_slice.gds
-MASK_SLICE_HELD := all
 MASK_OUT := $(CHECKS)/masks
 MASK_CHANGES := python3 scripts/mask_changes.py
 
@@ -287,30 +286,40 @@ check-masks:
 	status=0; \
 	$(MASK_CHANGES) --name gongga_mcl --held "$(MASK_HELD)" --out $(MASK_OUT)/gongga_mcl.txt \
 	  $(MASK_BASE) $(MASK_NEW) || status=1; \
-	$(MASK_CHANGES) --name mcl_slice --held "$(MASK_SLICE_HELD)" --out $(MASK_OUT)/mcl_slice.txt \
+	$(MASK_CHANGES) --name mcl_slice --held all --out $(MASK_OUT)/mcl_slice.txt \
 	  $(MASK_SLICE_BASE) $(MASK_SLICE_NEW) || status=1; \
+	$(MASK_CHANGES) --name mcl_slice_in_top --cell mcl_slice --held all --out $(MASK_OUT)/mcl_slice_in_top.txt \
+	  $(MASK_SLICE_BASE) $(MASK_NEW) || status=1; \
 	exit $$status
 
-# Two copies of the top's GDS, one with an M3 signal wire moved 0.08 um across and one with an M7 wire moved.
-# The first must pass with M3 listed as changed, the second must fail naming M7.
+# Three copies of the top's GDS: one with an M3 signal wire of the top cell moved 0.08 um across, one with an
+# M7 wire of the top cell moved, and one with an M3 wire moved inside the slice cell. The first must pass
+# with M3 listed as changed, the second must fail naming M7, and the third must pass at the top with M3
+# changed in all eight slices but fail when the slice cell is compared with the slice's GDS.
 MASK_BAD := $(CHECKS)/bad/masks
+MASK_BAD_TOP = $(MASK_CHANGES) --name gongga_mcl --held "$(MASK_HELD)" --out $(MASK_BAD)/$(1).txt \
+  $(MASK_BASE) $(MASK_BAD)/$(1).gds > $(MASK_BAD)/$(1).log 2>&1
 
 check-masks-bad:
 	rm -rf $(MASK_BAD) && mkdir -p $(MASK_BAD)
-	for layer in M3:30/0 M7:70/0; do \
-	  python3 tests/cases/checks/move_wire.py $(MASK_BASE) $${layer#*:} $(MASK_BAD)/$${layer%:*}.gds \
-	    > $(MASK_BAD)/$${layer%:*}_wire.txt || exit 1; \
-	done
-	$(MASK_CHANGES) --name gongga_mcl --held "$(MASK_HELD)" --out $(MASK_BAD)/M3.txt $(MASK_BASE) $(MASK_BAD)/M3.gds \
-	  > $(MASK_BAD)/M3.log
+	python3 tests/cases/checks/move_wire.py $(MASK_BASE) 30/0 $(MASK_BAD)/M3.gds > $(MASK_BAD)/M3_wire.txt
+	python3 tests/cases/checks/move_wire.py $(MASK_BASE) 70/0 $(MASK_BAD)/M7.gds > $(MASK_BAD)/M7_wire.txt
+	python3 tests/cases/checks/move_wire.py $(MASK_BASE) 30/0 $(MASK_BAD)/slice_M3.gds mcl_slice > $(MASK_BAD)/slice_M3_wire.txt
+	$(call MASK_BAD_TOP,M3)
 	grep -v " unchanged$$" $(MASK_BAD)/M3.txt
 	grep -q "^30/0  *M3 drawing  *no .* 1  *1  *changed$$" $(MASK_BAD)/M3.txt
 	grep -q "^masks gongga_mcl: 1 of [0-9]* layers changed (30/0 M3 drawing), no held layer changed$$" $(MASK_BAD)/M3.txt
-	! $(MASK_CHANGES) --name gongga_mcl --held "$(MASK_HELD)" --out $(MASK_BAD)/M7.txt $(MASK_BASE) $(MASK_BAD)/M7.gds \
-	  > $(MASK_BAD)/M7.log 2>&1
+	! $(call MASK_BAD_TOP,M7)
 	grep -v " unchanged$$" $(MASK_BAD)/M7.txt
 	grep -q "^70/0  *M7 drawing  *yes .* 1  *1  *changed, held$$" $(MASK_BAD)/M7.txt
 	grep -q "^FAIL masks gongga_mcl: 1 of [0-9]* layers changed, held layers changed: 70/0 M7 drawing$$" $(MASK_BAD)/M7.txt
+	$(call MASK_BAD_TOP,slice_M3)
+	grep -q "^30/0  *M3 drawing  *no .* 8  *8  *changed$$" $(MASK_BAD)/slice_M3.txt
+	! $(MASK_CHANGES) --name mcl_slice_in_top --cell mcl_slice --held all --out $(MASK_BAD)/slice_M3_in_top.txt \
+	  $(MASK_SLICE_BASE) $(MASK_BAD)/slice_M3.gds > $(MASK_BAD)/slice_M3_in_top.log 2>&1
+	grep -v " unchanged$$" $(MASK_BAD)/slice_M3_in_top.txt
+	grep -q "^FAIL masks mcl_slice_in_top: 1 of [0-9]* layers changed, held layers changed: 30/0 M3 drawing$$" \
+	  $(MASK_BAD)/slice_M3_in_top.txt
 
 # HAND-OFF VIEWS
 # Outside CI. The views of both levels are read together in clean sessions, from the kit and the two views folders
