@@ -1265,13 +1265,14 @@ Base digest
 -----------
 
 Later fixes to the block will be metal-only changes on the released database, so their masks must fit the release's layers below M1 exactly.
-A rebuild can differ from the released base, for example under another tool version or thread count, so each release commits a digest of each level's base to ``base/`` (``mcl_slice.digest.gz``, ``gongga_mcl.digest.gz``), and ``make check-base`` compares the current build with it.
+A rebuild can differ from the released base, for example under another tool version or thread count, so each release commits a digest of each level's base and metal to ``base/`` (``mcl_slice.digest.gz``, ``gongga_mcl.digest.gz``), and ``make check-base`` compares the current build with it.
 
 ``scripts/base_digest.py`` writes a level's digest from its final DEF and GDS as sorted lines:
 
 * the design name, the DEF units, the die area and the GDS database unit,
 * every component with its master, orientation and place, taps, fill and decaps included,
-* for each base layer present in the GDS, its shape count over the hierarchy and a SHA-256 checksum.
+* for each base layer present in the GDS, its shape count over the hierarchy and a SHA-256 checksum (``layer`` lines),
+* the same for each metal and via layer from M1 to M9 and V1 to V9, with every datatype that the GDS holds on it (``metal`` lines).
 
 The flow's final DEF holds the taps and the fill, so both are taken from it.
 The script fails when the DEF has no tap or no fill cell, when a COMPONENTS statement does not parse or a cell is unplaced, and when the GDS's top cell does not place as many cells of the DEF's masters as the DEF lists.
@@ -1279,19 +1280,23 @@ Placement status and source are left out, since neither reaches a mask.
 
 The base layers are taken by name from the platform's layer properties (``KLayout/asap7.lyp`` under ``$FLOW_HOME/platforms/asap7``), read at run time: well, P_SUB, fin, Active, Gate, Dummy, GCut, Nselect, Pselect, SLVT, LVT, SRAMVT, SDT, LIG, LISD and V0.
 We count V0 in the base because it joins the local interconnect to M1 inside the cells, the router never draws it, and a metal-only change works from M1 up.
-M1 and above, the cell boundary, the die area and the region layer that the DEF reader adds to the top (31/0, not in the layer map) are left out, and the script lists them in its log.
+The metal and via layers are taken by name in the same way.
+The kit's technology LEF has a Pad layer above V9, but its layer map gives it no GDS number, so a shape on it would be listed with the other layers.
+The cell boundary, the die area and the region layer that the DEF reader adds to the top (31/0, not in the layer map) are left out, and both make targets print them with their shape counts.
 
 A layer's checksum is built per cell, bottom up, and the die is never flattened.
 A cell's sum covers its own shapes on the layer in sorted order, then its instances of cells that have shapes on the layer, each given as that cell's sum and the instance's transform, also sorted.
-Instances with nothing on the layer are left out, so that vias and cells of metal alone added by a change leave the sum as it was.
+Instances with nothing on the layer are left out, so that vias and cells of metal alone added by a change leave a base layer's sum as it was.
 The top's GDS is read once, and the slice's cell is summed once for its eight instances.
 
-The digests are compressed with gzip, without a name or time in the header as ``gzip -n`` writes them, because the top's listing is 7.4 MB of text against 0.82 MB compressed.
+The digests are compressed with gzip, without a name or time in the header as ``gzip -n`` writes them, because the top's listing is 7.5 MB of text against 0.85 MB compressed.
 The check compares the contents, never the bytes, so another zlib cannot make a difference.
 
-``make check-base`` writes the current build's digests to ``build/checks/base`` and fails on any difference, naming the cells moved, added, removed, given another master or turned (the first 20 of each kind, with the count) and every base layer whose sum differs.
+``make check-base`` writes the current build's digests to ``build/checks/base`` and fails on any difference, naming the cells moved, added, removed, given another master or turned (the first 20 of each kind, with the count) and every base or metal layer whose sum differs, each under its kind.
+A match prints the counts of cells, base layers and metal layers matched.
 A missing digest or build output fails, so the check fails until the release's digests are committed.
-``make base-digest`` writes them from the current build (``BASE_DIR`` names another folder, ``BASE_BUILD`` another build), and ``make check-base-bad`` moves one logic cell of the slice a site east in copies of its DEF and GDS and requires the check to name it and the layers that it changes.
+``make base-digest`` writes them from the current build (``BASE_DIR`` names another folder, ``BASE_BUILD`` another build).
+``make check-base-bad`` moves one logic cell of the slice a site east in copies of its DEF and GDS and one M7 signal wire of the top 0.08 um across in a copy of its GDS, and requires the check to name the cell, the layers that the cell changes, and M7 as the top's only change.
 
 .. list-table:: Run base-digest-1, a build of release 1.1's commit without spare cells whose top was synthesized without the slice's timing views, one thread
    :header-rows: 1
@@ -1329,6 +1334,66 @@ Checked against digests of the same build written to ``build/``, ``make check-ba
 No digest of this build is committed, since the release's own build will give them.
 The committed digests are those of release 1.2, written from run spare-4 (80,129 cells in the slice and 127,171 in the top), and run make-signoff-6 rebuilt them exactly from a clean clone of commit 39ea0a9.
 The SRAMs have no layout in the kit, so their base is covered by their DEF lines alone.
+
+The metal lines were added in run base-digest-2, from the build of run make-signoff-6, and the cell and base-layer lines came out exactly as committed before.
+
+.. list-table:: Run base-digest-2, the build of run make-signoff-6 (commit 39ea0a9) and a second build of the same commit, one thread
+   :header-rows: 1
+
+   * - Level
+     - Base layers
+     - Metal and via layers
+     - Compressed
+     - GDS summed
+     - Second build
+   * - ``mcl_slice``
+     - 15
+     - 17
+     - 0.55 MB
+     - 7.5 s
+     - every cell and layer equal
+   * - ``gongga_mcl``
+     - 15
+     - 33
+     - 0.85 MB
+     - 14.7 s
+     - every cell and layer equal
+
+``make base-digest`` took 26 s for both levels and ``make check-base`` 31 s, in 0.82 GB.
+The top's digest alone took 19 s, against 9.4 s and 0.55 GB with the base layers alone.
+The second build repeated the routing exactly, in every metal and via layer of both levels.
+
+Mask changes
+~~~~~~~~~~~~
+
+``scripts/mask_changes.py`` compares two GDS files of a level, release 1.2's and a revision's, on every layer and datatype present in either, using the digest's checksums.
+It lists each layer as unchanged or changed with its shape counts before and after, and the shapes removed and added, which it finds by following changed placements down to the cells that differ.
+It fails when a held layer changes.
+``make check-masks`` writes the tables to ``build/checks/masks``:
+
+.. list-table:: Comparisons of ``make check-masks``
+   :header-rows: 1
+
+   * - Table
+     - Release 1.2
+     - Revision
+     - Held layers
+   * - ``gongga_mcl``
+     - ``build/gongga_mcl/6_final.gds`` (``MASK_BASE``)
+     - ``build/rev_c/6_final.gds`` (``MASK_NEW``)
+     - V6, M7, V7, M8, V8, M9 and every base layer
+   * - ``mcl_slice``
+     - ``build/mcl_slice/6_final.gds`` (``MASK_SLICE_BASE``)
+     - ``build/mcl_slice/views/mcl_slice.gds`` (``MASK_SLICE_NEW``)
+     - all
+   * - ``mcl_slice_in_top``
+     - ``build/mcl_slice/6_final.gds``
+     - the ``mcl_slice`` cell of ``MASK_NEW``
+     - all
+
+The third table is needed because the top's own listing allows M1 to M6, and would pass a change inside the slice on those layers.
+In run base-digest-2 the two builds of commit 39ea0a9 gave no changed layer in any of the three tables (51, 34 and 51 layers, 90 s).
+``make check-masks-bad`` moves one M3 and one M7 signal wire of the top cell, and one M3 wire inside the slice cell, in copies of the release top: the M3 copy passes with M3 listed (1 removed, 1 added), the M7 copy fails on M7, and the slice copy passes at the top (8 removed, 8 added) and fails in ``mcl_slice_in_top``.
 
 Spare cells and revision cells
 ------------------------------
