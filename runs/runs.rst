@@ -423,6 +423,14 @@ Area is the utilization of the die (spine cells, taps and the eight slices) and 
      - 0
      - 0 DRC markers in 510 windows
      - 87%
+   * - revision-b-notes
+     - 889 ps, the layout of release 1.1 rebuilt from commit a52ffa1; sign-off ``--only slack`` +67.4, +8.0 as in make-signoff-4; the excepted endpoints and the ``reg_clk`` tree of both releases read
+     - 0 (+67.4)
+     - 0
+     - +8.0
+     - as make-signoff-4
+     - as make-signoff-4
+     - 87%
 
 From release 1.2 ``signoff.csv`` holds, for the top in each grade, the size, placement, routing, slack and exception figures written by ``--record`` with ``--only`` on the build of run make-signoff-6, and the bench and power figures of release 1.1, which run make-signoff-6 met within 2%.
 Before that it held, for the top at 889 ps, the figures of run make-signoff-3 with setup, cell area and wire length of the ECO stage's layout (run top-833-7, ``--record`` with ``--only``), and for the top at 833 ps the figures of that layout written by ``--record`` with ``--only`` (runs top-833-7 and make-signoff-4, section Record).
