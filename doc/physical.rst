@@ -1807,3 +1807,86 @@ Sign-off's checks, run alone on run spare-2:
 
 The project's checks on run spare-2 pass: ``check-scan`` (both levels, 0 mismatches), ``check-clock-tree`` (43,486 sinks with the spare flops, at most 483.3 ps at SS and skew 55.8 ps at FF), ``check-utilization`` (53.04% at the floorplan, 55.39% final), ``check-floorplan``, ``check-slvt`` (5.2% and 18.4%), ``check-revision`` and ``check-spares``, and ``check-spares-bad`` fails as it must.
 Sign-off's routing, DRC, LVS and the top's drop were not run on these layouts.
+
+Notes on revision B's record and clocks
+---------------------------------------
+
+Revision B changed no constraint, yet it raised the record's excepted endpoints and moved the mean arrival of ``reg_clk``.
+Both were read on the release 1.2 build of run make-signoff-6 and on a rebuild of release 1.1 whose sign-off slack at 889 ps equals run make-signoff-4's (run revision-b-notes).
+
+Excepted endpoints
+~~~~~~~~~~~~~~~~~~
+
+Sign-off's figure sums, over every exception of both modes, the endpoints that the exception covers.
+Most bounds on a reset or a crossing (``set_max_delay``) have a ``set_false_path -hold`` with the same ends beside them, so an endpoint under both counts twice.
+Every new endpoint of revision B is in the shift mode and behind ``core_rst_n``, which with ``test_mode`` free passes the reset synchronizer's bypass.
+
+.. list-table:: Endpoints under the shift mode's ``core_rst_n`` bound and hold false path, each counted once (run revision-b-notes)
+   :header-rows: 1
+
+   * - Level
+     - Lines of the shift constraints
+     - Release 1.1
+     - Release 1.2
+     - New endpoints
+   * - ``gongga_mcl``
+     - 116 and 118
+     - 398
+     - 473
+     - the D pins of ``u_reg_file.full_replies[31:0]``, ``full_cycles[31:0]``, ``merge_peak[5:0]``, ``full_reply[3:0]`` and ``full_cycle``
+   * - ``mcl_slice``
+     - 70 and 72
+     - 479
+     - 480
+     - the enable of ``clone_12_u_list_control_u_slots_u_map_gate_u_icg``
+
+Every other exception covers the same endpoints in both releases, and the totals come to the recorded 1,195 and 1,345 at the top and 964 and 966 in the slice.
+The top's 150 are therefore the 75 counter registers of revision B, each counted twice, and no spare flop, revision cell or flop of the register port's spare pair is among them.
+The slice's two are one clock gate enable counted twice.
+The tree builder copies the list control's map gate into the clusters of its 256 registers, 11 copies in release 1.1 and 12 in release 1.2, and the synchronized reset reaches every copy's enable.
+That count follows the placement, so a new placement of the slice can move the figure with no change of design or constraints, while a metal-only change keeps it.
+
+Register port clock
+~~~~~~~~~~~~~~~~~~~
+
+The mean arrival of ``reg_clk`` at the register port's flops went from 62.9 to 104.6 ps at SS and from 37.1 to 61.4 ps at FF, because the tree builder built a deeper tree for flops that stand in the same patch of about 18 x 5 um.
+
+.. list-table:: The ``reg_clk`` tree, flow's extraction, SS with the late derate (run revision-b-notes)
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.1
+     - Release 1.2
+   * - Sinks
+     - 79 (14 ungated, 32 behind the read data gate, 33 behind the hold gate)
+     - 81 (the spare pair among 16 ungated)
+   * - Clock buffers
+     - 2
+     - 9
+   * - Cells from the pin to a flop
+     - 2
+     - 4 (ungated and read data), 5 (hold)
+   * - Hold gate
+     - ``ICGx8DC`` driving its 33 flops
+     - ``ICGx5p33DC`` driving a ``BUFx12f``, which drives them
+   * - Routed clock wire
+     - 120 um
+     - 133 um
+   * - Latest arrival at the flops
+     - 67.6 to 72.2 ps
+     - 111.8 to 114.0 ps
+   * - Mean arrival at SS and FF (hand-off constraints)
+     - 62.9 and 37.1 ps
+     - 104.6 and 61.4 ps
+
+Each added stage costs 15 to 32 ps at SS, and wire adds little.
+We repeated the top's clock stage up to the tree builder on release 1.2's placed database with some sinks changed.
+Without the spare pair the tree still has a buffer behind the hold gate and four levels, and moving the gates, the ungated flops or the read data flops to their release 1.1 places leaves it four or five levels deep.
+With the 33 hold flops alone at their release 1.1 places it has two levels and no buffer behind the gate, as in release 1.1.
+The hold flops' placement sets the tree, and the spare pair's two sinks do not.
+In release 1.2 every hold flop stands off its release 1.1 place (2.3 um on average, 5.1 um at most), among the fixed cells of the spare groups ``spare_05``, ``spare_06`` and ``spare_20``, which most likely pushed them.
+The top was not placed again without those groups, so that last step is not shown.
+
+The tree stays balanced (the flops' latest arrivals lie within 2.2 ps), so the register port's own paths see no change.
+Its budgets count from the mean, so the chip sees them 41.7 ps later at SS against the ``reg_clk`` pin, which budgets of 1,800 ps in a period of 4.0 ns absorb, and the crossings into ``core_clk`` are bounded without clock latency and do not move.
+It is part of the base, so every metal-only revision keeps it.
