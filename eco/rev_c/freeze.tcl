@@ -80,21 +80,23 @@ lassign [eco_place $scan_enable] x y
 set freeze [eco_spare flop $x $y "freeze register"]
 set freeze_n [eco_pin_net $freeze QN]
 
-set inverter [eco_spare inv $x $y "freeze"]
 set freeze_net [eco_new_net eco_freeze]
-eco_connect $inverter A $freeze_n
-eco_connect $inverter Y $freeze_net
+eco_gate inv $x $y "freeze" $freeze_net $freeze_n
+
+# The flags' gates stand by the adders, 90 um up the spine, so freeze_n goes there through a strong buffer.
+lassign [eco_place $freeze] x y
+set buffer [eco_spare buf $x $y "freeze_n up the spine"]
+set freeze_n_far [eco_new_net eco_freeze_n_far]
+eco_connect $buffer A $freeze_n
+eco_connect $buffer Y $freeze_n_far
+lassign [eco_place $scan_enable] x y
 
 # Next state: reset ? 0 : (CONTROL write ? wdata[1] : freeze)
-set inverter [eco_spare inv $x $y "CONTROL write"]
 set control_write [eco_new_net eco_control_write]
-eco_connect $inverter A $control_write_n
-eco_connect $inverter Y $control_write
+eco_gate inv $x $y "CONTROL write" $control_write $control_write_n
 
-set inverter [eco_spare inv $x $y "write data bit 1"]
 set write_data_1 [eco_new_net eco_write_data_1]
-eco_connect $inverter A $write_data_1_n
-eco_connect $inverter Y $write_data_1
+eco_gate inv $x $y "write data bit 1" $write_data_1 $write_data_1_n
 
 set select [eco_spare oai22 $x $y "freeze next state, inverted"]
 set freeze_next_n [eco_new_net eco_freeze_next_n]
@@ -104,11 +106,8 @@ eco_connect $select B1 $control_write
 eco_connect $select B2 $freeze_net
 eco_connect $select Y $freeze_next_n
 
-set gate [eco_spare nor2 $x $y "freeze next state with reset"]
 set freeze_next [eco_new_net eco_freeze_next]
-eco_connect $gate A $freeze_next_n
-eco_connect $gate B $reset
-eco_connect $gate Y $freeze_next
+eco_gate nor2 $x $y "freeze next state with reset" $freeze_next $freeze_next_n $reset
 eco_connect $freeze D $freeze_next
 
 # COUNTED FLAGS
@@ -120,58 +119,40 @@ foreach bit {0 1 2 3} {
 lappend flags {u_reg_file.full_cycle$_SDFF_PP0_} "full cycle"
 foreach {register label} $flags {
   lassign [flag_net $register] net inverted
-  set loads [eco_loads $net]
-  set loads [lsearch -all -inline -not -glob $loads */SI]
+  set loads [lsearch -all -inline -not -glob [eco_loads $net] */SI]
   lassign [eco_place [file dirname [lindex $loads 0]]] x y
-  set gated [eco_new_net "eco_counted_[regsub -all {[^a-z0-9]+} $label _]"]
+  set freeze_input [expr {$y > [lindex [eco_place $freeze] 1] + 50000 ? $freeze_n_far : $freeze_n}]
+  set name [regsub -all {[^a-z0-9]+} $label _]
+  set gated [eco_new_net eco_counted_$name]
+  foreach load $loads {
+    eco_connect [file dirname $load] [file tail $load] $gated
+  }
   if {$inverted} {
     # counted_n = flag_n | freeze = ~(flag & freeze_n)
-    set inverter [eco_spare inv $x $y "$label"]
-    set flag [eco_new_net "eco_flag_[regsub -all {[^a-z0-9]+} $label _]"]
-    eco_connect $inverter A $net
-    eco_connect $inverter Y $flag
-    set gate [eco_spare nand2 $x $y "$label counted, inverted"]
-    foreach load $loads {
-      eco_connect [file dirname $load] [file tail $load] $gated
-    }
-    eco_connect $gate A $flag
-    eco_connect $gate B $freeze_n
-    eco_connect $gate Y $gated
+    set flag [eco_new_net eco_flag_$name]
+    eco_gate inv $x $y "$label" $flag $net
+    eco_gate nand2 $x $y "$label counted, inverted" $gated $flag $freeze_input
   } else {
     # counted = flag & freeze_n
-    set gate [eco_spare nand2 $x $y "$label counted, inverted"]
-    set counted_n [eco_new_net "eco_counted_n_[regsub -all {[^a-z0-9]+} $label _]"]
-    set inverter [eco_spare inv $x $y "$label counted"]
-    foreach load $loads {
-      eco_connect [file dirname $load] [file tail $load] $gated
-    }
-    eco_connect $gate A $net
-    eco_connect $gate B $freeze_n
-    eco_connect $gate Y $counted_n
-    eco_connect $inverter A $counted_n
-    eco_connect $inverter Y $gated
+    set counted_n [eco_new_net eco_counted_n_$name]
+    eco_gate nand2 $x $y "$label counted, inverted" $counted_n $net $freeze_input
+    eco_gate inv $x $y "$label counted" $gated $counted_n
   }
 }
 
 # PEAK LOAD
 # load = write | (live > peak & ~freeze) = load_before & (write | ~freeze)
 lassign [eco_place [$peak_compare getName]] x y
-set inverter [eco_spare inv $x $y "write strobe, inverted"]
 set write_strobe_n [eco_new_net eco_write_strobe_n]
-eco_connect $inverter A $write_strobe
-eco_connect $inverter Y $write_strobe_n
+eco_gate inv $x $y "write strobe, inverted" $write_strobe_n $write_strobe
 
-set gate [eco_spare nor2 $x $y "MERGE_PEAK write"]
 set peak_write [eco_new_net eco_peak_write]
-eco_connect $gate A $write_strobe_n
-eco_connect $gate B $peak_decode_n
-eco_connect $gate Y $peak_write
+eco_gate nor2 $x $y "MERGE_PEAK write" $peak_write $write_strobe_n $peak_decode_n
 
 set peak_loads_n [eco_loads $peak_load_n]
 set peak_loads [eco_loads $peak_load [list "[$peak_load_inverter getName]/A"]]
 set gate [eco_spare oai22 $x $y "peak load, inverted"]
 set gated_load_n [eco_new_net eco_peak_load_n]
-set inverter [eco_spare inv $x $y "peak load"]
 set gated_load [eco_new_net eco_peak_load]
 foreach load $peak_loads_n {
   eco_connect [file dirname $load] [file tail $load] $gated_load_n
@@ -184,17 +165,13 @@ eco_connect $gate A2 $peak_load
 eco_connect $gate B1 $peak_write
 eco_connect $gate B2 $freeze_n
 eco_connect $gate Y $gated_load_n
-eco_connect $inverter A $gated_load_n
-eco_connect $inverter Y $gated_load
+eco_gate inv $x $y "peak load" $gated_load $gated_load_n
 
 # CONTROL READ OF BIT 1
 # The OAI221 term of read_hold[1] that reads ID bit 1 takes ~(ID & bit 1 | CONTROL & freeze) in its place.
 lassign [eco_place [$read_1_term getName]] x y
-set gate [eco_spare nor2 $x $y "CONTROL read"]
 set control_read_net [eco_new_net eco_control_read]
-eco_connect $gate A $control_read_a2
-eco_connect $gate B $control_read_a3
-eco_connect $gate Y $control_read_net
+eco_gate nor2 $x $y "CONTROL read" $control_read_net $control_read_a2 $control_read_a3
 
 set gate [eco_spare aoi22 $x $y "read of ID bit 1 and CONTROL bit 1, inverted"]
 set read_term [eco_new_net eco_read_1_term_n]

@@ -126,6 +126,18 @@ proc eco_move_loads {from to {except {}}} {
 # one on reg_clk or on a gated leaf is never taken for a core register.
 set ::eco_flop_clock *
 proc eco_spare {kind x y {function ""}} {
+  lassign [eco_nearest $kind $x $y] name distance
+  eco_take $name $kind $distance $function
+  return $name
+}
+
+proc eco_take {name kind distance function} {
+  regexp {^spare_(\d+)_} $name -> group
+  lappend ::eco_taken [list $group $kind $name [[[eco_inst $name] getMaster] getName] $function \
+    [format %.1f [expr {$distance / double([[eco_block] getDbUnitsPerMicron])}]]]
+}
+
+proc eco_nearest {kind x y} {
   set best {}
   foreach inst [[eco_block] getInsts] {
     set name [$inst getName]
@@ -142,9 +154,45 @@ proc eco_spare {kind x y {function ""}} {
     error "eco: no free spare of kind $kind"
   }
   lassign $best inst distance group
-  lappend ::eco_taken [list $group $kind [$inst getName] [[$inst getMaster] getName] $function \
-    [format %.1f [expr {$distance / double([[eco_block] getDbUnitsPerMicron])}]]]
-  return [$inst getName]
+  return [list [$inst getName] $distance]
+}
+
+# Gates of a function from the nearest spare that can serve it: an inverter from an INV, or from a NAND2 or
+# NOR2 with both inputs on one net; a NAND2 from a NAND2 or from an OAI22 with each pair of inputs on one
+# net; a NOR2 from a NOR2 or from an AOI22 so tied. The output net is given, then the input nets.
+set ::eco_forms {
+  inv   {inv {A} nand2 {{A B}} nor2 {{A B}}}
+  nand2 {nand2 {A B} oai22 {{A1 A2} {B1 B2}}}
+  nor2  {nor2 {A B} aoi22 {{A1 A2} {B1 B2}}}
+}
+
+# A tied form counts 10 um farther than its own kind, so that a group's cells of the kind go first.
+proc eco_gate {function x y label output args} {
+  set best {}
+  set penalty 0
+  foreach {kind groups} [dict get $::eco_forms $function] {
+    set found [expr {[catch { eco_nearest $kind $x $y } found] ? "" : $found}]
+    set extra $penalty
+    set penalty [expr {10 * [[eco_block] getDbUnitsPerMicron]}]
+    if {$found eq ""} continue
+    lassign $found name distance
+    set distance [expr {$distance + $extra}]
+    if {$best eq "" || $distance < [lindex $best 1]} {
+      set best [list $name $distance $kind $groups]
+    }
+  }
+  if {$best eq ""} {
+    error "eco: no free spare serves $function"
+  }
+  lassign $best name distance kind groups
+  eco_take $name $kind $distance $label
+  foreach pins $groups net $args {
+    foreach pin $pins {
+      eco_connect $name $pin $net
+    }
+  }
+  eco_connect $name Y $output
+  return $name
 }
 
 # The middle of an instance, in database units

@@ -18,3 +18,68 @@ $(REV_C_DESIGNS) &: $(REV_C)/.sources.sum
 	for patch in $(REV_C_PATCHES); do patch -s -d $(REV_C_SRC) -p1 --no-backup-if-mismatch < $$patch || exit 1; done
 	python3 scripts/rev_c_design.py --source design.json --root $(REV_C_SRC) --out $(REV_C)/design.json
 	python3 scripts/rev_c_design.py --source designs/gongga_mcl_1200.json --root $(REV_C_SRC) --out $(REV_C)/design_1200.json
+
+# PATCHED RTL, SYNTHESIZED
+# The same synthesis as the base top's, on the patched copy. The layout never takes this netlist: the ECO stage
+# reads from it which cones differ, and equivalence compares the patched layout with it.
+REV_C_RTL = $(shell python3 scripts/design_files.py $(REV_C)/design.json)
+
+$(REV_C)/.synth.sum: $(REV_C_DESIGNS) FORCE | $(SLICE_VIEWS)/mcl_slice_slow.lib $(SLICE_VIEWS)/mcl_slice_fast.lib
+	@$(STAMP) $@ $(REV_C_RTL) $(TOP_SDC) $(SLICE_LIBS) tools/synth.tcl tools/tools.mk
+
+$(REV_C)/1_synth.v: $(REV_C)/.synth.sum
+	@mkdir -p $(REV_C)/logs $(REV_C)/reports
+	rm -rf $(REV_C)/synth_stages
+	SYNTH_BLACKBOXES=mcl_slice SYNTH_KEEP_MODULES=mcl_reset_sync SYNTH_EXTRA_LIBS="$(filter %_slow.lib,$(SLICE_LIBS))" \
+	$(SYNTH) gongga_mcl $@ constraints/gongga_mcl.func.sdc $(REV_C)/synth_stages $(REV_C)/reports $(REV_C_RTL) \
+	  2>&1 | tee $(REV_C)/logs/1_synth.log
+
+# METAL-ONLY ECO STAGE
+# The stage starts from the release 1.2 top rebuilt from the checkout, and stops unless check-base finds both
+# levels equal to the committed digest in every cell, base layer and metal layer. The endpoints whose logic
+# differs between the two syntheses must be exactly those listed in eco/rev_c/endpoints.txt, and after the
+# patch the same endpoints, and no other, must differ between the base layout's netlist and the patched one.
+REV_C_FLOW := flow/common/stage.tcl flow/common/scan.tcl flow/common/metal_eco.tcl flow/gongga_mcl/setup.tcl $(TOP_SDC)
+REV_C_CONES := python3 scripts/eco/cones.py --top gongga_mcl --hold scan_en=0 --hold test_mode=0 \
+  --expect eco/rev_c/endpoints.txt
+REV_C_ROUTE_LAYERS := M2-M4
+
+.PHONY: rev-c rev-c-base-check
+rev-c: $(REV_C)/6_final.gds
+
+$(REV_C)/base_check.txt: $(TOP)/6_final.gds $(SLICE)/6_final.gds $(wildcard base/*.digest.gz)
+	@mkdir -p $(REV_C)
+	$(MAKE) --no-print-directory check-base > $@.tmp 2>&1 || { cat $@.tmp; exit 1; }
+	mv $@.tmp $@
+	cat $@
+
+$(REV_C)/.patch.sum: $(REV_C)/base_check.txt $(REV_C)/1_synth.v FORCE
+	@$(STAMP) $@ $(filter-out FORCE,$^) $(TOP)/6_final.odb eco/rev_c/freeze.tcl eco/rev_c/endpoints.txt \
+	  scripts/eco/cones.py $(REV_C_FLOW) flow/gongga_mcl/rev_c_patch.tcl
+
+$(REV_C)/7_1_patch.def: $(REV_C)/.patch.sum
+	@mkdir -p $(REV_C)/logs $(REV_C)/reports
+	$(REV_C_CONES) --base $(TOP)/1_synth.v --new $(REV_C)/1_synth.v --out $(REV_C)/reports/cones_synthesis.txt
+	ECO_EDITS=eco/rev_c/freeze.tcl $(PNR) flow/gongga_mcl/rev_c_patch.tcl 2>&1 | tee $(REV_C)/logs/7_1_patch.log
+	$(REV_C_CONES) --base $(TOP)/6_final.v --new $(REV_C)/7_1_patch.v --out $(REV_C)/reports/cones_layout.txt \
+	  --rename "$$(awk -F'\t' '$$5 == "freeze register" { print $$3 }' $(REV_C)/eco/spares_taken.tsv)=u_reg_file.freeze"
+
+$(REV_C)/.route.sum: $(REV_C)/7_1_patch.def FORCE
+	@$(STAMP) $@ $< $(REV_C_FLOW) flow/gongga_mcl/rev_c_route.tcl flow/gongga_mcl/rev_c.mk
+
+$(REV_C)/7_2_scratch.def: $(REV_C)/.route.sum
+	ECO_ROUTE_LAYERS=$(REV_C_ROUTE_LAYERS) $(PNR) flow/gongga_mcl/rev_c_route.tcl 2>&1 | tee $(REV_C)/logs/7_2_route.log
+
+$(REV_C)/7_3_spliced.def: $(REV_C)/7_2_scratch.def scripts/eco/splice_nets.py
+	python3 scripts/eco/splice_nets.py --patched $(REV_C)/7_1_patch.def --routed $< \
+	  --nets $(REV_C)/eco/touched_nets.txt --out $@
+
+$(REV_C)/.final.sum: $(REV_C)/7_3_spliced.def $(TOP)/extraction.rules FORCE
+	@$(STAMP) $@ $(filter-out FORCE,$^) $(REV_C_FLOW) flow/gongga_mcl/rev_c_final.tcl
+
+$(REV_C)/6_final.def: $(REV_C)/.final.sum
+	$(PNR) flow/gongga_mcl/rev_c_final.tcl 2>&1 | tee $(REV_C)/logs/6_final.log
+
+$(REV_C)/6_final.gds: $(REV_C)/6_final.def $(SLICE_VIEWS)/mcl_slice.gds flow/gongga_mcl/stream_gds.py
+	python3 flow/gongga_mcl/stream_gds.py --def $< --slice-lef $(SLICE_LEF) --slice-gds $(SLICE_VIEWS)/mcl_slice.gds \
+	  --out $@ 2>&1 | tee $(REV_C)/logs/6_gds.log

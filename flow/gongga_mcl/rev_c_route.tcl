@@ -41,10 +41,10 @@ foreach net [$block getNets] {
         if {$via eq "NULL"} {
           set via [$shape getVia]
         }
-        odb::dbSBox_create $special $via $x $y ROUTED
+        odb::dbSBox_create $special $via $x $y NONE
       } else {
         set box [$shape getBox]
-        odb::dbSBox_create $special [$shape getTechLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax] ROUTED
+        odb::dbSBox_create $special [$shape getTechLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax] NONE
       }
       incr shapes
     }

@@ -239,7 +239,7 @@ def main():
     parser.add_argument("--out", required=True)
     parser.add_argument("--vectors", type=int, default=16384)
     parser.add_argument("--rename", action="append", default=[],
-                        help="NEW=NAME: a register of the new netlist stands for NAME of the base's")
+                        help="CELL=NAME: a register cell, in either netlist, is compared as the register NAME")
     parser.add_argument("--hold", action="append", default=[],
                         help="PORT=0 or PORT=1: an input held in both netlists, as scan and test mode in function")
     parser.add_argument("--expect", help="file that lists the endpoints that must differ, one per line")
@@ -248,7 +248,7 @@ def main():
     functions = read_functions()
     renames = dict(item.split("=", 1) for item in args.rename)
     holds = {port: value == "1" for port, value in (item.split("=", 1) for item in args.hold)}
-    base = Netlist(args.base, args.top, functions, args.vectors, 1, {}, holds).endpoints()
+    base = Netlist(args.base, args.top, functions, args.vectors, 1, renames, holds).endpoints()
     new = Netlist(args.new, args.top, functions, args.vectors, 1, renames, holds).endpoints()
     changed = sorted(key for key in set(base) & set(new) if base[key] != new[key])
     added = sorted(set(new) - set(base))
