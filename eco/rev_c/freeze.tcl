@@ -141,30 +141,35 @@ foreach {register label} $flags {
 }
 
 # PEAK LOAD
-# load = write | (live > peak & ~freeze) = load_before & (write | ~freeze)
+# load = write | (live > peak & ~freeze) = load_before & (write | ~freeze). The compare arrives late, so the
+# term (write | ~freeze) is made ahead, one NAND2 joins it to the compare, and a strong buffer carries the
+# inverted load to the six next states.
 lassign [eco_place [$peak_compare getName]] x y
-set write_strobe_n [eco_new_net eco_write_strobe_n]
-eco_gate inv $x $y "write strobe, inverted" $write_strobe_n $write_strobe
+set peak_decode [eco_new_net eco_peak_decode]
+eco_gate inv $x $y "MERGE_PEAK address" $peak_decode $peak_decode_n
 
-set peak_write [eco_new_net eco_peak_write]
-eco_gate nor2 $x $y "MERGE_PEAK write" $peak_write $write_strobe_n $peak_decode_n
+set peak_write_n [eco_new_net eco_peak_write_n]
+eco_gate nand2 $x $y "MERGE_PEAK write, inverted" $peak_write_n $write_strobe $peak_decode
+
+set peak_enable [eco_new_net eco_peak_enable]
+eco_gate nand2 $x $y "MERGE_PEAK write or not frozen" $peak_enable $peak_write_n $freeze_net
 
 set peak_loads_n [eco_loads $peak_load_n]
 set peak_loads [eco_loads $peak_load [list "[$peak_load_inverter getName]/A"]]
-set gate [eco_spare oai22 $x $y "peak load, inverted"]
 set gated_load_n [eco_new_net eco_peak_load_n]
+eco_gate nand2 $x $y "peak load, inverted" $gated_load_n $peak_load $peak_enable
+
+set buffer [eco_spare buf $x $y "peak load, inverted, to the next states"]
+set gated_load_n_far [eco_new_net eco_peak_load_n_far]
+eco_connect $buffer A $gated_load_n
+eco_connect $buffer Y $gated_load_n_far
 set gated_load [eco_new_net eco_peak_load]
 foreach load $peak_loads_n {
-  eco_connect [file dirname $load] [file tail $load] $gated_load_n
+  eco_connect [file dirname $load] [file tail $load] $gated_load_n_far
 }
 foreach load $peak_loads {
   eco_connect [file dirname $load] [file tail $load] $gated_load
 }
-eco_connect $gate A1 $peak_load
-eco_connect $gate A2 $peak_load
-eco_connect $gate B1 $peak_write
-eco_connect $gate B2 $freeze_n
-eco_connect $gate Y $gated_load_n
 eco_gate inv $x $y "peak load" $gated_load $gated_load_n
 
 # CONTROL READ OF BIT 1
