@@ -47,7 +47,6 @@ set peak_load_n [eco_pin_net [$peak_next getName] A3]
 set peak_load_inverter [eco_driver $peak_load_n INV*]
 set peak_load [eco_pin_net [$peak_load_inverter getName] A]
 set peak_compare [eco_driver $peak_load OAI32*]
-set peak_decode_n [eco_pin_net [$peak_compare getName] A3]
 
 # The flags' nets into the adders: each flag's output through its buffers and inverters, leaving its scan load
 proc flag_net {register} {
@@ -80,16 +79,20 @@ lassign [eco_place $scan_enable] x y
 set freeze [eco_spare flop $x $y "freeze register"]
 set freeze_n [eco_pin_net $freeze QN]
 
-set freeze_net [eco_new_net eco_freeze]
-eco_gate inv $x $y "freeze" $freeze_net $freeze_n
-
-# The flags' gates stand by the adders, 90 um up the spine, so freeze_n goes there through a strong buffer.
+# The flop's output keeps its scan load and drives two strong buffers: one for the gates by the register file,
+# one for the flags' gates by the adders, 90 um up the spine.
 lassign [eco_place $freeze] x y
 set buffer [eco_spare buf $x $y "freeze_n up the spine"]
 set freeze_n_far [eco_new_net eco_freeze_n_far]
 eco_connect $buffer A $freeze_n
 eco_connect $buffer Y $freeze_n_far
+set buffer [eco_spare buf $x $y "freeze_n by the register file"]
+set freeze_n_near [eco_new_net eco_freeze_n_near]
+eco_connect $buffer A $freeze_n
+eco_connect $buffer Y $freeze_n_near
 lassign [eco_place $scan_enable] x y
+set freeze_net [eco_new_net eco_freeze]
+eco_gate inv $x $y "freeze" $freeze_net $freeze_n_near
 
 # Next state: reset ? 0 : (CONTROL write ? wdata[1] : freeze)
 set control_write [eco_new_net eco_control_write]
@@ -121,7 +124,7 @@ foreach {register label} $flags {
   lassign [flag_net $register] net inverted
   set loads [lsearch -all -inline -not -glob [eco_loads $net] */SI]
   lassign [eco_place [file dirname [lindex $loads 0]]] x y
-  set freeze_input [expr {$y > [lindex [eco_place $freeze] 1] + 50000 ? $freeze_n_far : $freeze_n}]
+  set freeze_input [expr {$y > [lindex [eco_place $freeze] 1] + 50000 ? $freeze_n_far : $freeze_n_near}]
   set name [regsub -all {[^a-z0-9]+} $label _]
   set gated [eco_new_net eco_counted_$name]
   foreach load $loads {
@@ -141,36 +144,21 @@ foreach {register label} $flags {
 }
 
 # PEAK LOAD
-# load = write | (live > peak & ~freeze) = load_before & (write | ~freeze). The compare arrives late, so the
-# term (write | ~freeze) is made ahead, one NAND2 joins it to the compare, and a strong buffer carries the
-# inverted load to the six next states.
-lassign [eco_place [$peak_compare getName]] x y
-set peak_decode [eco_new_net eco_peak_decode]
-eco_gate inv $x $y "MERGE_PEAK address" $peak_decode $peak_decode_n
-
-set peak_write_n [eco_new_net eco_peak_write_n]
-eco_gate nand2 $x $y "MERGE_PEAK write, inverted" $peak_write_n $write_strobe $peak_decode
-
-set peak_enable [eco_new_net eco_peak_enable]
-eco_gate nand2 $x $y "MERGE_PEAK write or not frozen" $peak_enable $peak_write_n $freeze_net
-
-set peak_loads_n [eco_loads $peak_load_n]
-set peak_loads [eco_loads $peak_load [list "[$peak_load_inverter getName]/A"]]
-set gated_load_n [eco_new_net eco_peak_load_n]
-eco_gate nand2 $x $y "peak load, inverted" $gated_load_n $peak_load $peak_enable
-
-set buffer [eco_spare buf $x $y "peak load, inverted, to the next states"]
-set gated_load_n_far [eco_new_net eco_peak_load_n_far]
-eco_connect $buffer A $gated_load_n
-eco_connect $buffer Y $gated_load_n_far
-set gated_load [eco_new_net eco_peak_load]
-foreach load $peak_loads_n {
-  eco_connect [file dirname $load] [file tail $load] $gated_load_n_far
+# load = write | ~(compare_1 | compare_2), and the compare's inputs from the live count arrive late. The live
+# count has no bits 5 and 4, so the compare is false whenever peak bit 4 is set: freeze clears that bit's
+# inverted copy into the OAI211 of the second compare term, on the peak's early side, and the late path keeps
+# its cells. Then load = write | (live > peak & ~freeze).
+set compare_2_term [eco_driver [eco_pin_net [$peak_compare getName] B2] OAI211*]
+set peak_4_n [eco_pin_net {u_reg_file.merge_peak[4]$_SDFFE_PP0P_} QN]
+if {[[eco_pin_net [$compare_2_term getName] B] getName] ne [$peak_4_n getName]} {
+  error "eco: [$compare_2_term getName] does not take peak bit 4 on its B input"
 }
-foreach load $peak_loads {
-  eco_connect [file dirname $load] [file tail $load] $gated_load
-}
-eco_gate inv $x $y "peak load" $gated_load $gated_load_n
+lassign [eco_place [$compare_2_term getName]] x y
+set peak_4_frozen [eco_new_net eco_peak_4_or_freeze]
+eco_gate nand2 $x $y "peak bit 4 or freeze" $peak_4_frozen $peak_4_n $freeze_n_near
+set peak_4_compared [eco_new_net eco_peak_4_n_compared]
+eco_gate inv $x $y "peak bit 4 inverted, cleared by freeze, into the compare" $peak_4_compared $peak_4_frozen
+eco_connect [$compare_2_term getName] B $peak_4_compared
 
 # CONTROL READ OF BIT 1
 # The OAI221 term of read_hold[1] that reads ID bit 1 takes ~(ID & bit 1 | CONTROL & freeze) in its place.
