@@ -11,10 +11,30 @@ def moved(path, root):
     return path
 
 
+# The sign-off bench takes at most twelve runs and the base already has twelve, so each line of the
+# list names a base run by its tests and the revision C tests that run after them in the same run.
+def added_tests(plusargs, listing):
+    plusargs = list(plusargs)
+    with open(listing) as handle:
+        for number, line in enumerate(handle, 1):
+            fields = line.split()
+            if not fields:
+                continue
+            if len(fields) != 2:
+                raise SystemExit(f"rev_c_design: {listing}:{number}: expected a base run and the tests it adds")
+            base, extra = fields
+            entry = f"+test={base}"
+            if entry not in plusargs:
+                raise SystemExit(f"rev_c_design: {listing}:{number}: no base run {entry}")
+            plusargs[plusargs.index(entry)] = f"{entry}+{extra}"
+    return plusargs
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--source", required=True, help="the base design description")
     parser.add_argument("--root", required=True, help="folder that holds the patched rtl/ and tb/")
+    parser.add_argument("--tests", help="list of the tests that revision C adds to the base runs")
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
 
@@ -26,6 +46,8 @@ def main():
     for path in design["files"] + design["bench"]["files"] + [design["model"]]:
         if not os.path.isfile(path):
             raise SystemExit(f"rev_c_design: {path} is missing")
+    if args.tests:
+        design["bench"]["plusargs"] = added_tests(design["bench"]["plusargs"], args.tests)
 
     os.makedirs(os.path.dirname(os.path.abspath(args.out)), exist_ok=True)
     with open(args.out, "w") as handle:
