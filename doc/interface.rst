@@ -442,6 +442,8 @@ The host raises ``rp_req`` with ``rp_write``, ``rp_addr`` and ``rp_wdata`` stabl
 The host keeps the request fields stable until ``rp_ack`` is high.
 An access takes a few cycles of each clock, because it crosses into ``core_clk`` and back.
 
+The registers are those of revision B (release 1.2) and revision C alike, except where the table gives a row for each.
+
 .. list-table::
    :header-rows: 1
 
@@ -451,15 +453,25 @@ An access takes a few cycles of each clock, because it crosses into ``core_clk``
      - Reset
      - Description
    * - 0x00
-     - ``ID``
+     - ``ID``, revision B
      - RO
      - 0x4D434C02
      - Block identifier. Bits 7:0 are the revision, read from the revision cells
+   * - 0x00
+     - ``ID``, revision C
+     - RO
+     - 0x4D434C03
+     - Block identifier. Bits 7:0 are the revision, read from the revision cells
    * - 0x04
-     - ``CONTROL``
+     - ``CONTROL``, revision B
      - RW
      - 0
      - Bit 0 ``scan``: enables the expiry scan
+   * - 0x04
+     - ``CONTROL``, revision C
+     - RW
+     - 0
+     - Bit 0 ``scan``: enables the expiry scan. Bit 1 ``freeze``: the merge table counters take no increment (section Freeze)
    * - 0x08
      - ``TICK_DIV``
      - RW
@@ -537,12 +549,28 @@ The three counters let the control plane see how often and how long the merge ta
 A core reset clears all three.
 A register port reset leaves them counting.
 
+Freeze
+~~~~~~
+
+Revision C adds ``CONTROL.freeze``, so that the host can read the three counters as one snapshot although it reads them one access at a time.
+
+* While ``freeze`` is set, ``FULL_REPLIES``, ``FULL_CYCLES`` and ``MERGE_PEAK`` take no increment. FULL replies and full cycles are not counted, and ``MERGE_PEAK`` does not follow the live count.
+* A write to a counter while ``freeze`` is set still clears it or loads it, with an increment of zero. ``FULL_REPLIES`` and ``FULL_CYCLES`` then read 0, and ``MERGE_PEAK`` the count of entries live or draining in the cycle of the write.
+* All three counters stop at one core clock edge, and start again at one edge. No increment counted by one of them before that edge is left out by another, and none after it is taken.
+* A core reset clears ``freeze``. A register port reset leaves it as it was.
+* A write to ``CONTROL`` sets both bits, ``scan`` from bit 0 and ``freeze`` from bit 1, and a read returns both. The expiry scan runs while ``scan`` is set, whatever ``freeze`` is.
+
+Seen at the ports, the edge at which the counters stop (the first edge that adds nothing) lies after the rise of ``rp_req`` and no later than the last core clock edge before the rise of ``rp_ack`` of the write that sets ``freeze``.
+The edge at which they start again lies in the same window of the write that clears it.
+Where in its window the edge falls is not defined, and a host must not rely on it.
+A read of the three counters between the ``rp_ack`` of the freeze and the next write of ``CONTROL`` returns the counts of one stretch of core clock cycles, from the start edge to the cycle before the stop edge.
+
 Revision
 ~~~~~~~~
 
 ``ID`` bits 7:0 give the revision of the metal layers.
 Each bit is driven by one of a pair of tie cells placed side by side, so that a change of the lowest metal layers alone can switch it.
-This revision reads 0x02.
+Revision B (release 1.2) reads 0x02, and revision C reads 0x03, with bit 0 moved from its tie-low cell to its tie-high cell.
 
 Resets
 ------
