@@ -83,6 +83,27 @@ The spine grows by 462 cells in synthesis (16,500 to 16,962 in the cell mix of `
 The slice grows by 30 cells (13,892 to 13,922, with the same 4,848 registers), and its placement at 833 ps (``make place-slice``) still meets setup at the slow corner.
 The die outline above is unchanged. The layout was rebuilt with these changes and the spare cells (run spare-3, commit 8e6a6db), and its whole sign-off in both grades is still to run.
 
+Revision C
+~~~~~~~~~~
+
+Revision C (release 1.3) is the first fix on the revision B base.
+The control plane sizes a derivative from the ratio ``FULL_REPLIES`` / ``FULL_CYCLES`` and from ``MERGE_PEAK``, and it reads them one register access at a time.
+On a busy switch the table fills and drains between those accesses, so the three values come from different instants and their ratio means little.
+Revision C adds ``CONTROL.freeze``, which stops all three counters at one core clock edge, so that the host reads one snapshot and then clears the counters and the bit to start the next stretch (Gongga-MCL interface, section Freeze).
+``ID`` reads 0x4D434C03.
+No latency changes (hit 20, install 5, merge 6 cycles), and the slice does not change at all.
+
+In the register file the bit gates the counters' registered event flags (the four FULL flags and the flag for a full table) and the load of ``MERGE_PEAK``.
+The FULL flags and the peak's compare reach the counters in the same cycle, so one gate edge stops and starts all three together.
+A counter written while frozen takes the gated increment, which is zero, and ``MERGE_PEAK`` still loads the live count.
+The bit sits in the register file beside ``scan`` and is reset by the core reset only.
+
+Revision C is built as a metal-only ECO on release 1.2.
+The RTL and testbench of release 1.2 stay as released in ``rtl/`` and ``tb/``, and revision C's changes to them are unified diffs in ``eco/rev_c`` (``rtl.patch`` and ``tb.patch``).
+``make rev-c-sources`` applies them to a copy under ``build/rev_c/src`` and writes revision C's design descriptions beside it, with the freeze tests added to the bench's runs from ``eco/rev_c/tests.txt``.
+The change is made from the spare cells of release 1.2 and in the metal layers alone, so every base layer, cell place and pin of release 1.2 stays, and revision C has sign-off configurations of its own for both grades (``gongga_mcl_rev_c`` and ``gongga_mcl_rev_c_1200``).
+The physical side of the ECO is described in the slice physical design notes (Gongga-MCL slice physical design, section Metal-only ECO).
+
 Slice
 -----
 
