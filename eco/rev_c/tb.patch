@@ -210,9 +210,9 @@
 +    check_frozen(what);
 +  endtask
 +
-+  // Misses of one key at every edge from each pair, the two slices of a pair taking turns, so that
-+  // every edge counts four FULL replies. Every seventh edge leaves one pair out, and the count of a
-+  // stretch then tells where it lies.
++  // Misses of one key at every edge from each pair, the two slices of a pair taking turns, so that an
++  // edge counts four FULL replies. Every third edge leaves out some pairs by a fixed pattern, so that
++  // the count of a stretch tells where it starts and stops.
 +  function automatic void train_start();
 +    for (int s = 0; s < 8; s++)
 +      train_slice_edge[s] = -100;
@@ -227,7 +227,7 @@
 +    train_start();
 +    for (int k = 0; k < length; k++)
 +      for (int pair = 0; pair < 4; pair++)
-+        if (k % 7 != 3 || pair != (k / 7) % 4)
++        if (k % 3 != 1 || !((k * 7 + 3) % 16 & (1 << pair)))
 +          train.push_back(lookup(2 * pair + k % 2, net, ip(10, net, 32 + k % 200, 16 * pair + 1), -1,
 +                                 first + k, 4));
 +  endtask
