@@ -8,11 +8,16 @@ CHECK_THREADS := 3
 CHECK_SLICE_LEF := build/mcl_slice/views/mcl_slice.lef
 CHECK_SRAM_MODELS := models/fakeram_256x64.v models/fakeram_256x128.v models/fakeram7_256x32.v
 
+# The top's build folder, which CHECK_TOP_BUILD=build/rev_c (with CHECKS set to another output folder) turns to
+# another build of the same top. The slice is always release 1.2's.
+CHECK_TOP_BUILD := build/gongga_mcl
+CHECK_TOP_CHAINS := $(CHECK_TOP_BUILD)/scan_chains.tsv
+
 # Until the top is routed, the flat runs take its clock-tree layout with parasitics estimated from placement.
 CHECK_ESTIMATES := $(CHECKS)/top_estimates
-CHECK_TOP_NETLIST := $(if $(wildcard build/gongga_mcl/6_final.v),build/gongga_mcl/6_final.v,$(CHECK_ESTIMATES)/4_cts.v)
-CHECK_TOP_DEF := $(if $(wildcard build/gongga_mcl/6_final.def),build/gongga_mcl/6_final.def,build/gongga_mcl/4_cts.def)
-CHECK_FLAT := CHECK_ESTIMATES=$(CHECK_ESTIMATES)
+CHECK_TOP_NETLIST := $(if $(wildcard $(CHECK_TOP_BUILD)/6_final.v),$(CHECK_TOP_BUILD)/6_final.v,$(CHECK_ESTIMATES)/4_cts.v)
+CHECK_TOP_DEF := $(if $(wildcard $(CHECK_TOP_BUILD)/6_final.def),$(CHECK_TOP_BUILD)/6_final.def,$(CHECK_TOP_BUILD)/4_cts.def)
+CHECK_FLAT := CHECK_TOP_BUILD=$(CHECK_TOP_BUILD) CHECK_ESTIMATES=$(CHECK_ESTIMATES)
 
 # SPEED GRADES
 # The functional SDC takes the core period from CORE_PERIOD. Every check that reads it runs once at each
@@ -27,12 +32,13 @@ checks: check-flat-timing check-clock-tree check-utilization check-slvt check-ch
 # The checks read the flow's outputs as they stand and never name them as prerequisites, which would make
 # them rebuild the layouts. A missing output fails the check.
 check-estimates:
-ifeq ($(wildcard build/gongga_mcl/6_final.v),)
-	@test -s build/gongga_mcl/4_cts.def || { echo "missing build/gongga_mcl/4_cts.def"; exit 1; }
+ifeq ($(wildcard $(CHECK_TOP_BUILD)/6_final.v),)
+	@test -s $(CHECK_TOP_BUILD)/4_cts.def || { echo "missing $(CHECK_TOP_BUILD)/4_cts.def"; exit 1; }
 	@mkdir -p $(CHECK_ESTIMATES)
-	if [ ! -s $(CHECK_ESTIMATES)/4_cts.v ] || [ build/gongga_mcl/4_cts.def -nt $(CHECK_ESTIMATES)/4_cts.v ] \
+	if [ ! -s $(CHECK_ESTIMATES)/4_cts.v ] || [ $(CHECK_TOP_BUILD)/4_cts.def -nt $(CHECK_ESTIMATES)/4_cts.v ] \
 	  || [ scripts/checks/top_parasitics.tcl -nt $(CHECK_ESTIMATES)/4_cts.v ]; then \
-	  CHECK_OUT=$(CHECK_ESTIMATES) $(PNR) scripts/checks/top_parasitics.tcl > $(CHECKS)/top_estimates.log 2>&1 \
+	  CHECK_TOP_BUILD=$(CHECK_TOP_BUILD) CHECK_OUT=$(CHECK_ESTIMATES) $(PNR) scripts/checks/top_parasitics.tcl \
+	    > $(CHECKS)/top_estimates.log 2>&1 \
 	    || { tail -5 $(CHECKS)/top_estimates.log; exit 1; }; \
 	fi
 endif
@@ -75,7 +81,7 @@ check-clock-tree: check-estimates
 	  out=$(CLOCK_TREE_OUT)/$$period; mkdir -p $$out; \
 	  CORE_PERIOD=$$period $(CHECK_FLAT) CHECK_CORNER=$$corner $(if $(CLOCK_TREE_SDC),CHECK_SDC=$(CLOCK_TREE_SDC)) \
 	    CHECK_OUT=$$out $(PNR) scripts/checks/clock_tree.tcl > $$out/$$corner.log 2>&1 || status=1; \
-	  { grep "^flat: core_clk" $$out/$$corner.log; sed -n '/^group/,$$p' $$out/$$corner.log | grep -v "^\[\|^read \|^wrote "; \
+	  { grep "^flat: \(top\|core_clk\)" $$out/$$corner.log; sed -n '/^group/,$$p' $$out/$$corner.log | grep -v "^\[\|^read \|^wrote "; \
 	    grep "^Error" $$out/$$corner.log; } | sed "s/^/$$period ps: /"; \
 	done; done; exit $$status
 
@@ -127,18 +133,19 @@ check-channels-bad:
 
 # SCAN SHIFT
 # The slice's routed netlist with its 16 chains, and the top's netlist with the spine's chains, the slices
-# standing as empty blocks.
+# standing as empty blocks. CHECK_SCAN_LEVELS picks the levels, and CHECK_TOP_CHAINS the top's chain listing.
 CHECK_SCAN_SLICE := --netlist build/mcl_slice/6_final.v --top mcl_slice --clocks core_clk --resets core_rst_n \
   --scan-in scan_in --scan-out scan_out --memory-models $(CHECK_SRAM_MODELS)
 CHECK_SCAN_TOP := --netlist $(CHECK_TOP_NETLIST) --top gongga_mcl --clocks core_clk,reg_clk \
   --resets core_rst_n,reg_rst_n --scan-in scan_in_sp --scan-out scan_out_sp --block mcl_slice build/mcl_slice/6_final.v
+CHECK_SCAN_slice := $(CHECK_SCAN_SLICE) --chains build/mcl_slice/scan_chains.tsv
+CHECK_SCAN_top := $(CHECK_SCAN_TOP) --chains $(CHECK_TOP_CHAINS)
+CHECK_SCAN_LEVELS := slice top
 
 check-scan: check-estimates
-	python3 scripts/checks/scan_shift.py $(CHECK_SCAN_SLICE) --chains build/mcl_slice/scan_chains.tsv \
-	  --out $(CHECKS)/scan_slice
-	python3 scripts/checks/scan_shift.py $(CHECK_SCAN_TOP) --chains build/gongga_mcl/scan_chains.tsv \
-	  --out $(CHECKS)/scan_top
-	status=0; for level in slice top; do \
+	$(foreach level,$(CHECK_SCAN_LEVELS),python3 scripts/checks/scan_shift.py $(CHECK_SCAN_$(level)) \
+	  --out $(CHECKS)/scan_$(level) &&) true
+	status=0; for level in $(CHECK_SCAN_LEVELS); do \
 	  $(call SIM_TOP,$(CHECKS)/scan_$$level/files.f,scan_shift_tb) > $(CHECKS)/scan_$$level/sim.log 2>&1 || status=1; \
 	  grep "^SCAN" $(CHECKS)/scan_$$level/sim.log | sed "s/^/$$level: /"; \
 	  grep -q "^SCAN PASS" $(CHECKS)/scan_$$level/sim.log || status=1; \

@@ -29,12 +29,17 @@ proc read_flat_libraries {corners} {
 }
 
 # Opens both levels as one design with their parasitics, constrained for one mode. The routed top is used
-# where it exists, otherwise the clock-tree netlist with estimates from its placement.
+# where it exists, otherwise the clock-tree netlist with estimates from its placement. CHECK_TOP_BUILD names
+# another build of the top. Without CHECK_ESTIMATES there is no fallback, and a missing routed top fails.
 proc open_flat_design {mode {corners {slow fast}}} {
-  set top_netlist build/gongga_mcl/6_final.v
-  set top_spefs [dict create slow build/gongga_mcl/6_final.spef fast build/gongga_mcl/6_final.spef]
+  set top_build build/gongga_mcl
+  if {[info exists ::env(CHECK_TOP_BUILD)]} {
+    set top_build $::env(CHECK_TOP_BUILD)
+  }
+  set top_netlist $top_build/6_final.v
+  set top_spefs [dict create slow $top_build/6_final.spef fast $top_build/6_final.spef]
   set ::flat_source "routed top, extracted"
-  if {![file exists $top_netlist]} {
+  if {![file exists $top_netlist] && [info exists ::env(CHECK_ESTIMATES)]} {
     set estimates $::env(CHECK_ESTIMATES)
     set top_netlist $estimates/4_cts.v
     set top_spefs [dict create slow $estimates/4_cts_slow.spef fast $estimates/4_cts_fast.spef]
@@ -46,6 +51,8 @@ proc open_flat_design {mode {corners {slow fast}}} {
     require_file $path
   }
   puts "flat: $::flat_source"
+  puts "flat: top $top_netlist, [lsort -unique [dict values $top_spefs]]"
+  puts "flat: slice $slice_netlist, $slice_spef"
 
   read_flat_libraries $corners
   read_verilog $slice_netlist

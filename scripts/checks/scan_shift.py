@@ -202,7 +202,8 @@ def main():
         # Zero-delay run: the cells' timing is left to static timing
         out.write("+nospecify\n")
         out.write("\n".join(files) + "\n")
-    print(f"scan_shift: {sum(len(flops) for flops in chains.values())} flops in {len(chains)} chains, files in {args.out}")
+    print(f"scan_shift: {sum(len(flops) for flops in chains.values())} flops in {len(chains)} chains of {args.chains} "
+          f"through {args.netlist}, files in {args.out}")
 
 
 if __name__ == "__main__":

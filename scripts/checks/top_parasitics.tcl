@@ -7,7 +7,11 @@ file mkdir $out
 # TOP LAYOUT
 read_kit
 read_lef $slice_lef
-read_def build/gongga_mcl/4_cts.def
+set top_build build/gongga_mcl
+if {[info exists ::env(CHECK_TOP_BUILD)]} {
+  set top_build $::env(CHECK_TOP_BUILD)
+}
+read_def $top_build/4_cts.def
 source $kit/setRC.tcl
 
 # NETLIST AND ESTIMATES
