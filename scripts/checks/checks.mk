@@ -380,3 +380,27 @@ check-handoff-bad:
 	grep -q "regraded/gongga_mcl_1200.func.sdc sets core_clk to 889 ps, not to the grade's 833 ps" \
 	  $(HANDOFF_BAD)/regraded.log
 	grep -q "environment/gongga_mcl_1200.func.sdc reads the environment" $(HANDOFF_BAD)/environment.log
+
+# REVISION C
+# Revision C's patched top (build/rev_c) through every check that reads the top, with outputs in their own
+# folder. The slice is release 1.2's, so its checks are not repeated. The ECO moved no flop on or off a chain
+# and the freeze register is a spare flop that keeps its place on chain 11, so the shift runs against the base's
+# chain listing. The bus plan is written beside the other outputs and leaves doc/bus_plan.rst to release 1.2.
+# Every check runs even when one before it fails, and the target fails if any did.
+.PHONY: rev-c-checks
+REV_C_CHECKS := $(CHECKS)/rev_c
+REV_C_CHECK_TARGETS := check-flat-timing check-clock-tree check-scan check-bus-plan check-slvt check-channels
+REV_C_CHECK_SETTINGS := CHECK_TOP_BUILD=$(REV_C) CHECKS=$(REV_C_CHECKS) CHECK_SCAN_LEVELS=top \
+  CHECK_TOP_CHAINS=build/gongga_mcl/scan_chains.tsv BUS_PLAN_DOC=$(REV_C_CHECKS)/bus_plan.rst
+
+rev-c-checks:
+	@mkdir -p $(REV_C_CHECKS)
+	@failed=""; for target in $(REV_C_CHECK_TARGETS); do \
+	  echo "== $$target on $(REV_C)"; \
+	  $(MAKE) --no-print-directory $$target $(REV_C_CHECK_SETTINGS) 2>&1 | tee $(REV_C_CHECKS)/$$target.log \
+	    || failed="$$failed $$target"; \
+	done; \
+	for target in $(REV_C_CHECK_TARGETS); do \
+	  case " $$failed " in *" $$target "*) echo "rev_c: $$target FAILED";; *) echo "rev_c: $$target passed";; esac; \
+	done; \
+	[ -z "$$failed" ]
