@@ -6,6 +6,10 @@ set mode $::env(HANDOFF_MODE)
 set corners $::env(HANDOFF_CORNERS)
 set work $::env(HANDOFF_WORK)
 set views $::env(HANDOFF_OUT)
+# A revision of the design is read from its own build folder.
+if {[info exists ::env(HANDOFF_BUILD)]} {
+  set build $::env(HANDOFF_BUILD)
+}
 set sdc_file constraints/$design.$mode.sdc
 file mkdir $work $views
 

@@ -334,16 +334,22 @@ check-masks-bad:
 # its parasitics read into every instance, and the slice by itself, each with the hand-off SDC of both modes in
 # both grades. It times nothing, and fails on a missing view, an SDC that sources a file or reads the environment,
 # a core_clk at another period than the grade's, and any name that matches nothing.
+# HANDOFF_TOP_VIEWS and HANDOFF_TOP_NAME name another folder and file name of the top's views (a revision's),
+# and HANDOFF_CHECK_OUT the folder of the logs.
 .PHONY: check-handoff check-handoff-bad
 HANDOFF_CHECK = openroad -exit -no_splash -threads 2 scripts/checks/handoff.tcl
 HANDOFF_SESSIONS := slice:slow top:slow top:fast top:typical flat:slow
+HANDOFF_TOP_VIEWS := $(TOP_VIEWS)
+HANDOFF_TOP_NAME := gongga_mcl
+HANDOFF_CHECK_OUT := $(CHECKS)/handoff
 
 check-handoff:
 	status=0; for grade in $(HANDOFF_GRADES); do for session in $(HANDOFF_SESSIONS); do for mode in func shift; do \
-	  period=$${grade%:*}; mkdir -p $(CHECKS)/handoff/$$period; \
-	  log=$(CHECKS)/handoff/$$period/$${session/:/_}_$$mode.log; \
-	  CHECK_SLICE_VIEWS=$(SLICE_VIEWS) CHECK_TOP_VIEWS=$(TOP_VIEWS) CHECK_PERIOD=$$period CHECK_SUFFIX=$${grade#*:} \
-	    CHECK_SESSION=$${session%:*} CHECK_CORNER=$${session#*:} CHECK_MODE=$$mode $(HANDOFF_CHECK) > $$log 2>&1 || status=1; \
+	  period=$${grade%:*}; mkdir -p $(HANDOFF_CHECK_OUT)/$$period; \
+	  log=$(HANDOFF_CHECK_OUT)/$$period/$${session/:/_}_$$mode.log; \
+	  CHECK_SLICE_VIEWS=$(SLICE_VIEWS) CHECK_TOP_VIEWS=$(HANDOFF_TOP_VIEWS) CHECK_TOP_NAME=$(HANDOFF_TOP_NAME) \
+	    CHECK_PERIOD=$$period CHECK_SUFFIX=$${grade#*:} CHECK_SESSION=$${session%:*} CHECK_CORNER=$${session#*:} \
+	    CHECK_MODE=$$mode $(HANDOFF_CHECK) > $$log 2>&1 || status=1; \
 	  grep -E "^handoff|^Error" $$log | sed "s/^/$$period ps: /"; \
 	done; done; done; exit $$status
 

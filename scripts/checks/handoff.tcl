@@ -8,14 +8,19 @@ set slice_folder $::env(CHECK_SLICE_VIEWS)
 set top_folder $::env(CHECK_TOP_VIEWS)
 set period $::env(CHECK_PERIOD)
 set suffix $::env(CHECK_SUFFIX)
+set top_name gongga_mcl
+if {[info exists ::env(CHECK_TOP_NAME)]} {
+  set top_name $::env(CHECK_TOP_NAME)
+}
 
 # VIEWS
-# The grades share every view but the SDCs, whose names carry the grade's suffix.
+# The grades share every view but the SDCs, whose names carry the grade's suffix. A revision's top views carry
+# its own file name, and the design inside them is still gongga_mcl.
 set slice_views [dict create lef mcl_slice.lef gds mcl_slice.gds netlist mcl_slice.v parasitics mcl_slice.spef \
   slow mcl_slice_slow.lib fast mcl_slice_fast.lib typical mcl_slice_typical.lib \
   func mcl_slice$suffix.func.sdc shift mcl_slice$suffix.shift.sdc]
-set top_views [dict create gds gongga_mcl.gds netlist gongga_mcl.v parasitics gongga_mcl.spef \
-  func gongga_mcl$suffix.func.sdc shift gongga_mcl$suffix.shift.sdc]
+set top_views [dict create gds $top_name.gds netlist $top_name.v parasitics $top_name.spef \
+  func $top_name$suffix.func.sdc shift $top_name$suffix.shift.sdc]
 dict for {key file} $slice_views {
   dict set slice_views $key $slice_folder/$file
 }
