@@ -33,7 +33,8 @@ checks: check-flat-timing check-clock-tree check-utilization check-slvt check-ch
 # them rebuild the layouts. A missing output fails the check.
 check-estimates:
 ifeq ($(wildcard $(CHECK_TOP_BUILD)/6_final.v),)
-	@test -s $(CHECK_TOP_BUILD)/4_cts.def || { echo "missing $(CHECK_TOP_BUILD)/4_cts.def"; exit 1; }
+	@test -s $(CHECK_TOP_BUILD)/4_cts.def \
+	  || { echo "missing $(CHECK_TOP_BUILD)/6_final.v, and $(CHECK_TOP_BUILD)/4_cts.def for estimates"; exit 1; }
 	@mkdir -p $(CHECK_ESTIMATES)
 	if [ ! -s $(CHECK_ESTIMATES)/4_cts.v ] || [ $(CHECK_TOP_BUILD)/4_cts.def -nt $(CHECK_ESTIMATES)/4_cts.v ] \
 	  || [ scripts/checks/top_parasitics.tcl -nt $(CHECK_ESTIMATES)/4_cts.v ]; then \
