@@ -910,6 +910,31 @@ It fails on a missing view, an SDC that sources a file or reads the environment,
 In run make-signoff-6 all twenty sessions, ten in each grade, read the views of the release layouts with every name matched.
 On the first top of that run, whose reset buffers and the nets they drive shared their names, every session of the top failed, because the parasitics' node names of those nets read as pins of the buffers.
 
+Revision C, the metal-only fix on release 1.2, has views of its own top, which ``make handoff-rev-c`` writes into ``build/rev_c/views`` from the patched layout in ``build/rev_c``.
+The file names carry the revision, while the design, its ports and the GDS top cell keep the name ``gongga_mcl``, so the revision takes release 1.2's place in the chip without a change to the chip's netlist.
+The slice is unchanged, and its release 1.2 views serve both.
+
+.. list-table:: Revision C views
+   :header-rows: 1
+
+   * - File
+     - Contents
+   * - ``build/rev_c/views/gongga_mcl_rev_c.gds``
+     - layout of revision C's top with the eight slices merged in, top cell ``gongga_mcl``
+   * - ``build/rev_c/views/gongga_mcl_rev_c.v``
+     - netlist of revision C's top, module ``gongga_mcl``
+   * - ``build/rev_c/views/gongga_mcl_rev_c.spef``
+     - parasitics of revision C's top
+   * - ``build/rev_c/views/gongga_mcl_rev_c.func.sdc``, ``gongga_mcl_rev_c.shift.sdc``
+     - revision C's hand-off constraints of both modes at 889 ps
+   * - ``build/rev_c/views/gongga_mcl_rev_c_1200.func.sdc``, ``gongga_mcl_rev_c_1200.shift.sdc``
+     - the same at 833 ps
+
+The revision's SDCs are written from the project's constraints as release 1.2's are, but their reference pins are resolved on the revision's layout, so they must not be mixed with release 1.2's netlist and parasitics, nor release 1.2's SDCs with the revision's.
+``make handoff-rev-c`` reads the layout as ``make rev-c`` left it and does not rebuild it, and it fails when the GDS is older than the final DEF, since such a GDS may hold an earlier patch.
+Beyond that date the target does not compare the GDS with the netlist, and the GDS it copies is the one that the revision's sign-off configurations read.
+``make check-handoff-rev-c`` reads the revision's views with the slice's in the same sessions as ``make check-handoff``, in both grades.
+
 The hand-off has no abstract and no timing model of ``gongga_mcl`` itself.
 The chip takes the outline, pins and blockages from the top's final DEF, and times the block flat from the two netlists and parasitics, as ``make check-flat-timing`` does, or with the slices by their Liberty views, as the sign-off does.
 

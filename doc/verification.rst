@@ -400,6 +400,7 @@ It also fails when an input file, a report section or a figure is missing.
 The checks read the flow's outputs as they stand in ``build/`` and never rebuild a layout.
 Their own outputs go to ``build/checks``.
 ``make checks`` runs them all.
+The checks that read the top take its build folder from ``CHECK_TOP_BUILD`` (``build/gongga_mcl`` by default), so that the same checks run on a revision's top, with the slice always release 1.2's.
 The checks that read the functional constraints (flat timing, the clock tree and the bus plan) run once at each grade's period, 889 ps and 833 ps, set on their own command line, write each grade's output to a folder named after its period, and fail when either grade fails.
 The shift mode runs at 10 ns in both grades, so flat timing times it once.
 
@@ -436,6 +437,12 @@ The shift mode runs at 10 ns in both grades, so flat timing times it once.
    * - ``check-handoff`` (not in ``make checks``, run by ``make signoff``)
      - The hand-off views of both levels read together in clean sessions from the kit and the two ``views`` folders: the top with the slice's LEF and each corner's Liberty, the top with the slice's netlist and its parasitics in every instance, and the slice alone, each with the hand-off SDC of both modes and both grades. It times nothing.
      - no missing view, no sourced file or environment, the grade's period, every name matched
+   * - ``rev-c-checks`` (not in ``make checks``, run by ``make signoff``)
+     - Revision C's patched top in ``build/rev_c`` with release 1.2's slice: flat timing, the clock tree, the spine's scan shift, the bus plan, SLVT share and channels, written to ``build/checks/rev_c`` (the bus plan as ``build/checks/rev_c/bus_plan.rst``). The shift runs against release 1.2's chain listing, since the revision changes no chain and its freeze register is the spare flop ``spare_05_flop_2`` at its place on chain 11. Every check runs even when one before it fails.
+     - as each check
+   * - ``check-handoff-rev-c`` (not in ``make checks``, run by ``make signoff``)
+     - Revision C's views (``build/rev_c/views/gongga_mcl_rev_c*``) with release 1.2's slice views, read as ``check-handoff`` reads release 1.2's, in both grades
+     - as ``check-handoff``
 
 Flat timing
 ~~~~~~~~~~~
@@ -612,6 +619,10 @@ Where a check runs in both grades, the wrong input acts in one grade only, so th
    * - ``counter-preset-bad``
      - The RTL with merge table counters that wrap instead of saturating, preset near 2^32 - 1
      - ``counter_saturation`` fails (``FULL_REPLIES`` reads 0 after an add of 4 from 2^32 - 4)
+
+``rev-c-checks`` and ``check-handoff-rev-c`` run the same checks on another build folder and have no ``-bad`` targets of their own.
+The twins above show each check failing on the same code.
+A final file missing from ``build/rev_c`` fails every check that reads it, because that folder has no clock-tree layout for the placement estimates to fall back on.
 
 The ``-bad`` twins are not part of ``make signoff``, and have not been run on the layouts of run top-833-6.
 
