@@ -137,6 +137,27 @@ proc eco_take {name kind distance function} {
     [format %.1f [expr {$distance / double([[eco_block] getDbUnitsPerMicron])}]]]
 }
 
+# The layers that a net's wires use
+proc eco_net_layers {net} {
+  set layers {}
+  set wire [$net getWire]
+  if {$wire eq "NULL"} {
+    return $layers
+  }
+  set shape [odb::dbShape]
+  set items [odb::dbWireShapeItr]
+  $items begin $wire
+  while {[$items next $shape]} {
+    if {![$shape isVia]} {
+      lappend layers [[$shape getTechLayer] getName]
+    }
+  }
+  return [lsort -unique $layers]
+}
+
+# A spare flop's output already drives its scan chain, and takes a new load, so one whose chain wire runs on a
+# layer of eco_kept_layers is passed over.
+set ::eco_kept_layers {}
 proc eco_nearest {kind x y} {
   set best {}
   foreach inst [[eco_block] getInsts] {
@@ -144,6 +165,16 @@ proc eco_nearest {kind x y} {
     if {![regexp "^spare_(\\d+)_${kind}_\\d+\$" $name -> group]} continue
     if {$name in [lmap item $::eco_taken { lindex $item 2 }]} continue
     if {$kind eq "flop" && ![string match $::eco_flop_clock [eco_net_name [[$inst findITerm CLK] getNet]]]} continue
+    if {$kind eq "flop"} {
+      set scan [[$inst findITerm QN] getNet]
+      set kept 0
+      foreach layer [eco_net_layers $scan] {
+        if {$layer in $::eco_kept_layers} {
+          set kept 1
+        }
+      }
+      if {$kept} continue
+    }
     lassign [eco_place $name] spare_x spare_y
     set distance [expr {abs($spare_x - $x) + abs($spare_y - $y)}]
     if {$best eq "" || $distance < [lindex $best 1]} {

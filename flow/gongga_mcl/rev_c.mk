@@ -73,6 +73,10 @@ REV_C_FLOW := flow/common/stage.tcl flow/common/scan.tcl flow/common/metal_eco.t
 REV_C_CONES := python3 scripts/eco/cones.py --top gongga_mcl --hold scan_en=0 --hold test_mode=0 \
   --expect eco/rev_c/endpoints.txt
 REV_C_ROUTE_LAYERS := M2-M4
+# M7 carries the spine buses and the clock trunk, and M8 and M9 the grid: no net with wires there may change.
+# M5 and M6 are kept as well where the change allows.
+REV_C_HELD_LAYERS := M7 M8 M9
+REV_C_KEPT_LAYERS := M5 M6 M7 M8 M9
 
 .PHONY: rev-c rev-c-base-check
 rev-c: $(REV_C)/6_final.gds
@@ -90,9 +94,10 @@ $(REV_C)/.patch.sum: $(REV_C)/base_check.txt $(REV_C)/1_synth.v FORCE
 $(REV_C)/7_1_patch.def: $(REV_C)/.patch.sum
 	@mkdir -p $(REV_C)/logs $(REV_C)/reports
 	$(REV_C_CONES) --base $(TOP)/1_synth.v --new $(REV_C)/1_synth.v --out $(REV_C)/reports/cones_synthesis.txt
-	ECO_EDITS=eco/rev_c/freeze.tcl $(PNR) flow/gongga_mcl/rev_c_patch.tcl 2>&1 | tee $(REV_C)/logs/7_1_patch.log
+	ECO_EDITS=eco/rev_c/freeze.tcl ECO_KEPT_LAYERS="$(REV_C_KEPT_LAYERS)" ECO_HELD_LAYERS="$(REV_C_HELD_LAYERS)" \
+	  $(PNR) flow/gongga_mcl/rev_c_patch.tcl 2>&1 | tee $(REV_C)/logs/7_1_patch.log
 	$(REV_C_CONES) --base $(TOP)/6_final.v --new $(REV_C)/7_1_patch.v --out $(REV_C)/reports/cones_layout.txt \
-	  --rename "$$(awk -F'\t' '$$5 == "freeze register" { print $$3 }' $(REV_C)/eco/spares_taken.tsv)=u_reg_file.freeze"
+	  $$(awk -F'\t' '$$5 ~ /^freeze register/ { printf " --rename %s=u_reg_file.freeze", $$3 }' $(REV_C)/eco/spares_taken.tsv)
 
 $(REV_C)/.route.sum: $(REV_C)/7_1_patch.def FORCE
 	@$(STAMP) $@ $< $(REV_C_FLOW) flow/gongga_mcl/rev_c_route.tcl flow/gongga_mcl/rev_c.mk

@@ -20,6 +20,11 @@ proc net_pins {} {
   return $pins
 }
 
+# The change may use only layers below those kept. A net with wires on a held layer must keep its pins, and
+# one with wires on another kept layer is listed, since routing it again changes that layer.
+set ::eco_kept_layers $::env(ECO_KEPT_LAYERS)
+set held_layers $::env(ECO_HELD_LAYERS)
+
 set cells_before [llength [[ord::get_db_block] getInsts]]
 set before [net_pins]
 source $::env(ECO_EDITS)
@@ -29,14 +34,29 @@ if {[llength [[ord::get_db_block] getInsts]] != $cells_before} {
 }
 
 set touched {}
+set layer_lines {}
+set held_touched {}
 dict for {net pins} $after {
   if {![dict exists $before $net] || [dict get $before $net] ne $pins} {
     lappend touched $net
-    set wire [[[ord::get_db_block] findNet $net] getWire]
+    set net_object [[ord::get_db_block] findNet $net]
+    set layers [eco_net_layers $net_object]
+    lappend layer_lines "$net\t[expr {[llength $layers] ? [join $layers { }] : {(no wires)}}]"
+    foreach layer $layers {
+      if {$layer in $held_layers} {
+        lappend held_touched "$net ($layer)"
+      } elseif {$layer in $::eco_kept_layers} {
+        puts "eco: net $net is routed again and had wires on $layer"
+      }
+    }
+    set wire [$net_object getWire]
     if {$wire ne "NULL"} {
       odb::dbWire_destroy $wire
     }
   }
+}
+if {[llength $held_touched]} {
+  error "eco: nets with wires on held layers change their pins: [join $held_touched {, }]"
 }
 dict for {net pins} $before {
   if {![dict exists $after $net]} {
@@ -47,6 +67,10 @@ dict for {net pins} $before {
 eco_write_tables $build/eco
 set out [open $build/eco/touched_nets.txt w]
 puts $out [join [lsort $touched] \n]
+close $out
+set out [open $build/eco/touched_nets.tsv w]
+puts $out "net\tlayers of its wires in the base"
+puts $out [join [lsort $layer_lines] \n]
 close $out
 puts "eco: [llength $::eco_changes] pins moved, [llength $::eco_taken] spares taken, [llength $touched] nets to route"
 
