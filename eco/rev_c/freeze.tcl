@@ -111,36 +111,42 @@ eco_connect $buffer Y $freeze_next_far
 eco_connect $freeze_copy D $freeze_next_far
 
 # COUNTED FLAGS
-# Each FULL reply flag and the full-cycle flag is gated on its way into the adders, beside them. Flag 3 comes
-# down the spine on M5 to M7, so its net keeps its pins and the two terms that it makes are gated instead.
+# Each FULL reply flag and the full-cycle flag reaches the adders inverted, and is gated beside them:
+# counted_n = flag_n | freeze = ~(flag & freeze_n). Flag 3 comes down the spine on M5 to M7, so its net keeps
+# its pins and the term that it makes is gated instead (below).
+#
+# The group by the adders holds two INV and two NAND2, and serves the other two gates of each kind from a NOR2
+# or an OAI22 with tied inputs, which are slower. Flag 1 arrives last and takes both fast gates, flag 2 the fast
+# inverter and flag 0 the fast NAND2, which leaves the three paths with like margins. So every inverter is taken
+# before any NAND2, each in the order given.
 set flag_3 {u_reg_file.full_reply[3]$_SDFF_PP0_}
 set flags {}
-foreach bit {0 1 2 3} {
-  lappend flags "u_reg_file.full_reply\[$bit\]\$_SDFF_PP0_" "full reply $bit"
+foreach bit {0 1 2} {
+  lappend flags $bit "u_reg_file.full_reply\[$bit\]\$_SDFF_PP0_" "full reply $bit"
 }
-lappend flags {u_reg_file.full_cycle$_SDFF_PP0_} "full cycle"
-foreach {register label} $flags {
-  if {$register eq $flag_3} continue
+lappend flags cycle {u_reg_file.full_cycle$_SDFF_PP0_} "full cycle"
+foreach {key register label} $flags {
   lassign [flag_net $register] net inverted
+  if {!$inverted} {
+    error "eco: $label reaches the adders on its true polarity"
+  }
   set loads [lsearch -all -inline -not -glob [eco_loads $net] */SI]
   lassign [eco_place [file dirname [lindex $loads 0]]] x y
-  set freeze_input [expr {$y > [lindex [eco_place $freeze] 1] + 50000 ? $freeze_copy_n : $freeze_n}]
   set name [regsub -all {[^a-z0-9]+} $label _]
   set gated [eco_new_net eco_counted_$name]
   foreach load $loads {
     eco_connect [file dirname $load] [file tail $load] $gated
   }
-  if {$inverted} {
-    # counted_n = flag_n | freeze = ~(flag & freeze_n)
-    set flag [eco_new_net eco_flag_$name]
-    eco_gate inv $x $y "$label" $flag $net
-    eco_gate nand2 $x $y "$label counted, inverted" $gated $flag $freeze_input
-  } else {
-    # counted = flag & freeze_n
-    set counted_n [eco_new_net eco_counted_n_$name]
-    eco_gate nand2 $x $y "$label counted, inverted" $counted_n $net $freeze_input
-    eco_gate inv $x $y "$label counted" $gated $counted_n
-  }
+  dict set flag_gates $key [list $net $gated [eco_new_net eco_flag_$name] $label $x $y]
+}
+foreach key {1 2 0 cycle} {
+  lassign [dict get $flag_gates $key] net gated flag label x y
+  eco_gate inv $x $y "$label" $flag $net
+}
+foreach key {1 0 2 cycle} {
+  lassign [dict get $flag_gates $key] net gated flag label x y
+  set freeze_input [expr {$y > [lindex [eco_place $freeze] 1] + 50000 ? $freeze_copy_n : $freeze_n}]
+  eco_gate nand2 $x $y "$label counted, inverted" $gated $flag $freeze_input
 }
 
 # FLAG 3 TERMS

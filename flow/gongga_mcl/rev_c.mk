@@ -118,3 +118,17 @@ $(REV_C)/6_final.def: $(REV_C)/.final.sum
 $(REV_C)/6_final.gds: $(REV_C)/6_final.def $(SLICE_VIEWS)/mcl_slice.gds flow/gongga_mcl/stream_gds.py
 	python3 flow/gongga_mcl/stream_gds.py --def $< --slice-lef $(SLICE_LEF) --slice-gds $(SLICE_VIEWS)/mcl_slice.gds \
 	  --out $@ 2>&1 | tee $(REV_C)/logs/6_gds.log
+
+# TABLES
+# The stage's tables of the patch, the spares taken and left and the nets routed again, committed for review
+# in eco/rev_c/tables. rev-c-tables copies them from the build, and rev-c-tables-check fails when the committed
+# tables differ from the build's.
+REV_C_TABLES := patch.tsv spares_taken.tsv spares_left.tsv touched_nets.tsv
+
+.PHONY: rev-c-tables rev-c-tables-check
+rev-c-tables: $(REV_C)/7_1_patch.def
+	mkdir -p eco/rev_c/tables
+	cp $(addprefix $(REV_C)/eco/,$(REV_C_TABLES)) eco/rev_c/tables/
+
+rev-c-tables-check:
+	for table in $(REV_C_TABLES); do diff -q eco/rev_c/tables/$$table $(REV_C)/eco/$$table || exit 1; done
