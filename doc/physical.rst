@@ -1955,3 +1955,80 @@ The top was not placed again without those groups, so that last step is not show
 The tree stays balanced (the flops' latest arrivals lie within 2.2 ps), so the register port's own paths see no change.
 Its budgets count from the mean, so the chip sees them 41.7 ps later at SS against the ``reg_clk`` pin, which budgets of 1,800 ps in a period of 4.0 ns absorb, and the crossings into ``core_clk`` are bounded without clock latency and do not move.
 It is part of the base, so every metal-only revision keeps it.
+
+Metal-only ECO
+--------------
+
+Revision C is made on release 1.2's top as a fix after tape-out would be: every base layer, cell place and pin stays, the slice does not change at all, and the function, the revision byte and the timing repair come from the spare cells and from metal alone.
+``make rev-c`` builds it in ``build/rev_c`` and takes the steps below in order.
+
+Stage
+~~~~~
+
+* Release 1.2's slice and top are rebuilt from the checkout, and the stage stops unless ``make check-base`` finds both equal to the committed digests in every cell, base layer and metal layer (``build/rev_c/base_check.txt``).
+* The patched RTL (``eco/rev_c/rtl.patch`` on a copy) is synthesized as the base top is.
+* ``scripts/eco/cones.py`` compares the two syntheses and lists the register inputs whose logic differs.
+  Registers keep their names, gate and net names do not, so each cone is simulated from the same register, port and tie values, 16,384 random vectors in ten bands of one-probability from 1/128 to 127/128 so that long carries and wide compares are reached.
+  The list must equal ``eco/rev_c/endpoints.txt``: the next states of ``FULL_REPLIES`` and ``FULL_CYCLES`` (64), ``MERGE_PEAK`` bits 0 to 3, ``read_hold[0]`` and ``read_hold[1]`` of the register port, and the new ``freeze``.
+  ``MERGE_PEAK`` bits 4 and 5 do not differ, because the live count has no bits 4 and 5.
+  The random simulation finds differences, it proves nothing, and sign-off's equivalence check proves the patched layout against the patched RTL's synthesis.
+* ``eco/rev_c/freeze.tcl`` makes the change on release 1.2's routed top (``flow/gongga_mcl/rev_c_patch.tcl``, with the spare procs of ``flow/common/metal_eco.tcl``).
+  It finds every net from registers that keep their names, checks each cell on the way by its master, and stops on any other layout.
+  It takes the nearest free spare of each kind and moves pins between nets, and it adds, removes, moves, resizes and re-thresholds no cell.
+* The same comparison then runs between release 1.2's layout netlist and the patched one, with the two spare flops taken as ``freeze``, and must find the same list and nothing else.
+* Every net whose pins changed loses its wires.
+  The stage stops if one of them has wires on M7, M8 or M9, and lists those on M5 and M6.
+* The touched nets are routed in a scratch session (``flow/gongga_mcl/rev_c_route.tcl``) and their wires spliced into the patched DEF (``scripts/eco/splice_nets.py``), and a last session writes the database, DEF, netlist and the flow's parasitics (``flow/gongga_mcl/rev_c_final.tcl``).
+
+The router's incremental mode moves neighbouring wires and clock trunks, and a routed database cannot lower its top layer, so the scratch session reads the patched DEF alone, turns every other net into special wiring shape for shape, and routes only the touched nets, on M2 to M4.
+Nothing else can move in that session, and the splice takes back only the touched nets' wires, after checking that each has the same pins in both files.
+
+Change
+~~~~~~
+
+.. list-table:: The change on release 1.2's netlist
+   :header-rows: 1
+
+   * - Function
+     - Made from
+   * - ``freeze`` register
+     - ``spare_05_flop_2``, the spine branch's spare flop nearest ``scan_enable``, on chain 11 as before
+   * - Copy of ``freeze`` by the FULL reply adders, 80 um up the spine
+     - ``spare_02_flop_2``, with the same next state, on its chain as before
+   * - Next state: reset ? 0 : (``CONTROL`` write ? ``wdata[1]`` : freeze)
+     - OAI221 with the core reset, active low, as its C input, two inverters for the write decode and ``wdata[1]``, an inverter for the result and a BUFx8 up to the copy
+   * - FULL reply flags 0 to 2 and the full-cycle flag
+     - on each inverted flag into the adders, counted_n = ~(flag & freeze_n): an inverter and a NAND2
+   * - FULL reply flag 3
+     - its net comes down the spine on M5 to M7 and keeps its pins. It makes ~(s ^ flag) in an OAI21 from (s | flag) and nand(s, flag), with s the sum of flags 0 to 2, which the gates above hold at 0. The OAI21's nand input is forced to 0 while frozen (a NAND2 and an inverter), and the carry nand(s, flag) is 1 then already
+   * - ``MERGE_PEAK`` load
+     - the compare's inputs from the live count arrive late. The live count has no bit 4, so the compare is false whenever peak bit 4 is set, and freeze clears the inverted bit 4 that goes into the compare's second term (a NAND2 and an inverter, on the peak's early side)
+   * - ``CONTROL`` read of bit 1
+     - a NOR2 makes the CONTROL decode from the terms of bit 0's read, and a NAND2, an inverter and a NAND2 join decode & freeze to the second term of ``read_hold[1]``'s OR5, the earliest of its terms on M1 to M3
+   * - ``ID`` revision bit 0
+     - its loads move from the TIELO of the pair to the TIEHI beside it
+   * - Drive of freeze_n
+     - one BUFx8 beside each flop
+
+``eco/rev_c/tables`` holds the stage's tables (``make rev-c-tables``): every pin that changed net with its old and new net, the spares taken with group, kind, instance, function and distance, the spares left in each group, and the nets routed again with the layers of their wires in release 1.2.
+The change takes 26 spare cells from groups 02, 04, 05 and 06, moves 82 pins and routes 47 nets again, 1,016 um of new wire on M2 to M4 (run rev-c-eco-1).
+
+Where a gate of some kind runs short in a group, an inverter is made from a NAND2 or NOR2 with both inputs on one net, a NAND2 from an OAI22 with each pair of inputs on one net, and a NOR2 from an AOI22 so tied.
+Those forms are slower, so they count 10 um farther than a cell of the kind when the nearest spare is chosen.
+The group by the adders holds two inverters and two NAND2 of its own, which go to the latest flags: every inverter is taken before any NAND2, flag 1 first.
+
+Masks
+~~~~~
+
+The mask listing (``make check-masks``, Base digest, section Mask changes) compares release 1.2's top GDS with revision C's layer by layer.
+Revision C changes M1 to M4 and V1 to V3 only (run rev-c-eco-1).
+V4 to V8, M5 to M9, every base layer and every layer of the slice, inside the top too, are release 1.2's, so every mask from V4 up is reused.
+The first patch held none of this: it moved loads off flag 3's net, the core reset's net and an ID read net, all with wires up to M7, and the mask listing found M7 and V6 changed.
+The patch was rewritten so that no net with wires on M5 or above changes its pins, and the stage now stops when a net with wires on M7 to M9 would.
+
+Timing
+~~~~~~
+
+Each round was judged with sign-off's slack run alone in both grades, on sign-off's own parasitics, and with the flow's extraction at 833 ps (run rev-c-eco-1).
+The counters' paths now start at a freeze flop and run through the flags' adders and the 32-bit increment, so the freeze flops stand where those paths begin: the copy by the adders drives the flag gates, and the register by the register file drives the full-cycle gate, the peak's gate and the read.
+No hold buffer was needed: the change adds no short path, and the least hold at FF stayed within 1 ps of release 1.2's.

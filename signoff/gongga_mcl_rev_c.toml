@@ -14,9 +14,10 @@ gds = "build/rev_c/6_final.gds"
 # METAL-ONLY CHANGE
 # The start is release 1.2's top as rebuilt from the checkout, which make check-base has matched with the
 # committed digest. Every base layer, cell place, pin and clock tree cell stays, and the spine buses, the clock
-# trunk and the grid on M7 to M9 keep their masks.
+# trunk and the grid on M7 to M9 keep their masks. The rebuilt database is given by its DEF, since the flow's
+# database is of a newer schema than sign-off's own reader takes.
 [frozen]
-start = "build/gongga_mcl/6_final.odb"
+start = "build/gongga_mcl/6_final.def"
 keep = ["base_layers", "placement", "pins", "pin_order", "outline", "ports", "clock_tree"]
 layers = ["V6", "M7", "V7", "M8", "V8", "M9"]
 reason = "revision C is a metal-only ECO on release 1.2: spare cells take the change, and no base layer changes"

@@ -110,49 +110,12 @@ eco_connect $buffer A $freeze_next
 eco_connect $buffer Y $freeze_next_far
 eco_connect $freeze_copy D $freeze_next_far
 
-# COUNTED FLAGS
-# Each FULL reply flag and the full-cycle flag reaches the adders inverted, and is gated beside them:
-# counted_n = flag_n | freeze = ~(flag & freeze_n). Flag 3 comes down the spine on M5 to M7, so its net keeps
-# its pins and the term that it makes is gated instead (below).
-#
-# The group by the adders holds two INV and two NAND2, and serves the other two gates of each kind from a NOR2
-# or an OAI22 with tied inputs, which are slower. Flag 1 arrives last and takes both fast gates, flag 2 the fast
-# inverter and flag 0 the fast NAND2, which leaves the three paths with like margins. So every inverter is taken
-# before any NAND2, each in the order given.
-set flag_3 {u_reg_file.full_reply[3]$_SDFF_PP0_}
-set flags {}
-foreach bit {0 1 2} {
-  lappend flags $bit "u_reg_file.full_reply\[$bit\]\$_SDFF_PP0_" "full reply $bit"
-}
-lappend flags cycle {u_reg_file.full_cycle$_SDFF_PP0_} "full cycle"
-foreach {key register label} $flags {
-  lassign [flag_net $register] net inverted
-  if {!$inverted} {
-    error "eco: $label reaches the adders on its true polarity"
-  }
-  set loads [lsearch -all -inline -not -glob [eco_loads $net] */SI]
-  lassign [eco_place [file dirname [lindex $loads 0]]] x y
-  set name [regsub -all {[^a-z0-9]+} $label _]
-  set gated [eco_new_net eco_counted_$name]
-  foreach load $loads {
-    eco_connect [file dirname $load] [file tail $load] $gated
-  }
-  dict set flag_gates $key [list $net $gated [eco_new_net eco_flag_$name] $label $x $y]
-}
-foreach key {1 2 0 cycle} {
-  lassign [dict get $flag_gates $key] net gated flag label x y
-  eco_gate inv $x $y "$label" $flag $net
-}
-foreach key {1 0 2 cycle} {
-  lassign [dict get $flag_gates $key] net gated flag label x y
-  set freeze_input [expr {$y > [lindex [eco_place $freeze] 1] + 50000 ? $freeze_copy_n : $freeze_n}]
-  eco_gate nand2 $x $y "$label counted, inverted" $gated $flag $freeze_input
-}
-
 # FLAG 3 TERMS
+# Flag 3 comes down the spine on M5 to M7, so its net keeps its pins and the term that it makes is gated.
 # With s the sum of flags 0 to 2, which their gates hold at 0 while frozen, flag 3 makes ~(s ^ flag) in an
 # OAI21 from (s | flag) and nand(s, flag), and the carry nand(s, flag) in a second NAND2. While frozen the carry
 # is 1 already, and the OAI21 gives 1 once its nand input is forced to 0.
+set flag_3 {u_reg_file.full_reply[3]$_SDFF_PP0_}
 lassign [flag_net $flag_3] flag_3_net inverted
 if {$inverted} {
   error "eco: FULL reply flag 3 reaches the adder inverted"
@@ -183,6 +146,44 @@ eco_gate nand2 $x $y "flag 3 sum term's nand, inverted, or freeze" $xnor_nand_n 
 set xnor_nand_counted [eco_new_net eco_flag_3_nand_counted]
 eco_gate inv $x $y "flag 3 sum term's nand, 0 while frozen" $xnor_nand_counted $xnor_nand_n
 eco_connect [$xnor getName] B $xnor_nand_counted
+
+# COUNTED FLAGS
+# Each FULL reply flag and the full-cycle flag reaches the adders inverted, and is gated beside them:
+# counted_n = flag_n | freeze = ~(flag & freeze_n).
+#
+# The group by the adders holds two INV and two NAND2, and serves the other gates of each kind from a NOR2 or an
+# OAI22 with tied inputs, which are slower. Flag 3's term above takes one fast gate of each kind, since every
+# path through the adders meets it. The NAND2 gates lie on the paths from freeze, which arrives after the flags,
+# so flag 2, on the FA's slowest input, takes the other fast NAND2, and flag 1, which comes from farthest, the
+# other fast inverter.
+set flags {}
+foreach bit {0 1 2} {
+  lappend flags $bit "u_reg_file.full_reply\[$bit\]\$_SDFF_PP0_" "full reply $bit"
+}
+lappend flags cycle {u_reg_file.full_cycle$_SDFF_PP0_} "full cycle"
+foreach {key register label} $flags {
+  lassign [flag_net $register] net inverted
+  if {!$inverted} {
+    error "eco: $label reaches the adders on its true polarity"
+  }
+  set loads [lsearch -all -inline -not -glob [eco_loads $net] */SI]
+  lassign [eco_place [file dirname [lindex $loads 0]]] x y
+  set name [regsub -all {[^a-z0-9]+} $label _]
+  set gated [eco_new_net eco_counted_$name]
+  foreach load $loads {
+    eco_connect [file dirname $load] [file tail $load] $gated
+  }
+  dict set flag_gates $key [list $net $gated [eco_new_net eco_flag_$name] $label $x $y]
+}
+foreach key {1 0 2 cycle} {
+  lassign [dict get $flag_gates $key] net gated flag label x y
+  eco_gate inv $x $y "$label" $flag $net
+}
+foreach key {2 0 1 cycle} {
+  lassign [dict get $flag_gates $key] net gated flag label x y
+  set freeze_input [expr {$y > [lindex [eco_place $freeze] 1] + 50000 ? $freeze_copy_n : $freeze_n}]
+  eco_gate nand2 $x $y "$label counted, inverted" $gated $flag $freeze_input
+}
 
 # PEAK LOAD
 # load = write | ~(compare_1 | compare_2), and the compare's inputs from the live count arrive late. The live
