@@ -2,13 +2,13 @@ group	kind	instance	master	function	distance (um)
 02	buf	spare_02_buf_1	BUFx8_ASAP7_75t_R	freeze_n of the copy	1.1
 02	flop	spare_02_flop_2	SDFHx1_ASAP7_75t_R	freeze register, copy by the FULL reply adders	4.7
 02	inv	spare_02_inv_1	INVx2_ASAP7_75t_R	full reply 1	2.5
-02	inv	spare_02_inv_2	INVx2_ASAP7_75t_R	full reply 0	3.2
-02	nand2	spare_02_nand2_1	NAND2xp5_ASAP7_75t_R	full reply 1 counted, inverted	1.0
-02	nand2	spare_02_nand2_2	NAND2xp5_ASAP7_75t_R	full reply 0 counted, inverted	1.8
-02	nor2	spare_02_nor2_1	NOR2xp33_ASAP7_75t_R	flag 3 sum term's nand, 0 while frozen	11.4
-02	nor2	spare_02_nor2_2	NOR2xp33_ASAP7_75t_R	full reply 2	11.3
-02	oai22	spare_02_oai22_1	OAI22xp5_ASAP7_75t_R	flag 3 sum term's nand, inverted, or freeze	12.8
-02	oai22	spare_02_oai22_2	OAI22xp5_ASAP7_75t_R	full reply 2 counted, inverted	12.6
+02	inv	spare_02_inv_2	INVx2_ASAP7_75t_R	flag 3 sum term's nand, 0 while frozen	3.1
+02	nand2	spare_02_nand2_1	NAND2xp5_ASAP7_75t_R	full reply 2 counted, inverted	2.0
+02	nand2	spare_02_nand2_2	NAND2xp5_ASAP7_75t_R	flag 3 sum term's nand, inverted, or freeze	1.6
+02	nor2	spare_02_nor2_1	NOR2xp33_ASAP7_75t_R	full reply 2	11.5
+02	nor2	spare_02_nor2_2	NOR2xp33_ASAP7_75t_R	full reply 0	11.3
+02	oai22	spare_02_oai22_1	OAI22xp5_ASAP7_75t_R	full reply 1 counted, inverted	12.0
+02	oai22	spare_02_oai22_2	OAI22xp5_ASAP7_75t_R	full reply 0 counted, inverted	12.6
 04	buf	spare_04_buf_1	BUFx8_ASAP7_75t_R	freeze next state up the spine	15.2
 04	inv	spare_04_inv_1	INVx2_ASAP7_75t_R	freeze	11.9
 04	inv	spare_04_inv_2	INVx2_ASAP7_75t_R	CONTROL write	12.1
