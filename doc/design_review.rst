@@ -7,6 +7,7 @@ The second worked concrete cases through the pipeline hold, the release path, th
 The port strips, a change of the floorplan after RTL freeze, were reviewed on their own against the budgets and mode changes (P1 and P2); strip capacity, the spine's buses and south-end pin tracks, spine area, drop, clock insertion, hold credit, outline and cell limits were also worked and did not fail.
 The 1.2 GHz speed grade on the same layout was reviewed against the requirements, the plan, the locked limits of both grades and the released run records (G1 to G3); the period arithmetic, the inner-edge budgets, the drop split, the insertion cap, the SLVT share and the period-scaled constraints were also worked and did not fail.
 The revision B base (spare cells, revision cells, merge table counters and the base digest) was reviewed against the requirements, the plan and the block as released (B1 to B5); the spares' drop, the SLVT share, the chain lengths, the latencies, the read crossing of the new registers and their resets were also worked and did not fail.
+The plan of revision C (``CONTROL.freeze`` and revision byte 0x03 as a metal-only ECO on release 1.2) was reviewed against the requirements, the plan and release 1.2 as released (C1 to C4).
 Each finding below has its failing case, severity, the fix now in the specification, and the test or run that covers it.
 A covering test named here is a run of the top-level testbench (see the verification document, Gongga-MCL verification) unless it says otherwise.
 Where the run has not yet passed on the design, the verification document lists it as a miss.
@@ -145,3 +146,23 @@ Where the run has not yet passed on the design, the verification document lists 
      - medium
      - ``FULL_REPLIES`` is 32 bits, a 32-bit ``FULL_CYCLES`` counts the cycles with no free entry, an add of up to four stops at 2^32 - 1, and a write that meets an increment keeps that cycle's increment.
      - ``counter_saturation`` with the registers preset near the maximum and adds of one to four (``make counter-preset``, on the RTL only, since the sign-off bench cannot preset them), and ``counter_write`` (a write meeting an increment), run tb_top
+   * - C1
+     - Rerouting the nets that the fix touches on the routed top of release 1.2 moves wires on M7 and the clock trunk, which revision C must keep. Its configurations freeze the clock tree and the layers V6 to M9, so such a route fails the sign-off's frozen check.
+     - high
+     - The ECO connects spare cells beside the register file and routes only the nets it touches, on M1 to M6, with the wires of every other net, the clock tree and the layers V6 to M9 of release 1.2 kept (Gongga-MCL slice physical design, section Metal-only ECO). The sign-off's frozen check compares the final layout with release 1.2's rebuilt top.
+     - open
+   * - C2
+     - The base digest holds the cells and the layers below M1 only, but revision C reuses release 1.2's metal masks from V6 to M9, so ``make check-base`` would pass a rebuild whose upper metal no longer matches the masks that revision C keeps.
+     - high
+     - ``make check-base`` still matches the rebuild of release 1.2 with ``base/`` before the ECO starts, and the sign-off's frozen check of ``gongga_mcl_rev_c`` and ``gongga_mcl_rev_c_1200`` holds the layers V6 to M9 of the final layout to those of that rebuild, so both the base layers and the reused metal are compared.
+     - open
+   * - C3
+     - The plan changed the released RTL, testbench and configurations in place, where the requirements keep release 1.2 rebuildable from the checkout (``make signoff`` on ``rtl/``, ``tb/`` and the four configurations) and put an ECO in ``eco/`` with a configuration of its own.
+     - medium
+     - ``rtl/``, ``tb/`` and the four configurations stay as in commit 39ea0a9. Revision C's RTL and bench changes are unified diffs in ``eco/rev_c`` that ``make rev-c-sources`` applies to a copy under ``build/rev_c/src``, and ``scripts/rev_c_design.py`` writes design descriptions that read that copy, with the freeze tests added to five base runs from ``eco/rev_c/tests.txt``. ``gongga_mcl_rev_c`` and ``gongga_mcl_rev_c_1200`` read those descriptions.
+     - Lock, design and bench of ``gongga_mcl`` on the released bench and RTL (run tb_base), and of both revision C configurations on the patched copy (runs tb_rev_c and tb_rev_c_1200); coverage and mutants of the patched RTL (run tb_rev_c_cov)
+   * - C4
+     - The core clock edge at which a freeze takes effect cannot be seen at any port, and the three counters are read one access at a time, so a bench that compares each counter with its own window cannot tell a ``MERGE_PEAK`` that stops one edge after the other two from a correct one.
+     - medium
+     - The interface states the rule at the ports: one stop edge and one start edge for all three counters, each inside the window of its ``CONTROL`` write (Gongga-MCL interface, section Freeze). The reference model keeps the edge at which each FULL reply and each step of the live count reaches the counters, and a read while frozen must be explained by one start and one stop edge in those windows for all three counters at once. ``freeze_peak`` aligns the register clock so that the peak's rise and three FULL replies reach the counters at the stop edge itself.
+     - ``freeze_phase`` (16 phases of ``reg_clk``) and ``freeze_peak`` (4 phases, the burst moved over six edges) in runs tb_rev_c and tb_rev_c_1200; ``make rev-c-freeze-bad`` fails on a copy whose ``MERGE_PEAK`` stops and starts one edge late
