@@ -36,6 +36,14 @@ The bench flags what no order inside those windows allows:
 * an unparked response when the table could not have been full and the slice's list memory could not have been short;
 * a release that changes anything for a key other than its own, and a ``STALE_RELEASES`` count other than the releases that name no live entry of their key.
 
+Revision C's bench is this bench with ``eco/rev_c/tb.patch`` applied, which ``make rev-c-sources`` does on a copy under ``build/rev_c/src``; the released ``tb/`` stays the bench of release 1.2.
+It expects ``ID`` 0x4D434C03, reads ``CONTROL`` back with both bits, and models freeze (class ``freeze_model`` of ``mcl_ref_model``):
+
+* The window of a ``CONTROL`` write runs from the first core edge after ``rp_req`` rose to the last core edge before ``rp_ack`` rose. The stop edge of a freeze (the first edge that adds nothing) and the start edge of a clear must lie in their write's window.
+* A FULL reply of the freeze tests counts 6 edges after its miss left the pipeline, when its pair took no other miss at that edge and its slice none at the edge before; otherwise it may count up to the latest table edge of its miss plus 3. An entry taken by a miss enters the live count 5 edges after the miss. ``MERGE_PEAK`` compares that count at the next edge, and ``FULL_CYCLES`` counts the registered full flag one edge later still.
+* A counter written while frozen must read its written value (0, or the live count for ``MERGE_PEAK``) until freeze is cleared. After a clear and a new freeze, a read of the three counters must be explained by one start edge in the clear's window and one stop edge in the freeze's window for all three at once. Otherwise the bench prints ``freeze boundary: ... fit no common start edge ... and stop edge ...`` with the values and both windows.
+* A test can stretch one low phase of ``reg_clk``: after at least 1 ns the clock waits for a rise of ``core_clk`` and rises a chosen time (1 ps or more) later. This steps the phase of the register port against the core clock, and lets the bench count the core edges to a request ahead of it.
+
 A control-plane model answers resolution requests. It rewrites the record of the longest route, or adds a /24 (or, in the ``hosts`` run, a /32) and lays the network out again in fresh blocks, writing records and deeper levels before the root. It then sends the RELEASE, and a FENCE before any retired block is reused.
 
 .. list-table::
@@ -62,6 +70,7 @@ Every run ends with ``BENCH PASS`` as its last line, or prints ``BENCH FAIL`` wi
 A watchdog ends a run after 200,000 edges.
 The sign-off's bench check takes twelve runs at most, so the tests of the revision B base share runs with earlier ones.
 A run names its tests joined by ``+`` (``+test=table_full+counter_full``), and each test after the first starts from a core reset with the bench's defaults, once the one before it has passed its end checks.
+Revision C's tests exist only in revision C's bench, and ``scripts/rev_c_design.py`` appends them to five base runs from the list in ``eco/rev_c/tests.txt``, so revision C keeps the twelve runs and every base test.
 
 .. list-table::
    :header-rows: 1
@@ -124,6 +133,24 @@ A run names its tests joined by ``+`` (``+test=table_full+counter_full``), and e
    * - ``list_walk`` (run ``fence+list_walk``)
      - Slice 0 keeps one list open for 250 rounds. In each round a key of a network of its own misses twice and the open list's key once, so the new list's first park takes both spare slots and the refill reads the highest free slot, the second park takes the lowest, and the open list's park takes the highest as its new tail. The new key is then given a /0 route and released, and its list drains. The highest free slot so steps down from 255 through the list memory, and a slot handed out twice loses a parked packet.
      - The list memory's search for the highest free slot
+   * - ``revision``, revision C
+     - The same checks with ``ID`` 0x4D434C03 and revision byte 0x03.
+     - ID of revision C
+   * - ``freeze_phase`` (revision C, run ``table_full+counter_full+freeze_phase``)
+     - The table filled and its request words held, freeze set and the three counters written while frozen. Then sixteen times, with the phase of ``reg_clk`` against ``core_clk`` stepped by one sixteenth of the core period, a train of 120 edges of FULL misses (four a cycle, one from each pair with the two slices of a pair taking turns, and a fixed pattern of pairs left out on every third edge) runs across a clear and a new freeze, both written at that phase. The three counters are read and judged together, and written again while frozen.
+     - One stop and one start edge for all three counters at every phase, counter writes while frozen
+   * - ``freeze_peak`` (revision C, run ``release_sweep+counter_write+freeze_peak``)
+     - The table full and frozen. 24 trials at four phases of ``reg_clk``: one entry is freed, the counters are written while frozen (``MERGE_PEAK`` loads 14), freeze is cleared, and the next freeze write meets a burst of four new keys, one from each pair, placed so that its three FULL replies and the rise of the live count to 15 reach the counters 4 to 9 edges after the request. A FULL train follows one edge later. The key that took the entry is freed for the next trial.
+     - The peak's rise and the FULL replies at the stop edge itself, one stop edge for all three counters
+   * - ``freeze_write`` (revision C, run ``queue_expiry+freeze_write``)
+     - With the table full and frozen, the counters written while FULL replies arrive, then read after 300 full cycles. One entry answered and ``MERGE_PEAK`` written with 14 live, then a new key fills the table while frozen. Last, a clear and a freeze 150 cycles apart.
+     - Writes while frozen (clear and load, increment zero), no counting while frozen, one counted stretch
+   * - ``freeze_control`` (revision C, run ``hold+revision+freeze_control``)
+     - ``CONTROL`` written with each of its four values and noise in the upper bits, and read back. With scan and freeze set the scan must report an expired record and ``SCAN_POINTER`` must move; with scan clear and freeze set it must stand; with scan set and freeze clear it must move.
+     - ``CONTROL`` read of both bits, the scan from bit 0 whatever freeze is
+   * - ``freeze_reset`` (revision C, run ``core_reset+counter_zero+freeze_reset``)
+     - With the table full and freeze set, a register port reset, after which ``CONTROL`` reads 2 and the counters written before it still stand after 200 cycles. Then a core reset, after which ``CONTROL`` reads 0, the table is filled again and ``FULL_CYCLES`` counts.
+     - Register port reset keeps freeze, core reset clears it
 
 Figures
 -------
@@ -354,6 +381,129 @@ It gives a wrong second spare only when that step finds the highest free slot, a
 In the slice's mutant check on the revision B base (run ``tb_mut_slice``, ``--only mutants`` at 1.125 GHz) the run ``fence+list_walk`` caught it, and the slice stood at 29 of 30 with bit 4 of the level 0 clear address as the only survivor, and 20 of 20 in control logic.
 The top's mutant check at 1.125 GHz ran in the landing check (below), and the 1.2 GHz mutant checks, which share the RTL and bench, were not run on the revision B base.
 
+Revision C
+~~~~~~~~~~
+
+Revision C's bench ran on revision C's RTL (``build/rev_c/src``, release 1.2 with ``eco/rev_c/rtl.patch``) by the sign-off of both revision C configurations (runs tb_rev_c at 0.889 ns and tb_rev_c_1200 at 0.833 ns, ``--only lock,design,bench``), with the wall time of each run under Verilator 5.046 as the sign-off's bench check builds it.
+Lock, design and bench passed in both grades, the bench with 16 of 16 items, and the figures stayed at 8.00 lookups per cycle, a hit latency of 20 with spread 0, an install latency of 5 with skew 0 and a merge latency of 6.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Result at 0.889 ns (tb_rev_c)
+     - Seconds
+     - Result at 0.833 ns (tb_rev_c_1200)
+     - Seconds
+   * - ``workload``
+     - pass
+     - 0.47
+     - pass
+     - 0.43
+   * - ``latency``
+     - pass
+     - 0.35
+     - pass
+     - 0.23
+   * - ``hold+revision+freeze_control``
+     - pass
+     - 0.78
+     - pass
+     - 0.62
+   * - ``table_full+counter_full+freeze_phase``
+     - pass
+     - 1.05
+     - pass
+     - 1.04
+   * - ``release_sweep+counter_write+freeze_peak``
+     - pass
+     - 1.52
+     - pass
+     - 1.57
+   * - ``core_reset+counter_zero+freeze_reset``
+     - pass
+     - 0.67
+     - pass
+     - 0.66
+   * - ``overwrite+counter_saturation``
+     - pass
+     - 0.17
+     - pass
+     - 0.16
+   * - ``queue_expiry+freeze_write``
+     - pass
+     - 0.44
+     - pass
+     - 0.44
+   * - ``hosts``
+     - pass
+     - 0.11
+     - pass
+     - 0.13
+   * - ``reg_reset``
+     - pass
+     - 1.36
+     - pass
+     - 1.01
+   * - ``drain_reuse``
+     - pass
+     - 1.41
+     - pass
+     - 1.38
+   * - ``fence+list_walk``
+     - pass
+     - 1.40
+     - pass
+     - 1.31
+
+The twelve runs take about 9.7 seconds together at 0.889 ns and 9.0 seconds at 0.833 ns, against 8.6 seconds for the released bench on the released RTL (run tb_base), so neither design description's ``seconds`` was raised.
+Verilator gave the freeze tests the same edges as the four-state simulator: ``freeze_phase`` found the stop 7 edges after the freeze's request at 11 of the 16 phases and 8 at the other 5 at 0.889 ns (10 and 6 at 0.833 ns), and ``freeze_peak`` left out a burst counted at the last stop edge that fits in 11 of 24 trials at 0.889 ns and 10 of 24 at 0.833 ns, with every request at the edge it was placed for.
+The sign-off's bench check took 1,672 seconds in run tb_rev_c and 1,657 in tb_rev_c_1200, nearly all of it compiling the bench's largest C++ file, against 897 seconds for the released bench in run tb_base (all three compiled side by side).
+
+The released bench still passes on the released RTL: the top's own configuration ``gongga_mcl`` passed lock, design and bench (16 of 16 items, the same figures, the twelve runs in 8.6 seconds together) from ``design.json`` and ``tb/`` as in commit 39ea0a9 (run tb_base).
+
+The coverage and mutant checks of revision C ran on its RTL and bench at 0.889 ns (run tb_rev_c_cov, ``--only coverage,mutants``).
+The coverage check passed with 3 of 3 items. The lines and branches left unreached are the five of release 1.2 (``coverage/uncovered.txt``): the saturating arms of ``FULL_REPLIES`` and ``FULL_CYCLES``, the ``test_mode`` arm of the reset synchronizer, the default arm of the list manager's state machine and one arm of a leaf bitmap test in the slice package, so every line and branch that freeze adds is reached.
+
+In the four-state simulator at 0.889 ns, ``freeze_phase`` found the stop 8 edges after the freeze's request at 5 of the 16 phases and 7 at the other 11 (6 and 10 at 0.833 ns), and the start the same number of edges after the clear's request, each the only fit.
+``freeze_peak`` (``make rev-c-freeze``) left out a burst counted at the last stop edge that fits in 11 of its 24 trials.
+With each counter's gate made one edge late in a copy of the RTL by hand, and with all three gated 20 edges late, the freeze tests gave the following (four-state simulator, outside the sign-off).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Copy of the RTL
+     - ``freeze_phase``
+     - ``freeze_peak``
+     - ``freeze_write``
+   * - ``MERGE_PEAK`` gated one edge late (``make rev-c-freeze-bad``)
+     - pass
+     - fail, 4 of 24 trials
+     - pass
+   * - ``MERGE_PEAK`` not gated
+     - pass
+     - fail, 11 trials
+     - fail
+   * - ``FULL_REPLIES`` gated one edge late
+     - pass
+     - fail, 17 trials
+     - pass
+   * - ``FULL_CYCLES`` gated one edge late
+     - pass
+     - fail, 13 trials
+     - pass
+   * - ``FULL_CYCLES`` not gated
+     - fail, 16 phases
+     - fail, 24 trials
+     - fail
+   * - All three gated 20 edges late, outside the window
+     - fail, 16 phases
+     - fail, 24 trials
+     - pass
+
+Every failure was the bench's ``freeze boundary`` message, and where no trial was explained ``freeze_peak`` also reported that no burst met the stop edge.
+``freeze_write`` reads the counters only while frozen or after a stretch of 150 cycles with the table full, so a gate off by an edge or by 20 edges at both ends passes it.
+
 Readings of the interface
 -------------------------
 
@@ -367,6 +517,8 @@ Where the interface document leaves a point open, the bench takes the reading be
 * A read of a merge table counter returns its value at some core edge between the raising of ``rp_req`` and the sampling of ``rp_ack``. The bench takes ``FULL_REPLIES`` as exact once the FULL replies' unparked responses have left the ports and four more edges have passed, and judges a change of ``FULL_CYCLES`` between two reads against the edges between the two windows.
 * ``FULL_CYCLES`` counts while all ``MERGE_ENTRIES`` entries are live or draining, also when no miss arrives, so a table held full by unanswered request words counts every cycle.
 * A FULL reply counts at the table, so a packet unparked because its slice's list memory is short counts nothing. The bench's tests produce FULL replies only with the list memory far from short.
+* Revision C: the window in which a freeze may stop the counters ends at the last core edge before ``rp_ack`` rose, not at the host's sample of ``rp_ack``, and a read of the counters is judged only while freeze is set, when they stand still.
+* Revision C: the delays from a miss to the edge that counts its FULL reply (6) and to the edge at which its entry enters the live count (5) are not given by the interface. We read them off the RTL with a probe outside the bench, and they follow the specification's pipeline (a miss reaches the first compare 3 edges after it leaves the pipeline, the table registers its replies and live count, and the counters register their flags). Since the bench takes them from the design, a change that moved both would show only through the other runs' latency checks.
 
 Known misses
 ------------
@@ -390,6 +542,11 @@ Known misses
 * The drain rate and the delay from a release to the first repeated lookup are not checked beyond the two-edge rule, since the interface gives no figure for them.
 * Within a pair, and around a release, the table order of misses is known only within windows, so a wrong merge id or a wrong NEW or MERGED decision inside such a window shows only through the packets' answers.
 * Outside ``queue_expiry``, a release that overtakes its own request word is not sent, because the control-plane model releases only what it has read. In that run the test tells the bench of the allocation, since the bench cannot place it before the word is read.
+* On revision C's RTL, the released bench fails ``hold+revision``, ``core_reset+counter_zero`` and ``reg_reset``, because ``ID`` reads 0x4D434C03 and ``CONTROL`` reads 2 after a write of 0xFFFFFFFE (and after the write to 0x05 that follows it) in ``reg_reset``. Revision C's bench expects these values, and the three runs pass on it.
+* ``freeze_phase`` keeps the table full, so ``FULL_CYCLES`` adds one at every edge and ``MERGE_PEAK`` stands at 15. It pins the stop and start edges through ``FULL_REPLIES`` alone and cannot see a ``FULL_CYCLES`` or ``MERGE_PEAK`` that stops and starts one edge late, nor a ``FULL_REPLIES`` that does so, since the other two then fit the shifted edges. ``freeze_peak`` catches all three: with each counter's gate made one edge late in a copy of the RTL, ``freeze_peak`` failed on the boundary check and ``freeze_phase`` passed (four-state simulator, outside the sign-off).
+* ``freeze_peak`` places its burst from the request edge that it counts ahead from the aligned ``reg_clk``, and prints a ``NOTE`` and goes on from the request seen when the count is wrong. Its first version read wall time for this, and under Verilator the request came one edge after the place in most trials, so the first coverage run of revision C failed that run (``bench: freeze request at edge 7318, placed for 7317``). The interesting trials are those whose burst reaches the counters at the stop edge itself. The bench cannot tell them from trials whose burst comes later, because the stop edge is seen only through the counts, so it reports how many trials left out a burst counted at the last stop edge that fits, and fails only when none did.
+* A counter whose gate acts one edge early (from the write strobe instead of the registered bit) was not tried.
+* The freeze tests share runs with base tests, because the sign-off's bench check takes twelve runs at most.
 
 Own checks
 ----------
@@ -612,6 +769,9 @@ Where a check runs in both grades, the wrong input acts in one grade only, so th
    * - ``counter-preset-bad``
      - The RTL with merge table counters that wrap instead of saturating, preset near 2^32 - 1
      - ``counter_saturation`` fails (``FULL_REPLIES`` reads 0 after an add of 4 from 2^32 - 4)
+   * - ``rev-c-freeze-bad``
+     - Revision C's RTL with ``MERGE_PEAK`` gated by a copy of freeze registered one edge later (``freeze_peak_late.patch``), run with ``freeze_peak`` in the four-state simulator
+     - ``BENCH FAIL freeze boundary: ... fit no common start edge``, in the trial at each of the four phases whose burst meets the stop edge
 
 The ``-bad`` twins are not part of ``make signoff``, and have not been run on the layouts of run top-833-6.
 
@@ -626,6 +786,9 @@ Not checked
 * A GDS layer that the platform's layer map does not name is taken as not base without failing, and the script only lists it in its log.
 * The base digest holds the DEF's cells and the GDS's layers side by side and compares only their counts, so a GDS streamed from another DEF with the same number of cells is not caught.
 * ``make check-base`` is part of ``make signoff``, and CI builds no final layout for it.
+* Revision C's bench has not run on the patched netlists (the sign-off's gate-level simulation), and no whole sign-off of either revision C configuration has run. The ECO's layout, its frozen check and its timing are outside these runs.
+* Revision C's coverage and mutant checks ran at 1.125 GHz only. The 1.2 GHz configuration shares the RTL and bench.
+* The freeze tests ran with seed 1 only, and ``make rev-c-freeze`` and ``make rev-c-freeze-bad`` are not part of CI or ``make signoff``.
 
 Running
 -------
