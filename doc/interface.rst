@@ -563,7 +563,8 @@ Revision C adds ``CONTROL.freeze``, so that the host can read the three counters
 Seen at the ports, the edge at which the counters stop (the first edge that adds nothing) lies after the rise of ``rp_req`` and no later than the last core clock edge before the rise of ``rp_ack`` of the write that sets ``freeze``.
 The edge at which they start again lies in the same window of the write that clears it.
 Where in its window the edge falls is not defined, and a host must not rely on it.
-A read of the three counters between the ``rp_ack`` of the freeze and the next write of ``CONTROL`` returns the counts of one stretch of core clock cycles, from the start edge to the cycle before the stop edge.
+A read of any of the three counters between the ``rp_ack`` of the freeze and the next write of ``CONTROL`` returns the value that it held at the stop edge, unless the host has written it since.
+So a host that writes all three while frozen and then clears ``freeze`` reads, after the next freeze, the counts of one stretch of core clock cycles, from the start edge to the cycle before the stop edge.
 
 Revision
 ~~~~~~~~
