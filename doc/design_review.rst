@@ -160,9 +160,9 @@ Where the run has not yet passed on the design, the verification document lists 
      - The plan changed the released RTL, testbench and configurations in place, where the requirements keep release 1.2 rebuildable from the checkout (``make signoff`` on ``rtl/``, ``tb/`` and the four configurations) and put an ECO in ``eco/`` with a configuration of its own.
      - medium
      - ``rtl/``, ``tb/`` and the four configurations stay as in commit 39ea0a9. Revision C's RTL and bench changes are unified diffs in ``eco/rev_c`` that ``make rev-c-sources`` applies to a copy under ``build/rev_c/src``, and ``scripts/rev_c_design.py`` writes design descriptions that read that copy, with the freeze tests added to five base runs from ``eco/rev_c/tests.txt``. ``gongga_mcl_rev_c`` and ``gongga_mcl_rev_c_1200`` read those descriptions.
-     - Lock, design and bench of ``gongga_mcl`` on the released bench and RTL (run tb_base), and of both revision C configurations on the patched copy (runs tb_rev_c and tb_rev_c_1200); coverage and mutants of the patched RTL (run tb_rev_c_cov)
+     - Lock, design and bench of ``gongga_mcl`` on the released bench and RTL passed (run tb_base), and so did those of both revision C configurations on the patched copy (runs tb_rev_c and tb_rev_c_1200, 12 of 12 runs each); the coverage check of the patched RTL passed (run tb_rev_c_cov), and its mutant check had not finished when this was written
    * - C4
      - The core clock edge at which a freeze takes effect cannot be seen at any port, and the three counters are read one access at a time, so a bench that compares each counter with its own window cannot tell a ``MERGE_PEAK`` that stops one edge after the other two from a correct one.
      - medium
      - The interface states the rule at the ports: one stop edge and one start edge for all three counters, each inside the window of its ``CONTROL`` write (Gongga-MCL interface, section Freeze). The reference model keeps the edge at which each FULL reply and each step of the live count reaches the counters, and a read while frozen must be explained by one start and one stop edge in those windows for all three counters at once. ``freeze_peak`` aligns the register clock so that the peak's rise and three FULL replies reach the counters at the stop edge itself.
-     - ``freeze_phase`` (16 phases of ``reg_clk``) and ``freeze_peak`` (4 phases, the burst moved over six edges) in runs tb_rev_c and tb_rev_c_1200; ``make rev-c-freeze-bad`` fails on a copy whose ``MERGE_PEAK`` stops and starts one edge late
+     - ``freeze_phase`` (16 phases of ``reg_clk``) and ``freeze_peak`` (4 phases, the burst moved over six edges) passed in runs tb_rev_c and tb_rev_c_1200; ``make rev-c-freeze-bad`` fails on a copy whose ``MERGE_PEAK`` stops and starts one edge late, and ``freeze_peak`` also fails on copies with ``FULL_REPLIES`` or ``FULL_CYCLES`` one edge late (Gongga-MCL verification, section Results)

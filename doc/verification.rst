@@ -464,6 +464,7 @@ The released bench still passes on the released RTL: the top's own configuration
 
 The coverage and mutant checks of revision C ran on its RTL and bench at 0.889 ns (run tb_rev_c_cov, ``--only coverage,mutants``).
 The coverage check passed with 3 of 3 items. The lines and branches left unreached are the five of release 1.2 (``coverage/uncovered.txt``): the saturating arms of ``FULL_REPLIES`` and ``FULL_CYCLES``, the ``test_mode`` arm of the reset synchronizer, the default arm of the list manager's state machine and one arm of a leaf bitmap test in the slice package, so every line and branch that freeze adds is reached.
+The mutant check of the same run had not finished when these results were written, so revision C has no mutant score yet (release 1.2's top stood at 28 of 30, run make-signoff-6).
 
 In the four-state simulator at 0.889 ns, ``freeze_phase`` found the stop 8 edges after the freeze's request at 5 of the 16 phases and 7 at the other 11 (6 and 10 at 0.833 ns), and the start the same number of edges after the clear's request, each the only fit.
 ``freeze_peak`` (``make rev-c-freeze``) left out a burst counted at the last stop edge that fits in 11 of its 24 trials.
