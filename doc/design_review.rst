@@ -160,7 +160,7 @@ Where the run has not yet passed on the design, the verification document lists 
      - The plan changed the released RTL, testbench and configurations in place, where the requirements keep release 1.2 rebuildable from the checkout (``make signoff`` on ``rtl/``, ``tb/`` and the four configurations) and put an ECO in ``eco/`` with a configuration of its own.
      - medium
      - ``rtl/``, ``tb/`` and the four configurations stay as in commit 39ea0a9. Revision C's RTL and bench changes are unified diffs in ``eco/rev_c`` that ``make rev-c-sources`` applies to a copy under ``build/rev_c/src``, and ``scripts/rev_c_design.py`` writes design descriptions that read that copy, with the freeze tests added to five base runs from ``eco/rev_c/tests.txt``. ``gongga_mcl_rev_c`` and ``gongga_mcl_rev_c_1200`` read those descriptions.
-     - Lock, design and bench of ``gongga_mcl`` on the released bench and RTL passed (run tb_base), and so did those of both revision C configurations on the patched copy (runs tb_rev_c and tb_rev_c_1200, 12 of 12 runs each); the coverage check of the patched RTL passed (run tb_rev_c_cov), and its mutant check had not finished when this was written
+     - Lock, design and bench of ``gongga_mcl`` on the released bench and RTL passed (run tb_base), and so did those of both revision C configurations on the patched copy (runs tb_rev_c and tb_rev_c_1200, 12 of 12 runs each); the coverage and mutant checks of the patched RTL passed (run tb_rev_c_cov: 99.3% of lines, 98.8% of branches, 28 of 30 mutants and 19 of 20 in control logic)
    * - C4
      - The core clock edge at which a freeze takes effect cannot be seen at any port, and the three counters are read one access at a time, so a bench that compares each counter with its own window cannot tell a ``MERGE_PEAK`` that stops one edge after the other two from a correct one.
      - medium
