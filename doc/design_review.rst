@@ -149,13 +149,13 @@ Where the run has not yet passed on the design, the verification document lists 
    * - C1
      - Rerouting the nets that the fix touches on the routed top of release 1.2 moves wires on M7 and the clock trunk, which revision C must keep. Its configurations freeze the clock tree and the layers V6 to M9, so such a route fails the sign-off's frozen check.
      - high
-     - The ECO connects spare cells beside the register file and routes only the nets it touches, on M1 to M6, with the wires of every other net, the clock tree and the layers V6 to M9 of release 1.2 kept (Gongga-MCL slice physical design, section Metal-only ECO). The sign-off's frozen check compares the final layout with release 1.2's rebuilt top.
-     - open
+     - The touched nets are routed in a scratch session in which every other net is held as special wiring, on M2 to M4, and their wires are spliced into the patched layout. The patch changes the pins of no net with wires on M5 or above, and the stage stops if a net with wires on M7 to M9 would change (Gongga-MCL slice physical design, section Metal-only ECO).
+     - The frozen check of ``gongga_mcl_rev_c_1200`` with the clock tree and V6 to M9 held passed against release 1.2's rebuilt top (13 of 13 items), and ``make check-masks`` found only M1 to M4 and V1 to V3 changed (run rev-c-eco-1). A first patch that moved loads off three nets routed up to M7 changed M7 and V6 in the listing.
    * - C2
      - The base digest holds the cells and the layers below M1 only, but revision C reuses release 1.2's metal masks from V6 to M9, so ``make check-base`` would pass a rebuild whose upper metal no longer matches the masks that revision C keeps.
      - high
-     - ``make check-base`` still matches the rebuild of release 1.2 with ``base/`` before the ECO starts, and the sign-off's frozen check of ``gongga_mcl_rev_c`` and ``gongga_mcl_rev_c_1200`` holds the layers V6 to M9 of the final layout to those of that rebuild, so both the base layers and the reused metal are compared.
-     - open
+     - The base digest gains a checksum of every metal and via layer of both levels, written from the rebuild of commit 39ea0a9 by run make-signoff-6, and ``make check-base``, which gates the ECO stage, compares them too. ``make check-masks`` lists, layer by layer, what differs between release 1.2's GDS and revision C's and fails on a held layer.
+     - ``make check-base-bad`` fails on one M7 wire moved in the top (run base-digest-2); ``make check-base`` matched release 1.2's rebuild in 15 base and 17 and 33 metal layers before every round of run rev-c-eco-1; ``make check-masks-bad`` fails on a moved M7 shape
    * - C3
      - The plan changed the released RTL, testbench and configurations in place, where the requirements keep release 1.2 rebuildable from the checkout (``make signoff`` on ``rtl/``, ``tb/`` and the four configurations) and put an ECO in ``eco/`` with a configuration of its own.
      - medium

@@ -866,6 +866,46 @@ Bits 7:0 of the ``ID`` register come from eight pairs of tie cells beside the re
 The register port also gains ``FULL_REPLIES`` (0x24), ``FULL_CYCLES`` (0x28) and ``MERGE_PEAK`` (0x2C), which show how often and how long the merge table ran out of entries (Gongga-MCL interface, section Register port).
 ``base/`` holds the digest of each level's base layers, which a metal-only fix must match (``make check-base``).
 
+Revision C
+~~~~~~~~~~
+
+Revision C (release 1.3) is the first metal-only fix on this base: ``CONTROL.freeze`` stops ``FULL_REPLIES``, ``FULL_CYCLES`` and ``MERGE_PEAK`` together so that the host reads one snapshot (Gongga-MCL interface, section Freeze).
+Its slice is release 1.2's, and its top keeps every cell, place, pin and base layer of release 1.2's top.
+
+.. list-table:: ``CONTROL`` and ``ID`` by revision
+   :header-rows: 1
+
+   * - Register
+     - Revision B (release 1.2)
+     - Revision C (release 1.3)
+   * - ``ID`` (0x00)
+     - 0x4D434C02
+     - 0x4D434C03
+   * - ``CONTROL`` (0x04), bit 0
+     - ``scan``, RW, reset 0
+     - ``scan``, RW, reset 0
+   * - ``CONTROL`` (0x04), bit 1
+     - reads 0, writes ignored
+     - ``freeze``, RW, reset 0 by the core reset only
+
+.. list-table:: Masks of revision C's top against release 1.2's (``make check-masks``, run rev-c-eco-1)
+   :header-rows: 1
+
+   * - Layers
+     - Masks
+   * - every base layer, V0 and below
+     - release 1.2's
+   * - M1, V1, M2, V2, M3, V3, M4
+     - new
+   * - V4, M5, V5, M6, V6, M7, V7, M8, V8, M9
+     - release 1.2's
+   * - every layer of ``mcl_slice``
+     - release 1.2's
+
+The change is made from 26 spare cells of the spine's groups 02, 04, 05 and 06, by the register file and by the FULL reply adders 80 um up the spine, and moves 82 pins.
+``eco/rev_c/tables`` lists every pin with its old and new net (``patch.tsv``), the spares taken with their group, kind and function (``spares_taken.tsv``) and the spares left in each group (``spares_left.tsv``).
+Groups 02, 04, 05 and 06 keep their HB1, HB3 and TIE cells and some gates, group 02 its AOI22, OAI221, XOR2 and one flop, and the other 16 groups of the spine and every group of the slice are untouched, so a later fix finds most of the spare stock where release 1.2 left it.
+
 Views and corners
 -----------------
 

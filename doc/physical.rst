@@ -2011,7 +2011,7 @@ Change
      - one BUFx8 beside each flop
 
 ``eco/rev_c/tables`` holds the stage's tables (``make rev-c-tables``): every pin that changed net with its old and new net, the spares taken with group, kind, instance, function and distance, the spares left in each group, and the nets routed again with the layers of their wires in release 1.2.
-The change takes 26 spare cells from groups 02, 04, 05 and 06, moves 82 pins and routes 47 nets again, 1,016 um of new wire on M2 to M4 (run rev-c-eco-1).
+The change takes 26 spare cells from groups 02, 04, 05 and 06 (10, 7, 7 and 2), moves 82 pins and routes 47 nets again, 24 of them new, with 646 um of new wire on M2 to M4 and the router's pin access on M1 (run rev-c-eco-1).
 
 Where a gate of some kind runs short in a group, an inverter is made from a NAND2 or NOR2 with both inputs on one net, a NAND2 from an OAI22 with each pair of inputs on one net, and a NOR2 from an AOI22 so tied.
 Those forms are slower, so they count 10 um farther than a cell of the kind when the nearest spare is chosen.

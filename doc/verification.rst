@@ -596,7 +596,7 @@ The shift mode runs at 10 ns in both grades, so flat timing times it once.
      - The hand-off views of both levels read together in clean sessions from the kit and the two ``views`` folders: the top with the slice's LEF and each corner's Liberty, the top with the slice's netlist and its parasitics in every instance, and the slice alone, each with the hand-off SDC of both modes and both grades. It times nothing.
      - no missing view, no sourced file or environment, the grade's period, every name matched
    * - ``rev-c-checks`` (not in ``make checks``, run by ``make signoff``)
-     - Revision C's patched top in ``build/rev_c`` with release 1.2's slice: flat timing, the clock tree, the spine's scan shift, the bus plan, SLVT share and channels, written to ``build/checks/rev_c`` (the bus plan as ``build/checks/rev_c/bus_plan.rst``). The shift runs against release 1.2's chain listing, since the revision changes no chain and its freeze register is the spare flop ``spare_05_flop_2`` at its place on chain 11. Every check runs even when one before it fails.
+     - Revision C's patched top in ``build/rev_c`` with release 1.2's slice: flat timing, the clock tree, the spine's scan shift, the bus plan, SLVT share and channels, written to ``build/checks/rev_c`` (the bus plan as ``build/checks/rev_c/bus_plan.rst``). The shift runs against release 1.2's chain listing, since the revision changes no chain: its freeze register and the register's copy by the FULL reply adders are the spare flops ``spare_05_flop_2`` and ``spare_02_flop_2``, each at its place on its chain. Every check runs even when one before it fails.
      - as each check
    * - ``check-handoff-rev-c`` (not in ``make checks``, run by ``make signoff``)
      - Revision C's views (``build/rev_c/views/gongga_mcl_rev_c*``) with release 1.2's slice views, read as ``check-handoff`` reads release 1.2's, in both grades

@@ -85,6 +85,7 @@ step floorplan_targets make check-floorplan
 # REVISION C
 # The metal-only ECO starts from the release 1.2 top built above, and its top reads the same slice sign-off.
 step rev_c make rev-c
+step rev_c_tables make rev-c-tables-check
 step rev_c_handoff make handoff-rev-c
 step rev_c_handoff_views make check-handoff-rev-c
 signoff_level gongga_mcl_rev_c
