@@ -121,3 +121,23 @@ Committed round
 
 The scratch route took 4 s and left no router violation, with 646 um of wire, 460 um of it on M3.
 No hold cell was used. The least hold at FF is +2.2 ps on release 1.2's own least-hold path, ``scan_in_sp[11]`` into ``spare_05_flop_1``'s scan input (+3.0 ps in release 1.2), whose nets the change does not touch; the cause of the 0.8 ps was not read.
+
+Whole sign-off at 833 ps
+------------------------
+
+``signoff run signoff/gongga_mcl_rev_c_1200.toml -j 12`` on the committed round took 72 minutes and ended SIGNOFF FAIL with 29 passed:
+
+::
+
+   PASS  frozen       13 of 13 items passed
+   PASS  equiv        6 of 6 items passed
+   PASS  gatesim      24 of 24 items passed
+   PASS  mutants      2 of 2 items passed
+   PASS  drc          3 of 3 items passed
+   FAIL  levels       0 of 1 items passed
+           fail mcl_slice: no run of its own has judged this GDS; see 'signoff help levels'
+   ERROR record       0 of 1 items passed
+
+The slice's GDS in ``build/mcl_slice/views`` had been streamed and copied again by make in this build after the slice's own sign-off of run make-signoff-6, so the top's check no longer finds a slice report of that file; a clean build signs off the slice first, as ``make signoff`` does.
+``runs/signoff.csv`` holds no rows of revision C yet, so the record check cannot run.
+The sign-off at 889 ps and the release run were not made.

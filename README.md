@@ -37,6 +37,11 @@ Still open:
 * The spare groups leave 1.5% of the slice's logic cells and 10.6% of the spine's over 25 um from a group in a straight line (the farthest 47.6 and 39.7 um), and no metal-only fix has yet been made from them.
 * The flow's extraction reads the spine's clock trunk lighter than sign-off does, so the flow's setup on the south end's paths can be up to 15 ps better than sign-off's.
 
+Revision C (release 1.3, `CONTROL.freeze` and `ID` 0x4D434C03) is built as a metal-only ECO on release 1.2 (`make rev-c`; Gongga-MCL slice physical design, section Metal-only ECO; eco/rev_c/README.rst) and is not yet signed off.
+Its patch takes 26 spare cells and moves 82 pins, no cell is added, removed, moved or resized, and the mask listing finds only M1 to M4 and V1 to V3 changed (run rev-c-eco-1).
+Its whole sign-off at 833 ps on a copy of run make-signoff-6's build passed 29 checks, among them slack (setup +15.7 ps, hold +2.2 ps), frozen, equivalence against the patched RTL, gate-level bench, coverage, mutants, drop and DRC, and failed two: `levels`, because the slice's GDS in the views had been written again since its own sign-off judged it, and `record`, because `runs/signoff.csv` has no rows of revision C yet.
+Still open for release 1.3: the record rows of revision C, its sign-off at 889 ps, and `make signoff` with `--release` on all six configurations from a clean clone.
+
 Listed weaknesses and what is not checked are in the verification document (Gongga-MCL verification, sections Known misses and Not checked), and the integration notes give a line on each for the chip team.
 
 ## Targets
