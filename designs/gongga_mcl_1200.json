@@ -71,12 +71,12 @@
     "plusargs": [
       "+test=workload",
       "+test=latency",
-      "+test=hold+revision",
-      "+test=table_full+counter_full",
-      "+test=release_sweep+counter_write",
-      "+test=core_reset+counter_zero",
+      "+test=hold+revision+freeze_control",
+      "+test=table_full+counter_full+freeze_phase",
+      "+test=release_sweep+counter_write+freeze_peak",
+      "+test=core_reset+counter_zero+freeze_reset",
       "+test=overwrite+counter_saturation",
-      "+test=queue_expiry",
+      "+test=queue_expiry+freeze_write",
       "+test=hosts",
       "+test=reg_reset",
       "+test=drain_reuse",

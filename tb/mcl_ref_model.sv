@@ -132,7 +132,8 @@ package mcl_ref_model;
   localparam logic [7:0]  REG_FULL_REPLIES = 8'h24;
   localparam logic [7:0]  REG_FULL_CYCLES  = 8'h28;
   localparam logic [7:0]  REG_MERGE_PEAK   = 8'h2C;
-  localparam logic [31:0] ID_VALUE         = 32'h4D434C02;   // revision 0x02
+  localparam logic [7:0]  REG_CONTROL      = 8'h04;
+  localparam logic [31:0] ID_VALUE         = 32'h4D434C04;   // revision 0x04
   localparam logic [31:0] COUNT_LIMIT      = 32'hffff_ffff;
 
   function automatic logic [31:0] count_add(logic [31:0] count, int add);
@@ -180,6 +181,170 @@ package mcl_ref_model;
                                  longint second_high, output longint low, output longint high);
       low = second_low - first_high;
       high = second_high - first_low;
+    endfunction
+  endclass
+
+  // FREEZE
+  // A write that sets CONTROL.freeze stops all three counters at one core edge inside its window, and
+  // one that clears it starts them again at one edge inside its own. The bench logs the edge at which
+  // each FULL reply counts, and a read while frozen must be explained by one start edge and one stop
+  // edge shared by the three counters. Edges are named as core_edge names them, and a start or stop
+  // edge is the first edge that counts or that no longer counts.
+  localparam int FULL_COUNT_DELAY = 6;      // miss edge to the edge that counts its FULL reply
+  localparam int ALLOC_DELAY      = 5;      // miss edge to the edge that takes its entry into the live count
+  localparam int FREEZE_COUNTERS  = 3;      // FULL_REPLIES, FULL_CYCLES, MERGE_PEAK
+
+  typedef struct {
+    longint low;
+    longint high;
+  } edge_span_t;
+
+  class freeze_model;
+    bit          frozen;
+    edge_span_t  start;
+    edge_span_t  stop;
+    bit          known [FREEZE_COUNTERS];     // value written while frozen
+    bit          waiting [FREEZE_COUNTERS];   // a clear came after the write
+    bit          counted [FREEZE_COUNTERS];   // a clear and a stop came after the write
+    logic [31:0] base [FREEZE_COUNTERS];
+    int          live;                        // live count up to live_edge
+    longint      live_edge;                   // edge of one step in the live count, -1 for none
+    int          live_after;
+    edge_span_t  replies [$];
+    longint      found_start;                 // start of the first fit
+    longint      first_stop;                  // stop edges that fit
+    longint      last_stop;
+
+    function new();
+      core_reset();
+      steady(0);
+    endfunction
+
+    function void steady(int count);
+      live = count;
+      live_edge = -1;
+      live_after = count;
+    endfunction
+
+    function void step(longint at, int count);
+      live_edge = at;
+      live_after = count;
+    endfunction
+
+    // Live count between edge at - 1 and edge at.
+    function int live_before(longint at);
+      return (live_edge >= 0 && at > live_edge) ? live_after : live;
+    endfunction
+
+    // A core reset clears freeze, and the counters then run.
+    function void core_reset();
+      frozen = 0;
+      for (int c = 0; c < FREEZE_COUNTERS; c++) begin
+        known[c] = 0;
+        waiting[c] = 0;
+        counted[c] = 0;
+      end
+      replies.delete();
+    endfunction
+
+    function void control(bit freeze, longint low, longint high);
+      if (freeze && !frozen) begin
+        frozen = 1;
+        stop.low = low;
+        stop.high = high;
+        for (int c = 0; c < FREEZE_COUNTERS; c++)
+          if (waiting[c]) begin
+            waiting[c] = 0;
+            counted[c] = 1;
+          end
+      end else if (!freeze && frozen) begin
+        frozen = 0;
+        start.low = low;
+        start.high = high;
+        for (int c = 0; c < FREEZE_COUNTERS; c++)
+          if (counted[c])
+            known[c] = 0;     // two counted stretches are not modelled
+          else if (known[c])
+            waiting[c] = 1;
+      end
+    endfunction
+
+    // Counter c written: a clear to the increment of the cycle, or the live count for MERGE_PEAK.
+    function void written(int c);
+      known[c] = frozen;
+      waiting[c] = 0;
+      counted[c] = 0;
+      base[c] = (c == 2) ? 32'(live_after) : 32'h0;
+    endfunction
+
+    function void reply(longint low, longint high);
+      edge_span_t span;
+      span.low = low;
+      span.high = high;
+      replies.push_back(span);
+      while (replies.size() > 4000)
+        void'(replies.pop_front());
+    endfunction
+
+    // Values after a stretch counted from edge first to edge stop_edge - 1, low and high where a
+    // reply's edge is not exact.
+    function void stretch(longint first, longint stop_edge, output logic [31:0] low [FREEZE_COUNTERS],
+                          output logic [31:0] high [FREEZE_COUNTERS]);
+      int sure = 0;
+      int maybe = 0;
+      foreach (replies[r])
+        if (replies[r].low >= first && replies[r].high < stop_edge)
+          sure++;
+        else if (replies[r].high >= first && replies[r].low < stop_edge)
+          maybe++;
+      low[0] = base[0] + 32'(sure);
+      high[0] = low[0] + 32'(maybe);
+      // the full flag and the peak's compare are registered one edge apart
+      low[1] = base[1];
+      low[2] = base[2];
+      for (longint at = first; at < stop_edge; at++) begin
+        if (live_before(at - 1) == MERGE_ENTRIES)
+          low[1]++;
+        if (32'(live_before(at)) > low[2])
+          low[2] = 32'(live_before(at));
+      end
+      high[1] = low[1];
+      high[2] = low[2];
+    endfunction
+
+    // Returns 0 when no start and stop edge in the windows explain the values read.
+    function bit explains(logic [31:0] value [FREEZE_COUNTERS]);
+      bit any = 0;
+      int fit_count = 0;
+      logic [31:0] low [FREEZE_COUNTERS];
+      logic [31:0] high [FREEZE_COUNTERS];
+      for (int c = 0; c < FREEZE_COUNTERS; c++)
+        if (known[c] && !counted[c] && value[c] !== base[c])
+          return 0;
+      for (int c = 0; c < FREEZE_COUNTERS; c++)
+        any |= known[c] && counted[c];
+      first_stop = -1;
+      last_stop = -1;
+      if (!any)
+        return 1;
+      for (longint first = start.low; first <= start.high; first++)
+        for (longint stop_edge = stop.low; stop_edge <= stop.high; stop_edge++) begin
+          bit fits = stop_edge > first;
+          stretch(first, stop_edge, low, high);
+          for (int c = 0; c < FREEZE_COUNTERS; c++)
+            if (known[c] && counted[c] && (value[c] < low[c] || value[c] > high[c]))
+              fits = 0;
+          if (!fits)
+            continue;
+          if (fit_count == 0)
+            found_start = first;
+          if (first_stop < 0 || stop_edge < first_stop)
+            first_stop = stop_edge;
+          if (stop_edge > last_stop)
+            last_stop = stop_edge;
+          fit_count++;
+        end
+      return fit_count > 0;
     endfunction
   endclass
 
