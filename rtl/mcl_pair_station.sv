@@ -49,34 +49,61 @@ module mcl_pair_station
   localparam int WORD_BITS = 42;   // kind, network, address
 
   // MISS BUFFERS
-  // Two words per slice, oldest in place 0, matching the slice's two credits.
-  logic [1:0][1:0]                 buffer_valid;
+  // MISS_CREDITS words per slice, oldest in place 0, one for each credit. A
+  // word's credit comes back four edges after it was sent, so four places let
+  // a slice send in every cycle while its pair partner is idle.
+  localparam int PLACES = MISS_CREDITS;
+
+  logic [1:0][PLACES-1:0]          buffer_valid;   // thermometer from place 0
   logic [1:0][WORD_BITS-1:0]       incoming;
   logic [1:0]                      grant;
   logic [1:0]                      front_valid;    // place 0 after the next edge
   logic [1:0][WORD_BITS-1:0]       front_word;
 
   for (genvar s = 0; s < 2; s++) begin : g_buffer
-    logic                 push;
-    logic                 pop;
-    logic                 shift;
-    logic [1:0]           load;
-    logic [1:0]           valid_next;
-    logic [1:0]           place_clk;
-    logic [WORD_BITS-1:0] word0_next;
-    logic [WORD_BITS-1:0] word0_q;
-    logic [WORD_BITS-1:0] word1_q;
+    logic                             push;
+    logic                             pop;
+    logic [PLACES:0]                  valid_ext;
+    logic [PLACES-1:0]                after_pop;
+    logic [PLACES-1:0]                load;
+    logic [PLACES-1:0]                shift;
+    logic [PLACES-1:0]                valid_next;
+    logic [PLACES-1:0]                place_clk;
+    logic [PLACES:0][WORD_BITS-1:0]   word_ext;
+    logic [PLACES-1:0][WORD_BITS-1:0] word_next;
+    logic [PLACES-1:0][WORD_BITS-1:0] word_q;
 
     assign incoming[s] = {slice_mreq_kind[s], slice_mreq_net[s], slice_mreq_addr[s]};
     assign push        = slice_mreq_valid[s];
     assign pop         = grant[s];
-    assign shift       = pop && buffer_valid[s][1];
+    assign valid_ext   = {1'b0, buffer_valid[s]};
+    assign word_ext    = {WORD_BITS'(0), word_q};
 
-    assign load[0] = push && (!buffer_valid[s][0] || (pop && !buffer_valid[s][1]));
-    assign load[1] = push && (pop ? buffer_valid[s][1] : buffer_valid[s][0] && !buffer_valid[s][1]);
+    // A pop moves every word down one place, and a new word goes into the
+    // first place that is free after the move.
+    for (genvar p = 0; p < PLACES; p++) begin : g_place
+      assign after_pop[p]  = pop ? valid_ext[p+1] : valid_ext[p];
+      assign shift[p]      = pop && valid_ext[p+1];
+      assign valid_next[p] = after_pop[p] || load[p];
+      assign word_next[p]  = shift[p] ? word_ext[p+1] : load[p] ? incoming[s] : word_q[p];
 
-    assign valid_next[0] = buffer_valid[s][1] || push || (buffer_valid[s][0] && !pop);
-    assign valid_next[1] = push ? buffer_valid[s][0] && (buffer_valid[s][1] || !pop) : buffer_valid[s][1] && !pop;
+      if (p == 0) begin : g_first
+        assign load[p] = push && !after_pop[p];
+      end else begin : g_later
+        assign load[p] = push && !after_pop[p] && after_pop[p-1];
+      end
+
+      mcl_clock_gate u_gate (
+        .clk         (clk),
+        .enable      (load[p] || shift[p]),
+        .test_enable (test_enable),
+        .gated_clk   (place_clk[p])
+      );
+
+      always_ff @(posedge place_clk[p]) begin
+        word_q[p] <= word_next[p];
+      end
+    end
 
     always_ff @(posedge clk) begin
       if (!rst_n) begin
@@ -86,43 +113,11 @@ module mcl_pair_station
       end
     end
 
-    mcl_clock_gate u_gate0 (
-      .clk         (clk),
-      .enable      (load[0] || shift),
-      .test_enable (test_enable),
-      .gated_clk   (place_clk[0])
-    );
-
-    mcl_clock_gate u_gate1 (
-      .clk         (clk),
-      .enable      (load[1]),
-      .test_enable (test_enable),
-      .gated_clk   (place_clk[1])
-    );
-
-    always_comb begin
-      if (shift) begin
-        word0_next = word1_q;
-      end else if (load[0]) begin
-        word0_next = incoming[s];
-      end else begin
-        word0_next = word0_q;
-      end
-    end
-
-    always_ff @(posedge place_clk[0]) begin
-      word0_q <= word0_next;
-    end
-
-    always_ff @(posedge place_clk[1]) begin
-      word1_q <= incoming[s];
-    end
-
     assign front_valid[s] = valid_next[0];
-    assign front_word[s]  = word0_next;
+    assign front_word[s]  = word_next[0];
 
     assert property (@(posedge clk) disable iff (!rst_n)
-      !(push && buffer_valid[s][1] && !pop))
+      !(push && buffer_valid[s][PLACES-1] && !pop))
       else $error("miss buffer overflow, slice %0d", s);
   end
 

@@ -9,7 +9,7 @@ package mcl_pkg;
   localparam int SLICE_SCAN_CHAINS = 16;
   localparam int SPINE_SCAN_CHAINS = 16;
   localparam int PENDING_DEPTH     = 16;   // misses awaiting a merge reply, per slice
-  localparam int MISS_CREDITS      = 2;    // pair station buffer per slice
+  localparam int MISS_CREDITS      = 4;    // pair station buffer per slice, one per cycle of the credit loop
   localparam int CLEAR_CYCLES      = 256;  // level 0 clear after a core reset
   localparam int READY_DELAY       = 272;  // core reset release to cp_ins_ready
   localparam int FENCE_CYCLES      = 22;
