@@ -3440,7 +3440,7 @@ module gongga_mcl_tb;
           released[k] = random.chance(25 + 15 * (pattern % 4));
           count += int'(released[k]);
         end
-        for (int k = pattern; count < 4; k = (k + 3) % MERGE_ENTRIES)
+        for (int k = pattern % MERGE_ENTRIES; count < 4; k = (k + 3) % MERGE_ENTRIES)
           if (!released[k]) begin
             released[k] = 1;
             count++;
