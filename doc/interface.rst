@@ -318,7 +318,7 @@ It is low during a core reset and for ``READY_DELAY`` (272) cycles after it ends
      - Action
    * - 1
      - WRITE
-     - Writes the data into the selected memory at the address, in all eight slices at the same edge. A select of 12 to 15 writes nothing.
+     - Writes the data into the selected memory at the address, in all eight slices at the same edge. A select of 12 to 15 writes nothing and makes no hold edge.
    * - 2
      - RELEASE
      - Ends the resolution of merge id ``address[4:0]`` for the key of network ``data[31:24]`` and prefix ``data[23:0]`` (address bits 31:8)
@@ -405,6 +405,7 @@ The last two cases launch the unparked response 21 edges after the slice registe
 When a slot is freed in the same cycle as a park needs it, either outcome may occur.
 
 The merge latency, from the edge at which a miss leaves the pipeline to the edge at which its slice registers the reply, is 6 in every slice without contention.
+A scan slot's result leaves slice 0 on its miss channel ahead of its waiting misses and passes pair 0's station, so a miss of slice 0 or 1 that leaves the pipeline at the edge after a scan slot can take 7.
 Without holds or other injected packets, the unparked response of a FULL reply is therefore launched 47 edges after the lookup was accepted.
 
 Releases
@@ -413,6 +414,7 @@ Releases
 A RELEASE is accepted by the table only when its merge id names a live entry whose key equals the release's key.
 The entry then becomes draining, no miss folds into it from that point on, and a later miss on the same key allocates another entry.
 A release that names a free or draining entry, or an entry with another key, is dropped and counted in ``STALE_RELEASES``.
+A release whose merge id is ``MERGE_ENTRIES`` or more names no entry and is dropped and counted likewise.
 This covers a release that repeats an earlier one and one that was sent before a core reset.
 A repeated or old RELEASE whose merge id has since been allocated again under the same key is accepted for that entry, even before its request word has left the queue, and ends that resolution early.
 The later RELEASE of that request is then dropped and counted.
@@ -433,6 +435,7 @@ Only one slot is outstanding at a time.
 The next is issued no earlier than ``SCAN_INTERVAL`` cycles after the last, after the last slot's result has returned, while no expiry notice waits in the request queue, and in a cycle with no install word to pass on.
 When the record read is valid and has expired, an expiry notice with its index and stamp is queued.
 A record that has expired is reported on every pass of the scan until the control plane rewrites it.
+Clearing ``CONTROL.scan`` stops the slots and keeps ``SCAN_POINTER``, and the scan goes on from there when the bit is set again.
 
 Register port
 -------------
@@ -476,12 +479,12 @@ The registers are those of revision B (release 1.2) and revision C alike, except
      - ``TICK_DIV``
      - RW
      - 1024
-     - Bits 23:0, cycles per time tick. A value below 16 is stored as 16.
+     - Bits 23:0, cycles per time tick. A value below 16 is stored as 16. The first tick comes ``TICK_DIV`` cycles after a core reset ends. A written value applies to the period under way, so the next tick comes when the cycles since the last tick reach it, within two cycles if they already have.
    * - 0x0C
      - ``SCAN_INTERVAL``
      - RW
      - 64
-     - Bits 7:0, least cycles between scan slots. A value below 16 is stored as 16.
+     - Bits 7:0, least cycles between scan slots. A value below 16 is stored as 16. The wait after a slot is the value in force when that slot was issued.
    * - 0x10
      - ``TIME``
      - RO
@@ -597,7 +600,7 @@ An access cut off by it may or may not have taken effect.
 Holds
 -----
 
-The memories are single-ported, so each WRITE and each scan slot holds every slice's lookup pipeline for exactly one edge.
+The memories are single-ported, so each WRITE with a select of 0 to 11 and each scan slot holds every slice's lookup pipeline for exactly one edge.
 No pipeline register changes at a hold edge, and ``lkp{p}_req_ready`` is low in the cycle that ends at it.
 A held lookup's latency grows by one edge.
 

@@ -510,10 +510,8 @@ Readings of the interface
 
 Where the interface document leaves a point open, the bench takes the reading below.
 
-* A WRITE with select 12 to 15 makes no hold edge. The section Holds says that each WRITE holds the pipeline, while the section Install stream says that such a select writes nothing. Because the hold exists to give a single-ported memory its write, and no memory is written, we expect none.
 * A response is shown for exactly one cycle, also when a hold edge follows its launch. The section Holds says that no pipeline register changes at a hold edge, which taken literally keeps ``lkp{p}_rsp_valid`` high for a second cycle, while the section Lookup port says that every request gets exactly one response.
 * Addresses that name no register, unaligned ones included (0x05), read as zero and ignore writes.
-* A RELEASE whose merge id is not below ``MERGE_ENTRIES`` names no entry and is counted as stale.
 * The host samples ``rp_ack`` at the first rising edge of ``reg_clk`` after it rose, so a write near a core reset may end either way only within that one cycle, and the bench judges the rest of the window as the section Resets says.
 * A read of a merge table counter returns its value at some core edge between the raising of ``rp_req`` and the sampling of ``rp_ack``. The bench takes ``FULL_REPLIES`` as exact once the FULL replies' unparked responses have left the ports and four more edges have passed, and judges a change of ``FULL_CYCLES`` between two reads against the edges between the two windows.
 * ``FULL_CYCLES`` counts while all ``MERGE_ENTRIES`` entries are live or draining, also when no miss arrives, so a table held full by unanswered request words counts every cycle.

@@ -54,7 +54,7 @@ All timing, power and drop figures rest on the SRAMs' typical-only Liberty views
 | Lookups per cycle, all eight pipes | 8 | 8.00 | 8.00 | testbench `workload`, sign-off bench goals |
 | Hit latency, equal in every slice | 22 cycles, spread 0 | 20, spread 0 | 20, spread 0 | testbench `workload` |
 | Install word accepted to written, same cycle everywhere | 6 cycles, skew 0 | 5, skew 0 | 5, skew 0 | testbench `latency` |
-| Miss to merge id, farthest pair | 7 cycles | 6 (7 for the second slice of a pair when both miss together) | the same | testbench `latency` |
+| Miss to merge id, farthest pair | 7 cycles | 6 (7 for the second slice of a pair when both miss together, and for a miss of slice 0 or 1 that leaves the pipeline at the edge after a scan slot) | the same | testbench `latency` |
 | Slice setup at SS, 5% OCV | 0 ps | +95.8 ps | +39.8 ps (`u_node7.u_ram/rd_out[2]` into `u_leaf.word[2]`) | sign-off |
 | Slice hold at FF | 0 ps | +3.6 ps | +3.6 ps (`lkp_req_handle[0]` into `u_input.stage_key[0]`) | sign-off |
 | Top setup at SS (slices by their Liberty) | 0 ps | +79.1 ps | +23.1 ps (`u_merge_table.entry_live[5]` into entry 12's clock gate enable) | sign-off |
