@@ -366,8 +366,6 @@ pin-tables:
 
 # TOP LEVEL
 include flow/gongga_mcl/top.mk
-include flow/gongga_mcl/rev_c.mk
-include flow/gongga_mcl/rev_c_views.mk
 
 # OWN CHECKS
 include scripts/checks/checks.mk

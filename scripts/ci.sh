@@ -54,14 +54,8 @@ finish() {
 
 # FUNCTION
 # The 1.2 GHz grade's bench repeats the 1.125 GHz one at 833 ps, and runs beside the other steps.
-rm -f build/ci/top_function_1200.status build/ci/rev_c_function.status build/ci/rev_c_function_1200.status
+rm -f build/ci/top_function_1200.status
 begin top_function_1200 signoff run signoff/gongga_mcl_1200.toml --only lock,design,bench --out build/signoff/ci_top_1200
-
-# Revision C's RTL and bench are release 1.2's with the patches in eco/rev_c, applied to a copy. Its coverage and
-# mutants are taken by its whole sign-off.
-step rev_c_sources make rev-c-sources
-begin rev_c_function_1200 signoff run signoff/gongga_mcl_rev_c_1200.toml --only lock,design,bench --out build/signoff/ci_rev_c_1200
-begin rev_c_function signoff run signoff/gongga_mcl_rev_c.toml --only lock,design,bench --out build/signoff/ci_rev_c
 step top_function signoff run signoff/gongga_mcl.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci_top
 step slice_function signoff run signoff/mcl_slice.toml --only lock,design --out build/signoff/ci_slice
 
@@ -86,8 +80,6 @@ step top_synth make synth-top TOP_SYNTH_ALONE=1
 step top_early signoff run signoff/gongga_mcl.toml --early build/gongga_mcl/1_synth.v --out build/signoff/ci_top_early
 
 finish top_function_1200
-finish rev_c_function
-finish rev_c_function_1200
 
 echo
 for name in "${failures[@]}"; do

@@ -1,8 +1,7 @@
 #!/usr/bin/env bash
 # Rebuilds the slice and the top from the checkout to GDS, runs the sign-off command on each level in both speed
-# grades and the project's own checks, then builds revision C's patched top with its views, signs it off in both
-# grades and runs its checks, and ends with every verdict. Exits 0 only on SIGNOFF PASS in all six runs and no
-# failed check.
+# grades and the project's own checks, and ends with every verdict. Exits 0 only on SIGNOFF PASS in all four runs
+# and no failed check.
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
@@ -81,17 +80,6 @@ step revision_cells make check-revision
 step base_layers make check-base
 step bus_plan make check-bus-plan
 step floorplan_targets make check-floorplan
-
-# REVISION C
-# The metal-only ECO starts from the release 1.2 top built above, and its top reads the same slice sign-off.
-step rev_c make rev-c
-step rev_c_tables make rev-c-tables-check
-step rev_c_handoff make handoff-rev-c
-step rev_c_handoff_views make check-handoff-rev-c
-signoff_level gongga_mcl_rev_c
-signoff_level gongga_mcl_rev_c_1200
-step rev_c_checks make rev-c-checks
-step rev_c_masks make check-masks
 
 echo
 for verdict in "${verdicts[@]}"; do
