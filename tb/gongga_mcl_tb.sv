@@ -755,9 +755,8 @@ module gongga_mcl_tb;
     packets[n].state = WAITING;
     packets[n].allocated = 0;
 
-    // The pair takes one miss per cycle and a slice may wait for credits, so the
-    // table edge is bounded by a slow service of both. Misses of one slice keep
-    // their order.
+    // The pair takes one miss per cycle, and a slice alone is served at that rate, so the
+    // table edge is bounded by a slow service of the pair. Misses of one slice keep their order.
     serve = at + 3;
     if (pair_next[q] > serve)
       serve = pair_next[q];
@@ -766,7 +765,7 @@ module gongga_mcl_tb;
     if (serve > at + 3 + 3 * PENDING_DEPTH)
       serve = at + 3 + 3 * PENDING_DEPTH;
     pair_next[q] = serve + 1;
-    slice_next[s] = serve + 3;
+    slice_next[s] = serve + 1;
     packets[n].table_low = (at + 3 > slice_table_low[s] + 1) ? at + 3 : slice_table_low[s] + 1;
     slice_table_low[s] = packets[n].table_low;
     packets[n].table_high = serve + ((s == 0 && scan_possible) ? 4 : 0) + 1;
@@ -776,8 +775,8 @@ module gongga_mcl_tb;
     entry.miss_edge = at;
     entry.reply_low = (at + 6 > last_reply_low[s] + 1) ? at + 6 : last_reply_low[s] + 1;
     entry.reply_high = packets[n].table_high + 4;
-    if (entry.reply_high < last_reply_high[s] + 4)
-      entry.reply_high = last_reply_high[s] + 4;
+    if (entry.reply_high < last_reply_high[s] + 1)
+      entry.reply_high = last_reply_high[s] + 1;
     last_reply_low[s] = entry.reply_low;
     last_reply_high[s] = entry.reply_high;
     packets[n].reply_high = entry.reply_high;
@@ -1396,6 +1395,18 @@ module gongga_mcl_tb;
       miss_t miss = unmatched_misses[allocator];
       longint low = miss.table_low;
       longint high = at;
+      longint latest = miss.table_high;
+      int previous = tracker.current(id);
+      foreach (unmatched_misses[i])
+        if (packets[unmatched_misses[i].packet].net == net &&
+            packets[unmatched_misses[i].packet].address == address &&
+            unmatched_misses[i].table_high > latest)
+          latest = unmatched_misses[i].table_high;
+      // every miss that could have allocated reached the table while the id's last word still waited
+      if (previous >= 0 && tracker.history[id].items[previous].word_taken > latest)
+        fail($sformatf("entry %0d allocated for key %h (miss at %0d, table by %0d) while the request word of its last use (key %h) waited until edge %0d",
+                       id, key, miss.miss_edge, latest, tracker.history[id].items[previous].key,
+                       tracker.history[id].items[previous].word_taken));
       unmatched_misses.delete(allocator);
       packets[miss.packet].allocated = 1;
       if (tracker.definitely_busy(id, low, high, miss.slice, miss.miss_edge)) begin
@@ -1440,7 +1451,7 @@ module gongga_mcl_tb;
       return;
     end
 
-    if (tracker.word_of_announced(id, key))
+    if (tracker.word_of_announced(id, key, at))
       forget_first_miss(net, address);
     else
       place_allocation(id, key, net, address, at);
@@ -1465,16 +1476,18 @@ module gongga_mcl_tb;
     if (a < 0)
       return -1;
     entry = tracker.history[id].items[a];
-    if (!entry.released)
-      return 64'h7fffffffffffffff;
+    if (!entry.released || entry.word_taken == NEVER)
+      return NEVER;
     since = entry.release_high + 40;
+    if (entry.word_taken + WORD_FREE_BOUND > since)
+      since = entry.word_taken + WORD_FREE_BOUND;
     for (int i = 0; i < packets_of_key[entry.key].size(); i++) begin
       int n = packets_of_key[entry.key][i];
       if (packets[n].table_low > entry.release_high || packets[n].state == ANSWERED &&
           packets[n].answered < entry.alloc_low)
         continue;
       if (packets[n].state != ANSWERED)
-        return 64'h7fffffffffffffff;
+        return NEVER;
       if (packets[n].injected_at + 40 > since)
         since = packets[n].injected_at + 40;
     end

@@ -844,11 +844,17 @@ package mcl_ref_model;
     longint          release_low;
     longint          release_high;
     longint          free_high;   // latest edge at which it may still be busy
+    longint          word_taken;  // edge at which its request word left the port
     bit              reset_cut;   // cut off by a core reset
     int              slice;       // of the allocating miss
     longint          miss_edge;
     bit              announced;   // known to the test before its request word
   } allocation_t;
+
+  localparam longint NEVER = 64'h7fffffffffffffff;
+
+  // The interface does not say how soon after the word leaves the port the entry is free.
+  localparam int WORD_FREE_BOUND = 40;
 
   class allocation_list;
     allocation_t items [$];
@@ -882,11 +888,25 @@ package mcl_ref_model;
       return entry.alloc_high < low || (slice >= 0 && entry.slice == slice && entry.miss_edge < miss_edge);
     endfunction
 
+    // A released entry stays draining until its request word has left the port.
+    function longint busy_low(allocation_t entry);
+      if (!entry.released)
+        return NEVER;
+      return (entry.word_taken > entry.release_low) ? entry.word_taken : entry.release_low;
+    endfunction
+
+    function longint busy_high(allocation_t entry);
+      if (!entry.released || entry.word_taken == NEVER)
+        return NEVER;
+      return (entry.word_taken + WORD_FREE_BOUND > entry.free_high) ?
+             entry.word_taken + WORD_FREE_BOUND : entry.free_high;
+    endfunction
+
     function bit definitely_busy(int id, longint low, longint high, int slice = -1,
                                  longint miss_edge = -1);
       for (int a = 0; a < history[id].items.size(); a++) begin
         allocation_t entry = history[id].items[a];
-        longint busy_until = entry.released ? entry.release_low : 64'h7fffffffffffffff;
+        longint busy_until = busy_low(entry);
         if (entry.reset_cut)
           continue;
         if (allocated_before(entry, low, slice, miss_edge) && busy_until > high)
@@ -898,7 +918,7 @@ package mcl_ref_model;
     function bit possibly_busy(int id, longint low, longint high);
       for (int a = 0; a < history[id].items.size(); a++) begin
         allocation_t entry = history[id].items[a];
-        longint busy_until = entry.released ? entry.free_high : 64'h7fffffffffffffff;
+        longint busy_until = busy_high(entry);
         if (entry.reset_cut)
           continue;
         if (entry.alloc_low <= high && busy_until >= low)
@@ -947,6 +967,7 @@ package mcl_ref_model;
       entry.release_low = 0;
       entry.release_high = 0;
       entry.free_high = 0;
+      entry.word_taken = high;
       entry.reset_cut = 0;
       entry.slice = slice;
       entry.miss_edge = miss_edge;
@@ -961,15 +982,17 @@ package mcl_ref_model;
       allocation_list list = history[id];
       allocate(id, key, address, low, high);
       list.items[list.items.size() - 1].announced = 1;
+      list.items[list.items.size() - 1].word_taken = NEVER;
     endfunction
 
     // The request word of an announced allocation, which needs no miss of its own.
-    function bit word_of_announced(int id, resolution_key_t key);
+    function bit word_of_announced(int id, resolution_key_t key, longint at);
       int a = current(id);
       allocation_list list = history[id];
       if (a < 0 || !list.items[a].announced || list.items[a].key != key)
         return 0;
       list.items[a].announced = 0;
+      list.items[a].word_taken = at;
       return 1;
     endfunction
 
