@@ -70,13 +70,13 @@
     "seconds": 15,
     "plusargs": [
       "+test=workload",
-      "+test=latency",
+      "+test=latency+miss_burst",
       "+test=hold+revision+freeze_control",
       "+test=table_full+counter_full+freeze_phase",
       "+test=release_sweep+counter_write+freeze_peak",
       "+test=core_reset+counter_zero+freeze_reset",
       "+test=overwrite+counter_saturation",
-      "+test=queue_expiry+freeze_write",
+      "+test=queue_expiry+freeze_write+queue_hold",
       "+test=hosts",
       "+test=reg_reset",
       "+test=drain_reuse",

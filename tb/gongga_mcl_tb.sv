@@ -4206,6 +4206,212 @@ module gongga_mcl_tb;
     check_hit_latency(1, 8'd7, ip(10, 0, 0, 9));
   endtask
 
+  // MISS BURST
+  // Eight new keys from one pipe at eight consecutive edges, with the table full and the other
+  // slice of the pair idle. Every miss is on its own at the table, so each FULL reply comes back
+  // at the merge latency and each unparked response 47 edges after acceptance.
+  task automatic miss_burst(input int pipe, input logic [7:0] net, input int round);
+    localparam int FULL_RESPONSE = RESPONSE_STAGE + MERGE_LATENCY + 21;
+    int burst [$];
+    longint start = core_edge + 4;
+
+    for (int i = 0; i < 8; i++)
+      burst.push_back(lookup(pipe, net, ip(10, net, 100 + 8 * round + i, 1), -1, start));
+    wait_answered(burst);
+
+    foreach (burst[i]) begin
+      int n = burst[i];
+      if (packets[n].accepted != packets[burst[0]].accepted + i)
+        fail($sformatf("burst on pipe %0d: lookup %0d accepted at edge %0d, %0d edges after the first",
+                       pipe, i, packets[n].accepted, packets[n].accepted - packets[burst[0]].accepted));
+      if (packets[n].status != RSP_UNPARKED)
+        fail($sformatf("burst on pipe %0d: lookup %0d answered %0d with the table full", pipe, i,
+                       packets[n].status));
+      else if (packets[n].answered - packets[n].accepted != FULL_RESPONSE)
+        fail($sformatf("burst on pipe %0d: lookup %0d unparked %0d edges after acceptance, not %0d",
+                       pipe, i, packets[n].answered - packets[n].accepted, FULL_RESPONSE));
+    end
+  endtask
+
+  task automatic test_miss_burst();
+    logic [7:0] net = 8'd30;
+    logic [7:0] live_net = 8'd31;
+    logic [31:0] live_address = ip(10, 31, 7, 0);
+    int pipes [4] = '{4, 1, 6, 3};
+    int words;
+    int parked [$];
+
+    // table full, request words held
+    req_ready_mode = 0;
+    cp_mode = CP_MANUAL;
+    for (int key = 0; key < MERGE_ENTRIES; key++) begin
+      void'(lookup((3 * key) % 8, net, ip(10, net, key, 1)));
+      cycles(3);
+    end
+    cycles(60);
+    check_merge_status(MERGE_ENTRIES, MERGE_ENTRIES);
+
+    // one burst in each pair, west and east slices
+    foreach (pipes[i]) begin
+      miss_burst(pipes[i], net, i);
+      cycles(40);
+    end
+    answer_all();
+
+    // one live key, then forty lookups on it at consecutive edges
+    cp_mode = CP_MANUAL;
+    words = request_words;
+    void'(lookup(0, live_net, live_address));
+    wait_words(words + 1);
+    cycles(20);
+    begin
+      longint start = core_edge + 4;
+      for (int i = 0; i < 40; i++)
+        parked.push_back(lookup(4, live_net, live_address | 32'(i + 1), -1, start));
+    end
+    cycles(120);
+    check_merge_status(1, 0);
+
+    resolve_waiting(CP_ROUTE);
+    cp_mode = CP_ROUTE;
+    wait_answered(parked);
+    foreach (parked[i]) begin
+      int n = parked[i];
+      if (packets[n].accepted != packets[parked[0]].accepted + i)
+        fail($sformatf("lookup %0d on the live key accepted %0d edges after the first", i,
+                       packets[n].accepted - packets[parked[0]].accepted));
+      if (packets[n].answered == packets[n].accepted + RESPONSE_STAGE)
+        fail($sformatf("lookup %0d on the live key answered %0d at acceptance + %0d instead of parked",
+                       i, packets[n].status, RESPONSE_STAGE));
+    end
+    wait_quiet();
+    check_merge_status(0, 0);
+  endtask
+
+  // QUEUE HOLD
+  // An entry stays draining until its request word is taken at the port, and a notice that waits
+  // at the port holds back the next scan slot. cp_req_ready stays low until the end of each part.
+  task automatic check_words(input int first, input int count, input int notice_at,
+                             input logic [9:0] notice_index, input string what);
+    int expected_id = 0;
+    bit in_order = 1;
+    bit seen [MERGE_ENTRIES];
+    if (request_words - first < count)
+      fail($sformatf("%s: %0d words left the queue, %0d expected", what, request_words - first, count));
+    for (int i = first; i < request_words && i < first + count; i++) begin
+      logic [63:0] word = word_log[i];
+      if (i - first == notice_at) begin
+        if (word[63:62] != REQ_EXPIRED || word[41:32] != notice_index)
+          fail($sformatf("%s: word %0d is %h, not the notice for record %0d", what, i - first, word,
+                         notice_index));
+        continue;
+      end
+      if (word[63:62] != REQ_RESOLVE) begin
+        fail($sformatf("%s: word %0d is %h, not a resolution request", what, i - first, word));
+        continue;
+      end
+      if (int'(word[52:48]) < MERGE_ENTRIES && seen[word[52:48]])
+        fail($sformatf("%s: merge id %0d queued twice", what, word[52:48]));
+      else if (int'(word[52:48]) < MERGE_ENTRIES)
+        seen[word[52:48]] = 1;
+      if (in_order && int'(word[52:48]) != expected_id) begin
+        fail($sformatf("%s: word %0d carries merge id %0d, not %0d", what, i - first, word[52:48],
+                       expected_id));
+        in_order = 0;
+      end
+      expected_id++;
+    end
+  endtask
+
+  task automatic test_queue_hold();
+    logic [7:0] net = 8'd22;
+    logic [31:0] address = ip(10, 22, 1, 1);
+    resolution_key_t key = key_of(net, address);
+    logic [127:0] expired = route_record(8'd8, ip(10, 8, 0, 0), 24, 1, 0, 16'hffff, 8'h03);
+    logic [15:0] passed;
+    int first;
+    int words;
+
+    // the core reset ahead of the test cleared STALE_RELEASES
+    stale_cleared = tracker.stale_expected;
+    fill_records();
+    send(install_word(OP_WRITE, 4'd8, 8'd2, expired));
+    map.space.records.claim(0, 64);
+    passed = time_now_low() - 16'd200;
+    add_route(net, address, 24, 1, 0, int'(passed));
+    void'(publish(net));
+    wait_installs();
+
+    // entry 0's word waits at the port while its release overtakes it
+    req_ready_mode = 0;
+    cp_mode = CP_MANUAL;
+    first = lookup(0, net, address);
+    cycles(60);
+    check_merge_status(1, 1);
+    tracker.announce(0, key, address, packets[first].table_low, core_edge);
+    send(release_word(0, key));
+    wait_installs();
+    cycles(80);
+    check_merge_status(2, 2);
+
+    // fourteen other keys, the last one answered FULL
+    for (int k = 1; k <= 14; k++) begin
+      void'(lookup(1 + (k - 1) % 6, net, ip(10, 22, 10 + k, 1)));
+      cycles(3);
+    end
+    cycles(60);
+    check_merge_status(MERGE_ENTRIES, MERGE_ENTRIES);
+
+    set_scan(1, 16);
+    cycles(200);
+    check_merge_status(MERGE_ENTRIES, MERGE_ENTRIES + 1);
+    set_scan(0);
+
+    words = request_words;
+    req_ready_mode = 1;
+    cycles(100);
+    if (request_words - words != MERGE_ENTRIES + 1)
+      fail($sformatf("%0d words left the queue with entry 0 held at the port, %0d expected",
+                     request_words - words, MERGE_ENTRIES + 1));
+    check_words(words, MERGE_ENTRIES + 1, MERGE_ENTRIES, 10'd2, "entry held at the port");
+    cp_mode = CP_ROUTE;
+    cp_delay_low = 10;
+    cp_delay_high = 30;
+    wait_quiet();
+    cycles(60);
+    check_stale_count();
+    check_merge_status(0, 0);
+
+    // notices with the queue held
+    core_reset_pulse(8);
+    wait_ready();
+    map.space.records.claim(0, 64);
+    for (int index = 0; index < 24; index++)
+      send(install_word(OP_WRITE, 4'd8, 8'(index), expired));
+    wait_installs();
+    req_ready_mode = 0;
+    cp_mode = CP_MANUAL;
+    set_scan(1, 16);
+    cycles(1500);
+    check_merge_status(0, 1);
+    check_scan_pointer();
+
+    for (int k = 0; k < MERGE_ENTRIES; k++) begin
+      void'(lookup(k % 8, 8'd23, ip(10, 23, k, 1)));
+      cycles(3);
+    end
+    cycles(60);
+    check_merge_status(MERGE_ENTRIES, MERGE_ENTRIES + 1);
+
+    words = request_words;
+    req_ready_mode = 1;
+    wait_words(words + MERGE_ENTRIES + 1);
+    cycles(100);
+    set_scan(0);
+    check_words(words, MERGE_ENTRIES + 1, 0, 10'd0, "notice held at the port");
+    answer_all();
+  endtask
+
   // FREEZE
   task automatic set_control(input bit scan, input bit frozen, input int interval = -1);
     if (interval >= 0)
@@ -4575,6 +4781,8 @@ module gongga_mcl_tb;
       "freeze_control": test_freeze_control();
       "freeze_reset": test_freeze_reset();
       "freeze_peak": test_freeze_peak();
+      "miss_burst": test_miss_burst();
+      "queue_hold": test_queue_hold();
       default: fail({"unknown test ", name});
     endcase
   endtask
