@@ -28,7 +28,7 @@ The model follows each slice edge by edge:
 * A repeated lookup must answer its own packet with its own key's record, may not start before two edges after the writes ahead of its release, and needs an accepted release of its key that reached the table after its miss did.
 * Expiry is judged over the range of time stamps that the lookup may see (the TIME register and up to eight cycles behind it). Near a tick both answers pass.
 
-The merge table is seen only through request words and the releases sent to it, and its edges are known within windows: a miss reaches the first compare 3 edges after it leaves the pipeline, later when its pair or its credits hold it back, and a release 4 edges after acceptance.
+The merge table is seen only through request words and the releases sent to it, and its edges are known within windows: a miss reaches the first compare 3 edges after it leaves the pipeline, later when the other slice of its pair holds it back, and a release 4 edges after acceptance.
 The bench flags what no order inside those windows allows:
 
 * a request word for a key that a live entry held, for an entry still busy, or past a lower entry that was never used or had certainly been freed;
@@ -133,6 +133,12 @@ Revision C's tests exist only in revision C's bench, and ``scripts/rev_c_design.
    * - ``list_walk`` (run ``fence+list_walk``)
      - Slice 0 keeps one list open for 250 rounds. In each round a key of a network of its own misses twice and the open list's key once, so the new list's first park takes both spare slots and the refill reads the highest free slot, the second park takes the lowest, and the open list's park takes the highest as its new tail. The new key is then given a /0 route and released, and its list drains. The highest free slot so steps down from 255 through the list memory, and a slot handed out twice loses a parked packet.
      - The list memory's search for the highest free slot
+   * - ``miss_burst`` (run ``latency+miss_burst``)
+     - With the table full and its request words held, one pipe in each pair (4, 1, 6 and 3) presents new keys at eight consecutive edges while the other slice of its pair is idle. Each of the eight unparked responses must come 47 edges after its acceptance. Then one key is made live and pipe 4 presents 40 lookups on it at consecutive edges, and none may be answered unparked at acceptance + 20.
+     - Merge latency of a slice missing in every cycle, misses awaiting a reply
+   * - ``queue_hold`` (run ``queue_expiry+freeze_write+queue_hold``)
+     - ``cp_req_ready`` low. Key A misses on an expired record, and entry 0 is released while its request word waits at the port. The repeated miss must take entry 1, fourteen other keys fill the table (the last is answered FULL) and the scan queues a notice, with ``MERGE_STATUS`` at 0x0202, 0x0F0F and 0x100F. When ready rises exactly 16 words leave, merge ids 0 to 14 and then the notice. After a core reset, records 0 to 23 expired and the scan on for 1,500 cycles must give one notice and no further slot (0x0100), fifteen new keys then 0x100F, and the words leave as the notice and ids 0 to 14.
+     - An entry held until its word is taken, one notice at a time, at most 16 words, no merge id queued twice
    * - ``revision``, revision C
      - The same checks with ``ID`` 0x4D434C03 and revision byte 0x03.
      - ID of revision C
@@ -516,6 +522,7 @@ Where the interface document leaves a point open, the bench takes the reading be
 * A RELEASE whose merge id is not below ``MERGE_ENTRIES`` names no entry and is counted as stale.
 * The host samples ``rp_ack`` at the first rising edge of ``reg_clk`` after it rose, so a write near a core reset may end either way only within that one cycle, and the bench judges the rest of the window as the section Resets says.
 * A read of a merge table counter returns its value at some core edge between the raising of ``rp_req`` and the sampling of ``rp_ack``. The bench takes ``FULL_REPLIES`` as exact once the FULL replies' unparked responses have left the ports and four more edges have passed, and judges a change of ``FULL_CYCLES`` between two reads against the edges between the two windows.
+* An entry whose release reached the table before its request word was taken stays draining at least until the word is taken at the port. The interface gives no delay from the transfer to the free entry, so the bench takes the entry as possibly busy for 40 edges after it.
 * ``FULL_CYCLES`` counts while all ``MERGE_ENTRIES`` entries are live or draining, also when no miss arrives, so a table held full by unanswered request words counts every cycle.
 * A FULL reply counts at the table, so a packet unparked because its slice's list memory is short counts nothing. The bench's tests produce FULL replies only with the list memory far from short.
 * Revision C: the window in which a freeze may stop the counters ends at the last core edge before ``rp_ack`` rose, not at the host's sample of ``rp_ack``, and a read of the counters is judged only while freeze is set, when they stand still.
