@@ -4211,7 +4211,7 @@ module gongga_mcl_tb;
   // slice of the pair idle. Every miss is on its own at the table, so each FULL reply comes back
   // at the merge latency and each unparked response 47 edges after acceptance.
   task automatic miss_burst(input int pipe, input logic [7:0] net, input int round);
-    localparam int FULL_RESPONSE = RESPONSE_STAGE + MERGE_LATENCY + 21;
+    int full_response = RESPONSE_STAGE + MERGE_LATENCY + 21;
     int burst [$];
     longint start = core_edge + 4;
 
@@ -4227,9 +4227,9 @@ module gongga_mcl_tb;
       if (packets[n].status != RSP_UNPARKED)
         fail($sformatf("burst on pipe %0d: lookup %0d answered %0d with the table full", pipe, i,
                        packets[n].status));
-      else if (packets[n].answered - packets[n].accepted != FULL_RESPONSE)
+      else if (packets[n].answered - packets[n].accepted != full_response)
         fail($sformatf("burst on pipe %0d: lookup %0d unparked %0d edges after acceptance, not %0d",
-                       pipe, i, packets[n].answered - packets[n].accepted, FULL_RESPONSE));
+                       pipe, i, packets[n].answered - packets[n].accepted, full_response));
     end
   endtask
 
