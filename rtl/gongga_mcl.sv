@@ -215,8 +215,9 @@ module gongga_mcl
   logic                                    stale_increment;
   logic [5:0]                              live_count;
   logic [5:0]                              queue_count;
-  logic [1:0]                              held_words;
-  logic [5:0]                              request_words;
+  logic                                    taken_valid;
+  logic                                    taken_notice;
+  logic [4:0]                              taken_id;
   logic                                    scan_enable;
   logic [23:0]                             tick_div;
   logic [7:0]                              scan_interval;
@@ -705,6 +706,9 @@ module gongga_mcl
     .req_valid          (req_valid),
     .req_data           (req_data),
     .req_ready          (req_ready),
+    .taken_valid        (taken_valid),
+    .taken_notice       (taken_notice),
+    .taken_id           (taken_id),
     .scan_answer        (scan_answer),
     .notice_queued      (notice_queued),
     .stale_increment    (stale_increment),
@@ -727,14 +731,13 @@ module gongga_mcl
     .cp_req_valid (cp_req_valid),
     .cp_req_ready (cp_req_ready),
     .cp_req_data  (cp_req_data),
-    .held_words   (held_words),
+    .taken_valid  (taken_valid),
+    .taken_notice (taken_notice),
+    .taken_id     (taken_id),
     .req_valid    (req_valid),
     .req_data     (req_data),
     .req_ready    (req_ready)
   );
-
-  // The status counts every request word not yet taken, the two at the south end too.
-  assign request_words = queue_count + {4'd0, held_words};
 
   // INSTALL ENGINE
   mcl_install_engine u_install_engine (
@@ -810,7 +813,7 @@ module gongga_mcl
     .scan_pointer    (slot_index),
     .stale_increment (stale_increment),
     .live_count      (live_count),
-    .queue_count     (request_words),
+    .queue_count     (queue_count),      // every request word not yet taken at the port
     .reply_valid     (reply_valid),
     .reply_status    (reply_status)
   );

@@ -21,7 +21,11 @@ module mcl_ingress
   output logic                    cp_req_valid,
   input  logic                    cp_req_ready,
   output logic [63:0]             cp_req_data,
-  output logic [1:0]              held_words,   // request words in the output and skid registers
+
+  // the word that the control plane took, one cycle later
+  output logic                    taken_valid,
+  output logic                    taken_notice,
+  output logic [MERGE_ID_BITS-1:0] taken_id,
 
   // merge table queue head
   input  logic                    req_valid,
@@ -154,7 +158,6 @@ module mcl_ingress
 
   assign cp_req_valid    = out_valid & rst_n;
   assign cp_req_data     = slot_read_ptr ? slot1 : slot0;
-  assign held_words      = {1'b0, out_valid} + {1'b0, skid_valid};
   assign arrive          = req_valid & req_ready;
   assign out_free        = !out_valid | cp_req_ready;
   assign skid_valid_next = !out_free & (skid_valid | arrive);
@@ -203,6 +206,35 @@ module mcl_ingress
         slot_read_ptr <= !slot_read_ptr;
       end
     end
+  end
+
+  // TAKEN WORD
+  // A word counts as gone only when the control plane takes it. The transfer
+  // is registered here with the kind and merge id of the word at the port, and
+  // the table and the scanner act on it one cycle later: an entry stays
+  // queued and a notice holds the scan until then. cp_req_ready reaches the
+  // taken flag only; the kind and id registers load whenever a word is at the
+  // port, whether or not it leaves.
+  logic port_gclk;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      taken_valid <= 1'b0;
+    end else begin
+      taken_valid <= out_valid & cp_req_ready;
+    end
+  end
+
+  mcl_clock_gate u_port_gate (
+    .clk         (clk),
+    .enable      (out_valid),
+    .test_enable (test_enable),
+    .gated_clk   (port_gclk)
+  );
+
+  always_ff @(posedge port_gclk) begin
+    taken_notice <= cp_req_data[63:62] == REQ_EXPIRED;
+    taken_id     <= cp_req_data[48 +: MERGE_ID_BITS];
   end
 
   // ASSERTIONS

@@ -39,6 +39,9 @@ module mcl_merge_table
   output logic               req_valid,
   output logic [63:0]        req_data,
   input  logic               req_ready,
+  input  logic               taken_valid,       // the control plane took a word, a cycle ago
+  input  logic               taken_notice,
+  input  logic [4:0]         taken_id,
 
   // SCANNER AND REGISTER FILE
   output logic               scan_answer,
@@ -58,7 +61,7 @@ module mcl_merge_table
   logic [ENTRIES-1:0]        entry_live;
   logic [ENTRIES-1:0]        entry_free;
   logic [ENTRIES-1:0]        entry_draining;
-  logic [ENTRIES-1:0]        entry_queued;      // its request word has not left yet
+  logic [ENTRIES-1:0]        entry_queued;      // its request word has not been taken yet
   logic [ENTRIES-1:0][7:0]   entry_drained;     // slices that reported the id
   logic [ENTRIES-1:0][7:0]   entry_net;
   logic [ENTRIES-1:0][31:0]  entry_addr;        // full address of the allocating miss
@@ -424,11 +427,12 @@ module mcl_merge_table
   logic [ENTRIES-1:0][7:0]   drained_next;
   logic [ENTRIES-1:0]        entry_freeing;
   logic                      sent_valid;
-  logic [ID_BITS-1:0]        sent_id;
+  logic [4:0]                sent_id;
 
-  // An entry whose request word is still queued stays draining. This keeps
-  // the resolution words at or below MERGE_ENTRIES even when a release comes
-  // before its word was read.
+  // An entry whose request word has not been taken by the control plane
+  // stays draining. This keeps the resolution words between the table and
+  // the port at or below MERGE_ENTRIES, and one merge id queued once at most,
+  // even when a release comes before its word was taken.
   always_comb begin
     for (int e = 0; e < ENTRIES; e++) begin
       for (int s = 0; s < SLICES; s++) begin
@@ -453,7 +457,7 @@ module mcl_merge_table
       for (int e = 0; e < ENTRIES; e++) begin
         if (alloc_entry[e]) begin
           entry_queued[e] <= 1'b1;
-        end else if (sent_valid && sent_id == ID_BITS'(e)) begin
+        end else if (sent_valid && sent_id == 5'(e)) begin
           entry_queued[e] <= 1'b0;
         end
       end
@@ -572,6 +576,9 @@ module mcl_merge_table
     .req_valid     (req_valid),
     .req_data      (req_data),
     .req_ready     (req_ready),
+    .taken_valid   (taken_valid),
+    .taken_notice  (taken_notice),
+    .taken_id      (taken_id),
     .sent_valid    (sent_valid),
     .sent_id       (sent_id),
     .notice_queued (notice_queued),
@@ -639,5 +646,9 @@ module mcl_merge_table
   assert property (@(posedge clk) disable iff (!rst_n)
     !(miss_valid[0] && miss_kind[0] == MREQ_EXPIRED && (notice_queued || batch_notice)))
     else $error("second expiry notice while one waits");
+
+  assert property (@(posedge clk) disable iff (!rst_n)
+    sent_valid |-> sent_id < 5'(ENTRIES) && entry_queued[ID_BITS'(sent_id)])
+    else $error("request word taken for merge id %0d, which has no word queued", sent_id);
 
 endmodule

@@ -25,10 +25,15 @@ module mcl_request_queue
   output logic [63:0]              req_data,
   input  logic                     req_ready,
 
-  output logic                     sent_valid,       // a resolution word was taken
-  output logic [ID_BITS-1:0]       sent_id,
-  output logic                     notice_queued,
-  output logic [5:0]               queue_count
+  // THE WORD THAT THE CONTROL PLANE TOOK, REGISTERED AT THE PORT
+  input  logic                     taken_valid,
+  input  logic                     taken_notice,
+  input  logic [MERGE_ID_BITS-1:0] taken_id,
+
+  output logic                     sent_valid,       // a resolution word was taken at the port
+  output logic [MERGE_ID_BITS-1:0] sent_id,
+  output logic                     notice_queued,    // a notice waits here or at the port
+  output logic [5:0]               queue_count       // words not yet taken at the port
 );
 
   localparam int COUNT_BITS = $clog2(DEPTH + 1);
@@ -174,7 +179,6 @@ module mcl_request_queue
   logic         head_clk;
   logic [1:0]   head_kind;
   logic [52:0]  head_word;
-  logic         head_notice;
 
   mcl_clock_gate u_head_gate (
     .clk         (clk),
@@ -201,16 +205,17 @@ module mcl_request_queue
     end
   end
 
-  assign req_data    = {head_kind, 9'b0, head_word};
-  assign head_notice = head_kind == REQ_EXPIRED;
-  assign sent_valid  = req_valid && req_ready && !head_notice;
-  assign sent_id     = head_word[48 +: ID_BITS];
+  assign req_data = {head_kind, 9'b0, head_word};
 
   // STATUS
-  logic                  taken;
-  logic [TOTAL_BITS-1:0] word_total;
+  // A word leaves the count, frees its entry's queued flag or lets the scan
+  // go on only when the control plane has taken it at the port, not when it
+  // moves into the port's two slots. The port registers that transfer, so
+  // all three follow it by one cycle.
+  logic [TOTAL_BITS-1:0] word_total;       // from the slots to the port
 
-  assign taken = req_valid && req_ready;
+  assign sent_valid = taken_valid && !taken_notice;
+  assign sent_id    = taken_id;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -219,31 +224,42 @@ module mcl_request_queue
     end else begin
       if (notice_valid) begin
         notice_queued <= 1'b1;
-      end else if (taken && head_notice) begin
+      end else if (taken_valid && taken_notice) begin
         notice_queued <= 1'b0;
       end
-      word_total <= word_total + TOTAL_BITS'(write_count) - TOTAL_BITS'(taken);
+      word_total <= word_total + TOTAL_BITS'(write_count) - TOTAL_BITS'(taken_valid);
     end
   end
 
   assign queue_count = 6'(word_total);
 
   // ASSERTIONS
-  // Every resolution word belongs to an entry that is not freed before its
-  // word is taken, and the scanner keeps one notice at most, so the input
-  // register, the slots and the head register hold at most DEPTH + 1 words.
-  // The head register is empty after an edge only if the slots were empty
-  // before it, so the slots never need more than DEPTH places.
+  // Every resolution word belongs to an entry that stays queued, and so is
+  // not freed, until the control plane has taken the word, and the scanner
+  // keeps one notice at most until it is taken, so the input register, the
+  // slots, the head register and the port's two slots hold at most DEPTH + 1
+  // words together. The head register is empty after an edge only if the
+  // slots were empty before it, so the slots never need more than DEPTH places.
   assert property (@(posedge clk) disable iff (!rst_n)
     32'(stored) + 32'(write_count) <= DEPTH + 32'(pop))
     else $error("request queue overflow");
 
   assert property (@(posedge clk) disable iff (!rst_n)
+    32'(word_total) + 32'(write_count) <= DEPTH + 1)
+    else $error("more than DEPTH + 1 request words");
+
+  assert property (@(posedge clk) disable iff (!rst_n)
     !(batch_notice && batch_resolve[3]))
     else $error("expiry notice with four resolutions in one batch");
 
+  // The count also holds the words in the port's slots and the one whose
+  // transfer is in the port's register.
   assert property (@(posedge clk) disable iff (!rst_n)
-    32'(word_total) == 32'(stored) + 32'(req_valid))
+    32'(word_total) >= 32'(stored) + 32'(req_valid))
     else $error("queue count out of step");
+
+  assert property (@(posedge clk) disable iff (!rst_n)
+    taken_valid |-> word_total != '0 && (!taken_notice || notice_queued))
+    else $error("word taken at the port that the queue does not hold");
 
 endmodule
