@@ -1,7 +1,7 @@
 SHELL := bash
 .SHELLFLAGS := -o pipefail -c
 .DELETE_ON_ERROR:
-.PHONY: FORCE ci signoff versions design-grades model xcheck xcheck-bad counter-preset counter-preset-bad synth-slice place-slice cts-slice global-route-slice route-slice final-slice gds-slice \
+.PHONY: FORCE ci signoff versions design-grades model xcheck xcheck-bad counter-preset counter-preset-bad reg-port-bench reg-port-bench-bad synth-slice place-slice cts-slice global-route-slice route-slice final-slice gds-slice \
         views-slice image-slice slice eco-slice check-floorplan check-floorplan-bad equivalence-slice early-slice \
         signoff-slice port-budget port-paths-slice path-groups slice-window check-revision check-revision-bad
 
@@ -326,6 +326,34 @@ counter-preset-bad:
 	-$(call SIM_TOP,build/counter_preset_bad/files.f,counter_preset_tb) > build/counter_preset_bad/run.log 2>&1
 	! tail -n 1 build/counter_preset_bad/run.log | grep -qx "BENCH PASS"
 	grep "BENCH FAIL register 24 (FULL_REPLIES from 2^32 - 1 - 3 after an add of 4)" build/counter_preset_bad/run.log
+
+# REGISTER PORT AND CORE RESET
+# A bench of mcl_reg_port with a stand-in register file, in which a core reset begins at the core edge that
+# completes an access and at the reg_clk edge at which the host takes rp_ack. It makes by deposits each state that
+# the flip-flops sampling the reset can be left in, and checks that the cut-off access ends after the reset with
+# its own data, that later accesses return theirs, and that no handshake hangs.
+# reg-port-bench-bad runs it on a copy of the RTL with the port's old reset logic, and must fail.
+REG_PORT_RTL := rtl/mcl_sync.sv rtl/mcl_reset_sync.sv rtl/mcl_clock_gate.sv rtl/mcl_reg_port.sv
+REG_PORT_TB := models/ICGx2_ASAP7_75t_L.v tests/reg_port/reg_port_tb.sv
+
+reg-port-bench:
+	@mkdir -p build/reg_port
+	printf '%s\n' $(REG_PORT_RTL) $(REG_PORT_TB) > build/reg_port/files.f
+	$(call SIM_TOP,build/reg_port/files.f,reg_port_tb) > build/reg_port/run.log 2>&1
+	grep "REG PORT BENCH: 14 cases" build/reg_port/run.log
+	tail -n 1 build/reg_port/run.log | grep -x "REG PORT BENCH PASS"
+
+reg-port-bench-bad:
+	rm -rf build/reg_port_bad && mkdir -p build/reg_port_bad
+	cp -r rtl build/reg_port_bad/
+	patch -s -d build/reg_port_bad -p1 < tests/cases/reg_port_reset_split.patch
+	printf '%s\n' $(addprefix build/reg_port_bad/,$(REG_PORT_RTL)) $(REG_PORT_TB) > build/reg_port_bad/files.f
+	-$(call SIM_TOP,build/reg_port_bad/files.f,reg_port_tb) > build/reg_port_bad/run.log 2>&1
+	! tail -n 1 build/reg_port_bad/run.log | grep -qx "REG PORT BENCH PASS"
+	grep "split: ack_toggle sees the reset, request_done not: read of 0x20 not acknowledged (hang)" build/reg_port_bad/run.log
+	grep "split: request_done sees the reset, ack_toggle not: read of 0x20 not acknowledged (hang)" build/reg_port_bad/run.log
+	grep "split: host takes rp_ack as before the reset, the port as after: read of 0x30 returned a0000020, the value of 0x20" \
+	  build/reg_port_bad/run.log
 
 # REVISION CELLS
 # Both tie cells of every revision bit stand in the synthesized top, and the used one's output reaches the

@@ -28,9 +28,13 @@ module mcl_reg_port (
   // reset from the port reset after that reset has cleared request_toggle on
   // reg_clk, so both toggles start from zero and no stale toggle survives. A
   // core reset leaves the handshake alone.
-  // core_ready falls as soon as the core reset is asserted and masks rp_ack.
-  // The front end decides on core_live, its synchronized copy, which holds
-  // even a short core reset for two reg_clk edges.
+  // The core reset is asserted asynchronously to both clocks, so no decision
+  // that outlives it may see its assertion through more than one flip-flop.
+  // On reg_clk, core_ready falls as soon as the core reset is asserted and
+  // reaches the acknowledge register alone. The front end decides on
+  // core_live, its synchronized copy, which holds even a short core reset for
+  // two reg_clk edges. On core_clk, the port's side decides on core_run, the
+  // core reset synchronized under the port reset.
   logic reg_reset_n;
   logic core_ready;
   logic core_live;
@@ -69,6 +73,9 @@ module mcl_reg_port (
   // acknowledge has been shown, makes the front end issue the access again once
   // the first one has returned. Its effect and read data are then those of an
   // access after the reset.
+  // rp_ack leaves a register, and shown follows that register, so the host and
+  // the front end see one acknowledge at every edge: an acknowledge that the
+  // host may take at an edge is never issued again.
   logic        request_toggle;
   logic        ack_toggle;
   logic        ack_sync;
@@ -76,6 +83,8 @@ module mcl_reg_port (
   logic        done;
   logic        redo;
   logic        shown;
+  logic        ack_q;
+  logic        ack_next;
   logic        core_live_q;
   logic        launch;
   logic        returned;
@@ -88,11 +97,16 @@ module mcl_reg_port (
   logic [31:0] hold_wdata;
   logic [31:0] read_hold;
 
-  assign rp_ack   = done & core_ready & core_live & reg_reset_n;
-  assign launch   = !busy & !done & rp_req;
-  assign returned = busy & (ack_sync == request_toggle);
-  assign relaunch = returned & redo & core_live;
-  assign finish   = returned & !redo & core_live;
+  // The port reset clears every flip-flop that decides on rp_ack, so its mask
+  // leaves no view behind.
+  assign rp_ack    = ack_q & reg_reset_n;
+  assign launch    = !busy & !done & rp_req;
+  assign returned  = busy & (ack_sync == request_toggle);
+  assign relaunch  = returned & redo & core_live;
+  assign finish    = returned & !redo & core_live;
+  // done's next value while the core is live, so rp_ack rises at the edge at
+  // which done is set and falls at the edge at which it is cleared.
+  assign ack_next  = (finish | (done & rp_req)) & core_ready & core_live;
 
   always_ff @(posedge reg_clk) begin
     if (!reg_reset_n) begin
@@ -101,12 +115,14 @@ module mcl_reg_port (
       done           <= 1'b0;
       redo           <= 1'b0;
       shown          <= 1'b0;
+      ack_q          <= 1'b0;
       core_live_q    <= 1'b0;
     end else begin
       core_live_q <= core_live;
+      ack_q       <= ack_next;
       if (!done) begin
         shown <= 1'b0;
-      end else if (rp_ack) begin
+      end else if (ack_q) begin
         shown <= 1'b1;
       end
       if (launch || relaunch) begin
@@ -124,7 +140,7 @@ module mcl_reg_port (
       end
       if (done && !rp_req) begin
         done <= 1'b0;
-      end else if (done && !shown && !core_live) begin
+      end else if (done && !shown && !ack_q && !core_live) begin
         done <= 1'b0;
         busy <= 1'b1;
         redo <= 1'b1;
@@ -169,6 +185,10 @@ module mcl_reg_port (
   // CORE SIDE
   // An access waits while the core is in reset. One cut off between its start
   // and its end is started again, so it always completes after the reset.
+  // start and complete decide on core_run, one core_clk view of the core
+  // reset, so that access_valid, request_done, ack_toggle and the data
+  // registers all take or all miss an edge at which the reset begins.
+  logic core_run;
   logic request_sync;
   logic request_done;
   logic start;
@@ -183,8 +203,15 @@ module mcl_reg_port (
     .data_out (request_sync)
   );
 
-  assign start    = (request_sync != request_done) & !access_valid & core_reset_n;
-  assign complete = access_valid & core_reset_n;
+  mcl_sync u_core_run_sync (
+    .clk      (core_clk),
+    .rst_n    (port_reset_n),
+    .data_in  (core_reset_n),
+    .data_out (core_run)
+  );
+
+  assign start    = (request_sync != request_done) & !access_valid & core_run;
+  assign complete = access_valid & core_run;
 
   always_ff @(posedge core_clk) begin
     if (!port_reset_n) begin
@@ -227,6 +254,7 @@ module mcl_reg_port (
   // ASSERTIONS
   assert property (@(posedge core_clk) disable iff (!port_reset_n) access_valid |=> !access_valid);
   assert property (@(posedge reg_clk) disable iff (!reg_reset_n) !(busy && done));
+  assert property (@(posedge reg_clk) disable iff (!reg_reset_n) ack_q |-> done);
   assert property (@(posedge reg_clk) disable iff (!reg_reset_n) launch |-> ack_sync == request_toggle);
 
 endmodule
