@@ -416,14 +416,14 @@ The entry then becomes draining, no miss folds into it from that point on, and a
 A release that names a free or draining entry, or an entry with another key, is dropped and counted in ``STALE_RELEASES``.
 A release whose merge id is ``MERGE_ENTRIES`` or more names no entry and is dropped and counted likewise.
 This covers a release that repeats an earlier one and one that was sent before a core reset.
-A repeated or old RELEASE whose merge id has since been allocated again under the same key is accepted for that entry, even before its request word has left the queue, and ends that resolution early.
+A repeated or old RELEASE whose merge id has since been allocated again under the same key is accepted for that entry, even before the control plane has taken its request word, and ends that resolution early.
 The later RELEASE of that request is then dropped and counted.
 
 An accepted release goes to every slice, behind every reply that the table issued before it.
 Each slice then repeats the lookups of the packets on that merge id's list, in arrival order, with the key rebuilt from the release and the stored low address byte.
 The repeated lookups enter the slice's pipeline ahead of new requests, and none starts before two cycles after every install word accepted before the RELEASE has been written.
 When a slice has repeated the whole list (at once when it holds none), it reports the merge id as drained.
-The entry becomes free when all eight slices have reported it and its request word has left the queue, so a merge id is never reused while any slice still holds packets from its previous use, and the queue cannot overflow even when a release overtakes its request word.
+The entry becomes free when all eight slices have reported it and the control plane has taken its request word, so a merge id is never reused while any slice still holds packets from its previous use, and the queue cannot overflow even when a release overtakes its request word.
 A FULL reply carries merge id 0.
 
 Expiry scan
@@ -432,7 +432,7 @@ Expiry scan
 While ``CONTROL.scan`` is set, the engine reads one record per scan slot, in index order from 0 to 1023 and round again.
 A scan slot is a hold edge in every slice, like a write.
 Only one slot is outstanding at a time.
-The next is issued no earlier than ``SCAN_INTERVAL`` cycles after the last, after the last slot's result has returned, while no expiry notice waits in the request queue, and in a cycle with no install word to pass on.
+The next is issued no earlier than ``SCAN_INTERVAL`` cycles after the last, after the last slot's result has returned, while no expiry notice waits to be taken by the control plane, and in a cycle with no install word to pass on.
 When the record read is valid and has expired, an expiry notice with its index and stamp is queued.
 A record that has expired is reported on every pass of the scan until the control plane rewrites it.
 Clearing ``CONTROL.scan`` stops the slots and keeps ``SCAN_POINTER``, and the scan goes on from there when the bit is set again.
@@ -445,8 +445,6 @@ The host raises ``rp_req`` with ``rp_write``, ``rp_addr`` and ``rp_wdata`` stabl
 The host keeps the request fields stable until ``rp_ack`` is high.
 An access takes a few cycles of each clock, because it crosses into ``core_clk`` and back.
 
-The registers are those of revision B (release 1.2) and revision C alike, except where the table gives a row for each.
-
 .. list-table::
    :header-rows: 1
 
@@ -456,22 +454,12 @@ The registers are those of revision B (release 1.2) and revision C alike, except
      - Reset
      - Description
    * - 0x00
-     - ``ID``, revision B
+     - ``ID``
      - RO
-     - 0x4D434C02
-     - Block identifier. Bits 7:0 are the revision, read from the revision cells
-   * - 0x00
-     - ``ID``, revision C
-     - RO
-     - 0x4D434C03
+     - 0x4D434C04
      - Block identifier. Bits 7:0 are the revision, read from the revision cells
    * - 0x04
-     - ``CONTROL``, revision B
-     - RW
-     - 0
-     - Bit 0 ``scan``: enables the expiry scan
-   * - 0x04
-     - ``CONTROL``, revision C
+     - ``CONTROL``
      - RW
      - 0
      - Bit 0 ``scan``: enables the expiry scan. Bit 1 ``freeze``: the merge table counters take no increment (section Freeze)
@@ -555,7 +543,7 @@ A register port reset leaves them counting.
 Freeze
 ~~~~~~
 
-Revision C adds ``CONTROL.freeze``, so that the host can read the three counters as one snapshot although it reads them one access at a time.
+``CONTROL.freeze`` lets the host read the three counters as one snapshot although it reads them one access at a time.
 
 * While ``freeze`` is set, ``FULL_REPLIES``, ``FULL_CYCLES`` and ``MERGE_PEAK`` take no increment. FULL replies and full cycles are not counted, and ``MERGE_PEAK`` does not follow the live count.
 * A write to a counter while ``freeze`` is set still clears it or loads it, with an increment of zero. ``FULL_REPLIES`` and ``FULL_CYCLES`` then read 0, and ``MERGE_PEAK`` the count of entries live or draining in the cycle of the write.
@@ -574,7 +562,8 @@ Revision
 
 ``ID`` bits 7:0 give the revision of the metal layers.
 Each bit is driven by one of a pair of tie cells placed side by side, so that a change of the lowest metal layers alone can switch it.
-Revision B (release 1.2) reads 0x02, and revision C reads 0x03, with bit 0 moved from its tie-low cell to its tie-high cell.
+This design is revision D and reads 0x04.
+Revision B (release 1.2) read 0x02 and had no ``CONTROL.freeze``, and revision C, a metal-only change of revision B that added it, read 0x03.
 
 Resets
 ------
@@ -588,7 +577,7 @@ A core reset alone:
 * holds ``lkp{p}_req_ready``, ``cp_ins_ready`` and ``cp_req_valid`` low;
 * returns the registers to their reset values, ``TIME`` to zero and the merge table counters to zero;
 * leaves the node and record memories as they were, except that every slice then writes zero into all 256 level 0 words, so that every lookup misses until the map is built again. ``lkp{p}_req_ready`` stays low during this clear (about 260 cycles), and ``cp_ins_ready`` for 272 cycles after the reset ends;
-* leaves ``rp_ack`` low until the core is out of reset. A register access whose ``rp_ack`` has not risen when the core reset begins is carried out after the reset ends, on the registers' reset values, and in a narrow window it takes effect twice, which changes nothing for any register here. An access whose ``rp_ack`` the host sampled before the reset began is complete, and the reset returns its register to the reset value. One whose ``rp_ack`` rose before the reset but was sampled only after it may end either way.
+* holds ``rp_ack`` low from the first ``reg_clk`` edge after the core reset begins until the core is out of reset. A register access whose ``rp_ack`` has not risen when the core reset begins is carried out after the reset ends, on the registers' reset values, and in a narrow window it takes effect twice, which changes nothing for any register here. An access whose ``rp_ack`` the host sampled before the reset began is complete, and the reset returns its register to the reset value. One whose ``rp_ack`` rose before the reset but was sampled only after it may end either way.
 
 A write that a core reset cuts off may land in some slices and not in others, or not at all.
 Since the level 0 clear follows, no lookup can reach such a word before the control plane writes the map again.

@@ -184,8 +184,11 @@ Miss channel
 ~~~~~~~~~~~~
 
 The slice sends one word per cycle at most, and only while it holds a credit.
-It starts with ``MISS_CREDITS`` (2) after reset, spends one per word and gets one back with each ``mreq_credit`` pulse.
-The pair station buffers two words per slice, so no word waits on a combinational grant across the partition edge.
+It starts with ``MISS_CREDITS`` (4) after reset, spends one per word and gets one back with each ``mreq_credit`` pulse.
+The pair station buffers four words per slice, one for each credit, so no word waits on a combinational grant across the partition edge.
+A word sent at edge T is in the station's buffer after T+1 and granted in that cycle, the credit pulse is registered at T+2 and the slice registers it at T+3, so it can send on that credit at T+4.
+Four credits cover this loop, so a slice whose pair partner is idle sends a miss in every cycle, and its merge latency stays 6 through any burst.
+When both slices of a pair miss in every cycle, each gets every other grant, the later of two misses of one edge takes 7, and a slice's waiting misses grow by one every two cycles.
 
 .. list-table::
    :header-rows: 1
@@ -384,7 +387,7 @@ The reply paths of all four pairs have the same stations, so a release reaches a
 Merge table
 ~~~~~~~~~~~
 
-The table keeps for each entry its state (free, live or draining), its key (network and address bits 31:8), a flag set while its request word waits in the request queue, and a mask of the slices that have reported it drained.
+The table keeps for each entry its state (free, live or draining), its key (network and address bits 31:8), a flag set until the control plane has taken its request word (the port registers the transfer, and the flag clears one cycle after it), and a mask of the slices that have reported it drained.
 The first compare cycle registers the requests of the cycle and compares them with the table.
 The second resolves them in table order (release, then pairs 0 to 3).
 It corrects each first-cycle compare, the release's included, with the changes made since, in table order: the release and allocations of the previous cycle, then the release of the same cycle and the allocations of the pairs ahead.

@@ -68,6 +68,11 @@ step slice_function_1200 signoff run signoff/mcl_slice_1200.toml --only lock,des
 step xcheck make xcheck
 step xcheck_fails_on_bad_input make xcheck-bad
 
+# REGISTER PORT
+# Splits that a core reset beginning at a handshake edge can leave, which RTL simulation of the top cannot make.
+step reg_port_bench make reg-port-bench
+step reg_port_bench_fails_on_bad_input make reg-port-bench-bad
+
 # SLICE THROUGH PLACEMENT
 step slice_place make place-slice
 step slice_floorplan_targets make check-floorplan

@@ -69,6 +69,7 @@ signoff_level gongga_mcl_1200
 # OWN CHECKS
 # The timing checks run in both grades themselves.
 step xcheck make xcheck
+step reg_port_bench make reg-port-bench
 step flat_timing make check-flat-timing
 step clock_tree make check-clock-tree
 step utilization make check-utilization

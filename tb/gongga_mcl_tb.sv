@@ -2053,6 +2053,8 @@ module gongga_mcl_tb;
 
   logic   rp_last_req = 1'b0;
   logic   rp_last_ack = 1'b0;
+  logic   rp_last_core_down = 1'b1;      // core in reset at the last reg_clk edge
+  logic   rp_last_core_settling = 1'b1;  // or within three core cycles of its end
   logic   rp_last_write = 1'b0;
   logic [31:0] rp_last_rdata = '0;
   longint reg_reset_edge = 0;
@@ -2067,10 +2069,11 @@ module gongga_mcl_tb;
       if (rp_ack === 1'b1 && rp_last_ack !== 1'b1) begin
         if (rp_last_req !== 1'b1)
           fail("rp_ack rose without a request");
-        if (!core_rst_n || $realtime < core_release_time + 3 * core_period_ns * 1ns)
+        // rp_ack is launched at the edge before the one that shows it
+        if (rp_last_core_settling)
           fail("rp_ack rose while the core was in reset");
       end
-      if (rp_ack === 1'b0 && rp_last_ack === 1'b1 && rp_last_req !== 1'b0)
+      if (rp_ack === 1'b0 && rp_last_ack === 1'b1 && rp_last_req !== 1'b0 && !rp_last_core_down)
         fail("rp_ack fell while the request was still high");
       if (rp_ack === 1'b1 && rp_last_ack === 1'b1 && !rp_last_write && rp_last_req === 1'b1 &&
           rp_rdata !== rp_last_rdata)
@@ -2080,6 +2083,8 @@ module gongga_mcl_tb;
     end
     rp_last_req = rp_req;
     rp_last_ack = rp_ack;
+    rp_last_core_down = !core_rst_n;
+    rp_last_core_settling = !core_rst_n || $realtime < core_release_time + 3 * core_period_ns * 1ns;
     rp_last_write = rp_write;
     rp_last_rdata = rp_rdata;
   end
