@@ -209,12 +209,9 @@ module mcl_ingress
   end
 
   // TAKEN WORD
-  // A word counts as gone only when the control plane takes it. The transfer
-  // is registered here with the kind and merge id of the word at the port, and
-  // the table and the scanner act on it one cycle later: an entry stays
-  // queued and a notice holds the scan until then. cp_req_ready reaches the
-  // taken flag only; the kind and id registers load whenever a word is at the
-  // port, whether or not it leaves.
+  // The table and the scanner count a word as gone one cycle after the
+  // control plane takes it. cp_req_ready reaches the taken flag alone, and the
+  // kind and id load whenever a word is at the port.
   logic port_gclk;
 
   always_ff @(posedge clk) begin

@@ -28,13 +28,11 @@ module mcl_reg_port (
   // reset from the port reset after that reset has cleared request_toggle on
   // reg_clk, so both toggles start from zero and no stale toggle survives. A
   // core reset leaves the handshake alone.
-  // The core reset is asserted asynchronously to both clocks, so no decision
-  // that outlives it may see its assertion through more than one flip-flop.
-  // On reg_clk, core_ready falls as soon as the core reset is asserted and
-  // reaches the acknowledge register alone. The front end decides on
-  // core_live, its synchronized copy, which holds even a short core reset for
-  // two reg_clk edges. On core_clk, the port's side decides on core_run, the
-  // core reset synchronized under the port reset.
+  // The core reset asserts asynchronously to both clocks, so each decision
+  // that outlives it sees its assertion through one flip-flop only. On
+  // reg_clk, core_ready reaches the acknowledge register alone, and the front
+  // end decides on core_live, which holds even a short core reset for two
+  // edges. On core_clk, the port's side decides on core_run.
   logic reg_reset_n;
   logic core_ready;
   logic core_live;
@@ -73,9 +71,8 @@ module mcl_reg_port (
   // acknowledge has been shown, makes the front end issue the access again once
   // the first one has returned. Its effect and read data are then those of an
   // access after the reset.
-  // rp_ack leaves a register, and shown follows that register, so the host and
-  // the front end see one acknowledge at every edge: an acknowledge that the
-  // host may take at an edge is never issued again.
+  // rp_ack leaves a register that shown follows, so an acknowledge that the
+  // host may have taken is never issued again.
   logic        request_toggle;
   logic        ack_toggle;
   logic        ack_sync;
@@ -97,15 +94,11 @@ module mcl_reg_port (
   logic [31:0] hold_wdata;
   logic [31:0] read_hold;
 
-  // The port reset clears every flip-flop that decides on rp_ack, so its mask
-  // leaves no view behind.
   assign rp_ack    = ack_q & reg_reset_n;
   assign launch    = !busy & !done & rp_req;
   assign returned  = busy & (ack_sync == request_toggle);
   assign relaunch  = returned & redo & core_live;
   assign finish    = returned & !redo & core_live;
-  // done's next value while the core is live, so rp_ack rises at the edge at
-  // which done is set and falls at the edge at which it is cleared.
   assign ack_next  = (finish | (done & rp_req)) & core_ready & core_live;
 
   always_ff @(posedge reg_clk) begin
@@ -185,9 +178,8 @@ module mcl_reg_port (
   // CORE SIDE
   // An access waits while the core is in reset. One cut off between its start
   // and its end is started again, so it always completes after the reset.
-  // start and complete decide on core_run, one core_clk view of the core
-  // reset, so that access_valid, request_done, ack_toggle and the data
-  // registers all take or all miss an edge at which the reset begins.
+  // Every register here takes or misses an edge at which the core reset
+  // begins together, because all decide on core_run.
   logic core_run;
   logic request_sync;
   logic request_done;

@@ -208,10 +208,9 @@ module mcl_request_queue
   assign req_data = {head_kind, 9'b0, head_word};
 
   // STATUS
-  // A word leaves the count, frees its entry's queued flag or lets the scan
-  // go on only when the control plane has taken it at the port, not when it
-  // moves into the port's two slots. The port registers that transfer, so
-  // all three follow it by one cycle.
+  // A word leaves the count, its entry's queued flag and the scan's hold when
+  // the control plane takes it at the port, not when it moves into the port's
+  // two slots.
   logic [TOTAL_BITS-1:0] word_total;       // from the slots to the port
 
   assign sent_valid = taken_valid && !taken_notice;
