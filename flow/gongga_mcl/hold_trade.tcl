@@ -203,4 +203,40 @@ foreach path [find_timing_paths -path_delay min -corner fast -group_path_count 1
     [get_property $cell ref_name]]
 }
 puts "eco: $padded hold cells put in at endpoints under $eco_hold_margin ps of hold"
+
+# SOUTH CAPTURE HOLD AT SS
+# Flat timing refers the install port's budgets to the mean clock arrival of every register of both levels,
+# and at SS that lies about 26 ps earlier than the mean that the top takes alone (run rev-d-1: cp_ins_data[142]
+# into u_ingress.fence_hold, +23.5 ps here and -2.2 ps flat). Each south capture from the install port under
+# that offset plus 5 ps at SS gets one hold cell at its pin, the smallest that reaches the floor and keeps the
+# setup target.
+set south_hold_floor 31.0    ;# ps at the slow corner, the top alone
+
+set south_padded 0
+foreach path [find_timing_paths -from [get_ports $trade_port_inputs] -path_delay min -corner slow \
+    -group_path_count 200 -endpoint_path_count 1 -slack_max $south_hold_floor -sort_by_slack] {
+  set endpoint [get_property $path endpoint]
+  set endpoint_name [get_full_name $endpoint]
+  if {![matches_any $endpoint_name $trade_port_captures]} continue
+  set hold [get_property $path slack]
+  set cell [insert_buffer -buffer_cell [lindex $eco_hold_masters 0] -load_pins [list $endpoint_name] \
+    -buffer_name eco_south_hold -net_name eco_south_hold]
+  foreach master $eco_hold_masters {
+    replace_cell $cell [get_lib_cells */$master]
+    set new_hold [endpoint_slack $endpoint min slow]
+    set new_setup [endpoint_slack $endpoint max slow]
+    if {$new_setup < $trade_setup_target} {
+      set index [lsearch $eco_hold_masters $master]
+      replace_cell $cell [get_lib_cells */[lindex $eco_hold_masters [expr {max(0, $index - 1)}]]]
+      set new_hold [endpoint_slack $endpoint min slow]
+      set new_setup [endpoint_slack $endpoint max slow]
+      break
+    }
+    if {$new_hold >= $south_hold_floor} break
+  }
+  incr south_padded
+  puts [format "eco: %s hold %.1f to %.1f ps at SS, setup %.1f ps at SS, %s" $endpoint_name $hold $new_hold \
+    $new_setup [get_property $cell ref_name]]
+}
+puts "eco: $south_padded hold cells put in at south captures under $south_hold_floor ps of hold at SS"
 set_case_analysis 0 [get_ports $test_mode_port]
