@@ -1,7 +1,7 @@
 SHELL := bash
 .SHELLFLAGS := -o pipefail -c
 .DELETE_ON_ERROR:
-.PHONY: FORCE ci signoff versions design-grades model xcheck xcheck-bad counter-preset counter-preset-bad reg-port-bench reg-port-bench-bad synth-slice place-slice cts-slice global-route-slice route-slice final-slice gds-slice \
+.PHONY: FORCE ci signoff versions design-grades model xcheck xcheck-bad counter-preset counter-preset-bad reg-port-bench reg-port-bench-bad freeze-bad synth-slice place-slice cts-slice global-route-slice route-slice final-slice gds-slice \
         views-slice image-slice slice eco-slice check-floorplan check-floorplan-bad equivalence-slice early-slice \
         signoff-slice port-budget port-paths-slice path-groups slice-window check-revision check-revision-bad
 
@@ -354,6 +354,21 @@ reg-port-bench-bad:
 	grep "split: request_done sees the reset, ack_toggle not: read of 0x20 not acknowledged (hang)" build/reg_port_bad/run.log
 	grep "split: host takes rp_ack as before the reset, the port as after: read of 0x30 returned a0000020, the value of 0x20" \
 	  build/reg_port_bad/run.log
+
+# FREEZE BOUNDARY
+# The bench's freeze_peak test on a copy of the RTL whose MERGE_PEAK stops and starts one core edge after the
+# other two counters, which must fail on the boundary check.
+FREEZE_BAD := build/freeze_bad
+
+freeze-bad:
+	rm -rf $(FREEZE_BAD) && mkdir -p $(FREEZE_BAD)
+	cp -r rtl $(FREEZE_BAD)/
+	patch -s -d $(FREEZE_BAD) -p1 < tests/cases/freeze_peak_late.patch
+	printf '%s\n' $(addprefix $(FREEZE_BAD)/,$(TOP_RTL)) $(XCHECK_MODELS) tb/mcl_ref_model.sv tb/gongga_mcl_tb.sv \
+	  +test=freeze_peak > $(FREEZE_BAD)/files.f
+	-$(call SIM_TOP,$(FREEZE_BAD)/files.f,gongga_mcl_tb) > $(FREEZE_BAD)/run.log 2>&1
+	! tail -n 1 $(FREEZE_BAD)/run.log | grep -qx "BENCH PASS"
+	grep "BENCH FAIL freeze boundary: .* fit no common start edge" $(FREEZE_BAD)/run.log
 
 # REVISION CELLS
 # Both tie cells of every revision bit stand in the synthesized top, and the used one's output reaches the

@@ -73,6 +73,10 @@ step xcheck_fails_on_bad_input make xcheck-bad
 step reg_port_bench make reg-port-bench
 step reg_port_bench_fails_on_bad_input make reg-port-bench-bad
 
+# FREEZE BOUNDARY
+# The bench's freeze_peak test must fail on a MERGE_PEAK that stops one edge late.
+step freeze_test_fails_on_bad_input make freeze-bad
+
 # SLICE THROUGH PLACEMENT
 step slice_place make place-slice
 step slice_floorplan_targets make check-floorplan
