@@ -8,6 +8,7 @@ The port strips, a change of the floorplan after RTL freeze, were reviewed on th
 The 1.2 GHz speed grade on the same layout was reviewed against the requirements, the plan, the locked limits of both grades and the released run records (G1 to G3); the period arithmetic, the inner-edge budgets, the drop split, the insertion cap, the SLVT share and the period-scaled constraints were also worked and did not fail.
 The revision B base (spare cells, revision cells, merge table counters and the base digest) was reviewed against the requirements, the plan and the block as released (B1 to B5); the spares' drop, the SLVT share, the chain lengths, the latencies, the read crossing of the new registers and their resets were also worked and did not fail.
 The plan of revision C (``CONTROL.freeze`` and revision byte 0x03 as a metal-only ECO on release 1.2) was reviewed against the requirements, the plan and release 1.2 as released (C1 to C4).
+After release 1.2, three faults at the ports were shown on legal input against the requirements and the interface (D1 to D3). Revision D mends them in the RTL, with revision C's ``CONTROL.freeze``, and lays both levels out again.
 Each finding below has its failing case, severity, the fix now in the specification, and the test or run that covers it.
 A covering test named here is a run of the top-level testbench (see the verification document, Gongga-MCL verification) unless it says otherwise.
 Where the run has not yet passed on the design, the verification document lists it as a miss.
@@ -166,3 +167,18 @@ Where the run has not yet passed on the design, the verification document lists 
      - medium
      - The interface states the rule at the ports: one stop edge and one start edge for all three counters, each inside the window of its ``CONTROL`` write (Gongga-MCL interface, section Freeze). The reference model keeps the edge at which each FULL reply and each step of the live count reaches the counters, and a read while frozen must be explained by one start and one stop edge in those windows for all three counters at once. ``freeze_peak`` aligns the register clock so that the peak's rise and three FULL replies reach the counters at the stop edge itself.
      - ``freeze_phase`` (16 phases of ``reg_clk``) and ``freeze_peak`` (4 phases, the burst moved over six edges) passed in runs tb_rev_c and tb_rev_c_1200; ``make rev-c-freeze-bad`` fails on a copy whose ``MERGE_PEAK`` stops and starts one edge late, and ``freeze_peak`` also fails on copies with ``FULL_REPLIES`` or ``FULL_CYCLES`` one edge late (Gongga-MCL verification, section Results)
+   * - D1
+     - With all 15 entries live and their request words taken, pipe 4 presents eight new keys at eight consecutive edges while pipe 5 is idle. The unparked responses come 47, 47, 49, 49, 51, 51, 53 and 53 edges after acceptance instead of 47, because two credits carry a slice through only two misses of its four-cycle credit loop. With one key live, 40 lookups on it from pipe 4 at consecutive edges fill the pending queue, and 7 are answered unparked at acceptance + 20.
+     - high
+     - The slice holds four credits (``MISS_CREDITS``) and the pair station four places per slice, so a slice alone sends a miss in every cycle (Gongga-MCL specification, section Miss channel).
+     - ``miss_burst``, which failed on the RTL of release 1.2 with revision C's freeze and passes on revision D (run rev-d-1)
+   * - D2
+     - With ``cp_req_ready`` low, entry 0's request word waits at the port when a release of entry 0 is accepted and the repeated packet misses again. The table frees entry 0 and allocates it again, so merge id 0 is queued twice and ``MERGE_STATUS`` shows 17 words. With the scan on, further slots are issued while a notice waits at the port, and 18 words wait.
+     - high
+     - The ingress registers the transfer at the port with the word's kind and merge id, and the table's queued flag, the queue's count and the scanner's hold clear one cycle after the control plane takes the word, not when the word enters the port's two slots (Gongga-MCL specification, section Merge table).
+     - ``queue_hold``, which failed on the RTL of release 1.2 with revision C's freeze and passes on revision D (run rev-d-1)
+   * - D3
+     - A core reset that begins at the core edge that completes a register access can set ``request_done`` and not ``ack_toggle``, or the reverse, and the port then never acknowledges again. One that begins at the ``reg_clk`` edge at which the host takes ``rp_ack`` can leave the host with the acknowledge and the front end without it, and the next read returns the data of the access before.
+     - high
+     - The port's core side decides on one synchronized view of the core reset (``core_run``), and ``rp_ack`` leaves a ``reg_clk`` register that ``shown`` follows (Gongga-MCL specification, section Clocks and resets).
+     - ``make reg-port-bench``, which sets each state that such a reset can leave (14 cases), and ``make reg-port-bench-bad``, which fails on the old logic with both hangs and the wrong data (run rev-d-1); ``reg_reset`` of the top's bench

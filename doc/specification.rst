@@ -86,7 +86,7 @@ The die outline above is unchanged. The layout was rebuilt with these changes an
 Revision C
 ~~~~~~~~~~
 
-Revision C (release 1.3) is the first fix on the revision B base.
+Revision C is the first fix on the revision B base.
 The control plane sizes a derivative from the ratio ``FULL_REPLIES`` / ``FULL_CYCLES`` and from ``MERGE_PEAK``, and it reads them one register access at a time.
 On a busy switch the table fills and drains between those accesses, so the three values come from different instants and their ratio means little.
 Revision C adds ``CONTROL.freeze``, which stops all three counters at one core clock edge, so that the host reads one snapshot and then clears the counters and the bit to start the next stretch (Gongga-MCL interface, section Freeze).
@@ -98,11 +98,28 @@ The FULL flags and the peak's compare reach the counters in the same cycle, so o
 A counter written while frozen takes the gated increment, which is zero, and ``MERGE_PEAK`` still loads the live count.
 The bit sits in the register file beside ``scan`` and is reset by the core reset only.
 
-Revision C is built as a metal-only ECO on release 1.2.
-The RTL and testbench of release 1.2 stay as released in ``rtl/`` and ``tb/``, and revision C's changes to them are unified diffs in ``eco/rev_c`` (``rtl.patch`` and ``tb.patch``).
-``make rev-c-sources`` applies them to a copy under ``build/rev_c/src`` and writes revision C's design descriptions beside it, with the freeze tests added to the bench's runs from ``eco/rev_c/tests.txt``.
-The change is made from the spare cells of release 1.2 and in the metal layers alone, so every base layer, cell place and pin of release 1.2 stays, and revision C has sign-off configurations of its own for both grades (``gongga_mcl_rev_c`` and ``gongga_mcl_rev_c_1200``).
-The physical side of the ECO is described in the slice physical design notes (Gongga-MCL slice physical design, section Metal-only ECO).
+Revision C was built as a metal-only ECO on release 1.2, from its spare cells and in the metal layers alone, with its RTL and testbench changes as patches in ``eco/rev_c`` and sign-off configurations of its own (``gongga_mcl_rev_c`` and ``gongga_mcl_rev_c_1200``).
+It builds at commit 75a880c and was not signed off (Gongga-MCL slice physical design, section Metal-only ECO).
+Revision D carries its RTL in ``rtl/``.
+
+Revision D
+~~~~~~~~~~
+
+Revision D (release 1.4) lays both levels out again with revision C's ``CONTROL.freeze`` in the RTL and three faults at the ports mended.
+``ID`` reads 0x4D434C04.
+No latency changes (hit 20, install 5, merge 6 cycles), and the die, the slice's outline and every pin stay where release 1.2 put them.
+
+* A slice alone could send only two misses every four cycles, because its two credits did not cover the four-cycle credit loop (section Miss channel).
+  A burst of misses from one slice then came back late by two edges for every second pair of misses, and its pending queue filled, so packets that should have been parked were answered unparked.
+  The slice now holds four credits and the pair station four places per slice.
+* A request word counted as taken, and its entry could be freed or its notice forgotten by the scanner, when it moved into the two slots at the ``cp_req_*`` port, not when the control plane took it.
+  With ``cp_req_ready`` low, a merge id could then be queued twice, more than ``MERGE_ENTRIES`` + 1 words could wait, and the scan issued slots while a notice waited.
+  The ingress now registers the port transfer with the word's kind and merge id, and the table, the queue's count and the scanner act on that one cycle later.
+* The register port decided on the core reset, whose assertion is asynchronous, in more than one flip-flop: ``request_done`` and ``ack_toggle`` on ``core_clk``, and the host's own flop and ``shown`` through a combinational ``rp_ack``.
+  A reset beginning at the one edge could split them, and the port then hung or answered an access with the data of the one before.
+  The port's core side now decides on one synchronized view of the core reset (``core_run``), and ``rp_ack`` leaves a ``reg_clk`` register that ``shown`` follows (section Clocks and resets).
+
+The spine grows by the station places (672 registers in the eight slices' buffers) and the port's few registers, and the slice by one credit bit.
 
 Slice
 -----
@@ -446,6 +463,10 @@ The register port crosses between them with a request toggle and an acknowledge 
 Each slice and the spine synchronize ``core_rst_n`` themselves, so the raw reset is the only reset net that crosses the top.
 Every register other than the synchronizers' own is reset synchronously from the synchronized reset, because no scan flop of the kit has an asynchronous reset.
 ``test_mode`` bypasses the reset synchronizers.
+
+Logic that one reset does not clear never decides on another reset's assertion in more than one flip-flop, since that assertion is asynchronous to its clock and two flip-flops can take the same edge differently.
+In the register port, which the core reset does not clear, the core side reads the core reset through its own synchronizer (``core_run``, reset by the port reset), and on ``reg_clk`` only the acknowledge register ``ack_q`` samples ``core_ready``, while the front end's other decisions read ``core_live``.
+``rp_ack`` is ``ack_q``, so it falls at the first ``reg_clk`` edge after a core reset begins and the front end's ``shown`` always agrees with what the host sampled.
 
 Power
 -----
