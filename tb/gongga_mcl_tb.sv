@@ -2053,11 +2053,15 @@ module gongga_mcl_tb;
 
   logic   rp_last_req = 1'b0;
   logic   rp_last_ack = 1'b0;
-  logic   rp_last_core_down = 1'b1;      // core in reset at the last reg_clk edge
+  logic   rp_last_core_down = 1'b1;      // core reset at or before the last reg_clk edge
+  logic   core_reset_began = 1'b0;       // since the last reg_clk edge, however short
   logic   rp_last_core_settling = 1'b1;  // or within three core cycles of its end
   logic   rp_last_write = 1'b0;
   logic [31:0] rp_last_rdata = '0;
   longint reg_reset_edge = 0;
+
+  always @(negedge core_rst_n)
+    core_reset_began = 1'b1;
 
   always @(posedge reg_clk) begin
     if (!reg_rst_n) begin
@@ -2083,8 +2087,9 @@ module gongga_mcl_tb;
     end
     rp_last_req = rp_req;
     rp_last_ack = rp_ack;
-    rp_last_core_down = !core_rst_n;
-    rp_last_core_settling = !core_rst_n || $realtime < core_release_time + 3 * core_period_ns * 1ns;
+    rp_last_core_down = !core_rst_n || core_reset_began;
+    rp_last_core_settling = rp_last_core_down || $realtime < core_release_time + 3 * core_period_ns * 1ns;
+    core_reset_began = 1'b0;
     rp_last_write = rp_write;
     rp_last_rdata = rp_rdata;
   end
