@@ -1,13 +1,12 @@
-// Bench of the register port front end and its crossing, with a core reset that begins at a handshake edge.
-//
+// Bench of the register port with a core reset that begins at a handshake edge.
+`timescale 1ns/1ps
+
 // RTL simulation cannot split one clock edge, so for each such edge the bench makes every state that the
 // flip-flops sampling the core reset at that edge can be left in: the reset just before the edge (all of them
 // see it), just after it (none does), and the split states, made by depositing into single flip-flops, or into
 // the host's own sample, the value that they take when they see the reset. That value is found by probing the
 // flip-flop's input with the reset asserted, so a design in which the input does not see the reset gets no
 // split. The stand-in register file behind access_* reads a different value at every address.
-`timescale 1ns/1ps
-
 module reg_port_tb;
 
   localparam realtime REG_HALF  = 2.0;
