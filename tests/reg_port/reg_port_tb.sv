@@ -275,7 +275,7 @@ module reg_port_tb;
 
   // CASE B: the core reset begins at the reg_clk edge at which the host first samples rp_ack of a read of 0x20.
   // mode 0: before the edge; 1: after it; 2: before it, but the host takes rp_ack as it was before the reset
-  // (fault 3b: the host takes it high, the front end low); 3: after it, but the host takes rp_ack as it is after
+  // (the host takes it high, the front end low); 3: after it, but the host takes rp_ack as it is after
   // the reset; 4: before it, but core_live's first stage misses the reset; 5: after it, but that stage sees it.
   task automatic case_ack(input int mode);
     string       name;
