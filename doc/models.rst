@@ -37,7 +37,7 @@ Contents
    * - Keys
      - Two, symmetric
    * - Merge table
-     - Two entries, each free, live or draining, with its key, a flag set when its request word has left the queue, and the slices that have reported it drained
+     - Two entries, each free, live or draining, with its key, a flag set when the control plane has taken its request word, and the slices that have reported it drained
    * - Pending queue
      - Two places in slice 0, popped in order by merge replies
    * - Miss channel
@@ -242,7 +242,7 @@ All ten failed in the same run, each within 9 s.
      - Message
      - Lookup under another key
    * - ``free_after_request_word``
-     - An entry is freed only after its request word has left the queue
+     - An entry is freed only after the control plane has taken its request word
      - Message
      - Request queue overflow
    * - ``drained_from_every_slice``
@@ -294,7 +294,7 @@ The copy ``free_after_request_word`` does the same, and in the run above it over
 #. After the drain, entry 0 is freed again, and the repeated miss from step 3 takes it a third time. The queue now holds the notice and two words of entry 0, and slice 1's miss on B needs a fourth place.
 
 Every repeated or old RELEASE that is accepted ahead of the word of its entry's next use adds a word, so at full size the queue overflows with ``cp_req_ready`` low.
-The specification now keeps such an entry draining until its request word has left the queue (Gongga-MCL interface, Releases), and the model holds that rule.
+The specification keeps such an entry draining until the control plane has taken its request word (Gongga-MCL interface, Releases), and the model holds that rule.
 The queue then holds at most one word per entry, and the model shows it full with both words and a notice, but never past that.
 
 Test: hold ``cp_req_ready`` low once the first request word has been taken.
