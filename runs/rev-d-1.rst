@@ -60,7 +60,8 @@ Three faults of the testbench showed up on the way and were mended in it:
 * ``reg_reset`` judged a rise or fall of ``rp_ack`` at the edge that showed it, which a registered ``rp_ack`` launched an edge earlier. The monitor now takes the core's reset state at the launching edge.
 * At 833 ps a core reset that began and ended between two ``reg_clk`` edges still let ``rp_ack`` fall at the next edge, because the port's view of the reset outlasts the pulse (``rp_ack fell while the request was still high``). The monitor now counts such a pulse as a reset at that edge.
 
-All twelve runs of the bench pass in the four-state simulator at 889 ps and at 833 ps (seed 1), and ``reg_reset``, ``core_reset+counter_zero+freeze_reset``, ``hosts`` and ``queue_expiry+freeze_write+queue_hold`` with seeds 2 to 5.
+All twelve runs of the bench pass in the four-state simulator at 889 ps and at 833 ps (seed 1).
+With seeds 2 to 9, ``latency+miss_burst`` and ``queue_expiry+freeze_write+queue_hold`` pass at both periods, ``table_full+counter_full+freeze_phase`` and ``drain_reuse`` at 889 ps and ``reg_reset`` at 833 ps, and with seeds 2 to 5 ``reg_reset``, ``core_reset+counter_zero+freeze_reset`` and ``hosts`` at 889 ps.
 ``make xcheck`` passes and ``make xcheck-bad`` fails as it must.
 The sign-off's bench, coverage and mutant checks ran in run make-signoff-7.
 
@@ -126,4 +127,4 @@ The slice's utilization at the floorplan stays 53.04% and every channel 9.984 um
 
 Sign-off's ``--only`` run of the physical checks of ``gongga_mcl_1200`` on this build passed placement, structure, crossings, grid, parasitics, electrical, slack (45 of 45), corners and routing before it was stopped to start the whole run from a clean clone (run make-signoff-7).
 
-Not done here: a mutant run on the new tests alone, and runs of the new tests with seeds other than 1 beyond the four named above.
+Not done here: a mutant run aimed at the three mends (the sign-off's mutant check draws its own 30 mutants), and other seeds in the sign-off's bench, which runs seed 1.
