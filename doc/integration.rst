@@ -491,7 +491,7 @@ What each reset does at the ports is given in the interface document (Gongga-MCL
      - Queued request words and install words not yet written are dropped. ``cp_ins_ready`` is low during the reset and for 272 cycles after it, and ``cp_req_valid`` is low during the reset.
      - No effect
    * - Register port
-     - Registers return to their reset values and ``TIME`` to zero. ``rp_ack`` stays low until the core is out of reset.
+     - Registers return to their reset values and ``TIME`` to zero. ``rp_ack`` is held low from the first ``reg_clk`` edge after the reset begins until the core is out of reset.
      - The port returns to idle with ``rp_ack`` low, and the registers keep their values
    * - Map memories
      - Kept, except that every slice clears all 256 level 0 words, so every lookup misses until the control plane builds the map again
@@ -862,49 +862,46 @@ Every spare cell is named ``spare_<group>_<kind>_<n>``, and the equivalence, sca
 The spare flops are on the scan chains with D tied low, so the chains are longer than in release 1.1 (section Scan), and they hang on ungated leaves of ``core_clk`` (the spine's branch at the top, never the south capture branch), the register port's pair on ``reg_clk``.
 ``build/<level>/reports/spare_cells.txt`` lists every group's place and cells and every spare flop's clock source and chain.
 
-Bits 7:0 of the ``ID`` register come from eight pairs of tie cells beside the register file, so that a change of M1 or M2 alone can switch a bit; this release reads 0x4D434C02.
-The register port also gains ``FULL_REPLIES`` (0x24), ``FULL_CYCLES`` (0x28) and ``MERGE_PEAK`` (0x2C), which show how often and how long the merge table ran out of entries (Gongga-MCL interface, section Register port).
-``base/`` holds the digest of each level's base layers, which a metal-only fix must match (``make check-base``).
+Bits 7:0 of the ``ID`` register come from eight pairs of tie cells beside the register file, so that a change of M1 or M2 alone can switch a bit.
+Revision D reads 0x4D434C04, with bit 2 driven from its pair's tie-high cell.
+``base/`` holds the digests of revision D's base and metal layers, written from the build of run rev-d-1, which a metal-only fix on revision D must match (``make check-base``).
 
-Revision C
-~~~~~~~~~~
+Revisions
+---------
 
-Revision C (release 1.3) is the first metal-only fix on this base: ``CONTROL.freeze`` stops ``FULL_REPLIES``, ``FULL_CYCLES`` and ``MERGE_PEAK`` together so that the host reads one snapshot (Gongga-MCL interface, section Freeze).
-Its slice is release 1.2's, and its top keeps every cell, place, pin and base layer of release 1.2's top.
-
-.. list-table:: ``CONTROL`` and ``ID`` by revision
+.. list-table::
    :header-rows: 1
 
-   * - Register
-     - Revision B (release 1.2)
-     - Revision C (release 1.3)
-   * - ``ID`` (0x00)
+   * - Revision
+     - Release
+     - ``ID``
+     - ``CONTROL`` bits
+     - How built
+     - Commit
+   * - B
+     - 1.2
      - 0x4D434C02
+     - 0 ``scan``
+     - laid out with spare cells (run spare-4), signed off by run make-signoff-6
+     - 39ea0a9
+   * - C
+     - not released
      - 0x4D434C03
-   * - ``CONTROL`` (0x04), bit 0
-     - ``scan``, RW, reset 0
-     - ``scan``, RW, reset 0
-   * - ``CONTROL`` (0x04), bit 1
-     - reads 0, writes ignored
-     - ``freeze``, RW, reset 0 by the core reset only
+     - 0 ``scan``, 1 ``freeze``
+     - metal-only ECO on release 1.2, not signed off
+     - 75a880c
+   * - D
+     - 1.4
+     - 0x4D434C04
+     - 0 ``scan``, 1 ``freeze``
+     - RTL with ``freeze`` and three mends, both levels laid out again (run rev-d-1)
+     - 49fec18
 
-.. list-table:: Masks of revision C's top against release 1.2's (``make check-masks``, run rev-c-eco-1)
-   :header-rows: 1
-
-   * - Layers
-     - Masks
-   * - every base layer, V0 and below
-     - release 1.2's
-   * - M1, V1, M2, V2, M3, V3, M4
-     - new
-   * - V4, M5, V5, M6, V6, M7, V7, M8, V8, M9
-     - release 1.2's
-   * - every layer of ``mcl_slice``
-     - release 1.2's
-
-The change is made from 26 spare cells of the spine's groups 02, 04, 05 and 06, by the register file and by the FULL reply adders 80 um up the spine, and moves 82 pins.
-``eco/rev_c/tables`` lists every pin with its old and new net (``patch.tsv``), the spares taken with their group, kind and function (``spares_taken.tsv``) and the spares left in each group (``spares_left.tsv``).
-Groups 02, 04, 05 and 06 keep their HB1, HB3 and TIE cells and some gates, group 02 its AOI22, OAI221, XOR2 and one flop, and the other 16 groups of the spine and every group of the slice are untouched, so a later fix finds most of the spare stock where release 1.2 left it.
+``CONTROL.freeze`` stops ``FULL_REPLIES``, ``FULL_CYCLES`` and ``MERGE_PEAK`` at one core clock edge, so that the host reads one snapshot (Gongga-MCL interface, section Freeze).
+Revision D keeps every port, width and budget of release 1.2, but the chip must allow for four changes of behaviour at the ports.
+``rp_ack`` now leaves a ``reg_clk`` register and falls at a ``reg_clk`` edge after a core reset begins, never asynchronously with it (section Resets).
+A request word counts as gone one cycle after the control plane takes it at the ``cp_req_*`` port, not when it enters the port's two slots, so its merge entry is freed only then, and ``MERGE_STATUS`` follows a transfer by one core cycle.
+A slice alone now sends a miss every cycle, so a burst of misses keeps the merge latency of 6 cycles, with 7 for the later of two misses of one pair at one edge and for a miss of slice 0 or 1 that leaves the pipeline at the edge after a scan slot (Gongga-MCL interface, section Miss handling).
 
 Views and corners
 -----------------
@@ -949,31 +946,6 @@ The pins change with every layout, so the SDCs must be taken from the same run a
 It fails on a missing view, an SDC that sources a file or reads the environment, a core period other than the grade's, or a name that matches nothing, and it times nothing.
 In run make-signoff-6 all twenty sessions, ten in each grade, read the views of the release layouts with every name matched.
 On the first top of that run, whose reset buffers and the nets they drive shared their names, every session of the top failed, because the parasitics' node names of those nets read as pins of the buffers.
-
-Revision C, the metal-only fix on release 1.2, has views of its own top, which ``make handoff-rev-c`` writes into ``build/rev_c/views`` from the patched layout in ``build/rev_c``.
-The file names carry the revision, while the design, its ports and the GDS top cell keep the name ``gongga_mcl``, so the revision takes release 1.2's place in the chip without a change to the chip's netlist.
-The slice is unchanged, and its release 1.2 views serve both.
-
-.. list-table:: Revision C views
-   :header-rows: 1
-
-   * - File
-     - Contents
-   * - ``build/rev_c/views/gongga_mcl_rev_c.gds``
-     - layout of revision C's top with the eight slices merged in, top cell ``gongga_mcl``
-   * - ``build/rev_c/views/gongga_mcl_rev_c.v``
-     - netlist of revision C's top, module ``gongga_mcl``
-   * - ``build/rev_c/views/gongga_mcl_rev_c.spef``
-     - parasitics of revision C's top
-   * - ``build/rev_c/views/gongga_mcl_rev_c.func.sdc``, ``gongga_mcl_rev_c.shift.sdc``
-     - revision C's hand-off constraints of both modes at 889 ps
-   * - ``build/rev_c/views/gongga_mcl_rev_c_1200.func.sdc``, ``gongga_mcl_rev_c_1200.shift.sdc``
-     - the same at 833 ps
-
-The revision's SDCs are written from the project's constraints as release 1.2's are, but their reference pins are resolved on the revision's layout, so they must not be mixed with release 1.2's netlist and parasitics, nor release 1.2's SDCs with the revision's.
-``make handoff-rev-c`` reads the layout as ``make rev-c`` left it and does not rebuild it, and it fails when the GDS is older than the final DEF, since such a GDS may hold an earlier patch.
-Beyond that date the target does not compare the GDS with the netlist, and the GDS it copies is the one that the revision's sign-off configurations read.
-``make check-handoff-rev-c`` reads the revision's views with the slice's in the same sessions as ``make check-handoff``, in both grades.
 
 The hand-off has no abstract and no timing model of ``gongga_mcl`` itself.
 The chip takes the outline, pins and blockages from the top's final DEF, and times the block flat from the two netlists and parasitics, as ``make check-flat-timing`` does, or with the slices by their Liberty views, as the sign-off does.
