@@ -875,6 +875,7 @@ We moved the repair of these inputs from the clock tree's stage to the global ro
 The ECO stage instead trades the hold cells of the install port's data inputs into faster masters up to 100 ps of setup at SS, on the south capture branch's registers only, while the hold through each stays at the floor of 13 ps at FF (section ECO stage).
 On the revision B RTL without spare cells it took 367 cells to faster masters, and sign-off's slack check then gave +18.6 ps of setup and +5.6 ps of hold at 833 ps, with the worst path at ``cp_req_ready`` into ``req_ready`` on the spine's branch, and the install port's inputs into the entries at +22.5 ps and above (median +95.4 ps) with sign-off's parasitics (run top-833-8).
 The branch itself still lands late at FF. An earlier tap that keeps the port-register window at SS was not tried.
+Flat timing counts the install port's budgets from the mean arrival of both levels' registers, about 26 ps earlier at SS than the mean that the top takes alone, so the ECO stage gives each south capture of the install port under 31 ps of hold at SS in the top's own timing one hold cell (section Revision D layout).
 The outputs of these registers into the south station and along the scan chains launch earlier and are repaired for hold where they moved.
 A register on this branch neither starts nor ends a scan chain, because its early clock would take the advance off the chain's input setup or its output hold at the port.
 
@@ -1369,7 +1370,8 @@ Mask changes
 ``scripts/mask_changes.py`` compares two GDS files of a level, release 1.2's and a revision's, on every layer and datatype present in either, using the digest's checksums.
 It lists each layer as unchanged or changed with its shape counts before and after, and the shapes removed and added, which it finds by following changed placements down to the cells that differ.
 It fails when a held layer changes.
-``make check-masks`` writes the tables to ``build/checks/masks``:
+``make check-masks`` writes the tables to ``build/checks/masks``.
+Its make file is included at commit 75a880c, where revision C builds, and left out from revision D on.
 
 .. list-table:: Comparisons of ``make check-masks``
    :header-rows: 1
@@ -1959,8 +1961,10 @@ It is part of the base, so every metal-only revision keeps it.
 Metal-only ECO
 --------------
 
-Revision C is made on release 1.2's top as a fix after tape-out would be: every base layer, cell place and pin stays, the slice does not change at all, and the function, the revision byte and the timing repair come from the spare cells and from metal alone.
-``make rev-c`` builds it in ``build/rev_c`` and takes the steps below in order.
+Revision C was built this way on release 1.2 at commit 75a880c and was not signed off. Revision D carries its change in the RTL, and the method below stays for later metal-only fixes.
+
+Revision C was made on release 1.2's top as a fix after tape-out would be: every base layer, cell place and pin stays, the slice does not change at all, and the function, the revision byte and the timing repair come from the spare cells and from metal alone.
+At commit 75a880c ``make rev-c`` builds it in ``build/rev_c`` and takes the steps below in order.
 
 Stage
 ~~~~~
