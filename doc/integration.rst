@@ -13,9 +13,12 @@ The flow builds both levels at 833 ps, and the same GDS of each level is signed 
 Where a figure depends on the period, its table gives a column for each grade.
 
 Each slice stands 1.296 um in from the die edge, and the port strip between the slice and the edge holds one buffer of the top for every lookup and slice scan port.
-These notes describe release 1.2, the revision B base, whose layouts are those of run spare-4 with spare cells in both levels (section Spare cells and revision).
-Run make-signoff-6 rebuilt both levels in a clean clone of commit 39ea0a9, matched them cell for cell and layer for layer against the committed base digests, and took them through the sign-off of both grades under the release bars, the slice before the top (section Sign-off).
+These notes describe revision D, release 1.4, which carries revision C's ``CONTROL.freeze`` and three mends at the ports in its RTL (section Revisions).
+Run rev-d-1 laid both levels out again with release 1.2's flow, spare cells and revision cells, and one more step in the top's ECO stage.
+The die, the slice outline, the floorplan and every pin are those of release 1.2, which kept release 1.1's pins.
+Run make-signoff-7 rebuilt both levels in a clean clone of commit 49fec18 and signs them off in both grades, the slice before the top (section Sign-off).
 Every table below names the run that made it.
+Where a table compares releases, the figures of release 1.2 (run make-signoff-6, commit 39ea0a9) stand beside those of revision D.
 The figures of release 1.0 (run make-signoff-2, commit 8f3fe2d, 889 ps only) and release 1.1 (run make-signoff-4, commit a52ffa1) are history and appear only where a table compares with them.
 The die and the slice outline are frozen and did not change with the speed grades.
 
@@ -25,7 +28,7 @@ Outline
 The slice outline was frozen at the RTL freeze for 53% utilization of its cells, taps and SRAMs at the floorplan, and every size of the top follows from it (Gongga-MCL specification, section RTL freeze).
 The floorplan script derives the die from the slice's abstract.
 
-.. list-table:: Outline of the top, run make-signoff-6
+.. list-table:: Outline of the top, run make-signoff-7
    :header-rows: 1
 
    * - Item
@@ -110,7 +113,7 @@ Exact places are in the top's DEF and the slice's abstract.
 
 .. BEGIN PIN TABLES, written by scripts/pin_tables.py (make pin-tables). Edit the script, not the tables.
 
-The tables below are generated from the top's DEF (``build/gongga_mcl/2_floorplan.def``) and the slice's abstract (``build/mcl_slice/views/mcl_slice.lef``) of run make-signoff-6.
+The tables below are generated from the top's DEF (``build/gongga_mcl/2_floorplan.def``) and the slice's abstract (``build/mcl_slice/views/mcl_slice.lef``) of run make-signoff-7.
 The die is 379.89 x 669.33 um, and the slice 169.94 x 159.84 um.
 
 .. list-table:: Slices and their outer edges (um)
@@ -403,7 +406,7 @@ With three cells the branch stood 125 ps before the slices' latest registers at 
 The arrivals below include the ``BUFx4_ASAP7_75t_L`` that the constraints put in front of the clock pin and the 5% late derate (``make check-clock-tree``, over every flop and SRAM clock pin on ``core_clk``, spare flops included, one corner a session).
 They do not depend on the period, and the check gives the same figures at 889 ps and 833 ps.
 
-.. list-table:: Clock arrival from the ``core_clk`` pin, ``make check-clock-tree``, run make-signoff-6
+.. list-table:: Clock arrival from the ``core_clk`` pin, ``make check-clock-tree``, run rev-d-1
    :header-rows: 1
 
    * - Sinks
@@ -411,41 +414,42 @@ They do not depend on the period, and the check gives the same figures at 889 ps
      - SS, earliest to latest (ps)
      - FF, earliest to latest (ps)
    * - Spine registers
-     - 4,406
-     - 445.5 to 475.4
-     - 272.6 to 291.2
+     - 5,104
+     - 429.5 to 491.7
+     - 261.7 to 302.7
    * - Slices 0 and 1 (pair 0)
-     - 9,786
-     - 421.6 to 449.6
-     - 275.5 to 300.2
+     - 9,788
+     - 433.9 to 465.1
+     - 282.4 to 309.4
    * - Slices 2 and 3 (pair 1)
-     - 9,786
-     - 421.6 to 449.6
-     - 275.2 to 300.0
+     - 9,788
+     - 433.2 to 464.5
+     - 281.8 to 308.8
    * - Slices 4 and 5 (pair 2)
-     - 9,786
-     - 421.4 to 449.3
-     - 275.0 to 299.6
+     - 9,788
+     - 432.7 to 464.0
+     - 281.3 to 308.3
    * - Slices 6 and 7 (pair 3)
-     - 9,786
-     - 421.4 to 449.4
-     - 275.2 to 299.9
-   * - Insertion delay, all 43,550 sinks with the 104 SRAMs (limit 595 ps)
+     - 9,788
+     - 432.3 to 463.5
+     - 281.0 to 307.9
+   * - Insertion delay, all 44,256 sinks with the 104 SRAMs (limit 595 ps)
      -
-     - 475.4
-     - 300.2
+     - 491.7
+     - 309.4
    * - Skew, all sinks (limit 100 ps)
      -
-     - 54.0
-     - 27.6
+     - 62.2
+     - 47.6
 
+The 672 station registers of revision D moved the spine's latest register from 475.4 to 491.7 ps at SS and the skew at FF from 27.6 to 47.6 ps (release 1.2, run make-signoff-6).
 In release 1.1 the insertion delay was 480.3 ps at SS and 318.5 ps at FF, with skew 44.5 and 51.3 ps (run make-signoff-4).
-The mean arrival of ``reg_clk`` in the table below stands 41.7 ps later at SS than in release 1.1 (62.9 ps, run make-signoff-3), and its cause was not read.
+The mean arrival of ``reg_clk`` in the table below stands 19.6 ps earlier at SS than in release 1.2 (104.6 ps, run make-signoff-6) and 22.1 ps later than in release 1.1 (62.9 ps, run make-signoff-3). The tree builder sets it from the register port's flop places (Gongga-MCL slice physical design, section Register port clock).
 
 The port budgets count from the mean clock arrival at the block's registers, which the sign-off measures on the registers of the spine.
 The hand-off constraints count them from the register clock pin nearest that mean instead (section Views and corners).
 
-.. list-table:: Mean clock arrival at the registers, hand-off constraints of run make-signoff-6
+.. list-table:: Mean clock arrival at the registers, hand-off constraints of run make-signoff-7
    :header-rows: 1
 
    * - Clock
@@ -453,17 +457,17 @@ The hand-off constraints count them from the register clock pin nearest that mea
      - FF (ps)
      - Reference pin of the hand-off
    * - ``core_clk``
-     - 430.4
-     - 264.3
-     - ``u_station1.g_buffer[1].word0_q[12]$_DFF_P_/CLK``
+     - 441.3
+     - 270.3
+     - ``u_station3.g_buffer[1].word_q[50]$_DFFE_PP_/CLK``
    * - ``reg_clk``
-     - 104.6
-     - 61.4
-     - ``u_reg_port.hold_wdata[1]$_DFF_P_/CLK``
+     - 85.0
+     - 50.3
+     - ``spare_20_flop_1/CLK``
 
 The chip's clock root also drives the eight packet pipes that face the lookup ports, so the pipes' registers must be clocked at the block's mean arrival above for the budgets to hold as signed off.
 A pipe whose registers are clocked earlier than that by some delay loses that delay in setup on the block's outputs and in hold on the block's inputs, and a pipe clocked later loses it in setup on the inputs and in hold on the outputs.
-On the layout of release 1.2 the slices' own registers are clocked up to 19 ps later than that mean at SS (449.6 ps against 430.4 ps), and the spine's latest register 45 ps later (475.4 ps).
+On revision D's layout the slices' own registers are clocked up to 24 ps later than that mean at SS (465.1 ps against 441.3 ps), and the spine's latest register 50 ps later (491.7 ps), by the clock tree of run rev-d-1 against the mean of run make-signoff-7. In release 1.2 the offsets were 19 and 45 ps (run make-signoff-6).
 Each slice closes the hold of its lookup and scan inputs inside itself against that offset (Gongga-MCL slice physical design, sections Slice input hold and Slice outer-edge window).
 The top adds nothing there beyond its port buffer, which the slice's minimum input delays already count, because the strip buffers are held as placed and no repair pads them.
 A pipe clocked earlier than the mean arrival therefore takes the difference straight off that hold margin.
@@ -474,7 +478,7 @@ Resets
 Both resets are active low, asserted asynchronously and released through two-stage synchronizers.
 Each slice and the spine synchronize ``core_rst_n`` themselves, so the raw reset is the only reset net that crosses the top.
 It climbs the spine beside the clock trunk through one ``BUFx4_ASAP7_75t_L`` a pair (``core_rst_pair0`` to ``core_rst_pair3``, driving the nets ``core_rst_n_pair0`` to ``core_rst_n_pair3``), which is built before the first placement and kept from the repairs.
-Timed flat at 833 ps, the raw reset reaches slice 7's synchronizer, the farthest, with 107.0 ps to spare at SS (``make check-flat-timing``, run make-signoff-6).
+Timed flat at 833 ps, the raw reset reaches slice 7's synchronizer, the farthest, with 61.4 ps to spare at SS (``make check-flat-timing``, run rev-d-1), against 107.0 ps in release 1.2 (run make-signoff-6).
 ``test_mode`` bypasses every synchronizer, and must be low in functional operation.
 What each reset does at the ports is given in the interface document (Gongga-MCL interface, section Resets), and the table below sums it up for the chip.
 
@@ -590,6 +594,10 @@ The worst setup and hold are those of the sign-off's slack check in each grade, 
      - 1.125 GHz (889 ps)
      - 1.2 GHz (833 ps)
      - Run
+   * - Revision D, flat timing of both levels (``make check-flat-timing``)
+     - +68.6 ps; hold +6.5 ps at SS and +8.6 ps at FF
+     - +12.6 ps; hold +6.5 ps at SS and +8.6 ps at FF
+     - rev-d-1
    * - Release 1.2, sign-off's slack check
      - +79.1 ps, ``u_merge_table.entry_live[5]`` into the enable of entry 12's clock gate; hold +3.0 ps at FF, ``scan_in_sp[11]`` into ``spare_05_flop_1``
      - +23.1 ps on the same path; hold +3.0 ps at FF on the same path
@@ -633,7 +641,7 @@ The slice takes the same budgets in both grades.
    * - Ports
      - Release 1.0 (slice-strip-3)
      - Release 1.1 (slice-833-3)
-     - Release 1.2, both grades (spare-4)
+     - Releases 1.2 and 1.4, both grades (spare-4, rev-d-1)
      - Port buffer's share
    * - Lookup inputs, max and min
      - 386 and -52
@@ -663,7 +671,7 @@ The slice takes the same budgets in both grades.
 
 On the five-cell layout of run top-833-6, whose slices and spine registers are those of the final layout, ``make slice-window`` finds up to 2.9 ps less setup slack through the outer inputs at the top than in the slice alone, so the slice's own check did not quite cover the top there, while the outputs and every hold had slack to spare (Gongga-MCL slice physical design, section Slice outer-edge window).
 Release 1.2 takes those 2.9 ps into the outer inputs' window, rounded up to 3 ps.
-The flow's outer-port report of the final layout gives those inputs +41.7 ps (lookup) and +47.1 ps (``scan_in``) of setup and at least +23.5 ps of hold at 833 ps.
+On revision D's final layout the flow's outer-port report gives those inputs +46.2 ps (lookup) and +21.1 ps (``scan_in``) of setup and at least +31.4 ps of hold at 833 ps (run make-signoff-7, the same as run rev-d-1).
 
 The slice meets these budgets in its sign-off of both grades (section Sign-off).
 
@@ -724,44 +732,44 @@ The drop limit of 3% on each rail is shared out between a slice, from its M6 pin
 The 1.125 GHz grade gives 1.0% to the slice and 2.0% to the top, and the 1.2 GHz grade 0.8% and 2.2%.
 Both are static analyses at the workload of the testbench run at the grade's period, at the typical corner, so the drop grows with the clock.
 
-.. list-table:: Static drop at the workload, sign-off under the release bars, run make-signoff-6
+.. list-table:: Static drop at the workload on VDD and VSS, sign-off of release 1.2 (run make-signoff-6) and revision D (run make-signoff-7)
    :header-rows: 1
 
    * - Level
      - Grade
      - Limit
-     - VDD
-     - VSS
+     - Release 1.2
+     - Revision D
    * - Slice, from its M6 pins
      - 1.125 GHz
      - 1.0%
-     - 0.630% (4.41 mV)
-     - 0.503% (3.52 mV)
+     - 0.630% and 0.503%
+     - 0.671% (4.70 mV) and 0.638% (4.47 mV)
    * - Slice, from its M6 pins
      - 1.2 GHz
      - 0.8%
-     - 0.670% (4.69 mV)
-     - 0.536% (3.75 mV)
+     - 0.670% and 0.536%
+     - 0.715% (5.01 mV) and 0.681% (4.76 mV)
    * - Top, from the bumps to the slice pins
      - 1.125 GHz
      - 2.0%
-     - 1.85% (13 mV)
-     - 1.26% (8.8 mV)
+     - 1.85% and 1.26%
+     -
    * - Top, from the bumps to the slice pins
      - 1.2 GHz
      - 2.2%
-     - 1.93% (13.5 mV)
-     - 1.31% (9.15 mV)
+     - 1.93% and 1.31%
+     -
    * - Both levels added
      - 1.125 GHz
      - 3%
-     - 2.48%
-     - 1.76%
+     - 2.48% and 1.76%
+     -
    * - Both levels added
      - 1.2 GHz
      - 3%
-     - 2.60%
-     - 1.84%
+     - 2.60% and 1.84%
+     -
 
 In release 1.1 the slice's drop was 0.792% on VDD at 1.2 GHz and the top's 1.92%, 2.72% added (run make-signoff-4).
 The spare cells add no switching at the workload, only their leakage and the clock power of the spare flops.
@@ -769,24 +777,34 @@ The spare cells add no switching at the workload, only their leakage and the clo
 The drop analysis counts each SRAM at the larger of its typical view's power and the figure of the requirements, 2.0 mW for each 256x64 or 256x32 and 3.5 mW for each 256x128 (Gongga-MCL slice physical design, section SRAM power).
 The top counts each slice with the power of the slice's own sign-off in the same grade.
 
-.. list-table:: Power at the workload, TT, sign-off under the release bars, run make-signoff-6
+.. list-table:: Power at the workload, TT, sign-off of release 1.2 (run make-signoff-6) and revision D (run make-signoff-7), mW
    :header-rows: 1
 
    * - Item
-     - 1.125 GHz (mW)
-     - 1.2 GHz (mW)
+     - Release 1.2, 1.125 GHz
+     - Release 1.2, 1.2 GHz
+     - Revision D, 1.125 GHz
+     - Revision D, 1.2 GHz
    * - SRAMs of one slice (13)
      - 42.59
      - 44.24
+     - 42.54
+     - 44.19
    * - One slice
      - 49.60
      - 51.58
+     - 49.53
+     - 51.51
    * - The top's own cells
      - 4.75
      - 5.05
+     -
+     -
    * - Whole block, eight slices and the top
      - 401.5
      - 417.7
+     -
+     -
 
 In release 1.1 the whole block took 400.3 mW at 889 ps and 416.5 mW at 833 ps (run make-signoff-4).
 
@@ -796,7 +814,7 @@ Scan
 The block has 144 scan chains, none longer than 400 flops.
 The shift mode runs at 10 ns in both grades, so scan does not depend on the grade.
 
-.. list-table:: Scan chains with the spare flops, ``make check-scan``, run make-signoff-6
+.. list-table:: Scan chains with the spare flops, ``make check-scan``, run rev-d-1
    :header-rows: 1
 
    * - Ports
@@ -808,19 +826,21 @@ The shift mode runs at 10 ns in both grades, so scan does not depend on the grad
      - west and east, beside slice p
      - 16 a slice, 128 in all
      - ``core_clk``
-     - 303 to 305 (4,878 a slice)
+     - 304 to 305 (4,879 a slice)
    * - ``scan_in_sp[14:0]``, ``scan_out_sp[14:0]``
      - south
      - 15
      - ``core_clk``
-     - 285 to 294
+     - 338 to 340
    * - ``scan_in_sp[15]``, ``scan_out_sp[15]``
      - south
      - 1
      - ``reg_clk``
-     - 75
+     - 76
 
 In that run ``make check-scan`` shifted through every chain of the slice and of the spine without a mismatch.
+Release 1.2 had 303 to 305 flops in each slice chain, 285 to 294 in the spine's ``core_clk`` chains and 75 in its ``reg_clk`` chain (run make-signoff-6).
+The spine's ``core_clk`` chains grew with the 672 station registers, and the ``reg_clk`` chain with the register port's ``ack_q``.
 A chain holds flops of one clock only, so no chain needs a lockup latch.
 No register of the south capture branch starts or ends a spine chain, because its early clock would take the advance off the chain's input setup or its output hold at the port.
 Chain 15 of the spine holds the register port's front end, and the constraints time its ports on ``reg_clk``.
@@ -861,6 +881,8 @@ Every spare cell is named ``spare_<group>_<kind>_<n>``, and the equivalence, sca
 
 The spare flops are on the scan chains with D tied low, so the chains are longer than in release 1.1 (section Scan), and they hang on ungated leaves of ``core_clk`` (the spine's branch at the top, never the south capture branch), the register port's pair on ``reg_clk``.
 ``build/<level>/reports/spare_cells.txt`` lists every group's place and cells and every spare flop's clock source and chain.
+In revision D's layout 97.0% of the slice's logic cells lie within 25 um of a group in a straight line, the farthest at 38.0 um, and 91.8% of the spine's, the farthest at 36.5 um (``make check-spares``, run rev-d-1).
+Release 1.2's layout gave 98.5% and 89.4%, the farthest at 47.6 and 39.7 um (run make-signoff-6).
 
 Bits 7:0 of the ``ID`` register come from eight pairs of tie cells beside the register file, so that a change of M1 or M2 alone can switch a bit.
 Revision D reads 0x4D434C04, with bit 2 driven from its pair's tie-high cell.
@@ -944,8 +966,8 @@ The pins change with every layout, so the SDCs must be taken from the same run a
 
 ``make check-handoff`` reads the views of both levels together in clean sessions, in both grades: the top with the slice's abstract and the Liberty view of each corner, the top with the slice's netlist and its parasitics in every instance, and the slice alone, each with both of its hand-off SDCs.
 It fails on a missing view, an SDC that sources a file or reads the environment, a core period other than the grade's, or a name that matches nothing, and it times nothing.
-In run make-signoff-6 all twenty sessions, ten in each grade, read the views of the release layouts with every name matched.
-On the first top of that run, whose reset buffers and the nets they drive shared their names, every session of the top failed, because the parasitics' node names of those nets read as pins of the buffers.
+In run make-signoff-7 all twenty sessions, ten in each grade, read the views of revision D's layouts with every name matched.
+On the first top of run make-signoff-6, whose reset buffers and the nets they drive shared their names, every session of the top failed, because the parasitics' node names of those nets read as pins of the buffers.
 
 The hand-off has no abstract and no timing model of ``gongga_mcl`` itself.
 The chip takes the outline, pins and blockages from the top's final DEF, and times the block flat from the two netlists and parasitics, as ``make check-flat-timing`` does, or with the slices by their Liberty views, as the sign-off does.
@@ -976,6 +998,49 @@ Sign-off
 The sign-off command runs four configurations on the one GDS of each level: ``mcl_slice`` and ``gongga_mcl`` at 889 ps, and ``mcl_slice_1200`` and ``gongga_mcl_1200`` at 833 ps.
 They differ only in the core period and in the share of the drop limit.
 The top's configuration of each grade reads the slice's views and the slice's own sign-off report of the same grade, so ``make signoff`` signs the slice off before the top in each grade.
+Revision D was signed off by run make-signoff-7, ``make signoff`` from a clean clone of commit 49fec18 with ``SIGNOFF_ARGS=--record``.
+That option writes each configuration's main figures to ``runs/signoff.csv`` instead of comparing them, so the record check does not apply, and the run is not held to the release bars.
+Later commits change only documents, a comment of the register port bench and the patch of its failing copy, none of which changes what the sign-off runs.
+
+.. list-table:: Sign-off of revision D, run make-signoff-7
+   :header-rows: 1
+
+   * - Figure
+     - ``mcl_slice`` (889 ps)
+     - ``mcl_slice_1200`` (833 ps)
+   * - Verdict
+     - SIGNOFF PASS, 27 checks
+     - SIGNOFF PASS, 27 checks
+   * - Setup at SS, every mode
+     - +70.2 ps
+     - +14.2 ps
+   * - Hold at FF, every mode
+     - +13.7 ps
+     - +13.7 ps
+   * - DRC markers beyond the stock rules
+     - 0 in 55 of the die's 272 windows
+     - the same
+   * - LVS (metal and vias traced to the cells' pins)
+     - pass
+     - pass
+   * - Mutants caught (control logic)
+     - 96.7%, 29 of 30 (100%)
+     - the same
+   * - Line and branch coverage
+     - 99.1% and 98.4%
+     - the same
+   * - Cells, buffers and ties aside (planned)
+     - 13,930 (28,000)
+     - the same
+
+Not applicable in the slice's runs: ``lock``, ``frozen``, ``antenna`` (the kit has no antenna rules), ``rebuilt``, ``levels``, ``faults`` and ``record``.
+In both grades the slice's worst setup at SS runs from ``u_node2.u_ram/rd_out[9]`` into a level 2 node word, and its worst hold at FF from ``lkp_req_handle[14]`` into ``u_input.stage_key[14]``.
+At 833 ps the setup slack fell from +39.8 ps in release 1.2 to +14.2 ps, on a path through an SRAM whose timing view is typical only.
+
+The top's configurations ``gongga_mcl`` and ``gongga_mcl_1200``, and the own checks that follow them, had not ended in run make-signoff-7 when these notes were written.
+The top's figures for revision D in these notes are therefore those of run rev-d-1's flow and own checks, and its sign-off slack, drop and power are not yet given.
+Before them the run's top build printed the same ECO lines and outer-port report as run rev-d-1, and ``make handoff``, ``make check-handoff`` and ``make check-bumps`` passed.
+
 Release 1.2 was signed off by run make-signoff-6, ``make signoff`` from a clean clone of commit 39ea0a9 with every sign-off under the release bars, after the record of the main figures had been renewed on the same build.
 
 .. list-table:: Sign-off under the release bars, run make-signoff-6
@@ -1035,7 +1100,9 @@ Release 1.2 was signed off by run make-signoff-6, ``make signoff`` from a clean 
 The drop and power of each level are in section Supply.
 In release 1.1 (run make-signoff-4) all four configurations also ended SIGNOFF PASS under the release bars, ``gongga_mcl_1200`` with setup +11.4 ps at SS and hold +8.0 ps at FF.
 
-The same run checked the spine's bus plan against the flat timing of both levels at both periods (Gongga-MCL spine bus plan). Its least setup slack is +86.2 ps at 889 ps and +30.2 ps at 833 ps, on the request queue into the ``cp_req`` port, and its least hold slack +9.7 ps, on the replies of pair 1 into station 1.
+``make check-bus-plan`` checks the spine's bus plan against the flat timing of both levels at both periods (Gongga-MCL spine bus plan).
+On revision D's layout its least setup slack is +81.4 ps at 889 ps and +25.4 ps at 833 ps, on the request queue into the ``cp_req`` port, and its least hold slack +10.9 ps, on the install bus into pair 0's tap (run rev-d-1).
+Release 1.2 gave +86.2 ps and +30.2 ps on the same path, and +9.7 ps of hold on the replies of pair 1 into station 1 (run make-signoff-6).
 
 Known limitations
 -----------------
@@ -1043,19 +1110,24 @@ Known limitations
 The layout of the top leaves these points:
 
 * The top's 1.2 GHz setup rests on the ECO stage, which trades the hold cells of the install port's data inputs into faster masters and puts one hold cell at each endpoint left under 8 ps of hold after the detailed route. The south capture branch still lands after the port budgets' reference at FF, so these inputs need hold cells (Gongga-MCL slice physical design, sections South capture branch and ECO stage).
+* Flat timing counts the install port's budgets from the mean arrival of both levels' registers, about 26 ps earlier at SS than the spine's own, so hold at SS on the south captures is closed by the ECO stage in the top's own timing with 31 ps of margin (one hold cell in revision D, at ``u_ingress.fence_hold``).
 * The flow's extraction is scaled to sign-off's total capacitance, but reads the spine's clock trunk lighter than sign-off does, so the flow's setup on the south end's paths can be up to 15 ps better than sign-off's (section Extraction against sign-off of the physical design).
-* The spare groups leave 1.5% of the slice's logic cells and 10.6% of the spine's over 25 um from a group in a straight line, the farthest 47.6 um in the slice and 39.7 um in the spine (``make check-spares``, run make-signoff-6). No metal-only fix has yet been made from them.
-* Hold at FF is thin in release 1.2: +3.6 ps in the slice, on ``lkp_req_handle[0]``, and +3.0 ps at the top, on ``scan_in_sp[11]`` into a spare flop, in sign-off's slack check of both grades.
-* The DRC deck checks a sample of each die's windows (55 of the slice's 272 and 510 of the top's 2,546 in run make-signoff-6), and the rest is held only to the router's rules.
+* The spare groups leave 3.0% of the slice's logic cells and 8.2% of the spine's over 25 um from a group in a straight line (section Spare cells and revision). No metal-only fix has been made from revision D's spares.
+* Hold is thin. The slice signs off with +13.7 ps at FF in both grades, on ``lkp_req_handle[14]`` (run make-signoff-7), flat timing gives the block +6.5 ps at SS and +8.6 ps at FF (run rev-d-1), and release 1.2's top signed off with +3.0 ps at FF, on ``scan_in_sp[11]`` into a spare flop (run make-signoff-6).
+* The DRC deck checks a sample of each die's windows (55 of the slice's 272 in run make-signoff-7, and 510 of the top's 2,546 in run make-signoff-6), and the rest is held only to the router's rules.
 * The east slices take no supply halo, and the spine's straps keep clear of them by their own pattern, which no check holds to a distance (Gongga-MCL slice physical design, section Port strips).
 * The hand-off constraints name one reference pin for each budget that counts from the mean arrival, while sign-off resolves each corner alone (section Views and corners).
+* ``cp_req_valid``, ``cp_ins_ready`` and ``lkp{p}_req_ready`` still fall asynchronously with the core reset. A receiver that takes one of them into several flip-flops could see it on different edges in each. The engine is unaffected, and the interface drops the words offered then (Gongga-MCL interface, section Resets).
 
 The verification leaves these points (Gongga-MCL verification, sections Results, Known misses and Not checked):
 
 * The floorplan scripts replace the reset synchronizers' bypass gate with one of the same function but without the term that kept the reset with ``test_mode`` unknown, so a netlist simulation must drive ``test_mode``.
 * The slice mutant in the search for the highest free list slot (``group_highest``) is caught by the testbench's ``list_walk`` on the revision B base. The merge table counters' saturation at 2^32 - 1 is checked only on the RTL with a forced preset, never on a netlist.
 * The saturation of ``STALE_RELEASES`` at 65535 is never reached, and the testbench stops at 8,200 releases.
-* The four-state simulator and seeds 1 to 5 have not been run again since the last additions to the testbench, at either period.
+* In the four-state simulator every bench run passed with seed 1 at both periods, but only ``reg_reset``, ``core_reset+counter_zero+freeze_reset``, ``hosts`` and ``queue_expiry+freeze_write+queue_hold`` also ran with seeds 2 to 5, so ``miss_burst`` rests on seed 1 there (run rev-d-1).
+* The slice's sign-off runs release 1.2's twelve bench runs, because its design description does not list ``miss_burst``, ``queue_hold`` or the freeze tests. Only the top's sign-off runs them.
+* The register port bench makes only the splits of the flip-flops that sample the core reset at the two edges it names, and of ``core_live``'s first stage, not of every flip-flop.
+* The bench's allocation check takes the latest table edge over all candidate misses of an address, so it can miss a premature reuse while several misses of one address are pending. It also allows up to 40 edges between the port transfer and the freeing of a held entry, and does not pin the exact delay.
 * The testbench does not check the scan outputs, since the chains differ between RTL and netlist.
 * The drain rate and the delay from a release to the first repeated lookup are checked only against the two-edge rule.
 * Within a pair and around a release the table order of misses is known only within windows, so a wrong merge decision there shows only through the packets' answers.
