@@ -1333,7 +1333,9 @@ A missing digest or build output fails, so the check fails until the release's d
 ``make base-digest`` took 9.8 s for both levels and ``make check-base`` 12.1 s, in 0.54 GB.
 Checked against digests of the same build written to ``build/``, ``make check-base`` passed, and against ``base/`` it failed on the missing digests.
 No digest of this build is committed, since the release's own build will give them.
-The committed digests are those of release 1.2, written from run spare-4 (80,129 cells in the slice and 127,171 in the top), and run make-signoff-6 rebuilt them exactly from a clean clone of commit 39ea0a9.
+Release 1.2's digests were written from run spare-4 (80,129 cells in the slice and 127,171 in the top), run make-signoff-6 rebuilt them exactly from a clean clone of commit 39ea0a9, and they are the digests of ``base/`` at commit 75a880c.
+The committed digests are now revision D's, written by ``make base-digest`` from the build of run rev-d-1 (80,079 cells in the slice and 131,804 in the top).
+Run make-signoff-7 compares its rebuild of commit 49fec18 with them in its last steps, after the top's sign-off, and that comparison had not run when this section was written. ``scripts/base_digest.py`` run on that build outside the sign-off matched both digests in every cell, base layer and metal layer.
 The SRAMs have no layout in the kit, so their base is covered by their DEF lines alone.
 
 The metal lines were added in run base-digest-2, from the build of run make-signoff-6, and the cell and base-layer lines came out exactly as committed before.
@@ -1957,6 +1959,61 @@ The top was not placed again without those groups, so that last step is not show
 The tree stays balanced (the flops' latest arrivals lie within 2.2 ps), so the register port's own paths see no change.
 Its budgets count from the mean, so the chip sees them 41.7 ps later at SS against the ``reg_clk`` pin, which budgets of 1,800 ps in a period of 4.0 ns absorb, and the crossings into ``core_clk`` are bounded without clock latency and do not move.
 It is part of the base, so every metal-only revision keeps it.
+
+Revision D layout
+-----------------
+
+Revision D's RTL adds one bit to the slice's miss credit count (four credits instead of two) and, in the spine, four places per slice in each pair station, ``freeze``, the ingress's register of the taken request word and two flip-flops of the register port.
+Both levels were therefore laid out again by release 1.2's flow, with the floorplan, pins, spare groups and revision cells placed as before (run rev-d-1).
+
+Synthesis of the spine alone gives 20,247 cells with 5,144 registers, against 16,991 and 4,445 at commit 75a880c.
+The station places account for 672 of the 699 new registers, 84 in the buffer of each of the eight slices.
+The slice synthesizes to 13,961 cells with 4,849 registers.
+
+The first layout met the flow's setup at 833 ps at both levels but missed hold at SS in flat timing by 2.2 ps, from ``cp_ins_data[142]`` into ``u_ingress.fence_hold`` through the FENCE decode, three SLVT cells with no hold cell.
+The top alone gave that path +23.5 ps, because its budgets count from the mean arrival of the spine's registers, while flat timing takes the mean over the registers of both levels, which lies about 26 ps earlier at SS.
+The ECO stage (``flow/gongga_mcl/hold_trade.tcl``) now gives every south capture of the install port with less than 31 ps of hold at SS in the top's own timing one hold cell at its pin, the smallest that reaches 31 ps while keeping the setup target.
+It placed one cell:
+
+::
+
+   eco: u_ingress.fence_hold$_SDFF_PP0_/D hold 23.5 to 49.3 ps at SS, setup 40.9 ps at SS, HB1xp67_ASAP7_75t_R
+   eco: 1 hold cells put in at south captures under 31.0 ps of hold at SS
+
+.. list-table:: Revision D's layout (run rev-d-1, flow and own checks) against release 1.2 (run make-signoff-6)
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.2
+     - Revision D
+   * - Flat setup at SS, 833 / 889 ps
+     - +18.2 / +74.2 ps
+     - +12.6 / +68.6 ps
+   * - Flat hold at SS / FF
+     - +7.0 / +8.2 ps
+     - +6.5 / +8.6 ps
+   * - Insertion delay at SS / FF
+     - 475.4 / 300.2 ps
+     - 491.7 / 309.4 ps
+   * - Skew at SS / FF
+     - 54.0 / 27.6 ps
+     - 62.2 / 47.6 ps
+   * - Longest scan chain, slice / top
+     - 305 / 294
+     - 305 / 340
+   * - Logic cells within 25 um of a spare group in a straight line, slice / spine
+     - 98.5% / 89.4%
+     - 97.0% / 91.8%
+
+The station registers account for the spine's later arrival and the larger skew, both within their limits of 595 ps and 100 ps.
+The spine's sixteenth chain is the ``reg_clk`` chain, with the register port's 74 flops and its spare pair.
+The slice's utilization stays 53.04% at the floorplan and is 55.53% in the final layout.
+The timing figures rest on the SRAMs' typical-only views and are estimates.
+
+Run make-signoff-7 rebuilt both levels from a clean clone of commit 49fec18, and its top build printed the same ECO lines and the same outer-port report as run rev-d-1.
+Both slice configurations ended SIGNOFF PASS with 27 checks, with +70.2 ps of setup at SS at 889 ps and +14.2 ps at 833 ps, +13.7 ps of hold at FF, and a static drop on VDD of 0.671% and 0.715% against shares of 1.0% and 0.8%.
+At 833 ps the slice's setup fell from +39.8 ps in release 1.2, on the read of a level 2 node SRAM (``u_node2.u_ram/rd_out[9]``) into its node word.
+The top's two configurations and the own checks had not ended when this section was written (Gongga-MCL integration notes, section Sign-off).
 
 Metal-only ECO
 --------------
