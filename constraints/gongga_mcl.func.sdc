@@ -123,7 +123,7 @@ set_false_path -hold -from [get_ports core_rst_n]
 # Each slice takes the raw reset into its own synchronizer, whose clear pins its timing view leaves without
 # a check, so the bound of one core period is also set to end at the slice pins.
 set_max_delay $core_period -ignore_clock_latency -from [get_ports core_rst_n] -to [get_pins {u_slice*/core_rst_n}]
-# With test_mode low the raw reset reaches cp_ins_ready, cp_req_valid, lkp{p}_req_ready and rp_ack only
+# With test_mode low the raw reset reaches cp_ins_ready, cp_req_valid and lkp{p}_req_ready only
 # through the clears of the synchronizers, which the timer does not follow, so the bounds that the shift mode
 # puts on those ports have nothing to match here.
 # reg_rst_n reaches only the register port's reset synchronizer and, through its clear, rp_ack, so it gets

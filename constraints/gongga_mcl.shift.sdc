@@ -124,9 +124,6 @@ set_max_delay $core_period -ignore_clock_latency -from [get_ports core_rst_n] -t
 # are dropped by the reset anyway, so the outside only needs to see the low level within two core periods.
 set_max_delay [expr {2 * $core_period}] -ignore_clock_latency -from [get_ports core_rst_n] \
   -to [get_ports {cp_ins_ready cp_req_valid lkp*_req_ready}]
-# A core reset also clears rp_ack at once, through the register port's own synchronizer of the core reset
-# and asynchronously to reg_clk, so that path gets one register port period as its bound.
-set_max_delay $reg_period -ignore_clock_latency -from [get_ports core_rst_n] -to [get_ports rp_ack]
 # reg_rst_n reaches only the register port's reset synchronizer and, through its clear, rp_ack, so it gets
 # a bound of one register port period.
 set_max_delay $reg_period -ignore_clock_latency -from [get_ports reg_rst_n]
