@@ -121,7 +121,7 @@ set hold_margin 10             ;# ps
 set south_capture_sinks {u_ingress.u_gate0.u_icg u_ingress.u_gate1.u_icg u_ingress.fence_hold*}
 set south_capture_registers {u_ingress.entry0* u_ingress.entry1* u_ingress.fence_hold*}
 set south_capture_tap clock_trunk_2 ;# trunk buffer whose output feeds that branch, 224 um up the spine
-set south_capture_delay 6      ;# cells between the tap and the branch, for the arrival derived in the notes
+set south_capture_delay 7      ;# cells between the tap and the branch, for the arrival derived in the notes
 set south_capture_delay_cell BUFx4_ASAP7_75t_L
 set spine_branch_delay 1       ;# cells ahead of the spine branch, which bring its registers onto the slices'
 set spine_branch_delay_cell BUFx12f_ASAP7_75t_L
