@@ -36,8 +36,7 @@ The bench flags what no order inside those windows allows:
 * an unparked response when the table could not have been full and the slice's list memory could not have been short;
 * a release that changes anything for a key other than its own, and a ``STALE_RELEASES`` count other than the releases that name no live entry of their key.
 
-Revision C's bench is this bench with ``eco/rev_c/tb.patch`` applied, which ``make rev-c-sources`` does on a copy under ``build/rev_c/src``; the released ``tb/`` stays the bench of release 1.2.
-It expects ``ID`` 0x4D434C03, reads ``CONTROL`` back with both bits, and models freeze (class ``freeze_model`` of ``mcl_ref_model``):
+The bench reads ``CONTROL`` back with both bits and models freeze (class ``freeze_model`` of ``mcl_ref_model``):
 
 * The window of a ``CONTROL`` write runs from the first core edge after ``rp_req`` rose to the last core edge before ``rp_ack`` rose. The stop edge of a freeze (the first edge that adds nothing) and the start edge of a clear must lie in their write's window.
 * A FULL reply of the freeze tests counts 6 edges after its miss left the pipeline, when its pair took no other miss at that edge and its slice none at the edge before; otherwise it may count up to the latest table edge of its miss plus 3. An entry taken by a miss enters the live count 5 edges after the miss. ``MERGE_PEAK`` compares that count at the next edge, and ``FULL_CYCLES`` counts the registered full flag one edge later still.
@@ -68,9 +67,22 @@ Runs
 
 Every run ends with ``BENCH PASS`` as its last line, or prints ``BENCH FAIL`` with the reason.
 A watchdog ends a run after 200,000 edges.
-The sign-off's bench check takes twelve runs at most, so the tests of the revision B base share runs with earlier ones.
-A run names its tests joined by ``+`` (``+test=table_full+counter_full``), and each test after the first starts from a core reset with the bench's defaults, once the one before it has passed its end checks.
-Revision C's tests exist only in revision C's bench, and ``scripts/rev_c_design.py`` appends them to five base runs from the list in ``eco/rev_c/tests.txt``, so revision C keeps the twelve runs and every base test.
+The sign-off's bench check takes twelve runs at most, so later tests share runs with earlier ones.
+A run names its tests joined by ``+`` (``+test=table_full+counter_full+freeze_phase``), and each test after the first starts from a core reset with the bench's defaults, once the one before it has passed its end checks.
+The design description gives these twelve runs, in this order:
+
+* ``workload``
+* ``latency+miss_burst``
+* ``hold+revision+freeze_control``
+* ``table_full+counter_full+freeze_phase``
+* ``release_sweep+counter_write+freeze_peak``
+* ``core_reset+counter_zero+freeze_reset``
+* ``overwrite+counter_saturation``
+* ``queue_expiry+freeze_write+queue_hold``
+* ``hosts``
+* ``reg_reset``
+* ``drain_reuse``
+* ``fence+list_walk``
 
 .. list-table::
    :header-rows: 1
@@ -115,20 +127,20 @@ Revision C's tests exist only in revision C's bench, and ``scripts/rev_c_design.
    * - ``fence``
      - Network 11 moves to new blocks, a FENCE follows, and its old record and nodes go to network 12 while every pipe looks up both networks. A word long after each FENCE must be written on time. Then FENCEs while the scan runs with nothing behind them.
      - S4, FENCE timing
-   * - ``counter_zero`` (run ``core_reset+counter_zero``)
+   * - ``counter_zero`` (run ``core_reset+counter_zero+freeze_reset``)
      - The three merge table counters read after a core reset, after 400 idle cycles, after NEW and MERGED replies from every pipe on three keys, while the scan reports an expired record and after the releases. Then the table is filled and two FULL replies are counted, a register port reset keeps the counts, and a core reset clears all three, read at once, during the level 0 clear and after it.
      - Counters at zero, both resets
-   * - ``counter_full`` (run ``table_full+counter_full``)
+   * - ``counter_full`` (run ``table_full+counter_full+freeze_phase``)
      - With the table full and its request words held, misses from one to four pairs accepted at one edge, eight times, each answered FULL in one table cycle. ``FULL_REPLIES`` must equal the sum after each add, and ``FULL_CYCLES`` change between two reads by the cycles between them. ``MERGE_PEAK`` reads 15, is loaded with 15 and then with 12 after three entries are answered, and follows the next allocation to 13. Writes clear both counts when nothing is added.
      - FULL replies, FULL_CYCLES, MERGE_PEAK
-   * - ``counter_write`` (run ``release_sweep+counter_write``)
+   * - ``counter_write`` (run ``release_sweep+counter_write+freeze_peak``)
      - With the table full, sixteen writes of ``FULL_REPLIES`` against an add of one to four, the add moved over 30 edges against the write. Each read must give zero or exactly the add, never the count from before the write plus the add, and the trials must reach both sides of the write. Then a write of ``FULL_CYCLES`` with the table full.
      - A write meeting an increment
    * - ``counter_saturation`` (run ``overwrite+counter_saturation``)
      - With a preset (``make counter-preset``), ``FULL_REPLIES`` from 2^32 - 1 - k (k from 0 to 4) with adds of one to four, and ``FULL_CYCLES`` from 2^32 - 401 and 2^32 - 2 with the table full, must stop at 2^32 - 1. Without a preset, the run prints a ``NOTE`` that 2^32 - 1 is not reached and checks adds of one to four from zero.
      - Saturation (with the preset only)
-   * - ``revision`` (run ``hold+revision``)
-     - ``ID`` reads 0x4D434C02 with revision byte 0x02, ignores a write, and keeps its value through a core reset and a register port reset.
+   * - ``revision`` (run ``hold+revision+freeze_control``)
+     - ``ID`` reads 0x4D434C04 with revision byte 0x04, ignores a write, and keeps its value through a core reset and a register port reset.
      - ID and revision
    * - ``list_walk`` (run ``fence+list_walk``)
      - Slice 0 keeps one list open for 250 rounds. In each round a key of a network of its own misses twice and the open list's key once, so the new list's first park takes both spare slots and the refill reads the highest free slot, the second park takes the lowest, and the open list's park takes the highest as its new tail. The new key is then given a /0 route and released, and its list drains. The highest free slot so steps down from 255 through the list memory, and a slot handed out twice loses a parked packet.
@@ -139,22 +151,19 @@ Revision C's tests exist only in revision C's bench, and ``scripts/rev_c_design.
    * - ``queue_hold`` (run ``queue_expiry+freeze_write+queue_hold``)
      - ``cp_req_ready`` low. Key A misses on an expired record, and entry 0 is released while its request word waits at the port. The repeated miss must take entry 1, fourteen other keys fill the table (the last is answered FULL) and the scan queues a notice, with ``MERGE_STATUS`` at 0x0202, 0x0F0F and 0x100F. When ready rises exactly 16 words leave, merge ids 0 to 14 and then the notice. After a core reset, records 0 to 23 expired and the scan on for 1,500 cycles must give one notice and no further slot (0x0100), fifteen new keys then 0x100F, and the words leave as the notice and ids 0 to 14.
      - An entry held until its word is taken, one notice at a time, at most 16 words, no merge id queued twice
-   * - ``revision``, revision C
-     - The same checks with ``ID`` 0x4D434C03 and revision byte 0x03.
-     - ID of revision C
-   * - ``freeze_phase`` (revision C, run ``table_full+counter_full+freeze_phase``)
+   * - ``freeze_phase`` (run ``table_full+counter_full+freeze_phase``)
      - The table filled and its request words held, freeze set and the three counters written while frozen. Then sixteen times, with the phase of ``reg_clk`` against ``core_clk`` stepped by one sixteenth of the core period, a train of 120 edges of FULL misses (four a cycle, one from each pair with the two slices of a pair taking turns, and a fixed pattern of pairs left out on every third edge) runs across a clear and a new freeze, both written at that phase. The three counters are read and judged together, and written again while frozen.
      - One stop and one start edge for all three counters at every phase, counter writes while frozen
-   * - ``freeze_peak`` (revision C, run ``release_sweep+counter_write+freeze_peak``)
+   * - ``freeze_peak`` (run ``release_sweep+counter_write+freeze_peak``)
      - The table full and frozen. 24 trials at four phases of ``reg_clk``: one entry is freed, the counters are written while frozen (``MERGE_PEAK`` loads 14), freeze is cleared, and the next freeze write meets a burst of four new keys, one from each pair, placed so that its three FULL replies and the rise of the live count to 15 reach the counters 4 to 9 edges after the request. A FULL train follows one edge later. The key that took the entry is freed for the next trial.
      - The peak's rise and the FULL replies at the stop edge itself, one stop edge for all three counters
-   * - ``freeze_write`` (revision C, run ``queue_expiry+freeze_write``)
+   * - ``freeze_write`` (run ``queue_expiry+freeze_write+queue_hold``)
      - With the table full and frozen, the counters written while FULL replies arrive, then read after 300 full cycles. One entry answered and ``MERGE_PEAK`` written with 14 live, then a new key fills the table while frozen. Last, a clear and a freeze 150 cycles apart.
      - Writes while frozen (clear and load, increment zero), no counting while frozen, one counted stretch
-   * - ``freeze_control`` (revision C, run ``hold+revision+freeze_control``)
+   * - ``freeze_control`` (run ``hold+revision+freeze_control``)
      - ``CONTROL`` written with each of its four values and noise in the upper bits, and read back. With scan and freeze set the scan must report an expired record and ``SCAN_POINTER`` must move; with scan clear and freeze set it must stand; with scan set and freeze clear it must move.
      - ``CONTROL`` read of both bits, the scan from bit 0 whatever freeze is
-   * - ``freeze_reset`` (revision C, run ``core_reset+counter_zero+freeze_reset``)
+   * - ``freeze_reset`` (run ``core_reset+counter_zero+freeze_reset``)
      - With the table full and freeze set, a register port reset, after which ``CONTROL`` reads 2 and the counters written before it still stand after 200 cycles. Then a core reset, after which ``CONTROL`` reads 0, the table is filled again and ``FULL_CYCLES`` counts.
      - Register port reset keeps freeze, core reset clears it
 
@@ -194,7 +203,7 @@ Figures
      - ``latency``
 
 The figures are the same at both periods (run make-signoff-3).
-The merge latency is 6 in every slice alone and 7 for the second slice of a pair whose slices miss in the same cycle.
+The merge latency is 6 in every slice alone, through a burst of misses in every cycle too (``miss_burst``), and 7 for the later of two misses of one pair at one edge.
 The hit latency is taken in the window without holds, and every other hit is checked against its launch edge with the holds counted.
 
 Results
