@@ -532,8 +532,8 @@ Where the interface document leaves a point open, the bench takes the reading be
 * An entry whose release reached the table before its request word was taken stays draining at least until the word is taken at the port. The interface gives no delay from the transfer to the free entry, so the bench takes the entry as possibly busy for 40 edges after it.
 * ``FULL_CYCLES`` counts while all ``MERGE_ENTRIES`` entries are live or draining, also when no miss arrives, so a table held full by unanswered request words counts every cycle.
 * A FULL reply counts at the table, so a packet unparked because its slice's list memory is short counts nothing. The bench's tests produce FULL replies only with the list memory far from short.
-* Revision C: the window in which a freeze may stop the counters ends at the last core edge before ``rp_ack`` rose, not at the host's sample of ``rp_ack``, and a read of the counters is judged only while freeze is set, when they stand still.
-* Revision C: the delays from a miss to the edge that counts its FULL reply (6) and to the edge at which its entry enters the live count (5) are not given by the interface. We read them off the RTL with a probe outside the bench, and they follow the specification's pipeline (a miss reaches the first compare 3 edges after it leaves the pipeline, the table registers its replies and live count, and the counters register their flags). Since the bench takes them from the design, a change that moved both would show only through the other runs' latency checks.
+* The window in which a freeze may stop the counters ends at the last core edge before ``rp_ack`` rose, not at the host's sample of ``rp_ack``, and a read of the counters is judged only while freeze is set, when they stand still.
+* The delays from a miss to the edge that counts its FULL reply (6) and to the edge at which its entry enters the live count (5) are not given by the interface. We read them off the RTL with a probe outside the bench, and they follow the specification's pipeline (a miss reaches the first compare 3 edges after it leaves the pipeline, the table registers its replies and live count, and the counters register their flags). Since the bench takes them from the design, a change that moved both would show only through the other runs' latency checks.
 
 Known misses
 ------------
