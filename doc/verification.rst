@@ -541,7 +541,10 @@ Known misses
 * ``table_full`` and ``queue_expiry`` first failed on the RTL, because ``MERGE_STATUS`` left out the two request words held at the south end (13 instead of 15). The RTL now counts them, and both runs pass.
 * ``reg_reset`` first failed on a write acknowledged just before a core reset and sampled by the host after it. The interface now lets such a write end either way, and the run passes. The bench requires the write to be carried out again only when the reset began before the acknowledge rose.
 * The protocol models' first counterexample (a repeated RELEASE that frees an entry while its request word still waits, with the request queue held) is reached by ``queue_expiry``. The second and third (a RELEASE repeated in the next cycle, and one that meets the allocation of its entry in the previous cycle) are reached only by the sweeps of ``release_sweep`` and ``core_reset``, not by a run aimed at them.
-* ``core_reset`` and ``reg_reset`` first failed on the RTL of release 1.2, because ``ID`` reads 0x4D434C02 and the bench still expected 0x4D434C01 (sign-off bench run ``rtl_bench``). The bench now expects the new value and both runs pass (run tb_top).
+* ``core_reset`` and ``reg_reset`` read ``ID``, and ``reg_reset`` reads ``CONTROL`` back after a write of 0xFFFFFFFE, so the bench serves one revision only. Both runs first failed on the RTL of release 1.2 because the bench still expected 0x4D434C01 (sign-off bench run ``rtl_bench``), and release 1.2's bench failed them and ``hold+revision`` on revision C's RTL, which reads 0x4D434C03 and keeps the freeze bit. The bench in ``tb/`` expects revision D's 0x4D434C04 and both ``CONTROL`` bits.
+* ``drain_reuse`` chose its fourth release from an index that ran past the last of the 15 entries from pattern 15 on, where it released nothing. With revision D's timing the draws of pattern 16 released only three entries and the fourth miss met a full table (``only 343 of 344 request words arrived``, run rev-d-1). The index now starts inside the table.
+* ``reg_reset`` judged a rise or fall of ``rp_ack`` at the ``reg_clk`` edge that showed it. Since ``rp_ack`` now leaves a register, the monitor takes the core's reset state at the edge that launched it (run rev-d-1).
+* At 0.833 ns ``reg_reset`` failed on a core reset that began and ended between two ``reg_clk`` edges (``rp_ack fell while the request was still high``, run rev-d-1). The port's view of the reset outlasts such a pulse, so ``rp_ack`` still falls at the next edge, and the monitor now counts the pulse as a reset at that edge.
 * The floorplan scripts of both levels replace the reset synchronizers' bypass gate (an OAI222 from synthesis) with the OAI22 of the same function, to keep the raw reset off the synchronized one. The two agree on every known value, but the third term is what kept the reset with ``test_mode`` unknown, so a netlist simulation must drive ``test_mode``.
 * The hand-off SDCs name one register clock pin for each mean-arrival budget, the pin chosen with both corners loaded, while sign-off resolves the budget at each corner alone and there picks other pins. The file notes each corner's own pin and mean arrival. ``make check-handoff`` shows only that the views read together, and times nothing. Its session with both netlists links the hierarchy with a command that OpenROAD still marks as in development.
 * The congestion map (``make congestion-map-top``) estimates each gcell's free tracks from the guides and the blockages, and rated the router's busiest spot of run top-strip-6 at 89% where the router gives 110% of what detailed routing can fill. It shows where the load lies, not the router's own figure, and the last map drawn is that of run top-833-6.
@@ -551,17 +554,21 @@ Known misses
 * ``counter_write`` cannot tell a write that keeps the increment of its own cycle from one that drops it and lands a cycle earlier, because the register port places the write only within a window of several core cycles. It catches a write lost against an increment (the old count plus the add) and a count that is not cleared, and each of its trials must read zero or exactly the add.
 * ``FULL_CYCLES`` is judged against the edges between two read windows, so a count off by less than the width of those windows (about 20 edges) is not seen. ``MERGE_PEAK`` is read only with the table idle, so its tracking of a count that rises and falls between reads is not checked.
 * ``list_walk`` moves slice 0's highest free list slot through 251 of the 256 positions (255 down to 5). Each round needs five free slots at or below the highest (the two spares and the three taken by the new list and the open list), so the highest free slot never falls below 5. With the search for the highest free slot in a group made to return the step's position with bit 0 inverted, one group and step at a time, in a copy of the RTL with the RTL's assertions off, the run failed for 250 of the 256 group and step pairs and passed for steps 0 to 5 of group 0.
-* Tests of the revision B base share runs with earlier tests, because the sign-off's bench check takes twelve runs at most. A failure in either test fails the whole run, and the run's name is then the only pointer to the test.
+* The tests of the revision B base, the freeze tests, ``miss_burst`` and ``queue_hold`` share runs with earlier tests, because the sign-off's bench check takes twelve runs at most. A failure in any test fails the whole run, and the run's name is then the only pointer to the test.
 * The saturation of ``STALE_RELEASES`` at 65535 is not reached. ``reg_reset`` stops at 8,200, because each release takes an edge and the run would grow by about 57,000 edges.
 * The scan outputs are not checked, because the flow stitches the chains and their values then differ between RTL and netlist.
 * The drain rate and the delay from a release to the first repeated lookup are not checked beyond the two-edge rule, since the interface gives no figure for them.
 * Within a pair, and around a release, the table order of misses is known only within windows, so a wrong merge id or a wrong NEW or MERGED decision inside such a window shows only through the packets' answers.
-* Outside ``queue_expiry``, a release that overtakes its own request word is not sent, because the control-plane model releases only what it has read. In that run the test tells the bench of the allocation, since the bench cannot place it before the word is read.
-* On revision C's RTL, the released bench fails ``hold+revision``, ``core_reset+counter_zero`` and ``reg_reset``, because ``ID`` reads 0x4D434C03 and ``CONTROL`` reads 2 after a write of 0xFFFFFFFE (and after the write to 0x05 that follows it) in ``reg_reset``. Revision C's bench expects these values, and the three runs pass on it.
-* ``freeze_phase`` keeps the table full, so ``FULL_CYCLES`` adds one at every edge and ``MERGE_PEAK`` stands at 15. It pins the stop and start edges through ``FULL_REPLIES`` alone and cannot see a ``FULL_CYCLES`` or ``MERGE_PEAK`` that stops and starts one edge late, nor a ``FULL_REPLIES`` that does so, since the other two then fit the shifted edges. ``freeze_peak`` catches all three: with each counter's gate made one edge late in a copy of the RTL, ``freeze_peak`` failed on the boundary check and ``freeze_phase`` passed (four-state simulator, outside the sign-off).
+* Outside ``queue_expiry`` and ``queue_hold``, a release that overtakes its own request word is not sent, because the control-plane model releases only what it has read. In those tests the test tells the bench of the allocation, since the bench cannot place it before the word is read.
+* The bench places an allocation (``place_allocation``) at the latest table edge over all the candidate misses of its address. When several misses of one address are pending, an entry reused too early can therefore pass.
+* The bench does not pin how soon after the transfer at the port a held entry becomes free, since it takes the entry as possibly busy for the whole window of the reading above.
+* The bench reads ``MERGE_STATUS`` only while the request queue stands still, so the lag of bits 13:8 by one core cycle behind a transfer at the port is not checked, and a longer lag would not be seen either.
+* ``make reg-port-bench`` makes the split states only of the flip-flops that sample the core reset at its two edges (the core edge that completes an access and the ``reg_clk`` edge at which the host takes ``rp_ack``) and of ``core_live``'s first stage, not those of every flip-flop of the port.
+* ``cp_req_valid``, ``cp_ins_ready`` and ``lkp{p}_req_ready`` still fall asynchronously with the core reset. A receiver that samples one of them in several flip-flops could split inside itself. The engine is not affected and the interface drops the words of those ports in a reset, but no bench models such a receiver.
+* In the four-state simulator ``miss_burst`` and the freeze tests other than ``freeze_write`` and ``freeze_reset`` ran with seed 1 alone. ``queue_hold`` also ran with seeds 2 to 5 within its run, as did ``reg_reset``, ``core_reset+counter_zero+freeze_reset`` and ``hosts`` (run rev-d-1). The sign-off's runs take the bench's default seed, 1.
+* ``freeze_phase`` keeps the table full, so ``FULL_CYCLES`` adds one at every edge and ``MERGE_PEAK`` stands at 15. It pins the stop and start edges through ``FULL_REPLIES`` alone and cannot see a ``FULL_CYCLES`` or ``MERGE_PEAK`` that stops and starts one edge late, nor a ``FULL_REPLIES`` that does so, since the other two then fit the shifted edges. ``freeze_peak`` catches all three: with each counter's gate made one edge late in a copy of revision C's RTL, ``freeze_peak`` failed on the boundary check and ``freeze_phase`` passed (four-state simulator, outside the sign-off).
 * ``freeze_peak`` places its burst from the request edge that it counts ahead from the aligned ``reg_clk``, and prints a ``NOTE`` and goes on from the request seen when the count is wrong. Its first version read wall time for this, and under Verilator the request came one edge after the place in most trials, so the first coverage run of revision C failed that run (``bench: freeze request at edge 7318, placed for 7317``). The interesting trials are those whose burst reaches the counters at the stop edge itself. The bench cannot tell them from trials whose burst comes later, because the stop edge is seen only through the counts, so it reports how many trials left out a burst counted at the last stop edge that fits, and fails only when none did.
 * A counter whose gate acts one edge early (from the write strobe instead of the registered bit) was not tried.
-* The freeze tests share runs with base tests, because the sign-off's bench check takes twelve runs at most.
 
 Own checks
 ----------
