@@ -579,7 +579,7 @@ It also fails when an input file, a report section or a figure is missing.
 The checks read the flow's outputs as they stand in ``build/`` and never rebuild a layout.
 Their own outputs go to ``build/checks``.
 ``make checks`` runs them all.
-The checks that read the top take its build folder from ``CHECK_TOP_BUILD`` (``build/gongga_mcl`` by default), so that the same checks run on a revision's top, with the slice always release 1.2's.
+The checks that read the top take its build folder from ``CHECK_TOP_BUILD`` (``build/gongga_mcl`` by default), so that the same checks can run on another build of the top.
 The checks that read the functional constraints (flat timing, the clock tree and the bus plan) run once at each grade's period, 889 ps and 833 ps, set on their own command line, write each grade's output to a folder named after its period, and fail when either grade fails.
 The shift mode runs at 10 ns in both grades, so flat timing times it once.
 
@@ -616,12 +616,14 @@ The shift mode runs at 10 ns in both grades, so flat timing times it once.
    * - ``check-handoff`` (not in ``make checks``, run by ``make signoff``)
      - The hand-off views of both levels read together in clean sessions from the kit and the two ``views`` folders: the top with the slice's LEF and each corner's Liberty, the top with the slice's netlist and its parasitics in every instance, and the slice alone, each with the hand-off SDC of both modes and both grades. It times nothing.
      - no missing view, no sourced file or environment, the grade's period, every name matched
-   * - ``rev-c-checks`` (not in ``make checks``, run by ``make signoff``)
-     - Revision C's patched top in ``build/rev_c`` with release 1.2's slice: flat timing, the clock tree, the spine's scan shift, the bus plan, SLVT share and channels, written to ``build/checks/rev_c`` (the bus plan as ``build/checks/rev_c/bus_plan.rst``). The shift runs against release 1.2's chain listing, since the revision changes no chain: its freeze register and the register's copy by the FULL reply adders are the spare flops ``spare_05_flop_2`` and ``spare_02_flop_2``, each at its place on its chain. Every check runs even when one before it fails.
-     - as each check
-   * - ``check-handoff-rev-c`` (not in ``make checks``, run by ``make signoff``)
-     - Revision C's views (``build/rev_c/views/gongga_mcl_rev_c*``) with release 1.2's slice views, read as ``check-handoff`` reads release 1.2's, in both grades
-     - as ``check-handoff``
+   * - ``reg-port-bench`` (not in ``make checks``, run by ``make signoff`` and CI)
+     - ``mcl_reg_port`` with a stand-in register file in the four-state simulator, a core reset beginning at the core edge that completes an access and at the ``reg_clk`` edge at which the host takes ``rp_ack``. Each state that the flip-flops sampling the reset there can be left in is made by deposits, and the cut-off access must end after the reset with its own data, later accesses must return theirs, and no handshake may hang.
+     - 14 cases, no failure
+   * - ``freeze-bad`` (run by CI only)
+     - The bench's ``freeze_peak`` in the four-state simulator on a copy of the RTL whose ``MERGE_PEAK`` stops and starts one core edge after the other two counters
+     - ``freeze_peak`` must fail
+
+Revision C's own checks (``rev-c-checks``, ``check-handoff-rev-c`` and ``check-masks``) and its freeze targets (``rev-c-freeze`` and ``rev-c-freeze-bad``) build only at commit 75a880c.
 
 Flat timing
 ~~~~~~~~~~~
@@ -798,15 +800,15 @@ Where a check runs in both grades, the wrong input acts in one grade only, so th
    * - ``counter-preset-bad``
      - The RTL with merge table counters that wrap instead of saturating, preset near 2^32 - 1
      - ``counter_saturation`` fails (``FULL_REPLIES`` reads 0 after an add of 4 from 2^32 - 4)
-   * - ``rev-c-freeze-bad``
-     - Revision C's RTL with ``MERGE_PEAK`` gated by a copy of freeze registered one edge later (``freeze_peak_late.patch``), run with ``freeze_peak`` in the four-state simulator
-     - ``BENCH FAIL freeze boundary: ... fit no common start edge``, in the trial at each of the four phases whose burst meets the stop edge
+   * - ``reg-port-bench-bad``
+     - ``mcl_reg_port`` with its old reset logic (``reg_port_reset_split.patch``), in which ``start`` and ``complete`` come from the core reset directly and ``rp_ack`` is masked by ``core_ready`` without a register
+     - Both hangs at the completing core edge (``split: ack_toggle sees the reset, request_done not: read of 0x20 not acknowledged (hang)`` and the reverse) and the wrong data (``split: host takes rp_ack as before the reset, the port as after: read of 0x30 returned a0000020, the value of 0x20``)
+   * - ``freeze-bad``
+     - The RTL with ``MERGE_PEAK`` gated by a copy of freeze registered one edge later (``freeze_peak_late.patch``), run with ``freeze_peak``
+     - ``BENCH FAIL freeze boundary: ... fit no common start edge``
 
-``rev-c-checks`` and ``check-handoff-rev-c`` run the same checks on another build folder and have no ``-bad`` targets of their own.
-The twins above show each check failing on the same code.
-A final file missing from ``build/rev_c`` fails every check that reads it, because that folder has no clock-tree layout for the placement estimates to fall back on.
-
-The ``-bad`` twins are not part of ``make signoff``, and have not been run on the layouts of run top-833-6.
+The ``-bad`` twins are not part of ``make signoff``.
+CI runs ``xcheck-bad``, ``check-floorplan-bad``, ``reg-port-bench-bad`` and ``freeze-bad``, and no run of the others on revision D's layouts is recorded.
 
 Not checked
 ~~~~~~~~~~~
