@@ -209,6 +209,159 @@ The hit latency is taken in the window without holds, and every other hit is che
 Results
 -------
 
+Revision D (release 1.4) is the current design, and its results are those of runs rev-d-1 and make-signoff-7.
+The subsections Revision C and Release 1.2 and earlier keep the results of earlier runs under their names, and they describe those revisions only.
+
+In the four-state simulator all twelve runs passed at 0.889 ns and at 0.833 ns with seed 1 (run rev-d-1).
+The three tests written for revision D's faults were run at 0.889 ns with seed 1 on the RTL of release 1.2 with revision C's freeze (commit ef6e46b) and on revision D:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 58 20
+
+   * - Test
+     - Release 1.2 with the freeze
+     - Revision D
+   * - ``miss_burst``
+     - ``BENCH FAIL``, 38 errors. On pipe 4 lookups 2 to 7 of the burst came 49, 49, 51, 51, 53 and 53 edges after acceptance instead of 47, and the same on pipes 1, 6 and 3. 7 of the 40 lookups on the live key were answered unparked at acceptance + 20.
+     - ``BENCH PASS``
+   * - ``queue_hold``
+     - ``BENCH FAIL``, 15 errors. Merge id 0 was queued twice, 17 words left the queue with entry 0 held at the port, ``MERGE_STATUS`` read 0x110F where 0x100F was due and later 0x120F, and a scan slot came while a notice waited.
+     - ``BENCH PASS``
+   * - ``make reg-port-bench``
+     - 5 of the 14 cases failed (``make reg-port-bench-bad``). Both splits at the completing core edge hung a read and a write of 0x20, and a split at the host's edge returned the data of 0x20 for a read of 0x30.
+     - ``REG PORT BENCH PASS``, 14 cases
+
+With the bench's model of the miss channel at one miss per cycle for a slice alone, ``table_full`` and ``drain_reuse`` also failed on that RTL, since in both a slice misses about once a cycle.
+``make xcheck`` passed and ``make xcheck-bad`` failed as it must.
+
+Revision C
+~~~~~~~~~~
+
+Revision C's bench ran on revision C's RTL (release 1.2 with the ECO's RTL patch, commit 75a880c) by the sign-off of both revision C configurations (runs tb_rev_c at 0.889 ns and tb_rev_c_1200 at 0.833 ns, ``--only lock,design,bench``), with the wall time of each run under Verilator 5.046 as the sign-off's bench check builds it.
+Lock, design and bench passed in both grades, the bench with 16 of 16 items, and the figures stayed at 8.00 lookups per cycle, a hit latency of 20 with spread 0, an install latency of 5 with skew 0 and a merge latency of 6.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Result at 0.889 ns (tb_rev_c)
+     - Seconds
+     - Result at 0.833 ns (tb_rev_c_1200)
+     - Seconds
+   * - ``workload``
+     - pass
+     - 0.47
+     - pass
+     - 0.43
+   * - ``latency``
+     - pass
+     - 0.35
+     - pass
+     - 0.23
+   * - ``hold+revision+freeze_control``
+     - pass
+     - 0.78
+     - pass
+     - 0.62
+   * - ``table_full+counter_full+freeze_phase``
+     - pass
+     - 1.05
+     - pass
+     - 1.04
+   * - ``release_sweep+counter_write+freeze_peak``
+     - pass
+     - 1.52
+     - pass
+     - 1.57
+   * - ``core_reset+counter_zero+freeze_reset``
+     - pass
+     - 0.67
+     - pass
+     - 0.66
+   * - ``overwrite+counter_saturation``
+     - pass
+     - 0.17
+     - pass
+     - 0.16
+   * - ``queue_expiry+freeze_write``
+     - pass
+     - 0.44
+     - pass
+     - 0.44
+   * - ``hosts``
+     - pass
+     - 0.11
+     - pass
+     - 0.13
+   * - ``reg_reset``
+     - pass
+     - 1.36
+     - pass
+     - 1.01
+   * - ``drain_reuse``
+     - pass
+     - 1.41
+     - pass
+     - 1.38
+   * - ``fence+list_walk``
+     - pass
+     - 1.40
+     - pass
+     - 1.31
+
+The twelve runs took about 9.7 seconds together at 0.889 ns and 9.0 seconds at 0.833 ns, against 8.6 seconds for release 1.2's bench on its RTL (run tb_base), so neither design description's ``seconds`` was raised.
+Verilator gave the freeze tests the same edges as the four-state simulator: ``freeze_phase`` found the stop 7 edges after the freeze's request at 11 of the 16 phases and 8 at the other 5 at 0.889 ns (10 and 6 at 0.833 ns), and ``freeze_peak`` left out a burst counted at the last stop edge that fits in 11 of 24 trials at 0.889 ns and 10 of 24 at 0.833 ns, with every request at the edge it was placed for.
+The sign-off's bench check took 1,672 seconds in run tb_rev_c and 1,657 in tb_rev_c_1200, nearly all of it compiling the bench's largest C++ file, against 897 seconds for release 1.2's bench in run tb_base (all three compiled side by side).
+
+Release 1.2's bench still passed on its RTL: the top's own configuration ``gongga_mcl`` passed lock, design and bench (16 of 16 items, the same figures, the twelve runs in 8.6 seconds together) from ``design.json`` and ``tb/`` as in commit 39ea0a9 (run tb_base).
+
+The coverage and mutant checks of revision C ran on its RTL and bench at 0.889 ns (run tb_rev_c_cov, ``--only coverage,mutants``).
+The coverage check passed with 3 of 3 items, at 99.3% of the lines and 98.8% of the branches, as on release 1.2. The lines and branches left unreached are the five of release 1.2 (``coverage/uncovered.txt``): the saturating arms of ``FULL_REPLIES`` and ``FULL_CYCLES``, the ``test_mode`` arm of the reset synchronizer, the default arm of the list manager's state machine and one arm of a leaf bitmap test in the slice package, so every line and branch that freeze adds is reached.
+The mutant check passed with 28 of 30 mutants caught (93.3%) and 19 of 20 in control logic (95.0%), against bars of 26 and 14. The survivors are those of release 1.2 (run make-signoff-6): bit 57 of slice 0's level 0 write data stuck at 0, and the TTL scanner's ``answer_seen`` stuck at 1 and ``outstanding`` stuck at 0, which the ports cannot show (see below). No mutant of this draw fell in the freeze logic.
+
+In the four-state simulator at 0.889 ns, ``freeze_phase`` found the stop 8 edges after the freeze's request at 5 of the 16 phases and 7 at the other 11 (6 and 10 at 0.833 ns), and the start the same number of edges after the clear's request, each the only fit.
+``freeze_peak`` alone left out a burst counted at the last stop edge that fits in 11 of its 24 trials.
+With each counter's gate made one edge late in a copy of revision C's RTL by hand, and with all three gated 20 edges late, the freeze tests gave the following (four-state simulator, outside the sign-off).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Copy of the RTL
+     - ``freeze_phase``
+     - ``freeze_peak``
+     - ``freeze_write``
+   * - ``MERGE_PEAK`` gated one edge late (the input of ``make freeze-bad``)
+     - pass
+     - fail, 4 of 24 trials
+     - pass
+   * - ``MERGE_PEAK`` not gated
+     - pass
+     - fail, 11 trials
+     - fail
+   * - ``FULL_REPLIES`` gated one edge late
+     - pass
+     - fail, 17 trials
+     - pass
+   * - ``FULL_CYCLES`` gated one edge late
+     - pass
+     - fail, 13 trials
+     - pass
+   * - ``FULL_CYCLES`` not gated
+     - fail, 16 phases
+     - fail, 24 trials
+     - fail
+   * - All three gated 20 edges late, outside the window
+     - fail, 16 phases
+     - fail, 24 trials
+     - pass
+
+Every failure was the bench's ``freeze boundary`` message, and where no trial was explained ``freeze_peak`` also reported that no burst met the stop edge.
+``freeze_write`` reads the counters only while frozen or after a stretch of 150 cycles with the table full, so a gate off by an edge or by 20 edges at both ends passes it.
+
+Release 1.2 and earlier
+~~~~~~~~~~~~~~~~~~~~~~~
+
 The bench of the revision B base was run on the RTL of the revision B base (the register file with the merge table counters and the revision cells) by the top's sign-off at 0.889 ns (run ``tb_top``, ``--only lock,design,bench``), with the wall time of each run under Verilator 5.046 as the sign-off's bench check builds it on the project's machine.
 The lock, design and bench checks passed, the bench with 16 of 16 items, and the figures stayed at 8.00 lookups per cycle, a hit latency of 20 with spread 0, an install latency of 5 with skew 0 and a merge latency of 6.
 The tests that share a run are listed by the run's name.
@@ -395,130 +548,6 @@ The slice mutant in the search for the highest free list slot in a group (``grou
 It gives a wrong second spare only when that step finds the highest free slot, and the slot it gives instead is then handed out twice, so a parked packet is overwritten and never answered.
 In the slice's mutant check on the revision B base (run ``tb_mut_slice``, ``--only mutants`` at 1.125 GHz) the run ``fence+list_walk`` caught it, and the slice stood at 29 of 30 with bit 4 of the level 0 clear address as the only survivor, and 20 of 20 in control logic.
 The top's mutant check at 1.125 GHz ran in the landing check (below), and the 1.2 GHz mutant checks, which share the RTL and bench, were not run on the revision B base.
-
-Revision C
-~~~~~~~~~~
-
-Revision C's bench ran on revision C's RTL (``build/rev_c/src``, release 1.2 with ``eco/rev_c/rtl.patch``) by the sign-off of both revision C configurations (runs tb_rev_c at 0.889 ns and tb_rev_c_1200 at 0.833 ns, ``--only lock,design,bench``), with the wall time of each run under Verilator 5.046 as the sign-off's bench check builds it.
-Lock, design and bench passed in both grades, the bench with 16 of 16 items, and the figures stayed at 8.00 lookups per cycle, a hit latency of 20 with spread 0, an install latency of 5 with skew 0 and a merge latency of 6.
-
-.. list-table::
-   :header-rows: 1
-
-   * - Run
-     - Result at 0.889 ns (tb_rev_c)
-     - Seconds
-     - Result at 0.833 ns (tb_rev_c_1200)
-     - Seconds
-   * - ``workload``
-     - pass
-     - 0.47
-     - pass
-     - 0.43
-   * - ``latency``
-     - pass
-     - 0.35
-     - pass
-     - 0.23
-   * - ``hold+revision+freeze_control``
-     - pass
-     - 0.78
-     - pass
-     - 0.62
-   * - ``table_full+counter_full+freeze_phase``
-     - pass
-     - 1.05
-     - pass
-     - 1.04
-   * - ``release_sweep+counter_write+freeze_peak``
-     - pass
-     - 1.52
-     - pass
-     - 1.57
-   * - ``core_reset+counter_zero+freeze_reset``
-     - pass
-     - 0.67
-     - pass
-     - 0.66
-   * - ``overwrite+counter_saturation``
-     - pass
-     - 0.17
-     - pass
-     - 0.16
-   * - ``queue_expiry+freeze_write``
-     - pass
-     - 0.44
-     - pass
-     - 0.44
-   * - ``hosts``
-     - pass
-     - 0.11
-     - pass
-     - 0.13
-   * - ``reg_reset``
-     - pass
-     - 1.36
-     - pass
-     - 1.01
-   * - ``drain_reuse``
-     - pass
-     - 1.41
-     - pass
-     - 1.38
-   * - ``fence+list_walk``
-     - pass
-     - 1.40
-     - pass
-     - 1.31
-
-The twelve runs take about 9.7 seconds together at 0.889 ns and 9.0 seconds at 0.833 ns, against 8.6 seconds for the released bench on the released RTL (run tb_base), so neither design description's ``seconds`` was raised.
-Verilator gave the freeze tests the same edges as the four-state simulator: ``freeze_phase`` found the stop 7 edges after the freeze's request at 11 of the 16 phases and 8 at the other 5 at 0.889 ns (10 and 6 at 0.833 ns), and ``freeze_peak`` left out a burst counted at the last stop edge that fits in 11 of 24 trials at 0.889 ns and 10 of 24 at 0.833 ns, with every request at the edge it was placed for.
-The sign-off's bench check took 1,672 seconds in run tb_rev_c and 1,657 in tb_rev_c_1200, nearly all of it compiling the bench's largest C++ file, against 897 seconds for the released bench in run tb_base (all three compiled side by side).
-
-The released bench still passes on the released RTL: the top's own configuration ``gongga_mcl`` passed lock, design and bench (16 of 16 items, the same figures, the twelve runs in 8.6 seconds together) from ``design.json`` and ``tb/`` as in commit 39ea0a9 (run tb_base).
-
-The coverage and mutant checks of revision C ran on its RTL and bench at 0.889 ns (run tb_rev_c_cov, ``--only coverage,mutants``).
-The coverage check passed with 3 of 3 items, at 99.3% of the lines and 98.8% of the branches, as on release 1.2. The lines and branches left unreached are the five of release 1.2 (``coverage/uncovered.txt``): the saturating arms of ``FULL_REPLIES`` and ``FULL_CYCLES``, the ``test_mode`` arm of the reset synchronizer, the default arm of the list manager's state machine and one arm of a leaf bitmap test in the slice package, so every line and branch that freeze adds is reached.
-The mutant check passed with 28 of 30 mutants caught (93.3%) and 19 of 20 in control logic (95.0%), against bars of 26 and 14. The survivors are those of release 1.2 (run make-signoff-6): bit 57 of slice 0's level 0 write data stuck at 0, and the TTL scanner's ``answer_seen`` stuck at 1 and ``outstanding`` stuck at 0, which the ports cannot show (see below). No mutant of this draw fell in the freeze logic.
-
-In the four-state simulator at 0.889 ns, ``freeze_phase`` found the stop 8 edges after the freeze's request at 5 of the 16 phases and 7 at the other 11 (6 and 10 at 0.833 ns), and the start the same number of edges after the clear's request, each the only fit.
-``freeze_peak`` (``make rev-c-freeze``) left out a burst counted at the last stop edge that fits in 11 of its 24 trials.
-With each counter's gate made one edge late in a copy of the RTL by hand, and with all three gated 20 edges late, the freeze tests gave the following (four-state simulator, outside the sign-off).
-
-.. list-table::
-   :header-rows: 1
-
-   * - Copy of the RTL
-     - ``freeze_phase``
-     - ``freeze_peak``
-     - ``freeze_write``
-   * - ``MERGE_PEAK`` gated one edge late (``make rev-c-freeze-bad``)
-     - pass
-     - fail, 4 of 24 trials
-     - pass
-   * - ``MERGE_PEAK`` not gated
-     - pass
-     - fail, 11 trials
-     - fail
-   * - ``FULL_REPLIES`` gated one edge late
-     - pass
-     - fail, 17 trials
-     - pass
-   * - ``FULL_CYCLES`` gated one edge late
-     - pass
-     - fail, 13 trials
-     - pass
-   * - ``FULL_CYCLES`` not gated
-     - fail, 16 phases
-     - fail, 24 trials
-     - fail
-   * - All three gated 20 edges late, outside the window
-     - fail, 16 phases
-     - fail, 24 trials
-     - pass
-
-Every failure was the bench's ``freeze boundary`` message, and where no trial was explained ``freeze_peak`` also reported that no burst met the stop edge.
-``freeze_write`` reads the counters only while frozen or after a stretch of 150 cycles with the table full, so a gate off by an edge or by 20 edges at both ends passes it.
 
 Readings of the interface
 -------------------------
