@@ -850,10 +850,8 @@ Not checked
 * A GDS layer that the platform's layer map does not name is taken as not base without failing, and the script only lists it in its log.
 * The base digest holds the DEF's cells and the GDS's layers side by side and compares only their counts, so a GDS streamed from another DEF with the same number of cells is not caught.
 * ``make check-base`` is part of ``make signoff``, and CI builds no final layout for it.
-* Revision C's whole sign-off ran at 833 ps only, on a working build, and failed on ``levels`` and ``record`` with 29 checks passed, the gate-level bench on the patched netlists among them (run rev-c-eco-1). The sign-off at 889 ps and the release run from a clean clone have not run.
-* ``scripts/eco/cones.py`` finds the endpoints that a patch changes by random simulation, which shows differences and proves no equality; the proof is the sign-off's equivalence check.
-* Revision C's coverage and mutant checks ran at 1.125 GHz only. The 1.2 GHz configuration shares the RTL and bench.
-* The freeze tests ran with seed 1 only, and ``make rev-c-freeze`` and ``make rev-c-freeze-bad`` are not part of CI or ``make signoff``.
+* Run make-signoff-7 ran ``make signoff`` with ``--record``, which renews the recorded figures, and not with ``--release``. Revision D has had no release run from a clean clone under the release bars.
+* No mutant check was aimed at the new tests or at the mended logic alone (run rev-d-1).
 
 Running
 -------
