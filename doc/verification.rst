@@ -60,7 +60,7 @@ A control-plane model answers resolution requests. It rewrites the record of the
    * - ``cp_req_valid``, ``cp_req_data``
      - Held until taken, unused fields zero, each resolution request matched to a miss, each expiry notice to a scan slot that read an expired record, in order
    * - ``rp_ack``, ``rp_rdata``
-     - Four-phase order, low in a register port reset, no rise launched while the core is in reset, a fall ahead of the host's only after a core reset began, read data stable and equal to the register's value
+     - Four-phase order, low in a register port reset, no rise launched while the core is in reset, a fall while ``rp_req`` is still high only after a core reset began, read data stable and equal to the register's value
 
 Runs
 ----
