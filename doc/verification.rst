@@ -84,6 +84,8 @@ The design description gives these twelve runs, in this order:
 * ``drain_reuse``
 * ``fence+list_walk``
 
+The slice's sign-off runs the same bench with ``u_slice0`` as the design. Its design descriptions keep the twelve runs of release 1.2, which are those above without the freeze tests, ``miss_burst`` and ``queue_hold``.
+
 .. list-table::
    :header-rows: 1
    :widths: 14 56 30
