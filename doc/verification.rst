@@ -699,6 +699,39 @@ Stages between ``reg_clk`` and ``core_clk`` have no hold check.
 Results
 ~~~~~~~
 
+Revision D's layouts were checked on the working build of run rev-d-1 (commit a1b3d73 onwards). All figures rest on the SRAMs' typical-only views and are estimates.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Revision D (run rev-d-1)
+     - Limit
+   * - Flat timing, func
+     - Setup at SS +68.6 ps at 889 ps and +12.6 ps at 833 ps, hold +6.5 ps (SS) and +8.6 ps (FF)
+     - 0 ps
+   * - Insertion delay
+     - 491.7 ps (SS), 309.4 ps (FF)
+     - 595 ps
+   * - Skew
+     - 62.2 ps (SS), 47.6 ps (FF)
+     - 100 ps
+   * - Slice utilization at the floorplan
+     - 53.04%
+     - 53%
+   * - Channels
+     - 9.984 um between every stacked pair
+     - 10 um
+   * - Scan shift
+     - Slice 16 chains of 304 to 305 flops, spine 15 chains of 338 to 340 and one of 76, no mismatch
+     - 400 flops
+   * - Spare reach
+     - 97.0% of the slice's logic cells within 25 um of a spare group in a straight line (farthest 38.0 um), 91.8% of the spine's (farthest 36.5 um)
+     -
+
+``make check-floorplan``, ``make check-revision`` (revision 0x04 read through the read path), ``make check-spares``, ``make check-bumps`` and ``make check-bus-plan`` also passed there, and ``make base-digest`` wrote revision D's digests to ``base/``.
+Run rev-d-1 gives no SLVT share, bus station slacks or hand-off sessions.
+
 The figures below come from the own checks of run make-signoff-6, ``make signoff`` from a clean clone of commit 39ea0a9, on the layouts of release 1.2 (the revision B base with its spare cells), in which every step passed.
 The revision B checks passed in the same run: ``make check-revision`` (16 tie cells, revision 0x02 read through the read path), ``make check-spares`` (16 slice groups and 21 at the top) and ``make check-base`` (80,129 slice cells, 127,171 top cells and 15 base layers of each level equal to the committed digests).
 Release 1.1 passed the same checks (run make-signoff-4), with flat setup +13.7 ps at 833 ps and skew 51.3 ps at FF, and release 1.0 at 889 ps alone (run make-signoff-2).
@@ -775,7 +808,7 @@ Revision cells
 
 ``make check-revision`` reads the synthesized top and passes when all 16 tie cells of ``u_reg_file.u_revision`` stand, the unused outputs drive nothing, and each used output reaches ``u_reg_port.read_hold`` through the read multiplexer.
 ``make check-revision-bad`` removes one cell from a copy of the netlist and ties one read of a used output to a constant, and passes only when the check reports both.
-Both passed on the netlist of ``make synth-top`` for release 1.2.
+Both passed on the netlist of ``make synth-top`` for release 1.2, and ``make check-revision`` passed on revision D's with revision 0x04 (run rev-d-1).
 
 Failing inputs
 ~~~~~~~~~~~~~~
