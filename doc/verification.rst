@@ -237,6 +237,61 @@ The three tests written for revision D's faults were run at 0.889 ns with seed 1
 With the bench's model of the miss channel at one miss per cycle for a slice alone, ``table_full`` and ``drain_reuse`` also failed on that RTL, since in both a slice misses about once a cycle.
 ``make xcheck`` passed and ``make xcheck-bad`` failed as it must.
 
+Run make-signoff-7 ran ``make signoff`` with ``--record`` from a clean clone of commit 49fec18, whose RTL and bench are those described here, with the wall time of each run under Verilator 5.046 as the sign-off's bench check builds it.
+The slice's sign-off at 0.889 ns (``mcl_slice``) ended in SIGNOFF PASS with 27 checks passed.
+Its bench passed 15 of 15 items, the slice's twelve runs among them, at 8.00 lookups per cycle, a hit latency of 20 with spread 0, an install latency of 5 with skew 0 and a merge latency of 6.
+The lock check found nothing to compare and did not apply.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Result at 0.889 ns (``mcl_slice``)
+     - Seconds
+   * - ``workload``
+     - pass
+     - 0.32
+   * - ``latency``
+     - pass
+     - 0.19
+   * - ``hold+revision``
+     - pass
+     - 0.32
+   * - ``table_full+counter_full``
+     - pass
+     - 0.31
+   * - ``release_sweep+counter_write``
+     - pass
+     - 0.31
+   * - ``core_reset+counter_zero``
+     - pass
+     - 0.44
+   * - ``overwrite+counter_saturation``
+     - pass
+     - 0.13
+   * - ``queue_expiry``
+     - pass
+     - 0.19
+   * - ``hosts``
+     - pass
+     - 0.07
+   * - ``reg_reset``
+     - pass
+     - 0.79
+   * - ``drain_reuse``
+     - pass
+     - 1.20
+   * - ``fence+list_walk``
+     - pass
+     - 1.09
+
+The gate-level bench passed the same twelve runs on the synthesized and on the final netlist, each from random register values with seeds 1 to 3 and from all ones (24 of 24 items).
+Coverage reached 99.1% of the slice's lines (457 of 461) and 98.4% of its branches (186 of 189), short of the same arms as in release 1.2.
+The mutant check caught 29 of 30 (96.7%) and 20 of 20 in control logic, and the survivor is again bit 4 of the level 0 clear address, inverted.
+
+The top's sign-off in both grades (``gongga_mcl`` at 0.889 ns and ``gongga_mcl_1200`` at 0.833 ns), which runs the top's bench over the twelve runs of the design description together with the gate-level bench, coverage and mutants of the whole RTL, and the own checks that follow it had not ended when these results were written, and they are not given here.
+Until they are, the top's bench on revision D has passed in the four-state simulator only (run rev-d-1).
+
 Revision C
 ~~~~~~~~~~
 
