@@ -942,6 +942,7 @@ Not checked
 * ``make check-base`` is part of ``make signoff``, and CI builds no final layout for it.
 * Run make-signoff-7 ran ``make signoff`` with ``--record``, which renews the recorded figures, and not with ``--release``. Revision D has had no release run from a clean clone under the release bars.
 * No mutant check was aimed at the new tests or at the mended logic alone (run rev-d-1).
+* The top's sign-off in both grades and the own checks of run make-signoff-7 are not given here (see Results), so neither the top's bench under Verilator nor its gate-level bench, coverage and mutants on revision D are reported.
 
 Running
 -------
