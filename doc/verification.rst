@@ -645,9 +645,9 @@ Known misses
 * The scan outputs are not checked, because the flow stitches the chains and their values then differ between RTL and netlist.
 * The drain rate and the delay from a release to the first repeated lookup are not checked beyond the two-edge rule, since the interface gives no figure for them.
 * Within a pair, and around a release, the table order of misses is known only within windows, so a wrong merge id or a wrong NEW or MERGED decision inside such a window shows only through the packets' answers.
-* Outside ``queue_expiry`` and ``queue_hold``, a release that overtakes its own request word is not sent, because the control-plane model releases only what it has read. In those tests the test tells the bench of the allocation, since the bench cannot place it before the word is read.
+* Outside ``queue_expiry`` and ``queue_hold``, a release that overtakes its own request word is not sent, because the control-plane model releases only what it has read. In those two the test tells the bench of the allocation, since the bench cannot place it before the word is read.
 * The bench places an allocation (``place_allocation``) at the latest table edge over all the candidate misses of its address. When several misses of one address are pending, an entry reused too early can therefore pass.
-* The bench does not pin how soon after the transfer at the port a held entry becomes free, since it takes the entry as possibly busy for the whole window of the reading above.
+* The bench does not pin how soon after the transfer at the port a held entry becomes free, since it takes the entry as possibly busy for the whole window given under Readings of the interface.
 * The bench reads ``MERGE_STATUS`` only while the request queue stands still, so the lag of bits 13:8 by one core cycle behind a transfer at the port is not checked, and a longer lag would not be seen either.
 * ``make reg-port-bench`` makes the split states only of the flip-flops that sample the core reset at its two edges (the core edge that completes an access and the ``reg_clk`` edge at which the host takes ``rp_ack``) and of ``core_live``'s first stage, not those of every flip-flop of the port.
 * ``cp_req_valid``, ``cp_ins_ready`` and ``lkp{p}_req_ready`` still fall asynchronously with the core reset. A receiver that samples one of them in several flip-flops could split inside itself. The engine is not affected and the interface drops the words of those ports in a reset, but no bench models such a receiver.
