@@ -204,7 +204,7 @@ Figures
      - 7
      - ``latency``
 
-The figures are the same at both periods (run make-signoff-3).
+The figures are the same at both periods (run make-signoff-3), and the slice's sign-off gave them again in both grades on revision D (run make-signoff-7).
 The merge latency is 6 in every slice alone, through a burst of misses in every cycle too (``miss_burst``), and 7 for the later of two misses of one pair at one edge.
 The hit latency is taken in the window without holds, and every other hit is checked against its launch edge with the holds counted.
 
@@ -238,8 +238,8 @@ With the bench's model of the miss channel at one miss per cycle for a slice alo
 ``make xcheck`` passed and ``make xcheck-bad`` failed as it must.
 
 Run make-signoff-7 ran ``make signoff`` with ``--record`` from a clean clone of commit 49fec18, whose RTL and bench are those described here, with the wall time of each run under Verilator 5.046 as the sign-off's bench check builds it.
-The slice's sign-off at 0.889 ns (``mcl_slice``) ended in SIGNOFF PASS with 27 checks passed.
-Its bench passed 15 of 15 items, the slice's twelve runs among them, at 8.00 lookups per cycle, a hit latency of 20 with spread 0, an install latency of 5 with skew 0 and a merge latency of 6.
+The slice's sign-off ended in SIGNOFF PASS with 27 checks passed at 0.889 ns (``mcl_slice``) and at 0.833 ns (``mcl_slice_1200``).
+In both its bench passed 15 of 15 items, the slice's twelve runs among them, at 8.00 lookups per cycle, a hit latency of 20 with spread 0, an install latency of 5 with skew 0 and a merge latency of 6.
 The lock check found nothing to compare and did not apply.
 
 .. list-table::
@@ -248,49 +248,77 @@ The lock check found nothing to compare and did not apply.
    * - Run
      - Result at 0.889 ns (``mcl_slice``)
      - Seconds
+     - Result at 0.833 ns (``mcl_slice_1200``)
+     - Seconds
    * - ``workload``
+     - pass
+     - 0.32
      - pass
      - 0.32
    * - ``latency``
      - pass
      - 0.19
+     - pass
+     - 0.19
    * - ``hold+revision``
      - pass
      - 0.32
+     - pass
+     - 0.33
    * - ``table_full+counter_full``
      - pass
      - 0.31
+     - pass
+     - 0.32
    * - ``release_sweep+counter_write``
+     - pass
+     - 0.31
      - pass
      - 0.31
    * - ``core_reset+counter_zero``
      - pass
      - 0.44
+     - pass
+     - 0.41
    * - ``overwrite+counter_saturation``
+     - pass
+     - 0.13
      - pass
      - 0.13
    * - ``queue_expiry``
      - pass
      - 0.19
+     - pass
+     - 0.20
    * - ``hosts``
+     - pass
+     - 0.07
      - pass
      - 0.07
    * - ``reg_reset``
      - pass
      - 0.79
+     - pass
+     - 0.82
    * - ``drain_reuse``
+     - pass
+     - 1.20
      - pass
      - 1.20
    * - ``fence+list_walk``
      - pass
      - 1.09
+     - pass
+     - 1.13
 
-The gate-level bench passed the same twelve runs on the synthesized and on the final netlist, each from random register values with seeds 1 to 3 and from all ones (24 of 24 items).
-Coverage reached 99.1% of the slice's lines (457 of 461) and 98.4% of its branches (186 of 189), short of the same arms as in release 1.2.
-The mutant check caught 29 of 30 (96.7%) and 20 of 20 in control logic, and the survivor is again bit 4 of the level 0 clear address, inverted.
+The twelve runs took about 5.3 seconds together at 0.889 ns and 5.4 seconds at 0.833 ns.
+In both grades the gate-level bench passed the same twelve runs on the synthesized and on the final netlist, each from random register values with seeds 1 to 3 and from all ones (24 of 24 items).
+Coverage reached 99.1% of the slice's lines (457 of 461) and 98.4% of its branches (186 of 189) in both grades, short of the same arms as in release 1.2.
+The mutant check caught 29 of 30 (96.7%) and 20 of 20 in control logic in both grades, and the survivor is again bit 4 of the level 0 clear address, inverted.
 
-The top's sign-off in both grades (``gongga_mcl`` at 0.889 ns and ``gongga_mcl_1200`` at 0.833 ns), which runs the top's bench over the twelve runs of the design description together with the gate-level bench, coverage and mutants of the whole RTL, and the own checks that follow it had not ended when these results were written, and they are not given here.
-Until they are, the top's bench on revision D has passed in the four-state simulator only (run rev-d-1).
+The top's sign-off in both grades (``gongga_mcl`` at 0.889 ns and ``gongga_mcl_1200`` at 0.833 ns) runs the top's bench over the twelve runs of the design description, with the gate-level bench, coverage and mutants of the whole RTL.
+It and the own checks that follow it had not ended when these results were written, so the top's bench on revision D has passed in the four-state simulator only (run rev-d-1).
+Before it, ``make check-handoff`` (276 s) and ``make check-bumps`` passed in the same run.
 
 Revision C
 ~~~~~~~~~~
@@ -635,7 +663,7 @@ Known misses
 * The hand-off SDCs name one register clock pin for each mean-arrival budget, the pin chosen with both corners loaded, while sign-off resolves the budget at each corner alone and there picks other pins. The file notes each corner's own pin and mean arrival. ``make check-handoff`` shows only that the views read together, and times nothing. Its session with both netlists links the hierarchy with a command that OpenROAD still marks as in development.
 * The congestion map (``make congestion-map-top``) estimates each gcell's free tracks from the guides and the blockages, and rated the router's busiest spot of run top-strip-6 at 89% where the router gives 110% of what detailed routing can fill. It shows where the load lies, not the router's own figure, and the last map drawn is that of run top-833-6.
 * The east slices take no supply halo on either side, since the grid generator reads a mirrored slice's halo in two frames (Gongga-MCL slice physical design, section Port strips). The spine's straps keep clear of them by their own pattern, which no check holds to a distance.
-* The slice's static drop at 833 ps was 0.792% on VDD against its share of 0.8% in release 1.1 (run make-signoff-3), a margin of 0.008 points. In release 1.2 it is 0.670% (run make-signoff-6).
+* The slice's static drop at 833 ps was 0.792% on VDD against its share of 0.8% in release 1.1 (run make-signoff-3), a margin of 0.008 points. In release 1.2 it was 0.670% (run make-signoff-6), and on revision D it is 0.715% (run make-signoff-7).
 * The merge table counters reach 2^32 - 1 only in ``make counter-preset``, which runs ``counter_saturation`` on the RTL in the four-state simulator with a wrapper that forces the RTL's register file (``u_reg_file.full_replies`` and ``u_reg_file.full_cycles``). The sign-off bench may not reach inside the design, and a netlist has no such registers by name, so in every sign-off run (RTL, netlists and mutants) ``counter_saturation`` prints a ``NOTE`` that no preset was made and checks adds of one to four from zero. The saturating arms of both counters are therefore not covered by the sign-off's coverage, and a mutant drawn there would survive.
 * ``counter_write`` cannot tell a write that keeps the increment of its own cycle from one that drops it and lands a cycle earlier, because the register port places the write only within a window of several core cycles. It catches a write lost against an increment (the old count plus the add) and a count that is not cleared, and each of its trials must read zero or exactly the add.
 * ``FULL_CYCLES`` is judged against the edges between two read windows, so a count off by less than the width of those windows (about 20 edges) is not seen. ``MERGE_PEAK`` is read only with the table idle, so its tracking of a count that rises and falls between reads is not checked.
@@ -942,7 +970,7 @@ Not checked
 * ``make check-base`` is part of ``make signoff``, and CI builds no final layout for it.
 * Run make-signoff-7 ran ``make signoff`` with ``--record``, which renews the recorded figures, and not with ``--release``. Revision D has had no release run from a clean clone under the release bars.
 * No mutant check was aimed at the new tests or at the mended logic alone (run rev-d-1).
-* The top's sign-off in both grades and the own checks of run make-signoff-7 are not given here (see Results), so neither the top's bench under Verilator nor its gate-level bench, coverage and mutants on revision D are reported.
+* The top's sign-off in both grades and the own checks of run make-signoff-7 (see Results). The top's bench under Verilator, its gate-level bench, coverage and mutants on revision D and the own checks on a clean build are therefore not reported.
 
 Running
 -------
