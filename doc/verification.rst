@@ -318,7 +318,6 @@ The mutant check caught 29 of 30 (96.7%) and 20 of 20 in control logic in both g
 
 The top's sign-off in both grades (``gongga_mcl`` at 0.889 ns and ``gongga_mcl_1200`` at 0.833 ns) runs the top's bench over the twelve runs of the design description, with the gate-level bench, coverage and mutants of the whole RTL.
 It and the own checks that follow it had not ended when these results were written, so the top's bench on revision D has passed in the four-state simulator only (run rev-d-1).
-Before it, ``make check-handoff`` (276 s) and ``make check-bumps`` passed in the same run.
 
 Revision C
 ~~~~~~~~~~
@@ -813,7 +812,8 @@ Revision D's layouts were checked on the working build of run rev-d-1 (commit a1
      -
 
 ``make check-floorplan``, ``make check-revision`` (revision 0x04 read through the read path), ``make check-spares``, ``make check-bumps`` and ``make check-bus-plan`` also passed there, and ``make base-digest`` wrote revision D's digests to ``base/``.
-Run rev-d-1 gives no SLVT share, bus station slacks or hand-off sessions.
+Run rev-d-1 gives no SLVT share or bus station slacks.
+In run make-signoff-7, on a clean build of revision D, ``make check-handoff`` passed with twenty sessions, ten in each grade, every name matched, and ``make check-bumps`` found the committed points equal to those of the routed top. The other own checks of that run come after the top's sign-off.
 
 The figures below come from the own checks of run make-signoff-6, ``make signoff`` from a clean clone of commit 39ea0a9, on the layouts of release 1.2 (the revision B base with its spare cells), in which every step passed.
 The revision B checks passed in the same run: ``make check-revision`` (16 tie cells, revision 0x02 read through the read path), ``make check-spares`` (16 slice groups and 21 at the top) and ``make check-base`` (80,129 slice cells, 127,171 top cells and 15 base layers of each level equal to the committed digests).
