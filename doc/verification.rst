@@ -239,7 +239,7 @@ With the bench's model of the miss channel at one miss per cycle for a slice alo
 
 Run make-signoff-7 ran ``make signoff`` with ``--record`` from a clean clone of commit 49fec18, whose RTL and bench are those described here, with the wall time of each run under Verilator 5.046 as the sign-off's bench check builds it.
 The slice's sign-off ended in SIGNOFF PASS with 27 checks passed at 0.889 ns (``mcl_slice``) and at 0.833 ns (``mcl_slice_1200``).
-In both its bench passed 15 of 15 items, the slice's twelve runs among them, at 8.00 lookups per cycle, a hit latency of 20 with spread 0, an install latency of 5 with skew 0 and a merge latency of 6.
+In both grades its bench passed 15 of 15 items, the slice's twelve runs among them, at 8.00 lookups per cycle, a hit latency of 20 with spread 0, an install latency of 5 with skew 0 and a merge latency of 6.
 The lock check found nothing to compare and did not apply.
 
 .. list-table::
