@@ -317,7 +317,17 @@ Coverage reached 99.1% of the slice's lines (457 of 461) and 98.4% of its branch
 The mutant check caught 29 of 30 (96.7%) and 20 of 20 in control logic in both grades, and the survivor is again bit 4 of the level 0 clear address, inverted.
 
 The top's sign-off in both grades (``gongga_mcl`` at 0.889 ns and ``gongga_mcl_1200`` at 0.833 ns) runs the top's bench over the twelve runs of the design description, with the gate-level bench, coverage and mutants of the whole RTL.
-It and the own checks that follow it had not ended when these results were written, so the top's bench on revision D has passed in the four-state simulator only (run rev-d-1).
+Run make-signoff-7 was stopped (``make: *** [Makefile:39: signoff] Terminated``) during the top's sign-off at 0.889 ns, before the bench, gate-level bench, coverage and mutant checks had reported, and it printed no final count.
+Of the checks that had reported, 15 passed and two failed:
+
+::
+
+   FAIL  clocks       15 of 16 items passed
+           fail port_skew/func/SS/core_clk: 0.050174 ns (at most 0.04445), u_ingress.entry0[128]$_DFF_P_/CLK at 0.417, mean 0.4672; 289 of 443 port registers over
+   FAIL  exceptions   2 of 3 items passed
+           fail paths: 1 of 23 exceptions match no path in any mode: set_max_delay at constraints/gongga_mcl.shift.sdc:129
+
+The top's sign-off at 0.833 ns and the own checks after it did not run, so the top's bench on revision D has passed in the four-state simulator only (run rev-d-1).
 
 Revision C
 ~~~~~~~~~~
@@ -813,7 +823,7 @@ Revision D's layouts were checked on the working build of run rev-d-1 (commit a1
 
 ``make check-floorplan``, ``make check-revision`` (revision 0x04 read through the read path), ``make check-spares``, ``make check-bumps`` and ``make check-bus-plan`` also passed there, and ``make base-digest`` wrote revision D's digests to ``base/``.
 Run rev-d-1 gives no SLVT share or bus station slacks.
-In run make-signoff-7, on a clean build of revision D, ``make check-handoff`` passed with twenty sessions, ten in each grade, every name matched, and ``make check-bumps`` found the committed points equal to those of the routed top. The other own checks of that run come after the top's sign-off.
+In run make-signoff-7, on a clean build of revision D, ``make check-handoff`` passed with twenty sessions, ten in each grade, every name matched, and ``make check-bumps`` found the committed points equal to those of the routed top. The other own checks of that run did not run, because the run was stopped during the top's sign-off (see Results).
 
 The figures below come from the own checks of run make-signoff-6, ``make signoff`` from a clean clone of commit 39ea0a9, on the layouts of release 1.2 (the revision B base with its spare cells), in which every step passed.
 The revision B checks passed in the same run: ``make check-revision`` (16 tie cells, revision 0x02 read through the read path), ``make check-spares`` (16 slice groups and 21 at the top) and ``make check-base`` (80,129 slice cells, 127,171 top cells and 15 base layers of each level equal to the committed digests).
@@ -970,7 +980,7 @@ Not checked
 * ``make check-base`` is part of ``make signoff``, and CI builds no final layout for it.
 * Run make-signoff-7 ran ``make signoff`` with ``--record``, which renews the recorded figures, and not with ``--release``. Revision D has had no release run from a clean clone under the release bars.
 * No mutant check was aimed at the new tests or at the mended logic alone (run rev-d-1).
-* The top's sign-off in both grades and the own checks of run make-signoff-7 (see Results). The top's bench under Verilator, its gate-level bench, coverage and mutants on revision D and the own checks on a clean build are therefore not reported.
+* The top's sign-off in both grades and the own checks of run make-signoff-7, which was stopped (see Results). The top's bench under Verilator, its gate-level bench, coverage and mutants on revision D and the own checks on a clean build are therefore not reported.
 
 Running
 -------
