@@ -36,8 +36,7 @@ The bench flags what no order inside those windows allows:
 * an unparked response when the table could not have been full and the slice's list memory could not have been short;
 * a release that changes anything for a key other than its own, and a ``STALE_RELEASES`` count other than the releases that name no live entry of their key.
 
-Revision C's bench is this bench with ``eco/rev_c/tb.patch`` applied, which ``make rev-c-sources`` does on a copy under ``build/rev_c/src``; the released ``tb/`` stays the bench of release 1.2.
-It expects ``ID`` 0x4D434C03, reads ``CONTROL`` back with both bits, and models freeze (class ``freeze_model`` of ``mcl_ref_model``):
+The bench reads ``CONTROL`` back with both bits and models freeze (class ``freeze_model`` of ``mcl_ref_model``):
 
 * The window of a ``CONTROL`` write runs from the first core edge after ``rp_req`` rose to the last core edge before ``rp_ack`` rose. The stop edge of a freeze (the first edge that adds nothing) and the start edge of a clear must lie in their write's window.
 * A FULL reply of the freeze tests counts 6 edges after its miss left the pipeline, when its pair took no other miss at that edge and its slice none at the edge before; otherwise it may count up to the latest table edge of its miss plus 3. An entry taken by a miss enters the live count 5 edges after the miss. ``MERGE_PEAK`` compares that count at the next edge, and ``FULL_CYCLES`` counts the registered full flag one edge later still.
@@ -61,16 +60,31 @@ A control-plane model answers resolution requests. It rewrites the record of the
    * - ``cp_req_valid``, ``cp_req_data``
      - Held until taken, unused fields zero, each resolution request matched to a miss, each expiry notice to a scan slot that read an expired record, in order
    * - ``rp_ack``, ``rp_rdata``
-     - Four-phase order, low in a register port reset and while the core is in reset, read data stable and equal to the register's value
+     - Four-phase order, low in a register port reset, no rise launched while the core is in reset, a fall while ``rp_req`` is still high only after a core reset began, read data stable and equal to the register's value
 
 Runs
 ----
 
 Every run ends with ``BENCH PASS`` as its last line, or prints ``BENCH FAIL`` with the reason.
 A watchdog ends a run after 200,000 edges.
-The sign-off's bench check takes twelve runs at most, so the tests of the revision B base share runs with earlier ones.
-A run names its tests joined by ``+`` (``+test=table_full+counter_full``), and each test after the first starts from a core reset with the bench's defaults, once the one before it has passed its end checks.
-Revision C's tests exist only in revision C's bench, and ``scripts/rev_c_design.py`` appends them to five base runs from the list in ``eco/rev_c/tests.txt``, so revision C keeps the twelve runs and every base test.
+The sign-off's bench check takes twelve runs at most, so later tests share runs with earlier ones.
+A run names its tests joined by ``+`` (``+test=table_full+counter_full+freeze_phase``), and each test after the first starts from a core reset with the bench's defaults, once the one before it has passed its end checks.
+The design description gives these twelve runs, in this order:
+
+* ``workload``
+* ``latency+miss_burst``
+* ``hold+revision+freeze_control``
+* ``table_full+counter_full+freeze_phase``
+* ``release_sweep+counter_write+freeze_peak``
+* ``core_reset+counter_zero+freeze_reset``
+* ``overwrite+counter_saturation``
+* ``queue_expiry+freeze_write+queue_hold``
+* ``hosts``
+* ``reg_reset``
+* ``drain_reuse``
+* ``fence+list_walk``
+
+The slice's sign-off runs the same bench with ``u_slice0`` as the design. Its design descriptions keep the twelve runs of release 1.2, which are those above without the freeze tests, ``miss_burst`` and ``queue_hold``.
 
 .. list-table::
    :header-rows: 1
@@ -115,20 +129,20 @@ Revision C's tests exist only in revision C's bench, and ``scripts/rev_c_design.
    * - ``fence``
      - Network 11 moves to new blocks, a FENCE follows, and its old record and nodes go to network 12 while every pipe looks up both networks. A word long after each FENCE must be written on time. Then FENCEs while the scan runs with nothing behind them.
      - S4, FENCE timing
-   * - ``counter_zero`` (run ``core_reset+counter_zero``)
+   * - ``counter_zero`` (run ``core_reset+counter_zero+freeze_reset``)
      - The three merge table counters read after a core reset, after 400 idle cycles, after NEW and MERGED replies from every pipe on three keys, while the scan reports an expired record and after the releases. Then the table is filled and two FULL replies are counted, a register port reset keeps the counts, and a core reset clears all three, read at once, during the level 0 clear and after it.
      - Counters at zero, both resets
-   * - ``counter_full`` (run ``table_full+counter_full``)
+   * - ``counter_full`` (run ``table_full+counter_full+freeze_phase``)
      - With the table full and its request words held, misses from one to four pairs accepted at one edge, eight times, each answered FULL in one table cycle. ``FULL_REPLIES`` must equal the sum after each add, and ``FULL_CYCLES`` change between two reads by the cycles between them. ``MERGE_PEAK`` reads 15, is loaded with 15 and then with 12 after three entries are answered, and follows the next allocation to 13. Writes clear both counts when nothing is added.
      - FULL replies, FULL_CYCLES, MERGE_PEAK
-   * - ``counter_write`` (run ``release_sweep+counter_write``)
+   * - ``counter_write`` (run ``release_sweep+counter_write+freeze_peak``)
      - With the table full, sixteen writes of ``FULL_REPLIES`` against an add of one to four, the add moved over 30 edges against the write. Each read must give zero or exactly the add, never the count from before the write plus the add, and the trials must reach both sides of the write. Then a write of ``FULL_CYCLES`` with the table full.
      - A write meeting an increment
    * - ``counter_saturation`` (run ``overwrite+counter_saturation``)
      - With a preset (``make counter-preset``), ``FULL_REPLIES`` from 2^32 - 1 - k (k from 0 to 4) with adds of one to four, and ``FULL_CYCLES`` from 2^32 - 401 and 2^32 - 2 with the table full, must stop at 2^32 - 1. Without a preset, the run prints a ``NOTE`` that 2^32 - 1 is not reached and checks adds of one to four from zero.
      - Saturation (with the preset only)
-   * - ``revision`` (run ``hold+revision``)
-     - ``ID`` reads 0x4D434C02 with revision byte 0x02, ignores a write, and keeps its value through a core reset and a register port reset.
+   * - ``revision`` (run ``hold+revision+freeze_control``)
+     - ``ID`` reads 0x4D434C04 with revision byte 0x04, ignores a write, and keeps its value through a core reset and a register port reset.
      - ID and revision
    * - ``list_walk`` (run ``fence+list_walk``)
      - Slice 0 keeps one list open for 250 rounds. In each round a key of a network of its own misses twice and the open list's key once, so the new list's first park takes both spare slots and the refill reads the highest free slot, the second park takes the lowest, and the open list's park takes the highest as its new tail. The new key is then given a /0 route and released, and its list drains. The highest free slot so steps down from 255 through the list memory, and a slot handed out twice loses a parked packet.
@@ -139,22 +153,19 @@ Revision C's tests exist only in revision C's bench, and ``scripts/rev_c_design.
    * - ``queue_hold`` (run ``queue_expiry+freeze_write+queue_hold``)
      - ``cp_req_ready`` low. Key A misses on an expired record, and entry 0 is released while its request word waits at the port. The repeated miss must take entry 1, fourteen other keys fill the table (the last is answered FULL) and the scan queues a notice, with ``MERGE_STATUS`` at 0x0202, 0x0F0F and 0x100F. When ready rises exactly 16 words leave, merge ids 0 to 14 and then the notice. After a core reset, records 0 to 23 expired and the scan on for 1,500 cycles must give one notice and no further slot (0x0100), fifteen new keys then 0x100F, and the words leave as the notice and ids 0 to 14.
      - An entry held until its word is taken, one notice at a time, at most 16 words, no merge id queued twice
-   * - ``revision``, revision C
-     - The same checks with ``ID`` 0x4D434C03 and revision byte 0x03.
-     - ID of revision C
-   * - ``freeze_phase`` (revision C, run ``table_full+counter_full+freeze_phase``)
+   * - ``freeze_phase`` (run ``table_full+counter_full+freeze_phase``)
      - The table filled and its request words held, freeze set and the three counters written while frozen. Then sixteen times, with the phase of ``reg_clk`` against ``core_clk`` stepped by one sixteenth of the core period, a train of 120 edges of FULL misses (four a cycle, one from each pair with the two slices of a pair taking turns, and a fixed pattern of pairs left out on every third edge) runs across a clear and a new freeze, both written at that phase. The three counters are read and judged together, and written again while frozen.
      - One stop and one start edge for all three counters at every phase, counter writes while frozen
-   * - ``freeze_peak`` (revision C, run ``release_sweep+counter_write+freeze_peak``)
+   * - ``freeze_peak`` (run ``release_sweep+counter_write+freeze_peak``)
      - The table full and frozen. 24 trials at four phases of ``reg_clk``: one entry is freed, the counters are written while frozen (``MERGE_PEAK`` loads 14), freeze is cleared, and the next freeze write meets a burst of four new keys, one from each pair, placed so that its three FULL replies and the rise of the live count to 15 reach the counters 4 to 9 edges after the request. A FULL train follows one edge later. The key that took the entry is freed for the next trial.
      - The peak's rise and the FULL replies at the stop edge itself, one stop edge for all three counters
-   * - ``freeze_write`` (revision C, run ``queue_expiry+freeze_write``)
+   * - ``freeze_write`` (run ``queue_expiry+freeze_write+queue_hold``)
      - With the table full and frozen, the counters written while FULL replies arrive, then read after 300 full cycles. One entry answered and ``MERGE_PEAK`` written with 14 live, then a new key fills the table while frozen. Last, a clear and a freeze 150 cycles apart.
      - Writes while frozen (clear and load, increment zero), no counting while frozen, one counted stretch
-   * - ``freeze_control`` (revision C, run ``hold+revision+freeze_control``)
+   * - ``freeze_control`` (run ``hold+revision+freeze_control``)
      - ``CONTROL`` written with each of its four values and noise in the upper bits, and read back. With scan and freeze set the scan must report an expired record and ``SCAN_POINTER`` must move; with scan clear and freeze set it must stand; with scan set and freeze clear it must move.
      - ``CONTROL`` read of both bits, the scan from bit 0 whatever freeze is
-   * - ``freeze_reset`` (revision C, run ``core_reset+counter_zero+freeze_reset``)
+   * - ``freeze_reset`` (run ``core_reset+counter_zero+freeze_reset``)
      - With the table full and freeze set, a register port reset, after which ``CONTROL`` reads 2 and the counters written before it still stand after 200 cycles. Then a core reset, after which ``CONTROL`` reads 0, the table is filled again and ``FULL_CYCLES`` counts.
      - Register port reset keeps freeze, core reset clears it
 
@@ -193,12 +204,257 @@ Figures
      - 7
      - ``latency``
 
-The figures are the same at both periods (run make-signoff-3).
-The merge latency is 6 in every slice alone and 7 for the second slice of a pair whose slices miss in the same cycle.
+The figures are the same at both periods (run make-signoff-3), and the slice's sign-off gave them again in both grades on revision D (run make-signoff-7).
+The merge latency is 6 in every slice alone, through a burst of misses in every cycle too (``miss_burst``), and 7 for the later of two misses of one pair at one edge.
 The hit latency is taken in the window without holds, and every other hit is checked against its launch edge with the holds counted.
 
 Results
 -------
+
+Revision D (release 1.4) is the current design, and its results are those of runs rev-d-1 and make-signoff-7.
+The subsections Revision C and Release 1.2 and earlier keep the results of earlier runs under their names, and they describe those revisions only.
+
+In the four-state simulator all twelve runs passed at 0.889 ns and at 0.833 ns with seed 1 (run rev-d-1).
+The three tests written for revision D's faults were run at 0.889 ns with seed 1 on the RTL of release 1.2 with revision C's freeze (commit ef6e46b) and on revision D:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 58 20
+
+   * - Test
+     - Release 1.2 with the freeze
+     - Revision D
+   * - ``miss_burst``
+     - ``BENCH FAIL``, 38 errors. On pipe 4 lookups 2 to 7 of the burst came 49, 49, 51, 51, 53 and 53 edges after acceptance instead of 47, and the same on pipes 1, 6 and 3. 7 of the 40 lookups on the live key were answered unparked at acceptance + 20.
+     - ``BENCH PASS``
+   * - ``queue_hold``
+     - ``BENCH FAIL``, 15 errors. Merge id 0 was queued twice, 17 words left the queue with entry 0 held at the port, ``MERGE_STATUS`` read 0x110F where 0x100F was due and later 0x120F, and a scan slot came while a notice waited.
+     - ``BENCH PASS``
+   * - ``make reg-port-bench``
+     - 5 of the 14 cases failed (``make reg-port-bench-bad``). Both splits at the completing core edge hung a read and a write of 0x20, and a split at the host's edge returned the data of 0x20 for a read of 0x30.
+     - ``REG PORT BENCH PASS``, 14 cases
+
+With the bench's model of the miss channel at one miss per cycle for a slice alone, ``table_full`` and ``drain_reuse`` also failed on that RTL, since in both a slice misses about once a cycle.
+``make xcheck`` passed and ``make xcheck-bad`` failed as it must.
+
+Run make-signoff-7 ran ``make signoff`` with ``--record`` from a clean clone of commit 49fec18, whose RTL and bench are those described here, with the wall time of each run under Verilator 5.046 as the sign-off's bench check builds it.
+The slice's sign-off ended in SIGNOFF PASS with 27 checks passed at 0.889 ns (``mcl_slice``) and at 0.833 ns (``mcl_slice_1200``).
+In both grades its bench passed 15 of 15 items, the slice's twelve runs among them, at 8.00 lookups per cycle, a hit latency of 20 with spread 0, an install latency of 5 with skew 0 and a merge latency of 6.
+The lock check found nothing to compare and did not apply.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Result at 0.889 ns (``mcl_slice``)
+     - Seconds
+     - Result at 0.833 ns (``mcl_slice_1200``)
+     - Seconds
+   * - ``workload``
+     - pass
+     - 0.32
+     - pass
+     - 0.32
+   * - ``latency``
+     - pass
+     - 0.19
+     - pass
+     - 0.19
+   * - ``hold+revision``
+     - pass
+     - 0.32
+     - pass
+     - 0.33
+   * - ``table_full+counter_full``
+     - pass
+     - 0.31
+     - pass
+     - 0.32
+   * - ``release_sweep+counter_write``
+     - pass
+     - 0.31
+     - pass
+     - 0.31
+   * - ``core_reset+counter_zero``
+     - pass
+     - 0.44
+     - pass
+     - 0.41
+   * - ``overwrite+counter_saturation``
+     - pass
+     - 0.13
+     - pass
+     - 0.13
+   * - ``queue_expiry``
+     - pass
+     - 0.19
+     - pass
+     - 0.20
+   * - ``hosts``
+     - pass
+     - 0.07
+     - pass
+     - 0.07
+   * - ``reg_reset``
+     - pass
+     - 0.79
+     - pass
+     - 0.82
+   * - ``drain_reuse``
+     - pass
+     - 1.20
+     - pass
+     - 1.20
+   * - ``fence+list_walk``
+     - pass
+     - 1.09
+     - pass
+     - 1.13
+
+The twelve runs took about 5.3 seconds together at 0.889 ns and 5.4 seconds at 0.833 ns.
+In both grades the gate-level bench passed the same twelve runs on the synthesized and on the final netlist, each from random register values with seeds 1 to 3 and from all ones (24 of 24 items).
+Coverage reached 99.1% of the slice's lines (457 of 461) and 98.4% of its branches (186 of 189) in both grades, short of the same arms as in release 1.2.
+The mutant check caught 29 of 30 (96.7%) and 20 of 20 in control logic in both grades, and the survivor is again bit 4 of the level 0 clear address, inverted.
+
+The top's sign-off in both grades (``gongga_mcl`` at 0.889 ns and ``gongga_mcl_1200`` at 0.833 ns) runs the top's bench over the twelve runs of the design description, with the gate-level bench, coverage and mutants of the whole RTL.
+Run make-signoff-7 was stopped (``make: *** [Makefile:39: signoff] Terminated``) during the top's sign-off at 0.889 ns, before the bench, gate-level bench, coverage and mutant checks had reported, and it printed no final count.
+Of the checks that had reported, 15 passed and two failed:
+
+::
+
+   FAIL  clocks       15 of 16 items passed
+           fail port_skew/func/SS/core_clk: 0.050174 ns (at most 0.04445), u_ingress.entry0[128]$_DFF_P_/CLK at 0.417, mean 0.4672; 289 of 443 port registers over
+   FAIL  exceptions   2 of 3 items passed
+           fail paths: 1 of 23 exceptions match no path in any mode: set_max_delay at constraints/gongga_mcl.shift.sdc:129
+
+The top's sign-off at 0.833 ns and the own checks after it did not run, so the top's bench on revision D has passed in the four-state simulator only (run rev-d-1).
+
+Revision C
+~~~~~~~~~~
+
+Revision C's bench ran on revision C's RTL (release 1.2 with the ECO's RTL patch, commit 75a880c) by the sign-off of both revision C configurations (runs tb_rev_c at 0.889 ns and tb_rev_c_1200 at 0.833 ns, ``--only lock,design,bench``), with the wall time of each run under Verilator 5.046 as the sign-off's bench check builds it.
+Lock, design and bench passed in both grades, the bench with 16 of 16 items, and the figures stayed at 8.00 lookups per cycle, a hit latency of 20 with spread 0, an install latency of 5 with skew 0 and a merge latency of 6.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Result at 0.889 ns (tb_rev_c)
+     - Seconds
+     - Result at 0.833 ns (tb_rev_c_1200)
+     - Seconds
+   * - ``workload``
+     - pass
+     - 0.47
+     - pass
+     - 0.43
+   * - ``latency``
+     - pass
+     - 0.35
+     - pass
+     - 0.23
+   * - ``hold+revision+freeze_control``
+     - pass
+     - 0.78
+     - pass
+     - 0.62
+   * - ``table_full+counter_full+freeze_phase``
+     - pass
+     - 1.05
+     - pass
+     - 1.04
+   * - ``release_sweep+counter_write+freeze_peak``
+     - pass
+     - 1.52
+     - pass
+     - 1.57
+   * - ``core_reset+counter_zero+freeze_reset``
+     - pass
+     - 0.67
+     - pass
+     - 0.66
+   * - ``overwrite+counter_saturation``
+     - pass
+     - 0.17
+     - pass
+     - 0.16
+   * - ``queue_expiry+freeze_write``
+     - pass
+     - 0.44
+     - pass
+     - 0.44
+   * - ``hosts``
+     - pass
+     - 0.11
+     - pass
+     - 0.13
+   * - ``reg_reset``
+     - pass
+     - 1.36
+     - pass
+     - 1.01
+   * - ``drain_reuse``
+     - pass
+     - 1.41
+     - pass
+     - 1.38
+   * - ``fence+list_walk``
+     - pass
+     - 1.40
+     - pass
+     - 1.31
+
+The twelve runs took about 9.7 seconds together at 0.889 ns and 9.0 seconds at 0.833 ns, against 8.6 seconds for release 1.2's bench on its RTL (run tb_base), so neither design description's ``seconds`` was raised.
+Verilator gave the freeze tests the same edges as the four-state simulator: ``freeze_phase`` found the stop 7 edges after the freeze's request at 11 of the 16 phases and 8 at the other 5 at 0.889 ns (10 and 6 at 0.833 ns), and ``freeze_peak`` left out a burst counted at the last stop edge that fits in 11 of 24 trials at 0.889 ns and 10 of 24 at 0.833 ns, with every request at the edge it was placed for.
+The sign-off's bench check took 1,672 seconds in run tb_rev_c and 1,657 in tb_rev_c_1200, nearly all of it compiling the bench's largest C++ file, against 897 seconds for release 1.2's bench in run tb_base (all three compiled side by side).
+
+Release 1.2's bench still passed on its RTL: the top's own configuration ``gongga_mcl`` passed lock, design and bench (16 of 16 items, the same figures, the twelve runs in 8.6 seconds together) from ``design.json`` and ``tb/`` as in commit 39ea0a9 (run tb_base).
+
+The coverage and mutant checks of revision C ran on its RTL and bench at 0.889 ns (run tb_rev_c_cov, ``--only coverage,mutants``).
+The coverage check passed with 3 of 3 items, at 99.3% of the lines and 98.8% of the branches, as on release 1.2. The lines and branches left unreached are the five of release 1.2 (``coverage/uncovered.txt``): the saturating arms of ``FULL_REPLIES`` and ``FULL_CYCLES``, the ``test_mode`` arm of the reset synchronizer, the default arm of the list manager's state machine and one arm of a leaf bitmap test in the slice package, so every line and branch that freeze adds is reached.
+The mutant check passed with 28 of 30 mutants caught (93.3%) and 19 of 20 in control logic (95.0%), against bars of 26 and 14. The survivors are those of release 1.2 (run make-signoff-6): bit 57 of slice 0's level 0 write data stuck at 0, and the TTL scanner's ``answer_seen`` stuck at 1 and ``outstanding`` stuck at 0, which the ports cannot show (see below). No mutant of this draw fell in the freeze logic.
+
+In the four-state simulator at 0.889 ns, ``freeze_phase`` found the stop 8 edges after the freeze's request at 5 of the 16 phases and 7 at the other 11 (6 and 10 at 0.833 ns), and the start the same number of edges after the clear's request, each the only fit.
+``freeze_peak`` alone left out a burst counted at the last stop edge that fits in 11 of its 24 trials.
+With each counter's gate made one edge late in a copy of revision C's RTL by hand, and with all three gated 20 edges late, the freeze tests gave the following (four-state simulator, outside the sign-off).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Copy of the RTL
+     - ``freeze_phase``
+     - ``freeze_peak``
+     - ``freeze_write``
+   * - ``MERGE_PEAK`` gated one edge late (the input of ``make freeze-bad``)
+     - pass
+     - fail, 4 of 24 trials
+     - pass
+   * - ``MERGE_PEAK`` not gated
+     - pass
+     - fail, 11 trials
+     - fail
+   * - ``FULL_REPLIES`` gated one edge late
+     - pass
+     - fail, 17 trials
+     - pass
+   * - ``FULL_CYCLES`` gated one edge late
+     - pass
+     - fail, 13 trials
+     - pass
+   * - ``FULL_CYCLES`` not gated
+     - fail, 16 phases
+     - fail, 24 trials
+     - fail
+   * - All three gated 20 edges late, outside the window
+     - fail, 16 phases
+     - fail, 24 trials
+     - pass
+
+Every failure was the bench's ``freeze boundary`` message, and where no trial was explained ``freeze_peak`` also reported that no burst met the stop edge.
+``freeze_write`` reads the counters only while frozen or after a stretch of 150 cycles with the table full, so a gate off by an edge or by 20 edges at both ends passes it.
+
+Release 1.2 and earlier
+~~~~~~~~~~~~~~~~~~~~~~~
 
 The bench of the revision B base was run on the RTL of the revision B base (the register file with the merge table counters and the revision cells) by the top's sign-off at 0.889 ns (run ``tb_top``, ``--only lock,design,bench``), with the wall time of each run under Verilator 5.046 as the sign-off's bench check builds it on the project's machine.
 The lock, design and bench checks passed, the bench with 16 of 16 items, and the figures stayed at 8.00 lookups per cycle, a hit latency of 20 with spread 0, an install latency of 5 with skew 0 and a merge latency of 6.
@@ -387,130 +643,6 @@ It gives a wrong second spare only when that step finds the highest free slot, a
 In the slice's mutant check on the revision B base (run ``tb_mut_slice``, ``--only mutants`` at 1.125 GHz) the run ``fence+list_walk`` caught it, and the slice stood at 29 of 30 with bit 4 of the level 0 clear address as the only survivor, and 20 of 20 in control logic.
 The top's mutant check at 1.125 GHz ran in the landing check (below), and the 1.2 GHz mutant checks, which share the RTL and bench, were not run on the revision B base.
 
-Revision C
-~~~~~~~~~~
-
-Revision C's bench ran on revision C's RTL (``build/rev_c/src``, release 1.2 with ``eco/rev_c/rtl.patch``) by the sign-off of both revision C configurations (runs tb_rev_c at 0.889 ns and tb_rev_c_1200 at 0.833 ns, ``--only lock,design,bench``), with the wall time of each run under Verilator 5.046 as the sign-off's bench check builds it.
-Lock, design and bench passed in both grades, the bench with 16 of 16 items, and the figures stayed at 8.00 lookups per cycle, a hit latency of 20 with spread 0, an install latency of 5 with skew 0 and a merge latency of 6.
-
-.. list-table::
-   :header-rows: 1
-
-   * - Run
-     - Result at 0.889 ns (tb_rev_c)
-     - Seconds
-     - Result at 0.833 ns (tb_rev_c_1200)
-     - Seconds
-   * - ``workload``
-     - pass
-     - 0.47
-     - pass
-     - 0.43
-   * - ``latency``
-     - pass
-     - 0.35
-     - pass
-     - 0.23
-   * - ``hold+revision+freeze_control``
-     - pass
-     - 0.78
-     - pass
-     - 0.62
-   * - ``table_full+counter_full+freeze_phase``
-     - pass
-     - 1.05
-     - pass
-     - 1.04
-   * - ``release_sweep+counter_write+freeze_peak``
-     - pass
-     - 1.52
-     - pass
-     - 1.57
-   * - ``core_reset+counter_zero+freeze_reset``
-     - pass
-     - 0.67
-     - pass
-     - 0.66
-   * - ``overwrite+counter_saturation``
-     - pass
-     - 0.17
-     - pass
-     - 0.16
-   * - ``queue_expiry+freeze_write``
-     - pass
-     - 0.44
-     - pass
-     - 0.44
-   * - ``hosts``
-     - pass
-     - 0.11
-     - pass
-     - 0.13
-   * - ``reg_reset``
-     - pass
-     - 1.36
-     - pass
-     - 1.01
-   * - ``drain_reuse``
-     - pass
-     - 1.41
-     - pass
-     - 1.38
-   * - ``fence+list_walk``
-     - pass
-     - 1.40
-     - pass
-     - 1.31
-
-The twelve runs take about 9.7 seconds together at 0.889 ns and 9.0 seconds at 0.833 ns, against 8.6 seconds for the released bench on the released RTL (run tb_base), so neither design description's ``seconds`` was raised.
-Verilator gave the freeze tests the same edges as the four-state simulator: ``freeze_phase`` found the stop 7 edges after the freeze's request at 11 of the 16 phases and 8 at the other 5 at 0.889 ns (10 and 6 at 0.833 ns), and ``freeze_peak`` left out a burst counted at the last stop edge that fits in 11 of 24 trials at 0.889 ns and 10 of 24 at 0.833 ns, with every request at the edge it was placed for.
-The sign-off's bench check took 1,672 seconds in run tb_rev_c and 1,657 in tb_rev_c_1200, nearly all of it compiling the bench's largest C++ file, against 897 seconds for the released bench in run tb_base (all three compiled side by side).
-
-The released bench still passes on the released RTL: the top's own configuration ``gongga_mcl`` passed lock, design and bench (16 of 16 items, the same figures, the twelve runs in 8.6 seconds together) from ``design.json`` and ``tb/`` as in commit 39ea0a9 (run tb_base).
-
-The coverage and mutant checks of revision C ran on its RTL and bench at 0.889 ns (run tb_rev_c_cov, ``--only coverage,mutants``).
-The coverage check passed with 3 of 3 items, at 99.3% of the lines and 98.8% of the branches, as on release 1.2. The lines and branches left unreached are the five of release 1.2 (``coverage/uncovered.txt``): the saturating arms of ``FULL_REPLIES`` and ``FULL_CYCLES``, the ``test_mode`` arm of the reset synchronizer, the default arm of the list manager's state machine and one arm of a leaf bitmap test in the slice package, so every line and branch that freeze adds is reached.
-The mutant check passed with 28 of 30 mutants caught (93.3%) and 19 of 20 in control logic (95.0%), against bars of 26 and 14. The survivors are those of release 1.2 (run make-signoff-6): bit 57 of slice 0's level 0 write data stuck at 0, and the TTL scanner's ``answer_seen`` stuck at 1 and ``outstanding`` stuck at 0, which the ports cannot show (see below). No mutant of this draw fell in the freeze logic.
-
-In the four-state simulator at 0.889 ns, ``freeze_phase`` found the stop 8 edges after the freeze's request at 5 of the 16 phases and 7 at the other 11 (6 and 10 at 0.833 ns), and the start the same number of edges after the clear's request, each the only fit.
-``freeze_peak`` (``make rev-c-freeze``) left out a burst counted at the last stop edge that fits in 11 of its 24 trials.
-With each counter's gate made one edge late in a copy of the RTL by hand, and with all three gated 20 edges late, the freeze tests gave the following (four-state simulator, outside the sign-off).
-
-.. list-table::
-   :header-rows: 1
-
-   * - Copy of the RTL
-     - ``freeze_phase``
-     - ``freeze_peak``
-     - ``freeze_write``
-   * - ``MERGE_PEAK`` gated one edge late (``make rev-c-freeze-bad``)
-     - pass
-     - fail, 4 of 24 trials
-     - pass
-   * - ``MERGE_PEAK`` not gated
-     - pass
-     - fail, 11 trials
-     - fail
-   * - ``FULL_REPLIES`` gated one edge late
-     - pass
-     - fail, 17 trials
-     - pass
-   * - ``FULL_CYCLES`` gated one edge late
-     - pass
-     - fail, 13 trials
-     - pass
-   * - ``FULL_CYCLES`` not gated
-     - fail, 16 phases
-     - fail, 24 trials
-     - fail
-   * - All three gated 20 edges late, outside the window
-     - fail, 16 phases
-     - fail, 24 trials
-     - pass
-
-Every failure was the bench's ``freeze boundary`` message, and where no trial was explained ``freeze_peak`` also reported that no burst met the stop edge.
-``freeze_write`` reads the counters only while frozen or after a stretch of 150 cycles with the table full, so a gate off by an edge or by 20 edges at both ends passes it.
-
 Readings of the interface
 -------------------------
 
@@ -523,8 +655,8 @@ Where the interface document leaves a point open, the bench takes the reading be
 * An entry whose release reached the table before its request word was taken stays draining at least until the word is taken at the port. The interface gives no delay from the transfer to the free entry, so the bench takes the entry as possibly busy for 40 edges after it.
 * ``FULL_CYCLES`` counts while all ``MERGE_ENTRIES`` entries are live or draining, also when no miss arrives, so a table held full by unanswered request words counts every cycle.
 * A FULL reply counts at the table, so a packet unparked because its slice's list memory is short counts nothing. The bench's tests produce FULL replies only with the list memory far from short.
-* Revision C: the window in which a freeze may stop the counters ends at the last core edge before ``rp_ack`` rose, not at the host's sample of ``rp_ack``, and a read of the counters is judged only while freeze is set, when they stand still.
-* Revision C: the delays from a miss to the edge that counts its FULL reply (6) and to the edge at which its entry enters the live count (5) are not given by the interface. We read them off the RTL with a probe outside the bench, and they follow the specification's pipeline (a miss reaches the first compare 3 edges after it leaves the pipeline, the table registers its replies and live count, and the counters register their flags). Since the bench takes them from the design, a change that moved both would show only through the other runs' latency checks.
+* The window in which a freeze may stop the counters ends at the last core edge before ``rp_ack`` rose, not at the host's sample of ``rp_ack``, and a read of the counters is judged only while freeze is set, when they stand still.
+* The delays from a miss to the edge that counts its FULL reply (6) and to the edge at which its entry enters the live count (5) are not given by the interface. We read them off the RTL with a probe outside the bench, and they follow the specification's pipeline (a miss reaches the first compare 3 edges after it leaves the pipeline, the table registers its replies and live count, and the counters register their flags). Since the bench takes them from the design, a change that moved both would show only through the other runs' latency checks.
 
 Known misses
 ------------
@@ -532,27 +664,34 @@ Known misses
 * ``table_full`` and ``queue_expiry`` first failed on the RTL, because ``MERGE_STATUS`` left out the two request words held at the south end (13 instead of 15). The RTL now counts them, and both runs pass.
 * ``reg_reset`` first failed on a write acknowledged just before a core reset and sampled by the host after it. The interface now lets such a write end either way, and the run passes. The bench requires the write to be carried out again only when the reset began before the acknowledge rose.
 * The protocol models' first counterexample (a repeated RELEASE that frees an entry while its request word still waits, with the request queue held) is reached by ``queue_expiry``. The second and third (a RELEASE repeated in the next cycle, and one that meets the allocation of its entry in the previous cycle) are reached only by the sweeps of ``release_sweep`` and ``core_reset``, not by a run aimed at them.
-* ``core_reset`` and ``reg_reset`` first failed on the RTL of release 1.2, because ``ID`` reads 0x4D434C02 and the bench still expected 0x4D434C01 (sign-off bench run ``rtl_bench``). The bench now expects the new value and both runs pass (run tb_top).
+* ``core_reset`` and ``reg_reset`` read ``ID``, and ``reg_reset`` reads ``CONTROL`` back after a write of 0xFFFFFFFE, so the bench serves one revision only. Both runs first failed on the RTL of release 1.2 because the bench still expected 0x4D434C01 (sign-off bench run ``rtl_bench``), and release 1.2's bench failed them and ``hold+revision`` on revision C's RTL, which reads 0x4D434C03 and keeps the freeze bit. The bench in ``tb/`` expects revision D's 0x4D434C04 and both ``CONTROL`` bits.
+* ``drain_reuse`` chose its fourth release from an index that ran past the last of the 15 entries from pattern 15 on, where it released nothing. With revision D's timing the draws of pattern 16 released only three entries and the fourth miss met a full table (``only 343 of 344 request words arrived``, run rev-d-1). The index now starts inside the table.
+* ``reg_reset`` judged a rise or fall of ``rp_ack`` at the ``reg_clk`` edge that showed it. Since ``rp_ack`` now leaves a register, the monitor takes the core's reset state at the edge that launched it (run rev-d-1).
+* At 0.833 ns ``reg_reset`` failed on a core reset that began and ended between two ``reg_clk`` edges (``rp_ack fell while the request was still high``, run rev-d-1). The port's view of the reset outlasts such a pulse, so ``rp_ack`` still falls at the next edge, and the monitor now counts the pulse as a reset at that edge.
 * The floorplan scripts of both levels replace the reset synchronizers' bypass gate (an OAI222 from synthesis) with the OAI22 of the same function, to keep the raw reset off the synchronized one. The two agree on every known value, but the third term is what kept the reset with ``test_mode`` unknown, so a netlist simulation must drive ``test_mode``.
 * The hand-off SDCs name one register clock pin for each mean-arrival budget, the pin chosen with both corners loaded, while sign-off resolves the budget at each corner alone and there picks other pins. The file notes each corner's own pin and mean arrival. ``make check-handoff`` shows only that the views read together, and times nothing. Its session with both netlists links the hierarchy with a command that OpenROAD still marks as in development.
 * The congestion map (``make congestion-map-top``) estimates each gcell's free tracks from the guides and the blockages, and rated the router's busiest spot of run top-strip-6 at 89% where the router gives 110% of what detailed routing can fill. It shows where the load lies, not the router's own figure, and the last map drawn is that of run top-833-6.
 * The east slices take no supply halo on either side, since the grid generator reads a mirrored slice's halo in two frames (Gongga-MCL slice physical design, section Port strips). The spine's straps keep clear of them by their own pattern, which no check holds to a distance.
-* The slice's static drop at 833 ps was 0.792% on VDD against its share of 0.8% in release 1.1 (run make-signoff-3), a margin of 0.008 points. In release 1.2 it is 0.670% (run make-signoff-6).
+* The slice's static drop at 833 ps was 0.792% on VDD against its share of 0.8% in release 1.1 (run make-signoff-3), a margin of 0.008 points. In release 1.2 it was 0.670% (run make-signoff-6), and on revision D it is 0.715% (run make-signoff-7).
 * The merge table counters reach 2^32 - 1 only in ``make counter-preset``, which runs ``counter_saturation`` on the RTL in the four-state simulator with a wrapper that forces the RTL's register file (``u_reg_file.full_replies`` and ``u_reg_file.full_cycles``). The sign-off bench may not reach inside the design, and a netlist has no such registers by name, so in every sign-off run (RTL, netlists and mutants) ``counter_saturation`` prints a ``NOTE`` that no preset was made and checks adds of one to four from zero. The saturating arms of both counters are therefore not covered by the sign-off's coverage, and a mutant drawn there would survive.
 * ``counter_write`` cannot tell a write that keeps the increment of its own cycle from one that drops it and lands a cycle earlier, because the register port places the write only within a window of several core cycles. It catches a write lost against an increment (the old count plus the add) and a count that is not cleared, and each of its trials must read zero or exactly the add.
 * ``FULL_CYCLES`` is judged against the edges between two read windows, so a count off by less than the width of those windows (about 20 edges) is not seen. ``MERGE_PEAK`` is read only with the table idle, so its tracking of a count that rises and falls between reads is not checked.
 * ``list_walk`` moves slice 0's highest free list slot through 251 of the 256 positions (255 down to 5). Each round needs five free slots at or below the highest (the two spares and the three taken by the new list and the open list), so the highest free slot never falls below 5. With the search for the highest free slot in a group made to return the step's position with bit 0 inverted, one group and step at a time, in a copy of the RTL with the RTL's assertions off, the run failed for 250 of the 256 group and step pairs and passed for steps 0 to 5 of group 0.
-* Tests of the revision B base share runs with earlier tests, because the sign-off's bench check takes twelve runs at most. A failure in either test fails the whole run, and the run's name is then the only pointer to the test.
+* The tests of the revision B base, the freeze tests, ``miss_burst`` and ``queue_hold`` share runs with earlier tests, because the sign-off's bench check takes twelve runs at most. A failure in any test fails the whole run, and the run's name is then the only pointer to the test.
 * The saturation of ``STALE_RELEASES`` at 65535 is not reached. ``reg_reset`` stops at 8,200, because each release takes an edge and the run would grow by about 57,000 edges.
 * The scan outputs are not checked, because the flow stitches the chains and their values then differ between RTL and netlist.
 * The drain rate and the delay from a release to the first repeated lookup are not checked beyond the two-edge rule, since the interface gives no figure for them.
 * Within a pair, and around a release, the table order of misses is known only within windows, so a wrong merge id or a wrong NEW or MERGED decision inside such a window shows only through the packets' answers.
-* Outside ``queue_expiry``, a release that overtakes its own request word is not sent, because the control-plane model releases only what it has read. In that run the test tells the bench of the allocation, since the bench cannot place it before the word is read.
-* On revision C's RTL, the released bench fails ``hold+revision``, ``core_reset+counter_zero`` and ``reg_reset``, because ``ID`` reads 0x4D434C03 and ``CONTROL`` reads 2 after a write of 0xFFFFFFFE (and after the write to 0x05 that follows it) in ``reg_reset``. Revision C's bench expects these values, and the three runs pass on it.
-* ``freeze_phase`` keeps the table full, so ``FULL_CYCLES`` adds one at every edge and ``MERGE_PEAK`` stands at 15. It pins the stop and start edges through ``FULL_REPLIES`` alone and cannot see a ``FULL_CYCLES`` or ``MERGE_PEAK`` that stops and starts one edge late, nor a ``FULL_REPLIES`` that does so, since the other two then fit the shifted edges. ``freeze_peak`` catches all three: with each counter's gate made one edge late in a copy of the RTL, ``freeze_peak`` failed on the boundary check and ``freeze_phase`` passed (four-state simulator, outside the sign-off).
+* Outside ``queue_expiry`` and ``queue_hold``, a release that overtakes its own request word is not sent, because the control-plane model releases only what it has read. In those two the test tells the bench of the allocation, since the bench cannot place it before the word is read.
+* The bench places an allocation (``place_allocation``) at the latest table edge over all the candidate misses of its address. When several misses of one address are pending, an entry reused too early can therefore pass.
+* The bench does not pin how soon after the transfer at the port a held entry becomes free, since it takes the entry as possibly busy for the whole window given under Readings of the interface.
+* The bench reads ``MERGE_STATUS`` only while the request queue stands still, so the lag of bits 13:8 by one core cycle behind a transfer at the port is not checked, and a longer lag would not be seen either.
+* ``make reg-port-bench`` makes the split states only of the flip-flops that sample the core reset at its two edges (the core edge that completes an access and the ``reg_clk`` edge at which the host takes ``rp_ack``) and of ``core_live``'s first stage, not those of every flip-flop of the port.
+* ``cp_req_valid``, ``cp_ins_ready`` and ``lkp{p}_req_ready`` still fall asynchronously with the core reset. A receiver that samples one of them in several flip-flops could split inside itself. The engine is not affected and the interface drops the words of those ports in a reset, but no bench models such a receiver.
+* In the four-state simulator ``miss_burst`` and the freeze tests other than ``freeze_write`` and ``freeze_reset`` ran with seed 1 alone. ``queue_hold`` also ran with seeds 2 to 5 within its run, as did ``reg_reset``, ``core_reset+counter_zero+freeze_reset`` and ``hosts`` (run rev-d-1). The sign-off's runs take the bench's default seed, 1.
+* ``freeze_phase`` keeps the table full, so ``FULL_CYCLES`` adds one at every edge and ``MERGE_PEAK`` stands at 15. It pins the stop and start edges through ``FULL_REPLIES`` alone and cannot see a ``FULL_CYCLES`` or ``MERGE_PEAK`` that stops and starts one edge late, nor a ``FULL_REPLIES`` that does so, since the other two then fit the shifted edges. ``freeze_peak`` catches all three: with each counter's gate made one edge late in a copy of revision C's RTL, ``freeze_peak`` failed on the boundary check and ``freeze_phase`` passed (four-state simulator, outside the sign-off).
 * ``freeze_peak`` places its burst from the request edge that it counts ahead from the aligned ``reg_clk``, and prints a ``NOTE`` and goes on from the request seen when the count is wrong. Its first version read wall time for this, and under Verilator the request came one edge after the place in most trials, so the first coverage run of revision C failed that run (``bench: freeze request at edge 7318, placed for 7317``). The interesting trials are those whose burst reaches the counters at the stop edge itself. The bench cannot tell them from trials whose burst comes later, because the stop edge is seen only through the counts, so it reports how many trials left out a burst counted at the last stop edge that fits, and fails only when none did.
 * A counter whose gate acts one edge early (from the write strobe instead of the registered bit) was not tried.
-* The freeze tests share runs with base tests, because the sign-off's bench check takes twelve runs at most.
 
 Own checks
 ----------
@@ -563,7 +702,7 @@ It also fails when an input file, a report section or a figure is missing.
 The checks read the flow's outputs as they stand in ``build/`` and never rebuild a layout.
 Their own outputs go to ``build/checks``.
 ``make checks`` runs them all.
-The checks that read the top take its build folder from ``CHECK_TOP_BUILD`` (``build/gongga_mcl`` by default), so that the same checks run on a revision's top, with the slice always release 1.2's.
+The checks that read the top take its build folder from ``CHECK_TOP_BUILD`` (``build/gongga_mcl`` by default), so that the same checks can run on another build of the top.
 The checks that read the functional constraints (flat timing, the clock tree and the bus plan) run once at each grade's period, 889 ps and 833 ps, set on their own command line, write each grade's output to a folder named after its period, and fail when either grade fails.
 The shift mode runs at 10 ns in both grades, so flat timing times it once.
 
@@ -600,12 +739,14 @@ The shift mode runs at 10 ns in both grades, so flat timing times it once.
    * - ``check-handoff`` (not in ``make checks``, run by ``make signoff``)
      - The hand-off views of both levels read together in clean sessions from the kit and the two ``views`` folders: the top with the slice's LEF and each corner's Liberty, the top with the slice's netlist and its parasitics in every instance, and the slice alone, each with the hand-off SDC of both modes and both grades. It times nothing.
      - no missing view, no sourced file or environment, the grade's period, every name matched
-   * - ``rev-c-checks`` (not in ``make checks``, run by ``make signoff``)
-     - Revision C's patched top in ``build/rev_c`` with release 1.2's slice: flat timing, the clock tree, the spine's scan shift, the bus plan, SLVT share and channels, written to ``build/checks/rev_c`` (the bus plan as ``build/checks/rev_c/bus_plan.rst``). The shift runs against release 1.2's chain listing, since the revision changes no chain: its freeze register and the register's copy by the FULL reply adders are the spare flops ``spare_05_flop_2`` and ``spare_02_flop_2``, each at its place on its chain. Every check runs even when one before it fails.
-     - as each check
-   * - ``check-handoff-rev-c`` (not in ``make checks``, run by ``make signoff``)
-     - Revision C's views (``build/rev_c/views/gongga_mcl_rev_c*``) with release 1.2's slice views, read as ``check-handoff`` reads release 1.2's, in both grades
-     - as ``check-handoff``
+   * - ``reg-port-bench`` (not in ``make checks``, run by ``make signoff`` and CI)
+     - ``mcl_reg_port`` with a stand-in register file in the four-state simulator, a core reset beginning at the core edge that completes an access and at the ``reg_clk`` edge at which the host takes ``rp_ack``. Each state that the flip-flops sampling the reset there can be left in is made by deposits, and the cut-off access must end after the reset with its own data, later accesses must return theirs, and no handshake may hang.
+     - 14 cases, no failure
+   * - ``freeze-bad`` (run by CI only)
+     - The bench's ``freeze_peak`` in the four-state simulator on a copy of the RTL whose ``MERGE_PEAK`` stops and starts one core edge after the other two counters
+     - ``freeze_peak`` must fail
+
+Revision C's own checks (``rev-c-checks``, ``check-handoff-rev-c`` and ``check-masks``) and its freeze targets (``rev-c-freeze`` and ``rev-c-freeze-bad``) build only at commit 75a880c.
 
 Flat timing
 ~~~~~~~~~~~
@@ -649,6 +790,40 @@ Stages between ``reg_clk`` and ``core_clk`` have no hold check.
 
 Results
 ~~~~~~~
+
+Revision D's layouts were checked on the working build of run rev-d-1 (commit a1b3d73 onwards). All figures rest on the SRAMs' typical-only views and are estimates.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Revision D (run rev-d-1)
+     - Limit
+   * - Flat timing, func
+     - Setup at SS +68.6 ps at 889 ps and +12.6 ps at 833 ps, hold +6.5 ps (SS) and +8.6 ps (FF)
+     - 0 ps
+   * - Insertion delay
+     - 491.7 ps (SS), 309.4 ps (FF)
+     - 595 ps
+   * - Skew
+     - 62.2 ps (SS), 47.6 ps (FF)
+     - 100 ps
+   * - Slice utilization at the floorplan
+     - 53.04%
+     - 53%
+   * - Channels
+     - 9.984 um between every stacked pair
+     - 10 um
+   * - Scan shift
+     - Slice 16 chains of 304 to 305 flops, spine 15 chains of 338 to 340 and one of 76, no mismatch
+     - 400 flops
+   * - Spare reach
+     - 97.0% of the slice's logic cells within 25 um of a spare group in a straight line (farthest 38.0 um), 91.8% of the spine's (farthest 36.5 um)
+     -
+
+``make check-floorplan``, ``make check-revision`` (revision 0x04 read through the read path), ``make check-spares``, ``make check-bumps`` and ``make check-bus-plan`` also passed there, and ``make base-digest`` wrote revision D's digests to ``base/``.
+Run rev-d-1 gives no SLVT share or bus station slacks.
+In run make-signoff-7, on a clean build of revision D, ``make check-handoff`` passed with twenty sessions, ten in each grade, every name matched, and ``make check-bumps`` found the committed points equal to those of the routed top. The other own checks of that run did not run, because the run was stopped during the top's sign-off (see Results).
 
 The figures below come from the own checks of run make-signoff-6, ``make signoff`` from a clean clone of commit 39ea0a9, on the layouts of release 1.2 (the revision B base with its spare cells), in which every step passed.
 The revision B checks passed in the same run: ``make check-revision`` (16 tie cells, revision 0x02 read through the read path), ``make check-spares`` (16 slice groups and 21 at the top) and ``make check-base`` (80,129 slice cells, 127,171 top cells and 15 base layers of each level equal to the committed digests).
@@ -726,7 +901,7 @@ Revision cells
 
 ``make check-revision`` reads the synthesized top and passes when all 16 tie cells of ``u_reg_file.u_revision`` stand, the unused outputs drive nothing, and each used output reaches ``u_reg_port.read_hold`` through the read multiplexer.
 ``make check-revision-bad`` removes one cell from a copy of the netlist and ties one read of a used output to a constant, and passes only when the check reports both.
-Both passed on the netlist of ``make synth-top`` for release 1.2.
+Both passed on the netlist of ``make synth-top`` for release 1.2, and ``make check-revision`` passed on revision D's with revision 0x04 (run rev-d-1).
 
 Failing inputs
 ~~~~~~~~~~~~~~
@@ -782,15 +957,15 @@ Where a check runs in both grades, the wrong input acts in one grade only, so th
    * - ``counter-preset-bad``
      - The RTL with merge table counters that wrap instead of saturating, preset near 2^32 - 1
      - ``counter_saturation`` fails (``FULL_REPLIES`` reads 0 after an add of 4 from 2^32 - 4)
-   * - ``rev-c-freeze-bad``
-     - Revision C's RTL with ``MERGE_PEAK`` gated by a copy of freeze registered one edge later (``freeze_peak_late.patch``), run with ``freeze_peak`` in the four-state simulator
-     - ``BENCH FAIL freeze boundary: ... fit no common start edge``, in the trial at each of the four phases whose burst meets the stop edge
+   * - ``reg-port-bench-bad``
+     - ``mcl_reg_port`` with its old reset logic (``reg_port_reset_split.patch``), in which ``start`` and ``complete`` come from the core reset directly and ``rp_ack`` is masked by ``core_ready`` without a register
+     - Both hangs at the completing core edge (``split: ack_toggle sees the reset, request_done not: read of 0x20 not acknowledged (hang)`` and the reverse) and the wrong data (``split: host takes rp_ack as before the reset, the port as after: read of 0x30 returned a0000020, the value of 0x20``)
+   * - ``freeze-bad``
+     - The RTL with ``MERGE_PEAK`` gated by a copy of freeze registered one edge later (``freeze_peak_late.patch``), run with ``freeze_peak``
+     - ``BENCH FAIL freeze boundary: ... fit no common start edge``
 
-``rev-c-checks`` and ``check-handoff-rev-c`` run the same checks on another build folder and have no ``-bad`` targets of their own.
-The twins above show each check failing on the same code.
-A final file missing from ``build/rev_c`` fails every check that reads it, because that folder has no clock-tree layout for the placement estimates to fall back on.
-
-The ``-bad`` twins are not part of ``make signoff``, and have not been run on the layouts of run top-833-6.
+The ``-bad`` twins are not part of ``make signoff``.
+CI runs ``xcheck-bad``, ``check-floorplan-bad``, ``reg-port-bench-bad`` and ``freeze-bad``, and no run of the others on revision D's layouts is recorded.
 
 Not checked
 ~~~~~~~~~~~
@@ -803,10 +978,9 @@ Not checked
 * A GDS layer that the platform's layer map does not name is taken as not base without failing, and the script only lists it in its log.
 * The base digest holds the DEF's cells and the GDS's layers side by side and compares only their counts, so a GDS streamed from another DEF with the same number of cells is not caught.
 * ``make check-base`` is part of ``make signoff``, and CI builds no final layout for it.
-* Revision C's whole sign-off ran at 833 ps only, on a working build, and failed on ``levels`` and ``record`` with 29 checks passed, the gate-level bench on the patched netlists among them (run rev-c-eco-1). The sign-off at 889 ps and the release run from a clean clone have not run.
-* ``scripts/eco/cones.py`` finds the endpoints that a patch changes by random simulation, which shows differences and proves no equality; the proof is the sign-off's equivalence check.
-* Revision C's coverage and mutant checks ran at 1.125 GHz only. The 1.2 GHz configuration shares the RTL and bench.
-* The freeze tests ran with seed 1 only, and ``make rev-c-freeze`` and ``make rev-c-freeze-bad`` are not part of CI or ``make signoff``.
+* Run make-signoff-7 ran ``make signoff`` with ``--record``, which renews the recorded figures, and not with ``--release``. Revision D has had no release run from a clean clone under the release bars.
+* No mutant check was aimed at the new tests or at the mended logic alone (run rev-d-1).
+* The top's sign-off in both grades and the own checks of run make-signoff-7, which was stopped (see Results). The top's bench under Verilator, its gate-level bench, coverage and mutants on revision D and the own checks on a clean build are therefore not reported.
 
 Running
 -------
