@@ -875,6 +875,7 @@ We moved the repair of these inputs from the clock tree's stage to the global ro
 The ECO stage instead trades the hold cells of the install port's data inputs into faster masters up to 100 ps of setup at SS, on the south capture branch's registers only, while the hold through each stays at the floor of 13 ps at FF (section ECO stage).
 On the revision B RTL without spare cells it took 367 cells to faster masters, and sign-off's slack check then gave +18.6 ps of setup and +5.6 ps of hold at 833 ps, with the worst path at ``cp_req_ready`` into ``req_ready`` on the spine's branch, and the install port's inputs into the entries at +22.5 ps and above (median +95.4 ps) with sign-off's parasitics (run top-833-8).
 The branch itself still lands late at FF. An earlier tap that keeps the port-register window at SS was not tried.
+In revision D the 672 station registers on the spine branch moved the spine's mean later, sign-off found the entries 50.2 ps before it at SS (run make-signoff-7), and the branch takes a seventh cell (run rev-d-1, section Seven cells on the south capture branch).
 Flat timing counts the install port's budgets from the mean arrival of both levels' registers, about 26 ps earlier at SS than the mean that the top takes alone, so the ECO stage gives each south capture of the install port under 31 ps of hold at SS in the top's own timing one hold cell (section Revision D layout).
 The outputs of these registers into the south station and along the scan chains launch earlier and are repaired for hold where they moved.
 A register on this branch neither starts nor ends a scan chain, because its early clock would take the advance off the chain's input setup or its output hold at the port.
@@ -1980,7 +1981,11 @@ It placed one cell:
    eco: u_ingress.fence_hold$_SDFF_PP0_/D hold 23.5 to 49.3 ps at SS, setup 40.9 ps at SS, HB1xp67_ASAP7_75t_R
    eco: 1 hold cells put in at south captures under 31.0 ps of hold at SS
 
-.. list-table:: Revision D's layout (run rev-d-1, flow and own checks) against release 1.2 (run make-signoff-6)
+The top's sign-off then found the install entries 50.2 ps before the mean of the port registers at SS, over its window of 44.45 ps at 889 ps, because the station registers on the spine branch moved the mean later (section South capture branch).
+With a seventh cell on the south capture branch the entries land about 13 ps later at SS, sign-off's clock check passes in both grades, and the pass above places no cell, since ``fence_hold`` then has more than 31 ps of hold at SS.
+The table gives the first layout's figures, and run rev-d-1 those of both.
+
+.. list-table:: Revision D's first layout (run rev-d-1, flow and own checks) against release 1.2 (run make-signoff-6)
    :header-rows: 1
 
    * - Figure

@@ -89,42 +89,73 @@ The top's ECO stage (``flow/gongga_mcl/hold_trade.tcl``) now gives each south ca
    eco: u_ingress.fence_hold$_SDFF_PP0_/D hold 23.5 to 49.3 ps at SS, setup 40.9 ps at SS, HB1xp67_ASAP7_75t_R
    eco: 1 hold cells put in at south captures under 31.0 ps of hold at SS
 
-.. list-table:: Flow and own checks on the final layout (commit a1b3d73 onwards), against release 1.2 (run make-signoff-6)
+.. list-table:: Flow and own checks of revision D's two top layouts, against release 1.2 (run make-signoff-6)
    :header-rows: 1
 
    * - Figure
      - Release 1.2
-     - Revision D
+     - Six branch cells (commit a1b3d73)
+     - Seven branch cells (commit a7fcd88)
    * - Slice, flow setup at SS / hold at FF, 833 ps
      - +39.8 / +3.6 ps (sign-off)
      - +12.6 / +9.9 ps (flow)
+     - the same slice
    * - Top, flow setup at SS with ``scan_en`` low / hold at FF, 833 ps
      - +23.1 / +3.0 ps (sign-off)
      - +21.1 / +8.6 ps (flow)
+     - +11.9 / +7.2 ps (flow)
    * - Flat setup at SS, 833 / 889 ps
      - +18.2 / +74.2 ps
+     - +12.6 / +68.6 ps
      - +12.6 / +68.6 ps
    * - Flat hold at SS / FF
      - +7.0 / +8.2 ps
      - +6.5 / +8.6 ps
+     - +9.2 / +5.5 ps
    * - Insertion delay SS / FF
      - 475.4 / 300.2 ps
      - 491.7 / 309.4 ps
+     - 491.6 / 308.9 ps
    * - Skew SS / FF
      - 54.0 / 27.6 ps
      - 62.2 / 47.6 ps
+     - 64.5 / 31.6 ps
+   * - Sign-off's port-register skew at SS, 889 ps (limit 44.45 ps)
+     - within
+     - 50.2 ps, fail (run make-signoff-7)
+     - within (``--only`` run on this build)
    * - Scan chains, longest (slice / top)
      - 305 / 294
      - 305 / 340, no mismatch
+     - 
    * - Logic cells within 25 um of a spare group in a straight line, slice / spine
      - 98.5% / 89.4%, the farthest 47.6 / 39.7 um
      - 97.0% / 91.8%, the farthest 38.0 / 36.5 um
+     - 
 
 The spine's latest register moved from 475.4 ps to 491.7 ps at SS with the 672 station registers, and the skew at FF grew from 27.6 ps to 47.6 ps, within the 100 ps limit and the 595 ps cap.
-The top's sixteenth chain holds 76 flops, since the stitch fills chains to 340 in turn.
+The top's sixteenth chain, of 76 flops, is the ``reg_clk`` chain: the register port's 74 flops and its spare pair.
 The slice's utilization at the floorplan stays 53.04% and every channel 9.984 um, and ``make check-floorplan``, ``make check-revision`` (revision 0x04 read through the read path), ``make check-spares``, ``make check-bumps`` and ``make check-bus-plan`` passed.
 ``make base-digest`` wrote the digests of this layout to ``base/``.
 
 Sign-off's ``--only`` run of the physical checks of ``gongga_mcl_1200`` on this build passed placement, structure, crossings, grid, parasitics, electrical, slack (45 of 45), corners and routing before it was stopped to start the whole run from a clean clone (run make-signoff-7).
+
+Seven cells on the south capture branch
+---------------------------------------
+
+The top's whole sign-off at 889 ps in run make-signoff-7 then failed two checks:
+
+::
+
+   FAIL  clocks       15 of 16 items passed
+         fail port_skew/func/SS/core_clk: 0.050174 ns (at most 0.04445), u_ingress.entry0[128]$_DFF_P_/CLK at 0.417, mean 0.4672; 289 of 443 port registers over
+   FAIL  exceptions   2 of 3 items passed
+         fail paths: 1 of 23 exceptions match no path in any mode: set_max_delay at constraints/gongga_mcl.shift.sdc:129
+
+The 289 registers are the install port's entries and ``fence_hold`` on the south capture branch.
+The branch's six cells were set in release 1.2 against the spine's mean, and the 672 station registers, all on the spine branch, moved that mean later: flat at SS the entries take their clock at 429.5 to 433.8 ps, the station and ingress registers at about 466 to 472 ps and the request port's slots at 484 to 487 ps.
+A seventh ``BUFx4`` (``south_capture_delay`` in ``flow/gongga_mcl/setup.tcl``) brings the entries about 13 ps later at SS, and the repairs give the install port's inputs the hold that the later capture costs at FF (36 hold cells at the ECO stage).
+The exception bounded ``core_rst_n`` to ``rp_ack`` in shift mode, a path that the registered ``rp_ack`` no longer has, so it was removed.
+On the rebuilt top, ``signoff run ... --only parasitics,slack,clocks,exceptions,constrained,sdc,electrical`` passed every item in both grades (setup +74.4 ps at 889 ps and +18.4 ps at 833 ps, hold +5.1 ps), and flat timing and the clock tree passed (table above).
 
 Not done here: a mutant run aimed at the three mends (the sign-off's mutant check draws its own 30 mutants), and other seeds in the sign-off's bench, which runs seed 1.
