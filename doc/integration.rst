@@ -398,15 +398,15 @@ A trunk of ``BUFx12f_ASAP7_75t_L`` buffers climbs the middle of the spine on M7 
 Each slice builds its own tree behind its clock pin.
 The spine's registers hang on a branch that leaves the trunk at the midpoint through one more ``BUFx12f_ASAP7_75t_L``, which brings them onto the arrival of the slices' registers, so that the top alone and the block timed flat count the port budgets from the same time.
 The registers that take the control-plane pins straight in, the install port's two entries and ``fence_hold`` (289 registers), hang on a south capture branch of their own.
-It leaves the trunk at ``clock_trunk_2``, 224 um up the spine, through six ``BUFx4_ASAP7_75t_L``.
+It leaves the trunk at ``clock_trunk_2``, 224 um up the spine, through seven ``BUFx4_ASAP7_75t_L``.
 With sign-off's derates it lands before the budgets' reference at SS but after it at FF, so the install port's data inputs still carry hold cells, which the layout's ECO stage trades to faster masters as far as setup allows (Gongga-MCL slice physical design, sections South capture branch and ECO stage).
-With three cells the branch stood 125 ps before the slices' latest registers at SS, over the skew limit, and with five it took the clock 53.3 ps before the mean at SS, over sign-off's port-register window of 5% of the period (run top-833-6).
+With three cells the branch stood 125 ps before the slices' latest registers at SS, over the skew limit, and with five it took the clock 53.3 ps before the mean at SS, over sign-off's port-register window of 5% of the period (run top-833-6). Six cells served release 1.2, but revision D's station registers moved the spine's mean later and left the entries 50.2 ps before it at SS, so revision D takes seven (runs make-signoff-7 and rev-d-1).
 ``reg_clk`` (4.0 ns in both grades) also enters at the south end, has its own small tree, and is asynchronous to ``core_clk``.
 
 The arrivals below include the ``BUFx4_ASAP7_75t_L`` that the constraints put in front of the clock pin and the 5% late derate (``make check-clock-tree``, over every flop and SRAM clock pin on ``core_clk``, spare flops included, one corner a session).
 They do not depend on the period, and the check gives the same figures at 889 ps and 833 ps.
 
-.. list-table:: Clock arrival from the ``core_clk`` pin, ``make check-clock-tree``, run rev-d-1
+.. list-table:: Clock arrival from the ``core_clk`` pin, ``make check-clock-tree``, run make-signoff-7
    :header-rows: 1
 
    * - Sinks
@@ -415,36 +415,36 @@ They do not depend on the period, and the check gives the same figures at 889 ps
      - FF, earliest to latest (ps)
    * - Spine registers
      - 5,104
-     - 429.5 to 491.7
-     - 261.7 to 302.7
+     - 459.9 to 491.6
+     - 280.2 to 304.6
    * - Slices 0 and 1 (pair 0)
      - 9,788
-     - 433.9 to 465.1
-     - 282.4 to 309.4
+     - 432.5 to 463.7
+     - 281.7 to 308.6
    * - Slices 2 and 3 (pair 1)
      - 9,788
-     - 433.2 to 464.5
-     - 281.8 to 308.8
+     - 432.7 to 464.0
+     - 281.9 to 308.9
    * - Slices 4 and 5 (pair 2)
      - 9,788
-     - 432.7 to 464.0
-     - 281.3 to 308.3
+     - 427.1 to 458.6
+     - 277.3 to 304.5
    * - Slices 6 and 7 (pair 3)
      - 9,788
-     - 432.3 to 463.5
-     - 281.0 to 307.9
+     - 427.9 to 459.1
+     - 278.1 to 305.1
    * - Insertion delay, all 44,256 sinks with the 104 SRAMs (limit 595 ps)
      -
-     - 491.7
-     - 309.4
+     - 491.6
+     - 308.9
    * - Skew, all sinks (limit 100 ps)
      -
-     - 62.2
-     - 47.6
+     - 64.5
+     - 31.6
 
-The 672 station registers of revision D moved the spine's latest register from 475.4 to 491.7 ps at SS and the skew at FF from 27.6 to 47.6 ps (release 1.2, run make-signoff-6).
+The 672 station registers of revision D moved the spine's latest register from 475.4 to 491.6 ps at SS, and the skew is 64.5 ps at SS and 31.6 ps at FF against 54.0 and 27.6 ps in release 1.2 (run make-signoff-6).
 In release 1.1 the insertion delay was 480.3 ps at SS and 318.5 ps at FF, with skew 44.5 and 51.3 ps (run make-signoff-4).
-The mean arrival of ``reg_clk`` in the table below stands 19.6 ps earlier at SS than in release 1.2 (104.6 ps, run make-signoff-6) and 22.1 ps later than in release 1.1 (62.9 ps, run make-signoff-3). The tree builder sets it from the register port's flop places (Gongga-MCL slice physical design, section Register port clock).
+The mean arrival of ``reg_clk`` in the table below stands 19.7 ps earlier at SS than in release 1.2 (104.6 ps, run make-signoff-6) and 22.0 ps later than in release 1.1 (62.9 ps, run make-signoff-3). The tree builder sets it from the register port's flop places (Gongga-MCL slice physical design, section Register port clock).
 
 The port budgets count from the mean clock arrival at the block's registers, which the sign-off measures on the registers of the spine.
 The hand-off constraints count them from the register clock pin nearest that mean instead (section Views and corners).
@@ -457,17 +457,17 @@ The hand-off constraints count them from the register clock pin nearest that mea
      - FF (ps)
      - Reference pin of the hand-off
    * - ``core_clk``
-     - 441.3
-     - 270.3
-     - ``u_station3.g_buffer[1].word_q[50]$_DFFE_PP_/CLK``
+     - 443.0
+     - 272.5
+     - ``u_station3.slice_ins_word[134]$_DFF_P_/CLK``
    * - ``reg_clk``
-     - 85.0
-     - 50.3
-     - ``spare_20_flop_1/CLK``
+     - 84.9
+     - 50.2
+     - ``u_reg_port.u_core_live_sync.data_out$_SDFF_PP0_/CLK``
 
 The chip's clock root also drives the eight packet pipes that face the lookup ports, so the pipes' registers must be clocked at the block's mean arrival above for the budgets to hold as signed off.
 A pipe whose registers are clocked earlier than that by some delay loses that delay in setup on the block's outputs and in hold on the block's inputs, and a pipe clocked later loses it in setup on the inputs and in hold on the outputs.
-On revision D's layout the slices' own registers are clocked up to 24 ps later than that mean at SS (465.1 ps against 441.3 ps), and the spine's latest register 50 ps later (491.7 ps), by the clock tree of run rev-d-1 against the mean of run make-signoff-7. In release 1.2 the offsets were 19 and 45 ps (run make-signoff-6).
+On revision D's layout the slices' own registers are clocked up to 21 ps later than that mean at SS (464.0 ps against 443.0 ps), and the spine's latest register 49 ps later (491.6 ps) (run make-signoff-7). In release 1.2 the offsets were 19 and 45 ps (run make-signoff-6).
 Each slice closes the hold of its lookup and scan inputs inside itself against that offset (Gongga-MCL slice physical design, sections Slice input hold and Slice outer-edge window).
 The top adds nothing there beyond its port buffer, which the slice's minimum input delays already count, because the strip buffers are held as placed and no repair pads them.
 A pipe clocked earlier than the mean arrival therefore takes the difference straight off that hold margin.
@@ -478,7 +478,7 @@ Resets
 Both resets are active low, asserted asynchronously and released through two-stage synchronizers.
 Each slice and the spine synchronize ``core_rst_n`` themselves, so the raw reset is the only reset net that crosses the top.
 It climbs the spine beside the clock trunk through one ``BUFx4_ASAP7_75t_L`` a pair (``core_rst_pair0`` to ``core_rst_pair3``, driving the nets ``core_rst_n_pair0`` to ``core_rst_n_pair3``), which is built before the first placement and kept from the repairs.
-Timed flat at 833 ps, the raw reset reaches slice 7's synchronizer, the farthest, with 61.4 ps to spare at SS (``make check-flat-timing``, run rev-d-1), against 107.0 ps in release 1.2 (run make-signoff-6).
+Timed flat at 833 ps, the raw reset reaches slice 7's synchronizer, the farthest, with 66.8 ps to spare at SS (``make check-flat-timing``, run make-signoff-7), against 107.0 ps in release 1.2 (run make-signoff-6).
 ``test_mode`` bypasses every synchronizer, and must be low in functional operation.
 What each reset does at the ports is given in the interface document (Gongga-MCL interface, section Resets), and the table below sums it up for the chip.
 
@@ -595,9 +595,9 @@ The worst setup and hold are those of the sign-off's slack check in each grade, 
      - 1.2 GHz (833 ps)
      - Run
    * - Revision D, flat timing of both levels (``make check-flat-timing``)
-     - +68.6 ps; hold +6.5 ps at SS and +8.6 ps at FF
-     - +12.6 ps; hold +6.5 ps at SS and +8.6 ps at FF
-     - rev-d-1
+     - +68.6 ps; hold +9.2 ps at SS and +5.5 ps at FF
+     - +12.6 ps; hold +9.2 ps at SS and +5.5 ps at FF
+     - make-signoff-7
    * - Release 1.2, sign-off's slack check
      - +79.1 ps, ``u_merge_table.entry_live[5]`` into the enable of entry 12's clock gate; hold +3.0 ps at FF, ``scan_in_sp[11]`` into ``spare_05_flop_1``
      - +23.1 ps on the same path; hold +3.0 ps at FF on the same path
@@ -814,7 +814,7 @@ Scan
 The block has 144 scan chains, none longer than 400 flops.
 The shift mode runs at 10 ns in both grades, so scan does not depend on the grade.
 
-.. list-table:: Scan chains with the spare flops, ``make check-scan``, run rev-d-1
+.. list-table:: Scan chains with the spare flops, ``make check-scan``, run make-signoff-7
    :header-rows: 1
 
    * - Ports
@@ -1101,7 +1101,7 @@ The drop and power of each level are in section Supply.
 In release 1.1 (run make-signoff-4) all four configurations also ended SIGNOFF PASS under the release bars, ``gongga_mcl_1200`` with setup +11.4 ps at SS and hold +8.0 ps at FF.
 
 ``make check-bus-plan`` checks the spine's bus plan against the flat timing of both levels at both periods (Gongga-MCL spine bus plan).
-On revision D's layout its least setup slack is +81.4 ps at 889 ps and +25.4 ps at 833 ps, on the request queue into the ``cp_req`` port, and its least hold slack +10.9 ps, on the install bus into pair 0's tap (run rev-d-1).
+On revision D's layout its least setup slack is +91.2 ps at 889 ps and +35.2 ps at 833 ps, on the request queue into the ``cp_req`` port, and its least hold slack +10.5 ps, on the install trunk into the install engine (run make-signoff-7).
 Release 1.2 gave +86.2 ps and +30.2 ps on the same path, and +9.7 ps of hold on the replies of pair 1 into station 1 (run make-signoff-6).
 
 Known limitations
@@ -1110,10 +1110,10 @@ Known limitations
 The layout of the top leaves these points:
 
 * The top's 1.2 GHz setup rests on the ECO stage, which trades the hold cells of the install port's data inputs into faster masters and puts one hold cell at each endpoint left under 8 ps of hold after the detailed route. The south capture branch still lands after the port budgets' reference at FF, so these inputs need hold cells (Gongga-MCL slice physical design, sections South capture branch and ECO stage).
-* Flat timing counts the install port's budgets from the mean arrival of both levels' registers, about 26 ps earlier at SS than the spine's own, so hold at SS on the south captures is closed by the ECO stage in the top's own timing with 31 ps of margin (one hold cell in revision D, at ``u_ingress.fence_hold``).
+* Flat timing counts the install port's budgets from the mean arrival of both levels' registers, about 26 ps earlier at SS than the spine's own, so hold at SS on the south captures is closed by the ECO stage in the top's own timing with 31 ps of margin (one hold cell on revision D's first layout, at ``u_ingress.fence_hold``, and none once the branch took its seventh cell).
 * The flow's extraction is scaled to sign-off's total capacitance, but reads the spine's clock trunk lighter than sign-off does, so the flow's setup on the south end's paths can be up to 15 ps better than sign-off's (section Extraction against sign-off of the physical design).
 * The spare groups leave 3.0% of the slice's logic cells and 8.2% of the spine's over 25 um from a group in a straight line (section Spare cells and revision). No metal-only fix has been made from revision D's spares.
-* Hold is thin. The slice signs off with +13.7 ps at FF in both grades, on ``lkp_req_handle[14]`` (run make-signoff-7), flat timing gives the block +6.5 ps at SS and +8.6 ps at FF (run rev-d-1), and release 1.2's top signed off with +3.0 ps at FF, on ``scan_in_sp[11]`` into a spare flop (run make-signoff-6).
+* Hold is thin. The slice signs off with +13.7 ps at FF in both grades, on ``lkp_req_handle[14]`` (run make-signoff-7), flat timing gives the block +9.2 ps at SS and +5.5 ps at FF (run make-signoff-7), and release 1.2's top signed off with +3.0 ps at FF, on ``scan_in_sp[11]`` into a spare flop (run make-signoff-6).
 * The DRC deck checks a sample of each die's windows (55 of the slice's 272 in run make-signoff-7, and 510 of the top's 2,546 in run make-signoff-6), and the rest is held only to the router's rules.
 * The east slices take no supply halo, and the spine's straps keep clear of them by their own pattern, which no check holds to a distance (Gongga-MCL slice physical design, section Port strips).
 * The hand-off constraints name one reference pin for each budget that counts from the mean arrival, while sign-off resolves each corner alone (section Views and corners).
@@ -1124,7 +1124,7 @@ The verification leaves these points (Gongga-MCL verification, sections Results,
 * The floorplan scripts replace the reset synchronizers' bypass gate with one of the same function but without the term that kept the reset with ``test_mode`` unknown, so a netlist simulation must drive ``test_mode``.
 * The slice mutant in the search for the highest free list slot (``group_highest``) is caught by the testbench's ``list_walk`` on the revision B base. The merge table counters' saturation at 2^32 - 1 is checked only on the RTL with a forced preset, never on a netlist.
 * The saturation of ``STALE_RELEASES`` at 65535 is never reached, and the testbench stops at 8,200 releases.
-* In the four-state simulator every bench run passed with seed 1 at both periods, but only ``reg_reset``, ``core_reset+counter_zero+freeze_reset``, ``hosts`` and ``queue_expiry+freeze_write+queue_hold`` also ran with seeds 2 to 5, so ``miss_burst`` rests on seed 1 there (run rev-d-1).
+* The sign-off's bench runs seed 1 only. In the four-state simulator the new tests and the reset runs also passed with seeds 2 to 9 (run rev-d-1).
 * The slice's sign-off runs release 1.2's twelve bench runs, because its design description does not list ``miss_burst``, ``queue_hold`` or the freeze tests. Only the top's sign-off runs them.
 * The register port bench makes only the splits of the flip-flops that sample the core reset at the two edges it names, and of ``core_live``'s first stage, not of every flip-flop.
 * The bench's allocation check takes the latest table edge over all candidate misses of an address, so it can miss a premature reuse while several misses of one address are pending. It also allows up to 40 edges between the port transfer and the freeing of a held entry, and does not pin the exact delay.
