@@ -186,8 +186,24 @@ Area is the utilization of the core (standard cells, taps and SRAMs) and the sta
      - not recorded
      - 0 DRC markers in 55 windows
      - 53.04% at the floorplan, 55.53% final
+   * - rev-d-1 (slice)
+     - revision D: four miss credits, the rest of release 1.2's slice; 833 ps, final, flow's figures
+     - 0 (+12.6)
+     - 0
+     - +9.9
+     - not recorded
+     - 0 router violations
+     - 53.04% at the floorplan, 55.53% final
+   * - make-signoff-7 (slice)
+     - revision D rebuilt from a clean clone of commit 49fec18 with ``--record``; SIGNOFF PASS in both grades (27 checks each), setup +70.2 / +14.2 at 889 / 833 ps
+     - 0 (+14.2)
+     - 0
+     - +13.7
+     - not recorded
+     - 0 DRC markers in 55 windows
+     - 53.04% at the floorplan, 55.53% final
 
-``signoff.csv`` holds, for the slice in each grade, the size, placement, routing, slack and exception figures of the release 1.2 layout, written by ``--record`` with ``--only`` on the build of run make-signoff-6, and the bench and power figures of run make-signoff-3 and release 1.1, which run make-signoff-6 met within 2%.
+``signoff.csv`` holds, for the slice in each grade, every figure of revision D's layout as run make-signoff-7 recorded it with ``--record``.
 Run make-signoff-1 rebuilt the slice of run slice-route-4 from a clean checkout of commit 6cb157f and repeated its figures.
 
 Top runs

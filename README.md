@@ -5,48 +5,53 @@ Eight lookup slices, one hardened partition (`mcl_slice`) placed eight times in 
 Each slice walks a stride-4 tree bitmap trie in its own copy of the map cache (13 SRAMs) and answers one lookup per cycle.
 Misses are folded by resolution prefix in the merge table, sent to the control plane, and repeated in their slice when the control plane releases them.
 
-![Routed top of release 1.2 (run spare-4, rebuilt exactly by run make-signoff-6): the eight slices with their SRAMs in four mirrored pairs, the spine's cells coloured by unit and its spare groups ringed](doc/images/gongga_mcl.png)
+![Routed top of revision D (run make-signoff-7, commit c4efc21): the eight slices with their SRAMs in four mirrored pairs, the spine's cells coloured by unit and its spare groups ringed](doc/images/gongga_mcl.png)
 
 The design is described in `doc/`: the specification (`specification.rst`), the interface seen at the ports and registers (`interface.rst`), the review table (`design_review.rst`), the protocol models (`models.rst`), the verification plan and results (`verification.rst`), the physical plan (`physical.rst`), the bus plan (`bus_plan.rst`, generated) and the notes for placing the block in the chip (`integration.rst`).
 Runs that decided something are recorded in `runs/`.
 
 ## Status
 
-Main is release 1.2, the revision B base (section Releases): the same outlines, pins, floorplan and budgets as release 1.1, with spare cells in both levels, a revision byte that metal alone can change, three merge table counters, and a base digest for later metal-only fixes (Gongga-MCL specification, section RTL freeze; Gongga-MCL slice physical design, sections Spare cells and revision cells, Extraction against sign-off and Base digest).
-Run make-signoff-6 rebuilt commit 39ea0a9 from a clean clone and signed all four configurations off under the release bars: SIGNOFF PASS for `mcl_slice` and `mcl_slice_1200` on 29 checks each and for `gongga_mcl` and `gongga_mcl_1200` on 30 each, every record check at 22 of 22 figures, and all 12 own checks and the hand-off steps passed.
+Main is revision D (release 1.4, section Releases): release 1.2's design with revision C's `CONTROL.freeze` carried in the RTL, `ID` 0x4D434C04, and three faults at the ports mended (Gongga-MCL specification, section Revision D; Gongga-MCL design review, D1 to D3).
+Both levels were laid out again with release 1.2's flow and one more step of the top's ECO stage (run rev-d-1), on release 1.2's outlines, pins, floorplan and budgets.
+Run make-signoff-7 rebuilt revision D from a clean clone and signed it off with `--record`: SIGNOFF PASS for `mcl_slice` and `mcl_slice_1200` on 27 checks each (commit 49fec18) and for `gongga_mcl` on 28 (commit c4efc21, after the top's first sign-off had failed on the south capture branch's clock and one stale reset bound, both mended in run rev-d-1), and all 13 own checks and the hand-off steps passed.
+The whole sign-off of `gongga_mcl_1200` had not ended when this commit was made. On the same layout its `--only` run of parasitics, slack, clocks, exceptions, constraints, SDC and electrical checks passed every item (setup +18.4 ps, hold +5.1 ps, run rev-d-1), but its bench, gate-level bench, drop and power at 833 ps are not reported, so the 1.2 GHz grade of revision D is not signed off.
 The Targets table gives the figures of that run.
 All timing, power and drop figures rest on the SRAMs' typical-only Liberty views and are estimates.
 
 The RTL was frozen as of commit ef9f912 for releases 1.0 and 1.1, with a die of 379.89 x 669.33 um (254,272 um2, 1.76 : 1) and a slice of 169.94 x 159.84 um; both outlines stand as goals of the sign-off.
-Release 1.2 changes the RTL only by the counters, the revision byte and the slice's list tables past their last row.
 The flow builds both levels at 833 ps, and the same GDS is signed off at each level in both grades: by `mcl_slice` and `gongga_mcl` at 889 ps and by `mcl_slice_1200` and `gongga_mcl_1200` at 833 ps.
 
-What release 1.2 brought:
+What revision D brought:
 
-* RTL and bench: `FULL_REPLIES`, `FULL_CYCLES` and `MERGE_PEAK` at 0x24 to 0x2C and `ID` 0x4D434C02, with no latency changed (hit 20, install 5, merge 6 cycles); the slice's list tables read zero past their last row, so the slice's equivalence proof holds with unknowns taken strictly. The slice mutant `group_highest` is caught by the new `list_walk`.
-* Layout: 16 spare groups in the slice (288 cells, 2.1%) and 20 along the spine with a `reg_clk` pair (363 cells, 2.0%), spare flops on the chains and on ungated leaves, revision tie cells in pairs beside the register file, and `base/` with the digest of both levels' base layers, which the release build matched in every cell and layer (`make check-base`). Every pin of both levels stands where release 1.1 put it (a frozen pin table).
-* The flow's extraction is scaled to sign-off's total capacitance (0.9324 in the slice, 0.9429 in the top; run extraction-cal-1), and the ECO stage's target and floor follow from its residual.
-* The top's worst path of release 1.1 (`cp_ins_data[35]` into `u_ingress.entry0[35]`, +11.4 ps at 833 ps) came from two to five hold cells on most install port inputs; the ECO stage now trades them into faster masters (run top-833-8). The slice's outer inputs take the 2.9 ps that the top still found against them (424 ps).
-* The record of the main figures (`runs/signoff.csv`) was renewed on the release build before the release run, for size, placement, routing, slack and exception figures; the bench and power rows kept release 1.1's figures, which the release run met within 2%.
+* A slice alone now sends a miss in every cycle: four miss channel credits and four pair station places per slice cover the four-cycle credit loop, where two gave two misses every four cycles, so a burst came back late by up to six edges and filled the pending queue (test `miss_burst`).
+* A request word counts as gone one cycle after the control plane takes it at `cp_req_*`, not when it enters the port's two slots, so an entry stays draining until then, no merge id is queued twice, at most 16 words wait, and the scan issues no slot while a notice waits at the port (test `queue_hold`). `MERGE_STATUS` bits 13:8 follow a transfer by one cycle.
+* The register port decides on one clocked view of the core reset on each side, and `rp_ack` leaves a `reg_clk` register, so a core reset that begins at a handshake edge can no longer hang the port or answer an access with the data of the one before (`make reg-port-bench`, with its failing twin on the old logic). `rp_ack` is held low from the first `reg_clk` edge after a core reset begins.
+* `CONTROL.freeze` (bit 1) stops `FULL_REPLIES`, `FULL_CYCLES` and `MERGE_PEAK` at one common core edge (Gongga-MCL interface, section Freeze). Its tests are now part of the bench's twelve runs, and `make freeze-bad` shows `freeze_peak` failing on a `MERGE_PEAK` gated one edge late.
+* No latency changed (hit 20, install 5, merge 6 cycles). The spine grows from 16,991 to 20,247 cells in synthesis alone (672 station registers), the slice by one credit bit.
+* Flat timing found the FENCE decode into `u_ingress.fence_hold` 2.2 ps short of hold at SS, because flat timing refers the install port's budgets to a mean clock arrival about 26 ps earlier than the top alone. The top's ECO stage now gives each south capture of the install port under 31 ps of hold at SS one hold cell (run rev-d-1).
+* The base digests in `base/` are revision D's, for later metal-only fixes.
 
 Still open:
 
-* Hold at FF is thin: +3.6 ps in the slice on `lkp_req_handle[0]` and +3.0 ps at the top on a spare flop's scan input, in both grades (run make-signoff-6).
+* The whole sign-off of `gongga_mcl_1200` on revision D, and with it `runs/signoff.csv`'s rows for that configuration, which still hold release 1.2's figures.
+* `make signoff` with `--release` has not run on revision D. Run make-signoff-7 signed it off with `--record`, which renewed `runs/signoff.csv` and therefore judged no figure against the record.
+* The slice's setup at 833 ps is +14.2 ps, against +39.8 ps in release 1.2, on a level 2 node SRAM's read into its node word, and hold at FF is thin at both levels (+13.7 ps in the slice and +5.1 ps at the top on `cp_ins_data[89]`, run make-signoff-7).
+* The slice's configurations run release 1.2's twelve bench runs (`designs/mcl_slice*.json`), without the freeze tests, `miss_burst` and `queue_hold`, which the top's configurations run on the same RTL. Aligning them changes the slice's design descriptions and needs the slice's sign-off again.
+* The spine synthesizes to 20,247 cells alone, 27% over the requirements' estimate of 16,000 (limit 32,000), because of the station places. `MERGE_ENTRIES` stays 15.
+* CI took 38 minutes on this machine beside a sign-off run, over the aim of 20 minutes, mostly for the sign-off's bench compile.
+* `cp_req_valid`, `cp_ins_ready` and `lkp{p}_req_ready` still fall asynchronously when a core reset begins, so a receiver that samples one of them in several flip-flops can split inside itself. The interface drops the transfers of that cycle, and the engine is not affected.
 * The merge table counters reach 2^32 - 1 only in `make counter-preset` (the RTL with a forced preset), not in any sign-off run, so the counters' saturating arms are not covered in sign-off.
 * The south capture branch still lands after the port budgets' reference at FF, so the install port's inputs need hold cells, which the ECO stage trades afterwards. An earlier tap was not tried.
-* The spare groups leave 1.5% of the slice's logic cells and 10.6% of the spine's over 25 um from a group in a straight line (the farthest 47.6 and 39.7 um), and no metal-only fix has yet been made from them.
 * The flow's extraction reads the spine's clock trunk lighter than sign-off does, so the flow's setup on the south end's paths can be up to 15 ps better than sign-off's.
 
-Revision C (release 1.3, `CONTROL.freeze` and `ID` 0x4D434C03) is built as a metal-only ECO on release 1.2 (`make rev-c`; Gongga-MCL slice physical design, section Metal-only ECO; eco/rev_c/README.rst) and is not yet signed off.
-Its patch takes 26 spare cells and moves 82 pins, no cell is added, removed, moved or resized, and the mask listing finds only M1 to M4 and V1 to V3 changed (run rev-c-eco-1).
-Its whole sign-off at 833 ps on a copy of run make-signoff-6's build passed 29 checks, among them slack (setup +15.7 ps, hold +2.2 ps), frozen, equivalence against the patched RTL, gate-level bench, coverage, mutants, drop and DRC, and failed two: `levels`, because the slice's GDS in the views had been written again since its own sign-off judged it, and `record`, because `runs/signoff.csv` has no rows of revision C yet.
-Still open for release 1.3: the record rows of revision C, its sign-off at 889 ps, and `make signoff` with `--release` on all six configurations from a clean clone.
+Revision C, a metal-only ECO that added `CONTROL.freeze` to release 1.2 from spare cells (`ID` 0x4D434C03, run rev-c-eco-1), was built but never signed off and is not released. Its patches, scripts and configurations stay in the tree outside the build and CI and build at commit 75a880c (eco/rev_c/README.rst).
 
 Listed weaknesses and what is not checked are in the verification document (Gongga-MCL verification, sections Known misses and Not checked), and the integration notes give a line on each for the chip team.
 
 ## Targets
 
-Figures of release 1.2, run make-signoff-6 (a clean clone of commit 39ea0a9, every sign-off under the release bars), unless a row names another run.
+Figures of revision D, run make-signoff-7 (a clean clone, sign-off with `--record`), unless a row names another run.
 All timing, power and drop figures rest on the SRAMs' typical-only Liberty views and are estimates.
 
 | Target | Limit | 1.125 GHz (889 ps) | 1.2 GHz (833 ps) | Source |
@@ -54,29 +59,29 @@ All timing, power and drop figures rest on the SRAMs' typical-only Liberty views
 | Lookups per cycle, all eight pipes | 8 | 8.00 | 8.00 | testbench `workload`, sign-off bench goals |
 | Hit latency, equal in every slice | 22 cycles, spread 0 | 20, spread 0 | 20, spread 0 | testbench `workload` |
 | Install word accepted to written, same cycle everywhere | 6 cycles, skew 0 | 5, skew 0 | 5, skew 0 | testbench `latency` |
-| Miss to merge id, farthest pair | 7 cycles | 6 (7 for the second slice of a pair when both miss together, and for a miss of slice 0 or 1 that leaves the pipeline at the edge after a scan slot) | the same | testbench `latency` |
-| Slice setup at SS, 5% OCV | 0 ps | +95.8 ps | +39.8 ps (`u_node7.u_ram/rd_out[2]` into `u_leaf.word[2]`) | sign-off |
-| Slice hold at FF | 0 ps | +3.6 ps | +3.6 ps (`lkp_req_handle[0]` into `u_input.stage_key[0]`) | sign-off |
-| Top setup at SS (slices by their Liberty) | 0 ps | +79.1 ps | +23.1 ps (`u_merge_table.entry_live[5]` into entry 12's clock gate enable) | sign-off |
-| Top hold at FF | 0 ps | +3.0 ps | +3.0 ps (`scan_in_sp[11]` into `spare_05_flop_1`) | sign-off |
-| Flat timing, both levels, extracted, func and shift | 0 ps | setup +74.2 ps (SS), hold +7.0 ps (SS), +8.2 ps (FF) | setup +18.2 ps (SS), hold +7.0 ps (SS), +8.2 ps (FF) | `make check-flat-timing` |
-| Clock insertion delay, every flop and SRAM, spare flops included | 595 ps | 475.4 ps (SS), 300.2 ps (FF), 43,550 sinks | the same | `make check-clock-tree` |
-| Clock skew | 100 ps | 54.0 ps (SS), 27.6 ps (FF) | the same | `make check-clock-tree` |
+| Miss to merge id, farthest pair | 7 cycles | 6, also for a slice missing in every cycle; 7 for the later of two misses of one pair at one edge, and for a miss of slice 0 or 1 that leaves the pipeline at the edge after a scan slot | the same | testbench `latency`, `miss_burst` |
+| Slice setup at SS, 5% OCV | 0 ps | +70.2 ps | +14.2 ps (`u_node2.u_ram/rd_out[9]` into a level 2 node word) | sign-off |
+| Slice hold at FF | 0 ps | +13.7 ps | +13.7 ps (`lkp_req_handle[14]` into `u_input.stage_key[14]`) | sign-off |
+| Top setup at SS (slices by their Liberty) | 0 ps | +74.4 ps (`scan_in_s5[15]` into `u_slice5/scan_in[15]`) | +18.4 ps on the same path (`--only` run on the same layout, run rev-d-1) | sign-off |
+| Top hold at FF | 0 ps | +5.1 ps (`cp_ins_data[89]` into `u_ingress.entry0[89]`) | +5.1 ps on the same path (the same `--only` run) | sign-off |
+| Flat timing, both levels, extracted, func and shift | 0 ps | setup +68.6 ps (SS), hold +9.2 ps (SS), +5.5 ps (FF) | setup +12.6 ps (SS), hold +9.2 ps (SS), +5.5 ps (FF) | `make check-flat-timing` |
+| Clock insertion delay, every flop and SRAM, spare flops included | 595 ps | 491.6 ps (SS), 308.9 ps (FF), 44,256 sinks | the same | `make check-clock-tree` |
+| Clock skew | 100 ps | 64.5 ps (SS), 31.6 ps (FF) | the same | `make check-clock-tree` |
 | Slice utilization at the floorplan | 53% | 53.04% | the same layout | `make check-utilization` |
 | Channels between partitions | 10 um | 9.984 um | the same | `make check-channels` |
-| SLVT share | 32% | 5.5% (slice), 16.6% (top) | the same | `make check-slvt` |
-| Static IR drop, slice | 1.0% (889), 0.8% (833) | 0.630% (VDD), 0.503% (VSS) | 0.670% (VDD), 0.536% (VSS) | sign-off |
-| Static IR drop, top, fed at bumps 50 um apart per rail | 2.0% (889), 2.2% (833) | 1.85% (VDD), 1.26% (VSS); 2.48% on VDD with the slice's, against 3% | 1.93% (VDD), 1.31% (VSS); 2.60% on VDD with the slice's, against 3% | sign-off |
-| Power at the workload, slice / top | | 49.6 mW / 401.5 mW | 51.6 mW / 417.7 mW | sign-off |
-| Least bus-station slack, flat | 0 ps | setup +86.2 ps, hold +9.7 ps | setup +30.2 ps, hold +9.7 ps | `make check-bus-plan` |
-| Scan chains | 400 flops | 305 (slice), 294 (spine), 0 mismatches | the same | `make check-scan` |
-| Mutants caught | 85% | 96.7% (slice), 93.3% (top) | the same | sign-off function checks |
-| Slice cells | 14,000 planned (the requirements' estimate of 22,000 replaced, Gongga-MCL specification, section Levels) | 13,883 (limit 28,000) | the same | sign-off size check |
-| Spine cells at `MERGE_ENTRIES` = 15 | 16,000 (estimate) | 17,018 synthesized (limit 32,000) | the same | sign-off size check |
-| Spare cells | about 2% a level | 288 in the slice (2.1%), 363 in the spine (2.0%) | the same | `make check-spares` |
+| SLVT share | 32% | 8.5% (slice), 11.3% (top) | the same | `make check-slvt` |
+| Static IR drop, slice | 1.0% (889), 0.8% (833) | 0.671% (VDD), 0.638% (VSS) | 0.715% (VDD), 0.681% (VSS) | sign-off |
+| Static IR drop, top, fed at bumps 50 um apart per rail | 2.0% (889), 2.2% (833) | 1.85% (VDD), 1.26% (VSS); 2.52% on VDD with the slice's, against 3% | not measured (see Status) | sign-off |
+| Power at the workload, slice / top | | 49.5 mW / 401.1 mW | 51.5 mW / not measured | sign-off |
+| Least bus-station slack, flat | 0 ps | setup +91.2 ps, hold +10.5 ps | setup +35.2 ps, hold +10.5 ps | `make check-bus-plan` |
+| Scan chains | 400 flops | 305 (slice), 340 (spine), 0 mismatches | the same | `make check-scan` |
+| Mutants caught | 85% | 96.7% (slice), 93.3% (top, 95% in control logic) | the same | sign-off function checks |
+| Slice cells | 14,000 planned (the requirements' estimate of 22,000 replaced, Gongga-MCL specification, section Levels) | 13,930 (limit 28,000) | the same | sign-off size check |
+| Spine cells at `MERGE_ENTRIES` = 15 | 16,000 (estimate) | 20,820 synthesized (limit 32,000) | the same | sign-off size check |
+| Spare cells | about 2% a level | 288 in the slice (2.1%), 363 in the spine (1.8% of its synthesis) | the same | `make check-spares` |
 | Die | about 1.8 : 1, frozen at RTL freeze | 379.89 x 669.33 um (1.76 : 1), slice 169.94 x 159.84 um | the same | sign-off die-area goals |
 
-In release 1.1 (run make-signoff-4) the top's setup at 833 ps was +11.4 ps and its hold +8.0 ps, the slice's hold +11.9 ps, and the drop on VDD 2.72% with both levels added.
+In release 1.2 (run make-signoff-6) the top's setup was +79.1 ps at 889 ps and +23.1 ps at 833 ps with +3.0 ps of hold, the slice's +95.8 and +39.8 ps with +3.6 ps of hold, and flat timing gave +18.2 ps at 833 ps.
 
 ## Releases
 
@@ -90,7 +95,15 @@ Releases are named by their commits.
 Release 1.2, the revision B base, is commit 39ea0a9 for its design, constraints, flow, base digests and record, with the run record and documents of the commit that names it here.
 Run make-signoff-6 rebuilt commit 39ea0a9 from a clean checkout, matched both levels' base against the committed digests, and signed all four configurations off under the release bars (`--release`): SIGNOFF PASS for `mcl_slice` and `mcl_slice_1200` (29 checks each) and for `gongga_mcl` and `gongga_mcl_1200` (30 checks each), each with its record check at 22 of 22 figures, and every own check of `make signoff` passed (21 passed, 0 failed) (runs/make-signoff-6.rst).
 The hand-off views of both levels, with SDCs for each grade and mode, are those that `make handoff` writes from that commit (section Building and testing), and the integration notes' tables come from that run.
-A metal-only fix on this release starts from a rebuild of commit 39ea0a9, which `make check-base` must find equal to `base/`.
+A metal-only fix on this release starts from a rebuild of commit 39ea0a9, which `make check-base` at commit 75a880c must find equal to that commit's `base/`.
+
+### Release 1.3 and revision C
+
+Release 1.3 was planned as revision C, a metal-only ECO on release 1.2 (commit 75a880c, run rev-c-eco-1). It was not signed off and is not released, and revision D takes its change into the RTL.
+
+### Release 1.4
+
+Release 1.4, revision D, is not yet released: its layout is that of commit c4efc21, signed off at 1.125 GHz at both levels and at 1.2 GHz in the slice by run make-signoff-7 with `--record`, while the top's whole sign-off at 1.2 GHz and the release run (`--release`) from a clean clone are still to run (section Status).
 
 ## Building and testing
 
@@ -98,9 +111,9 @@ The test command, which CI runs on every landing, is
 
     make ci
 
-It runs the sign-off command's lock, design, bench, coverage and mutant checks at 1.125 GHz and its lock, design and bench checks at 1.2 GHz, checks that the 1.2 GHz design descriptions follow the 1.125 GHz ones (`make design-grades` writes them), the four-state check of the control outputs after reset (and its failure on a bad input), synthesizes and places the slice, proves the placed netlist equal to the RTL, holds it to the floorplan and scan targets, and runs the sign-off command's early checks on both levels. A clean clone of commit 9c0b5b6 with an empty HOME passed 14 of 14 steps; the later commits change only documents and the record `runs/signoff.csv`, which CI does not read.
+It runs the sign-off command's lock, design, bench, coverage and mutant checks at 1.125 GHz and its lock, design and bench checks at 1.2 GHz, checks that the 1.2 GHz design descriptions follow the 1.125 GHz ones (`make design-grades` writes them), the four-state check of the control outputs after reset, the register port bench and the freeze boundary test (each with its failure on a bad input), synthesizes and places the slice, proves the placed netlist equal to the RTL, holds it to the floorplan and scan targets, and runs the sign-off command's early checks on both levels. A clean clone of commit 0618bd9 with an empty HOME passed all 17 steps in 38 minutes, beside a sign-off run on the same machine; the later commits change only documents and the record `runs/signoff.csv`, which CI does not read.
 
-`make signoff` rebuilds the slice and the top from the checkout to GDS, signs off the slice in both grades and then the top in both grades, builds and reads back the hand-off views of both grades and runs the project's own checks in both grades, and ends with the four verdicts (run make-signoff-6 took about 2 hours 24 minutes with 15 jobs: 28 and 27 minutes for the slice's two grades and 35 and 37 minutes for the top's; `SIGNOFF_JOBS` sets the sign-off's jobs, and `SIGNOFF_ARGS=--record` renews `runs/signoff.csv`).
+`make signoff` rebuilds the slice and the top from the checkout to GDS, signs off the slice in both grades and then the top in both grades, builds and reads back the hand-off views of both grades and runs the project's own checks in both grades, and ends with the four verdicts (run make-signoff-6 took about 2 hours 24 minutes with 15 jobs; in run make-signoff-7 the slice's two grades took 64 and 62 minutes beside a CI run and the top's 69 minutes at 889 ps, mostly compiling the gate-level benches; `SIGNOFF_JOBS` sets the sign-off's jobs, and `SIGNOFF_ARGS=--record` renews `runs/signoff.csv`).
 Other targets:
 
 * `make slice` builds the slice to GDS and its views, and `make place-top`, `make route-top` and `make gds-top` build the top's stages.
@@ -110,9 +123,10 @@ Other targets:
 * `make path-groups GROUPS_DESIGN=NAME GROUPS_STAGE=STAGE [GRADE_PERIOD=889]` lists a stage's worst endpoints grouped by launching and capturing unit.
 * `make congestion-map-top MAP_RUN=NAME` draws the top's global route usage, `make pin-tables PIN_RUN=NAME` writes the pin tables of the integration notes, and `make image-top` and `make image-slice` draw the layouts.
 * `make bumps` writes the top's bump feed points, and `make model` runs the protocol models (outside CI, needs the `rumur` package).
-* `make base-digest` writes each level's base digest (every cell's place and the checksums of the layers below M1) to `base/`, and `make check-base` compares the current build with it without rebuilding, for the metal-only changes that follow a release (Gongga-MCL slice physical design, section Base digest). The committed digests are those of release 1.2 (run spare-4, rebuilt exactly by run make-signoff-6).
+* `make base-digest` writes each level's base digest (every cell's place and the checksums of the layers below M1) to `base/`, and `make check-base` compares the current build with it without rebuilding, for the metal-only changes that follow a release (Gongga-MCL slice physical design, section Base digest). The committed digests are revision D's (run rev-d-1).
 * `make extraction-fit FIT_DESIGN=NAME FIT_RUN=build/signoff/RUN` compares the flow's extraction of a level with a sign-off run's parasitics of the same layout and gives the factor on the kit's rules, and `make extraction-residual` times the top's 100 worst endpoints under both (section Extraction against sign-off).
 * `make check-revision` checks the revision byte's tie cells in the synthesized top, `make check-spares` the reach of the spare groups, and `make pins-bad` shows the floorplan stopping on a wrong frozen pin table.
+* `make reg-port-bench` runs the bench of the register port in `tests/reg_port`, which makes each state that a core reset beginning at a handshake edge can leave, and `make reg-port-bench-bad` shows it failing on the port's old reset logic. `make freeze-bad` shows the bench's `freeze_peak` failing on a `MERGE_PEAK` that stops one edge late.
 * `make counter-preset` runs the testbench's `counter_saturation` test on the RTL with the merge table counters preset near 2^32 - 1 (outside CI), and `make counter-preset-bad` shows it failing on counters that wrap.
 
 The project needs the sign-off command `signoff`, and the synthesis, place-and-route, simulation and equivalence tools that `tools/README.rst` names with their versions and steps.
