@@ -594,6 +594,10 @@ The worst setup and hold are those of the sign-off's slack check in each grade, 
      - 1.125 GHz (889 ps)
      - 1.2 GHz (833 ps)
      - Run
+   * - Revision D, sign-off's slack check
+     - +74.4 ps, ``scan_in_s5[15]`` into ``u_slice5/scan_in[15]``; hold +5.1 ps at FF, ``cp_ins_data[89]`` into ``u_ingress.entry0[89]``
+     - +18.4 ps on the same path, hold +5.1 ps (``--only`` run, rev-d-1)
+     - make-signoff-7
    * - Revision D, flat timing of both levels (``make check-flat-timing``)
      - +68.6 ps; hold +9.2 ps at SS and +5.5 ps at FF
      - +12.6 ps; hold +9.2 ps at SS and +5.5 ps at FF
@@ -754,22 +758,22 @@ Both are static analyses at the workload of the testbench run at the grade's per
      - 1.125 GHz
      - 2.0%
      - 1.85% and 1.26%
-     -
+     - 1.85% (13.0 mV) and 1.26% (8.79 mV)
    * - Top, from the bumps to the slice pins
      - 1.2 GHz
      - 2.2%
      - 1.93% and 1.31%
-     -
+     - not measured (the top's sign-off at 833 ps had not ended)
    * - Both levels added
      - 1.125 GHz
      - 3%
      - 2.48% and 1.76%
-     -
+     - 2.52% and 1.89%
    * - Both levels added
      - 1.2 GHz
      - 3%
      - 2.60% and 1.84%
-     -
+     - not measured
 
 In release 1.1 the slice's drop was 0.792% on VDD at 1.2 GHz and the top's 1.92%, 2.72% added (run make-signoff-4).
 The spare cells add no switching at the workload, only their leakage and the clock power of the spare flops.
@@ -798,13 +802,13 @@ The top counts each slice with the power of the slice's own sign-off in the same
    * - The top's own cells
      - 4.75
      - 5.05
-     -
-     -
+     - 4.86
+     - not measured
    * - Whole block, eight slices and the top
      - 401.5
      - 417.7
-     -
-     -
+     - 401.1
+     - not measured
 
 In release 1.1 the whole block took 400.3 mW at 889 ps and 416.5 mW at 833 ps (run make-signoff-4).
 
@@ -1037,9 +1041,9 @@ Not applicable in the slice's runs: ``lock``, ``frozen``, ``antenna`` (the kit h
 In both grades the slice's worst setup at SS runs from ``u_node2.u_ram/rd_out[9]`` into a level 2 node word, and its worst hold at FF from ``lkp_req_handle[14]`` into ``u_input.stage_key[14]``.
 At 833 ps the setup slack fell from +39.8 ps in release 1.2 to +14.2 ps, on a path through an SRAM whose timing view is typical only.
 
-The top's configurations ``gongga_mcl`` and ``gongga_mcl_1200``, and the own checks that follow them, had not ended in run make-signoff-7 when these notes were written.
-The top's figures for revision D in these notes are therefore those of run rev-d-1's flow and own checks, and its sign-off slack, drop and power are not yet given.
-Before them the run's top build printed the same ECO lines and outer-port report as run rev-d-1, and ``make handoff``, ``make check-handoff`` and ``make check-bumps`` passed.
+The top's first sign-off at 889 ps failed the port-register skew of the install entries (50.2 ps against 44.45 ps) and one reset bound that matched no path. After a seventh cell on the south capture branch and the bound's removal (run rev-d-1), ``gongga_mcl`` ended SIGNOFF PASS on 28 checks: setup +74.4 ps at SS on ``scan_in_s5[15]`` into slice 5, hold +5.1 ps at FF on ``cp_ins_data[89]`` into ``u_ingress.entry0[89]``, 0 DRC violations, mutants 93.3%.
+The whole sign-off of ``gongga_mcl_1200`` had not ended when these notes were written. Its ``--only`` run of the timing, clock and constraint checks on the same layout passed every item, with setup +18.4 ps and hold +5.1 ps on the same paths (run rev-d-1), so the top's 1.2 GHz grade is not yet signed off.
+``make handoff``, ``make check-handoff`` and ``make check-bumps`` passed, and so did every own check on the same build.
 
 Release 1.2 was signed off by run make-signoff-6, ``make signoff`` from a clean clone of commit 39ea0a9 with every sign-off under the release bars, after the record of the main figures had been renewed on the same build.
 

@@ -1335,8 +1335,8 @@ A missing digest or build output fails, so the check fails until the release's d
 Checked against digests of the same build written to ``build/``, ``make check-base`` passed, and against ``base/`` it failed on the missing digests.
 No digest of this build is committed, since the release's own build will give them.
 Release 1.2's digests were written from run spare-4 (80,129 cells in the slice and 127,171 in the top), run make-signoff-6 rebuilt them exactly from a clean clone of commit 39ea0a9, and they are the digests of ``base/`` at commit 75a880c.
-The committed digests are now revision D's, written by ``make base-digest`` from the build of run rev-d-1 (80,079 cells in the slice and 131,804 in the top).
-Run make-signoff-7 compares its rebuild of commit 49fec18 with them in its last steps, after the top's sign-off, and that comparison had not run when this section was written. ``scripts/base_digest.py`` run on that build outside the sign-off matched both digests in every cell, base layer and metal layer.
+The committed digests are now revision D's, written by ``make base-digest`` from the build of run rev-d-1 with seven cells on the south capture branch (80,079 cells in the slice and 131,511 in the top).
+Run make-signoff-7's rebuild of commit c4efc21 matched them in every cell, base layer and metal layer (``make check-base`` on that build).
 The SRAMs have no layout in the kit, so their base is covered by their DEF lines alone.
 
 The metal lines were added in run base-digest-2, from the build of run make-signoff-6, and the cell and base-layer lines came out exactly as committed before.
@@ -2018,7 +2018,7 @@ The timing figures rest on the SRAMs' typical-only views and are estimates.
 Run make-signoff-7 rebuilt both levels from a clean clone of commit 49fec18, and its top build printed the same ECO lines and the same outer-port report as run rev-d-1.
 Both slice configurations ended SIGNOFF PASS with 27 checks, with +70.2 ps of setup at SS at 889 ps and +14.2 ps at 833 ps, +13.7 ps of hold at FF, and a static drop on VDD of 0.671% and 0.715% against shares of 1.0% and 0.8%.
 At 833 ps the slice's setup fell from +39.8 ps in release 1.2, on the read of a level 2 node SRAM (``u_node2.u_ram/rd_out[9]``) into its node word.
-The top's two configurations and the own checks had not ended when this section was written (Gongga-MCL integration notes, section Sign-off).
+The top with seven cells on the south capture branch (commit c4efc21) ended SIGNOFF PASS at 889 ps on 28 checks, with +74.4 ps of setup and +5.1 ps of hold, and every own check passed; its whole sign-off at 833 ps had not ended when this section was written, and its ``--only`` timing and clock checks passed with +18.4 ps of setup (Gongga-MCL integration notes, section Sign-off).
 
 Metal-only ECO
 --------------
