@@ -927,7 +927,7 @@ Revisions
 Revision D keeps every port, width and budget of release 1.2, but the chip must allow for four changes of behaviour at the ports.
 ``rp_ack`` now leaves a ``reg_clk`` register and falls at a ``reg_clk`` edge after a core reset begins, never asynchronously with it (section Resets).
 A request word counts as gone one cycle after the control plane takes it at the ``cp_req_*`` port, not when it enters the port's two slots, so its merge entry is freed only then, and ``MERGE_STATUS`` follows a transfer by one core cycle.
-A slice alone now sends a miss every cycle, so a burst of misses keeps the merge latency of 6 cycles, with 7 for the later of two misses of one pair at one edge and for a miss of slice 0 or 1 that leaves the pipeline at the edge after a scan slot (Gongga-MCL interface, section Miss handling).
+A slice alone now sends a miss every cycle, so a burst of misses keeps the merge latency of 6 cycles, with 7 for the later of two misses of one pair at one edge, and for a miss of slice 0 or 1 that leaves the pipeline at the edge after a scan slot and each later miss of that slice until an edge at which none of its misses leaves the pipeline (Gongga-MCL interface, section Miss handling).
 
 Views and corners
 -----------------

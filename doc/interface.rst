@@ -405,7 +405,7 @@ The last two cases launch the unparked response 21 edges after the slice registe
 When a slot is freed in the same cycle as a park needs it, either outcome may occur.
 
 The merge latency, from the edge at which a miss leaves the pipeline to the edge at which its slice registers the reply, is 6 in every slice without contention.
-A scan slot's result leaves slice 0 on its miss channel ahead of its waiting misses and passes pair 0's station, so a miss of slice 0 or 1 that leaves the pipeline at the edge after a scan slot can take 7.
+A scan slot's result leaves slice 0 on its miss channel ahead of its waiting misses and passes pair 0's station, so a miss of slice 0 or 1 that leaves the pipeline at the edge after a scan slot can take 7, and so can each later miss of that slice until an edge at which none of its misses leaves the pipeline.
 Without holds or other injected packets, the unparked response of a FULL reply is therefore launched 47 edges after the lookup was accepted.
 
 Releases

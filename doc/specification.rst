@@ -204,7 +204,7 @@ The slice sends one word per cycle at most, and only while it holds a credit.
 It starts with ``MISS_CREDITS`` (4) after reset, spends one per word and gets one back with each ``mreq_credit`` pulse.
 The pair station buffers four words per slice, one for each credit, so no word waits on a combinational grant across the partition edge.
 A word sent at edge T is in the station's buffer after T+1 and granted in that cycle, the credit pulse is registered at T+2 and the slice registers it at T+3, so it can send on that credit at T+4.
-Four credits cover this loop, so a slice whose pair partner is idle sends a miss in every cycle, and its merge latency stays 6 through any burst.
+Four credits cover this loop, so a slice whose pair partner is idle sends a miss in every cycle, and its merge latency stays 6 through any burst that no scan result enters.
 When both slices of a pair miss in every cycle, each gets every other grant, the later of two misses of one edge takes 7, and a slice's waiting misses grow by one every two cycles.
 
 .. list-table::

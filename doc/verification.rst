@@ -205,7 +205,7 @@ Figures
      - ``latency``
 
 The figures are the same at both periods (run make-signoff-3), and the slice's sign-off gave them again in both grades on revision D (run make-signoff-7).
-The merge latency is 6 in every slice alone, through a burst of misses in every cycle too (``miss_burst``), and 7 for the later of two misses of one pair at one edge.
+The merge latency is 6 in every slice alone, through a burst of misses in every cycle too (``miss_burst``, with the scan off), and 7 for the later of two misses of one pair at one edge.
 The hit latency is taken in the window without holds, and every other hit is checked against its launch edge with the holds counted.
 
 Results

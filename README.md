@@ -59,7 +59,7 @@ All timing, power and drop figures rest on the SRAMs' typical-only Liberty views
 | Lookups per cycle, all eight pipes | 8 | 8.00 | 8.00 | testbench `workload`, sign-off bench goals |
 | Hit latency, equal in every slice | 22 cycles, spread 0 | 20, spread 0 | 20, spread 0 | testbench `workload` |
 | Install word accepted to written, same cycle everywhere | 6 cycles, skew 0 | 5, skew 0 | 5, skew 0 | testbench `latency` |
-| Miss to merge id, farthest pair | 7 cycles | 6, also for a slice missing in every cycle; 7 for the later of two misses of one pair at one edge, and for a miss of slice 0 or 1 that leaves the pipeline at the edge after a scan slot | the same | testbench `latency`, `miss_burst` |
+| Miss to merge id, farthest pair | 7 cycles | 6, also for a slice missing in every cycle; 7 for the later of two misses of one pair at one edge, and for a miss of slice 0 or 1 that leaves the pipeline at the edge after a scan slot and each later miss of that slice until an edge with none of its misses | the same | testbench `latency`, `miss_burst` |
 | Slice setup at SS, 5% OCV | 0 ps | +70.2 ps | +14.2 ps (`u_node2.u_ram/rd_out[9]` into a level 2 node word) | sign-off |
 | Slice hold at FF | 0 ps | +13.7 ps | +13.7 ps (`lkp_req_handle[14]` into `u_input.stage_key[14]`) | sign-off |
 | Top setup at SS (slices by their Liberty) | 0 ps | +74.4 ps (`scan_in_s5[15]` into `u_slice5/scan_in[15]`) | +18.4 ps on the same path (`--only` run on the same layout, run rev-d-1) | sign-off |
