@@ -26,19 +26,19 @@ gongga_mcl_1200,bench_install_latency_cycles,5
 gongga_mcl_1200,bench_install_skew_cycles,0
 gongga_mcl_1200,bench_lookups_per_cycle,8
 gongga_mcl_1200,bench_merge_latency_cycles,6
-gongga_mcl_1200,cell_area_um2,3528.37
+gongga_mcl_1200,cell_area_um2,3957.65
 gongga_mcl_1200,core_area_um2,254272
 gongga_mcl_1200,die_area_um2,254272
-gongga_mcl_1200,excepted_endpoints,1345
-gongga_mcl_1200,exceptions,23
-gongga_mcl_1200,hold_slack_ns,0.003029
+gongga_mcl_1200,excepted_endpoints,1382
+gongga_mcl_1200,exceptions,22
+gongga_mcl_1200,hold_slack_ns,0.005057
 gongga_mcl_1200,max_delays_ns,34.833
 gongga_mcl_1200,period_ns,0.833
-gongga_mcl_1200,power_mw,416.482
-gongga_mcl_1200,setup_slack_ns,0.023065
-gongga_mcl_1200,synth_cells,17018
-gongga_mcl_1200,timed_endpoints,25012
-gongga_mcl_1200,wire_length_um,376042
+gongga_mcl_1200,power_mw,417.269
+gongga_mcl_1200,setup_slack_ns,0.01842
+gongga_mcl_1200,synth_cells,20820
+gongga_mcl_1200,timed_endpoints,27840
+gongga_mcl_1200,wire_length_um,385129
 mcl_slice,bench_cycles,3995
 mcl_slice,bench_hit_latency_cycles,20
 mcl_slice,bench_hit_latency_spread_cycles,0
