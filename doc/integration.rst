@@ -763,7 +763,7 @@ Both are static analyses at the workload of the testbench run at the grade's per
      - 1.2 GHz
      - 2.2%
      - 1.93% and 1.31%
-     - not measured (the top's sign-off at 833 ps had not ended)
+     - 1.93% (13.5 mV) and 1.31% (9.14 mV)
    * - Both levels added
      - 1.125 GHz
      - 3%
@@ -773,7 +773,7 @@ Both are static analyses at the workload of the testbench run at the grade's per
      - 1.2 GHz
      - 3%
      - 2.60% and 1.84%
-     - not measured
+     - 2.64% and 1.99%
 
 In release 1.1 the slice's drop was 0.792% on VDD at 1.2 GHz and the top's 1.92%, 2.72% added (run make-signoff-4).
 The spare cells add no switching at the workload, only their leakage and the clock power of the spare flops.
@@ -803,12 +803,12 @@ The top counts each slice with the power of the slice's own sign-off in the same
      - 4.75
      - 5.05
      - 4.86
-     - not measured
+     - 5.19
    * - Whole block, eight slices and the top
      - 401.5
      - 417.7
      - 401.1
-     - not measured
+     - 417.3
 
 In release 1.1 the whole block took 400.3 mW at 889 ps and 416.5 mW at 833 ps (run make-signoff-4).
 
@@ -1041,8 +1041,44 @@ Not applicable in the slice's runs: ``lock``, ``frozen``, ``antenna`` (the kit h
 In both grades the slice's worst setup at SS runs from ``u_node2.u_ram/rd_out[9]`` into a level 2 node word, and its worst hold at FF from ``lkp_req_handle[14]`` into ``u_input.stage_key[14]``.
 At 833 ps the setup slack fell from +39.8 ps in release 1.2 to +14.2 ps, on a path through an SRAM whose timing view is typical only.
 
-The top's first sign-off at 889 ps failed the port-register skew of the install entries (50.2 ps against 44.45 ps) and one reset bound that matched no path. After a seventh cell on the south capture branch and the bound's removal (run rev-d-1), ``gongga_mcl`` ended SIGNOFF PASS on 28 checks: setup +74.4 ps at SS on ``scan_in_s5[15]`` into slice 5, hold +5.1 ps at FF on ``cp_ins_data[89]`` into ``u_ingress.entry0[89]``, 0 DRC violations, mutants 93.3%.
-The whole sign-off of ``gongga_mcl_1200`` had not ended when these notes were written. Its ``--only`` run of the timing, clock and constraint checks on the same layout passed every item, with setup +18.4 ps and hold +5.1 ps on the same paths (run rev-d-1), so the top's 1.2 GHz grade is not yet signed off.
+The top's first sign-off at 889 ps failed the port-register skew of the install entries (50.2 ps against 44.45 ps) and one reset bound that matched no path.
+After a seventh cell on the south capture branch and the bound's removal (run rev-d-1), the top of commit c4efc21 ended SIGNOFF PASS on 28 checks in both grades, ``gongga_mcl`` within run make-signoff-7 and ``gongga_mcl_1200`` in a run of its own on the same build, with ``--record`` too, once run make-signoff-7 had stopped.
+
+.. list-table:: Sign-off of revision D's top, run make-signoff-7
+   :header-rows: 1
+
+   * - Figure
+     - ``gongga_mcl`` (889 ps)
+     - ``gongga_mcl_1200`` (833 ps)
+   * - Verdict
+     - SIGNOFF PASS, 28 checks
+     - SIGNOFF PASS, 28 checks
+   * - Setup at SS, every mode
+     - +74.4 ps (``scan_in_s5[15]`` into slice 5)
+     - +18.4 ps on the same path
+   * - Hold at FF, every mode
+     - +5.1 ps (``cp_ins_data[89]`` into ``u_ingress.entry0[89]``)
+     - the same
+   * - Port-register skew at SS, ``core_clk``
+     - 13.7 ps (at most 44.45 ps)
+     - 13.7 ps (at most 41.65 ps)
+   * - DRC markers beyond the stock rules
+     - 0 in 510 of the die's 2,546 windows
+     - the same
+   * - LVS (metal and vias traced to the cells' pins)
+     - pass
+     - pass
+   * - Mutants caught (control logic)
+     - 93.3%, 28 of 30 (95%)
+     - the same
+   * - Line and branch coverage
+     - 99.3% and 98.8%
+     - the same
+   * - Cells, buffers and ties aside (planned), slices not counted
+     - 20,756 (32,000)
+     - the same
+
+Not applicable in the top's runs: ``lock``, ``frozen``, ``antenna``, ``rebuilt``, ``faults`` and ``record``.
 ``make handoff``, ``make check-handoff`` and ``make check-bumps`` passed, and so did every own check on the same build.
 
 Release 1.2 was signed off by run make-signoff-6, ``make signoff`` from a clean clone of commit 39ea0a9 with every sign-off under the release bars, after the record of the main figures had been renewed on the same build.

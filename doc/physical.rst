@@ -2018,7 +2018,7 @@ The timing figures rest on the SRAMs' typical-only views and are estimates.
 Run make-signoff-7 rebuilt both levels from a clean clone of commit 49fec18, and its top build printed the same ECO lines and the same outer-port report as run rev-d-1.
 Both slice configurations ended SIGNOFF PASS with 27 checks, with +70.2 ps of setup at SS at 889 ps and +14.2 ps at 833 ps, +13.7 ps of hold at FF, and a static drop on VDD of 0.671% and 0.715% against shares of 1.0% and 0.8%.
 At 833 ps the slice's setup fell from +39.8 ps in release 1.2, on the read of a level 2 node SRAM (``u_node2.u_ram/rd_out[9]``) into its node word.
-The top with seven cells on the south capture branch (commit c4efc21) ended SIGNOFF PASS at 889 ps on 28 checks, with +74.4 ps of setup and +5.1 ps of hold, and every own check passed; its whole sign-off at 833 ps had not ended when this section was written, and its ``--only`` timing and clock checks passed with +18.4 ps of setup (Gongga-MCL integration notes, section Sign-off).
+The top with seven cells on the south capture branch (commit c4efc21) ended SIGNOFF PASS on 28 checks at 889 ps and at 833 ps, with +74.4 and +18.4 ps of setup, +5.1 ps of hold and a static drop on VDD of 1.85% and 1.93% against 2.0% and 2.2%, and every own check passed (Gongga-MCL integration notes, section Sign-off).
 
 Metal-only ECO
 --------------

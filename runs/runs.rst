@@ -464,7 +464,7 @@ Area is the utilization of the die (spine cells, taps and the eight slices) and 
      - 0 router violations
      - 87%
    * - make-signoff-7 (top)
-     - revision D from a clean clone with ``--record``: the six-cell top failed ``clocks`` (port-register skew 50.2 ps against 44.45 ps) and ``exceptions`` at 889 ps; the seven-cell top (commit c4efc21) ended SIGNOFF PASS at 889 ps (28 checks), setup +74.4; the 833 ps run had not ended
+     - revision D from a clean clone with ``--record``: the six-cell top failed ``clocks`` (port-register skew 50.2 ps against 44.45 ps) and ``exceptions`` at 889 ps; the seven-cell top (commit c4efc21) ended SIGNOFF PASS at 889 ps (28 checks), setup +74.4, and at 833 ps (28 checks, in a run of its own on the same build), setup +18.4
      - 0 (+74.4 at 889 ps)
      - 0
      - +5.1
@@ -472,7 +472,7 @@ Area is the utilization of the die (spine cells, taps and the eight slices) and 
      - 0 DRC violations
      - 87%
 
-``signoff.csv`` holds, for ``gongga_mcl``, every figure of revision D's top as run make-signoff-7 recorded it, and for ``gongga_mcl_1200`` still release 1.2's figures.
+``signoff.csv`` holds, for all four configurations, every figure of revision D as run make-signoff-7 recorded it, ``gongga_mcl_1200``'s from its own run on that run's build.
 Before that, from release 1.2 ``signoff.csv`` holds, for the top in each grade, the size, placement, routing, slack and exception figures written by ``--record`` with ``--only`` on the build of run make-signoff-6, and the bench and power figures of release 1.1, which run make-signoff-6 met within 2%.
 Before that it held, for the top at 889 ps, the figures of run make-signoff-3 with setup, cell area and wire length of the ECO stage's layout (run top-833-7, ``--record`` with ``--only``), and for the top at 833 ps the figures of that layout written by ``--record`` with ``--only`` (runs top-833-7 and make-signoff-4, section Record).
 Run make-signoff-1 rebuilt the top of run top-route-3 from a clean checkout of commit 6cb157f and repeated its figures (SIGNOFF OPEN on its two ``tool:`` rows).

@@ -14,9 +14,8 @@ Runs that decided something are recorded in `runs/`.
 
 Main is revision D (release 1.4, section Releases): release 1.2's design with revision C's `CONTROL.freeze` carried in the RTL, `ID` 0x4D434C04, and three faults at the ports mended (Gongga-MCL specification, section Revision D; Gongga-MCL design review, D1 to D3).
 Both levels were laid out again with release 1.2's flow and one more step of the top's ECO stage (run rev-d-1), on release 1.2's outlines, pins, floorplan and budgets.
-Run make-signoff-7 rebuilt revision D from a clean clone and signed it off with `--record`: SIGNOFF PASS for `mcl_slice` and `mcl_slice_1200` on 27 checks each (commit 49fec18) and for `gongga_mcl` on 28 (commit c4efc21, after the top's first sign-off had failed on the south capture branch's clock and one stale reset bound, both mended in run rev-d-1), and all 13 own checks and the hand-off steps passed.
-The whole sign-off of `gongga_mcl_1200` had not ended when this commit was made. On the same layout its `--only` run of parasitics, slack, clocks, exceptions, constraints, SDC and electrical checks passed every item (setup +18.4 ps, hold +5.1 ps, run rev-d-1), but its bench, gate-level bench, drop and power at 833 ps are not reported, so the 1.2 GHz grade of revision D is not signed off.
-The Targets table gives the figures of that run.
+Run make-signoff-7 rebuilt revision D from a clean clone and signed it off with `--record`: SIGNOFF PASS for `mcl_slice` and `mcl_slice_1200` on 27 checks each (commit 49fec18) and for `gongga_mcl` and `gongga_mcl_1200` on 28 each (commit c4efc21, after the top's first sign-off had failed on the south capture branch's clock and one stale reset bound, both mended in run rev-d-1), and all 13 own checks and the hand-off steps passed. `gongga_mcl_1200` was signed off on that run's build in a run of its own, after `make signoff` had stopped.
+`runs/signoff.csv` holds revision D's figures of all four configurations from that run, and the Targets table gives them.
 All timing, power and drop figures rest on the SRAMs' typical-only Liberty views and are estimates.
 
 The RTL was frozen as of commit ef9f912 for releases 1.0 and 1.1, with a die of 379.89 x 669.33 um (254,272 um2, 1.76 : 1) and a slice of 169.94 x 159.84 um; both outlines stand as goals of the sign-off.
@@ -34,8 +33,7 @@ What revision D brought:
 
 Still open:
 
-* The whole sign-off of `gongga_mcl_1200` on revision D, and with it `runs/signoff.csv`'s rows for that configuration, which still hold release 1.2's figures.
-* `make signoff` with `--release` has not run on revision D. Run make-signoff-7 signed it off with `--record`, which renewed `runs/signoff.csv` and therefore judged no figure against the record.
+* No `make signoff` with `--release` has ended on revision D. Run make-signoff-7 signed it off with `--record`, which renewed `runs/signoff.csv` and therefore judged no figure against the record.
 * The slice's setup at 833 ps is +14.2 ps, against +39.8 ps in release 1.2, on a level 2 node SRAM's read into its node word, and hold at FF is thin at both levels (+13.7 ps in the slice and +5.1 ps at the top on `cp_ins_data[89]`, run make-signoff-7).
 * The slice's configurations run release 1.2's twelve bench runs (`designs/mcl_slice*.json`), without the freeze tests, `miss_burst` and `queue_hold`, which the top's configurations run on the same RTL. Aligning them changes the slice's design descriptions and needs the slice's sign-off again.
 * The spine synthesizes to 20,247 cells alone, 27% over the requirements' estimate of 16,000 (limit 32,000), because of the station places. `MERGE_ENTRIES` stays 15.
@@ -62,8 +60,8 @@ All timing, power and drop figures rest on the SRAMs' typical-only Liberty views
 | Miss to merge id, farthest pair | 7 cycles | 6, also for a slice missing in every cycle; 7 for the later of two misses of one pair at one edge, and for a miss of slice 0 or 1 that leaves the pipeline at the edge after a scan slot and each later miss of that slice until an edge with none of its misses | the same | testbench `latency`, `miss_burst` |
 | Slice setup at SS, 5% OCV | 0 ps | +70.2 ps | +14.2 ps (`u_node2.u_ram/rd_out[9]` into a level 2 node word) | sign-off |
 | Slice hold at FF | 0 ps | +13.7 ps | +13.7 ps (`lkp_req_handle[14]` into `u_input.stage_key[14]`) | sign-off |
-| Top setup at SS (slices by their Liberty) | 0 ps | +74.4 ps (`scan_in_s5[15]` into `u_slice5/scan_in[15]`) | +18.4 ps on the same path (`--only` run on the same layout, run rev-d-1) | sign-off |
-| Top hold at FF | 0 ps | +5.1 ps (`cp_ins_data[89]` into `u_ingress.entry0[89]`) | +5.1 ps on the same path (the same `--only` run) | sign-off |
+| Top setup at SS (slices by their Liberty) | 0 ps | +74.4 ps (`scan_in_s5[15]` into `u_slice5/scan_in[15]`) | +18.4 ps on the same path | sign-off |
+| Top hold at FF | 0 ps | +5.1 ps (`cp_ins_data[89]` into `u_ingress.entry0[89]`) | +5.1 ps on the same path | sign-off |
 | Flat timing, both levels, extracted, func and shift | 0 ps | setup +68.6 ps (SS), hold +9.2 ps (SS), +5.5 ps (FF) | setup +12.6 ps (SS), hold +9.2 ps (SS), +5.5 ps (FF) | `make check-flat-timing` |
 | Clock insertion delay, every flop and SRAM, spare flops included | 595 ps | 491.6 ps (SS), 308.9 ps (FF), 44,256 sinks | the same | `make check-clock-tree` |
 | Clock skew | 100 ps | 64.5 ps (SS), 31.6 ps (FF) | the same | `make check-clock-tree` |
@@ -71,8 +69,8 @@ All timing, power and drop figures rest on the SRAMs' typical-only Liberty views
 | Channels between partitions | 10 um | 9.984 um | the same | `make check-channels` |
 | SLVT share | 32% | 8.5% (slice), 11.3% (top) | the same | `make check-slvt` |
 | Static IR drop, slice | 1.0% (889), 0.8% (833) | 0.671% (VDD), 0.638% (VSS) | 0.715% (VDD), 0.681% (VSS) | sign-off |
-| Static IR drop, top, fed at bumps 50 um apart per rail | 2.0% (889), 2.2% (833) | 1.85% (VDD), 1.26% (VSS); 2.52% on VDD with the slice's, against 3% | not measured (see Status) | sign-off |
-| Power at the workload, slice / top | | 49.5 mW / 401.1 mW | 51.5 mW / not measured | sign-off |
+| Static IR drop, top, fed at bumps 50 um apart per rail | 2.0% (889), 2.2% (833) | 1.85% (VDD), 1.26% (VSS); 2.52% on VDD with the slice's, against 3% | 1.93% (VDD), 1.31% (VSS); 2.64% on VDD with the slice's, against 3% | sign-off |
+| Power at the workload, slice / top | | 49.5 mW / 401.1 mW | 51.5 mW / 417.3 mW | sign-off |
 | Least bus-station slack, flat | 0 ps | setup +91.2 ps, hold +10.5 ps | setup +35.2 ps, hold +10.5 ps | `make check-bus-plan` |
 | Scan chains | 400 flops | 305 (slice), 340 (spine), 0 mismatches | the same | `make check-scan` |
 | Mutants caught | 85% | 96.7% (slice), 93.3% (top, 95% in control logic) | the same | sign-off function checks |
@@ -103,7 +101,7 @@ Release 1.3 was planned as revision C, a metal-only ECO on release 1.2 (commit 7
 
 ### Release 1.4
 
-Release 1.4, revision D, is not yet released: its layout is that of commit c4efc21, signed off at 1.125 GHz at both levels and at 1.2 GHz in the slice by run make-signoff-7 with `--record`, while the top's whole sign-off at 1.2 GHz and the release run (`--release`) from a clean clone are still to run (section Status).
+Release 1.4, revision D, is not yet released: its layout is that of commit c4efc21, signed off in all four configurations with `--record` (run make-signoff-7), and the release run (`make signoff` with `--release`) from a clean clone has not ended (section Status).
 
 ## Building and testing
 
