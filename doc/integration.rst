@@ -1005,6 +1005,8 @@ The top's configuration of each grade reads the slice's views and the slice's ow
 Revision D was signed off by run make-signoff-7, ``make signoff`` from a clean clone of commit 49fec18 with ``SIGNOFF_ARGS=--record``.
 That option writes each configuration's main figures to ``runs/signoff.csv`` instead of comparing them, so the record check does not apply, and the run is not held to the release bars.
 Later commits change only documents, a comment of the register port bench and the patch of its failing copy, none of which changes what the sign-off runs.
+Release 1.4 is commit 382dc0d, which adds that record: run make-signoff-8, ``make signoff`` from a clean clone of it with ``SIGNOFF_ARGS=--release``, ended SIGNOFF PASS in all four configurations under the release bars, 28 checks at the slice and 29 at the top, with the record check at 22 of 22 figures in each, and every own check passed.
+Every figure in the tables below came out of that run again within the record check's 2%.
 
 .. list-table:: Sign-off of revision D, run make-signoff-7
    :header-rows: 1

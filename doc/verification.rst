@@ -973,7 +973,7 @@ Not checked
 * A GDS layer that the platform's layer map does not name is taken as not base without failing, and the script only lists it in its log.
 * The base digest holds the DEF's cells and the GDS's layers side by side and compares only their counts, so a GDS streamed from another DEF with the same number of cells is not caught.
 * ``make check-base`` is part of ``make signoff``, and CI builds no final layout for it.
-* Run make-signoff-7 ran ``make signoff`` with ``--record``, which renews the recorded figures, and not with ``--release``. No release run of revision D from a clean clone under the release bars has ended.
+* The sign-off's ``lock`` check was not applicable in run make-signoff-8, whose clone had no copy of the locked limits beside it. The locked files were compared apart, with the sign-off command's own lock comparison, and matched.
 * No mutant check was aimed at the new tests or at the mended logic alone (run rev-d-1).
 
 Running

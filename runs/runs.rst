@@ -202,6 +202,14 @@ Area is the utilization of the core (standard cells, taps and SRAMs) and the sta
      - not recorded
      - 0 DRC markers in 55 windows
      - 53.04% at the floorplan, 55.53% final
+   * - make-signoff-8 (slice)
+     - release 1.4: revision D rebuilt from a clean clone of commit 382dc0d; SIGNOFF PASS under the release bars in both grades (28 checks, record 22 of 22), setup +70.2 / +14.2 at 889 / 833 ps
+     - 0 (+14.2)
+     - 0
+     - +13.7
+     - not recorded
+     - 0 DRC markers in 55 windows
+     - 53.04% at the floorplan, 55.53% final
 
 ``signoff.csv`` holds, for the slice in each grade, every figure of revision D's layout as run make-signoff-7 recorded it with ``--record``.
 Run make-signoff-1 rebuilt the slice of run slice-route-4 from a clean checkout of commit 6cb157f and repeated its figures.
@@ -466,6 +474,14 @@ Area is the utilization of the die (spine cells, taps and the eight slices) and 
    * - make-signoff-7 (top)
      - revision D from a clean clone with ``--record``: the six-cell top failed ``clocks`` (port-register skew 50.2 ps against 44.45 ps) and ``exceptions`` at 889 ps; the seven-cell top (commit c4efc21) ended SIGNOFF PASS at 889 ps (28 checks), setup +74.4, and at 833 ps (28 checks, in a run of its own on the same build), setup +18.4
      - 0 (+74.4 at 889 ps)
+     - 0
+     - +5.1
+     - 0
+     - 0 DRC violations
+     - 87%
+   * - make-signoff-8 (top)
+     - release 1.4: revision D rebuilt from a clean clone of commit 382dc0d; SIGNOFF PASS under the release bars in both grades (29 checks, record 22 of 22), setup +74.4 / +18.4 at 889 / 833 ps; 22 of 22 steps of make signoff
+     - 0 (+18.4 at 833 ps)
      - 0
      - +5.1
      - 0

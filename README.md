@@ -16,6 +16,7 @@ Main is revision D (release 1.4, section Releases): release 1.2's design with re
 Both levels were laid out again with release 1.2's flow and one more step of the top's ECO stage (run rev-d-1), on release 1.2's outlines, pins, floorplan and budgets.
 Run make-signoff-7 rebuilt revision D from a clean clone and signed it off with `--record`: SIGNOFF PASS for `mcl_slice` and `mcl_slice_1200` on 27 checks each (commit 49fec18) and for `gongga_mcl` and `gongga_mcl_1200` on 28 each (commit c4efc21, after the top's first sign-off had failed on the south capture branch's clock and one stale reset bound, both mended in run rev-d-1), and all 13 own checks and the hand-off steps passed. `gongga_mcl_1200` was signed off on that run's build in a run of its own, after `make signoff` had stopped.
 `runs/signoff.csv` holds revision D's figures of all four configurations from that run, and the Targets table gives them.
+Run make-signoff-8 then rebuilt commit 382dc0d, which holds that record, from a clean clone and signed all four configurations off under the release bars (`--release`), each with its record check at 22 of 22 figures, and every own check passed: revision D is release 1.4 (section Releases).
 All timing, power and drop figures rest on the SRAMs' typical-only Liberty views and are estimates.
 
 The RTL was frozen as of commit ef9f912 for releases 1.0 and 1.1, with a die of 379.89 x 669.33 um (254,272 um2, 1.76 : 1) and a slice of 169.94 x 159.84 um; both outlines stand as goals of the sign-off.
@@ -33,7 +34,6 @@ What revision D brought:
 
 Still open:
 
-* No `make signoff` with `--release` has ended on revision D. Run make-signoff-7 signed it off with `--record`, which renewed `runs/signoff.csv` and therefore judged no figure against the record.
 * The slice's setup at 833 ps is +14.2 ps, against +39.8 ps in release 1.2, on a level 2 node SRAM's read into its node word, and hold at FF is thin at both levels (+13.7 ps in the slice and +5.1 ps at the top on `cp_ins_data[89]`, run make-signoff-7).
 * The slice's configurations run release 1.2's twelve bench runs (`designs/mcl_slice*.json`), without the freeze tests, `miss_burst` and `queue_hold`, which the top's configurations run on the same RTL. Aligning them changes the slice's design descriptions and needs the slice's sign-off again.
 * The spine synthesizes to 20,247 cells alone, 27% over the requirements' estimate of 16,000 (limit 32,000), because of the station places. `MERGE_ENTRIES` stays 15.
@@ -49,7 +49,7 @@ Listed weaknesses and what is not checked are in the verification document (Gong
 
 ## Targets
 
-Figures of revision D, run make-signoff-7 (a clean clone, sign-off with `--record`), unless a row names another run.
+Figures of revision D, run make-signoff-7 (a clean clone, sign-off with `--record`), unless a row names another run. Run make-signoff-8 (the release run) gave every sign-off figure of the table again, within its record check's 2%.
 All timing, power and drop figures rest on the SRAMs' typical-only Liberty views and are estimates.
 
 | Target | Limit | 1.125 GHz (889 ps) | 1.2 GHz (833 ps) | Source |
@@ -101,7 +101,10 @@ Release 1.3 was planned as revision C, a metal-only ECO on release 1.2 (commit 7
 
 ### Release 1.4
 
-Release 1.4, revision D, is not yet released: its layout is that of commit c4efc21, signed off in all four configurations with `--record` (run make-signoff-7), and the release run (`make signoff` with `--release`) from a clean clone has not ended (section Status).
+Release 1.4, revision D, is commit 382dc0d for its design, constraints, flow, base digests and record, with the run record and documents of the commit that names it here. Its layout is that of commit c4efc21, whose later commits change only documents and the record.
+Run make-signoff-8 rebuilt commit 382dc0d from a clean clone and signed all four configurations off under the release bars (`--release`): SIGNOFF PASS for `mcl_slice` and `mcl_slice_1200` (28 checks each) and for `gongga_mcl` and `gongga_mcl_1200` (29 checks each), each with its record check at 22 of 22 figures, and every own check of `make signoff` passed (22 passed, 0 failed) (runs/make-signoff-8.rst).
+The sign-off's `lock` check was not applicable in that clone, which had no copy of the locked limits beside it; the locked files were compared apart and matched (runs/make-signoff-8.rst).
+The hand-off views of both levels are those that `make handoff` writes from that commit.
 
 ## Building and testing
 
@@ -111,7 +114,7 @@ The test command, which CI runs on every landing, is
 
 It runs the sign-off command's lock, design, bench, coverage and mutant checks at 1.125 GHz and its lock, design and bench checks at 1.2 GHz, checks that the 1.2 GHz design descriptions follow the 1.125 GHz ones (`make design-grades` writes them), the four-state check of the control outputs after reset, the register port bench and the freeze boundary test (each with its failure on a bad input), synthesizes and places the slice, proves the placed netlist equal to the RTL, holds it to the floorplan and scan targets, and runs the sign-off command's early checks on both levels. A clean clone of commit 0618bd9 with an empty HOME passed all 17 steps in 38 minutes, beside a sign-off run on the same machine; the later commits change only documents and the record `runs/signoff.csv`, which CI does not read.
 
-`make signoff` rebuilds the slice and the top from the checkout to GDS, signs off the slice in both grades and then the top in both grades, builds and reads back the hand-off views of both grades and runs the project's own checks in both grades, and ends with the four verdicts (run make-signoff-6 took about 2 hours 24 minutes with 15 jobs; in run make-signoff-7 the slice's two grades took 64 and 62 minutes beside a CI run and the top's 69 minutes at 889 ps, mostly compiling the gate-level benches; `SIGNOFF_JOBS` sets the sign-off's jobs, and `SIGNOFF_ARGS=--record` renews `runs/signoff.csv`).
+`make signoff` rebuilds the slice and the top from the checkout to GDS, signs off the slice in both grades and then the top in both grades, builds and reads back the hand-off views of both grades and runs the project's own checks in both grades, and ends with the four verdicts (run make-signoff-8 took 4 hours 33 minutes with 15 jobs, each of the four sign-offs 65 to 67 minutes, mostly compiling the gate-level benches; `SIGNOFF_JOBS` sets the sign-off's jobs, and `SIGNOFF_ARGS=--record` renews `runs/signoff.csv`).
 Other targets:
 
 * `make slice` builds the slice to GDS and its views, and `make place-top`, `make route-top` and `make gds-top` build the top's stages.
